@@ -1,0 +1,1 @@
+# dugong-np reference model

@@ -1,0 +1,669 @@
+# Top scenarios
+
+import random
+from collections import Counter
+from math import gcd
+
+from .formats import (KIND_BARRIER, KIND_FILL, KIND_PAIR, fill_pose, fill_triangle, fill_vertex, pack_pair)
+from .pair_test import CLASS_COPLANAR, CLASS_DEGENERATE, CLASS_FULL, CLASS_REJECT, cross, dot, pair_test, sub
+from .transform import COORD_MAX, COORD_MIN, FRACTION_BITS, HALF, round_q14, row_accumulator
+from .unit import NarrowPhase
+
+WORKLOAD_QUERIES = 640
+WORKLOAD_QUERY_PAIRS = 16
+WORKLOAD_RUN = 4
+SATURATE_PAIRS = 8193
+
+
+class Scenario:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.commands = []
+        self.unit = NarrowPhase()
+        self.verdicts = None
+        self.next_query = 1
+        self.classes = Counter()
+        self.hit_pairs = 0
+        self.ties = Counter()
+        self.tie_vertices = {}
+        self.saturated = 0
+
+    # Commands
+
+    def fill(self, word):
+        self.unit.fill(word)
+        self.commands.append((KIND_FILL, word))
+
+    def pose(self, rotation, translation, link=0):
+        for word in fill_pose(rotation, translation, link):
+            self.fill(word)
+
+    def vertex(self, index, local):
+        for k in range(3):
+            acc = row_accumulator(self.unit.rotation[k], self.unit.translation[k], local)
+            if abs(acc) % (1 << FRACTION_BITS) == HALF:
+                self.ties["positive" if acc > 0 else "negative"] += 1
+                self.tie_vertices[index] = (k, 1 if acc > 0 else -1)
+            if not COORD_MIN <= round_q14(acc) <= COORD_MAX:
+                self.saturated += 1
+        self.fill(fill_vertex(index, local))
+
+    def triangle(self, index, vertex_indices):
+        self.fill(fill_triangle(index, vertex_indices))
+
+    def pair(self, query, robot_index, obstacle, last):
+        word = pack_pair(query, robot_index, last, obstacle)
+        result = self.unit.pair(word)
+        self.commands.append((KIND_PAIR, word))
+        self.classes[result.cls] += 1
+        self.hit_pairs += int(result.hit)
+        return result
+
+    def barrier(self):
+        self.unit.barrier()
+        self.commands.append((KIND_BARRIER, 0))
+
+    def query(self, pairs, query=None, last=True):
+        if query is None:
+            query = self.take_id()
+        for i, (robot_index, obstacle) in enumerate(pairs):
+            self.pair(query, robot_index, obstacle, last and i == len(pairs) - 1)
+        return query
+
+    def take_id(self):
+        query = self.next_query
+        self.next_query = (self.next_query + 1) % 8192
+        return query
+
+    def finish(self):
+        self.verdicts = self.unit.finish()
+        return self
+
+    def robot(self, index):
+        return self.unit.robot_triangle(index)[0]
+
+    # Obstacles
+
+    def obstacle(self, robot_index, kind):
+        return make_obstacle(self.rng, self.robot(robot_index), kind)
+
+
+def in_range(triangle):
+    return all(COORD_MIN <= c <= COORD_MAX for p in triangle for c in p)
+
+
+def extent(triangle):
+    return max(max(p[k] for p in triangle) - min(p[k] for p in triangle) for k in range(3))
+
+
+def centroid(triangle):
+    return tuple(sum(p[k] for p in triangle) // 3 for k in range(3))
+
+
+def gcd_reduce(vector):
+    divisor = gcd(gcd(abs(vector[0]), abs(vector[1])), abs(vector[2])) or 1
+    return tuple(c // divisor for c in vector)
+
+
+def near_triangle(rng, robot, spread):
+    centre = centroid(robot)
+    size = max(extent(robot), 4)
+    return [tuple(centre[k] + rng.randint(-size * spread, size * spread) // 2 for k in range(3)) for _ in range(3)]
+
+
+def coplanar_triangle(rng, robot):
+    u = gcd_reduce(sub(robot[1], robot[0]))
+    v = gcd_reduce(sub(robot[2], robot[0]))
+    span = max(2, min(12, 3 * extent(robot) // max(1, extent((u, v, (0, 0, 0))))))
+    return [tuple(robot[0][k] + s * u[k] + t * v[k] for k in range(3))
+            for s, t in ((rng.randint(-span, span), rng.randint(-span, span)) for _ in range(3))]
+
+
+def degenerate_triangle(rng, robot):
+    centre = centroid(robot)
+    direction = tuple(rng.randint(-40, 40) for _ in range(3))
+    if rng.random() < 0.4:
+        other = tuple(c + d for c, d in zip(centre, direction))
+        return rotate([centre, centre, other], rng.randrange(3))
+    return [tuple(c + s * d for c, d in zip(centre, direction)) for s in rng.sample(range(-5, 6), 3)]
+
+
+def rotate(items, shift):
+    return list(items[shift:]) + list(items[:shift])
+
+
+def planes_cross(robot, obstacle):
+    # Require vertices strictly on both sides of each plane
+    def straddles(triangle, other):
+        normal = cross(sub(other[0], other[2]), sub(other[1], other[2]))
+        distances = [dot(sub(p, other[2]), normal) for p in triangle]
+        return min(distances) < 0 < max(distances)
+    return straddles(robot, obstacle) and straddles(obstacle, robot)
+
+
+OBSTACLE_KINDS = {
+    "reject": lambda r: r.cls == CLASS_REJECT,
+    "miss": lambda r: r.cls == CLASS_FULL and not r.hit,
+    "crossing_miss": lambda r: r.cls == CLASS_FULL and not r.hit,
+    "hit": lambda r: r.cls == CLASS_FULL and r.hit,
+    "coplanar_hit": lambda r: r.cls == CLASS_COPLANAR and r.hit,
+    "coplanar_miss": lambda r: r.cls == CLASS_COPLANAR and not r.hit,
+    "degenerate": lambda r: r.cls == CLASS_DEGENERATE,
+}
+
+
+def make_obstacle(rng, robot, kind):
+    accept = OBSTACLE_KINDS[kind]
+    for _ in range(20000):
+        if kind.startswith("coplanar"):
+            obstacle = coplanar_triangle(rng, robot)
+        elif kind == "degenerate":
+            obstacle = degenerate_triangle(rng, robot)
+        else:
+            obstacle = near_triangle(rng, robot, 4 if kind == "reject" else 2)
+        if in_range(obstacle) and accept(pair_test(robot, obstacle)):
+            if kind != "crossing_miss" or planes_cross(robot, obstacle):
+                return obstacle
+    raise RuntimeError("no %s obstacle found for %s" % (kind, robot))
+
+
+def probe_obstacle(rng, robot, corner, row, sign):
+    # Touch the robot triangle at one corner only, so that rounding the tie toward
+    # zero (the corner one unit nearer zero in that row) turns the hit into a miss
+    moved = list(robot[corner])
+    moved[row] -= sign
+    wrong = list(robot)
+    wrong[corner] = tuple(moved)
+    apex = robot[corner]
+    for _ in range(5000):
+        obstacle = [apex] + [tuple(c + rng.randint(-400, 400) for c in apex) for _ in range(2)]
+        if not in_range(obstacle):
+            continue
+        if pair_test(robot, obstacle).hit and not pair_test(wrong, obstacle).hit:
+            return rotate(obstacle, rng.randrange(3))
+    return None
+
+
+# Poses
+
+def quaternion_rotation(a, b, c, d):
+    # Round the exact rotation of an integer quaternion to Q1.14, ties away from zero
+    norm = a * a + b * b + c * c + d * d
+    numerators = (
+        (a * a + b * b - c * c - d * d, 2 * (b * c - a * d), 2 * (b * d + a * c)),
+        (2 * (b * c + a * d), a * a - b * b + c * c - d * d, 2 * (c * d - a * b)),
+        (2 * (b * d - a * c), 2 * (c * d + a * b), a * a - b * b - c * c + d * d),
+    )
+
+    def entry(numerator):
+        magnitude = (2 * abs(numerator) * (1 << FRACTION_BITS) + norm) // (2 * norm)
+        return min(magnitude, 0x7FFF) if numerator >= 0 else -magnitude
+
+    return tuple(tuple(entry(n) for n in row) for row in numerators)
+
+
+AXIS_ROTATIONS = (
+    ((0x4000, 0, 0), (0, 0x4000, 0), (0, 0, 0x4000)),
+    ((0, -0x4000, 0), (0x4000, 0, 0), (0, 0, 0x4000)),
+    ((-0x4000, 0, 0), (0, 0, 0x4000), (0, 0x4000, 0)),
+)
+
+QUATERNIONS = ((5, 1, 2, 3), (3, -1, 1, 0), (7, 2, -3, 1), (1, 1, 1, 1), (4, 0, 0, 3), (9, 4, 1, -2))
+
+
+def tie_vertex(rng, rotation, translation, row, target):
+    # Solve row . v = 2^13 mod 2^14 for one odd entry, which puts row k exactly on a rounding tie
+    entries = rotation[row]
+    odd = [i for i in range(3) if entries[i] % 2]
+    if not odd:
+        return None
+    i = rng.choice(odd)
+    vertex = [rng.randint(-target, target) for _ in range(3)]
+    vertex[i] = 0
+    rest = row_accumulator(entries, 0, vertex)
+    inverse = pow(entries[i] % (1 << FRACTION_BITS), -1, 1 << FRACTION_BITS)
+    base = ((HALF - rest) * inverse) % (1 << FRACTION_BITS)
+    choices = [base + m * (1 << FRACTION_BITS) for m in (-2, -1, 0, 1)]
+    vertex[i] = min(choices, key=lambda x: abs(x - rng.randint(-target, target)))
+    assert row_accumulator(entries, translation[row], vertex) % (1 << FRACTION_BITS) == HALF
+    return tuple(vertex)
+
+
+# Mesh
+
+class Link:
+    def __init__(self, rotation, translation, first_vertex, first_triangle):
+        self.rotation = rotation
+        self.translation = translation
+        self.triangles = []
+        self.first_vertex = first_vertex
+        self.first_triangle = first_triangle
+
+
+def fill_link(scenario, link, number, local_vertices, faces):
+    scenario.pose(link.rotation, link.translation, number)
+    for i, local in enumerate(local_vertices):
+        scenario.vertex(link.first_vertex + i, local)
+    for i, face in enumerate(faces):
+        scenario.triangle(link.first_triangle + i, tuple(link.first_vertex + v for v in face))
+        link.triangles.append(link.first_triangle + i)
+
+
+def box_mesh(rng, half):
+    # Jitter a box of 8 corners and 12 faces, so no two faces are coplanar
+    corners = []
+    for x in (-1, 1):
+        for y in (-1, 1):
+            for z in (-1, 1):
+                corners.append(tuple(c * h + rng.randint(-h // 8, h // 8) for c, h in zip((x, y, z), half)))
+    faces = ((0, 1, 3), (0, 3, 2), (4, 6, 7), (4, 7, 5), (0, 4, 5), (0, 5, 1),
+             (2, 3, 7), (2, 7, 6), (0, 2, 6), (0, 6, 4), (1, 5, 7), (1, 7, 3))
+    return corners, faces
+
+
+def fan_mesh(rng, count, radius):
+    # Join random points to a hub in a fan
+    points = [(0, 0, rng.randint(-radius // 4, radius // 4))]
+    for _ in range(count):
+        points.append(tuple(rng.randint(-radius, radius) for _ in range(3)))
+    faces = [(0, i, i + 1) for i in range(1, count)]
+    return points, faces
+
+
+def standard_mesh(scenario, links):
+    rng = scenario.rng
+    result = []
+    for number in range(links):
+        rotation = quaternion_rotation(*QUATERNIONS[number % len(QUATERNIONS)]) if number % 3 else \
+            AXIS_ROTATIONS[number % len(AXIS_ROTATIONS)]
+        translation = tuple(rng.randint(-6000, 6000) for _ in range(3))
+        link = Link(rotation, translation, 16 * number, 16 * number)
+        if number % 2:
+            local, faces = fan_mesh(rng, 12, 1500)
+        else:
+            local, faces = box_mesh(rng, (1200, 700, 400))
+        fill_link(scenario, link, number, local, faces)
+        result.append(link)
+    return result
+
+
+# Workload
+
+def workload():
+    scenario = Scenario("workload", 0x776F726B)
+    links = standard_mesh(scenario, 6)
+    rng = scenario.rng
+    for _ in range(WORKLOAD_QUERIES):
+        link = rng.choice(links)
+        pairs = []
+        for _ in range(WORKLOAD_QUERY_PAIRS // WORKLOAD_RUN):
+            robot_index = rng.choice(link.triangles)
+            for _ in range(WORKLOAD_RUN):
+                pairs.append((robot_index, scenario.obstacle(robot_index, "crossing_miss")))
+        scenario.query(pairs)
+    return scenario.finish()
+
+
+# Kill
+
+def kill():
+    scenario = Scenario("kill", 0x6B696C6C)
+    links = standard_mesh(scenario, 3)
+    rng = scenario.rng
+    triangles = [t for link in links for t in link.triangles]
+
+    def pairs_with(count, hits, miss_kind="miss"):
+        robot_index = rng.choice(triangles)
+        pairs = []
+        for i in range(count):
+            if i % 3 == 0:
+                robot_index = rng.choice(triangles)
+            kind = (rng.choice(("hit", "hit", "coplanar_hit")) if i in hits else miss_kind)
+            pairs.append((robot_index, scenario.obstacle(robot_index, kind)))
+        return pairs
+
+    # Hit on the first pair, one to several pairs
+    for count in (1, 2, 3, 5, 8, 1, 1, 1, 1, 4, 4, 4, 4):
+        scenario.query(pairs_with(count, {0}))
+    scenario.query(pairs_with(6, set()))
+    scenario.barrier()
+
+    # Hit on a later pair
+    scenario.next_query = 5
+    for count in (2, 3, 5, 9, 16):
+        for position in sorted({1, count // 2, count - 2} - {0}):
+            scenario.query(pairs_with(count, {position}))
+        scenario.query(pairs_with(count, set(), "reject"))
+    scenario.barrier()
+
+    # Several hitting pairs
+    scenario.next_query = 5
+    for count in (2, 4, 6, 12, 30):
+        hits = set(rng.sample(range(count), max(2, count // 3)))
+        scenario.query(pairs_with(count, hits))
+        scenario.query(pairs_with(count, set()))
+    scenario.barrier()
+
+    # Kill on the last pair
+    scenario.next_query = 5
+    for count in (1, 2, 3, 4, 7, 12):
+        scenario.query(pairs_with(count, {count - 1}))
+    scenario.barrier()
+
+    # Queries ended by the next ID
+    scenario.next_query = 5
+    for count, hits in ((3, {0}), (2, set()), (4, {2}), (1, {0}), (5, set()), (3, {2}), (6, {1, 4}), (2, set())):
+        scenario.query(pairs_with(count, hits), last=False)
+    scenario.query(pairs_with(2, set()))
+    scenario.barrier()
+
+    # Long tails behind an early hit
+    scenario.next_query = 5
+    for count in (20, 40):
+        scenario.query(pairs_with(count, {0}))
+        scenario.query(pairs_with(count, {1}), last=False)
+    scenario.query(pairs_with(3, set()))
+    return scenario.finish()
+
+
+# Mixed
+
+MISS_KINDS = ("reject", "reject", "miss", "miss", "miss", "coplanar_miss", "degenerate")
+HIT_KINDS = ("hit", "hit", "coplanar_hit")
+
+
+def random_pose_fill(scenario, first_vertex, first_triangle, vertex_count, triangle_count, number):
+    rng = scenario.rng
+    if rng.random() < 0.3:
+        rotation = AXIS_ROTATIONS[rng.randrange(len(AXIS_ROTATIONS))]
+    else:
+        quaternion = (0, 0, 0, 0)
+        while not any(quaternion):
+            quaternion = tuple(rng.randint(-9, 9) for _ in range(4))
+        rotation = quaternion_rotation(*quaternion)
+    translation = tuple(rng.randint(-8000, 8000) for _ in range(3))
+    scenario.pose(rotation, translation, number)
+    for i in range(vertex_count):
+        # Mix in no-operation and reserved words
+        if i % 7 == 6:
+            opcode = rng.choice((0x0, 0x4, 0x9, 0xF))
+            scenario.fill((opcode << 60) | rng.getrandbits(60))
+        vertex = None
+        if i % 3 == 0:
+            vertex = tie_vertex(rng, rotation, translation, rng.randrange(3), 3000)
+        if vertex is None:
+            vertex = tuple(rng.randint(-3000, 3000) for _ in range(3))
+        scenario.vertex(first_vertex + i, vertex)
+    for i in range(triangle_count):
+        scenario.triangle(first_triangle + i,
+                          tuple(first_vertex + v for v in rng.sample(range(vertex_count), 3)))
+    return list(range(first_triangle, first_triangle + triangle_count))
+
+
+def mixed():
+    scenario = Scenario("mixed", 0x6D697864)
+    rng = scenario.rng
+    triangles = []
+    for number in range(4):
+        triangles += random_pose_fill(scenario, 24 * number, 16 * number, 24, 16, number)
+
+    # Probe every rounding tie through a touching pair
+    probes = 0
+    for index in triangles:
+        robot = scenario.robot(index)
+        if not pair_ok(robot):
+            continue
+        for corner, vertex_index in enumerate(scenario.unit.triangles[index]):
+            if vertex_index in scenario.tie_vertices:
+                row, sign = scenario.tie_vertices[vertex_index]
+                obstacle = probe_obstacle(rng, robot, corner, row, sign)
+                if obstacle is not None:
+                    scenario.query([(index, obstacle)], query=1000 + probes)
+                    probes += 1
+    scenario.barrier()
+
+    def random_query(query=None, last=True):
+        count = rng.randint(1, 40)
+        hit_rate = rng.choice((0.0, 0.0, 0.02, 0.1, 0.3))
+        pairs = []
+        robot_index = rng.choice(triangles)
+        for _ in range(count):
+            if rng.random() < 0.3:
+                robot_index = rng.choice(triangles)
+            kind = rng.choice(HIT_KINDS) if rng.random() < hit_rate else rng.choice(MISS_KINDS)
+            pairs.append((robot_index, scenario.obstacle(robot_index, kind)))
+        return scenario.query(pairs, query, last)
+
+    # Random queries with random IDs
+    used = set()
+
+    def fresh_id():
+        query = rng.randrange(8192)
+        while query in used or query in (5, 6, 7):
+            query = rng.randrange(8192)
+        used.add(query)
+        return query
+
+    for group in range(6):
+        for _ in range(rng.randint(10, 20)):
+            random_query(fresh_id(), last=rng.random() < 0.8)
+        scenario.query([(triangles[0], scenario.obstacle(triangles[0], "miss"))], query=fresh_id())
+
+        # Write new entries without a barrier
+        if group == 2:
+            triangles += random_pose_fill(scenario, 1012, 1016, 12, 8, 9)
+        scenario.barrier()
+        used.clear()
+
+        # Rewrite a whole link after the barrier
+        if group == 3:
+            random_pose_fill(scenario, 0, 0, 24, 16, 0)
+
+    # Reuse IDs 5, 6, 5 across a barrier
+    random_query(5)
+    random_query(6)
+    scenario.barrier()
+    random_query(5)
+    random_query(7, last=False)
+    random_query(6)
+    return scenario.finish()
+
+
+# Rewrite
+
+def telling_obstacle(scenario, robot_index, old_robot, new_hit):
+    # Find an obstacle whose outcome differs between the old and the new triangle
+    new_robot = scenario.robot(robot_index)
+    source, other = (new_robot, old_robot) if new_hit else (old_robot, new_robot)
+    for _ in range(200):
+        obstacle = make_obstacle(scenario.rng, source, "hit")
+        result = pair_test(other, obstacle)
+        if not result.hit:
+            return obstacle
+    raise RuntimeError("no obstacle tells the rewrite apart")
+
+
+def rewrite():
+    scenario = Scenario("rewrite", 0x72777274)
+    rng = scenario.rng
+    links = standard_mesh(scenario, 2)
+    target = links[0].triangles[3]
+    neighbour = links[0].triangles[5]
+    spare_vertices = (500, 501, 502)
+
+    for round_number in range(6):
+        old_robot = scenario.robot(target)
+
+        # Query the robot triangle, then fence
+        scenario.query([(target, scenario.obstacle(target, "miss")), (neighbour, scenario.obstacle(neighbour, "miss")),
+                        (target, scenario.obstacle(target, "miss"))])
+        scenario.query([(target, scenario.obstacle(target, "hit"))])
+        scenario.barrier()
+
+        # Rewrite the index triple or the vertices
+        vertex_indices = scenario.unit.triangles[target]
+        if round_number % 3 == 2:
+            for index in spare_vertices:
+                scenario.vertex(index, tuple(rng.randint(-900, 900) for _ in range(3)))
+            scenario.triangle(target, spare_vertices if vertex_indices != spare_vertices else (2, 0, 1))
+        else:
+            rotation = quaternion_rotation(*QUATERNIONS[round_number % len(QUATERNIONS)])
+            shift = tuple(rng.randint(-3000, 3000) for _ in range(3))
+            scenario.pose(rotation, shift, 0)
+            for index in vertex_indices:
+                scenario.vertex(index, tuple(rng.randint(-1500, 1500) for _ in range(3)))
+        assert scenario.robot(target) != old_robot
+
+        # Rewrite the pose alone, which changes no stored vertex
+        if round_number == 1:
+            scenario.pose(AXIS_ROTATIONS[1], (1, 2, 3), 7)
+
+        # Test the rewritten triangle at once
+        scenario.query([(target, telling_obstacle(scenario, target, old_robot, False))])
+        scenario.query([(target, telling_obstacle(scenario, target, old_robot, True))])
+        scenario.query([(neighbour, scenario.obstacle(neighbour, "miss")),
+                        (target, telling_obstacle(scenario, target, old_robot, False)),
+                        (target, scenario.obstacle(target, "miss"))])
+        scenario.barrier()
+    return scenario.finish()
+
+
+# Extreme
+
+def extreme():
+    scenario = Scenario("extreme", 0x6578746D)
+    rng = scenario.rng
+
+    # Saturate on both sides with a scaled rotation
+    doubled = ((0x7FFF, 0, 0), (0, 0x7FFF, 0), (0, 0, -0x8000))
+    scenario.pose(doubled, (0, 0, 0), 1)
+    local_vertices = [(32767, -32768, 32767), (-32768, 32767, -32768), (20000, 20000, 20000), (30000, -5, 17000),
+                      (16384, -16384, 0), (-16385, 16385, 1), (100, 200, 300), (-300, 50, 16383)]
+    for i, local in enumerate(local_vertices):
+        scenario.vertex(i, local)
+
+    # Hit the limits exactly through the translation
+    identity = AXIS_ROTATIONS[0]
+    scenario.pose(identity, (32767, -32768, 32767), 2)
+    for i, local in enumerate([(0, 0, 0), (1, -1, 1), (-65, 65, -32768), (-20000, 100, -100)]):
+        scenario.vertex(8 + i, local)
+    half = ((0x2000, 0, 0), (0, 0x2000, 0), (0, 0, 0x2000))
+    scenario.pose(half, (-32767, 32767, 0), 3)
+    for i, local in enumerate([(-1, 1, 1), (-3, -3, -1), (32767, -32768, 32767), (-32768, 32767, -32768)]):
+        scenario.vertex(12 + i, local)
+    scenario.pose(identity, (0, 0, 0), 4)
+    for i, local in enumerate([(-32768, -32768, -32768), (32767, -32768, -32768), (-32768, 32767, -32768),
+                               (-32768, -32768, 32767), (32767, 32767, 32767), (0, 0, 0),
+                               (32767, 32767, -32768), (-32768, 32767, 32767)]):
+        scenario.vertex(16 + i, local)
+
+    # Robot triangles, with degenerate ones among them
+    triangles = {
+        0: (16, 17, 18), 1: (17, 18, 19), 2: (20, 22, 23), 3: (16, 20, 21), 4: (0, 1, 2), 5: (3, 4, 5),
+        6: (8, 9, 10), 7: (12, 13, 14), 8: (8, 14, 15), 9: (2, 6, 7),
+        10: (16, 16, 17), 11: (16, 21, 20), 12: (0, 2, 8), 13: (5, 5, 5), 14: (18, 19, 22),
+    }
+    for index, vertex_indices in triangles.items():
+        scenario.triangle(index, vertex_indices)
+
+    # Saturate three distinct vertices onto one point
+    scenario.pose(doubled, (32767, 32767, -32768), 5)
+    for i, local in enumerate([(30000, 30000, 30000), (31000, 29000, 32000), (32767, 20000, 25000)]):
+        scenario.vertex(1021 + i, local)
+    scenario.triangle(1023, (1021, 1022, 1023))
+
+    # Lay a robot triangle along the main diagonal
+    scenario.pose(identity, (0, 0, 0), 6)
+    for i, local in enumerate([(-32768, -32768, -32768), (-1, -1, -1), (32767, 32767, 32767)]):
+        scenario.vertex(510 + i, local)
+    scenario.triangle(512, (510, 511, 512))
+
+    corners = [(x, y, z) for x in (COORD_MIN, COORD_MAX) for y in (COORD_MIN, COORD_MAX) for z in (COORD_MIN, COORD_MAX)]
+
+    def extreme_obstacle():
+        kind = rng.randrange(4)
+        if kind == 0:
+            return rng.sample(corners, 3)
+        if kind == 1:
+            return [tuple(rng.choice((COORD_MIN, COORD_MAX, rng.randint(COORD_MIN, COORD_MAX))) for _ in range(3))
+                    for _ in range(3)]
+        if kind == 2:
+            point = rng.choice(corners)
+            return [point, point, rng.choice(corners)]
+        return [rng.choice(corners), (0, 0, 0), tuple(-c - 1 for c in rng.choice(corners))]
+
+    for _ in range(60):
+        count = rng.randint(1, 8)
+        pairs = []
+        for _ in range(count):
+            robot_index = rng.choice(list(triangles) + [1023, 512])
+            robot = scenario.robot(robot_index)
+            if rng.random() < 0.6 or not pair_ok(robot):
+                obstacle = extreme_obstacle()
+            else:
+                obstacle = make_obstacle(rng, robot, rng.choice(("miss", "hit", "coplanar_hit", "reject")))
+            pairs.append((robot_index, obstacle))
+        scenario.query(pairs)
+    return scenario.finish()
+
+
+def pair_ok(robot):
+    return cross(sub(robot[1], robot[0]), sub(robot[2], robot[0])) != (0, 0, 0) and extent(robot) < 30000
+
+
+# Short
+
+def short():
+    scenario = Scenario("short", 0x73687274)
+    rng = scenario.rng
+    links = standard_mesh(scenario, 4)
+    triangles = [t for link in links for t in link.triangles]
+    kinds = ("reject", "miss", "miss", "hit", "coplanar_hit", "coplanar_miss", "degenerate")
+
+    # Start below the top ID, so the IDs wrap through 8191 and 0
+    scenario.next_query = 8192 - 600
+    for group in range(4):
+        for _ in range(300):
+            pairs = []
+            for _ in range(rng.choice((1, 1, 2))):
+                robot_index = rng.choice(triangles)
+                pairs.append((robot_index, scenario.obstacle(robot_index, rng.choice(kinds))))
+            scenario.query(pairs, last=rng.random() < 0.85)
+        scenario.query([(triangles[0], scenario.obstacle(triangles[0], "miss"))])
+        scenario.barrier()
+    return scenario.finish()
+
+
+# Counter saturation
+
+def saturate():
+    scenario = Scenario("saturate", 0x73617475)
+    links = standard_mesh(scenario, 1)
+    rng = scenario.rng
+    triangles = links[0].triangles
+    pool = {t: [scenario.obstacle(t, "miss") for _ in range(8)] for t in triangles}
+    pairs = []
+    for i in range(SATURATE_PAIRS):
+        robot_index = triangles[(i // 4) % len(triangles)]
+        pairs.append((robot_index, rng.choice(pool[robot_index])))
+    scenario.query(pairs)
+    scenario.query([(triangles[0], scenario.obstacle(triangles[0], "reject"))])
+    return scenario.finish()
+
+
+SCENARIOS = (workload, kill, mixed, rewrite, extreme, short, saturate)
+
+
+def generate():
+    return [build() for build in SCENARIOS]
+
+
+def pair_rows(all_scenarios):
+    rows = []
+    for scenario in all_scenarios:
+        classes = scenario.classes
+        rows.append((scenario.name, classes[CLASS_REJECT], classes[CLASS_FULL], classes[CLASS_COPLANAR],
+                     classes[CLASS_DEGENERATE], scenario.hit_pairs,
+                     "%d / %d" % (scenario.ties["positive"], scenario.ties["negative"]), scenario.saturated))
+    return rows

@@ -1,0 +1,212 @@
+# Vector writer
+
+import argparse
+import sys
+from collections import Counter
+from pathlib import Path
+
+from . import scenarios, tile_cases
+from .formats import KIND_BARRIER, KIND_FILL, KIND_PAIR, command_line, count_line, tile_line, verdict_line
+from .pair_test import CLASS_COPLANAR, CLASS_FULL, CLASS_NAMES, cross, drop_axis, sub
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+COMMAND = "python3 -m model.write_cases"
+
+
+def tile_files(cases):
+    lines = [tile_line(c.robot, c.obstacle, c.result.cls, c.result.full, c.result.hit) for c in cases]
+    return {
+        "tile_pairs.hex": lines,
+        "tile_pairs.count.hex": [count_line(len(lines))],
+    }
+
+
+def scenario_files(scenario):
+    commands = [command_line(kind, data) for kind, data in scenario.commands]
+    verdicts = [verdict_line(word) for word in scenario.verdicts]
+    return {
+        "top_%s.hex" % scenario.name: commands,
+        "top_%s_expect.hex" % scenario.name: verdicts,
+        "top_%s.count.hex" % scenario.name: [count_line(len(commands)), count_line(len(verdicts))],
+    }
+
+
+def table(header, rows):
+    cells = [[str(c) for c in header]] + [[str(c) for c in row] for row in rows]
+    widths = [max(len(row[i]) for row in cells) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+
+    def line(row):
+        return "  ".join(c.ljust(w) if i == 0 else c.rjust(w) for i, (c, w) in enumerate(zip(row, widths))).rstrip()
+
+    return [rule, line(cells[0]), rule] + [line(row) for row in cells[1:]] + [rule]
+
+
+def tile_rows(cases):
+    groups = []
+    for case in cases:
+        if case.group not in groups:
+            groups.append(case.group)
+    rows = []
+    for group in groups + ["all"]:
+        selected = [c.result for c in cases if group in (c.group, "all")]
+        rows.append([group] + [sum(1 for r in selected if r.cls == cls) for cls in CLASS_NAMES] +
+                    [sum(1 for r in selected if r.hit), len(selected)])
+    return rows
+
+
+def branch_rows(cases):
+    full = [c.result for c in cases if c.result.cls == CLASS_FULL]
+    rows = []
+    for branch in range(1, 13):
+        rows.append((branch,
+                     sum(1 for r in full if r.robot_branch == branch and r.hit),
+                     sum(1 for r in full if r.robot_branch == branch and not r.hit),
+                     sum(1 for r in full if r.obstacle_branch == branch and r.hit),
+                     sum(1 for r in full if r.obstacle_branch == branch and not r.hit)))
+    combinations = {(r.robot_branch, r.obstacle_branch, r.hit) for r in full}
+    both = sum(1 for i in range(1, 13) for j in range(1, 13)
+               if (i, j, True) in combinations and (i, j, False) in combinations)
+    return rows, both
+
+
+TIE_NAMES = ("none", "x = y", "x = z", "y = z", "x = y = z")
+
+
+def tie_name(normal):
+    x, y, z = (abs(c) for c in normal)
+    top = max(x, y, z)
+    tied = "".join(name for name, value in zip("xyz", (x, y, z)) if value == top)
+    return {"x": "none", "y": "none", "z": "none", "xy": "x = y", "xz": "x = z", "yz": "y = z"}.get(tied, "x = y = z")
+
+
+def coplanar_rows(cases):
+    counts = Counter()
+    for case in cases:
+        if case.result.cls == CLASS_COPLANAR:
+            normal = cross(sub(case.robot[1], case.robot[0]), sub(case.robot[2], case.robot[0]))
+            counts[("xyz"[drop_axis(normal)], tie_name(normal), case.result.hit)] += 1
+    rows = []
+    for axis, tie in sorted({(a, t) for a, t, _ in counts}, key=lambda k: (k[0], TIE_NAMES.index(k[1]))):
+        rows.append((axis, tie, counts[(axis, tie, True)], counts[(axis, tie, False)]))
+    return rows
+
+
+def scenario_rows(all_scenarios):
+    rows = []
+    for scenario in all_scenarios:
+        kinds = Counter(kind for kind, _ in scenario.commands)
+        hits = sum(1 for word in scenario.verdicts if (word >> 26) & 1)
+        rows.append((scenario.name, len(scenario.commands), kinds[KIND_FILL], scenario.unit.fill_errors,
+                     kinds[KIND_PAIR], kinds[KIND_BARRIER], len(scenario.verdicts), hits))
+    return rows
+
+
+SCENARIO_TEXT = [
+    "The scenarios are:",
+    "",
+    "* workload: a mesh of six links, then 640 queries of exactly 16 pairs (mean 16.0) with unique IDs, no barrier",
+    "  and no fill in the pair stream.",
+    "  Every pair is a full test with no hit, both planes are crossed, and the pairs come in runs of four that",
+    "  share a robot triangle.",
+    "* kill: groups of queries with a hit on the first pair, on a later pair, on several pairs and on the last pair,",
+    "  queries ended by the next ID, and long tails behind an early hit. IDs are reused after each barrier.",
+    "* mixed: random poses with rounding ties, one-pair queries that touch a robot triangle exactly at a",
+    "  vertex rounded on a tie (rounding toward zero turns each into a miss), random queries of 1 to 40 pairs",
+    "  with random IDs, reserved and no-operation fill words, new entries written without a barrier,",
+    "  a link rewritten after one, and the ID sequence 5, 6, barrier, 5.",
+    "* rewrite: a robot triangle queried, a barrier, its vertices or its index triple rewritten, and pairs",
+    "  of it right after whose outcome differs between the old and the new triangle. A neighbouring robot",
+    "  triangle shares one rewritten vertex, and one round rewrites the pose alone before the pairs.",
+    "* extreme: saturating transforms, world coordinates at both limits, and degenerate triangles as robot",
+    "  (repeated index, collinear, three vertices saturated onto one point) and as obstacle.",
+    "* short: 1,200 queries of one or two pairs, some ended by the next ID, with IDs that wrap through 8191 and 0.",
+    "* saturate: one query of %d full tests, so both counts saturate at 8191, then a one-pair query." % scenarios.SATURATE_PAIRS,
+    "",
+    "The mixed and extreme scenarios write vertex and triangle entries up to index 1023.",
+]
+
+
+def readme(cases, all_scenarios):
+    branch_table, both = branch_rows(cases)
+    text = [
+        "Test vectors",
+        "============",
+        "",
+        "Every file in this folder is generated by the Python reference model.",
+        "Run ``%s`` from the repository root to rewrite them." % COMMAND,
+        "The output is deterministic, and ``python3 -m unittest discover -s model/tests``",
+        "fails when a committed file differs from a fresh generation.",
+        "Do not edit the files by hand.",
+        "",
+        "Tile pairs",
+        "----------",
+        "",
+        "``tile_pairs.hex`` holds one pair a line, 76 hex digits.",
+        "Class 0 is a sign rejection, 1 a full general test, 2 a full coplanar test and 3 a degenerate pair.",
+        "Classes 0 and 3 have full = 0.",
+        "",
+    ]
+    text += table(("group", "reject", "full", "coplanar", "degenerate", "hits", "total"), tile_rows(cases))
+    text += ["", "Full general tests by permutation branch (numbers as in the pair test table):", ""]
+    text += table(("branch", "robot hits", "robot misses", "obstacle hits", "obstacle misses"), branch_table)
+    text += [
+        "",
+        "%d of the 144 combinations of robot and obstacle branch occur with a hit and with a miss." % both,
+        "",
+        "Coplanar tests by dropped axis and by the largest normal components that tie",
+        "(z is never dropped on a tie):",
+        "",
+    ]
+    text += table(("dropped", "tie", "hits", "misses"), coplanar_rows(cases))
+    text += [
+        "",
+        "Top scenarios",
+        "-------------",
+        "",
+        "``top_NAME.hex`` holds one command a line, ``top_NAME_expect.hex`` the verdicts in order,",
+        "and ``top_NAME.count.hex`` the number of commands and of verdicts.",
+        "",
+    ]
+    text += SCENARIO_TEXT
+    text += [""]
+    text += table(("scenario", "commands", "fill", "reserved", "pairs", "barriers", "verdicts", "hits"),
+                  scenario_rows(all_scenarios))
+    text += ["", "Pairs by class:", ""]
+    text += table(("scenario", "reject", "full", "coplanar", "degenerate", "hit pairs", "ties + / -", "saturated"),
+                  scenarios.pair_rows(all_scenarios))
+    text += [
+        "",
+        "Ties count vertex words with a row accumulator exactly halfway between two results, by sign.",
+        "Saturated counts coordinates that the transform clamps to the 16-bit range.",
+        "Reserved counts fill words with a reserved opcode, which is the expected FILL_ERRORS value.",
+    ]
+    return text
+
+
+def generate_files():
+    cases = tile_cases.generate()
+    files = tile_files(cases)
+    all_scenarios = scenarios.generate()
+    for scenario in all_scenarios:
+        files.update(scenario_files(scenario))
+    files["README.rst"] = readme(cases, all_scenarios)
+    return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the test vectors")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    args = parser.parse_args(argv)
+
+    # Write every file
+    args.out.mkdir(parents=True, exist_ok=True)
+    files = generate_files()
+    for name in sorted(files):
+        (args.out / name).write_text(files[name])
+        print("wrote %s (%d lines)" % (args.out / name, files[name].count("\n")))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
