@@ -1,0 +1,256 @@
+Design review
+=============
+
+The plan of dugong-np was reviewed against the requirements alone, by working
+concrete cases through it: area and pins against the floorplan, timing budgets
+across the boundaries and corners, the clock and power plans, and the design's
+own hazards. Each row below is a fault that was shown with a failing case. The
+plan was then fixed, and the last column names the test or run that covers
+the fix. Top bench runs are ``workload``, ``kill``, ``resets``, ``regs``,
+``rewrite``, ``mixed``, ``extreme``, ``short`` and ``backpressure``. Tile bench
+runs are ``vectors``, ``throughput``, ``cancel`` and ``reset``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - An engine that tests one pair at a time ends a rejection in about 12
+       cycles and a full test in about 20, so 12 tiles reach 0.64 G full
+       tests/s instead of 0.8 G.
+     - serious
+     - The next slot's sign test overlaps the current pair's tail. The
+       specification gives interval and latency apart.
+     - tile ``throughput``, top ``workload``
+   * - R2
+     - Deciding the interval overlap from explicit endpoints needs s69 x s53
+       products, about 88 passes of a 36 x 18 multiplier per full test, which
+       gives 0.49 G at four multipliers.
+     - serious
+     - Two orientation determinants of vertex differences decide the overlap,
+       so every one of the 48 passes is a single s17 x s17 or s34 x s17
+       product.
+     - tile ``vectors`` (exhaustive small and random extreme coordinates),
+       top ``extreme``
+   * - R3
+     - At 16 cycles the rate is exactly 0.800 G, so a single hit or fill word
+       in the measuring window reads below the target.
+     - serious
+     - The rate is measured in steady state over whole 16-cycle windows with
+       no hit and no fill, and kill latency is measured in a run of its own.
+     - top ``workload`` (``FIGURE full_tests_per_ns``), top ``kill``
+       (``FIGURE kill_latency_cycles``)
+   * - R4
+     - A killed query ended only at its last-pair flag. The broad phase stops
+       sending after a kill, so the flag never came, the tracker filled and
+       ``pair_ready`` stayed low.
+     - serious
+     - A query also ends at the first pair of another ID, and consecutive
+       queries carry different IDs.
+     - top ``kill``, ``make model``
+   * - R5
+     - A verdict that named the first hitting pair to finish differed between
+       runs from different start states when two pairs of a query hit.
+     - moderate
+     - A verdict holds the query ID, the hit bit, the pair count and the
+       full-test count, with both counts 0 on a hit.
+     - top ``mixed`` and ``kill`` (bit-exact against the model, random starts)
+   * - R6
+     - Four queries in flight with about 28 cycles from pin to result sustain
+       0.57 pairs a cycle at four pairs a query.
+     - moderate
+     - Only queries with pairs still to test hold an entry, and the
+       specification states the minimum average query length for 0.8 G. Row
+       E1 later made an entry wait for its outstanding results.
+     - top ``workload`` at that length, top ``short`` (rate recorded)
+   * - R7
+     - With a slot count instead of a mask, a cancel freed slots out of order
+       and a new pair was loaded over a slot still in test. Pairs of a killed
+       query that had just left the queue were still tested.
+     - serious
+     - A free-slot mask per tile, slot numbers on issue and result, and a
+       killed flag per entry that drops the query's queued pairs and frees
+       its loaded slots.
+     - top ``kill`` (hit while the tile holds pairs of the killed query and of
+       another), ``make model``
+   * - R8
+     - A register crossing built on toggles replayed the last write after a
+       core reset that followed an odd number of accesses, lost a write
+       acknowledged during a core reset, and started a phantom access after a
+       ``reg_clk`` reset.
+     - serious
+     - Request and acknowledge cross as levels that return to zero, each reset
+       idles only its own half, and a request that reaches a core in reset
+       completes after it.
+     - top ``resets`` (each reset alone in each phase, minimum length, random
+       start, access in the first cycle after release), top ``regs``
+   * - R9
+     - The robot-triangle cache was flushed when a fill word arrived, but the
+       lane wrote about five cycles later, so a pair fetched in between put the
+       old vertex back into the cache for good.
+     - serious
+     - Fetch holds while a lane write is in flight, a write invalidates the
+       entries it touches when it reaches the SRAM, and an earlier read never
+       allocates.
+     - top ``rewrite`` (pose rewrite among pairs of the same robot triangle)
+   * - R10
+     - A clock gate closed at the first reset edge, so gated flops with a
+       synchronous reset stayed unknown, and the gate's test enable was left
+       open, which broke the chains in shift mode.
+     - moderate
+     - The gate's enable includes the synchronized reset, its test enable is
+       ``scan_en``, and the flops that drive an enable run on the ungated
+       clock.
+     - four-state reset simulation, scan shift simulation, tile ``reset``
+   * - R11
+     - A 350 x 216 um outline left 31.6 um for a west column whose SRAM
+       stacks need 31 um with halos, with no room for the pin channel or the
+       hold buffers at the SRAM pins.
+     - serious
+     - The SRAMs move into the spine between the tile rows with a logic lane
+       on their pin side, the tiles abut, and the outline is derived from the
+       drawn floorplan. Row E2 later kept the SRAMs upright.
+     - floorplan check, placed top run with hold repair
+   * - R12
+     - Spine and column together left about 14,900 um2 for about 2,400 um2 of
+       top cells, 16% against the 53% target.
+     - serious
+     - No plain channels, top logic only in the spine, north and south wires
+       over the tiles on M7, and a spine height set by its SRAMs and wires.
+     - floorplan check (placed top utilization)
+   * - R13
+     - The SRAMs draw about 3.5 W/mm2 locally, so the top's static drop read
+       2.5 to 3% against a 1.5% share, while the tile's 1.0% share was far more
+       than a block of its size needs.
+     - moderate
+     - The 2.5% is shared as 0.5% in the tile and 2.0% at the top, bumps are
+       modelled as points under each pad, and straps reach the SRAM power
+       pins.
+     - signoff runs (IR drop at each level)
+
+Later cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - An entry freed at the first hit while results of its query were still
+       outstanding was taken by the next query, and a late result with the
+       same tag was counted for that query.
+     - serious
+     - An entry is kept until its query has ended at intake, its queued pairs
+       are dropped or issued, every issued slot has returned, its verdict is
+       decided and it is the oldest.
+     - ``make model``, top ``kill``
+   * - E2
+     - The SRAMs were turned R90, which a FinFET process does not allow.
+     - serious
+     - SRAMs are placed R0, R180, MX or MY only, and the floorplan is redrawn
+       with upright SRAMs.
+     - floorplan check (macro orientation)
+   * - E3
+     - A fill word rewrote a vertex while a pair that uses it was still on
+       its way, so the pair was tested with a vertex of a later pose.
+     - moderate
+     - A source rule: no vertex or index entry is rewritten until the verdicts
+       of every query that uses it have been accepted. If it is broken, each
+       vertex read may return either value.
+     - top ``rewrite``
+   * - E4
+     - A query ID reused while an earlier query with that ID was live made its
+       kill and its verdict ambiguous.
+     - moderate
+     - A source rule: an ID is reused only after the earlier query's verdict
+       has been accepted, and a hit verdict leaves only after its kill.
+     - top ``kill`` and ``mixed``, ``make model``
+   * - E5
+     - A cancel returns up to four canceled results on one tile. A hit
+       decided behind them waited up to four cycles for the result port, so
+       its kill left up to six cycles after the hit.
+     - serious
+     - A decided hit takes the result port ahead of misses and canceled
+       results, the hit cycle is the cycle in which the tile's result port
+       shows it, and an assertion at each tile's capture checks every hit.
+     - tile ``cancel``, top ``kill``, ``make model``
+
+Interface review
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - I1
+     - Query A is the last of a batch. Its first pair hits, the broad phase
+       stops sending its pairs before the flagged one, and waits for A's
+       verdict before it sends the next batch. A has not ended at intake, so
+       its entry never retires and neither side moves. A testbench barrier
+       after such a query hangs in the same way.
+     - moderate
+     - A source rule in the interface document: every query is ended, by its
+       flagged pair or by the next query's first pair, before you wait for its
+       verdict. Retiring the entry at the kill would need a separate drop
+       state at intake and was not taken.
+     - ``make model`` (progress under that rule), top ``kill``
+   * - I2
+     - Queries in entries 0 and 1 show their first hits on two tiles in one
+       cycle. Both need a cancel, but a tile's cancel port carries one tag a
+       cycle.
+     - moderate
+     - Each cancel leaves with its kill from the kill queue, one a cycle. The
+       killed flags are set at once, so no further slot of either query is
+       issued.
+     - ``make model``, top ``kill``
+   * - I3
+     - Query A's only issued pair hits, A retires as soon as its verdict is
+       decided, query C takes A's tag and issues on another tile before A's
+       cancel reaches that tile. C's pair is canceled and C gets a wrong
+       verdict.
+     - serious
+     - An entry retires at the earliest in the cycle in which its kill and
+       cancel are on their ports. The RTL's latency from a first pair to its
+       issue adds margin, but the rule does not rely on it.
+     - ``make model`` (message model trace), top ``kill``
+   * - I4
+     - A core reset asserted just after the core performed a register read,
+       before the ``reg_clk`` side saw the acknowledge: the core reset clears
+       the acknowledge, the ``reg_clk`` side sees the short pulse two cycles
+       later and captures the read data, which a reset of the core's read
+       register has turned to 0. A write in the same window is either
+       performed again after the reset or cleared by it, and the plan gave
+       neither outcome.
+     - moderate
+     - The core's read register has no reset, the ``reg_clk`` side captures
+       the read data when it first sees the acknowledge, and the interface
+       document lists both outcomes of that window.
+     - top ``resets`` (core reset in each phase of a transfer)
+   * - I5
+     - ``rst_n`` falls. The synchronizer needs two clock edges and the port
+       registers a third, so ``pair_ready`` and ``fill_ready`` can stay high
+       for three edges, and a pair taken then is lost with the reset. A bench
+       that expects the ports idle from the edge of ``rst_n`` fails.
+     - minor
+     - The interface document gives the ports' idle time relative to the
+       reset edges and says that transfers in the first three edges may be
+       lost.
+     - top ``resets``
