@@ -207,11 +207,14 @@ Interface review
        its entry never retires and neither side moves. A testbench barrier
        after such a query hangs in the same way.
      - moderate
-     - A source rule in the interface document: every query is ended, by its
-       flagged pair or by the next query's first pair, before you wait for its
-       verdict. Retiring the entry at the kill would need a separate drop
-       state at intake and was not taken.
-     - ``make model`` (progress under that rule), top ``kill``
+     - A hit verdict enters the verdict queue, in arrival order, as soon as
+       its kill and cancel are on their ports, without waiting for the query's
+       end or its canceled results. The entry keeps its killed flag and tag
+       until the query has ended, its pairs are dropped and every issued slot
+       has returned. Only a query that has not been killed must be ended
+       before you wait for its verdict.
+     - ``make model`` (broad phase that waits for its verdicts after a
+       kill). No top bench run has a source that waits yet.
    * - I2
      - Queries in entries 0 and 1 show their first hits on two tiles in one
        cycle. Both need a cancel, but a tile's cancel port carries one tag a

@@ -270,15 +270,21 @@ order in which the queries' first pairs were taken.
 A query collides as soon as one of its pairs collides. The unit then sends one
 kill for the query, cancels its tests in the tiles and drops its pairs that
 are still queued. Pairs of the query that you send after that are taken and
-dropped until the query ends. The hit verdict leaves only after its kill has
-left the kill port. Later hits of the same query have no effect.
+dropped until the query ends. Later hits of the same query have no effect.
+
+Verdicts enter the verdict queue in arrival order. A hit verdict enters at the
+earliest in the cycle in which its kill is on the kill port, so it always
+leaves after its kill, and it waits neither for the query to end nor for its
+canceled tests. A miss verdict waits until the query has ended and each of its
+pairs has returned its result.
 
 The unit holds at most four queries at a time, from the first pair's transfer
-until the verdict enters the verdict queue. While four are held, the first
-pair of a new query waits at the port with ``pair_ready`` low. A held query is
-released only when it has ended at intake, each of its pairs has been dropped
-or has returned its result, its verdict is decided, its kill (for a hit) is on
-the kill port, and every older query has been released.
+until the query is released. While four are held, the first pair of a new
+query waits at the port with ``pair_ready`` low. A query is released when its
+verdict has entered the verdict queue, it has ended, each of its pairs has
+been dropped or has returned its result, and every older query has been
+released. A killed query whose verdict you have taken is therefore held until
+your next query's first pair ends it.
 
 Source rules
 ~~~~~~~~~~~~
@@ -290,10 +296,9 @@ You must keep these rules. The unit does not detect a breach.
    query with that ID.
 #. You do not rewrite a vertex or index entry by fill until you have taken the
    verdicts of every query whose pairs use it.
-#. You end every query, with its flagged pair or with the next query's first
-   pair, before you wait for its verdict. After a kill you may stop sending
-   the query's pairs, but its verdict then waits for your next query's first
-   pair.
+#. You end every query that has not been killed, with its flagged pair or
+   with the next query's first pair, before you wait for its verdict. After a
+   kill you may stop sending the query's pairs and wait for its verdict.
 #. You take a kill in every cycle in which ``kill_valid`` is high.
 
 Kill timing
@@ -513,11 +518,13 @@ Fill and pairs side by side
 A register write meeting traffic
    A register access is performed in one ``clk`` cycle that you cannot choose.
    A counter read returns the count at that cycle, and events in the few
-   cycles around it may or may not be included. A clear in ``CONTROL``
-   wins over an event counted in the same cycle, and an event in the cycle
-   before may also be dropped, so to expect exact counts you clear while the
-   counted ports are quiet. ``SCRATCH`` and ``STATUS`` have no interaction with
-   traffic.
+   cycles around it may or may not be included. A clear in ``CONTROL`` clears
+   every event up to and including the cycle of the access, and every later
+   event is counted. The cycle of an event is the cycle of its transfer at
+   the port, the cycle in which ``kill_valid`` is high, or the cycle in which
+   the result is on the tile's result port. Because you cannot choose the
+   access cycle, clear while the counted ports are quiet if you expect exact
+   counts. ``SCRATCH`` and ``STATUS`` have no interaction with traffic.
 
 Two hits of one query in one cycle
    One kill and one hit verdict, and the second hit has no effect.
@@ -539,8 +546,9 @@ A cancel meeting a result
 
 Verdicts held back
    While ``verdict_ready`` is low, verdicts wait in the verdict queue. When the
-   queue is full no query is released, and once four queries are held
-   ``pair_ready`` falls for the next query's first pair. Kills still leave.
+   queue is full no further verdict enters it and no query is released, and
+   once four queries are held ``pair_ready`` falls for the next query's first
+   pair. Kills still leave.
 
 Latency
 -------

@@ -20,10 +20,12 @@ type
     last: boolean;
   end;
 
-  -- pair after intake, with its query's ID as a ghost
+  -- pair after intake, with its query's ID as a ghost, stale once that
+  -- query's verdict has been taken
   work_t: record
     tag: entry_t;
     id: id_t;
+    stale: boolean;
   end;
 
   verdict_t: record
@@ -48,6 +50,7 @@ type
     ended: boolean;
     killed: boolean;
     kill_sent: boolean;
+    reported: boolean;
     pairs: count_t;
     fulls: count_t;
     queued: 0..MAX_PAIRS;
@@ -65,6 +68,7 @@ type
     kind: tile_kind_t;
     tag: entry_t;
     id: id_t;
+    stale: boolean;
     hit: boolean;
     full: boolean;
     canceled: boolean;
@@ -74,6 +78,7 @@ var
   -- broad phase and planner
   source_open: boolean;
   source_stopped: boolean;
+  source_waiting: boolean;
   source_id: id_t;
   source_sent: count_t;
   queries: array [id_t] of query_t;
@@ -130,6 +135,35 @@ begin
   return count;
 end;
 
+-- age position of the oldest entry whose verdict is not yet reported
+function report_position(): 0..ENTRIES;
+var
+  position: 0..ENTRIES;
+begin
+  position := age_count;
+  for i: 0..ENTRIES-1 do
+    if i < age_count & position = age_count then
+      if !entries[age[i]].reported then
+        position := i;
+      end;
+    end;
+  end;
+  return position;
+end;
+
+-- a pair of this query is still queued or in a tile
+function in_flight(id: id_t): boolean;
+begin
+  if queue_full then
+    if queue.id = id & !queue.stale then
+      return true;
+    end;
+  end;
+  return exists t: tile_t do exists s: slot_t do
+    tiles[t][s].kind != T_IDLE & tiles[t][s].id = id & !tiles[t][s].stale
+  endexists endexists;
+end;
+
 procedure clear_entry(e: entry_t);
 begin
   undefine entries[e];
@@ -165,6 +199,7 @@ startstate "reset"
 begin
   source_open := false;
   undefine source_stopped;
+  source_waiting := false;
   undefine source_id;
   source_sent := 0;
   for i: id_t do
@@ -214,6 +249,7 @@ ruleset id: id_t; last: boolean do
     !queries[id].live
     & (isundefined(source_id) | source_id != id)
     & !pair_full
+    & !source_waiting
   ==>
   begin
     queries[id].live := true;
@@ -242,6 +278,17 @@ ruleset last: boolean do
   end;
 end;
 
+-- Between batches the broad phase may wait for every verdict before it sends
+-- anything else, also after a kill that left its query without a flag.
+rule "source waits for its verdicts"
+  !source_waiting
+  & pending_count > 0
+  & (!source_open | source_stopped)
+==>
+begin
+  source_waiting := true;
+end;
+
 rule "planner takes a verdict"
   verdict_full
 ==>
@@ -254,15 +301,33 @@ begin
 
   assert pending_count > 0 "verdict with no query outstanding";
   assert pending[0] = v.id "verdict out of arrival order";
-  assert !(source_open & source_id = v.id) "verdict before the query ended";
   if queries[v.id].hit then
     assert v.hit "miss verdict for a query with a hitting pair";
     assert v.pairs = 0 & v.fulls = 0 "hit verdict with nonzero counts";
     assert queries[v.id].killed "hit verdict ahead of its kill";
   else
     assert !v.hit "hit verdict for a query with no hitting pair";
+    assert !(source_open & source_id = v.id) "miss verdict before the query ended";
+    assert !in_flight(v.id) "miss verdict with a pair still in flight";
     assert v.pairs = queries[v.id].pairs "wrong pair count";
     assert v.fulls = queries[v.id].fulls "wrong full-test count";
+  end;
+
+  -- Pairs of a killed query can outlive its verdict, and the ID can then be
+  -- reused, so mark them as no longer the query's.
+  if queue_full then
+    if queue.id = v.id then
+      queue.stale := true;
+    end;
+  end;
+  for t: tile_t do
+    for s: slot_t do
+      if tiles[t][s].kind != T_IDLE then
+        if tiles[t][s].id = v.id then
+          tiles[t][s].stale := true;
+        end;
+      end;
+    end;
   end;
 
   undefine queries[v.id];
@@ -274,6 +339,9 @@ begin
   end;
   undefine pending[pending_count-1];
   pending_count := pending_count - 1;
+  if pending_count = 0 then
+    source_waiting := false;
+  end;
 end;
 
 -- Intake
@@ -291,7 +359,7 @@ begin
   -- start a query
   if !(intake_open & pair.id = intake_id) then
     for other: entry_t do
-      if entries[other].used then
+      if entries[other].used & !entries[other].reported then
         assert entries[other].id != pair.id "ID reused while its query is live";
       end;
     end;
@@ -310,6 +378,7 @@ begin
     entries[e].ended := false;
     entries[e].killed := false;
     entries[e].kill_sent := false;
+    entries[e].reported := false;
     entries[e].pairs := 0;
     entries[e].fulls := 0;
     entries[e].queued := 0;
@@ -328,6 +397,7 @@ begin
     entries[e].queued := entries[e].queued + 1;
     queue.tag := e;
     queue.id := pair.id;
+    queue.stale := false;
     queue_full := true;
   end;
 
@@ -364,6 +434,7 @@ ruleset t: tile_t; s: slot_t do
     undefine tiles[t][s];
     tiles[t][s].kind := T_LOADED;
     tiles[t][s].id := queue.id;
+    tiles[t][s].stale := queue.stale;
     dispatch[t][s].kind := D_LOADED;
     dispatch[t][s].tag := queue.tag;
     undefine queue;
@@ -420,11 +491,13 @@ ruleset t: tile_t; outcome: outcome_t do
     tiles[t][s].hit := outcome = HIT;
     tiles[t][s].full := outcome != REJECT;
     tiles[t][s].canceled := false;
-    if outcome != REJECT then
-      queries[id].fulls := increment(queries[id].fulls);
-    end;
-    if outcome = HIT then
-      queries[id].hit := true;
+    if !tiles[t][s].stale then
+      if outcome != REJECT then
+        queries[id].fulls := increment(queries[id].fulls);
+      end;
+      if outcome = HIT then
+        queries[id].hit := true;
+      end;
     end;
 
     for i: 0..SLOTS-2 do
@@ -554,19 +627,22 @@ begin
   entries[e].kill_sent := true;
 end;
 
-rule "tracker retires the oldest entry"
-  age_count > 0
+-- A hit verdict goes once its kill has left, whether or not its query has
+-- ended or its canceled results have returned. A miss waits for all of it.
+rule "tracker reports the oldest verdict"
+  report_position() < age_count
   & !verdict_full
-  & entries[age[0]].ended
-  & entries[age[0]].queued = 0
-  & entries[age[0]].issued = 0
-  & (!entries[age[0]].killed | entries[age[0]].kill_sent)
-  & !exists t: tile_t do cancel_pending[t][age[0]] endexists
+  & (entries[age[report_position()]].killed
+     -> entries[age[report_position()]].kill_sent)
+  & (!entries[age[report_position()]].killed
+     -> (entries[age[report_position()]].ended
+         & entries[age[report_position()]].queued = 0
+         & entries[age[report_position()]].issued = 0))
 ==>
 var
   e: entry_t;
 begin
-  e := age[0];
+  e := age[report_position()];
   verdict.id := entries[e].id;
   verdict.hit := entries[e].killed;
   if entries[e].killed then
@@ -577,7 +653,22 @@ begin
     verdict.fulls := entries[e].fulls;
   end;
   verdict_full := true;
+  entries[e].reported := true;
+end;
 
+-- The tag stays taken until no result or cancel can still name it.
+rule "tracker frees the oldest entry"
+  age_count > 0
+  & entries[age[0]].reported
+  & entries[age[0]].ended
+  & entries[age[0]].queued = 0
+  & entries[age[0]].issued = 0
+  & !exists t: tile_t do cancel_pending[t][age[0]] endexists
+==>
+var
+  e: entry_t;
+begin
+  e := age[0];
   clear_entry(e);
   for i: 0..ENTRIES-2 do
     if i + 1 < age_count then
@@ -600,8 +691,8 @@ invariant "a dispatcher slot in use belongs to a live entry"
 
 invariant "a killed entry had a hitting pair"
   forall e: entry_t do
-    (entries[e].used & entries[e].killed) -> queries[entries[e].id].hit
+    (entries[e].used & entries[e].killed & !entries[e].reported) -> queries[entries[e].id].hit
   endforall;
 
-liveness "every query gets its verdict"
-  pending_count = 0;
+liveness "every query gets its verdict and every entry is freed"
+  pending_count = 0 & age_count = 0;

@@ -60,6 +60,7 @@ type
     ended: boolean;
     killed: boolean;
     kill_sent: boolean;
+    reported: boolean;
     fulls: count_t;
     queued: 0..QUEUE_DEPTH;
     issued: 0..MAX_PAIRS;
@@ -94,6 +95,7 @@ var
   last_id: id_t;
   sent: count_t;
   stopped: boolean;
+  waiting: boolean;
 
   -- intake and pair queue
   intake_open: boolean;
@@ -139,11 +141,17 @@ begin
 end;
 
 -- A new query needs an ID that is neither live nor the previous query's.
+-- This model also waits until no entry holds the ID any more.
+function id_usable(i: id_t): boolean;
+begin
+  return !queries[i].live
+         & (isundefined(last_id) | last_id != i)
+         & !exists x: entry_t do entries[x].used & entries[x].id = i endexists;
+end;
+
 function next_id_exists(): boolean;
 begin
-  return exists i: id_t do
-    !queries[i].live & (isundefined(last_id) | last_id != i)
-  endexists;
+  return exists i: id_t do id_usable(i) endexists;
 end;
 
 -- Tile 0 has two slots and tile 1 one, the smallest set in which a tile
@@ -193,6 +201,7 @@ begin
   undefine last_id;
   sent := 0;
   undefine stopped;
+  waiting := false;
 
   intake_open := false;
   undefine intake_entry;
@@ -243,7 +252,7 @@ rule "clock"
      | ((offer = NEXT_PAIR | offer = NEXT_LAST)
         & intake_open & !stopped & sent < MAX_PAIRS & queue_count < QUEUE_DEPTH)
      | ((offer = FIRST_PAIR | offer = FIRST_LAST)
-        & next_id_exists() & free_entry_exists() & queue_count < QUEUE_DEPTH))
+        & !waiting & next_id_exists() & free_entry_exists() & queue_count < QUEUE_DEPTH))
   & (target = TILES
      | (queue_count > 0 & entries[queue[0]].killed & target = 0)
      | (queue_count > 0 & !entries[queue[0]].killed & slot_free(target)))
@@ -273,6 +282,8 @@ var
   queue_delta: array [entry_t] of -1..1;
   issued_delta: array [entry_t] of -TILES..1;
   full_results: array [entry_t] of 0..TILES;
+  report: boolean;
+  report_entry: entry_t;
   retire: boolean;
   kept: 0..SLOTS;
   kept_order: array [0..SLOTS-1] of slot_t;
@@ -323,6 +334,9 @@ begin
     end;
     undefine pending[pending_count-1];
     pending_count := pending_count - 1;
+    if pending_count = 0 then
+      waiting := false;
+    end;
     undefine verdict_out;
     verdict_out.valid := false;
     undefine id;
@@ -364,9 +378,12 @@ begin
       slots[t][head].hit := decision = HIT;
       slots[t][head].full := true;
       slots[t][head].canceled := false;
-      queries[id].fulls := increment(queries[id].fulls);
-      if decision = HIT then
-        queries[id].hit := true;
+      -- a pair of a killed query can be decided after its verdict was taken
+      if queries[id].live then
+        queries[id].fulls := increment(queries[id].fulls);
+        if decision = HIT then
+          queries[id].hit := true;
+        end;
       end;
       undefine id;
       undefine head;
@@ -560,15 +577,44 @@ begin
     undefine e;
   end;
 
-  -- Retire the oldest entry, as it was at the start of the cycle
+  -- Report the oldest unreported verdict, from the table at the start of the cycle
+
+  report := false;
+  undefine report_entry;
+  if !verdict_out.valid then
+    found := false;
+    for i: 0..ENTRIES-1 do
+      if !found & i < was_age_count then
+        if !was_entries[was_age[i]].reported then
+          e := was_age[i];
+          found := true;
+        end;
+      end;
+    end;
+    if found then
+      if was_entries[e].killed then
+        report := was_entries[e].kill_sent;
+      else
+        report := was_entries[e].ended
+                  & was_entries[e].queued = 0
+                  & was_entries[e].issued = 0;
+      end;
+      if report then
+        report_entry := e;
+      end;
+    end;
+    undefine e;
+  end;
+
+  -- Free the oldest entry once its verdict is reported and its query is over
 
   retire := false;
-  if was_age_count > 0 & !verdict_out.valid then
+  if was_age_count > 0 then
     e := was_age[0];
     retire := was_entries[e].ended
               & was_entries[e].queued = 0
               & was_entries[e].issued = 0
-              & (!was_entries[e].killed | was_entries[e].kill_sent);
+              & (was_entries[e].reported | (report & report_entry = e));
     undefine e;
   end;
 
@@ -591,8 +637,8 @@ begin
     end;
   end;
 
-  if retire then
-    e := was_age[0];
+  if report then
+    e := report_entry;
     verdict_out.valid := true;
     verdict_out.id := entries[e].id;
     verdict_out.hit := entries[e].killed;
@@ -601,6 +647,12 @@ begin
     else
       verdict_out.fulls := entries[e].fulls;
     end;
+    entries[e].reported := true;
+    undefine e;
+  end;
+
+  if retire then
+    e := was_age[0];
     clear_entry(entries[e]);
     for i: 0..ENTRIES-2 do
       if i + 1 < age_count then
@@ -617,7 +669,7 @@ begin
   if offer = FIRST_PAIR | offer = FIRST_LAST then
     found := false;
     for i: id_t do
-      if !found & !queries[i].live & (isundefined(last_id) | last_id != i) then
+      if !found & id_usable(i) then
         id := i;
         found := true;
       end;
@@ -652,6 +704,7 @@ begin
     entries[e].ended := false;
     entries[e].killed := false;
     entries[e].kill_sent := false;
+    entries[e].reported := false;
     entries[e].fulls := 0;
     entries[e].queued := 0;
     entries[e].issued := 0;
@@ -704,6 +757,18 @@ begin
 end;
 end;
 
+-- After a kill that leaves its query without a flag, the broad phase may wait
+-- for every verdict before it sends another pair. This is a choice of the
+-- source, not a clock cycle.
+rule "broad phase waits for its verdicts"
+  !waiting
+  & pending_count > 0
+  & intake_open & stopped
+==>
+begin
+  waiting := true;
+end;
+
 -- Properties
 
 invariant "a running kill timer stays within the bound"
@@ -721,5 +786,5 @@ invariant "an issued slot belongs to a live entry"
     slots[t][x].kind != S_IDLE -> entries[slots[t][x].tag].used
   endforall endforall;
 
-liveness "every query gets its verdict"
-  pending_count = 0;
+liveness "every query gets its verdict and every entry is freed"
+  pending_count = 0 & age_count = 0;

@@ -38,17 +38,19 @@ module dn_query_tracker (
 
     localparam logic [12:0] COUNT_MAX = 13'h1FFF;
 
-    // Entries, allocated and retired in arrival order
+    // Entries, allocated and freed in arrival order
     logic [3:0]  in_use_q;
     logic [3:0]  ended_q;
     logic [3:0]  killed_q;
     logic [3:0]  kill_wait_q;
+    logic [3:0]  reported_q;
     logic [12:0] query_q [4];
     logic [12:0] pairs_q [4];
     logic [12:0] full_q [4];
     logic [6:0]  pending_q [4];
     logic [1:0]  oldest_q;
     logic [1:0]  next_q;
+    logic [1:0]  verdict_tag_q;
 
     // The query now arriving at intake
     logic        push_q;
@@ -80,6 +82,9 @@ module dn_query_tracker (
     logic        kill_send;
     logic [1:0]  kill_pick;
 
+    logic [3:0]  over;
+    logic        hit_ready;
+    logic        miss_ready;
     logic        retire;
 
     function automatic logic [2:0] count_ones(input logic [3:0] bits);
@@ -128,19 +133,27 @@ module dn_query_tracker (
         push_tag_q <= push_tag;
     end
 
-    // Retire the oldest entry once its query is over
-    assign retire = in_use_q[oldest_q] & ended_q[oldest_q] & (pending_q[oldest_q] == 7'd0)
-                  & ~(push_q & (push_tag_q == oldest_q)) & ~kill_wait_q[oldest_q] & verdict_room;
+    // Report the oldest unreported verdict
+    // A hit goes as soon as its kill is on the port, without waiting for the
+    // query's end at intake, so a source that waits for it cannot deadlock.
+    assign hit_ready    = killed_q[verdict_tag_q] & ~kill_wait_q[verdict_tag_q];
+    assign miss_ready   = ~killed_q[verdict_tag_q] & over[verdict_tag_q];
+    assign verdict_push = in_use_q[verdict_tag_q] & ~reported_q[verdict_tag_q] & (hit_ready | miss_ready) & verdict_room;
+    assign verdict_data = killed_q[verdict_tag_q] ? {query_q[verdict_tag_q], 1'b1, 26'd0}
+                                                  : {query_q[verdict_tag_q], 1'b0, pairs_q[verdict_tag_q], full_q[verdict_tag_q]};
 
-    assign verdict_push = retire;
-    assign verdict_data = killed_q[oldest_q] ? {query_q[oldest_q], 1'b1, 26'd0}
-                                             : {query_q[oldest_q], 1'b0, pairs_q[oldest_q], full_q[oldest_q]};
+    // Free the oldest entry once its verdict is reported and its query is over
+    // The tag stays taken while canceled results can still name it.
+    assign retire = in_use_q[oldest_q] & over[oldest_q]
+                  & (reported_q[oldest_q] | (verdict_push & (verdict_tag_q == oldest_q)));
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            oldest_q <= 2'd0;
+            oldest_q      <= 2'd0;
+            verdict_tag_q <= 2'd0;
         end else begin
-            oldest_q <= oldest_q + 2'(retire);
+            oldest_q      <= oldest_q + 2'(retire);
+            verdict_tag_q <= verdict_tag_q + 2'(verdict_push);
         end
     end
 
@@ -150,6 +163,7 @@ module dn_query_tracker (
         logic        added;
         logic        closed;
         logic        retired;
+        logic        reported;
         logic        sent;
         logic [3:0]  returned;
         logic [3:0]  passed;
@@ -160,6 +174,7 @@ module dn_query_tracker (
         assign added     = head_pop & continuing & (current_q == 2'(e));
         assign closed    = (allocate & open_q & (current_q == 2'(e))) | (added & head_last);
         assign retired   = retire & (oldest_q == 2'(e));
+        assign reported  = verdict_push & (verdict_tag_q == 2'(e));
         assign sent      = kill_send & (kill_pick == 2'(e));
 
         assign first_hit[e] = (entry_hit[e] | entry_hit[4+e] | entry_hit[8+e]) & ~killed_q[e];
@@ -172,24 +187,30 @@ module dn_query_tracker (
                         + 7'(suppress & (suppress_tag == 2'(e)));
         assign full_sum = {1'b0, full_q[e]} + {10'd0, passed};
 
+        // Query ended at intake, with no pair queued or in test
+        assign over[e] = ended_q[e] & (pending_q[e] == 7'd0) & ~(push_q & (push_tag_q == 2'(e)));
+
         always_ff @(posedge clk) begin
             if (rst) begin
                 in_use_q[e]    <= 1'b0;
                 ended_q[e]     <= 1'b0;
                 killed_q[e]    <= 1'b0;
                 kill_wait_q[e] <= 1'b0;
+                reported_q[e]  <= 1'b0;
                 pending_q[e]   <= 7'd0;
             end else if (allocated) begin
                 in_use_q[e]    <= 1'b1;
                 ended_q[e]     <= head_last;
                 killed_q[e]    <= 1'b0;
                 kill_wait_q[e] <= 1'b0;
+                reported_q[e]  <= 1'b0;
                 pending_q[e]   <= 7'd0;
             end else begin
                 in_use_q[e]    <= in_use_q[e] & ~retired;
                 ended_q[e]     <= ended_q[e] | closed;
                 killed_q[e]    <= killed_q[e] | first_hit[e];
                 kill_wait_q[e] <= (kill_wait_q[e] | first_hit[e]) & ~sent;
+                reported_q[e]  <= reported_q[e] | reported;
                 pending_q[e]   <= pending_q[e] + 7'(push_q & (push_tag_q == 2'(e))) - removed;
             end
         end

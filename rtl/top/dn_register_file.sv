@@ -45,6 +45,9 @@ module dn_register_file (
 
     localparam int COUNTERS = 8;
 
+    // Counters whose event arrives one cycle after its port
+    localparam logic [COUNTERS-1:0] REGISTERED_EVENT = 8'b1111_0111;
+
     logic        request_seen;
     logic        access;
     logic        ack_q;
@@ -108,7 +111,10 @@ module dn_register_file (
     end
 
     // Register the events, then count them
-    // A clear drops the events of its own cycle and of the one before.
+    // The clear takes effect a cycle after its access. An event that arrives
+    // in that cycle was at its port in the access cycle and is dropped, except
+    // a kill, which is taken from the kill port itself and so belongs to the
+    // cycle after the access.
     assign event_now[0] = {3'd0, pair_accepted};
     assign event_now[1] = full_results;
     assign event_now[2] = reject_results;
@@ -120,11 +126,17 @@ module dn_register_file (
 
     for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
         always_ff @(posedge clk) begin
-            if (rst | clear_q) begin
+            if (rst | (clear_q & REGISTERED_EVENT[c])) begin
                 event_q[c] <= 4'd0;
-                count_q[c] <= 32'd0;
             end else begin
                 event_q[c] <= event_now[c];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (rst | clear_q) begin
+                count_q[c] <= 32'd0;
+            end else begin
                 count_q[c] <= count_q[c] + {28'd0, event_q[c]};
             end
         end

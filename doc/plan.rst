@@ -1,0 +1,306 @@
+dugong-np specification
+=======================
+
+dugong-np is the narrow-phase collision unit of a robot motion-planning
+accelerator. It sits between the broad-phase block, which sends it candidate
+pairs of triangles grouped into queries, and the planner, which takes one
+verdict for each query. A query is one candidate arm pose checked against the
+obstacle mesh, and it collides if any of its pairs collides.
+
+The unit is built in ASAP7 at 1.0667 GHz (period 937.5 ps) as two levels. The
+test tile ``np_tile`` is hardened once and placed 12 times. The control top
+``dugong_np`` holds the eight SRAMs, the transform lane, the pair queue, the
+dispatcher, the query tracker and the register port. What is seen at the ports
+and registers is given in *dugong-np interface*, and the faults found in
+reviews of this plan are listed in *Design review*.
+
+Normal operation
+----------------
+
+You first fill the unit through the fill port. A pose header and three pose
+rows load the rigid transform of one robot link. Each vertex word that follows
+is transformed into the world frame and written to a vertex bank, and each
+triangle word writes one index triple to an index bank. Obstacle triangles are
+not stored: each pair carries its obstacle triangle in world coordinates.
+
+Pairs then arrive on the pair port, one a cycle at most. Each names its query,
+its robot triangle by index, and carries the obstacle triangle. The pair queue
+reads the robot triangle's index triple and then its three vertices, and the
+dispatcher loads the six vertices into a free slot of a tile and starts the
+slot. The tile tests the pair and returns one result. The query tracker collects
+the results of each query and sends a verdict when the query is decided.
+
+A query collides as soon as one of its pairs collides. The tracker then sends a
+kill to the broad-phase block, which stops sending pairs of that query, cancels
+the query's tests in flight in every tile, and drops its queued pairs.
+
+Data flow
+---------
+
+Fill
+~~~~
+
+The fill port takes one 64-bit word a cycle. The transform lane keeps one
+current pose, so a link's pose must come ahead of its vertices. It computes
+``R x v + t`` with nine 16 x 16 multipliers in a pipeline, rounds to nearest
+with ties away from zero, saturates to 16 bits and writes the vertex bank.
+Vertex ``v`` lives in bank ``v[1:0]``, row ``v[9:2]``, and triangle ``t`` in
+index bank ``t[1:0]``, row ``t[9:2]``.
+
+Pair intake and fetch
+~~~~~~~~~~~~~~~~~~~~~
+
+The 168-bit pair bus is registered at the west edge. ``pair_ready`` leaves a
+flop, so the port has a two-entry skid buffer behind its input flops. The
+fetch unit reads the index triple, then the three vertices, one request queue
+to each vertex bank, so three vertices in three banks are read in one cycle. A
+small cache of fetched robot triangles serves consecutive pairs that share a
+robot triangle, which is how the broad phase emits them.
+
+Fetch holds while the transform lane has a write in flight. A cache entry is
+invalidated when a write to one of its words reaches the SRAM, and a read that
+was issued before that write never allocates. A pair therefore sees every fill
+word accepted before it.
+
+Dispatch
+~~~~~~~~
+
+The dispatcher keeps a 4-bit free-slot mask for each tile. Three load buses
+each serve a group of four tiles (bus ``g`` serves tiles ``2g``, ``2g+1``,
+``2g+6`` and ``2g+7``) and carry two vertices a cycle, so a pair loads in three
+beats. An issue command then starts the slot with the slot number and the tag
+of the query's tracker entry. A slot is freed only by its own result.
+
+Test
+~~~~
+
+The tile's register file holds 24 vertices of 48 bits, four slots of six, with
+three read ports and two write ports. The engine runs slots in issue order. The
+pair test is exact integer arithmetic with no division, defined in
+`Pair test`_.
+
+Retire
+~~~~~~
+
+The query tracker holds four entries in arrival order. Each result updates its
+entry. On the first hit of a query the tracker queues a kill, broadcasts a
+cancel with the entry's tag to every tile, and sets the entry's killed flag,
+which makes the pair queue and the dispatcher drop the query's pairs and free
+any slot loaded but not issued for it.
+
+Verdicts leave in arrival order through a verdict queue. The oldest verdict not
+yet sent enters the queue as soon as it is decided. A hit is decided once its
+kill and cancel are on their ports, without waiting for the query to end at
+intake or for its canceled results, so a broad phase that stops after a kill
+and waits for the verdict gets it. A miss is decided once its query has ended
+at intake and every one of its pairs has returned its result.
+
+An entry is freed, oldest first, when its verdict has been sent, its query has
+ended at intake, its queued pairs are dropped or issued and every issued slot
+has returned its result. Until then a killed entry keeps its flag and its tag,
+so late pairs of the query are still dropped and a tag is never reused while a
+result or a cancel for it can still arrive.
+
+Pair test
+---------
+
+Let the robot triangle be ``T1 = (p1, q1, r1)`` and the obstacle triangle
+``T2 = (p2, q2, r2)``. Coordinate differences are 17 bits, cross-product
+terms 34 bits and distances and orientation values 53 bits, all signed and
+exact.
+
+1. The normals are ``N2 = (p2 - r2) x (q2 - r2)`` and
+   ``N1 = (q1 - p1) x (r1 - p1)``. The distances are
+   ``dp1 = (p1 - r2) . N2``, ``dq1``, ``dr1`` alike, and
+   ``dp2 = (p2 - r1) . N1``, ``dq2``, ``dr2`` alike.
+2. A triangle whose normal is the zero vector is degenerate. A pair with a
+   degenerate triangle is a miss and does not count as a full test. A closed
+   mesh covers the area of such a sliver with its neighbours.
+3. If the three distances of either triangle are all positive or all
+   negative, the pair is rejected on signs. It is a miss and does not count as
+   a full test. Every other pair is a full test.
+4. If ``dp1``, ``dq1`` and ``dr1`` are all zero, the triangles are coplanar
+   and the 2D test decides.
+5. Otherwise the vertices are permuted as the table below gives, so that
+   ``p1`` and ``p2`` are each alone on their side of the other plane, and the
+   two orientation values decide:
+   ``o1 = (q2' - q1') . ((p2' - q1') x (p1' - q1'))`` and
+   ``o2 = (r2' - p1') . ((p2' - p1') x (r1' - p1'))``. The pair collides when
+   both are at most zero.
+6. The coplanar test drops the axis of the largest component of ``|N1|``
+   (x wins a tie with y or z, y wins a tie with z) and keeps the other two as
+   ``(u, v)``: ``(y, z)``, ``(z, x)`` or ``(x, y)``. With
+   ``orient(a, b, c) = (b.u - a.u)(c.v - a.v) - (b.v - a.v)(c.u - a.u)``, the
+   18 orientations of each triangle's vertices against the other's edges
+   decide. The pair collides when a closed edge of one triangle meets a closed
+   edge of the other, or a vertex of one lies inside or on the other.
+7. Touching counts as a hit.
+
+A full test is 48 multiplier passes: 12 for the normals, 18 for the distances
+and 18 for the two orientation values. Every pass is one s17 x s17 or
+s34 x s17 product, so a 36 x 18 signed multiplier serves them all. A coplanar
+pair adds 36 passes of s17 x s17.
+
+.. include:: pair_test_table.rst
+
+Throughput and latency
+----------------------
+
+Twelve tiles at one full test every 16 cycles give 12 x 1.0667 GHz / 16 =
+0.800 G full tests/s, the required rate. Every stage ahead of the tiles must
+therefore sustain 0.75 pairs a cycle: intake runs at 1.0, fetch at 1.0 on a
+cache hit, each load bus at 0.33 against 0.25 needed, and the tracker takes a
+result a cycle from each tile. A schedule shorter than 16 cycles is the only
+margin.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional period
+     - shift period
+     - uncertainty (hold, setup)
+   * - ``clk``
+     - ``clk``
+     - 937.5 ps
+     - 10 ns
+     - 8 ps, 28 ps
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 5 ns
+     - 10 ns
+     - 8 ps, 28 ps
+
+The core clock is taken from the LPDDR5X interface's 8,533 MT/s at 1:8, so the
+fill stream needs no clock crossing. ``reg_clk`` is asynchronous to ``clk``.
+The register port crosses as a request level and an acknowledge level, each
+through a two-flop synchronizer and each returning to zero, with address and
+data held stable while the request is high.
+
+``rst_n`` and ``reg_rst_n`` are asynchronous inputs. Each enters a two-flop
+synchronizer in its own domain, and all other flops reset synchronously,
+because the library's scan flops have no asynchronous reset. Each reset alone
+leaves the other domain running and returns only its own half of the register
+handshake to idle.
+
+Clock gates sit behind a wrapper whose enable is the functional enable, with
+the synchronized reset added to it where the gated flops have a reset, and
+with the cell's test enable on ``scan_en``. The flops that drive an enable are on
+the ungated clock. The modes are ``func`` (``scan_en`` = 0) and ``shift``
+(``scan_en`` = 1, both clocks at 10 ns). Chains never mix clocks.
+
+Port budgets
+~~~~~~~~~~~~
+
+The broad-phase block drives the pair bus from its comparators across the
+die, so the bus arrives 609 ps into the 937.5 ps period and leaves 328 ps for
+the input flop's setup, wire and uncertainty. ``pair_ready`` and the kill port
+must leave a flop and reach the pin within 328 ps. The fill port has 517 ps
+and the verdict port 562 ps. The register port has 3 ns of its 5 ns period.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - macro
+     - size
+     - holds
+   * - 4 vertex banks
+     - ``fakeram_256x64``
+     - 16.72 x 42 um
+     - 1,024 world-frame vertices, 48 of 64 bits
+   * - 4 index banks
+     - ``fakeram7_256x32``
+     - 8.36 x 42 um
+     - 1,024 index triples, 30 of 32 bits
+
+Both macros are single-port, so each bank arbitrates lane writes against fetch
+reads, with writes first. The Liberty views are typical only (218 ps clock to
+output), so paths through them carry a 10% derate and figures that rest on
+them are estimates. Each input pin needs about 50 ps of hold, so the pin side
+of every SRAM leaves a lane for hold buffers. Every SRAM is placed upright,
+because a FinFET process allows no 90-degree rotation of a macro.
+
+Engine schedule
+---------------
+
+The engine shares its multipliers between three job streams, oldest slot
+first: the tail of the current pair (orientation or coplanar rounds), the
+normals of the next slot, and the distances. The normals and the distance
+vectors have two banks each, so the next slot's normals are formed while the
+current slot's distances run, and the next slot's sign test overlaps the
+current pair's tail.
+
+The table gives, for each value of the parameter ``MULTS``, the interval
+between results in steady state with all four slots kept busy, and the latency
+from issue at the tile's port to the result at the tile's port on an idle
+tile. Both are in cycles of ``clk``. A degenerate pair takes about as long as a
+rejection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MULTS``
+     - rejection interval
+     - rejection latency
+     - full-test interval
+     - full-test latency
+     - coplanar interval
+     - coplanar latency
+   * - 3
+     - 9.9
+     - 26
+     - 15.9
+     - 47
+     - 28.6
+     - 61
+   * - 4
+     - 7.5
+     - 24
+     - 12.9
+     - 43
+     - 27.7
+     - 55
+   * - 5
+     - 7.4
+     - 24
+     - 12.1
+     - 42
+     - 27.7
+     - 52
+   * - 6
+     - 6.0
+     - 19
+     - 10.9
+     - 38
+     - 25.9
+     - 48
+
+The required bounds are 16 cycles between full tests and 9 between
+rejections at ``MULTS`` = 4 (21 and 9 at 3, 11 and 9 at 6). ``MULTS`` = 4 is
+built. At 3 the rejection interval misses its bound, because a sign test is 30
+passes, and a full-test interval of 15.9 cycles leaves no margin on the
+required rate. At 6 the full-test interval is set by the four slots rather
+than by the multipliers, and any extra reload delay in the top would push it
+over 11.
+
+A decided hit is on the tile's result port in the cycle after the engine
+decides it, ahead of any miss or canceled result that waits.
+
+Cancel
+~~~~~~
+
+A cancel carries a tag and applies to every slot issued with that tag whose
+result is not yet decided, including a slot issued in the same cycle. A queued
+slot is skipped when it reaches the head of the queue, and a slot waiting for
+its tail is skipped when it reaches the head of the tail queue. A slot in
+progress runs to its decision and is then returned as canceled. Every slot
+returns exactly one result, and a result decided before the cancel is returned
+as decided.
