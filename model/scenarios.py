@@ -364,7 +364,25 @@ def kill():
         scenario.query(pairs_with(count, {0}))
         scenario.query(pairs_with(count, {1}), last=False)
     scenario.query(pairs_with(3, set()))
+
+    # Timed hits: a miss on the same robot triangle fills the cache, then single-pair hits on an idle unit.
+    # Coplanar hits go first in a group of four, so that the first hits land within two cycles.
+    for kinds in TIMED_GROUPS:
+        robot_index = rng.choice(triangles)
+        scenario.barrier()
+        scenario.query([(robot_index, scenario.obstacle(robot_index, "miss"))])
+        scenario.barrier()
+        for kind in kinds:
+            scenario.query([(robot_index, scenario.obstacle(robot_index, kind))])
     return scenario.finish()
+
+
+TIMED_GROUPS = (
+    ("hit",), ("coplanar_hit",), ("hit",), ("coplanar_hit",), ("hit",), ("coplanar_hit",),
+    ("coplanar_hit", "coplanar_hit", "hit", "hit"),
+    ("coplanar_hit", "hit", "hit", "hit"),
+    ("coplanar_hit", "coplanar_hit", "coplanar_hit", "hit"),
+)
 
 
 # Mixed
@@ -652,7 +670,97 @@ def saturate():
     return scenario.finish()
 
 
-SCENARIOS = (workload, kill, mixed, rewrite, extreme, short, saturate)
+# Directed cases
+
+SECOND_HITS = (("hit", 1, False), ("hit", 3, False), ("hit", 4, False), ("coplanar_hit", 1, False), ("hit", 6, True))
+REUSE_ORDERS = ((("hit", "miss", "miss"), True), (("miss", "hit"), False), (("hit",), True))
+HIDDEN_HITS = (("coplanar_hit", 3), ("coplanar_hit", 5), ("coplanar_hit", 6), ("coplanar_hit", 7), ("coplanar_hit", 8),
+               ("coplanar_hit", 9), ("hit", 0), ("hit", 1))
+SPARE_LEAD = 8
+SPARE_VERTICES = 40
+
+
+def directed():
+    scenario = Scenario("directed", 0x64697263)
+    rng = scenario.rng
+    links = standard_mesh(scenario, 3)
+    triangles = [t for link in links for t in link.triangles]
+    scenario.next_query = 100
+
+    def pairs_of(robot_index, kinds):
+        return [(robot_index, scenario.obstacle(robot_index, kind)) for kind in kinds]
+
+    def warm(robot_index):
+        scenario.barrier()
+        scenario.query(pairs_of(robot_index, ["miss"]))
+        scenario.barrier()
+
+    # Queries 7 to 10 fill the tracker and 11 waits at intake. Query 7 hits on its first pair and on a
+    # second pair that finishes later on another tile, before or after the cancel reaches it.
+    for second, offset, last_hit in SECOND_HITS:
+        robot_index = rng.choice(triangles)
+        warm(robot_index)
+        kinds = ["miss"] * max(6, offset + 2)
+        kinds[0] = "hit"
+        kinds[offset] = second
+        scenario.query(pairs_of(robot_index, kinds), query=7)
+        for query in (8, 9, 10):
+            scenario.query(pairs_of(robot_index, ["miss", "miss"]), query=query)
+        scenario.query(pairs_of(robot_index, ["miss", "reject", "coplanar_miss", "hit" if last_hit else "miss"]), query=11)
+
+    # Pairs wait at intake while a spare link streams in, because the fetch holds for lane writes,
+    # and the source would rewrite their triangle next. The barrier holds the rewrite until their
+    # verdict is accepted.
+    for round_number in range(2):
+        target = rng.choice(triangles)
+        old_robot = scenario.robot(target)
+        scenario.barrier()
+        scenario.pose(AXIS_ROTATIONS[1], tuple(rng.randint(-3000, 3000) for _ in range(3)), 8)
+        for i in range(SPARE_VERTICES):
+            if i == SPARE_LEAD:
+                scenario.query(pairs_of(target, ["miss"] * 4))
+            scenario.vertex(900 + i, tuple(rng.randint(-900, 900) for _ in range(3)))
+        scenario.barrier()
+        if round_number == 0:
+            rotation = quaternion_rotation(*QUATERNIONS[2])
+            scenario.pose(rotation, tuple(rng.randint(-3000, 3000) for _ in range(3)), 0)
+            for index in scenario.unit.triangles[target]:
+                scenario.vertex(index, tuple(rng.randint(-1500, 1500) for _ in range(3)))
+        else:
+            for i in range(3):
+                scenario.vertex(960 + i, tuple(rng.randint(-1500, 1500) for _ in range(3)))
+            scenario.triangle(target, (960, 961, 962))
+        assert scenario.robot(target) != old_robot
+        scenario.query([(target, telling_obstacle(scenario, target, old_robot, False))])
+        scenario.query([(target, telling_obstacle(scenario, target, old_robot, True))])
+
+    # ID 5 again as soon as the verdict of the first 5 is out, with 6 before or after the barrier
+    for first_kinds, barrier_first in REUSE_ORDERS:
+        robot_index = rng.choice(triangles)
+        scenario.barrier()
+        scenario.query(pairs_of(robot_index, first_kinds), query=5)
+        if barrier_first:
+            scenario.barrier()
+            scenario.query(pairs_of(robot_index, ["miss"]), query=6)
+        else:
+            scenario.query(pairs_of(robot_index, ["miss"]), query=6)
+            scenario.barrier()
+        scenario.query(pairs_of(robot_index, ["miss", "hit"] if barrier_first else ["miss", "miss"]), query=5)
+        scenario.query(pairs_of(robot_index, ["reject"]))
+
+    # A single-pair hit on a tile that also holds pairs of the next query, which is killed on
+    # another tile around the time the first hit is decided
+    for first_kind, hit_position in HIDDEN_HITS:
+        robot_index = rng.choice(triangles)
+        warm(robot_index)
+        scenario.query(pairs_of(robot_index, [first_kind]))
+        kinds = ["miss"] * 16
+        kinds[hit_position] = "hit"
+        scenario.query(pairs_of(robot_index, kinds))
+    return scenario.finish()
+
+
+SCENARIOS = (workload, kill, mixed, rewrite, extreme, short, saturate, directed)
 
 
 def generate():

@@ -10,12 +10,13 @@ from pathlib import Path
 
 import separating_axis
 from model import write_cases
+from model.pair_test import CLASS_COPLANAR
 from model.unit import NarrowPhase, SourceRuleError
 
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 FRESH = {}
 
-SCENARIOS = ("workload", "kill", "mixed", "rewrite", "extreme", "short", "saturate")
+SCENARIOS = ("workload", "kill", "mixed", "rewrite", "extreme", "short", "saturate", "directed")
 WIDTHS = {"tile_pairs.hex": 76, "_expect.hex": 10, ".count.hex": 8, ".hex": 43}
 
 
@@ -29,7 +30,7 @@ def fresh_files():
 def stale_files(files, directory):
     stale = [name for name, text in files.items()
              if not (directory / name).exists() or (directory / name).read_text() != text]
-    extra = [path.name for path in directory.iterdir() if path.name not in files]
+    extra = [path.name for path in directory.iterdir() if path.is_file() and path.name not in files]
     return stale + extra
 
 
@@ -253,6 +254,97 @@ class Scenarios(unittest.TestCase):
                     sequence.append(identifier)
         text = " ".join(str(s) for s in sequence)
         self.assertIn("5 6 barrier 5", text)
+
+
+def replay_tokens(name):
+    """Commands as barriers, fill words and pairs with their model result."""
+    unit = NarrowPhase()
+    tokens = []
+    for command in read_hex("top_%s.hex" % name):
+        kind, data = command >> 168, command & ((1 << 168) - 1)
+        if kind == 3:
+            unit.barrier()
+            tokens.append(("barrier",))
+        elif kind == 1:
+            unit.fill(data)
+            tokens.append(("fill", data))
+        else:
+            result = unit.pair(data)
+            tokens.append(("pair", (data >> 155) & 0x1FFF, (data >> 145) & 0x3FF, (data >> 144) & 1, result))
+    return tokens
+
+
+def queries_between_barriers(tokens):
+    """Each run of pairs between barriers as a list of queries, each a list of pair tokens."""
+    runs = [[]]
+    for token in tokens:
+        if token[0] == "barrier":
+            runs.append([])
+        elif token[0] == "pair":
+            queries = runs[-1]
+            if not queries or queries[-1][-1][3] or queries[-1][-1][1] != token[1]:
+                queries.append([])
+            queries[-1].append(token)
+    return runs
+
+
+class Groups(unittest.TestCase):
+    def test_kill_timed_groups(self):
+        print("cases: timed groups of the kill scenario")
+        runs = queries_between_barriers(replay_tokens("kill"))
+        shapes = []
+        for warm, timed in zip(runs, runs[1:]):
+            if len(warm) != 1 or len(warm[0]) != 1 or warm[0][0][4].hit or not timed:
+                continue
+            triangle = warm[0][0][2]
+            if all(len(q) == 1 and q[0][2] == triangle and q[0][4].hit for q in timed):
+                shapes.append(tuple(q[0][4].cls == CLASS_COPLANAR for q in timed))
+        singles = [shape for shape in shapes if len(shape) == 1]
+        fours = [shape for shape in shapes if len(shape) == 4]
+        self.assertGreaterEqual(singles.count((True,)), 3)
+        self.assertGreaterEqual(singles.count((False,)), 3)
+        self.assertGreaterEqual(len(fours), 3)
+        for shape in fours:
+            self.assertTrue(shape[0] and not shape[-1] and list(shape) == sorted(shape, reverse=True), shape)
+
+    def test_directed_tracker_rounds(self):
+        print("cases: directed groups")
+        rounds = 0
+        for run in queries_between_barriers(replay_tokens("directed")):
+            if [q[0][1] for q in run] != [7, 8, 9, 10, 11]:
+                continue
+            rounds += 1
+            hits = [i for i, pair in enumerate(run[0]) if pair[4].hit]
+            self.assertEqual(hits[0], 0)
+            self.assertEqual(len(hits), 2)
+            self.assertTrue(all(len(q) == 2 and not any(p[4].hit for p in q) for q in run[1:4]))
+        self.assertGreaterEqual(rounds, 4)
+
+    def test_directed_reuse_and_rewrite(self):
+        tokens = replay_tokens("directed")
+        sequence = []
+        for token in tokens:
+            if token[0] == "barrier":
+                sequence.append("barrier")
+            elif token[0] == "pair" and (not sequence or sequence[-1] != token[1]):
+                sequence.append(token[1])
+        text = " ".join(str(s) for s in sequence)
+        self.assertIn("5 barrier 6 5", text)
+        self.assertIn("5 6 barrier 5", text)
+
+        # Long fill streams sit between the pairs of a triangle and the barrier ahead of its rewrite
+        streams = 0
+        for i, token in enumerate(tokens):
+            if token[0] != "barrier":
+                continue
+            run = []
+            j = i - 1
+            while j >= 0 and tokens[j][0] == "fill":
+                run.append(tokens[j])
+                j -= 1
+            if len(run) >= 30 and j >= 0 and tokens[j][0] == "pair":
+                streams += 1
+        self.assertEqual(streams, 2)
 
 
 if __name__ == "__main__":

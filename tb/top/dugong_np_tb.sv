@@ -32,12 +32,19 @@ module dugong_np_tb;
     localparam int STALL_LIMIT        = 6000;
     localparam int HOLD_TIMEOUT       = 150;
 
-    // Cycles from a pair's acceptance edge to the edge that samples the hit on the
-    // hitting tile's result port, on an idle unit, for a general and a coplanar full
-    // test. The kill latency is counted from that edge. Provisional until the RTL
-    // states its schedule.
-    localparam int IDLE_HIT_LATENCY          = 28;
-    localparam int IDLE_HIT_LATENCY_COPLANAR = 37;
+    // Idle-unit latencies of the specification's schedule, in cycles: a pair's acceptance at
+    // the pin to its issue at the tile port with the robot triangle in the cache, and the
+    // issue to the hit on that tile's result port for a general and a coplanar full test.
+    // A timed kill's latency is counted from the hit edge they give.
+    localparam int ISSUE_LATENCY_CACHED    = 6;
+    localparam int RESULT_LATENCY_FULL     = 40;
+    localparam int RESULT_LATENCY_COPLANAR = 47;
+    localparam int IDLE_HIT_LATENCY          = ISSUE_LATENCY_CACHED + RESULT_LATENCY_FULL;
+    localparam int IDLE_HIT_LATENCY_COPLANAR = ISSUE_LATENCY_CACHED + RESULT_LATENCY_COPLANAR;
+
+    // A timed hit needs the lane idle for this long, and fewer pairs behind it than tiles
+    localparam int LANE_SETTLE = 16;
+    localparam int TILE_COUNT  = 12;
 
     // Register map
     localparam logic [11:0] ADDR_ID            = 12'h000;
@@ -256,6 +263,12 @@ module dugong_np_tb;
     bit           prog_query_hit [QUERY_MAX];
     int           prog_query_mode [QUERY_MAX];
     int           prog_hit_count;
+    bit           prog_timed [COMMAND_MAX];
+    int           prog_fill_need [COMMAND_MAX];
+    int           triangle_last_user [ENTRY_COUNT];
+    int           vertex_last_user [ENTRY_COUNT];
+    logic [29:0]  index_planned [ENTRY_COUNT];
+    bit           index_planned_known [ENTRY_COUNT];
 
     // Source state
     int     pair_ptr;
@@ -283,7 +296,9 @@ module dugong_np_tb;
     longint query_start_edge [QUERY_MAX];
     longint query_kill_edge [QUERY_MAX];
     bit     query_killed [QUERY_MAX];
-    bit     query_isolated [QUERY_MAX];
+    bit     query_timed [QUERY_MAX];
+    longint query_hit_edge [QUERY_MAX];
+    int     query_pairs_before [QUERY_MAX];
     logic [12:0] query_seen_id [QUERY_MAX];
     int     index_user [ENTRY_COUNT];
     int     vertex_user [ENTRY_COUNT];
@@ -660,6 +675,7 @@ module dugong_np_tb;
             end
         end
         prog_query_count = queries;
+        program_plan_fills();
         if (queries != prog_expect_count)
             report_error($sformatf("program: %0d queries but %0d expected verdicts", queries, prog_expect_count));
         if (any && !previous_last)
@@ -687,6 +703,59 @@ module dugong_np_tb;
         end
     endfunction
 
+    // Timed candidates and the last query that reads each entry ahead of every fill word.
+    // A timed candidate is a single-pair hit whose robot triangle is the previous pair's,
+    // with no fill word between them, so the triangle is in the cache.
+    function automatic void program_plan_fills();
+        int rows;
+        int previous_pair;
+        int q;
+        logic [63:0] word;
+        logic [9:0]  entry;
+        rows = 0;
+        previous_pair = -1;
+        for (int e = 0; e < ENTRY_COUNT; e++) begin
+            triangle_last_user[e] = -1;
+            vertex_last_user[e] = -1;
+            index_planned[e] = index_shadow[e];
+            index_planned_known[e] = index_known[e];
+        end
+        for (int c = 0; c < prog_len; c++) begin
+            prog_timed[c] = 1'b0;
+            prog_fill_need[c] = -1;
+            case (prog_cmd[c][171:168])
+                KIND_PAIR: begin
+                    q = prog_query[c];
+                    entry = prog_cmd[c][154:145];
+                    prog_timed[c] = q < prog_expect_count && prog_query_pairs[q] == 1 && prog_expect[q][26] &&
+                                    previous_pair >= 0 && prog_cmd[previous_pair][154:145] == entry;
+                    triangle_last_user[entry] = q;
+                    if (index_planned_known[entry])
+                        for (int j = 0; j < 3; j++)
+                            vertex_last_user[index_planned[entry][10 * j +: 10]] = q;
+                    previous_pair = c;
+                end
+                KIND_FILL: begin
+                    word = prog_cmd[c][63:0];
+                    previous_pair = -1;
+                    if (rows > 0) begin
+                        rows--;
+                    end else if (word[63:60] == OP_POSE) begin
+                        rows = 3;
+                    end else if (word[63:60] == OP_VERTEX) begin
+                        prog_fill_need[c] = vertex_last_user[word[57:48]];
+                    end else if (word[63:60] == OP_TRIANGLE) begin
+                        entry = word[49:40];
+                        prog_fill_need[c] = triangle_last_user[entry];
+                        index_planned[entry] = word[29:0];
+                        index_planned_known[entry] = 1'b1;
+                    end
+                end
+                default: ;
+            endcase
+        end
+    endfunction
+
     // Sessions: one pass of the program between core resets
     function automatic void session_start(bit early);
         pair_ptr = 0;
@@ -709,7 +778,9 @@ module dugong_np_tb;
             query_killed[q] = 1'b0;
             query_kill_edge[q] = -1;
             query_start_edge[q] = -1;
-            query_isolated[q] = 1'b0;
+            query_timed[q] = 1'b0;
+            query_hit_edge[q] = -1;
+            query_pairs_before[q] = 0;
             query_coplanar[q] = 1'b0;
             query_released[q] = 1'b0;
         end
@@ -834,8 +905,6 @@ module dugong_np_tb;
     // Kill port
     function automatic void on_kill();
         int found;
-        int latency;
-        string kind;
         count_kills++;
         total_kills++;
         history_kill.push_back(cycle);
@@ -857,17 +926,56 @@ module dugong_np_tb;
         end else begin
             query_killed[found] = 1'b1;
             query_kill_edge[found] = cycle;
-            if (query_isolated[found]) begin
-                latency = int'(cycle - query_start_edge[found]) -
-                          (query_coplanar[found] ? IDLE_HIT_LATENCY_COPLANAR : IDLE_HIT_LATENCY);
-                kind = query_coplanar[found] ? "coplanar" : "general";
-                $display("[%0t] kill %h: %0d cycles after its %s pair was accepted, latency %0d", $realtime, kill_query,
-                         cycle - query_start_edge[found], kind, latency);
-                if (kill_measured == 0 || latency > kill_worst)
-                    kill_worst = latency;
-                kill_measured++;
-            end
+            if (query_timed[found])
+                time_kill(found);
         end
+    endfunction
+
+    // Latency of a timed kill from its hit edge, and the order of kills whose hits share an edge
+    function automatic void time_kill(int found);
+        int latency;
+        int behind;
+        longint previous_kill;
+        string kind;
+        kind = query_coplanar[found] ? "coplanar" : "general";
+        behind = pairs_accepted - query_pairs_before[found] - 1;
+        if (behind >= TILE_COUNT - 1) begin
+            $display("[%0t] kill %h: %s hit not timed, %0d pairs were accepted behind it", $realtime, kill_query, kind, behind);
+            return;
+        end
+        latency = int'(cycle - query_hit_edge[found]);
+        $display("[%0t] kill %h: %0d cycles after its %s pair was accepted, latency %0d", $realtime, kill_query,
+                 cycle - query_start_edge[found], kind, latency);
+        if (kill_measured == 0 || latency > kill_worst)
+            kill_worst = latency;
+        kill_measured++;
+        previous_kill = -1;
+        for (int s = verdicts_accepted; s < found; s++) begin
+            if (!query_timed[s] || query_hit_edge[s] != query_hit_edge[found])
+                continue;
+            if (!query_killed[s])
+                report_error($sformatf("kill %h left ahead of the kill of older query %0d, whose hit came in the same cycle",
+                                       kill_query, s));
+            else if (query_kill_edge[s] > previous_kill)
+                previous_kill = query_kill_edge[s];
+        end
+        if (previous_kill >= 0 && previous_kill != cycle - 1)
+            report_error($sformatf("kill %h left %0d cycles after the kill of an older query whose hit came in the same cycle",
+                                   kill_query, cycle - previous_kill));
+    endfunction
+
+    // A candidate is timed when the lane has settled, its robot triangle came with the
+    // previous pair after the last fill word, and every open query is a timed single pair
+    function automatic bit timed_now(int index, logic [9:0] triangle);
+        if (!prog_timed[index] || !any_pair || last_pair_triangle != triangle)
+            return 1'b0;
+        if (last_fill_edge >= last_pair_edge || cycle - last_fill_edge < LANE_SETTLE)
+            return 1'b0;
+        // The new query is already counted in queries_started
+        for (int s = verdicts_accepted; s < queries_started - 1; s++)
+            if (!query_timed[s])
+                return 1'b0;
+        return 1'b1;
     endfunction
 
     // Pair port
@@ -878,7 +986,6 @@ module dugong_np_tb;
         bit          new_query;
         int          seq;
         string       kind;
-        string       neighbour;
         id = pair_data[167:155];
         triangle = pair_data[154:145];
         last = pair_data[144];
@@ -904,13 +1011,14 @@ module dugong_np_tb;
                                        prog_query[pair_present_index], seq));
             query_seen_id[seq] = id;
             query_start_edge[seq] = cycle;
-            query_isolated[seq] = last && verdicts_accepted == seq;
-            query_coplanar[seq] = query_isolated[seq] && pair_coplanar(triangle, pair_data[143:0]);
-            if (query_isolated[seq] && prog_query_hit[seq]) begin
+            query_pairs_before[seq] = pairs_accepted;
+            query_timed[seq] = timed_now(pair_present_index, triangle);
+            query_coplanar[seq] = query_timed[seq] && pair_coplanar(triangle, pair_data[143:0]);
+            if (query_timed[seq]) begin
+                query_hit_edge[seq] = cycle + (query_coplanar[seq] ? IDLE_HIT_LATENCY_COPLANAR : IDLE_HIT_LATENCY);
                 kind = query_coplanar[seq] ? "coplanar" : "general";
-                neighbour = (last_pair_triangle == triangle && last_fill_edge < last_pair_edge) ? "the same" : "another";
-                $display("[%0t] timed hit %h: robot triangle %0d, %s, previous pair %0d cycles before on %s triangle", $realtime,
-                         id, triangle, kind, cycle - last_pair_edge, neighbour);
+                $display("[%0t] hit %h to be timed: robot triangle %0d in the cache, %s, %0d open queries ahead of it", $realtime,
+                         id, triangle, kind, seq - verdicts_accepted);
             end
         end
         last_pair_edge = cycle;
@@ -938,6 +1046,15 @@ module dugong_np_tb;
         pair_presenting = 1'b0;
         pair_ptr = pair_present_index + 1;
         pair_gap = draw_gap(STREAM_PAIR);
+        if (kill_modes_on && next_pair_timed(pair_ptr))
+            pair_gap = 0;
+    endfunction
+
+    function automatic bit next_pair_timed(int from);
+        for (int c = from; c < prog_len; c++)
+            if (prog_cmd[c][171:168] == KIND_PAIR)
+                return prog_timed[c];
+        return 1'b0;
     endfunction
 
     // Fill port
@@ -985,6 +1102,9 @@ module dugong_np_tb;
             return;
         end
         if (!fill_is_noise) begin
+            if (prog_fill_need[fill_present_index] >= verdicts_accepted)
+                report_error($sformatf("source rule: fill word %0d rewrites an entry that query %0d reads, before its verdict was accepted",
+                                       fill_present_index, prog_fill_need[fill_present_index]));
             fills_accepted++;
             fill_ptr = fill_present_index + 1;
         end
@@ -1171,6 +1291,20 @@ module dugong_np_tb;
         return HOLD_WAIT;
     endfunction
 
+    function automatic bit timed_aligned(int index);
+        longint first_hit;
+        longint hit_edge;
+        first_hit = -1;
+        for (int s = verdicts_accepted; s < queries_started; s++)
+            if (query_timed[s] && !query_killed[s] && (first_hit < 0 || query_hit_edge[s] < first_hit))
+                first_hit = query_hit_edge[s];
+        if (first_hit < 0)
+            return 1'b1;
+        hit_edge = cycle + 1 + (pair_coplanar(prog_cmd[index][154:145], prog_cmd[index][143:0]) ? IDLE_HIT_LATENCY_COPLANAR
+                                                                                              : IDLE_HIT_LATENCY);
+        return hit_edge >= first_hit;
+    endfunction
+
     function automatic logic [167:0] garbage_pair();
         logic [191:0] bits;
         bits = {random_word(STREAM_DATA), random_word(STREAM_DATA), random_word(STREAM_DATA), random_word(STREAM_DATA),
@@ -1201,9 +1335,9 @@ module dugong_np_tb;
         end
         if (pair_ptr >= prog_len || fills_accepted < prog_fills_before[pair_ptr])
             return;
-        // Let the lane go idle before a hit that will be timed
-        if (kill_modes_on && prog_query_pairs[prog_query[pair_ptr]] == 1 && prog_query_hit[prog_query[pair_ptr]] &&
-            verdicts_accepted == queries_started && cycle - last_fill_edge < 16)
+        // Let the lane settle before a timed hit, and hold a timed hit until its own hit edge
+        // would come no earlier than the first open timed hit, so that their kills queue
+        if (kill_modes_on && prog_timed[pair_ptr] && (cycle - last_fill_edge < LANE_SETTLE || !timed_aligned(pair_ptr)))
             return;
         decision = hold_decision(pair_ptr);
         if (decision == HOLD_WAIT)
@@ -1739,12 +1873,12 @@ module dugong_np_tb;
         $display("[%0t] kill: %0d hitting queries", $realtime, prog_hit_count);
         session_start(1'b0);
         wait_session_done();
-        $display("[%0t] kill: %0d kills, %0d measured on an idle unit, hit cycle taken as acceptance + %0d, or + %0d when coplanar (provisional)",
+        $display("[%0t] kill: %0d kills, %0d timed, hit edge taken as acceptance + %0d, or + %0d when coplanar",
                  $realtime, total_kills, kill_measured, IDLE_HIT_LATENCY, IDLE_HIT_LATENCY_COPLANAR);
         $display("[%0t] kill: %0d pairs sent after their query's kill, %0d queries stopped without flag, %0d last pairs in the kill cycle, %0d hold time-outs",
                  $realtime, kill_after_pairs, kill_stopped_queries, kill_cycle_last_pairs, kill_hold_timeouts);
         if (kill_measured == 0) begin
-            report_error("kill: no single-pair hitting query on an idle unit to measure");
+            report_error("kill: no timed hit to measure");
         end else begin
             $display("FIGURE kill_latency_cycles %0d", kill_worst);
             if (kill_worst > KILL_LATENCY_LIMIT)
@@ -1780,9 +1914,19 @@ module dugong_np_tb;
             background_finish();
         $display("[%0t] %s: %0d verdicts, %0d kills, %0d fill words, longest intake stall %0d cycles", $realtime, name,
                  verdicts_accepted, total_kills, total_fills, intake_stall_longest);
+        check_timed_kills(name);
         check_quiet(name);
         check_counters(name);
     endtask
+
+    // Timed kills outside the kill run are held to the same bound
+    function automatic void check_timed_kills(string name);
+        if (kill_measured == 0)
+            return;
+        $display("[%0t] %s: %0d timed kills, worst latency %0d cycles", $realtime, name, kill_measured, kill_worst);
+        if (kill_worst > KILL_LATENCY_LIMIT || kill_worst < 2)
+            report_error($sformatf("%s: timed kill latency %0d cycles, outside 2 to %0d", name, kill_worst, KILL_LATENCY_LIMIT));
+    endfunction
 
     // Short queries, with the rate they reach
     task automatic run_short();
@@ -1804,6 +1948,7 @@ module dugong_np_tb;
         span_ns = real'(cycle - first_edge) * period_ns;
         $display("[%0t] short: %0d verdicts, %0d kills, longest intake stall %0d cycles", $realtime, verdicts_accepted,
                  total_kills, intake_stall_longest);
+        check_timed_kills("short");
         check_quiet("short");
         check_counters("short");
         reg_read(ADDR_PAIR_COUNT, pairs);
@@ -2393,6 +2538,10 @@ module dugong_np_tb;
                 gaps_on = 1'b0;
                 sink_mode = 0;
             end
+            "directed": begin
+                gaps_on = 1'b0;
+                sink_mode = 0;
+            end
             "mixed": begin
                 noise_on = 1'b1;
                 gap_zero_percent = (seed % 2 == 1) ? 70 : 40;
@@ -2461,6 +2610,7 @@ module dugong_np_tb;
             "resets": run_resets();
             "regs": run_regs();
             "rewrite": run_scenario("rewrite", 1'b0);
+            "directed": run_scenario("directed", 1'b0);
             "mixed": run_scenario("mixed", 1'b1);
             "extreme": run_scenario("extreme", 1'b0);
             "backpressure": run_backpressure();
