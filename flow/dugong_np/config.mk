@@ -1,0 +1,74 @@
+# dugong_np flow settings
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = dugong_np
+export DESIGN_NICKNAME = dugong_np
+
+DN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+DN_FLOW := $(DN_ROOT)/flow/dugong_np
+
+# Sources, as sign-off reads them
+export VERILOG_FILES ?= $(addprefix $(DN_ROOT)/,$(shell python3 -c \
+    'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(DN_ROOT)/designs/dugong_np.json))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(DN_FLOW)/dugong_np.sdc
+export DN_SDC   = $(SDC_FILE)
+
+TILE_VIEWS ?= $(DN_ROOT)/build/np_tile
+export TILE_LEF ?= $(TILE_VIEWS)/np_tile.lef
+TILE_LIB_SLOW ?= $(wildcard $(TILE_VIEWS)/np_tile_slow.lib)
+TILE_LIB_FAST ?= $(wildcard $(TILE_VIEWS)/np_tile_fast.lib)
+
+SRAM_NAMES = fakeram_256x64 fakeram7_256x32
+SRAM_LIBS  = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(TILE_LEF) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_LIB_SLOW)
+export ABC_CLOCK_PERIOD_IN_PS = 937.5
+
+# Keep the tile a black box while it has no Liberty view
+ifeq ($(TILE_LIB_SLOW),)
+export SYNTH_BLACKBOXES = np_tile
+endif
+
+# Synthesis
+export SYNTH_SCRIPT            = $(DN_FLOW)/synth.tcl
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_REPEATABLE_BUILD  = 1
+
+# Timing corners for every stage after synthesis: setup at SS, hold at SS and FF
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_FAST)
+
+# Floorplan: the outline follows from the tile and the SRAM height
+DN_OUTLINE := $(shell tclsh $(DN_FLOW)/outline.tcl $(TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)
+export DIE_AREA            = $(DN_OUTLINE)
+export CORE_AREA           = $(DN_OUTLINE)
+export FOOTPRINT_TCL       = $(DN_FLOW)/io.tcl
+export POST_FLOORPLAN_TCL  = $(DN_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DN_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 0.5 1.0
+export TAPCELL_TCL         = $(DN_FLOW)/tapcell.tcl
+export PDN_TCL             = $(DN_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY           = 0.62
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export POST_DETAIL_PLACE_TCL   = $(DN_FLOW)/place_report.tcl
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(DN_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(DN_FLOW)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# Routing: M2 to M7 for signals, M8 and M9 for the power mesh
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_FINAL_REPORT_TCL  = $(DN_FLOW)/report_pre.tcl

@@ -1,0 +1,64 @@
+# np_tile flow settings
+
+export DESIGN_NAME = np_tile
+export PLATFORM    = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export FLOW_DIR     = $(PROJECT_DIR)/flow
+
+# Sources
+# Take the file list from the design description, so that the flow and
+# sign-off read the same RTL.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+    'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(PROJECT_DIR)/designs/np_tile.json))
+export SYNTH_HDL_FRONTEND = slang
+
+# Constraints
+# The flow reads sign-off's constraints through a file that adds its own
+# relaxation of the scan enable. ORFS clears SDC_FILE after synthesis, so
+# later steps take the sign-off file by another name.
+export SDC_FILE               = $(FLOW_DIR)/np_tile/np_tile_flow.sdc
+export NP_TILE_SDC            = $(FLOW_DIR)/np_tile/np_tile.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 937.5
+
+# Corners
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+
+# Synthesis
+# LVT first gives the flops and clock buffers, RVT is needed for the
+# clock-gate cell that dn_clock_gate instantiates, and SLVT serves the
+# deepest paths (at most 28% of the cells).
+export ASAP7_USE_VT          = LVT RVT SLVT
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Count cells at another MULTS without changing the RTL default
+ifneq ($(MULTS),)
+export VERILOG_TOP_PARAMS = MULTS $(MULTS)
+endif
+
+# Floorplan
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/np_tile/floorplan.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/np_tile/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export PDN_TCL            = $(FLOW_DIR)/np_tile/pdn.tcl
+export NP_TILE_UTILIZATION = 0.60
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# Placement
+export PLACE_DENSITY         = 0.66
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/np_tile/post_place.tcl
+
+# Hand-off beside the build, relative to the checkout that runs the flow
+export SCAN_DEF_FILE = build/np_tile/np_tile.scandef
+export NP_TILE_LEF   = build/np_tile/np_tile.lef
