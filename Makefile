@@ -11,8 +11,10 @@ SIGNOFF   ?= signoff
 # cells stay usable because the RTL instantiates them, and the scan flops
 # stay usable so that repair can size them once they replace the plain ones.
 ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+# The flow's own rules are not safe to run in parallel, so it gets one job
+# even where CI runs other checks beside it.
 
-ORFS = $(NICE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(NICE) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
     'DONT_USE_CELLS=$(ASAP7_DONT_USE)'
 
