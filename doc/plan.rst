@@ -239,49 +239,62 @@ current slot's distances run, and the next slot's sign test overlaps the
 current pair's tail.
 
 The table gives, for each value of the parameter ``MULTS``, the interval
-between results in steady state with all four slots kept busy, and the latency
-from issue at the tile's port to the result at the tile's port on an idle
-tile. Both are in cycles of ``clk``. A degenerate pair takes about as long as a
-rejection.
+between results in steady state with all four slots kept busy, in cycles of
+``clk``. It was measured with the tile bench's throughput run at each value.
 
 .. list-table::
    :header-rows: 1
 
    * - ``MULTS``
      - rejection interval
-     - rejection latency
      - full-test interval
-     - full-test latency
      - coplanar interval
-     - coplanar latency
    * - 3
      - 9.9
-     - 26
      - 15.9
-     - 47
      - 28.6
-     - 61
    * - 4
      - 7.5
-     - 24
      - 12.9
-     - 43
      - 27.7
-     - 55
    * - 5
      - 7.4
-     - 24
      - 12.1
-     - 42
      - 27.7
-     - 52
    * - 6
      - 6.0
-     - 19
      - 10.9
-     - 38
      - 25.9
-     - 48
+
+On an idle unit at ``MULTS`` = 4 the latencies are fixed. They count from
+the edge that accepts the pair at the pin, or from issue at the tile's port,
+to the tile's result port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - pair accepted to issue, robot triangle in the cache
+     - 6
+   * - pair accepted to issue, not cached, three vertices in three banks
+     - 10
+   * - pair accepted to issue, not cached, two vertices in one bank
+     - 11
+   * - issue to result, sign rejection or degenerate pair
+     - 22
+   * - issue to result, full test
+     - 40
+   * - issue to result, coplanar test
+     - 47
+   * - tile result to ``kill_valid``
+     - 2, and up to 5 when four first hits arrive together
+   * - last result of a miss to ``verdict_valid``
+     - 4
+
+A newer slot on the same tile can delay an older pair by 1 to 3 cycles (0 to 6
+for a coplanar pair), because a newer slot's multiplier load that is already
+under way is not interrupted.
 
 The required bounds are 16 cycles between full tests and 9 between
 rejections at ``MULTS`` = 4 (21 and 9 at 3, 11 and 9 at 6). ``MULTS`` = 4 is
@@ -294,6 +307,18 @@ over 11.
 A decided hit is on the tile's result port in the cycle after the engine
 decides it, ahead of any miss or canceled result that waits.
 
+Register-file read
+~~~~~~~~~~~~~~~~~~
+
+The read index is decoded one-hot and registered, and the read passes one
+AND-OR level for each of the 24 entries into a read-data flop in one cycle.
+The multiplier operands are differences of two vertices, so they are formed
+from the read data in the next cycle and reach an operand flop one cycle
+later. The read itself is one cycle, as the requirements fix it, but the
+operand flop is not the read's own endpoint. The placed slack of the read at
+SS with 5% OCV is +392.9 ps, and its worst path is reported with every
+placement of the tile.
+
 Cancel
 ~~~~~~
 
@@ -304,3 +329,140 @@ its tail is skipped when it reaches the head of the tail queue. A slot in
 progress runs to its decision and is then returned as canceled. Every slot
 returns exactly one result, and a result decided before the cancel is returned
 as decided.
+
+Floorplan
+---------
+
+The die holds two rows of six tiles that abut, with a spine of top logic and
+SRAMs between the rows. The north row is placed as drawn, with the tile's pins
+on its south edge, and the south row is mirrored about the x axis, so every
+tile's pins face the spine. There are no channels between tiles.
+
+The eight SRAMs stand upright in one row along the spine. A macro turned by
+90 degrees would put its fins and gates across the rest of the die, which a
+FinFET process cannot make, so the floorplan script allows only R0, R180, MX
+and MY and fails on any other orientation. The upright SRAMs are 42 um tall,
+which sets the spine's height at 45.9 um: 42 um of SRAM, a 1 um keep-out and
+ten rows of logic that run the full width for the north tiles' pins and the
+east-west wires.
+
+Outline
+~~~~~~~
+
+The tile's area follows from its cells at the starting utilization of 60%, and
+its shape from the die. With ``w`` the tile width and ``A`` its area, a die six
+tiles wide and two tiles plus the spine high is 1.6 times as tall as it is
+wide when ``9.6 w^2 - 45.9 w - 2 A = 0``. A spine that long across the long
+side of a landscape die would be 341 um long and leave top logic near 23% of
+its free area, so the die is taller than it is wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tile cells after synthesis and scan
+     - 5,718 um2
+   * - tile core at 60%
+     - 9,529 um2, solved as 47.02 x 202.68 um
+   * - tile outline, snapped to the row, site and track grid
+     - 48.384 x 207.360 um
+   * - die width, six tiles
+     - 290.304 um
+   * - spine height, 170 rows of 0.27 um
+     - 45.9 um
+   * - die height, two tiles and the spine
+     - 460.62 um, 1.59 : 1
+   * - spine area
+     - 13,325 um2
+   * - SRAMs with keep-outs
+     - 4,658 um2
+   * - rows left for top logic
+     - 8,495 um2
+   * - top-logic cells placed, with scan and repair
+     - 4,644 um2, 54.7% against the 53% target
+
+The aspect ratio is 1.59 rather than 1.60, because the tile's grid fixes the
+width in steps of 0.432 um.
+
+The west end of the spine holds the pair and kill flops, with their pins on
+the spine's west edge on M4 and M6. The east end holds the verdict queue and
+its pins. The fill pins are on the north edge, and the register port, scan,
+``clk`` and ``rst_n`` pins on the south edge. Their wires cross the tiles on M7,
+which the tiles leave free, to port buffers in the spine.
+
+Each SRAM has its pins on its west edge. A lane of logic on that side holds
+the hold buffers that its input pins need, about five for each.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+The tiles route on M1 to M6 and bring their power to M6 straps every 8.64 um.
+The top routes on M1 to M7 and over the tiles on M7 alone. M8 and M9 carry the
+top's power, fed at a bump array with each rail's bumps 50 um apart, modelled
+as points on the straps under each pad. The static drop limit of 2.5% per rail
+is shared as 0.5% inside the tile and 2.0% at the top, because the drops of the
+two levels add. Every SRAM counts 3 mW in the drop analysis.
+
+Clock tree
+----------
+
+The top's tree starts at ``clk`` on the south edge below the centre of the
+spine and runs east and west along the spine to the tiles' clock pins, the
+SRAMs and the top's flops. The SRAM clock pins are taken off the net before
+the tree is built and hung on the register tree after it, because the tree
+builder would otherwise put them on a separate macro tree that is clocked
+early. The tile's insertion delay, taken from its timing views, is balanced
+against the top's flops.
+
+Scan
+----
+
+Scan flops replace the plain ones after floorplan, by the project's own
+script, and chains are stitched by location after global placement. The
+library's scan flop has only an inverted output, so each chain inverts at
+every stage. Each tile has one chain of 5,285 flops. The top's core-domain
+flops form chains 12 to 14, each no longer than a tile's, and the ``reg_clk``
+domain has chain 15 to itself. Chains 0 to 11 are the tiles' chains, wired from
+``scan_in[i]`` through tile ``i`` to ``scan_out[i]``.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells after synthesis
+     - estimate
+     - locked ceiling
+   * - ``np_tile``, ``MULTS`` = 4
+     - 38,194 (5,285 flops)
+     - 27,000
+     - 54,000
+   * - ``dugong_np`` own logic
+     - 30,771 placed (5,105 flops)
+     - 16,000
+     - 32,000
+
+The tile came out at 38,194 cells with ``MULTS`` = 4 (32,563 at 3, 45,850 at 5
+and 51,756 at 6). ``MULTS`` = 3 comes nearest the estimate, but it misses the
+rejection bound, so 4 is built. The excess over the estimate is in the engine's
+context registers: the tile holds 5,285 flops, 4.6 times the register file's
+1,152. At the top, the nine 16 x 16 multipliers of the transform lane take
+about 1,000 cells each.
+
+Verification
+------------
+
+The Python reference model in ``model/`` is the reference for every bench. It
+computes the transform, the pair test and the query rules, and writes the
+vectors in ``tests/cases/``. Its own tests compare the pair test with an exact
+separating-axis test and check the committed vectors against a fresh
+generation.
+
+The top bench plays the model's scenarios through the pins and compares every
+verdict bit for bit, counts kills, and checks the port protocols and the
+source rules. The tile bench plays the 3,000 tile vectors and measures the
+schedule. The in-order retirement, kill and cancel rules are model-checked in
+Murphi (``make model``).

@@ -1,0 +1,51 @@
+dugong_np placement
+===================
+
+The top is built by ``make dugong_np-place`` into ``build/dugong_np``, with the
+tile as its LEF abstract and no timing view, so paths into and out of the
+tiles are not timed yet.
+
+Placement (top-1 and top-2)
+---------------------------
+
+The first placement, on the top RTL before the tracker change, met timing at
++11.8 ps with the register port's read-data mux as the worst path. After the
+tracker change (``76d977d``) the kill decision became the worst path:
+
+.. code-block:: text
+
+   cells 30998, cell area 4643.3 um2, spine rows 8494.7 um2, top-logic utilization 54.7%, SLVT 6.9%
+   worst setup slack -14.2 ps, total negative slack -82.4 ps
+
+It runs from ``g_capture[2].u_capture.entry_hit`` through the tracker to
+``u_tracker.kill_query``, over 20 logic levels. The capture flops sit beside
+the east tile columns, while the kill flops sit at the west edge to meet the
+609 ps output budget, over 200 um away. This is the one-cycle decision that
+the kill bound forbids pipelining away, so its fix lies in the placement of
+the tracker between the two or in a shallower decision, not in another stage.
+The worst SRAM read (index bank to the robot cache) has +31.6 ps and the worst
+SRAM input +245.9 ps, with the 10% derate on the typical-only views.
+
+First clock tree (top-3)
+------------------------
+
+A first clock tree was built to see what the top needs. Without a tile
+timing view the tree builder put the 12 tile clock pins on a tree of their own
+and had no insertion delay to balance them against:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 664 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 2150 hold buffers.
+
+Setup was -79.5 ps (TNS -4,767 ps) and hold -47.5 ps, with 300 ps of skew.
+The tree needs the tile's views, with their insertion delay, before it is
+judged again.
+
+Floorplan check
+---------------
+
+``make floorplan-check-dugong_np`` failed on this placement for two reasons:
+the tile's pins lie in its west half, over the SRAM columns, and the top's
+scan chains 12 to 15 were not stitched.

@@ -1,0 +1,94 @@
+Runs
+====
+
+Every run that decided something, newest last. Slacks are at SS (0.63 V,
+100 C) with 5% OCV and the specification's uncertainty. Placement runs have no
+parasitics and no clock tree, and tile paths are untimed at the top until the
+tile has timing views. Overflow and DRC are blank until a level is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL and flow
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - tile-1
+     - ``np_tile``
+     - RTL of 14:31, flow under work
+     - placement
+     - -1,478
+     -
+     -
+     -
+     -
+     -
+   * - tile-2
+     - ``np_tile``
+     - same RTL, own scan-enable tree
+     - placement
+     - -185.5
+     - -670,016
+     -
+     -
+     -
+     - 5,646.6
+   * - tile-3
+     - ``np_tile``
+     - ``bb07244``, flow-only bound on ``scan_en``
+     - placement
+     - +55.9
+     - 0
+     -
+     -
+     -
+     - 5,632.5
+   * - tile-4
+     - ``np_tile``
+     - ``bb07244``, scan flops sizable (``a1e39cc``)
+     - placement
+     - +30.5
+     - 0
+     -
+     -
+     -
+     - 5,624.1
+   * - top-1
+     - ``dugong_np``
+     - ``3af23d8`` top, ``bb07244`` tile LEF
+     - placement
+     - +11.8
+     - 0
+     -
+     -
+     -
+     - 4,644.5
+   * - top-2
+     - ``dugong_np``
+     - ``76d977d``
+     - placement
+     - -14.2
+     - -82.4
+     -
+     -
+     -
+     - 4,643.3
+   * - top-3
+     - ``dugong_np``
+     - ``76d977d``, first clock tree
+     - clock tree
+     - -79.5
+     - -4,767
+     - -47.5
+     -
+     -
+     -
+
+The records of these runs are in ``np_tile_placement.rst`` and
+``dugong_np_placement.rst`` beside this file.
