@@ -11,9 +11,9 @@ SIGNOFF   ?= signoff
 # cells stay usable because the RTL instantiates them, and the scan flops
 # stay usable so that repair can size them once they replace the plain ones.
 ASAP7_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
 # The flow's own rules are not safe to run in parallel, so it gets one job
 # even where CI runs other checks beside it.
-
 ORFS = $(NICE) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
     'DONT_USE_CELLS=$(ASAP7_DONT_USE)'
@@ -141,6 +141,9 @@ floorplan-check-bad:
 	    && grep -q 'FAIL orientation: .* is R90' $(DUGONG_NP_BUILD)/floorplan_bad.log \
 	    && grep -q 'FAIL pins: .*fill_valid on the west edge' $(DUGONG_NP_BUILD)/floorplan_bad.log \
 	    && grep -q 'FAIL tiles: not abutted' $(DUGONG_NP_BUILD)/floorplan_bad.log \
+	    && grep -q 'FAIL tiles: .* tile pins land over an SRAM' $(DUGONG_NP_BUILD)/floorplan_bad.log \
+	    && grep -q 'FAIL scan: chain15 is not wired' $(DUGONG_NP_BUILD)/floorplan_bad.log \
+	    && grep -q "FAIL scan: chain15: a synchronizer's first stage" $(DUGONG_NP_BUILD)/floorplan_bad.log \
 	    && echo "floorplan check: fails on the bad case as it must"
 
 # CI for the top: synthesize and floorplan it, judge its constraints early,
@@ -190,3 +193,14 @@ ci:
 	$(MAKE) --no-print-directory function-dugong_np
 	$(MAKE) --no-print-directory ci-dugong_np
 	@echo "CI: all checks passed"
+
+# Layout picture of the placed top for the README
+PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+    fakeram_256x64.lef fakeram7_256x32.lef) $(CURDIR)/$(NP_TILE_BUILD)/np_tile.lef
+.PHONY: picture
+picture:
+	echo "read_db $(DUGONG_NP_RESULTS)/3_place.odb; write_def $(DUGONG_NP_BUILD)/3_place.def" > $(DUGONG_NP_BUILD)/picture.tcl
+	openroad -no_init -exit $(DUGONG_NP_BUILD)/picture.tcl
+	klayout -zz -r flow/common/layout_picture.py -rd def=$(CURDIR)/$(DUGONG_NP_BUILD)/3_place.def \
+	    -rd lefs="$(PICTURE_LEFS)" -rd png=runs/dugong_np_placement.png

@@ -4,9 +4,10 @@ import random
 from collections import Counter
 from math import gcd
 
+from . import tile_cases
 from .formats import (KIND_BARRIER, KIND_FILL, KIND_PAIR, fill_pose, fill_triangle, fill_vertex, pack_pair)
 from .pair_test import CLASS_COPLANAR, CLASS_DEGENERATE, CLASS_FULL, CLASS_REJECT, cross, dot, pair_test, sub
-from .transform import COORD_MAX, COORD_MIN, FRACTION_BITS, HALF, round_q14, row_accumulator
+from .transform import COORD_MAX, COORD_MIN, FRACTION_BITS, HALF, IDENTITY_ROTATION, round_q14, row_accumulator
 from .unit import NarrowPhase
 
 WORKLOAD_QUERIES = 640
@@ -760,7 +761,90 @@ def directed():
     return scenario.finish()
 
 
-SCENARIOS = (workload, kill, mixed, rewrite, extreme, short, saturate, directed)
+TILE_BATCH_VERTICES = 1024
+TILE_MISS_RUN = 6
+CANCEL_QUERIES = 12
+
+
+def tile_triangle_index(position):
+    # Pair up entries that differ only in bit 7, so that consecutive pairs
+    # carry cache tags one bit apart
+    return (position // 256) * 256 + (position % 256) // 2 + 128 * (position % 2)
+
+
+def tiles():
+    scenario = Scenario("tiles", 0x74696C65)
+    rng = scenario.rng
+    cases = tile_cases.generate()
+
+    # Split the vectors into batches whose robot vertices fit the vertex banks
+    batches = []
+    batch = []
+    vertices = set()
+    for case in cases:
+        added = set(case.robot) - vertices
+        if len(vertices) + len(added) > TILE_BATCH_VERTICES:
+            batches.append(batch)
+            batch = []
+            vertices = set()
+            added = set(case.robot)
+        batch.append(case)
+        vertices |= added
+    batches.append(batch)
+
+    scenario.pose(IDENTITY_ROTATION, (0, 0, 0), 0)
+    for number, batch in enumerate(batches):
+        if number > 0:
+            scenario.barrier()
+
+        # Write the batch's robot triangles with the identity pose
+        slots = {}
+        for position, case in enumerate(batch):
+            for point in case.robot:
+                if point not in slots:
+                    slots[point] = len(slots)
+                    scenario.vertex(slots[point], point)
+            scenario.triangle(tile_triangle_index(position), tuple(slots[p] for p in case.robot))
+
+        # Replay the pairs: hits alone, misses in short runs
+        misses = []
+        for position, case in enumerate(batch):
+            index = tile_triangle_index(position)
+            assert scenario.robot(index) == case.robot
+            if case.result.hit:
+                if misses:
+                    scenario.query(misses)
+                    misses = []
+                result = scenario.pair(scenario.take_id(), index, case.obstacle, True)
+            else:
+                misses.append((index, case.obstacle))
+                result = pair_test(case.robot, case.obstacle)
+                if len(misses) == TILE_MISS_RUN:
+                    scenario.query(misses)
+                    misses = []
+            assert (result.cls, result.full, result.hit) == (case.result.cls, case.result.full, case.result.hit)
+        if misses:
+            scenario.query(misses)
+
+    # Cancels on every tile: a general hit first on idle tiles, then coplanar pairs of the
+    # same robot triangle, which all finish later than the hit, so each is canceled
+    for number in range(CANCEL_QUERIES):
+        scenario.barrier()
+        index = tile_triangle_index(rng.randrange(len(batches[-1])))
+        while True:
+            robot = scenario.robot(index)
+            try:
+                pairs = [(index, make_obstacle(rng, robot, "hit"))]
+                for _ in range(12 + number % 12):
+                    pairs.append((index, make_obstacle(rng, robot, rng.choice(("coplanar_miss", "coplanar_hit")))))
+                break
+            except RuntimeError:
+                index = tile_triangle_index(rng.randrange(len(batches[-1])))
+        scenario.query(pairs)
+    return scenario.finish()
+
+
+SCENARIOS = (workload, kill, mixed, rewrite, extreme, short, saturate, directed, tiles)
 
 
 def generate():

@@ -128,6 +128,10 @@ SCENARIO_TEXT = [
     "  1 to 8 cycles after the first on another tile; pairs that wait at intake while a spare link streams in",
     "  and a barrier holds the rewrite of their triangle; ID 5 reused as soon as its verdict is out; and a",
     "  single-pair hit on a tile that also holds pairs of the next query, killed on another tile around that hit.",
+    "* tiles: every tile vector through the top, in batches written with the identity pose, with robot",
+    "  triangle indices that differ only in bit 7 in consecutive pairs. Hits go alone and misses in runs of up",
+    "  to six. Then, after a barrier each, queries of a general hit followed by 12 to 23 coplanar pairs of the",
+    "  same robot triangle, which are all canceled.",
     "",
     "The mixed and extreme scenarios write vertex and triangle entries up to index 1023.",
 ]

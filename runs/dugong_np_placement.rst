@@ -43,9 +43,30 @@ Setup was -79.5 ps (TNS -4,767 ps) and hold -47.5 ps, with 300 ps of skew.
 The tree needs the tile's views, with their insertion delay, before it is
 judged again.
 
-Floorplan check
----------------
+Floorplan check (top-4)
+-----------------------
 
-``make floorplan-check-dugong_np`` failed on this placement for two reasons:
-the tile's pins lie in its west half, over the SRAM columns, and the top's
-scan chains 12 to 15 were not stitched.
+``make floorplan-check-dugong_np`` failed on top-2 for two reasons: the
+tile's pins lie in its west half, over the SRAM columns, and the top's scan
+chains 12 to 15 were not stitched. The SRAMs now stand in the east part of
+each tile column, with their pins facing west to the logic under the tile
+pins, and ``flow/dugong_np/scan_chains.tcl`` stitches chains 12 to 14 (1,675
+core flops each) and chain 15 (86 ``reg_clk`` flops) after global placement.
+The check then passes all 43 items, and fails on the bad case as it must
+(R90 SRAM, keep-out, ``fill_valid`` on the west edge, tile off its column,
+pins over an SRAM, chain 15 unwired and ending on a synchronizer's first
+stage).
+
+.. code-block:: text
+
+   cells 31455, cell area 4711.1 um2, spine rows 8494.7 um2, top-logic utilization 55.5%, SLVT 6.8%
+   worst setup slack -150.2 ps, total negative slack -400276.3 ps
+   Startpoint: scan_en (input port clocked by clk)
+
+The flow leaves ``scan_en`` free, as at the tile, so the new per-chain enable
+trees are timed as single-cycle paths from a 375 ps input budget and miss by up
+to 150 ps. With ``scan_en`` held at 0, in a timing session that is not part of
+the repository, the worst functional path was -0.76 ps
+(``u_pair_port.skid_count_q[0]`` to ``u_tracker.full_q[1][4]``), and the kill
+decision +14.4 ps. The top's flow constraints need the same treatment of
+``scan_en`` as the tile's before the clock tree is built.

@@ -90,5 +90,16 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
 
+   * - top-4
+     - ``dugong_np``
+     - SRAMs in the east part of each column, top chains stitched
+     - placement
+     - -150.2 (-0.76 with ``scan_en`` at 0)
+     - -400,276 (-0.76)
+     -
+     -
+     -
+     - 4,711.1
+
 The records of these runs are in ``np_tile_placement.rst`` and
 ``dugong_np_placement.rst`` beside this file.

@@ -22,4 +22,4 @@ for layer in view.each_layer():
     layer.visible = ("OUTLINE" in name.upper()) or name.startswith("M1") or name.startswith("M4 ") or "M4" in name.split("/")[0]
 
 print(f"layout picture: writing {png}")
-view.save_image(png, 900, 1400)
+view.save_image(png, 450, 700)

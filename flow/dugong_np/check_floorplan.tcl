@@ -400,16 +400,88 @@ set scan_flops 0
 foreach cell $cells {
     if {[string match SDF* [[$cell getMaster] getName]]} { incr scan_flops }
 }
+# Return what drives a net, through buffers: a port name or "instance/pin"
+proc source_of {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Return the net on an instance pin, or on an output port
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
 set chained 0
 set domains {}
 dict for {name chain} $chains {
     lassign $chain start stop flops
     set roots {}
     set missing 0
+    set tiles_on 0
+    set insts {}
     foreach flop $flops {
         set inst [$block findInst $flop]
         if {$inst eq "NULL"} { incr missing; continue }
+        lappend insts $inst
+        if {[[$inst getMaster] getName] eq "np_tile"} { incr tiles_on; continue }
         dict set roots [clock_root $inst] 1
+    }
+
+    # Follow the wiring from scan_in through the listed order to scan_out
+    set broken {}
+    if {$level eq "dugong_np" && !$missing && [llength $insts]} {
+        set expected $start
+        foreach inst $insts {
+            set tile [expr {[[$inst getMaster] getName] eq "np_tile"}]
+            set found [source_of [pin_net $inst [expr {$tile ? "scan_in" : "SI"}]]]
+            if {$found ne $expected} { lappend broken "[$inst getName] fed from '$found'" }
+            set expected "[$inst getName]/[expr {$tile ? "scan_out" : "QN"}]"
+        }
+        set port [$block findBTerm $stop]
+        set found [expr {$port eq "NULL" ? "" : [source_of [$port getNet]]}]
+        if {$found ne $expected} { lappend broken "$stop fed from '$found'" }
+        if {![regexp {(\d+)$} $name -> number] || $start ne "scan_in\[$number\]" || $stop ne "scan_out\[$number\]"} {
+            lappend broken "runs from $start to $stop"
+        }
+        if {[llength $broken]} {
+            fail scan "$name is not wired as written: [lrange $broken 0 2]"
+        }
+    }
+
+    # Keep a synchronizer's first stage off the chain end, and followed only by its own second stage
+    set hazards {}
+    foreach flop $flops next [lrange $flops 1 end] {
+        if {![regexp {^(.*)stage1} $flop -> prefix]} continue
+        if {$next eq "" || [string first $prefix $next] != 0} {
+            lappend hazards "$flop then '$next'"
+        }
+    }
+    if {[llength $hazards]} {
+        fail scan "$name: a synchronizer's first stage is not followed by its own second stage: [lrange $hazards 0 2]"
+    }
+
+    if {$tiles_on} {
+        if {$missing || $tiles_on != [llength $flops]} {
+            fail scan "$name mixes tiles and flops, or names what is not in the design"
+        } elseif {![llength $broken]} {
+            pass scan "$name runs from $start through [lindex $flops 0] to $stop"
+        }
+        continue
     }
     incr chained [llength $flops]
     set roots [dict keys $roots]

@@ -16,7 +16,7 @@ from model.unit import NarrowPhase, SourceRuleError
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 FRESH = {}
 
-SCENARIOS = ("workload", "kill", "mixed", "rewrite", "extreme", "short", "saturate", "directed")
+SCENARIOS = ("workload", "kill", "mixed", "rewrite", "extreme", "short", "saturate", "directed", "tiles")
 WIDTHS = {"tile_pairs.hex": 76, "_expect.hex": 10, ".count.hex": 8, ".hex": 43}
 
 
@@ -319,6 +319,27 @@ class Groups(unittest.TestCase):
             self.assertEqual(len(hits), 2)
             self.assertTrue(all(len(q) == 2 and not any(p[4].hit for p in q) for q in run[1:4]))
         self.assertGreaterEqual(rounds, 4)
+
+    def test_tiles_replay(self):
+        print("cases: tiles scenario")
+        tokens = replay_tokens("tiles")
+        pairs = [t for t in tokens if t[0] == "pair"]
+        obstacles = Counter(line >> 144 & ((1 << 144) - 1) for line in read_hex("tile_pairs.hex"))
+        replayed = Counter()
+        for command in read_hex("top_tiles.hex"):
+            if command >> 168 == 2:
+                replayed[command & ((1 << 144) - 1)] += 1
+        self.assertEqual(obstacles - replayed, Counter())
+        bit7 = sum(1 for a, b in zip(pairs, pairs[1:]) if a[2] ^ b[2] == 128)
+        self.assertGreater(bit7, len(pairs) // 3)
+        cancel_runs = 0
+        for run in queries_between_barriers(tokens):
+            if len(run) == 1 and len(run[0]) >= 13:
+                query = run[0]
+                self.assertTrue(query[0][4].hit and query[0][4].cls != CLASS_COPLANAR)
+                self.assertTrue(all(p[4].cls == CLASS_COPLANAR and p[2] == query[0][2] for p in query[1:]))
+                cancel_runs += 1
+        self.assertGreaterEqual(cancel_runs, 12)
 
     def test_directed_reuse_and_rewrite(self):
         tokens = replay_tokens("directed")

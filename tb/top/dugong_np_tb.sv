@@ -1593,7 +1593,7 @@ module dugong_np_tb;
 
     // Core reset from now with a new session after it. With early set the sources present
     // while the reset is still low, otherwise they start in the first cycle after it.
-    task automatic core_reset_session(bit early);
+    task automatic core_reset_session(bit early, int low_cycles = RESET_CYCLES);
         core_low_edges = 0;
         rst_n = 1'b0;
         core_reset_fall_time = now_ns();
@@ -1602,7 +1602,7 @@ module dugong_np_tb;
         build_session_program();
         if (early)
             session_start(1'b1);
-        while (core_low_edges < RESET_CYCLES) begin
+        while (core_low_edges < low_cycles) begin
             @(posedge clk);
             wait_ns(period_ns * 0.3);
         end
@@ -1927,6 +1927,126 @@ module dugong_np_tb;
         if (kill_worst > KILL_LATENCY_LIMIT || kill_worst < 2)
             report_error($sformatf("%s: timed kill latency %0d cycles, outside 2 to %0d", name, kill_worst, KILL_LATENCY_LIMIT));
     endfunction
+
+    // Every tile vector through the top, then counters against the verdicts. A hit query
+    // cancels an exact number of pairs when it starts on idle tiles with a general hit
+    // followed by coplanar pairs of the same robot triangle, because each coplanar pair
+    // decides at least seven cycles after the hit and the cancel reaches every tile by then.
+    localparam int CANCEL_EXACT_PAIRS = 24;
+
+    function automatic int exact_cancels(int q);
+        int first;
+        int fills;
+        int ordinal;
+        logic [9:0] triangle;
+        if (prog_query_pairs[q] == 1)
+            return 0;
+        if (prog_query_pairs[q] > CANCEL_EXACT_PAIRS)
+            return -1;
+        first = -1;
+        fills = 0;
+        for (int c = 0; c < prog_len; c++) begin
+            if (prog_cmd[c][171:168] == KIND_FILL)
+                fills++;
+            if (first < 0 && prog_query[c] == q)
+                first = c;
+        end
+        if (first < 1 || prog_cmd[first - 1][171:168] != KIND_BARRIER || prog_fills_before[first] != fills)
+            return -1;
+        triangle = prog_cmd[first][154:145];
+        for (int c = first; c <= prog_query_last[q]; c++) begin
+            if (prog_cmd[c][171:168] != KIND_PAIR || prog_cmd[c][154:145] != triangle)
+                return -1;
+            ordinal = prog_pair_ordinal[c];
+            if (pair_coplanar(triangle, prog_cmd[c][143:0]) != (ordinal > 0))
+                return -1;
+        end
+        return prog_query_pairs[q] - 1;
+    endfunction
+
+    task automatic run_tiles();
+        logic [31:0] counts_before [4];
+        logic [31:0] counts_after [4];
+        longint full_before;
+        longint reject_before;
+        int after_kill_before;
+        int expected_cancels;
+        int cancel_limit;
+        int hits;
+        int cancels;
+        bit exact;
+        load_scenario("tiles");
+        session_query_limit = 0;
+        session_lead_query = 1'b0;
+        session_tail_queries = 0;
+        session_long_pairs = 0;
+        build_session_program();
+
+        // Read the counters at idle
+        wait_cycles(64);
+        reg_read(ADDR_PAIR_COUNT, counts_before[0]);
+        reg_read(ADDR_FULL_COUNT, counts_before[1]);
+        reg_read(ADDR_REJECT_COUNT, counts_before[2]);
+        reg_read(ADDR_CANCEL_COUNT, counts_before[3]);
+        full_before = sum_full_miss;
+        reject_before = sum_reject_miss;
+        after_kill_before = kill_after_pairs;
+
+        session_start(1'b0);
+        wait_session_done();
+        $display("[%0t] tiles: %0d verdicts, %0d pairs, longest intake stall %0d cycles", $realtime, verdicts_accepted,
+                 pairs_accepted, intake_stall_longest);
+
+        // Cancels the program fixes, from the entries as written
+        exact = 1'b1;
+        expected_cancels = 0;
+        cancel_limit = 0;
+        hits = 0;
+        for (int q = 0; q < prog_query_count; q++) begin
+            if (!prog_query_hit[q])
+                continue;
+            hits++;
+            cancels = exact_cancels(q);
+            cancel_limit += prog_query_pairs[q] - 1;
+            if (cancels < 0)
+                exact = 1'b0;
+            else
+                expected_cancels += cancels;
+        end
+        if (kill_after_pairs != after_kill_before) begin
+            report_error("tiles: pairs of a killed query came after its kill, so the canceled pairs are not fixed");
+            exact = 1'b0;
+        end
+
+        wait_cycles(64);
+        reg_read(ADDR_PAIR_COUNT, counts_after[0]);
+        reg_read(ADDR_FULL_COUNT, counts_after[1]);
+        reg_read(ADDR_REJECT_COUNT, counts_after[2]);
+        reg_read(ADDR_CANCEL_COUNT, counts_after[3]);
+        $display("[%0t] tiles: %0d hit queries, counters moved by pairs %0d full %0d reject %0d canceled %0d, %0d cancels expected%s",
+                 $realtime, hits, counts_after[0] - counts_before[0], counts_after[1] - counts_before[1], counts_after[2] - counts_before[2], counts_after[3] - counts_before[3],
+                 expected_cancels, exact ? "" : " at least");
+        if (counts_after[0] - counts_before[0] != 32'(pairs_accepted))
+            report_error($sformatf("tiles: PAIR_COUNT moved by %0d for %0d pairs", counts_after[0] - counts_before[0], pairs_accepted));
+        if (exact) begin
+            if (counts_after[3] - counts_before[3] != 32'(expected_cancels))
+                report_error($sformatf("tiles: CANCEL_COUNT moved by %0d, expected %0d", counts_after[3] - counts_before[3], expected_cancels));
+            if (longint'(counts_after[1] - counts_before[1]) != sum_full_miss - full_before + hits)
+                report_error($sformatf("tiles: FULL_COUNT moved by %0d, expected %0d", counts_after[1] - counts_before[1],
+                                       sum_full_miss - full_before + hits));
+            if (longint'(counts_after[2] - counts_before[2]) != sum_reject_miss - reject_before)
+                report_error($sformatf("tiles: REJECT_COUNT moved by %0d, expected %0d", counts_after[2] - counts_before[2],
+                                       sum_reject_miss - reject_before));
+        end else begin
+            if (counts_after[3] - counts_before[3] < 32'(expected_cancels) || counts_after[3] - counts_before[3] > 32'(cancel_limit))
+                report_error($sformatf("tiles: CANCEL_COUNT moved by %0d, outside %0d to %0d", counts_after[3] - counts_before[3],
+                                       expected_cancels, cancel_limit));
+        end
+        if (expected_cancels == 0)
+            report_error("tiles: the program fixes no canceled pair");
+        check_quiet("tiles");
+        check_counters("tiles");
+    endtask
 
     // Short queries, with the rate they reach
     task automatic run_short();
@@ -2286,6 +2406,53 @@ module dugong_np_tb;
         scratch_value = new_value;
     endtask
 
+    // A write waits at a core in reset, then a register reset cuts it and the requester
+    // changes the write data. The held data must not follow, so SCRATCH ends with the
+    // write or cleared, never with the changed data.
+    localparam int HOLD_CORE_CYCLES = 40;
+
+    task automatic reg_hold_case(int offset);
+        logic [31:0] new_value;
+        logic [31:0] changed_value;
+        logic [31:0] value;
+        real release_time;
+        new_value = random_word(STREAM_TEST) | 32'h1;
+        changed_value = new_value ^ 32'hFFFF_0000;
+        reg_write_word(ADDR_SCRATCH, changed_value);
+        while (reg_busy)
+            @(negedge reg_clk);
+        reg_busy = 1'b1;
+        @(negedge clk);
+        release_time = now_ns() + real'(HOLD_CORE_CYCLES) * period_ns;
+        fork
+            core_reset_session(1'b0, HOLD_CORE_CYCLES);
+            begin
+                @(negedge reg_clk);
+                reg_write = 1'b1;
+                reg_addr = ADDR_SCRATCH;
+                reg_wdata = new_value;
+                reg_req = 1'b1;
+                wait_ns(release_time + real'(offset) * period_ns + 0.1 - now_ns());
+                reg_rst_n = 1'b0;
+                reg_req = 1'b0;
+                reg_wdata = changed_value;
+                repeat (RESET_CYCLES) @(posedge reg_clk);
+                wait_ns(reg_period_ns * 0.3);
+                reg_rst_n = 1'b1;
+            end
+        join
+        reg_busy = 1'b0;
+        reg_read(ADDR_SCRATCH, value);
+        if (value === new_value)
+            outcome_written++;
+        else if (value === 32'd0)
+            outcome_cleared++;
+        else
+            report_error($sformatf("register reset %0d cycles from the core's release: SCRATCH %h, expected %h or 0 (data changed to %h)",
+                                   offset, value, new_value, changed_value));
+        reg_write_word(ADDR_SCRATCH, scratch_value);
+    endtask
+
     task automatic run_resets();
         logic [31:0] value;
         logic [31:0] data;
@@ -2406,6 +2573,21 @@ module dugong_np_tb;
             reg_reset_case(offset, 1'b1);
         $display("[%0t] resets: after both resets the write was done in %0d cases and cleared in %0d", $realtime,
                  outcome_written, outcome_cleared);
+
+        // Register reset with changed write data around the release of a core reset
+        outcome_written = 0;
+        outcome_cleared = 0;
+        for (int offset = -12; offset <= 4; offset++)
+            reg_hold_case(offset);
+        $display("[%0t] resets: with the write data changed in register reset the write was done in %0d cases and cleared in %0d",
+                 $realtime, outcome_written, outcome_cleared);
+
+        // Core reset alone after a finished write clears SCRATCH
+        data = random_word(STREAM_TEST) | 32'h1;
+        reg_write_word(ADDR_SCRATCH, data);
+        core_reset_with_session(1'b0);
+        reg_expect(ADDR_SCRATCH, 32'd0, "SCRATCH after a core reset that follows a write");
+        scratch_value = 32'd0;
 
         // Last session runs out, then counters since the last core reset
         wait_session_done();
@@ -2541,6 +2723,7 @@ module dugong_np_tb;
             "directed": begin
                 gaps_on = 1'b0;
                 sink_mode = 0;
+                cycle_limit = 200000;
             end
             "mixed": begin
                 noise_on = 1'b1;
@@ -2610,7 +2793,10 @@ module dugong_np_tb;
             "resets": run_resets();
             "regs": run_regs();
             "rewrite": run_scenario("rewrite", 1'b0);
-            "directed": run_scenario("directed", 1'b0);
+            "directed": begin
+                run_scenario("directed", 1'b0);
+                run_tiles();
+            end
             "mixed": run_scenario("mixed", 1'b1);
             "extreme": run_scenario("extreme", 1'b0);
             "backpressure": run_backpressure();
