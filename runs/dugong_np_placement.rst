@@ -70,3 +70,22 @@ the repository, the worst functional path was -0.76 ps
 (``u_pair_port.skid_count_q[0]`` to ``u_tracker.full_q[1][4]``), and the kill
 decision +14.4 ps. The top's flow constraints need the same treatment of
 ``scan_en`` as the tile's before the clock tree is built.
+
+Scan-enable bound (top-5)
+-------------------------
+
+The top's constraints now give ``scan_en`` the same bound in the flow's own
+mode as the tile's flow constraints do (10 cycles for setup, 9 for hold, the
+shift period), with the reason above it. Sign-off's modes never see it,
+because they hold ``scan_en`` by case analysis. The top then placed at:
+
+.. code-block:: text
+
+   cells 31435, cell area 4709.8 um2, spine rows 8494.7 um2, top-logic utilization 55.4%, SLVT 6.8%
+   worst setup slack -3.9 ps, total negative slack -8.8 ps
+   Startpoint: u_pair_port.skid_count_q[0]$_SDFF_PN0_
+   Endpoint: u_tracker.full_q[1][4]$_SDFF_PP0_
+
+The worst path runs from the skid buffer's count into the tracker's entry
+table, across the west end of the spine. The floorplan check passes all 43
+items on this placement.

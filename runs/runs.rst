@@ -101,5 +101,16 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 4,711.1
 
+   * - top-5
+     - ``dugong_np``
+     - flow-mode bound on ``scan_en`` (``dugong_np.sdc``)
+     - placement
+     - -3.9
+     - -8.8
+     -
+     -
+     -
+     - 4,709.8
+
 The records of these runs are in ``np_tile_placement.rst`` and
 ``dugong_np_placement.rst`` beside this file.

@@ -81,6 +81,16 @@ if {$mode eq "shift"} {
     budget $register {scan_in[15] scan_out[15]} 2000 2000
 }
 
+# Relax the scan enable in the flow's own mode
+# The flow leaves scan_en free so that shift paths get hold repair, but the
+# enable changes only around a shift and holds for many cycles, and sign-off
+# times it in the shift mode at 10 ns. Ten cycles keep repair from sizing the
+# four enable trees for one cycle, while hold is still checked at the same edge.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
 # Asynchronous resets
 # Bound rst_n to one core period because it only feeds the core's reset synchronizer.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]

@@ -24,14 +24,14 @@ GDS and the whole sign-off run have not been done yet.
 | sign-rejection interval per tile | at most 9 cycles | 7.5 cycles | tile bench, `+test=throughput` |
 | verdicts bit-exact against the model | every verdict | every verdict of 12 top runs | top bench, all runs |
 | tile cells | 27,000 estimate, 54,000 ceiling | 38,194 after synthesis | tile-4 |
-| top cells of its own | 16,000 estimate, 32,000 ceiling | 31,455 placed | top-4 |
+| top cells of its own | 16,000 estimate, 32,000 ceiling | 31,435 placed | top-5 |
 | tile setup slack after placement, SS with OCV | no worse than -47 ps | +30.5 ps | tile-4 |
 | register-file read, SS with OCV | no negative slack | +392.9 ps placed | tile-4 |
-| top setup slack after placement | no worse than -47 ps | -150.2 ps on `scan_en` paths in the flow's mode, -0.76 ps with `scan_en` at 0; tile paths untimed | top-4 |
+| top setup slack after placement | no worse than -47 ps | -3.9 ps, tile paths untimed | top-5 |
 | tile utilization | 60% starting | 57.2% placed | tile-4 |
-| top-logic utilization | 53% starting | 55.5% placed | top-4 |
-| outline | 1.6 : 1 | 290.304 x 460.62 um, 1.59 : 1 | top-4 |
-| SLVT share | at most 28% | 17.2% tile, 6.8% top, placed | tile-4, top-4 |
+| top-logic utilization | 53% starting | 55.4% placed | top-5 |
+| outline | 1.6 : 1 | 290.304 x 460.62 um, 1.59 : 1 | top-5 |
+| SLVT share | at most 28% | 17.2% tile, 6.8% top, placed | tile-4, top-5 |
 | setup, hold, slew, IR drop, DRC, LVS at sign-off | `signoff` PASS | not run | |
 
 The bench figures come from `signoff run ... --only lock,design,bench` at
@@ -50,15 +50,12 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - The top bench catches 18 of 30 mutants drawn over all modules, against 26
   needed. The tile bench passes its mutant bars, with seven survivors that
   still need better tests.
-- The top misses by 150.2 ps after placement on its scan-enable trees, which
-  the flow times as single-cycle functional paths. With `scan_en` held at 0
-  the worst functional path is -0.76 ps, measured in a timing session that is
-  not part of the repository. No path into or out of a tile is timed at the
-  top until the tile has timing views.
-- The tile's flow constraints bound `scan_en` as a 10-cycle path, which is the
-  shift period. Sign-off reads only the mode constraints, where `scan_en` is
-  held, but no proof or assertion covers the flow's bound, and the top has no
-  such bound yet.
+- The top misses by 3.9 ps after placement, from the skid buffer's count into
+  the tracker. No path into or out of a tile is timed at the top until the
+  tile has timing views.
+- The flow's own constraints at both levels bound `scan_en` as a 10-cycle
+  path, which is the shift period. Sign-off reads only the mode constraints,
+  where `scan_en` is held, but no proof or assertion covers the flow's bound.
 - The read from the register file lands in a read-data flop in one cycle, and
   the multiplier operands are formed from it a cycle later, so the operand
   flop is not the read's own endpoint.
