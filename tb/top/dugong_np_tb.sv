@@ -2023,9 +2023,10 @@ module dugong_np_tb;
         reg_read(ADDR_FULL_COUNT, counts_after[1]);
         reg_read(ADDR_REJECT_COUNT, counts_after[2]);
         reg_read(ADDR_CANCEL_COUNT, counts_after[3]);
-        $display("[%0t] tiles: %0d hit queries, counters moved by pairs %0d full %0d reject %0d canceled %0d, %0d cancels expected%s",
-                 $realtime, hits, counts_after[0] - counts_before[0], counts_after[1] - counts_before[1], counts_after[2] - counts_before[2], counts_after[3] - counts_before[3],
-                 expected_cancels, exact ? "" : " at least");
+        $display("[%0t] tiles: %0d hit queries, counters moved by pairs %0d full %0d reject %0d canceled %0d", $realtime, hits,
+                 counts_after[0] - counts_before[0], counts_after[1] - counts_before[1], counts_after[2] - counts_before[2],
+                 counts_after[3] - counts_before[3]);
+        $display("[%0t] tiles: %0d cancels expected, %s", $realtime, expected_cancels, exact ? "exact" : "as a lower bound");
         if (counts_after[0] - counts_before[0] != 32'(pairs_accepted))
             report_error($sformatf("tiles: PAIR_COUNT moved by %0d for %0d pairs", counts_after[0] - counts_before[0], pairs_accepted));
         if (exact) begin

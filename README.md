@@ -47,8 +47,8 @@ through placement on the designed floorplan.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- The top bench catches 18 of 30 mutants drawn over all modules, against 26
-  needed. The tile bench passes its mutant bars, with seven survivors that
+- The top bench catches 24 of 30 mutants drawn over all modules, against 26
+  needed (15 of 20 in control logic, against 14). The tile bench passes its mutant bars, with seven survivors that
   still need better tests.
 - The top misses by 3.9 ps after placement, from the skid buffer's count into
   the tracker. No path into or out of a tile is timed at the top until the
