@@ -78,7 +78,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's tests, the function checks (lock, design, benches and
 mutants) at both levels, the tile's flow through placement with its early
 sign-off, and the top's floorplan, early sign-off and floorplan checks. It
-takes about 27 minutes (run on commit 6ff2d58 from a clean clone with an empty HOME).
+takes about 28 minutes (27 min 45 s on commit 951bf24, from a clean clone with an empty HOME).
 
 Other targets:
 
