@@ -5,6 +5,8 @@ NUM_CORES ?= 6
 NICE      ?= nice -n 10
 SIGNOFF   ?= signoff
 
+.DEFAULT_GOAL := all
+
 # Replace the platform's don't-use list
 # The platform sets DONT_USE_CELLS with '=', so only the command line can
 # change it. Flops must map to DFFHQN, which has a scan twin, the clock gate
@@ -47,6 +49,27 @@ np_tile-place:
 # The placement hook writes the abstract beside the database
 np_tile-lef: np_tile-place
 	test -s $(NP_TILE_BUILD)/np_tile.lef
+
+.PHONY: np_tile-cts np_tile-route np_tile-gds np_tile-views
+np_tile-cts:
+	$(NP_TILE_ORFS) cts
+
+np_tile-route:
+	$(NP_TILE_ORFS) route
+
+np_tile-gds:
+	$(NP_TILE_ORFS) finish
+
+# Timing views of the routed tile, one corner a session, and its abstract
+VIEW_CORNERS = slow fast typical
+np_tile-views: np_tile-gds
+	for corner in $(VIEW_CORNERS); do \
+	    $(NP_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	        VIEW_RESULTS=$(CURDIR)/$(NP_TILE_RESULTS) VIEW_DIR=$(CURDIR)/$(NP_TILE_BUILD) \
+	        VIEW_SDC=$(CURDIR)/flow/np_tile/np_tile_views.sdc || exit 1; \
+	    test -s $(NP_TILE_BUILD)/np_tile_$$corner.lib || exit 1; \
+	done
 
 # Count cells at each accepted MULTS, each in a folder of its own
 # MULTS reaches only this count; the committed design keeps the RTL default.
@@ -104,9 +127,25 @@ dugong_np-floorplan: dugong_np-synth
 dugong_np-place: dugong_np-floorplan
 	$(DUGONG_NP_ORFS) place
 
-.PHONY: dugong_np-cts
+.PHONY: dugong_np-cts dugong_np-route dugong_np-gds dugong_np-views
 dugong_np-cts: dugong_np-place
 	$(DUGONG_NP_ORFS) cts
+
+dugong_np-route: dugong_np-cts
+	$(DUGONG_NP_ORFS) route
+
+dugong_np-gds: dugong_np-route
+	$(DUGONG_NP_ORFS) finish
+
+# Timing views of the routed top, one corner a session, and its abstract
+dugong_np-views: dugong_np-gds
+	for corner in $(VIEW_CORNERS); do \
+	    $(DUGONG_NP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
+	        VIEW_RESULTS=$(CURDIR)/$(DUGONG_NP_RESULTS) VIEW_DIR=$(CURDIR)/$(DUGONG_NP_BUILD) \
+	        VIEW_SDC=$(CURDIR)/flow/dugong_np/dugong_np_views.sdc || exit 1; \
+	    test -s $(DUGONG_NP_BUILD)/dugong_np_$$corner.lib || exit 1; \
+	done
 
 # Early sign-off, on the placed top or on its netlist
 DUGONG_NP_EARLY_INPUT ?= $(DUGONG_NP_RESULTS)/3_place.odb
@@ -145,6 +184,214 @@ floorplan-check-bad:
 	    && grep -q 'FAIL scan: chain15 is not wired' $(DUGONG_NP_BUILD)/floorplan_bad.log \
 	    && grep -q "FAIL scan: chain15: a synchronizer's first stage" $(DUGONG_NP_BUILD)/floorplan_bad.log \
 	    && echo "floorplan check: fails on the bad case as it must"
+
+# Scan shift simulation through every chain of the gate netlists
+# A netlist may also be given as a database (.odb). The top takes the tile's
+# netlist for all 12 tiles.
+NP_TILE_SCAN_NETLIST   ?= $(NP_TILE_RESULTS)/6_final.v
+DUGONG_NP_SCAN_NETLIST ?= $(DUGONG_NP_RESULTS)/6_final.v
+SCAN_SIM_WORK          ?= build/scan-sim
+SCAN_SIM_THREADS       ?= 4
+SCAN_SIM = $(NICE) python3 tb/scan/scan_sim.py --threads $(SCAN_SIM_THREADS)
+.PHONY: scan-sim-np_tile scan-sim-dugong_np scan-sim-bad
+scan-sim-np_tile:
+	$(SCAN_SIM) --level np_tile --netlist $(NP_TILE_SCAN_NETLIST) \
+	    --scandef $(NP_TILE_BUILD)/np_tile.scandef --work $(SCAN_SIM_WORK)/np_tile
+
+scan-sim-dugong_np:
+	$(SCAN_SIM) --level dugong_np --netlist $(DUGONG_NP_SCAN_NETLIST) \
+	    --scandef $(DUGONG_NP_BUILD)/dugong_np.scandef \
+	    --tile-netlist $(NP_TILE_SCAN_NETLIST) --tile-scandef $(NP_TILE_BUILD)/np_tile.scandef \
+	    --work $(SCAN_SIM_WORK)/dugong_np
+
+# Passes only when the simulation fails on the broken tile chain for the expected reason
+scan-sim-bad:
+	$(SCAN_SIM) --level np_tile --netlist $(NP_TILE_SCAN_NETLIST) \
+	    --scandef $(NP_TILE_BUILD)/np_tile.scandef --work $(SCAN_SIM_WORK)/bad \
+	    --case tests/cases/scan/np_tile_bypass.txt
+
+# Four-state reset checks on the gate netlists
+# The top runs the tile's netlist in each of its 12 tile instances.
+XRESET_TILE_NETLIST ?= $(NP_TILE_RESULTS)/6_final.v
+XRESET_TOP_NETLIST  ?= $(DUGONG_NP_RESULTS)/6_final.v
+XRESET_WORK         ?= build/xreset
+XRESET_TIMEOUT      ?= 1200
+XRESET_MODELS        = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
+
+# Write the cell models and checks, compile, and run one level
+# Arguments: level, netlists, further sources, work folder
+define xreset_run
+	mkdir -p $(4)
+	python3 tb/xreset/prepare_netlist.py --top $(1) --models $(4)/cells.v \
+	    --checks $(4)/reset_checks.svh $(2)
+	$(NICE) iverilog -g2012 -o $(4)/bench.vvp -I $(4) -s $(1)_xreset_tb \
+	    $(4)/cells.v $(2) $(3) tb/xreset/$(1)_xreset_tb.sv
+	$(NICE) timeout $(XRESET_TIMEOUT) vvp -n $(4)/bench.vvp > $(4)/bench.log 2>&1; \
+	    status=$$?; cat $(4)/bench.log; \
+	    test $$status -eq 0 && grep -q '^xreset $(1): PASS' $(4)/bench.log
+endef
+
+.PHONY: xreset-np_tile xreset-dugong_np xreset-bad
+xreset-np_tile:
+	$(call xreset_run,np_tile,$(XRESET_TILE_NETLIST),,$(XRESET_WORK)/np_tile)
+
+xreset-dugong_np:
+	$(call xreset_run,dugong_np,$(XRESET_TOP_NETLIST) $(XRESET_TILE_NETLIST),$(XRESET_MODELS),$(XRESET_WORK)/dugong_np)
+
+# The check must fail on a tile whose result flop is clocked by a gate that
+# closes at the first reset edge, and on a top whose pose row gate has lost
+# its reset term, which no port shows
+XRESET_BAD_TILE = tests/cases/xreset/gated_result_valid.txt
+XRESET_BAD_TOP  = tests/cases/xreset/pose_gate_without_reset.txt
+xreset-bad:
+	mkdir -p $(XRESET_WORK)/bad
+	python3 tb/xreset/break_netlist.py $(XRESET_BAD_TILE) $(XRESET_TILE_NETLIST) $(XRESET_WORK)/bad/np_tile.v
+	$(MAKE) --no-print-directory xreset-np_tile XRESET_WORK=$(XRESET_WORK)/bad \
+	    XRESET_TILE_NETLIST=$(XRESET_WORK)/bad/np_tile.v > $(XRESET_WORK)/bad/np_tile.log 2>&1; \
+	    status=$$?; grep '^xreset\|FAIL\|unknown' $(XRESET_WORK)/bad/np_tile.log; \
+	    test $$status -ne 0 \
+	    && grep -q '^FAIL after reset: result_valid is unknown' $(XRESET_WORK)/bad/np_tile.log \
+	    && grep -q 'unknown gated flop u_sequencer.result_valid' $(XRESET_WORK)/bad/np_tile.log
+	python3 tb/xreset/break_netlist.py $(XRESET_BAD_TOP) $(XRESET_TOP_NETLIST) $(XRESET_WORK)/bad/dugong_np.v
+	$(MAKE) --no-print-directory xreset-dugong_np XRESET_WORK=$(XRESET_WORK)/bad \
+	    XRESET_TOP_NETLIST=$(XRESET_WORK)/bad/dugong_np.v > $(XRESET_WORK)/bad/dugong_np.log 2>&1; \
+	    status=$$?; grep '^xreset\|FAIL\|unknown' $(XRESET_WORK)/bad/dugong_np.log; \
+	    test $$status -ne 0 \
+	    && grep -q '^FAIL power-up: 64 gated flops with a clear' $(XRESET_WORK)/bad/dugong_np.log \
+	    && grep -q 'unknown gated flop u_lane.g_pose\[0\].row_q' $(XRESET_WORK)/bad/dugong_np.log
+	@echo "xreset check: fails on both bad cases as it must"
+
+# Flat timing of the top with the tile's netlist in all 12 instances, one sta
+# session for each mode and corner, on the netlists and SPEF that sign-off
+# writes. FLAT_PARASITICS=none times netlists that have no extraction yet,
+# and FLAT_CLOCKS=ideal those without a clock tree.
+SIGNOFF_BUILD      ?= build/signoff
+FLAT_TILE_NETLIST  ?= $(SIGNOFF_BUILD)/np_tile/layout/final.v
+FLAT_TOP_NETLIST   ?= $(SIGNOFF_BUILD)/dugong_np/layout/final.v
+FLAT_TILE_SPEF_DIR ?= $(SIGNOFF_BUILD)/np_tile/parasitics
+FLAT_TOP_SPEF_DIR  ?= $(SIGNOFF_BUILD)/dugong_np/parasitics
+FLAT_PARASITICS    ?= spef
+FLAT_CLOCKS        ?= propagated
+FLAT_MODES         ?= func shift
+FLAT_CORNERS       ?= slow fast
+FLAT_TIMING_DIR    ?= build/flat_timing
+FLAT_STA = FLOW_HOME=$(FLOW_HOME) FLAT_OUT=$(FLAT_TIMING_DIR) \
+    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+    FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_DIR)/$$corner.spef FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$$corner.spef \
+    FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+    $(NICE) sta -no_init -no_splash -exit
+
+.PHONY: flat-timing clock-report flat-timing-bad clock-report-bad
+flat-timing:
+	mkdir -p $(FLAT_TIMING_DIR)
+	rm -f $(FLAT_TIMING_DIR)/func_*.summary $(FLAT_TIMING_DIR)/shift_*.summary $(FLAT_TIMING_DIR)/summary.txt
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        FLAT_LEVEL=dugong_np FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	            $(FLAT_STA) flow/dugong_np/flat_timing.tcl || status=1; \
+	        cat $(FLAT_TIMING_DIR)/$${mode}_$$corner.summary >> $(FLAT_TIMING_DIR)/summary.txt \
+	            || echo "$$mode $$corner: no result FAIL" >> $(FLAT_TIMING_DIR)/summary.txt; \
+	    done; \
+	done; \
+	cat $(FLAT_TIMING_DIR)/summary.txt; \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi; \
+	echo "flat timing: PASS"
+
+# Clock arrival in the tile alone and in the flat top, in the functional mode
+clock-report:
+	mkdir -p $(FLAT_TIMING_DIR)
+	rm -f $(FLAT_TIMING_DIR)/clock_*.summary $(FLAT_TIMING_DIR)/clock_summary.txt
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    for level in np_tile dugong_np; do \
+	        FLAT_LEVEL=$$level FLAT_MODE=func FLAT_CORNER=$$corner \
+	            $(FLAT_STA) flow/dugong_np/clock_report.tcl || status=1; \
+	        cat $(FLAT_TIMING_DIR)/clock_$${level}_$$corner.summary >> $(FLAT_TIMING_DIR)/clock_summary.txt \
+	            || echo "$$level $$corner: no result FAIL" >> $(FLAT_TIMING_DIR)/clock_summary.txt; \
+	    done; \
+	done; \
+	cat $(FLAT_TIMING_DIR)/clock_summary.txt; \
+	if [ $$status -ne 0 ]; then echo "clock report: FAIL"; exit 1; fi; \
+	echo "clock report: PASS"
+
+# Both must fail on a missing SPEF and on a tile netlist that does not link
+FLAT_BAD_TILE = tests/cases/flat_timing/np_tile_unlinked.v
+define flat_bad
+	mkdir -p $(FLAT_TIMING_DIR)/bad
+	$(MAKE) --no-print-directory $(1) FLAT_MODES=func FLAT_CORNERS=slow FLAT_PARASITICS=spef \
+	    FLAT_TOP_SPEF_DIR=$(FLAT_TIMING_DIR)/bad/missing FLAT_TIMING_DIR=$(FLAT_TIMING_DIR)/bad/spef \
+	    > $(FLAT_TIMING_DIR)/bad/$(1)_spef.log 2>&1; \
+	    status=$$?; grep '^$(2)' $(FLAT_TIMING_DIR)/bad/$(1)_spef.log; \
+	    test $$status -ne 0 && grep -q 'FAIL: FLAT_TOP_SPEF: no file at' $(FLAT_TIMING_DIR)/bad/$(1)_spef.log
+	$(MAKE) --no-print-directory $(1) FLAT_MODES=func FLAT_CORNERS=slow FLAT_PARASITICS=none \
+	    FLAT_TILE_NETLIST=$(FLAT_BAD_TILE) FLAT_TIMING_DIR=$(FLAT_TIMING_DIR)/bad/link \
+	    > $(FLAT_TIMING_DIR)/bad/$(1)_link.log 2>&1; \
+	    status=$$?; grep '^$(2)' $(FLAT_TIMING_DIR)/bad/$(1)_link.log; \
+	    test $$status -ne 0 && grep -q 'FAIL: g_tile\[0\].u_tile holds no cells' $(FLAT_TIMING_DIR)/bad/$(1)_link.log
+	@echo "$(2): fails on both bad cases as it must"
+endef
+
+flat-timing-bad:
+	$(call flat_bad,flat-timing,flat timing)
+
+clock-report-bad:
+	$(call flat_bad,clock-report,clock report)
+
+# SLVT share and utilization of the routed tile and top, and the tile's
+# register-file read at SS, written for the hand-off
+NP_TILE_FINAL_ODB   ?= $(NP_TILE_RESULTS)/6_final.odb
+DUGONG_NP_FINAL_ODB ?= $(DUGONG_NP_RESULTS)/6_final.odb
+SLVT_LIMIT          ?= 28
+UTILIZATION_BAND    ?= 0.05
+OWN_CHECKS_DIR      ?= build/own_checks
+LAYOUT_CHECK = CHECK_SLVT_LIMIT=$(SLVT_LIMIT) CHECK_UTILIZATION_BAND=$(UTILIZATION_BAND) \
+    $(NICE) openroad -no_init -no_splash -threads 2 -exit flow/common/layout_checks.tcl
+
+.PHONY: own-checks own-checks-bad layout-check-np_tile layout-check-dugong_np layout-check-bad
+own-checks: layout-check-np_tile layout-check-dugong_np regfile-read
+
+own-checks-bad: layout-check-bad regfile-read-bad
+
+layout-check-np_tile:
+	CHECK_LEVEL=np_tile CHECK_ODB=$(NP_TILE_FINAL_ODB) CHECK_UTILIZATION=0.60 $(LAYOUT_CHECK)
+
+layout-check-dugong_np:
+	CHECK_LEVEL=dugong_np CHECK_ODB=$(DUGONG_NP_FINAL_ODB) CHECK_UTILIZATION=0.53 $(LAYOUT_CHECK)
+
+# The check must fail on the tile with its cells swapped to SLVT, and on a
+# utilization target far from the tile's
+layout-check-bad:
+	mkdir -p $(OWN_CHECKS_DIR)
+	CHECK_LEVEL=np_tile CHECK_ODB=$(NP_TILE_FINAL_ODB) CHECK_UTILIZATION=0.40 \
+	CHECK_CASE=tests/cases/layout/slvt_swap.tcl $(LAYOUT_CHECK) > $(OWN_CHECKS_DIR)/layout_bad.log 2>&1; \
+	    status=$$?; grep '^layout check' $(OWN_CHECKS_DIR)/layout_bad.log; \
+	    test $$status -ne 0 \
+	    && grep -q 'FAIL slvt: .* limit $(SLVT_LIMIT)%' $(OWN_CHECKS_DIR)/layout_bad.log \
+	    && grep -q 'FAIL utilization: .* starting target 40%' $(OWN_CHECKS_DIR)/layout_bad.log \
+	    && echo "layout check: fails on the bad case as it must"
+
+# The register-file read, with the slow corner's SPEF from sign-off
+REGFILE_PARASITICS ?= $(SIGNOFF_BUILD)/np_tile/parasitics/slow.spef
+REGFILE_CLOCKS     ?= propagated
+REGFILE_READ = FLOW_HOME=$(FLOW_HOME) REGFILE_ODB=$(NP_TILE_FINAL_ODB) \
+    REGFILE_PARASITICS=$(REGFILE_PARASITICS) REGFILE_CLOCKS=$(REGFILE_CLOCKS) \
+    $(NICE) openroad -no_init -no_splash -threads 2 -exit flow/np_tile/regfile_read.tcl
+
+.PHONY: regfile-read regfile-read-bad
+regfile-read:
+	mkdir -p $(OWN_CHECKS_DIR)
+	REGFILE_REPORT=$(OWN_CHECKS_DIR)/np_tile_regfile_read.rpt $(REGFILE_READ)
+
+# The check must fail when 500 ps of the period go to setup uncertainty
+regfile-read-bad:
+	mkdir -p $(OWN_CHECKS_DIR)
+	REGFILE_REPORT=$(OWN_CHECKS_DIR)/regfile_read_bad.rpt REGFILE_CASE=tests/cases/regfile/setup_margin.tcl \
+	    $(REGFILE_READ) > $(OWN_CHECKS_DIR)/regfile_read_bad.log 2>&1; \
+	    status=$$?; grep '^regfile read' $(OWN_CHECKS_DIR)/regfile_read_bad.log; \
+	    test $$status -ne 0 \
+	    && grep -q '^regfile read: FAIL: negative slack' $(OWN_CHECKS_DIR)/regfile_read_bad.log \
+	    && echo "regfile read: fails on the bad case as it must"
 
 # CI for the top: synthesize and floorplan it, judge its constraints early,
 # hold the placed tile to its floorplan targets, and see the check fail on the
@@ -204,3 +451,48 @@ picture:
 	openroad -no_init -exit $(DUGONG_NP_BUILD)/picture.tcl
 	klayout -zz -r flow/common/layout_picture.py -rd def=$(CURDIR)/$(DUGONG_NP_BUILD)/3_place.def \
 	    -rd lefs="$(PICTURE_LEFS)" -rd png=runs/dugong_np_placement.png
+
+# ---------------------------------------------------------------------------
+# Hand-off views and sign-off
+# ---------------------------------------------------------------------------
+
+# Views for chip integration, both levels: GDS, LEF, Liberty by corner,
+# netlist, SPEF (the flow's extraction), SDC and scan definitions
+HANDOFF = build/handoff
+.PHONY: all handoff-np_tile handoff-dugong_np
+all: handoff-dugong_np
+
+handoff-np_tile: np_tile-views
+	mkdir -p $(HANDOFF)/np_tile
+	cp $(NP_TILE_RESULTS)/6_final.gds $(HANDOFF)/np_tile/np_tile.gds
+	cp $(NP_TILE_RESULTS)/6_final.v $(HANDOFF)/np_tile/np_tile.v
+	cp $(NP_TILE_RESULTS)/6_final.spef $(HANDOFF)/np_tile/np_tile.spef
+	cp $(NP_TILE_BUILD)/np_tile.lef $(NP_TILE_BUILD)/np_tile.scandef $(HANDOFF)/np_tile/
+	cp $(foreach corner,$(VIEW_CORNERS),$(NP_TILE_BUILD)/np_tile_$(corner).lib) $(HANDOFF)/np_tile/
+	cp flow/np_tile/np_tile.sdc $(HANDOFF)/np_tile/
+	@echo "hand-off: $(HANDOFF)/np_tile"
+
+# The top is built once the tile's views exist, since its tree balances the
+# tile's insertion delay
+handoff-dugong_np: handoff-np_tile
+	$(MAKE) --no-print-directory dugong_np-views
+	mkdir -p $(HANDOFF)/dugong_np
+	cp $(DUGONG_NP_RESULTS)/6_final.gds $(HANDOFF)/dugong_np/dugong_np.gds
+	cp $(DUGONG_NP_RESULTS)/6_final.v $(HANDOFF)/dugong_np/dugong_np.v
+	cp $(DUGONG_NP_RESULTS)/6_final.spef $(HANDOFF)/dugong_np/dugong_np.spef
+	cp $(DUGONG_NP_BUILD)/dugong_np.lef $(DUGONG_NP_BUILD)/dugong_np.scandef $(HANDOFF)/dugong_np/
+	cp $(foreach corner,$(VIEW_CORNERS),$(DUGONG_NP_BUILD)/dugong_np_$(corner).lib) $(HANDOFF)/dugong_np/
+	cp flow/dugong_np/dugong_np.sdc $(HANDOFF)/dugong_np/
+	@echo "hand-off: $(HANDOFF)/dugong_np"
+
+# Whole sign-off of both levels, then the project's own checks
+.PHONY: signoff signoff-np_tile signoff-dugong_np
+signoff: all
+	$(MAKE) --no-print-directory signoff-np_tile
+	$(MAKE) --no-print-directory signoff-dugong_np
+
+signoff-np_tile:
+	$(SIGNOFF) run signoff/np_tile.toml --out build/signoff/np_tile
+
+signoff-dugong_np:
+	$(SIGNOFF) run signoff/dugong_np.toml --out build/signoff/dugong_np

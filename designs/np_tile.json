@@ -39,9 +39,12 @@
     "plusargs": [
       "+test=vectors +seed=1",
       "+test=vectors +seed=2",
+      "+test=vectors +seed=5 +symmetry",
+      "+test=vectors +seed=7 +symmetry",
       "+test=throughput",
+      "+test=schedule",
       "+test=cancel +seed=3",
-      "+test=cancel +seed=6",
+      "+test=cancel +seed=6 +symmetry",
       "+test=reset +seed=4"
     ]
   },

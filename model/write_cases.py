@@ -1,13 +1,14 @@
 # Vector writer
 
 import argparse
+import random
 import sys
 from collections import Counter
 from pathlib import Path
 
 from . import scenarios, tile_cases
 from .formats import KIND_BARRIER, KIND_FILL, KIND_PAIR, command_line, count_line, tile_line, verdict_line
-from .pair_test import CLASS_COPLANAR, CLASS_FULL, CLASS_NAMES, cross, drop_axis, sub
+from .pair_test import CLASS_COPLANAR, CLASS_FULL, CLASS_NAMES, cross, drop_axis, pair_test, sub
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 COMMAND = "python3 -m model.write_cases"
@@ -18,6 +19,60 @@ def tile_files(cases):
     return {
         "tile_pairs.hex": lines,
         "tile_pairs.count.hex": [count_line(len(lines))],
+    }
+
+
+# Coplanar pairs that a collinear vertex decides
+
+TOUCH_SEED = 0x746F7563
+TOUCH_SHAPES = (
+    # a vertex beyond the end of an edge on its line, a miss
+    (((0, 0), (4, 0), (0, 4)), ((6, 0), (9, 0), (7, -3))),
+    # a vertex inside an edge, touching from outside
+    (((0, 0), (4, 0), (0, 4)), ((2, 0), (5, -3), (-1, -3))),
+    # a vertex on a vertex, touching from outside
+    (((0, 0), (4, 0), (0, 4)), ((4, 0), (7, -2), (8, 1))),
+)
+
+
+def touch_pairs():
+    """Each shape in the three coordinate planes, in the eight mirror images of the square, with every
+    rotation of both vertex orders and with robot and obstacle swapped. The edges lie along the projected
+    axes, so in a pair with a vertex beyond an edge one box test, of one axis, sign and vertex position,
+    is all that keeps the pair a miss."""
+    rng = random.Random(TOUCH_SEED)
+    pairs = []
+    for first, second in TOUCH_SHAPES:
+        for plane in range(3):
+            for image in range(8):
+                for rotation in range(9):
+                    for swap in (False, True):
+                        origin = tuple(rng.randint(-20000, 20000) for _ in range(3))
+
+                        def place(point):
+                            a, b = point
+                            if image & 4:
+                                a, b = b, a
+                            a = -a if image & 1 else a
+                            b = -b if image & 2 else b
+                            local = ((a, b, 0), (0, a, b), (b, 0, a))[plane]
+                            return tuple(o + c for o, c in zip(origin, local))
+
+                        robot = [place(p) for p in first]
+                        obstacle = [place(p) for p in second]
+                        robot = robot[rotation % 3:] + robot[:rotation % 3]
+                        obstacle = obstacle[rotation // 3:] + obstacle[:rotation // 3]
+                        if swap:
+                            robot, obstacle = obstacle, robot
+                        pairs.append((robot, obstacle, pair_test(robot, obstacle)))
+    return pairs
+
+
+def touch_files():
+    lines = [tile_line(robot, obstacle, result.cls, result.full, result.hit) for robot, obstacle, result in touch_pairs()]
+    return {
+        "touch_tile_pairs.hex": lines,
+        "touch_tile_pairs.count.hex": [count_line(len(lines))],
     }
 
 
@@ -169,7 +224,17 @@ def readme(cases, all_scenarios):
         "",
     ]
     text += table(("dropped", "tie", "hits", "misses"), coplanar_rows(cases))
+    touches = touch_pairs()
     text += [
+        "",
+        "``touch_tile_pairs.hex`` has the same format and holds %d coplanar pairs (%d hits) in which one vertex"
+        % (len(touches), sum(1 for _, _, result in touches if result.hit)),
+        "lies on the line of an edge of the other triangle: beyond its end, inside it, or on its end vertex.",
+        "The edges lie along the projected axes, so where a vertex lies beyond an edge, one box test of one",
+        "axis, sign and vertex position is all that keeps the pair a miss. Each shape is placed in the three",
+        "coordinate planes, in the eight mirror images of the square, with every rotation of both vertex",
+        "orders and with the triangles swapped.",
+        "Only the tile bench reads this file.",
         "",
         "Top scenarios",
         "-------------",
@@ -197,6 +262,7 @@ def readme(cases, all_scenarios):
 def generate_files():
     cases = tile_cases.generate()
     files = tile_files(cases)
+    files.update(touch_files())
     all_scenarios = scenarios.generate()
     for scenario in all_scenarios:
         files.update(scenario_files(scenario))

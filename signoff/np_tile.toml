@@ -29,3 +29,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan and the chain is stitched after global placement"
+
+# Power: the sustained back-to-back full tests give the activity
+[power]
+workload = "test=throughput"
+
+# The load address names an even entry, so its lowest bit is always 0
+[[allow]]
+what = "unread_input"
+names = ["load_addr[0]"]
+reason = "loads write an even entry and the next one, so bit 0 of load_addr is always 0 and the register file decodes bits 4 to 1"

@@ -19,17 +19,18 @@ TILE_VIEWS ?= $(DN_ROOT)/build/np_tile
 export TILE_LEF ?= $(TILE_VIEWS)/np_tile.lef
 TILE_LIB_SLOW ?= $(wildcard $(TILE_VIEWS)/np_tile_slow.lib)
 TILE_LIB_FAST ?= $(wildcard $(TILE_VIEWS)/np_tile_fast.lib)
+TILE_LIB_TYPICAL ?= $(wildcard $(TILE_VIEWS)/np_tile_typical.lib)
 
 SRAM_NAMES = fakeram_256x64 fakeram7_256x32
 SRAM_LIBS  = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 export ADDITIONAL_LEFS = $(TILE_LEF) $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
-export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_LIB_SLOW)
+# The tile's views join only the corner lists. Synthesis keeps the tile a
+# black box, and the view's cell has no parameter to match the RTL's.
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export ABC_CLOCK_PERIOD_IN_PS = 937.5
 
-# Keep the tile a black box while it has no Liberty view
-ifeq ($(TILE_LIB_SLOW),)
+# Keep the tile a black box, since its RTL is among the sources
 export SYNTH_BLACKBOXES = np_tile
-endif
 
 # Synthesis
 export SYNTH_SCRIPT            = $(DN_FLOW)/synth.tcl
@@ -43,6 +44,7 @@ export SYNTH_REPEATABLE_BUILD  = 1
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_FAST)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_TYPICAL)
 
 # Floorplan: the outline follows from the tile and the SRAM height
 DN_OUTLINE := $(shell tclsh $(DN_FLOW)/outline.tcl $(TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)
@@ -67,8 +69,12 @@ export POST_DETAIL_PLACE_TCL   = $(DN_FLOW)/place_report.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DN_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(DN_FLOW)/cts_post.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+
+# Reports
+export SKIP_REPORT_METRICS = 1
 
 # Routing: M2 to M7 for signals, M8 and M9 for the power mesh
 export MIN_ROUTING_LAYER     = M2

@@ -91,6 +91,16 @@ if {$mode eq "flow"} {
     set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
+# Scan data into the tiles outside shift
+# Each of scan_in[0] to scan_in[11] drives only the first scan flop of a
+# tile's chain, whose scan input is deselected while scan_en is low. The
+# tile's timing view carries no such condition, so its scan_in arc is cut
+# here in the modes that run the core clock at speed.
+if {$mode ne "shift"} {
+    set tiles [get_cells -filter "ref_name == np_tile" *]
+    set_false_path -from [get_ports {scan_in[*]}] -to [get_pins -of_objects $tiles -filter "name == scan_in"]
+}
+
 # Asynchronous resets
 # Bound rst_n to one core period because it only feeds the core's reset synchronizer.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
@@ -112,3 +122,10 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Skip hold from clk to reg_clk because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Give scan_en the same ten core cycles into the reg_clk domain in the flow's own mode
+# The bound above from clk would otherwise take the enable, whose budget counts from clk, and
+# leave its tree one core period to reach the reg_clk chain's flops.
+if {$mode eq "flow"} {
+    set_max_delay [expr {10 * $clk_period}] -from [get_ports scan_en] -to [get_clocks reg_clk]
+}

@@ -4,3 +4,6 @@
 # grid analysis can run on the mesh.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Rename instances that share a net's name
+source [file join [file dirname [info script]] .. common rename_clashes.tcl]

@@ -19,6 +19,7 @@ export SYNTH_HDL_FRONTEND = slang
 # relaxation of the scan enable. ORFS clears SDC_FILE after synthesis, so
 # later steps take the sign-off file by another name.
 export SDC_FILE               = $(FLOW_DIR)/np_tile/np_tile_flow.sdc
+export SDC_FLOW_FILE          = $(SDC_FILE)
 export NP_TILE_SDC            = $(FLOW_DIR)/np_tile/np_tile.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 937.5
 
@@ -27,6 +28,7 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Synthesis
 # LVT first gives the flops and clock buffers, RVT is needed for the
@@ -58,6 +60,21 @@ export MAX_ROUTING_LAYER     = M6
 export PLACE_DENSITY         = 0.66
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/np_tile/post_place.tcl
+
+# Clock tree and repair
+# The tree runs on LVT buffers, the first Vt named. Repair after the tree
+# reads the flow's constraints again so that port budgets follow the tree.
+# Hold keeps a margin because flat timing reads a few ps worse inside a tile.
+export PRE_CTS_TCL            = $(FLOW_DIR)/np_tile/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/np_tile/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# Reports
+export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/rename_clashes.tcl
 
 # Hand-off beside the build, relative to the checkout that runs the flow
 export SCAN_DEF_FILE = build/np_tile/np_tile.scandef

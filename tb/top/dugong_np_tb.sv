@@ -284,6 +284,7 @@ module dugong_np_tb;
     int     fill_gap;
     int     sink_count;
     bit     sink_level;
+    bit     sink_open;
 
     // Session progress
     int     fills_accepted;
@@ -367,6 +368,7 @@ module dugong_np_tb;
     real        reg_request_time;
     real        reg_ack_time;
     real        core_reset_fall_time;
+    real        core_reset_rise_time;
     logic [31:0] scratch_value;
 
     // Scenario loading
@@ -1407,6 +1409,7 @@ module dugong_np_tb;
         case (sink_mode)
             0: verdict_ready = 1'b1;
             1: verdict_ready = random_below(STREAM_SINK, 100) < sink_percent;
+            3: verdict_ready = sink_open;
             default: begin
                 if (sink_count == 0) begin
                     sink_level = !sink_level;
@@ -1607,6 +1610,7 @@ module dugong_np_tb;
             wait_ns(period_ns * 0.3);
         end
         rst_n = 1'b1;
+        core_reset_rise_time = now_ns();
         if (!early)
             session_start(1'b0);
     endtask
@@ -2125,6 +2129,35 @@ module dugong_np_tb;
         return n;
     endfunction
 
+    // One clear edge between first and last must explain every counter read now
+    localparam int CLEAR_BURST_ROUNDS = 4;
+    localparam int CLEAR_BURST_LEAD   = 12;
+    longint fitted_edge;
+
+    task automatic check_clear_edge(longint clear_first, longint clear_last);
+        logic [31:0] counts [5];
+        int fitting_edges;
+        reg_read(ADDR_PAIR_COUNT, counts[0]);
+        reg_read(ADDR_FILL_COUNT, counts[1]);
+        reg_read(ADDR_VERDICT_COUNT, counts[2]);
+        reg_read(ADDR_KILL_COUNT, counts[3]);
+        reg_read(ADDR_FILL_ERRORS, counts[4]);
+        fitting_edges = 0;
+        fitted_edge = -1;
+        for (longint c = clear_first; c <= clear_last; c++) begin
+            if (counts[0] == 32'(events_after(history_pair, c)) && counts[1] == 32'(events_after(history_fill, c)) &&
+                counts[2] == 32'(events_after(history_verdict, c)) && counts[3] == 32'(events_after(history_kill, c)) &&
+                counts[4] == 32'(events_after(history_fill_error, c))) begin
+                fitting_edges++;
+                fitted_edge = c;
+            end
+        end
+        $display("[%0t] regs: after the clear pairs %0d fills %0d verdicts %0d kills %0d fill errors %0d, %0d clear edges fit",
+                 $realtime, counts[0], counts[1], counts[2], counts[3], counts[4], fitting_edges);
+        if (fitting_edges == 0)
+            report_error($sformatf("regs: no clear edge between %0d and %0d explains the counters", clear_first, clear_last));
+    endtask
+
     task automatic run_regs();
         logic [31:0] value;
         logic [31:0] config_value;
@@ -2134,8 +2167,8 @@ module dugong_np_tb;
         logic [31:0] pairs_before;
         longint clear_first;
         longint clear_last;
-        logic [31:0] counts [5];
-        int fitting_edges;
+        longint opened;
+        int saved_sink_mode;
 
         // Reset values
         $display("[%0t] regs: reset values", $realtime);
@@ -2246,21 +2279,7 @@ module dugong_np_tb;
             clear_last = cycle;
             wait_session_done();
             wait_cycles(64);
-            reg_read(ADDR_PAIR_COUNT, counts[0]);
-            reg_read(ADDR_FILL_COUNT, counts[1]);
-            reg_read(ADDR_VERDICT_COUNT, counts[2]);
-            reg_read(ADDR_KILL_COUNT, counts[3]);
-            reg_read(ADDR_FILL_ERRORS, counts[4]);
-            fitting_edges = 0;
-            for (longint c = clear_first; c <= clear_last; c++)
-                if (counts[0] == 32'(events_after(history_pair, c)) && counts[1] == 32'(events_after(history_fill, c)) &&
-                    counts[2] == 32'(events_after(history_verdict, c)) && counts[3] == 32'(events_after(history_kill, c)) &&
-                    counts[4] == 32'(events_after(history_fill_error, c)))
-                    fitting_edges++;
-            $display("[%0t] regs: after the clear pairs %0d fills %0d verdicts %0d kills %0d fill errors %0d, %0d clear edges fit",
-                     $realtime, counts[0], counts[1], counts[2], counts[3], counts[4], fitting_edges);
-            if (fitting_edges == 0)
-                report_error($sformatf("regs: no clear edge between %0d and %0d explains the counters", clear_first, clear_last));
+            check_clear_edge(clear_first, clear_last);
             reg_read(ADDR_FULL_COUNT, value);
             reg_read(ADDR_REJECT_COUNT, data);
             if (longint'(value) + longint'(data) > longint'(pairs_accepted))
@@ -2268,6 +2287,39 @@ module dugong_np_tb;
             if (longint'(value) + longint'(data) < longint'(events_after(history_pair, clear_last)) - longint'(count_kills) * 64)
                 report_error("regs: fewer results than pairs accepted after the clear");
         end
+
+        // Clear meeting a burst of verdicts: short queries decide behind a closed sink, which
+        // opens around the clear, so that the verdicts leave on consecutive cycles while the
+        // access is performed. The fill words in every cycle fix the clear edge.
+        $display("[%0t] regs: clear meeting verdicts", $realtime);
+        saved_sink_mode = sink_mode;
+        sink_mode = 3;
+        for (int round = 0; round < CLEAR_BURST_ROUNDS; round++) begin
+            sink_open = 1'b0;
+            program_clear();
+            program_add_degenerate(16, 13'h1FFF);
+            program_finalize();
+            session_start(1'b0);
+            wait_cycles(120);
+            @(negedge reg_clk);
+            clear_first = cycle;
+            fork
+                reg_write_word(ADDR_CONTROL, 32'd1);
+                begin
+                    wait_ns(real'(CLEAR_BURST_LEAD + round) * period_ns);
+                    sink_open = 1'b1;
+                    opened = cycle;
+                end
+            join
+            clear_last = cycle;
+            wait_session_done();
+            wait_cycles(64);
+            check_clear_edge(clear_first, clear_last);
+            if (fitted_edge >= 0)
+                $display("[%0t] regs: sink opened %0d cycles and the clear edge %0d cycles after the request", $realtime,
+                         opened - clear_first, fitted_edge - clear_first);
+        end
+        sink_mode = saved_sink_mode;
         noise_on = 1'b0;
         noise_dense = 1'b0;
         gaps_on = 1'b1;
@@ -2288,6 +2340,7 @@ module dugong_np_tb;
     int  outcome_written;
     int  outcome_cleared;
     int  outcome_kept;
+    int  reads_stood;
 
     // One transfer with a core reset placed offset clk cycles after the request rises
     task automatic core_reset_case(int offset, bit write);
@@ -2297,8 +2350,10 @@ module dugong_np_tb;
         logic [31:0] again;
         real request_time;
         real ack_time;
+        real repeat_earliest;
         bit before_request;
         bit after_ack;
+        bit stood;
         old_value = random_word(STREAM_TEST) | 32'h1;
         new_value = random_word(STREAM_TEST) | 32'h1;
         reg_write_word(ADDR_SCRATCH, old_value);
@@ -2317,6 +2372,12 @@ module dugong_np_tb;
         ack_time = reg_ack_time;
         before_request = core_reset_fall_time < request_time;
         after_ack = core_reset_fall_time > ack_time;
+
+        // A repeat after the reset waits for the core to leave reset, for the request to pass
+        // its synchronizer and for both acknowledge edges to cross back, so an earlier
+        // reg_ack belongs to the access that stood
+        repeat_earliest = core_reset_rise_time + 5.0 * period_ns + reg_period_ns;
+        stood = sweep_completed && !before_request && ack_time < repeat_earliest;
         if (!sweep_completed)
             report_error($sformatf("core reset at %0d cycles: the register transfer did not complete", offset));
         wait_cycles(8);
@@ -2342,8 +2403,13 @@ module dugong_np_tb;
                 report_error($sformatf("core reset before the read: read %h, expected 0", sweep_result));
             else if (after_ack && sweep_result !== old_value)
                 report_error($sformatf("core reset after the read's acknowledge: read %h, expected %h", sweep_result, old_value));
+            else if (stood && sweep_result !== old_value)
+                report_error($sformatf("core reset %0d cycles into a read that stood: read %h, expected %h", offset, sweep_result,
+                                       old_value));
             else if (sweep_result !== old_value && sweep_result !== 32'd0)
                 report_error($sformatf("core reset %0d cycles into a read: read %h, expected %h or 0", offset, sweep_result, old_value));
+            if (stood)
+                reads_stood++;
         end
         new_value = random_word(STREAM_TEST);
         reg_write_word(ADDR_SCRATCH, new_value);
@@ -2550,6 +2616,7 @@ module dugong_np_tb;
         outcome_written = 0;
         outcome_cleared = 0;
         outcome_kept = 0;
+        reads_stood = 0;
         for (int offset = -3; offset <= transfer_clk + 2; offset++) begin
             core_reset_case(offset, 1'b1);
             if (offset % 2 == 0)
@@ -2558,6 +2625,7 @@ module dugong_np_tb;
 
         $display("[%0t] resets: after a core reset SCRATCH held the write in %0d cases and was cleared in %0d", $realtime,
                  outcome_written, outcome_cleared);
+        $display("[%0t] resets: %0d reads acknowledged before a repeat could finish", $realtime, reads_stood);
 
         // Register reset, and both, in each reg_clk cycle of a write
         $display("[%0t] resets: register reset in each cycle of a transfer", $realtime);
@@ -2596,6 +2664,26 @@ module dugong_np_tb;
         check_quiet("resets");
         check_counters("resets");
     endtask
+
+    // Release each reset after its minimum length. These run apart from the sequencer,
+    // because Verilator's coverage build splits a fork there from its join.
+    initial begin : core_reset_release
+        wait (configured);
+        repeat (RESET_CYCLES) @(posedge clk);
+        wait_ns(period_ns * 0.3);
+        rst_n = 1'b1;
+        repeat (4) @(posedge clk);
+        core_checked = 1'b1;
+    end
+
+    initial begin : register_reset_release
+        wait (configured);
+        repeat (RESET_CYCLES) @(posedge reg_clk);
+        wait_ns(reg_period_ns * 0.3);
+        reg_rst_n = 1'b1;
+        repeat (4) @(posedge reg_clk);
+        reg_checked = 1'b1;
+    end
 
     // Settings by run
     initial begin : sequencer
@@ -2675,6 +2763,7 @@ module dugong_np_tb;
         fill_ptr = 0;
         sink_count = 0;
         sink_level = 1'b0;
+        sink_open = 1'b0;
         previous_pair_valid = 1'b0;
         previous_pair_ready = 1'b0;
         previous_pair_data = '0;
@@ -2770,23 +2859,8 @@ module dugong_np_tb;
         scan_in = '0;
         configured = 1'b1;
 
-        // Both resets at their minimum length
-        fork
-            begin
-                repeat (RESET_CYCLES) @(posedge clk);
-                wait_ns(period_ns * 0.3);
-                rst_n = 1'b1;
-                repeat (4) @(posedge clk);
-                core_checked = 1'b1;
-            end
-            begin
-                repeat (RESET_CYCLES) @(posedge reg_clk);
-                wait_ns(reg_period_ns * 0.3);
-                reg_rst_n = 1'b1;
-                repeat (4) @(posedge reg_clk);
-                reg_checked = 1'b1;
-            end
-        join
+        // Wait for both resets at their minimum length
+        wait (core_checked && reg_checked);
 
         case (test_name)
             "workload": run_workload();

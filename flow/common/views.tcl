@@ -1,0 +1,29 @@
+# Timing views and abstract of a routed level
+
+# Load the routed level with one corner's cells
+# Each corner is written in a session of its own, since with several corners
+# loaded the fast view takes the slow clock-to-output and hides hold above.
+set design $::env(DESIGN_NAME)
+set corner $::env(VIEW_CORNER)
+set results $::env(VIEW_RESULTS)
+read_db $results/6_final.odb
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+}
+read_sdc $::env(VIEW_SDC)
+read_spef $results/6_final.spef
+set_propagated_clock [all_clocks]
+
+# Leave the source latency out of the model
+set_clock_latency -source 0 [all_clocks]
+
+# Write the view
+set view $::env(VIEW_DIR)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view
+puts "$design view: $view"
+
+# Write the abstract once, with the slow corner
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+    puts "$design abstract: $::env(VIEW_DIR)/$design.lef"
+}
