@@ -275,9 +275,11 @@ FLAT_CLOCKS        ?= propagated
 FLAT_MODES         ?= func shift
 FLAT_CORNERS       ?= slow fast
 FLAT_TIMING_DIR    ?= build/flat_timing
+# Sign-off names its extractions after the library corners
+SPEF_NAME = case $$corner in slow) echo SS;; fast) echo FF;; *) echo $$corner;; esac
 FLAT_STA = FLOW_HOME=$(FLOW_HOME) FLAT_OUT=$(FLAT_TIMING_DIR) \
     FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-    FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_DIR)/$$corner.spef FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$$corner.spef \
+    FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_DIR)/$$($(SPEF_NAME)).spef FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_DIR)/$$($(SPEF_NAME)).spef \
     FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
     $(NICE) sta -no_init -no_splash -exit
 
@@ -372,7 +374,7 @@ layout-check-bad:
 	    && echo "layout check: fails on the bad case as it must"
 
 # The register-file read, with the slow corner's SPEF from sign-off
-REGFILE_PARASITICS ?= $(SIGNOFF_BUILD)/np_tile/parasitics/slow.spef
+REGFILE_PARASITICS ?= $(SIGNOFF_BUILD)/np_tile/parasitics/SS.spef
 REGFILE_CLOCKS     ?= propagated
 REGFILE_READ = FLOW_HOME=$(FLOW_HOME) REGFILE_ODB=$(NP_TILE_FINAL_ODB) \
     REGFILE_PARASITICS=$(REGFILE_PARASITICS) REGFILE_CLOCKS=$(REGFILE_CLOCKS) \
@@ -424,7 +426,7 @@ cases:
 
 # Lock, design description, benches and mutants at both levels, each in a
 # folder of its own because a run empties its folder
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 .PHONY: function-np_tile function-dugong_np
 function-np_tile:
 	$(SIGNOFF) run signoff/np_tile.toml --only $(FUNCTION_CHECKS) --out build/signoff-function/np_tile
@@ -485,11 +487,20 @@ handoff-dugong_np: handoff-np_tile
 	cp flow/dugong_np/dugong_np.sdc $(HANDOFF)/dugong_np/
 	@echo "hand-off: $(HANDOFF)/dugong_np"
 
-# Whole sign-off of both levels, then the project's own checks
+# Whole sign-off of both levels, then the project's own checks and their bad
+# cases. Every step runs, and the target fails if any of them failed.
+OWN_CHECKS    = scan-sim-np_tile scan-sim-dugong_np xreset-np_tile xreset-dugong_np \
+    flat-timing clock-report own-checks
+OWN_BAD_CASES = scan-sim-bad xreset-bad flat-timing-bad clock-report-bad own-checks-bad
 .PHONY: signoff signoff-np_tile signoff-dugong_np
 signoff: all
-	$(MAKE) --no-print-directory signoff-np_tile
-	$(MAKE) --no-print-directory signoff-dugong_np
+	status=0; \
+	for target in signoff-np_tile signoff-dugong_np $(OWN_CHECKS) $(OWN_BAD_CASES); do \
+	    echo "signoff: $$target"; \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	cp $(OWN_CHECKS_DIR)/np_tile_regfile_read.rpt $(HANDOFF)/np_tile/ || status=1; \
+	exit $$status
 
 signoff-np_tile:
 	$(SIGNOFF) run signoff/np_tile.toml --out build/signoff/np_tile

@@ -112,5 +112,52 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 4,709.8
 
-The records of these runs are in ``np_tile_placement.rst`` and
-``dugong_np_placement.rst`` beside this file.
+   * - tile-5
+     - ``np_tile``
+     - ``588fe09`` RTL, tree and route of ``687a097``
+     - GDS, sign-off
+     - +4.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 6,007.6
+
+   * - top-6
+     - ``dugong_np``
+     - tile views from its tree stage, RVT clock gates
+     - clock tree, repair stopped
+     - -441
+     - -36,806
+     - -4.4
+     -
+     -
+     -
+
+   * - top-7
+     - ``dugong_np``
+     - tile views from the routed tile (tile-5)
+     - clock tree, repair stopped
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - top-8
+     - ``dugong_np``
+     - LVT clock gates, hold buffers freed, 5 ps hold margin
+     - global route, not converged
+     - -2.8
+     - -2.8
+     - -10.4
+     - 105,573
+     -
+     - 
+
+The records of these runs are in ``np_tile_placement.rst``,
+``np_tile_route.rst``, ``dugong_np_placement.rst`` and
+``dugong_np_route.rst`` beside this file. Run tile-5 is the tile's whole
+sign-off run. Its slacks are sign-off's, at SS for setup and at FF for hold,
+and its DRC count is of the rules that sign-off judges.

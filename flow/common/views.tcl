@@ -23,7 +23,25 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $view
 puts "$design view: $view"
 
 # Write the abstract once, with the slow corner
+# An abstract whose text has not changed keeps its file and date, so that the
+# level above is not floorplanned again.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
-    puts "$design abstract: $::env(VIEW_DIR)/$design.lef"
+    set lef $::env(VIEW_DIR)/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef.new
+    set new [open $lef.new]
+    set text [read $new]
+    close $new
+    set old ""
+    if {[file exists $lef]} {
+        set file [open $lef]
+        set old [read $file]
+        close $file
+    }
+    if {$text eq $old} {
+        file delete $lef.new
+        puts "$design abstract: $lef unchanged"
+    } else {
+        file rename -force $lef.new $lef
+        puts "$design abstract: $lef"
+    }
 }

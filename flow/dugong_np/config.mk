@@ -47,7 +47,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_FAST)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_TYPICAL)
 
 # Floorplan: the outline follows from the tile and the SRAM height
-DN_OUTLINE := $(shell tclsh $(DN_FLOW)/outline.tcl $(TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)
+DN_STRIP_ROWS ?= 48
+DN_OUTLINE := $(shell tclsh $(DN_FLOW)/outline.tcl $(TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(DN_STRIP_ROWS))
 export DIE_AREA            = $(DN_OUTLINE)
 export CORE_AREA           = $(DN_OUTLINE)
 export FOOTPRINT_TCL       = $(DN_FLOW)/io.tcl
@@ -70,7 +71,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DN_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(DN_FLOW)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # Reports

@@ -56,9 +56,15 @@ foreach {sram root} $sram_clocks {
 }
 
 # Count port budgets from the built tree, then repair setup and hold
+# The tree balances the tiles' insertion delay, so the top's flops are clocked
+# late and the gated branches spread at FF. Most hold misses are then on scan
+# links between branches. The hold buffers of the library are freed for them,
+# since one does the work of three plain buffers, and repair may add buffers
+# up to 40% of the instances.
 set ::clock_tree_built 1
 read_sdc $::env(DN_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

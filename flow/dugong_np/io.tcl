@@ -42,11 +42,12 @@ proc place_side {side names from to layers} {
 }
 
 # Place pins on M7 along the north or south edge from a start point, eastward, on every fourth
-# track, skipping the tracks that an M7 strap covers.
+# track, skipping the tracks within a routing cell of an M7 strap. The global router counts no
+# M7 room in a cell that a strap crosses, so a pin wire there overflows the whole way over a tile.
 proc place_top_bottom {side names from} {
     set strap [dict get $::straps M7]
     set half [expr {[dict get $strap pitch] / 2.0}]
-    set clearance [expr {[dict get $strap width] / 2.0 + 0.2}]
+    set clearance [expr {[dict get $strap width] / 2.0 + 0.65}]
     set y [expr {$side eq "south" ? 0.0 : $::die_height}]
     set x [expr {0.016 + 0.064 * ceil(($from - 0.016) / 0.064)}]
     foreach name $names {
@@ -70,12 +71,12 @@ place_side east $east [expr {$spine_bottom + 8.0}] [expr {$spine_top - 8.0}] {M4
 # North edge, centred over the transform lane: fill
 set centre [expr {$die_width / 2.0}]
 set north [concat [ports fill_valid] [ports fill_ready] [ports fill_data*]]
-place_top_bottom north $north [expr {$centre - 0.13 * [llength $north]}]
+place_top_bottom north $north [expr {$centre - 0.2 * [llength $north]}]
 
 # South edge: clock and reset at the centre, scan to the west of them, the register port to the east
 set scan [concat [ports scan_en] [ports scan_in*] [ports scan_out*]]
 set register [concat [ports reg_clk] [ports reg_rst_n] [ports reg_req] [ports reg_write] \
     [ports reg_addr*] [ports reg_wdata*] [ports reg_ack] [ports reg_rdata*]]
 set end [place_top_bottom south [concat [ports clk] [ports rst_n]] [expr {$centre - 0.3}]]
-place_top_bottom south $scan [expr {$centre - 2.0 - 0.35 * [llength $scan]}]
+place_top_bottom south $scan [expr {$centre - 2.0 - 0.5 * [llength $scan]}]
 place_top_bottom south $register [expr {$end + 1.5}]

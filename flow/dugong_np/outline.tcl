@@ -22,15 +22,14 @@ proc lef_size {path} {
     return [list $width $height]
 }
 
-lassign $argv tile_lef sram_lef
+lassign $argv tile_lef sram_lef strip_rows
 lassign [lef_size $tile_lef] tile_width tile_height
 lassign [lef_size $sram_lef] sram_width sram_height
 
 # Stack the spine from the bottom: SRAMs stand on the south tile row, a 1 um keep-out above them,
-# then at least ten rows of logic that run the full width for the north tiles' pins and the east-west wires.
+# then a strip of logic rows that run the full width for the north tiles' pins and the east-west wires.
 set row 0.27
 set keepout 1.0
-set strip_rows 10
 set spine_rows [expr {int(ceil(($sram_height + $keepout) / $row - 1e-9)) + $strip_rows}]
 
 # Keep an even row count so that the north tiles see the same rail order as the south ones.

@@ -1,0 +1,81 @@
+dugong_np clock tree and global routing
+=======================================
+
+The top's tree must balance the tiles' insertion delay against its own flops,
+so it was first built with the tile's timing views. The runs below start from
+the top's placement of commit ``687a097``.
+
+Tree with the tile's views (top-6 and top-7)
+--------------------------------------------
+
+Run top-6 used views written from the tile's clock-tree database, and top-7
+the views of the routed tile (``make np_tile-views``), whose insertion delay
+is 277 to 317 ps at SS. The tree builder balanced the tiles' flops with the
+top's: the tile clock pins arrive about 265 ps ahead of the top's flops, and
+the top's flops sit about 700 ps from ``clk`` at SS. Hold repair then ran out
+of buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4311 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7151 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Grouping the misses by endpoint showed that most were scan links between
+gated and free branches of the tree (about 700 in the robot cache, 540 in the
+pair queue, 370 in the pair port) and about 200 pair-port inputs. The clock
+gates were RVT cells under an LVT tree, so the gated branches, balanced at SS,
+ran about 90 ps ahead of the free ones at FF. The setup side showed two
+causes as well: the tiles' ``scan_in`` arcs, which the tile's view times
+without its scan enable, missed by up to 190 ps, and ``scan_en`` into the
+``reg_clk`` chain took the one-period bound of the register-port crossing
+(-441 ps in the flow's own mode).
+
+Fixes: the top's clock gates are swapped to LVT before the tree
+(``cts_pre.tcl``), the tiles' ``scan_in`` arcs are cut outside shift, the
+flow's own mode gives ``scan_en`` ten core periods into ``reg_clk``, hold
+repair may use the library's hold buffers and up to 40% more instances, and
+the top's hold margin is 5 ps.
+
+Tree and repair (top-8)
+-----------------------
+
+.. code-block:: text
+
+   final |  0 | 187 | 4 | 2 | 9 | +0.0% | -2.773 | -4639.7 | -2.8 | 1 | u_verdict_queue.verdict_data[0]/D
+   [INFO RSZ-0046] Found 3100 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5510 hold buffers.
+   final |  0 | 5510 | 0 | +0.3% | -10.369 | -154.756 | u_pair_port.in_data_q[35]/D
+
+Setup ended at -2.8 ps and hold at -10.4 ps (TNS -155 ps) on the pair port's
+input flops, with 38,139 instances.
+
+Global routing (top-8)
+----------------------
+
+Global routing did not converge. Two rounds of 30 extra iterations left the
+overflow, and a separate run of two iterations reported:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              225646        131587           58.32%             7 /  2 / 18664
+   M3              315575        214703           68.04%             2 /  6 / 63318
+   M4              243743        111955           45.93%            11 /  2 / 9072
+   M5              280086         89211           31.85%             1 /  4 / 6411
+   M6              215262        131733           61.20%             6 /  1 / 6770
+   M7              220644          3829            1.74%             2 /  2 / 1338
+   Total          1500956        683018           45.51%            29 / 17 / 105573
+
+The resources count the whole die, but every layer below M7 is blocked over
+the tiles, so the demand falls on the spine. The overflow lies between y =
+185 and 275 um, the spine and the tile pin edges beside it, and between x =
+80 and 200 um, where the transform lane, fetch, dispatcher and tracker sit in
+the gaps between the vertex banks. Most of it is on M3, which carries the
+short vertical hops of a dense logic area. Past each SRAM column the spine
+left only a 2.7 um strip of rows above the macro (10 rows) for east-west
+wires on M2 and M4.
+
+The spine's logic strip was made a parameter of the outline
+(``DN_STRIP_ROWS``) and two heights were placed and routed globally to
+choose one. Their results are in the table of runs.

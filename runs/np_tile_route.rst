@@ -1,0 +1,95 @@
+np_tile clock tree, routing and sign-off
+=======================================
+
+The tile is built by ``make np_tile-views`` into ``build/np_tile``: the same
+placement as tile-4, then the clock tree, global and detailed routing, fill,
+the final report and the GDS, and a timing view for each corner. Run tile-5
+was made on commit ``588fe09`` with the clock-tree and route settings of
+``687a097``, and judged by ``signoff run signoff/np_tile.toml``.
+
+Clock tree
+----------
+
+The tree is built on LVT buffers of 4, 8 and 12 drive, with clock wires
+estimated on M5. Repair after the tree reads the flow's constraints again and
+keeps 15 ps of hold margin, because flat timing reads a few ps worse inside a
+tile. Most hold misses were on scan links between the register file's gated
+slots and the free flops:
+
+.. code-block:: text
+
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 1640 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2242 hold buffers.
+
+Routing
+-------
+
+Global routing had no overflow, with M2 and M3 at 53% and 55% and M6 at 5%.
+Setup at global route was -16.0 ps into ``u_regfile.read_select`` and repair
+took it to +2.2 ps. Detailed routing started from 19,138 violations and
+ended clean after 1 h 16 min on 8 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19138.
+   [INFO DRT-0199]   Number of violations = 4921.
+   [INFO DRT-0199]   Number of violations = 338.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The final report wrote the netlist with 182 instances that carried their
+nets' names (the scan-enable buffers), which no Verilog reader accepts. The
+final stage now renames them (``flow/common/rename_clashes.tcl``) before it
+writes the netlist, the DEF and the SPEF.
+
+Sign-off (tile-5)
+-----------------
+
+The first whole run gave 23 checks passed and failed ``structure``,
+``electrical``, ``rtl`` and ``record``:
+
+.. code-block:: text
+
+   fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": load_addr[0]
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out
+   fail registers: 604 of 5185 registers' next states differ from the RTL
+   note: 356 registers of the RTL have no partner
+   error run: runs/signoff.csv has no row for np_tile
+
+``load_addr[0]`` is always 0 because a load writes an even entry and the next
+one, so it is listed under ``[[allow]]`` with that reason. ``scan_out`` is
+driven by the last scan flop, which the stitch joins to the port after global
+placement, so no port buffer was put in. In the RTL check, 356 registers of
+the RTL and 348 of the netlist found no partner by name, most of them the
+lanes' ``difference_select`` and job registers, and the 604 registers that
+read them could not be proved equal. Synthesis has renamed or re-encoded
+those registers, and which of the two it did has not been worked out. Both
+stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-5
+   * - setup slack, SS, functional
+     - +4.4 ps
+   * - hold slack, FF
+     - +7.9 ps
+   * - clock latency and skew, SS
+     - 330 ps, 29.9 ps
+   * - placed cells, cell area
+     - 40,271, 6,007.6 um2
+   * - utilization (cells, taps and macros over the core)
+     - 61.7%
+   * - SLVT share of the routed netlist
+     - 15.9%
+   * - power at TT on the throughput run
+     - 15.1 mW
+   * - static IR drop
+     - 0.43% (limit 0.5%)
+   * - router violations, DRC
+     - 0, 0 judged
+
+The DRC deck ran on 36 of the die's 105 windows, as sign-off draws them. LVS
+on ASAP7 traces the GDS's metal and vias to the cells' pins and extracts no
+device.
