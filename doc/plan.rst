@@ -240,7 +240,9 @@ current pair's tail.
 
 The table gives, for each value of the parameter ``MULTS``, the interval
 between results in steady state with all four slots kept busy, in cycles of
-``clk``. It was measured with the tile bench's throughput run at each value.
+``clk``. It was measured with the tile bench's throughput run at each value,
+and at ``MULTS`` = 4 the coplanar interval with its schedule run, which
+issues 48 coplanar pairs back to back.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +258,7 @@ between results in steady state with all four slots kept busy, in cycles of
    * - 4
      - 7.5
      - 12.9
-     - 27.7
+     - 28.0
    * - 5
      - 7.4
      - 12.1
@@ -342,19 +344,28 @@ The eight SRAMs stand upright in one row along the spine. A macro turned by
 90 degrees would put its fins and gates across the rest of the die, which a
 FinFET process cannot make, so the floorplan script allows only R0, R180, MX
 and MY and fails on any other orientation. The upright SRAMs are 42 um tall,
-which sets the spine's height at 45.9 um: 42 um of SRAM, a 1 um keep-out and
-ten rows of logic that run the full width for the north tiles' pins and the
-east-west wires.
+and the spine is 56.16 um high: 42 um of SRAM, a 1 um keep-out and a strip of
+48 rows of logic that runs the full width for the north tiles' pins and the
+east-west wires. Past each SRAM column the east-west wires have only this
+strip on M2 and M4, and M6 over the macro.
 
 Outline
 ~~~~~~~
 
-The tile's area follows from its cells at the starting utilization of 60%, and
-its shape from the die. With ``w`` the tile width and ``A`` its area, a die six
-tiles wide and two tiles plus the spine high is 1.6 times as tall as it is
-wide when ``9.6 w^2 - 45.9 w - 2 A = 0``. A spine that long across the long
-side of a landscape die would be 341 um long and leave top logic near 23% of
-its free area, so the die is taller than it is wide.
+The tile's area follows from its cells at the starting utilization of 60%,
+and its shape from the die. With ``w`` the tile width and ``A`` its area, a
+die six tiles wide and two tiles plus a 45.9 um spine high is 1.6 times as
+tall as it is wide when ``9.6 w^2 - 45.9 w - 2 A = 0``. A spine that long
+across the long side of a landscape die would be 341 um long and leave top
+logic near 23% of its free area, so the die is taller than it is wide.
+
+The spine was first drawn with a 10-row logic strip, which put the top's
+logic at 54.7% of its rows, near the 53% target. Its global route did not
+converge (run top-8 in the table of runs): the logic between the vertex banks
+and the east-west wires past the SRAM columns overflowed M2 and M3 by some
+7,000 in the spine. A 48-row strip took the spine's overflow down to about
+600 in a trial. The strip's height is therefore set by routing, not by the
+utilization target, and the top's logic sits below 53%.
 
 .. list-table::
    :header-rows: 1
@@ -367,23 +378,27 @@ its free area, so the die is taller than it is wide.
      - 9,529 um2, solved as 47.02 x 202.68 um
    * - tile outline, snapped to the row, site and track grid
      - 48.384 x 207.360 um
+   * - tile cells when routed, with the tree and repair
+     - 6,007.6 um2, 61.1% of the core (run tile-5)
    * - die width, six tiles
      - 290.304 um
-   * - spine height, 170 rows of 0.27 um
-     - 45.9 um
+   * - spine height, 208 rows of 0.27 um
+     - 56.16 um (42 um SRAM, 1 um keep-out, 48-row strip)
    * - die height, two tiles and the spine
-     - 460.62 um, 1.59 : 1
-   * - spine area
-     - 13,325 um2
+     - 470.88 um
+   * - outline
+     - 290.304 x 470.88 um, 136,698 um2, 1.622 : 1
    * - SRAMs with keep-outs
      - 4,658 um2
    * - rows left for top logic
-     - 8,495 um2
+     - 11,473 um2
    * - top-logic cells placed, with scan and repair
-     - 4,644 um2, 54.7% against the 53% target
+     - 4,673 um2, 40.7% against the 53% target
 
-The aspect ratio is 1.59 rather than 1.60, because the tile's grid fixes the
-width in steps of 0.432 um.
+The aspect ratio is 1.622 rather than 1.60, because the tile's grid fixes the
+width in steps of 0.432 um and the strip adds rows of 0.27 um. This outline
+is the one frozen with the RTL, and sign-off holds the die to its area as a
+goal.
 
 The west end of the spine holds the pair and kill flops, with their pins on
 the spine's west edge on M4 and M6. The east end holds the verdict queue and
@@ -407,13 +422,26 @@ two levels add. Every SRAM counts 3 mW in the drop analysis.
 Clock tree
 ----------
 
+The tile's tree is built on LVT buffers from its clock pin on the south edge.
+In the routed tile (run tile-5) the registers see 330 ps of insertion delay at
+SS with 30 ps of skew, and the timing views carry 277 to 317 ps at SS and 165
+to 191 ps at FF as the tile's insertion delay.
+
 The top's tree starts at ``clk`` on the south edge below the centre of the
 spine and runs east and west along the spine to the tiles' clock pins, the
-SRAMs and the top's flops. The SRAM clock pins are taken off the net before
-the tree is built and hung on the register tree after it, because the tree
-builder would otherwise put them on a separate macro tree that is clocked
-early. The tile's insertion delay, taken from its timing views, is balanced
-against the top's flops.
+SRAMs and the top's flops. The tile's insertion delay, taken from its timing
+views, is balanced against the top's flops, so the tile clock pins are
+clocked about 265 ps ahead of the top's registers. The SRAM clock pins are
+taken off the net before the tree is built and hung on the register tree
+after it, because the tree builder would otherwise put them on a separate
+macro tree that is clocked early.
+
+The wrapper names the RVT clock gate. The top's tree step swaps its gates to
+LVT, because an RVT gate under LVT buffers, balanced at SS, runs about 90 ps
+ahead of the free branches at FF. The tile was routed before this was found
+and keeps the RVT gates, and took 2,242 hold buffers at its tree. Scan links
+between gated and free branches still need hold buffers at the top, about
+5,000, which the library's hold cells keep small.
 
 Scan
 ----
@@ -451,6 +479,14 @@ rejection bound, so 4 is built. The excess over the estimate is in the engine's
 context registers: the tile holds 5,285 flops, 4.6 times the register file's
 1,152. At the top, the nine 16 x 16 multipliers of the transform lane take
 about 1,000 cells each.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit ``76d977d``, from which both levels
+are built and judged, with the outline above. A later change to the RTL
+needs a reason from a report, a review or a failing test, and is made as an
+ECO on the frozen design.
 
 Verification
 ------------

@@ -78,7 +78,8 @@ stage = "layout"
 reason = "scan flops replace the plain ones after floorplan, and the top's chains are stitched after global placement"
 
 # Bump points: each rail's 16 um pads 50 um apart, the rails staggered by 25 um, three points on
-# every M9 strap under a pad. Written by flow/dugong_np/bumps.tcl from the floorplan database.
+# every M9 strap under a pad. Generated: written by flow/dugong_np/bumps.tcl from the floorplan
+# database of the 290.304 x 470.88 um outline.
 [power]
 sources.VDD = [
     ["M9", 33.000, 19.000], ["M9", 33.000, 25.000], ["M9", 33.000, 31.000], ["M9", 21.000, 19.000],
@@ -192,3 +193,8 @@ sources.VSS = [
     ["M9", 243.000, 400.000], ["M9", 243.000, 406.000], ["M9", 255.000, 444.000], ["M9", 255.000, 450.000],
     ["M9", 255.000, 456.000], ["M9", 243.000, 444.000], ["M9", 243.000, 450.000], ["M9", 243.000, 456.000],
 ]
+
+# Outline frozen with the RTL: 290.304 x 470.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 136699

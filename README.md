@@ -11,8 +11,10 @@ the query tracker, the register port and eight SRAMs.
 
 ![dugong_np after placement: two rows of six tiles around the spine of SRAMs and top logic](runs/dugong_np_placement.png)
 
-The design is **not signed off**. Both levels are placed at full size. Routing,
-GDS and the whole sign-off run have not been done yet.
+The design is **not signed off**. The tile is routed to GDS and its whole
+sign-off run fails on two checks, which stand in `signoff/pending`. The top is
+being taken through routing on a taller spine, after its first global route
+overflowed. The RTL is frozen (see the specification's RTL freeze section).
 
 ## Targets and results
 
@@ -20,72 +22,99 @@ GDS and the whole sign-off run have not been done yet.
 |---|---|---|---|
 | sustained full pair tests | at least 0.8 G/s | 0.857 G/s | top bench, `+test=workload` |
 | kill latency | at most 5 cycles | 4 cycles | top bench, `+test=kill` |
-| full-test interval per tile at MULTS = 4 | at most 16 cycles | 12.9 cycles | tile bench, `+test=throughput` |
-| sign-rejection interval per tile | at most 9 cycles | 7.5 cycles | tile bench, `+test=throughput` |
+| full-test interval per tile at MULTS = 4 | at most 16 cycles | 12.9 cycles | tile-5, tile bench |
+| sign-rejection interval per tile | at most 9 cycles | 7.5 cycles | tile-5, tile bench |
 | verdicts bit-exact against the model | every verdict | every verdict of 12 top runs | top bench, all runs |
-| tile cells | 27,000 estimate, 54,000 ceiling | 38,194 after synthesis | tile-4 |
-| top cells of its own | 16,000 estimate, 32,000 ceiling | 31,435 placed | top-5 |
-| tile setup slack after placement, SS with OCV | no worse than -47 ps | +30.5 ps | tile-4 |
-| register-file read, SS with OCV | no negative slack | +392.9 ps placed | tile-4 |
-| top setup slack after placement | no worse than -47 ps | -3.9 ps, tile paths untimed | top-5 |
-| tile utilization | 60% starting | 57.2% placed | tile-4 |
-| top-logic utilization | 53% starting | 55.4% placed | top-5 |
-| outline | 1.6 : 1 | 290.304 x 460.62 um, 1.59 : 1 | top-5 |
-| SLVT share | at most 28% | 17.2% tile, 6.8% top, placed | tile-4, top-5 |
-| setup, hold, slew, IR drop, DRC, LVS at sign-off | `signoff` PASS | not run | |
+| tile cells | 27,000 estimate, 54,000 ceiling | 38,194 synthesized, 40,271 routed | tile-5 |
+| tile setup slack, SS with OCV, extracted | 0 or better | +4.4 ps | tile-5 |
+| tile hold slack, SS and FF | 0 or better | +7.9 ps (FF) | tile-5 |
+| register-file read, SS with OCV | no negative slack | +332.5 ps to the read data, +272.7 ps to the operand flops | tile-5, `make regfile-read` |
+| tile static IR drop | at most 0.5% (2.5% shared) | 0.43% | tile-5 |
+| tile SLVT share | at most 28% | 15.9% of routed cells | tile-5, `make layout-check-np_tile` |
+| tile utilization | 60% starting | 61.1% routed | tile-5 |
+| tile power, TT, throughput run | | 15.1 mW | tile-5 |
+| tile DRC, LVS, routing | `signoff` PASS | pass | tile-5 |
+| tile sign-off | SIGNOFF PASS | FAIL: `electrical`, `rtl` | tile-5 |
+| top cells of its own | 16,000 estimate, 32,000 ceiling | 31,277 placed | top-9 |
+| top-logic utilization | 53% starting | 40.7% placed | top-9 |
+| outline | 1.6 : 1 | 290.304 x 470.88 um, 1.622 : 1 | top-9 |
+| top sign-off | SIGNOFF PASS | not run | |
+| flat timing across the hierarchy | no negative slack | not run | |
 
-The bench figures come from `signoff run ... --only lock,design,bench` at
-commit `a0f7608`. The runs named tile-N and top-N are listed in
-[Runs](runs/runs.rst), with records of each beside it.
+The tile's figures come from its whole sign-off run (tile-5), on commit
+`a0d7b92`, with the RTL of `76d977d`. The bench figures come from
+`signoff run ... --only lock,design,bench` on the same commit. The runs named
+tile-N and top-N are listed in [Runs](runs/runs.rst), with records of each
+beside it.
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, the reference model and its vectors,
-the Murphi models of the query protocol, the RTL of both levels at full size,
-both benches, the constraints of both modes, and the flow of both levels
-through placement on the designed floorplan.
+Closed: the specification, the reference model and its vectors, the Murphi
+models of the query protocol, the RTL of both levels at full size (frozen),
+both benches with coverage above 99% of lines and branches at each level, the
+constraints of both modes, the tile's flow to GDS with its timing views, and
+the project's own checks (scan shift simulation, four-state reset simulation,
+flat timing and clock reports, SLVT share, utilization and register-file read),
+each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- The top bench catches 24 of 30 mutants drawn over all modules, against 26
-  needed (15 of 20 in control logic, against 14). The tile bench passes its mutant bars, with seven survivors that
-  still need better tests.
-- The top misses by 3.9 ps after placement, from the skid buffer's count into
-  the tracker. No path into or out of a tile is timed at the top until the
-  tile has timing views.
+- The tile's `scan_out` leaves the last scan flop with no port buffer, because
+  the chain is joined to the port after global placement (`electrical`).
+- The tile's RTL check cannot prove 604 registers, because 356 registers of
+  the RTL find no partner by name in the synthesized netlist (`rtl`).
+- The top bench catches 25 of 30 mutants over all modules (26 needed) and 16
+  of 20 in control logic. The five survivors change no output that a test can
+  see: a coplanar touch term that the containment test already covers, a
+  load-bus slot bit whose two inversions cancel, an axis tie rule under which
+  every 2D sign flips together, and two SRAM enables stuck at 1.
+- The top's first global route overflowed (run top-8). The spine's logic strip
+  was raised from 10 to 48 rows, which puts top logic at 40.7% of its rows
+  against the 53% starting target. The top's clock tree, routing, GDS and
+  sign-off on this outline are in progress, and flat timing waits for them.
+- About 5,000 hold buffers at the top's tree, most on scan links between gated
+  and free clock branches. The tile keeps RVT clock gates, which cost it 2,242
+  hold buffers.
 - The flow's own constraints at both levels bound `scan_en` as a 10-cycle
   path, which is the shift period. Sign-off reads only the mode constraints,
   where `scan_en` is held, but no proof or assertion covers the flow's bound.
 - The read from the register file lands in a read-data flop in one cycle, and
   the multiplier operands are formed from it a cycle later, so the operand
   flop is not the read's own endpoint.
-- Clock trees, routing, GDS, timing views, flat timing across the hierarchy,
-  scan shift simulation, the four-state reset simulation, coverage, IR drop
-  and power have not been run.
+- The coplanar touch terms of the tile's engine add logic that no verdict
+  depends on. Removing them is an RTL change after the freeze.
 
 ## Using it
 
 You need the machine's tools on `PATH`: OpenROAD-flow-scripts in `$FLOW_HOME`
-with the ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3
-with NumPy, rumur for `make model`, and the sign-off command `signoff`, which
-judges every check of the design and which the project needs but does not
-contain.
+with the ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator, Icarus
+Verilog, Python 3 with NumPy, KLayout, rumur for `make model`, and the
+sign-off command `signoff`, which judges every check of the design and which
+the project needs but does not contain.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, the function checks (lock, design, benches and
-mutants) at both levels, the tile's flow through placement with its early
-sign-off, and the top's floorplan, early sign-off and floorplan checks. It
-takes about 28 minutes (27 min 45 s on commit 951bf24, from a clean clone with an empty HOME).
+It runs the model's tests, the function checks (lock, design, benches,
+coverage and mutants) at both levels, the tile's flow through placement with
+its early sign-off, and the top's floorplan, early sign-off and floorplan
+checks.
 
-Other targets:
+`make` builds both levels to GDS and writes the hand-off views of each (GDS,
+LEF, Liberty for the slow, fast and typical corners, netlist, SPEF, SDC and
+scan definitions) to `build/handoff`. `make signoff` then runs the whole
+sign-off of the tile and the top and the project's own checks, with each
+check's bad case. It takes several hours.
 
 | target | what it does |
 |---|---|
-| `make np_tile-place`, `make dugong_np-place` | each level through detailed placement in `build/NAME` |
-| `make np_tile-count` | tile cells at MULTS 3 to 6 |
+| `make np_tile-gds`, `make dugong_np-gds` | each level to GDS in `build/NAME` |
+| `make np_tile-views` | the tile's LEF and Liberty views from its routed database |
+| `make scan-sim-np_tile`, `make scan-sim-dugong_np` | scan shift simulation through every chain |
+| `make xreset-np_tile`, `make xreset-dugong_np` | four-state reset simulation in Icarus |
+| `make flat-timing`, `make clock-report` | flat timing and clock arrival across the hierarchy, every mode and corner |
+| `make own-checks` | SLVT share, utilization and the register-file read report |
 | `make model` | the Murphi models, outside CI |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make floorplan-check-np_tile`, `make floorplan-check-dugong_np` | the placed design against its floorplan and scan targets |
