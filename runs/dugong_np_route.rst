@@ -77,5 +77,48 @@ left only a 2.7 um strip of rows above the macro (10 rows) for east-west
 wires on M2 and M4.
 
 The spine's logic strip was made a parameter of the outline
-(``DN_STRIP_ROWS``) and two heights were placed and routed globally to
-choose one. Their results are in the table of runs.
+(``DN_STRIP_ROWS``) and two heights were tried. A 24-row strip, which would
+have kept the outline at 1.600 : 1 and top logic at 49%, stopped in global
+placement (``GPL-0305``, the placer diverged at an overflow of 0.98). A
+48-row strip placed, and two iterations of global routing left 584 of
+overflow in the spine against about 7,100 before (counted from the
+congestion report's cells).
+
+Tile pins and the global router (top-9)
+---------------------------------------
+
+Run top-9 is the 48-row strip with the M7 pins moved clear of the straps'
+routing cells. It placed at 40.8% top-logic utilization, and its tree and
+repair ended at +0.3 ps of setup and -15.5 ps of hold (5,824 hold buffers).
+Global routing still reported some 70,000 of overflow, nearly all over the
+tiles, on the wires of the north and south pins (``fill_data``,
+``reg_wdata``, ``reg_rdata``, ``scan_in``, ``scan_out``). Their guides ran
+on M3 across the tiles, where the abstract leaves no room, and not on M7,
+which it leaves free.
+
+The router's resources showed why. With the tiles in place, M7 had the same
+resources as the spine alone, and with the tile instances removed it had
+eight times as many:
+
+.. code-block:: text
+
+   tiles in place     M7  Vertical   398475   269676  32.32%
+   tiles removed      M7  Vertical  3325992  2250798  32.33%
+   tile as CORE       M7  Vertical  3325992  2250798  32.33%
+
+Taking every obstruction off the tile's master left M7 as it was, while
+typing the master as a core cell restored M7 and kept M1 to M6 blocked. The
+global router blocks every layer over an instance of a BLOCK master. The
+flow now types the tile as a core cell for the global route alone
+(``grt_pre.tcl``) and gives it back its BLOCK type before the database is
+written (``grt_post.tcl``). Five iterations then left 713 of overflow, 655
+of it on M6:
+
+.. code-block:: text
+
+   M2   308031   123245   40.01%   1 / 0 /   8
+   M3   418283   158817   37.97%   0 / 1 /   1
+   M4   325704   108414   33.29%   2 / 0 /  47
+   M5   354282   102094   28.82%   1 / 0 /   1
+   M6   267038   122446   45.85%   2 / 0 / 655
+   M7  2250798    73343    3.26%   1 / 0 /   1

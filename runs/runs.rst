@@ -156,6 +156,17 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 
 
+   * - top-9
+     - ``dugong_np``
+     - 48-row logic strip, M7 pins clear of the straps
+     - global route, tiles blocking M7
+     - +0.3
+     - 0
+     - -15.5
+     - 70,589
+     -
+     - 4,683.2 placed
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst`` and
 ``dugong_np_route.rst`` beside this file. Run tile-5 is the tile's whole

@@ -80,4 +80,6 @@ export SKIP_REPORT_METRICS = 1
 # Routing: M2 to M7 for signals, M8 and M9 for the power mesh
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(DN_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DN_FLOW)/grt_post.tcl
 export PRE_FINAL_REPORT_TCL  = $(DN_FLOW)/report_pre.tcl

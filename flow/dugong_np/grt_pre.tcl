@@ -1,0 +1,9 @@
+# dugong_np before global routing
+
+# Let the global router use M7 over the tiles
+# The global router blocks every layer over an instance of a BLOCK master,
+# although the tile's abstract blocks only M1 to M6. The pin wires that must
+# cross a tile on M7 were then pushed onto blocked layers and overflowed. The
+# tile is typed as a core cell for the global route alone, and its
+# obstructions still block M1 to M6.
+[[ord::get_db] findMaster np_tile] setType CORE
