@@ -122,3 +122,29 @@ of it on M6:
    M5   354282   102094   28.82%   1 / 0 /   1
    M6   267038   122446   45.85%   2 / 0 / 655
    M7  2250798    73343    3.26%   1 / 0 /   1
+
+Global routing (top-10)
+-----------------------
+
+With the tile typed as a core cell, the flow's global route ran its 30
+iterations, took the non-default rule off the clock root and ran 30 more, and
+stopped with 31 of overflow after 43 minutes:
+
+.. code-block:: text
+
+   M2   308031   126260   40.99%   1 / 0 /  2
+   M3   418283   167420   40.03%   0 / 0 /  0
+   M4   325704   109476   33.61%   1 / 0 /  1
+   M5   354282   111333   31.42%   0 / 0 /  0
+   M6   267038   117541   44.02%   1 / 0 / 28
+   M7  2250798    77412    3.44%   0 / 0 /  0
+   Total                              3 / 0 / 31
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The remaining overflow lies on M6 over the SRAM columns and on the wires of
+the south pins, whose port buffers the placer put up to 30 um east or west of
+their pins, so that their horizontal part has to find room in the spine. The
+flow now lets global routing end with this overflow and leaves it to detailed
+routing, and skips the repair after global routing, whose incremental routes
+would repeat the rounds. Putting each port buffer of a north or south pin
+under its pin would remove the second cause, and is not done yet.

@@ -167,6 +167,17 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 4,683.2 placed
 
+   * - top-10
+     - ``dugong_np``
+     - tile typed as a core cell for the global route
+     - global route, 31 of overflow left
+     - +0.3
+     - 0
+     - -15.5
+     - 31
+     -
+     - 4,683.2 placed
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst`` and
 ``dugong_np_route.rst`` beside this file. Run tile-5 is the tile's whole

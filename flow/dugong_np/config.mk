@@ -82,4 +82,16 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(DN_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DN_FLOW)/grt_post.tcl
+
+# Global routing leaves 31 of overflow on M6 after two rounds of 30
+# iterations, which detailed routing is left to clear. Repair after global
+# routing is skipped, because the tree's repair met setup and each incremental
+# route would repeat the rounds.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL  = $(DN_FLOW)/report_pre.tcl
+
+# GDS: the routed tile is merged in. The kit's SRAMs are abstracts with no
+# layout, so their cells stay empty.
+export ADDITIONAL_GDS  = $(DN_ROOT)/build/np_tile/results/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -11,10 +11,11 @@ the query tracker, the register port and eight SRAMs.
 
 ![dugong_np after placement: two rows of six tiles around the spine of SRAMs and top logic](runs/dugong_np_placement.png)
 
-The design is **not signed off**. The tile is routed to GDS and its whole
-sign-off run fails on two checks, which stand in `signoff/pending`. The top is
-being taken through routing on a taller spine, after its first global route
-overflowed. The RTL is frozen (see the specification's RTL freeze section).
+The design is **not signed off**. The tile is routed to GDS, and its whole
+sign-off run is OPEN with two checks pending (`electrical` and `rtl`). The
+top has its clock tree on a taller spine, after its first global route
+overflowed, and its routing, GDS and sign-off have not been finished. The RTL
+is frozen (see the specification's RTL freeze section).
 
 ## Targets and results
 
@@ -34,15 +35,18 @@ overflowed. The RTL is frozen (see the specification's RTL freeze section).
 | tile utilization | 60% starting | 61.1% routed | tile-5 |
 | tile power, TT, throughput run | | 15.1 mW | tile-5 |
 | tile DRC, LVS, routing | `signoff` PASS | pass | tile-5 |
-| tile sign-off | SIGNOFF PASS | FAIL: `electrical`, `rtl` | tile-5 |
-| top cells of its own | 16,000 estimate, 32,000 ceiling | 31,277 placed | top-9 |
-| top-logic utilization | 53% starting | 40.7% placed | top-9 |
+| tile sign-off | SIGNOFF PASS | OPEN: `electrical`, `rtl` pending | tile-5 |
+| top cells of its own | 16,000 estimate, 32,000 ceiling | 31,343 placed | top-9 |
+| top-logic utilization | 53% starting | 40.8% placed | top-9 |
+| top setup and hold after its tree, SS and FF, no extraction | 0 or better | +0.3 ps, -15.5 ps | top-9 |
+| top global route overflow | 0 | 31 after 60 iterations | top-10 |
 | outline | 1.6 : 1 | 290.304 x 470.88 um, 1.622 : 1 | top-9 |
 | top sign-off | SIGNOFF PASS | not run | |
 | flat timing across the hierarchy | no negative slack | not run | |
 
-The tile's figures come from its whole sign-off run (tile-5), on commit
-`a0d7b92`, with the RTL of `76d977d`. The bench figures come from
+The tile's figures come from its whole sign-off runs (tile-5) on commits
+`a0d7b92` and `4683c90`, with the RTL of `76d977d`; the second run, with the
+record of `runs/signoff.csv`, is OPEN with 25 checks passed. The bench figures come from
 `signoff run ... --only lock,design,bench` on the same commit. The runs named
 tile-N and top-N are listed in [Runs](runs/runs.rst), with records of each
 beside it.
@@ -69,9 +73,16 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   load-bus slot bit whose two inversions cancel, an axis tie rule under which
   every 2D sign flips together, and two SRAM enables stuck at 1.
 - The top's first global route overflowed (run top-8). The spine's logic strip
-  was raised from 10 to 48 rows, which puts top logic at 40.7% of its rows
-  against the 53% starting target. The top's clock tree, routing, GDS and
-  sign-off on this outline are in progress, and flat timing waits for them.
+  was raised from 10 to 48 rows, which puts top logic at 40.8% of its rows
+  against the 53% starting target, and the floorplan check fails on that.
+  The global router also blocked M7 over the tiles until the tile was typed
+  as a core cell for the global route alone (run top-9). Two rounds of 30
+  iterations then left 31 of overflow on M6, and detailed routing is left to
+  clear it (run top-10). The top's detailed routing, GDS, timing views and
+  sign-off have not been finished, and flat timing, the clock report and the
+  top's scan, reset and layout checks wait for them.
+- The top's pair-port input flops keep up to 15.5 ps of hold miss after its
+  tree's repair (run top-9), and repair after global routing is skipped.
 - About 5,000 hold buffers at the top's tree, most on scan links between gated
   and free clock branches. The tile keeps RVT clock gates, which cost it 2,242
   hold buffers.
@@ -99,7 +110,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's tests, the function checks (lock, design, benches,
 coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off, and the top's floorplan, early sign-off and floorplan
-checks.
+checks. It took 24 min 21 s on commit `adbdbf0`, from a clean clone with an
+empty HOME.
 
 `make` builds both levels to GDS and writes the hand-off views of each (GDS,
 LEF, Liberty for the slow, fast and typical corners, netlist, SPEF, SDC and
