@@ -146,5 +146,10 @@ the south pins, whose port buffers the placer put up to 30 um east or west of
 their pins, so that their horizontal part has to find room in the spine. The
 flow now lets global routing end with this overflow and leaves it to detailed
 routing, and skips the repair after global routing, whose incremental routes
-would repeat the rounds. Putting each port buffer of a north or south pin
+would repeat the rounds. The next run with these settings ended the rounds
+the same way, 31 of overflow after 40 minutes, and then stopped on the same
+``GRT-0116`` in the incremental route that follows power recovery, because
+the flow passes ``-allow_congestion`` to the first route only. The step's
+hook now sets it for every route of the step. Detailed routing has not been
+started. Putting each port buffer of a north or south pin
 under its pin would remove the second cause, and is not done yet.

@@ -170,7 +170,7 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
    * - top-10
      - ``dugong_np``
      - tile typed as a core cell for the global route
-     - global route, 31 of overflow left
+     - global route, 31 of overflow left, stopped in the incremental route
      - +0.3
      - 0
      - -15.5

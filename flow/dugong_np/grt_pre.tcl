@@ -7,3 +7,8 @@
 # tile is typed as a core cell for the global route alone, and its
 # obstructions still block M1 to M6.
 [[ord::get_db] findMaster np_tile] setType CORE
+
+# Let every route of this step end with the overflow that remains
+# The flow passes -allow_congestion to the first route only, and its
+# incremental routes after repair stop on the same overflow.
+grt::set_allow_congestion 1

@@ -14,7 +14,8 @@ the query tracker, the register port and eight SRAMs.
 The design is **not signed off**. The tile is routed to GDS, and its whole
 sign-off run is OPEN with two checks pending (`electrical` and `rtl`). The
 top has its clock tree on a taller spine, after its first global route
-overflowed, and its routing, GDS and sign-off have not been finished. The RTL
+overflowed, and is globally routed with 31 of overflow left. Its detailed
+routing, GDS and sign-off have not been run. The RTL
 is frozen (see the specification's RTL freeze section).
 
 ## Targets and results
@@ -77,10 +78,12 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   against the 53% starting target, and the floorplan check fails on that.
   The global router also blocked M7 over the tiles until the tile was typed
   as a core cell for the global route alone (run top-9). Two rounds of 30
-  iterations then left 31 of overflow on M6, and detailed routing is left to
-  clear it (run top-10). The top's detailed routing, GDS, timing views and
-  sign-off have not been finished, and flat timing, the clock report and the
-  top's scan, reset and layout checks wait for them.
+  iterations then left 31 of overflow on M6 and on the south pins' wires
+  (run top-10), which detailed routing is to clear. That run stopped in the
+  flow's incremental route, which did not allow the overflow. The top's
+  detailed routing, GDS, timing views and sign-off have not been run, and
+  flat timing, the clock report and the top's scan, reset and layout checks
+  wait for them.
 - The top's pair-port input flops keep up to 15.5 ps of hold miss after its
   tree's repair (run top-9), and repair after global routing is skipped.
 - About 5,000 hold buffers at the top's tree, most on scan links between gated
