@@ -151,5 +151,37 @@ the same way, 31 of overflow after 40 minutes, and then stopped on the same
 ``GRT-0116`` in the incremental route that follows power recovery, because
 the flow passes ``-allow_congestion`` to the first route only. The step's
 hook now sets it for every route of the step. Detailed routing has not been
-started. Putting each port buffer of a north or south pin
-under its pin would remove the second cause, and is not done yet.
+started.
+
+Port buffers under their pins (top-11)
+--------------------------------------
+
+Run top-11 places the buffer of every north and south pin at the spine's
+edge straight under its pin after global placement
+(``port_buffers.tcl``, 171 buffers), so that a pin's wire crosses the tile
+on M7 alone. It was placed and its tree built in a scratch build from the
+floorplan of top-9, and globally routed for five iterations with the tile
+typed as a core cell, as top-9 was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-9
+     - top-11
+   * - top-logic utilization, placed
+     - 40.8%
+     - 41.6%
+   * - setup after the tree's repair
+     - +0.3 ps
+     - +0.0 ps
+   * - hold after the tree's repair
+     - -15.5 ps (5,824 buffers)
+     - -11.7 ps (6,232 buffers)
+   * - overflow after five iterations
+     - 713 (M6 655, M4 47)
+     - 493 (M6 404, M4 62, M2 26)
+
+The flow places the port buffers so from top-11 on. What remains is on M6
+over the SRAM columns, where the east-west wires have only M6 and the strip.
+Neither run has been routed in detail.

@@ -178,6 +178,17 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 4,683.2 placed
 
+   * - top-11
+     - ``dugong_np``
+     - north and south port buffers under their pins
+     - global route, five iterations
+     - 0.0
+     - 0
+     - -11.7
+     - 493
+     -
+     - 4,767.4 placed
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst`` and
 ``dugong_np_route.rst`` beside this file. Run tile-5 is the tile's whole

@@ -80,7 +80,10 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   as a core cell for the global route alone (run top-9). Two rounds of 30
   iterations then left 31 of overflow on M6 and on the south pins' wires
   (run top-10), which detailed routing is to clear. That run stopped in the
-  flow's incremental route, which did not allow the overflow. The top's
+  flow's incremental route, which did not allow the overflow. With the north
+  and south port buffers placed under their pins (run top-11), five
+  iterations leave 493 of overflow against 713, nearly all on M6 over the
+  SRAM columns. The top's
   detailed routing, GDS, timing views and sign-off have not been run, and
   flat timing, the clock report and the top's scan, reset and layout checks
   wait for them.
