@@ -137,12 +137,37 @@ dugong_np-route: dugong_np-cts
 dugong_np-gds: dugong_np-route
 	$(DUGONG_NP_ORFS) finish
 
-# Timing views of the routed top, one corner a session, and its abstract
-dugong_np-views: dugong_np-gds
+# Timing ECO on the routed top: setup and hold repair on its extraction
+# The ECO writes the fill stage of a folder of its own, and the flow's final
+# report and GDS steps finish it there. DUGONG_NP_ECO_BASE= takes a routed top
+# as it stands, without running the flow's stages first.
+DUGONG_NP_ECO         = $(DUGONG_NP_BUILD)/eco
+DUGONG_NP_ECO_RESULTS = $(DUGONG_NP_ECO)/results
+DUGONG_NP_ECO_BASE   ?= dugong_np-gds
+DUGONG_NP_ECO_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk \
+    WORK_HOME=$(DUGONG_NP_ECO) \
+    RESULTS_DIR=$(DUGONG_NP_ECO_RESULTS) LOG_DIR=$(DUGONG_NP_ECO)/logs \
+    REPORTS_DIR=$(DUGONG_NP_ECO)/reports OBJECTS_DIR=$(DUGONG_NP_ECO)/objects
+
+.PHONY: dugong_np-eco
+dugong_np-eco: $(DUGONG_NP_ECO_BASE)
+	$(MAKE) --no-print-directory $(DUGONG_NP_ECO_RESULTS)/6_final.gds
+
+# Redo the ECO only when the routed top or the script has changed
+$(DUGONG_NP_ECO_RESULTS)/6_final.gds: $(DUGONG_NP_RESULTS)/6_final.odb $(DUGONG_NP_RESULTS)/6_final.sdc \
+        flow/dugong_np/eco.tcl
+	$(DUGONG_NP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_RESULTS))
+	cp $(DUGONG_NP_ECO_RESULTS)/6_1_fill.sdc $(DUGONG_NP_ECO_RESULTS)/6_final.sdc
+	$(DUGONG_NP_ECO_ORFS) do-6_report do-gds
+	test -s $(DUGONG_NP_ECO_RESULTS)/6_final.spef
+
+# Timing views of the top after its ECO, one corner a session, and its abstract
+dugong_np-views: dugong_np-eco
 	for corner in $(VIEW_CORNERS); do \
-	    $(DUGONG_NP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    $(DUGONG_NP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
-	        VIEW_RESULTS=$(CURDIR)/$(DUGONG_NP_RESULTS) VIEW_DIR=$(CURDIR)/$(DUGONG_NP_BUILD) \
+	        VIEW_RESULTS=$(abspath $(DUGONG_NP_ECO_RESULTS)) VIEW_DIR=$(abspath $(DUGONG_NP_BUILD)) \
 	        VIEW_SDC=$(CURDIR)/flow/dugong_np/dugong_np_views.sdc || exit 1; \
 	    test -s $(DUGONG_NP_BUILD)/dugong_np_$$corner.lib || exit 1; \
 	done
@@ -189,7 +214,7 @@ floorplan-check-bad:
 # A netlist may also be given as a database (.odb). The top takes the tile's
 # netlist for all 12 tiles.
 NP_TILE_SCAN_NETLIST   ?= $(NP_TILE_RESULTS)/6_final.v
-DUGONG_NP_SCAN_NETLIST ?= $(DUGONG_NP_RESULTS)/6_final.v
+DUGONG_NP_SCAN_NETLIST ?= $(DUGONG_NP_ECO_RESULTS)/6_final.v
 SCAN_SIM_WORK          ?= build/scan-sim
 SCAN_SIM_THREADS       ?= 4
 SCAN_SIM = $(NICE) python3 tb/scan/scan_sim.py --threads $(SCAN_SIM_THREADS)
@@ -213,7 +238,7 @@ scan-sim-bad:
 # Four-state reset checks on the gate netlists
 # The top runs the tile's netlist in each of its 12 tile instances.
 XRESET_TILE_NETLIST ?= $(NP_TILE_RESULTS)/6_final.v
-XRESET_TOP_NETLIST  ?= $(DUGONG_NP_RESULTS)/6_final.v
+XRESET_TOP_NETLIST  ?= $(DUGONG_NP_ECO_RESULTS)/6_final.v
 XRESET_WORK         ?= build/xreset
 XRESET_TIMEOUT      ?= 1200
 XRESET_MODELS        = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
@@ -343,7 +368,7 @@ clock-report-bad:
 # SLVT share and utilization of the routed tile and top, and the tile's
 # register-file read at SS, written for the hand-off
 NP_TILE_FINAL_ODB   ?= $(NP_TILE_RESULTS)/6_final.odb
-DUGONG_NP_FINAL_ODB ?= $(DUGONG_NP_RESULTS)/6_final.odb
+DUGONG_NP_FINAL_ODB ?= $(DUGONG_NP_ECO_RESULTS)/6_final.odb
 SLVT_LIMIT          ?= 28
 UTILIZATION_BAND    ?= 0.05
 OWN_CHECKS_DIR      ?= build/own_checks
@@ -479,9 +504,9 @@ handoff-np_tile: np_tile-views
 handoff-dugong_np: handoff-np_tile
 	$(MAKE) --no-print-directory dugong_np-views
 	mkdir -p $(HANDOFF)/dugong_np
-	cp $(DUGONG_NP_RESULTS)/6_final.gds $(HANDOFF)/dugong_np/dugong_np.gds
-	cp $(DUGONG_NP_RESULTS)/6_final.v $(HANDOFF)/dugong_np/dugong_np.v
-	cp $(DUGONG_NP_RESULTS)/6_final.spef $(HANDOFF)/dugong_np/dugong_np.spef
+	cp $(DUGONG_NP_ECO_RESULTS)/6_final.gds $(HANDOFF)/dugong_np/dugong_np.gds
+	cp $(DUGONG_NP_ECO_RESULTS)/6_final.v $(HANDOFF)/dugong_np/dugong_np.v
+	cp $(DUGONG_NP_ECO_RESULTS)/6_final.spef $(HANDOFF)/dugong_np/dugong_np.spef
 	cp $(DUGONG_NP_BUILD)/dugong_np.lef $(DUGONG_NP_BUILD)/dugong_np.scandef $(HANDOFF)/dugong_np/
 	cp $(foreach corner,$(VIEW_CORNERS),$(DUGONG_NP_BUILD)/dugong_np_$(corner).lib) $(HANDOFF)/dugong_np/
 	cp flow/dugong_np/dugong_np.sdc $(HANDOFF)/dugong_np/

@@ -1,10 +1,20 @@
 include = "signoff/dugong_np.limits.toml"
 design = "designs/dugong_np.json"
 
+# Give every tool four times its time-out, for 340,000 cells read flat
+patience = 4
+
+# The routed top after its ECO, and the routed tile
+# Give -D final=build/dugong_np/results to judge the top as the flow routed
+# it, before its ECO.
+[vars]
+final = "build/dugong_np/eco/results"
+tile_final = "build/np_tile/results"
+
 [files]
 synth = "build/dugong_np/results/1_2_yosys.v"
-odb = "build/dugong_np/results/6_final.odb"
-gds = "build/dugong_np/results/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # SRAMs: the kit's views, with the project's simulation models
 [[macro]]
@@ -19,7 +29,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "np_tile"
 lef = "build/np_tile/np_tile.lef"
-gds = "build/np_tile/results/6_final.gds"
+gds = "$tile_final/6_final.gds"
 lib = { slow = "build/np_tile/np_tile_slow.lib", fast = "build/np_tile/np_tile_fast.lib", typical = "build/np_tile/np_tile_typical.lib" }
 
 # Functional mode: scan enable held low
@@ -63,12 +73,19 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous active-low resets from outside the block"
 
-# Resets in shift mode, where the synchronizer stages sit on the scan chains
+# Tile scan inputs outside shift
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "resets are held inactive while the chains shift"
+from = ["scan_in"]
+to = ["g_tile*.u_tile.scan_in"]
+modes = ["func"]
+reason = "each tile's first scan flop deselects its scan input while scan_en is low, so the path is cut in the functional constraints and carries no data"
+
+# Register addresses are word aligned
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored"
 
 # Scan: flops are swapped after floorplan and chains stitched after global placement
 [[inserted]]

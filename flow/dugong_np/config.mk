@@ -57,6 +57,7 @@ export MACRO_PLACEMENT_TCL = $(DN_FLOW)/macros.tcl
 export MACRO_PLACE_HALO    = 0.5 1.0
 export TAPCELL_TCL         = $(DN_FLOW)/tapcell.tcl
 export PDN_TCL             = $(DN_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(DN_FLOW)/pdn_post.tcl
 
 # Placement
 export PLACE_DENSITY           = 0.62
@@ -83,10 +84,10 @@ export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(DN_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DN_FLOW)/grt_post.tcl
 
-# Global routing leaves 31 of overflow on M6 after two rounds of 30
-# iterations, which detailed routing is left to clear. Repair after global
-# routing is skipped, because the tree's repair met setup and each incremental
-# route would repeat the rounds.
+# Global routing may end with overflow, which detailed routing is left to
+# clear. Repair after global routing is skipped, because each incremental
+# route would repeat the congestion rounds, and the routed top is repaired by
+# its ECO instead.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL  = $(DN_FLOW)/report_pre.tcl

@@ -12,3 +12,8 @@
 # The flow passes -allow_congestion to the first route only, and its
 # incremental routes after repair stop on the same overflow.
 grt::set_allow_congestion 1
+
+# Lower the M6 adjustment from the platform's 0.25 to 0.10
+# East-west wires cross the SRAM columns on M6 alone, with no pin access
+# there, and that is where the remaining overflow lay.
+set_global_routing_layer_adjustment M6 0.10

@@ -54,7 +54,8 @@ proc place_top_bottom {side names from} {
         while {abs(fmod($x - [dict get $strap offset] + $half / 2.0, $half) - $half / 2.0) < $clearance} {
             set x [expr {$x + 0.256}]
         }
-        place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size {0.064 0.3} -force_to_die_boundary
+        # Draw the pin at the wire width, since M7 takes rectangles only.
+        place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size {0.032 0.3} -force_to_die_boundary
         set x [expr {$x + 0.256}]
     }
     return $x
