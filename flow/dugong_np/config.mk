@@ -39,6 +39,8 @@ export ASAP7_USE_VT            = LVT RVT SLVT
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export SYNTH_REPEATABLE_BUILD  = 1
+# Map the register arrays to flip-flops before synthesis, so that every flop keeps its RTL name
+export SYNTH_CANONICALIZE_TCL  = $(DN_FLOW)/canonicalize.tcl
 
 # Timing corners for every stage after synthesis: setup at SS, hold at SS and FF
 export CORNERS        = slow fast

@@ -36,7 +36,9 @@ proc place_side {side names from to layers} {
     foreach name $names {
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
         set y [expr {$from + ($index + 0.5) * $step}]
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.3 0.048} -force_to_die_boundary
+        # Draw an M4 pin at the wire width, since M4 allows no even multiple of it.
+        set height [expr {$layer eq "M4" ? 0.024 : 0.048}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list 0.3 $height] -force_to_die_boundary
         incr index
     }
 }

@@ -91,9 +91,11 @@ set columns [list \
     [list [list [lindex $vertex_banks 2] 3.0]] \
     [list [list [lindex $vertex_banks 3] 3.0]]]
 
-# Keep-outs around each SRAM (west, south, east, north), held as instance halos for the row cutting.
+# Keep-outs around each SRAM (west, south, east, north), held as instance halos for the row cutting
+# The south keep-out lifts each bank one row off the tile edge. Its lowest pins lie 48 nm above its
+# edge, too close to the tiles' obstructions for a wire on them.
 set keepout_west 0.5
-set keepout_south 0.0
+set keepout_south 0.27
 set keepout_east 0.5
 set keepout_north 1.0
 

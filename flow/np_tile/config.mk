@@ -36,7 +36,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # deepest paths (at most 28% of the cells).
 export ASAP7_USE_VT          = LVT RVT SLVT
 export ADDER_MAP_FILE        =
-export SYNTH_ARGS            = -noabc
+# Keep the RTL's state encoding. The fsm pass would recode each lane's
+# assigned_stream and job_cross_select to one-hot flops under the RTL's
+# names, and those flops then have no partner in the RTL.
+export SYNTH_ARGS            = -noabc -nofsm
 export SYNTH_REPEATABLE_BUILD = 1
 
 # Count cells at another MULTS without changing the RTL default
