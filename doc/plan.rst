@@ -391,9 +391,9 @@ utilization target, and the top's logic sits below 53%.
    * - SRAMs with keep-outs
      - 4,658 um2
    * - rows left for top logic
-     - 11,473 um2
+     - 11,218 um2, with the spine's three outermost rows on each side dropped
    * - top-logic cells placed, with scan and repair
-     - 4,673 um2, 40.7% against the 53% target
+     - 4,776 um2, 42.6% against the 53% target (run top-13)
 
 The aspect ratio is 1.622 rather than 1.60, because the tile's grid fixes the
 width in steps of 0.432 um and the strip adds rows of 0.27 um. This outline
@@ -418,6 +418,13 @@ top's power, fed at a bump array with each rail's bumps 50 um apart, modelled
 as points on the straps under each pad. The static drop limit of 2.5% per rail
 is shared as 0.5% inside the tile and 2.0% at the top, because the drops of the
 two levels add. Every SRAM counts 3 mW in the drop analysis.
+
+The tiles' pins lie on M5 at their spine edge, under the tiles' own
+obstructions, so each pin is reached by an M5 wire from the spine alone. The
+spine's M5 straps therefore stop 0.71 um short of the tile edges and no M6
+strap runs in that band. The spine's three outermost rows on each side hold
+no cells, because their rails would reach no strap. The north and south pins
+are drawn at the M7 wire width, since M7 takes rectangles only.
 
 Clock tree
 ----------

@@ -185,3 +185,199 @@ typed as a core cell, as top-9 was:
 The flow places the port buffers so from top-11 on. What remains is on M6
 over the SRAM columns, where the east-west wires have only M6 and the strip.
 Neither run has been routed in detail.
+
+Detailed route with pin and strap faults (top-12)
+-------------------------------------------------
+
+Run top-12 is the committed flow of ``efff85a`` from global placement on,
+with the M6 adjustment of the global route lowered from the platform's 0.25
+to 0.10, since the east-west wires cross the SRAM columns on M6 alone and
+no pin is reached there. Global routing then ended with no overflow after
+19 minutes:
+
+.. code-block:: text
+
+   M6              341906        138436           40.49%             0 /  0 /  0
+   Total          3999062        684513           17.12%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 465716 um
+
+Detailed routing fell from 15,044 violations to 405 in three iterations and
+then stayed near 300 (303, 302, 301, 300 at iterations 10 to 15), so it was
+stopped. The report of iteration 15 gave three causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - violations
+     - where
+     - cause
+   * - 225 ``Rect Only`` on M7
+     - north and south pins
+     - the pins were drawn 64 nm wide, twice the M7 wire, and M7 takes
+       rectangles only, so every pin and its wire made an L-shape
+   * - 39 spacing and end-of-line on M5, 8 shorts on M6
+     - the spine's north edge
+     - the tiles' M5 pins are reached only by an M5 wire from the spine,
+       and the M5 straps ended 0.13 um from the tile edge, beside those
+       wires, under an M6 strap that ran along the edge
+   * - 14 spacing on M4
+     - both tile edges
+     - pin wires squeezed against the tiles' obstructions by the same
+       straps
+
+The pins are now drawn at the M7 wire width. The spine's three outermost rows
+on each side are dropped, and a step after the power grid pulls every M5 strap
+back to 0.71 um from the tile edges and removes the M6 straps, pads and vias
+in that band (``pdn_post.tcl``). Run top-13 starts from the floorplan with
+these changes.
+
+First detailed route of the top (top-13)
+----------------------------------------
+
+Run top-13 is the flow from the floorplan on, with the pins at the M7 wire
+width and the straps pulled back from the tile edges. It placed 31,765 cells
+(4,775.8 um2, top-logic utilization 42.6%, SLVT 6.8%). The tree's repair
+added 5,486 hold buffers and left the pair-port input flops 12.6 ps short of
+the 5 ps hold margin. Global routing ended with no overflow after 14
+iterations (472,203 um of wire). Detailed routing converged in about an
+hour:
+
+.. code-block:: text
+
+   Number of violations = 13178.  2106.  1695.  106.  60.  30.  30.  10 ...
+   Number of violations = 8.   (iteration 60)
+
+The eight that remain are the same in each SRAM: its lowest read-data pin
+(``rd_out[0]``, 48 nm above the macro's edge) lies 48 nm from the
+obstruction of the south tile below it, since the banks stand on the tile
+edge with no south keep-out.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:g_tile\[8\].u_tile net:u_memories.g_bank\[0\].u_vertex.rdata\[0\]
+     bbox = (127.8610, 207.3600) - (127.9500, 207.4080) on Layer M4
+
+The fix is a south keep-out of one row under every bank, which moves the
+macros and so needs a new floorplan. It is not in this run.
+
+With the flow's own extraction the routed top misses setup by 110.2 ps
+(TNS -8,355.7 ps) and hold by 15.3 ps. The worst setup paths start at the
+transform lane's pose-row registers, whose outputs drive 20 fF of routed wire
+at a 265 ps slew, where placement had estimated far less:
+
+.. code-block:: text
+
+   u_lane.g_pose[2].row_q[0]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)  3  20.6  264.7  173.7
+   _30833_/Y (INVx1_ASAP7_75t_SL)                                11   8.3  130.7   90.2
+   ...
+   u_lane.g_row[2].u_row.kept_q[0][117]$_DFF_P_/D    slack -110.2 ps
+
+The final report then stopped on the power grid's connectivity check
+(``PSM-0069``): the step after the power grid had removed the M6 strap along
+the north tile edge but left its two power pins at the die edges. That step
+now removes such pins too.
+
+Timing ECO on the routed top
+----------------------------
+
+The ECO (``eco.tcl``) reads the routed top and the flow's extraction, repairs
+slew, setup and hold, legalises only the new and changed cells, and routes
+their nets again. Three attempts were run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - 1
+     - stopped in repair with ``RSZ-0074`` (no tree from the global routes),
+       since repair estimated the changed nets from the incremental global
+       route
+   * - 2
+     - placement estimates set before the extraction is read, so that repair
+       estimates only the nets that it changes; repair reached setup +0.0 ps
+       and hold +0.1 ps (111 slew misses, 359 cells added, 207 resized or
+       moved, 1,289 nets to route again); detailed routing went from 4,663
+       to 562 violations and then stopped with ``DRT-1231`` on an untouched
+       flop's scan input (``u_robot_cache.g_entry[1].g_slot[0].vertex_q[46]``)
+   * - 3
+     - the nets of every cell within two microns of a changed one are routed
+       again too
+
+Sign-off of the routed top before its ECO (top-13)
+--------------------------------------------------
+
+The routed top of run top-13, before its ECO, was judged by ``signoff run``
+in three parts, each in its own folder, with ``-D
+final=build/dugong_np/results -D tile_final=build/np_tile/results``:
+``--only timing,layout``, ``--only logic`` (then ``structure,crossings``
+again after two entries were added) and ``--only decks``. The function
+checks were not run again, since the RTL and benches are those of the freeze,
+which CI judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup at SS -110.2 ps (368 of 11,957 endpoints); hold -4.3 ps at SS,
+       -5.7 ps at TT, -15.3 ps at FF (43 endpoints, the worst from a tile's
+       ``result_slot`` into its capture flop); shift setup +5,396 ps
+   * - electrical
+     - 163 pins over the 320 ps slew limit at SS (worst 494 ps), and
+       ``scan_in[15]`` has no port buffer
+   * - clocks
+     - clock-pin slew 84.5 ps at TT against 60 ps on 108 flops of the
+       ``reg_clk`` domain; port-register skew 24.6 ps passes; latency 669 ps
+       and skew 132 ps at SS
+   * - ir
+     - VSS 2.15% (15.1 mV at index bank 3) against 2.0%; VDD not judged,
+       since the grid check fails
+   * - grid
+     - the two VDD power pins of the removed M6 strap are cut off
+   * - routing
+     - the eight M4 spacing faults at the SRAMs' ``rd_out[0]``
+   * - power
+     - 243.9 mW on the throughput run, 229.4 mW of it in the tiles and SRAMs
+   * - placement, macros, parasitics, corners, sdc, constrained, exceptions
+     - pass
+   * - size, equiv, structure, crossings
+     - pass (30,905 synthesized cells)
+   * - rtl
+     - 2,478 of 5,118 registers not proved equal to the RTL, 496 RTL
+       registers with no partner in the netlist
+   * - lvs
+     - pass
+
+Own checks on the routed top (top-13)
+-------------------------------------
+
+The project's own checks ran on the routed top of run top-13, before its
+ECO, with the routed tile (tile-5) in all twelve tile instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift simulation (``make scan-sim-dugong_np``)
+     - pass, 16 chains and 5,111 top scan flops on the scan definition's
+       chains (1,321 s, 1,304 of them building the simulation)
+   * - four-state reset simulation (``make xreset-dugong_np``)
+     - pass, no gated flop with a clear and no SRAM enable unknown after
+       power-up or either reset alone
+   * - SLVT share and utilization (``make layout-check-dugong_np``)
+     - SLVT 6.48% of 38,429 logic cells passes; utilization 46.1% against
+       53% +- 5 fails
+   * - flat timing (``make flat-timing``, on sign-off's netlist and
+       extraction of the top part run)
+     - fails in every mode and corner: func SS setup -110.2 ps and hold
+       -30.8 ps (``scan_in[15]`` into the first flop of the ``reg_clk``
+       chain, which has no port buffer), func FF hold -14.2 ps with -11.5 ps
+       out of the tiles, shift SS setup +5,427.8 ps and hold -2.9 ps, shift
+       FF hold -11.5 ps
+
+The clock report across the hierarchy was started on the same inputs and had
+not ended at this landing.

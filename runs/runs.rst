@@ -189,6 +189,28 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 4,767.4 placed
 
+   * - top-12
+     - ``dugong_np``
+     - M6 adjustment of the global route at 0.10
+     - detailed route, stopped near 300 violations
+     -
+     -
+     -
+     - 0
+     - 300
+     -
+
+   * - top-13
+     - ``dugong_np``
+     - pins at wire width, straps pulled back from the tile edges
+     - GDS, sign-off in parts
+     - -110.2
+     - -8,152
+     - -15.3
+     - 0
+     - 8
+     - 5,373.4
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst`` and
 ``dugong_np_route.rst`` beside this file. Run tile-5 is the tile's whole

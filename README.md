@@ -13,9 +13,10 @@ the query tracker, the register port and eight SRAMs.
 
 The design is **not signed off**. The tile is routed to GDS, and its whole
 sign-off run is OPEN with two checks pending (`electrical` and `rtl`). The
-top has its clock tree on a taller spine, after its first global route
-overflowed, and is globally routed with 31 of overflow left. Its detailed
-routing, GDS and sign-off have not been run. The RTL
+top is routed to GDS for the first time (run top-13) with eight routing
+violations left, and its sign-off, run in parts on that database before its
+timing ECO, fails on setup, hold, slew, clock slew at the register port,
+static IR drop, the power grid, routing and RTL matching. The RTL
 is frozen (see the specification's RTL freeze section).
 
 ## Targets and results
@@ -37,20 +38,33 @@ is frozen (see the specification's RTL freeze section).
 | tile power, TT, throughput run | | 15.1 mW | tile-5 |
 | tile DRC, LVS, routing | `signoff` PASS | pass | tile-5 |
 | tile sign-off | SIGNOFF PASS | OPEN: `electrical`, `rtl` pending | tile-5 |
-| top cells of its own | 16,000 estimate, 32,000 ceiling | 31,343 placed | top-9 |
-| top-logic utilization | 53% starting | 40.8% placed | top-9 |
-| top setup and hold after its tree, SS and FF, no extraction | 0 or better | +0.3 ps, -15.5 ps | top-9 |
-| top global route overflow | 0 | 31 after 60 iterations | top-10 |
-| outline | 1.6 : 1 | 290.304 x 470.88 um, 1.622 : 1 | top-9 |
-| top sign-off | SIGNOFF PASS | not run | |
-| flat timing across the hierarchy | no negative slack | not run | |
+| top cells of its own | 16,000 estimate, 32,000 ceiling | 30,905 synthesized, 38,429 routed | top-13 |
+| top-logic utilization | 53% starting | 42.6% placed, 46.1% routed | top-13 |
+| outline | 1.6 : 1 | 290.304 x 470.88 um, 1.622 : 1 | top-13 |
+| top global route overflow | 0 | 0 after 14 iterations | top-13 |
+| top routing violations | 0 | 8 (M4 spacing at the SRAMs' lowest pins) | top-13 |
+| top setup slack, SS with OCV, extracted | 0 or better | -110.2 ps before the ECO | top-13, sign-off in parts |
+| top hold slack, SS and FF | 0 or better | -15.3 ps (FF) before the ECO | top-13, sign-off in parts |
+| top static IR drop | at most 2.0% (2.5% shared) | VSS 2.15%, VDD not judged | top-13, sign-off in parts |
+| top SLVT share | at most 28% | 6.48% of routed cells | top-13, `make layout-check-dugong_np` |
+| top clock | 60 ps clock-pin slew at TT | latency 669 ps, skew 132 ps at SS, 84.5 ps slew on the `reg_clk` flops | top-13, sign-off in parts |
+| top power, TT, throughput run | | 243.9 mW, with the tiles' and SRAMs' 229.4 mW | top-13, sign-off in parts |
+| top LVS | `signoff` PASS | pass | top-13, sign-off in parts |
+| top DRC | `signoff` PASS | 172 markers in two rules on pins | top-13, sign-off in parts |
+| top sign-off | SIGNOFF PASS | FAIL in parts, see below | top-13 |
+| flat timing across the hierarchy | no negative slack | setup -110.2 ps at SS, hold -30.8 ps at SS and -14.2 ps at FF | top-13, `make flat-timing` |
 
 The tile's figures come from its whole sign-off runs (tile-5) on commits
 `a0d7b92` and `4683c90`, with the RTL of `76d977d`; the second run, with the
 record of `runs/signoff.csv`, is OPEN with 25 checks passed. The bench figures come from
-`signoff run ... --only lock,design,bench` on the same commit. The runs named
-tile-N and top-N are listed in [Runs](runs/runs.rst), with records of each
-beside it.
+`signoff run ... --only lock,design,bench` on the same commit. The top's
+figures come from run top-13, routed with the flow of commit `3775f2e` and judged
+before its timing ECO by `signoff run signoff/dugong_np.toml` in three parts
+(`--only timing,layout`, `--only logic` and `--only decks`, with `-D
+final=build/dugong_np/results -D tile_final=build/np_tile/results`). The
+function checks were not run again at the top for this route, since the RTL and
+benches are those of the freeze. The runs named tile-N and top-N are listed in
+[Runs](runs/runs.rst), with records of each beside it.
 
 ## What is closed and what is open
 
@@ -64,34 +78,50 @@ each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- The tile's `scan_out` leaves the last scan flop with no port buffer, because
-  the chain is joined to the port after global placement (`electrical`).
-- The tile's RTL check cannot prove 604 registers, because 356 registers of
-  the RTL find no partner by name in the synthesized netlist (`rtl`).
+- The tile's RTL check cannot prove 604 registers, because the synthesis fsm
+  pass recodes two registers of each lane to one-hot flops under the RTL's
+  names (`rtl`). A trial synthesis with `-nofsm` passes the check, and the
+  flow now synthesizes so, but the tile has not been rebuilt with it.
 - The top bench catches 25 of 30 mutants over all modules (26 needed) and 16
   of 20 in control logic. The five survivors change no output that a test can
   see: a coplanar touch term that the containment test already covers, a
   load-bus slot bit whose two inversions cancel, an axis tie rule under which
   every 2D sign flips together, and two SRAM enables stuck at 1.
-- The top's first global route overflowed (run top-8). The spine's logic strip
-  was raised from 10 to 48 rows, which puts top logic at 40.8% of its rows
-  against the 53% starting target, and the floorplan check fails on that.
-  The global router also blocked M7 over the tiles until the tile was typed
-  as a core cell for the global route alone (run top-9). Two rounds of 30
-  iterations then left 31 of overflow on M6 and on the south pins' wires
-  (run top-10), which detailed routing is to clear. That run stopped in the
-  flow's incremental route, which did not allow the overflow. With the north
-  and south port buffers placed under their pins (run top-11), five
-  iterations leave 493 of overflow against 713, nearly all on M6 over the
-  SRAM columns. The top's
-  detailed routing, GDS, timing views and sign-off have not been run, and
-  flat timing, the clock report and the top's scan, reset and layout checks
-  wait for them.
-- The top's pair-port input flops keep up to 15.5 ps of hold miss after its
-  tree's repair (run top-9), and repair after global routing is skipped.
-- About 5,000 hold buffers at the top's tree, most on scan links between gated
+- The routed top misses setup by 110.2 ps at SS and hold by up to 15.3 ps at
+  FF before its ECO, with 163 pins over the slew limit (`slack`,
+  `electrical`). The ECO's repair reaches setup +0.0 ps and hold +0.1 ps on
+  the flow's extraction. Its first detailed route stopped with `DRT-1231` on
+  an untouched flop's pin, and the route of its third attempt, which also
+  routes the row neighbours' nets again, has not been judged.
+- The top's RTL check fails on 2,478 registers, because synthesis widens
+  twelve small register arrays and names each flop after the widened word, so
+  that some flops carry the RTL name of another bit (`rtl`). A trial synthesis
+  that maps the arrays to flops first passes the check, and the flow now does
+  so, but the top has not been rebuilt with it.
+- Eight routing faults at the top: each SRAM's lowest pin lies 48 nm from the
+  south tile's obstruction (`routing`). The banks now stand one row off the
+  tile edge, which takes a new floorplan.
+- The top's DRC finds 170 markers on its west and east M4 pins, drawn 48 nm
+  tall, an even multiple of the M4 width, and two on a cut-off power pin
+  (`drc`). The M4 pins are now drawn 24 nm tall, and the power grid step
+  removes such pins, both for the next floorplan.
+- The `reg_clk` tree reaches 108 flops at 84.5 ps of slew at TT against 60 ps
+  (`clocks`), and `scan_in[15]` has no port buffer (`electrical`).
+- The top's VSS drop is 2.15% against its 2.0% share, at the index banks
+  (`ir`), and VDD is not judged while its grid check fails on the cut-off pin
+  (`grid`).
+- Top-logic utilization is 42.6% placed against the 53% starting target,
+  because the spine's logic strip was raised from 10 to 48 rows after the
+  first global route overflowed (floorplan and layout checks).
+- About 5,500 hold buffers at the top's tree, most on scan links between gated
   and free clock branches. The tile keeps RVT clock gates, which cost it 2,242
   hold buffers.
+- The tile's `scan_out` has no port buffer (`electrical`). An ECO stage that
+  adds one on the routed tile is written, but its detailed route has not
+  converged.
+- ORFS redoes a stage when a hook script's date is newer than its results,
+  not when its content changes, so a touched but unchanged script reruns the
+  stages after it.
 - The flow's own constraints at both levels bound `scan_en` as a 10-cycle
   path, which is the shift period. Sign-off reads only the mode constraints,
   where `scan_en` is held, but no proof or assertion covers the flow's bound.
@@ -127,8 +157,9 @@ check's bad case. It takes several hours.
 
 | target | what it does |
 |---|---|
-| `make np_tile-gds`, `make dugong_np-gds` | each level to GDS in `build/NAME` |
+| `make np_tile-gds`, `make dugong_np-gds` | each level to GDS in `build/NAME`, as the flow routes it |
 | `make np_tile-views` | the tile's LEF and Liberty views from its routed database |
+| `make dugong_np-eco` | the top's timing ECO on its routed database, in `build/dugong_np/eco` |
 | `make scan-sim-np_tile`, `make scan-sim-dugong_np` | scan shift simulation through every chain |
 | `make xreset-np_tile`, `make xreset-dugong_np` | four-state reset simulation in Icarus |
 | `make flat-timing`, `make clock-report` | flat timing and clock arrival across the hierarchy, every mode and corner |
