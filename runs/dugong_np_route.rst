@@ -302,8 +302,11 @@ their nets again. Three attempts were run:
        to 562 violations and then stopped with ``DRT-1231`` on an untouched
        flop's scan input (``u_robot_cache.g_entry[1].g_slot[0].vertex_q[46]``)
    * - 3
-     - the nets of every cell within two microns of a changed one are routed
-       again too
+     - the nets of every cell within half a micron in the same row as a
+       changed one are routed again too (3,990 nets); repair gave the same
+       figures, and detailed routing went from 10,789 violations to 932 in
+       two iterations of about 17 minutes each and had not ended at this
+       landing
 
 Sign-off of the routed top before its ECO (top-13)
 --------------------------------------------------
@@ -379,5 +382,14 @@ ECO, with the routed tile (tile-5) in all twelve tile instances:
        out of the tiles, shift SS setup +5,427.8 ps and hold -2.9 ps, shift
        FF hold -11.5 ps
 
-The clock report across the hierarchy was started on the same inputs and had
-not ended at this landing.
+The clock report across the hierarchy (``make clock-report``, same inputs)
+gives the arrivals that the tree builder balanced:
+
+.. code-block:: text
+
+   np_tile alone slow: insertion 335.2 to 367.0 ps (mean 352.9, 317.3 inside the tile), skew 31.8 ps
+   flat slow: top registers 710.7 ps mean, skew 208.9; tiles 672.4 ps mean (316.2 to 337.9 inside), skew 106.6; tile offset -89.2 to -15.1; SRAMs -5.5
+   flat fast: top registers 427.1 ps mean, skew 126.5; tiles 409.4 ps mean (181.7 to 192.3 inside), skew 59.3; tile offset -36.8 to -1.5; SRAMs -2.3
+
+The tiles' registers are clocked 15 to 89 ps before the top's mean at SS,
+which is where the hold misses out of the tiles come from.

@@ -91,8 +91,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   FF before its ECO, with 163 pins over the slew limit (`slack`,
   `electrical`). The ECO's repair reaches setup +0.0 ps and hold +0.1 ps on
   the flow's extraction. Its first detailed route stopped with `DRT-1231` on
-  an untouched flop's pin, and the route of its third attempt, which also
-  routes the row neighbours' nets again, has not been judged.
+  an untouched flop's pin. The detailed route of its third attempt, which
+  also routes the row neighbours' nets again (3,990 nets), went from 10,789
+  violations to 932 in two iterations and had not ended at this landing.
 - The top's RTL check fails on 2,478 registers, because synthesis widens
   twelve small register arrays and names each flop after the widened word, so
   that some flops carry the RTL name of another bit (`rtl`). A trial synthesis
@@ -116,9 +117,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - About 5,500 hold buffers at the top's tree, most on scan links between gated
   and free clock branches. The tile keeps RVT clock gates, which cost it 2,242
   hold buffers.
-- The tile's `scan_out` has no port buffer (`electrical`). An ECO stage that
-  adds one on the routed tile is written, but its detailed route has not
-  converged.
+- The tile's `scan_out` has no port buffer (`electrical`). An ECO that adds
+  one on the routed tile was tried on a copy of the tile, and its detailed
+  route had not converged at this landing, so it is not in the flow.
 - ORFS redoes a stage when a hook script's date is newer than its results,
   not when its content changes, so a touched but unchanged script reruns the
   stages after it.
