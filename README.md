@@ -58,8 +58,9 @@ The tile's figures come from its whole sign-off runs (tile-5) on commits
 `a0d7b92` and `4683c90`, with the RTL of `76d977d`; the second run, with the
 record of `runs/signoff.csv`, is OPEN with 25 checks passed. The bench figures come from
 `signoff run ... --only lock,design,bench` on the same commit. The top's
-figures come from run top-13, routed with the flow of commit `3775f2e` and judged
-before its timing ECO by `signoff run signoff/dugong_np.toml` in three parts
+figures come from run top-13, routed with the flow of commit `3775f2e` (whose
+power grid step also drops the orphan power pins, which the run's floorplan
+did not yet do) and judged before its timing ECO by `signoff run signoff/dugong_np.toml` in three parts
 (`--only timing,layout`, `--only logic` and `--only decks`, with `-D
 final=build/dugong_np/results -D tile_final=build/np_tile/results`). The
 function checks were not run again at the top for this route, since the RTL and
