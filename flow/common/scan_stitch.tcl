@@ -150,6 +150,11 @@ if {[llength [$tail getITerms]] == 0 && [llength [$tail getBTerms]] == 0} {
     odb::dbNet_destroy $tail
 }
 
+# Buffer the scan ports where the flow left them bare
+source [file join [file dirname [info script]] scan_port_buffer.tcl]
+scan_port_buffer [$block findBTerm scan_in]
+scan_port_buffer $scan_out_bterm
+
 # Write the chain as a DEF scan section
 set path $::env(SCAN_DEF_FILE)
 file mkdir [file dirname $path]

@@ -250,6 +250,14 @@ foreach {index order} $chains {
         [clock_root [lindex $order 0]] [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
+# Buffer the scan ports where the flow left them bare
+source [file join [file dirname [info script]] .. common scan_port_buffer.tcl]
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+        scan_port_buffer $bterm
+    }
+}
+
 # Name the tile chains, which the RTL wires from scan_in[i] through tile i to scan_out[i]
 set tiles {}
 foreach inst [$block getInsts] {
