@@ -93,3 +93,81 @@ stay open.
 The DRC deck ran on 36 of the die's 105 windows, as sign-off draws them. LVS
 on ASAP7 traces the GDS's metal and vias to the cells' pins and extracts no
 device.
+
+Rebuild with the RTL's encoding and scan port buffers (tile-6)
+--------------------------------------------------------------
+
+Run tile-6 rebuilds the tile from synthesis with the fsm pass turned off
+(``-nofsm``), so that every lane register keeps the RTL's encoding and name,
+and with a buffer put on any scan port that reaches its flop directly once
+the chain is stitched (``flow/common/scan_port_buffer.tcl``). Both
+``scan_in`` and ``scan_out`` got one:
+
+.. code-block:: text
+
+   scan port buffer: scan_in buffered by scan_in_port_buffer
+   scan port buffer: scan_out buffered by scan_out_port_buffer
+   scan stitch: 5281 flops in one chain, bands of 1.91 um, enable tree 3 levels
+
+Synthesis gave 37,916 cells (278 fewer), so the outline, which follows the
+cell area at 60% utilization, became 48.384 x 198.72 um (9,614.9 um2, from
+10,032.9). Global routing had no overflow, and detailed routing went from
+17,707 violations to none in 1 h 17 min on 8 threads. The whole sign-off
+run, then run again with ``--record`` to take the new outline into
+``runs/signoff.csv``, gave:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 286 s
+   PASS  electrical   13 of 13 items passed, 94 s
+   SIGNOFF PASS np_tile: 26 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-5
+     - tile-6
+   * - setup slack, SS, functional
+     - +4.4 ps
+     - +10.7 ps
+   * - hold slack, SS, TT, FF
+     - +7.9 ps (FF)
+     - +30.6, +19.6, +12.0 ps
+   * - clock latency and skew, SS
+     - 330 ps, 29.9 ps
+     - 324 ps, 53.5 ps
+   * - clock-pin slew, TT
+     -
+     - 35.5 ps
+   * - synthesized cells, placed cells
+     - 38,194, 40,271
+     - 37,916, 40,278
+   * - cell area, utilization (project's check, routed)
+     - 6,007.6 um2, 61.1%
+     - 6,017.0 um2, 63.9%
+   * - SLVT share of the routed netlist
+     - 15.9%
+     - 10.7%
+   * - power at TT on the throughput run
+     - 15.1 mW
+     - 15.0 mW
+   * - static IR drop
+     - 0.43%
+     - 0.48% (limit 0.5%)
+   * - router violations, DRC
+     - 0, 0 judged
+     - 0, 0 judged
+   * - mutants caught
+     - 
+     - 90% (two survivors in control logic)
+
+The project's own checks on this run passed: the scan shift simulation
+(5,281 flops, ``scan_out`` repeats ``scan_in`` after exactly 5,281 shifts),
+the four-state reset simulation, the layout check (SLVT and utilization) and
+the register-file read report (select to read data +376.6 ps, read data to
+its flop +10.7 ps, into the lane operand flops +305.9 ps, at SS with OCV).
+The outline moved after the RTL freeze, because the tile's floorplan sizes
+the core from the synthesized area. The frozen outline is not held by a
+check.

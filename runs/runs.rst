@@ -211,8 +211,19 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 8
      - 5,373.4
 
+   * - tile-6
+     - ``np_tile``
+     - RTL encoding kept (``-nofsm``), scan port buffers
+     - GDS, sign-off PASS
+     - +10.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 6,017.0
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst`` and
-``dugong_np_route.rst`` beside this file. Run tile-5 is the tile's whole
-sign-off run. Its slacks are sign-off's, at SS for setup and at FF for hold,
+``dugong_np_route.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
+sign-off runs. Its slacks are sign-off's, at SS for setup and at FF for hold,
 and its DRC count is of the rules that sign-off judges.
