@@ -11,8 +11,8 @@ the query tracker, the register port and eight SRAMs.
 
 ![dugong_np after placement: two rows of six tiles around the spine of SRAMs and top logic](runs/dugong_np_placement.png)
 
-The design is **not signed off**. The tile is routed to GDS, and its whole
-sign-off run is OPEN with two checks pending (`electrical` and `rtl`). The
+The design is **not signed off**. The tile is signed off: its whole
+sign-off run gives SIGNOFF PASS (run tile-6). The
 top is routed to GDS for the first time (run top-13) with eight routing
 violations left, and its sign-off, run in parts on that database before its
 timing ECO, fails on setup, hold, slew, clock slew at the register port,
@@ -25,19 +25,19 @@ is frozen (see the specification's RTL freeze section).
 |---|---|---|---|
 | sustained full pair tests | at least 0.8 G/s | 0.857 G/s | top bench, `+test=workload` |
 | kill latency | at most 5 cycles | 4 cycles | top bench, `+test=kill` |
-| full-test interval per tile at MULTS = 4 | at most 16 cycles | 12.9 cycles | tile-5, tile bench |
-| sign-rejection interval per tile | at most 9 cycles | 7.5 cycles | tile-5, tile bench |
+| full-test interval per tile at MULTS = 4 | at most 16 cycles | 12.9 cycles | tile-6, tile bench |
+| sign-rejection interval per tile | at most 9 cycles | 7.5 cycles | tile-6, tile bench |
 | verdicts bit-exact against the model | every verdict | every verdict of 12 top runs | top bench, all runs |
-| tile cells | 27,000 estimate, 54,000 ceiling | 38,194 synthesized, 40,271 routed | tile-5 |
-| tile setup slack, SS with OCV, extracted | 0 or better | +4.4 ps | tile-5 |
-| tile hold slack, SS and FF | 0 or better | +7.9 ps (FF) | tile-5 |
-| register-file read, SS with OCV | no negative slack | +332.5 ps to the read data, +272.7 ps to the operand flops | tile-5, `make regfile-read` |
-| tile static IR drop | at most 0.5% (2.5% shared) | 0.43% | tile-5 |
-| tile SLVT share | at most 28% | 15.9% of routed cells | tile-5, `make layout-check-np_tile` |
-| tile utilization | 60% starting | 61.1% routed | tile-5 |
-| tile power, TT, throughput run | | 15.1 mW | tile-5 |
-| tile DRC, LVS, routing | `signoff` PASS | pass | tile-5 |
-| tile sign-off | SIGNOFF PASS | OPEN: `electrical`, `rtl` pending | tile-5 |
+| tile cells | 27,000 estimate, 54,000 ceiling | 37,916 synthesized, 40,278 routed | tile-6 |
+| tile setup slack, SS with OCV, extracted | 0 or better | +10.7 ps | tile-6 |
+| tile hold slack, SS and FF | 0 or better | +12.0 ps (FF) | tile-6 |
+| register-file read, SS with OCV | no negative slack | +376.6 ps to the read data, +305.9 ps to the operand flops | tile-6, `make regfile-read` |
+| tile static IR drop | at most 0.5% (2.5% shared) | 0.48% | tile-6 |
+| tile SLVT share | at most 28% | 10.7% of routed cells | tile-6, `make layout-check-np_tile` |
+| tile utilization | 60% starting | 63.9% routed | tile-6 |
+| tile power, TT, throughput run | | 15.0 mW | tile-6 |
+| tile DRC, LVS, routing | `signoff` PASS | pass | tile-6 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-6 |
 | top cells of its own | 16,000 estimate, 32,000 ceiling | 30,905 synthesized, 38,429 routed | top-13 |
 | top-logic utilization | 53% starting | 42.6% placed, 46.1% routed | top-13 |
 | outline | 1.6 : 1 | 290.304 x 470.88 um, 1.622 : 1 | top-13 |
@@ -54,10 +54,9 @@ is frozen (see the specification's RTL freeze section).
 | top sign-off | SIGNOFF PASS | FAIL in parts, see below | top-13 |
 | flat timing across the hierarchy | no negative slack | setup -110.2 ps at SS, hold -30.8 ps at SS and -14.2 ps at FF | top-13, `make flat-timing` |
 
-The tile's figures come from its whole sign-off runs (tile-5) on commits
-`a0d7b92` and `4683c90`, with the RTL of `76d977d`; the second run, with the
-record of `runs/signoff.csv`, is OPEN with 25 checks passed. The bench figures come from
-`signoff run ... --only lock,design,bench` on the same commit. The top's
+The tile's figures, its bench figures among them, come from its whole
+sign-off run (tile-6), built by `make np_tile-views` and judged by `signoff
+run signoff/np_tile.toml --record` on commit `0d23c63`. The top's
 figures come from run top-13, routed with the flow of commit `3775f2e` (whose
 power grid step also drops the orphan power pins, which the run's floorplan
 did not yet do) and judged before its timing ECO by `signoff run signoff/dugong_np.toml` in three parts
@@ -72,17 +71,13 @@ benches are those of the freeze. The runs named tile-N and top-N are listed in
 Closed: the specification, the reference model and its vectors, the Murphi
 models of the query protocol, the RTL of both levels at full size (frozen),
 both benches with coverage above 99% of lines and branches at each level, the
-constraints of both modes, the tile's flow to GDS with its timing views, and
+constraints of both modes, the tile's flow to GDS with its timing views and its sign-off, and
 the project's own checks (scan shift simulation, four-state reset simulation,
 flat timing and clock reports, SLVT share, utilization and register-file read),
 each seen to fail on a bad input.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- The tile's RTL check cannot prove 604 registers, because the synthesis fsm
-  pass recodes two registers of each lane to one-hot flops under the RTL's
-  names (`rtl`). A trial synthesis with `-nofsm` passes the check, and the
-  flow now synthesizes so, but the tile has not been rebuilt with it.
 - The top bench catches 25 of 30 mutants over all modules (26 needed) and 16
   of 20 in control logic. The five survivors change no output that a test can
   see: a coplanar touch term that the containment test already covers, a
@@ -118,9 +113,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - About 5,500 hold buffers at the top's tree, most on scan links between gated
   and free clock branches. The tile keeps RVT clock gates, which cost it 2,242
   hold buffers.
-- The tile's `scan_out` has no port buffer (`electrical`). An ECO that adds
-  one on the routed tile was tried on a copy of the tile, and its detailed
-  route had not converged at this landing, so it is not in the flow.
+- The tile's outline follows its synthesized area, so the rebuild with the
+  RTL's encoding moved it after the RTL freeze, from 10,032.9 to 9,614.9 um2,
+  and the top's outline with it. No check holds the frozen outline.
 - ORFS redoes a stage when a hook script's date is newer than its results,
   not when its content changes, so a touched but unchanged script reruns the
   stages after it.
