@@ -87,11 +87,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(DN_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DN_FLOW)/grt_post.tcl
 
 # Global routing may end with overflow, which detailed routing is left to
-# clear. Setup, hold and slew are repaired on the global routes, so that the
-# wires that placement underestimated (the transform lane's pose rows) are
-# buffered before detailed routing, and the routed top needs only a small ECO.
+# clear. Repair after global routing is skipped, because each incremental
+# route would repeat the congestion rounds, and the routed top is repaired by
+# its ECO instead.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_FINAL_REPORT_TCL  = $(DN_FLOW)/report_pre.tcl
 
 # GDS: the routed tile is merged in. The kit's SRAMs are abstracts with no
