@@ -137,7 +137,7 @@ dugong_np-route: dugong_np-cts
 dugong_np-gds: dugong_np-route
 	$(DUGONG_NP_ORFS) finish
 
-# Timing ECO on the routed top: setup and hold repair on its extraction
+# Timing ECO on the routed top: setup repair by Vt swaps on its extraction
 # The ECO writes the fill stage of a folder of its own, and the flow's final
 # report and GDS steps finish it there. DUGONG_NP_ECO_BASE= takes a routed top
 # as it stands, without running the flow's stages first.
