@@ -373,32 +373,36 @@ utilization target, and the top's logic sits below 53%.
    * - item
      - value
    * - tile cells after synthesis and scan
-     - 5,718 um2
+     - 5,698 um2
    * - tile core at 60%
-     - 9,529 um2, solved as 47.02 x 202.68 um
+     - 9,497 um2, solved as 46.94 x 202.32 um
    * - tile outline, snapped to the row, site and track grid
-     - 48.384 x 207.360 um
+     - 48.384 x 198.720 um
    * - tile cells when routed, with the tree and repair
-     - 6,007.6 um2, 61.1% of the core (run tile-5)
+     - 6,017.0 um2, 63.9% of the core (run tile-6)
    * - die width, six tiles
      - 290.304 um
    * - spine height, 208 rows of 0.27 um
      - 56.16 um (42 um SRAM, 1 um keep-out, 48-row strip)
    * - die height, two tiles and the spine
-     - 470.88 um
+     - 453.60 um
    * - outline
-     - 290.304 x 470.88 um, 136,698 um2, 1.622 : 1
+     - 290.304 x 453.60 um, 131,682 um2, 1.563 : 1
    * - SRAMs with keep-outs
      - 4,658 um2
    * - rows left for top logic
-     - 11,218 um2, with the spine's three outermost rows on each side dropped
+     - 11,189 um2, with the spine's three outermost rows on each side dropped
    * - top-logic cells placed, with scan and repair
-     - 4,776 um2, 42.6% against the 53% target (run top-13)
+     - 4,688 um2, 41.9% against the 53% target (run top-14)
 
-The aspect ratio is 1.622 rather than 1.60, because the tile's grid fixes the
-width in steps of 0.432 um and the strip adds rows of 0.27 um. This outline
-is the one frozen with the RTL, and sign-off holds the die to its area as a
-goal.
+The aspect ratio is 1.563 rather than 1.60, because the tile's grid fixes the
+width in steps of 0.432 um and the height in steps of 8.64 um, and the strip
+adds rows of 0.27 um. The outline frozen with the RTL was 290.304 x 470.88 um
+(136,698 um2, 1.622 : 1), from a tile 207.36 um tall. Synthesis with the
+RTL's state encoding, which the RTL check needs, gave 20 um2 less tile area,
+and the tile's height fell by one step of its grid. Sign-off holds the die
+to the frozen area as a goal, which the smaller outline meets, and the
+floorplan check holds the aspect ratio to 1.6 within 0.05.
 
 The west end of the spine holds the pair and kill flops, with their pins on
 the spine's west edge on M4 and M6. The east end holds the verdict queue and
