@@ -9,9 +9,18 @@
 [[ord::get_db] findMaster np_tile] setType CORE
 
 # Let every route of this step end with the overflow that remains
-# The flow passes -allow_congestion to the first route only, and its
-# incremental routes after repair stop on the same overflow.
-grt::set_allow_congestion 1
+# The flow passes -allow_congestion to the first route only, and each call
+# resets it, so its incremental routes stopped on the same overflow
+# (GRT-0116). The command is wrapped to add the flag to those routes.
+if {[info commands global_route_unwrapped] eq ""} {
+    rename global_route global_route_unwrapped
+    proc global_route {args} {
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        uplevel 1 [list global_route_unwrapped {*}$args]
+    }
+}
 
 # Lower the M6 adjustment from the platform's 0.25 to 0.10
 # East-west wires cross the SRAM columns on M6 alone, with no pin access
