@@ -393,3 +393,51 @@ gives the arrivals that the tree builder balanced:
 
 The tiles' registers are clocked 15 to 89 ps before the top's mean at SS,
 which is where the hold misses out of the tiles come from.
+
+Rebuild from synthesis (top-14)
+-------------------------------
+
+Run top-14 rebuilds the top from synthesis on the tile of run tile-6, with
+the register arrays mapped to flops before synthesis (so that every flop keeps
+its RTL name), the west and east M4 pins drawn 24 nm tall, the SRAMs one row
+off the south tiles, and buffers on the scan ports that reached their flops
+directly. The outline is 290.304 x 453.60 um, since the tile is one step of
+its grid lower. Placement gave 31,064 cells (4,688.4 um2, top-logic
+utilization 41.9%, SLVT 7.1%), and the tree's repair added 4,056 hold
+buffers (5,486 in run top-13) and met setup.
+
+Repair on the global routes was turned on for this run, so that the pose-row
+wires would be buffered before detailed routing. The first route ended with
+20 of overflow, all of it on M6 over the north tiles, where the wires of 19
+``fill_data`` pins and ``scan_en`` jog by less than a micron between their
+pin and its buffer in a GCell with no M6 capacity:
+
+.. code-block:: text
+
+   M6              343416        135270           39.39%             1 /  0 / 20
+   violation type: Horizontal congestion
+     srcs: net:fill_data[43]
+     comment: capacity:0 usage:1 overflow:1
+
+The incremental routes of the step then stopped in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - repair on the global routes
+     - ``GRT-0232`` (congestion too high) in the incremental route after the
+       slew repair, 33 minutes in
+   * - no repair, as in run top-13
+     - ``GRT-0116`` in the incremental route after power recovery, because
+       each call resets ``-allow_congestion``
+   * - the flag added to each incremental route
+     - the route ended with its overflow and kept no routes, so the
+       parasitics estimate after it failed (``EST-0005``)
+   * - incremental routes skipped where no repair runs
+     - see below
+
+The global route step now skips its incremental routes where neither repair
+nor power recovery runs, since nothing changes between them, and adds the
+flag where they do run (``grt_pre.tcl``).
