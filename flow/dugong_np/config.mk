@@ -92,6 +92,11 @@ export POST_GLOBAL_ROUTE_TCL = $(DN_FLOW)/grt_post.tcl
 # its ECO instead.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Skip antenna repair, since the platform has no diode cell and sign-off
+# judges no antenna rule on ASAP7. On a global route that ends with overflow,
+# the repair left no routes for the parasitics estimate after it (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_FINAL_REPORT_TCL  = $(DN_FLOW)/report_pre.tcl
 
 # GDS: the routed tile is merged in. The kit's SRAMs are abstracts with no

@@ -30,3 +30,8 @@ if {[info commands global_route_unwrapped] eq ""} {
         uplevel 1 [list global_route_unwrapped {*}$args]
     }
 }
+
+# Lower the M6 adjustment from the platform's 0.25 to 0.10
+# East-west wires cross the SRAM columns on M6 alone, with no pin access
+# there, and that is where the remaining overflow lay.
+set_global_routing_layer_adjustment M6 0.10
