@@ -436,8 +436,12 @@ The incremental routes of the step then stopped in turn:
      - the route ended with its overflow and kept no routes, so the
        parasitics estimate after it failed (``EST-0005``)
    * - incremental routes skipped where no repair runs
-     - see below
+     - ``EST-0005`` again, after the antenna repair; this attempt also lost
+       the M6 adjustment by an editing slip and ended with 48 of overflow
+   * - antenna repair skipped, M6 adjustment back
+     - in detailed routing at this landing
 
 The global route step now skips its incremental routes where neither repair
 nor power recovery runs, since nothing changes between them, and adds the
-flag where they do run (``grt_pre.tcl``).
+flag where they do run (``grt_pre.tcl``). It also skips antenna repair, since
+the platform has no diode cell and sign-off judges no antenna rule on ASAP7.

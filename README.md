@@ -13,10 +13,13 @@ the query tracker, the register port and eight SRAMs.
 
 The design is **not signed off**. The tile is signed off: its whole
 sign-off run gives SIGNOFF PASS (run tile-6). The
-top is routed to GDS for the first time (run top-13) with eight routing
+top was routed to GDS for the first time in run top-13, with eight routing
 violations left, and its sign-off, run in parts on that database before its
-timing ECO, fails on setup, hold, slew, clock slew at the register port,
-static IR drop, the power grid, routing and RTL matching. The RTL
+timing ECO, failed on setup, hold, slew, clock slew at the register port,
+static IR drop, the power grid, routing and RTL matching. Its rebuild from
+synthesis with the fixes for those faults (run top-14) is placed, its clock
+tree is built, and it had not finished routing at this landing, so the top's
+figures below are still those of run top-13. The RTL
 is frozen (see the specification's RTL freeze section).
 
 ## Targets and results
