@@ -96,17 +96,19 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - The top's RTL check fails on 2,478 registers, because synthesis widens
   twelve small register arrays and names each flop after the widened word, so
   that some flops carry the RTL name of another bit (`rtl`). A trial synthesis
-  that maps the arrays to flops first passes the check, and the flow now does
-  so, but the top has not been rebuilt with it.
+  that maps the arrays to flops first passes the check. The flow now does so,
+  and run top-14 is built with it, but its RTL check has not been run yet.
 - Eight routing faults at the top: each SRAM's lowest pin lies 48 nm from the
   south tile's obstruction (`routing`). The banks now stand one row off the
-  tile edge, which takes a new floorplan.
+  tile edge, from run top-14 on, which has not been routed yet.
 - The top's DRC finds 170 markers on its west and east M4 pins, drawn 48 nm
   tall, an even multiple of the M4 width, and two on a cut-off power pin
   (`drc`). The M4 pins are now drawn 24 nm tall, and the power grid step
-  removes such pins, both for the next floorplan.
+  removes such pins, both from run top-14 on.
 - The `reg_clk` tree reaches 108 flops at 84.5 ps of slew at TT against 60 ps
-  (`clocks`), and `scan_in[15]` has no port buffer (`electrical`).
+  (`clocks`), and `scan_in[15]` has no port buffer (`electrical`). The chain
+  stitch now buffers every scan port that reaches its flop directly, from run
+  top-14 on.
 - The top's VSS drop is 2.15% against its 2.0% share, at the index banks
   (`ir`), and VDD is not judged while its grid check fails on the cut-off pin
   (`grid`).
