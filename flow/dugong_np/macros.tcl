@@ -92,10 +92,12 @@ set columns [list \
     [list [list [lindex $vertex_banks 3] 3.0]]]
 
 # Keep-outs around each SRAM (west, south, east, north), held as instance halos for the row cutting
-# The south keep-out lifts each bank one row off the tile edge. Its lowest pins lie 48 nm above its
-# edge, too close to the tiles' obstructions for a wire on them.
+# The south keep-out lifts each bank off the tile edge, since its lowest pins lie 48 nm above its
+# edge, too close to the tiles' obstructions for a wire on them. It is six M4 pitches, not one
+# row, so that the banks' M4 pins stay on the M4 tracks. A lift of 0.27 um put every pin 30 nm
+# off its track, and detailed routing found no path to them (DRT-0255).
 set keepout_west 0.5
-set keepout_south 0.27
+set keepout_south 0.288
 set keepout_east 0.5
 set keepout_north 1.0
 
