@@ -439,9 +439,26 @@ The incremental routes of the step then stopped in turn:
      - ``EST-0005`` again, after the antenna repair; this attempt also lost
        the M6 adjustment by an editing slip and ended with 48 of overflow
    * - antenna repair skipped, M6 adjustment back
-     - in detailed routing at this landing
+     - global route passed with 20 of overflow; detailed routing stopped
+       after 2.5 minutes with ``DRT-0255`` at the SRAM pins
 
 The global route step now skips its incremental routes where neither repair
 nor power recovery runs, since nothing changes between them, and adds the
 flag where they do run (``grt_pre.tcl``). It also skips antenna repair, since
 the platform has no diode cell and sign-off judges no antenna rule on ASAP7.
+
+Detailed routing stopped in its first iteration on the pins of vertex bank 0:
+
+.. code-block:: text
+
+   Failed to find a path between pin u_memories.g_bank\[0\].u_vertex.u_macro/wd_in[3] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net u_memories.g_bank\[0\].u_vertex.rdata\[31\] in
+   worker of routeBox ( 127680 207480 ) ( 131670 211470 ).
+
+The banks had been lifted one row (0.27 um) off the south tiles, to clear the
+spacing faults of run top-13. The SRAMs' M4 pins are drawn on a 48 nm grid
+that matches the M4 tracks (offset 12 nm, pitch 48 nm) when the macro stands
+on a multiple of 48 nm, as the tile edge does. A lift of 0.27 um put every
+pin 30 nm off its track. The lift is now 0.288 um, six M4 pitches, and the
+top is being built again from its floorplan with it (run top-15), which had
+not been routed at this landing.

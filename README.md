@@ -17,8 +17,10 @@ top was routed to GDS for the first time in run top-13, with eight routing
 violations left, and its sign-off, run in parts on that database before its
 timing ECO, failed on setup, hold, slew, clock slew at the register port,
 static IR drop, the power grid, routing and RTL matching. Its rebuild from
-synthesis with the fixes for those faults (run top-14) is placed, its clock
-tree is built, and it had not finished routing at this landing, so the top's
+synthesis with the fixes for those faults (run top-14) was placed and
+globally routed, and its detailed route stopped on the SRAM pins, which the
+new keep-out had put off the M4 tracks (`DRT-0255`). The keep-out is
+corrected and the top is being built again (run top-15), so the top's
 figures below are still those of run top-13. The RTL
 is frozen (see the specification's RTL freeze section).
 
@@ -99,8 +101,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   that maps the arrays to flops first passes the check. The flow now does so,
   and run top-14 is built with it, but its RTL check has not been run yet.
 - Eight routing faults at the top: each SRAM's lowest pin lies 48 nm from the
-  south tile's obstruction (`routing`). The banks now stand one row off the
-  tile edge, from run top-14 on, which has not been routed yet.
+  south tile's obstruction (`routing`). The banks now stand six M4 pitches
+  (0.288 um) off the tile edge, from run top-15 on, which has not been routed
+  yet.
 - The top's DRC finds 170 markers on its west and east M4 pins, drawn 48 nm
   tall, an even multiple of the M4 width, and two on a cut-off power pin
   (`drc`). The M4 pins are now drawn 24 nm tall, and the power grid step
