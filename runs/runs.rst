@@ -222,6 +222,17 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 6,017.0
 
+   * - top-14
+     - ``dugong_np``
+     - rebuilt on tile-6, register names kept, SRAMs lifted 0.27 um
+     - detailed route, stopped with ``DRT-0255`` at the SRAM pins
+     - +0.8 after the tree
+     -
+     -
+     - 20
+     -
+     - 4,688.4 placed
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst`` and
 ``dugong_np_route.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
