@@ -460,5 +460,21 @@ spacing faults of run top-13. The SRAMs' M4 pins are drawn on a 48 nm grid
 that matches the M4 tracks (offset 12 nm, pitch 48 nm) when the macro stands
 on a multiple of 48 nm, as the tile edge does. A lift of 0.27 um put every
 pin 30 nm off its track. The lift is now 0.288 um, six M4 pitches, and the
-top is being built again from its floorplan with it (run top-15), which had
-not been routed at this landing.
+top is being built again from its floorplan with it (run top-15).
+
+Rebuild with the SRAM pins on their tracks (top-15)
+---------------------------------------------------
+
+Run top-15 is the flow of commit ``7eda61b`` from the floorplan on. It placed
+31,059 cells (4,679.1 um2, top-logic utilization 41.8%, SLVT 7.1%). Global
+routing ended with 28 of overflow, again M6 jogs over the north tiles, and
+detailed routing found a path to every SRAM pin. It fell to 12 violations by
+its 16th iteration and stayed there to its 40th, an hour in:
+
+.. code-block:: text
+
+   Number of violations = 12056. 1955. 1410. 116. 74. 25. 23. 23. 21. ...
+   Number of violations = 14. 14. 14. 12. 12. 12 ... 12.   (iterations 14 to 40)
+
+The route had not ended at this landing, so the kind of the 12 violations,
+the final report, the GDS and sign-off of this run are not known.

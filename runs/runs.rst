@@ -233,6 +233,17 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 4,688.4 placed
 
+   * - top-15
+     - ``dugong_np``
+     - SRAMs lifted six M4 pitches (0.288 um)
+     - detailed route, 12 violations after 40 iterations, not ended
+     -
+     -
+     -
+     - 28
+     - 12
+     - 4,679.1 placed
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst`` and
 ``dugong_np_route.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole

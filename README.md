@@ -19,9 +19,10 @@ timing ECO, failed on setup, hold, slew, clock slew at the register port,
 static IR drop, the power grid, routing and RTL matching. Its rebuild from
 synthesis with the fixes for those faults (run top-14) was placed and
 globally routed, and its detailed route stopped on the SRAM pins, which the
-new keep-out had put off the M4 tracks (`DRT-0255`). The keep-out is
-corrected and the top is being built again (run top-15), so the top's
-figures below are still those of run top-13. The RTL
+new keep-out had put off the M4 tracks (`DRT-0255`). With the keep-out
+corrected, run top-15 reached every SRAM pin, and its detailed route stood at
+12 violations after 40 iterations at this landing. The top's figures below
+are therefore still those of run top-13. The RTL
 is frozen (see the specification's RTL freeze section).
 
 ## Targets and results
