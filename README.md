@@ -103,8 +103,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   and run top-14 is built with it, but its RTL check has not been run yet.
 - Eight routing faults at the top: each SRAM's lowest pin lies 48 nm from the
   south tile's obstruction (`routing`). The banks now stand six M4 pitches
-  (0.288 um) off the tile edge, from run top-15 on, which has not been routed
-  yet.
+  (0.288 um) off the tile edge, from run top-15 on, whose detailed route
+  reached every SRAM pin and stood at 12 violations of unknown kind at this
+  landing.
 - The top's DRC finds 170 markers on its west and east M4 pins, drawn 48 nm
   tall, an even multiple of the M4 width, and two on a cut-off power pin
   (`drc`). The M4 pins are now drawn 24 nm tall, and the power grid step
