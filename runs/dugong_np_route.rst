@@ -476,5 +476,18 @@ its 16th iteration and stayed there to its 40th, an hour in:
    Number of violations = 12056. 1955. 1410. 116. 74. 25. 23. 23. 21. ...
    Number of violations = 14. 14. 14. 12. 12. 12 ... 12.   (iterations 14 to 40)
 
-The route had not ended at this landing, so the kind of the 12 violations,
-the final report, the GDS and sign-off of this run are not known.
+The route ended at iteration 64 with 8 violations, all shorts on M6 between
+a north pin's wire and the tile it crosses:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: inst:g_tile\[3\].u_tile net:fill_data[54]
+     bbox = (155.2530, 383.3600) - (155.6910, 383.3920) on Layer M6
+
+These are the global route's M6 jogs over the north tiles: each port buffer
+stands up to a micron east or west of its pin, and the router made the jog
+over the tile, where M6 has no capacity, and not in the spine. The buffer
+must stand under its pin's track, or the jog must be kept in the spine.
+The final report then ran with both supplies connected. Timing, the GDS and
+sign-off of this run were not reached at this landing.

@@ -236,12 +236,12 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
    * - top-15
      - ``dugong_np``
      - SRAMs lifted six M4 pitches (0.288 um)
-     - detailed route, 12 violations after 40 iterations, not ended
+     - detailed route, final report
      -
      -
      -
      - 28
-     - 12
+     - 8 (M6 shorts over the north tiles)
      - 4,679.1 placed
 
 The records of these runs are in ``np_tile_placement.rst``,

@@ -20,8 +20,9 @@ static IR drop, the power grid, routing and RTL matching. Its rebuild from
 synthesis with the fixes for those faults (run top-14) was placed and
 globally routed, and its detailed route stopped on the SRAM pins, which the
 new keep-out had put off the M4 tracks (`DRT-0255`). With the keep-out
-corrected, run top-15 reached every SRAM pin, and its detailed route stood at
-12 violations after 40 iterations at this landing. The top's figures below
+corrected, run top-15 reached every SRAM pin, and its detailed route ended
+with 8 shorts on M6, where north pin wires jog over the north tiles between
+pin and port buffer. Its timing and sign-off were not reached. The top's figures below
 are therefore still those of run top-13. The RTL
 is frozen (see the specification's RTL freeze section).
 
@@ -104,8 +105,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - Eight routing faults at the top: each SRAM's lowest pin lies 48 nm from the
   south tile's obstruction (`routing`). The banks now stand six M4 pitches
   (0.288 um) off the tile edge, from run top-15 on, whose detailed route
-  reached every SRAM pin and stood at 12 violations of unknown kind at this
-  landing.
+  reached every SRAM pin. It left 8 M6 shorts where north pin wires jog over
+  the north tiles, because their port buffers stand up to a micron off the
+  pins' tracks.
 - The top's DRC finds 170 markers on its west and east M4 pins, drawn 48 nm
   tall, an even multiple of the M4 width, and two on a cut-off power pin
   (`drc`). The M4 pins are now drawn 24 nm tall, and the power grid step
