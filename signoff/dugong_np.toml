@@ -96,7 +96,7 @@ reason = "scan flops replace the plain ones after floorplan, and the top's chain
 
 # Bump points: each rail's 16 um pads 50 um apart, the rails staggered by 25 um, three points on
 # every M9 strap under a pad. Generated: written by flow/dugong_np/bumps.tcl from the floorplan
-# database of the 290.304 x 470.88 um outline.
+# database of the 290.304 x 453.60 um outline.
 [power]
 sources.VDD = [
     ["M9", 33.000, 19.000], ["M9", 33.000, 25.000], ["M9", 33.000, 31.000], ["M9", 21.000, 19.000],
@@ -168,47 +168,42 @@ sources.VSS = [
     ["M9", 51.000, 244.000], ["M9", 51.000, 250.000], ["M9", 51.000, 256.000], ["M9", 51.000, 294.000],
     ["M9", 51.000, 300.000], ["M9", 51.000, 306.000], ["M9", 51.000, 344.000], ["M9", 51.000, 350.000],
     ["M9", 51.000, 356.000], ["M9", 51.000, 394.000], ["M9", 51.000, 400.000], ["M9", 51.000, 406.000],
-    ["M9", 51.000, 444.000], ["M9", 51.000, 450.000], ["M9", 51.000, 456.000], ["M9", 99.000, 44.000],
-    ["M9", 99.000, 50.000], ["M9", 99.000, 56.000], ["M9", 99.000, 94.000], ["M9", 99.000, 100.000],
-    ["M9", 99.000, 106.000], ["M9", 99.000, 144.000], ["M9", 99.000, 150.000], ["M9", 99.000, 156.000],
-    ["M9", 99.000, 194.000], ["M9", 99.000, 200.000], ["M9", 99.000, 206.000], ["M9", 99.000, 244.000],
-    ["M9", 99.000, 250.000], ["M9", 99.000, 256.000], ["M9", 99.000, 294.000], ["M9", 99.000, 300.000],
-    ["M9", 99.000, 306.000], ["M9", 99.000, 344.000], ["M9", 99.000, 350.000], ["M9", 99.000, 356.000],
-    ["M9", 99.000, 394.000], ["M9", 99.000, 400.000], ["M9", 99.000, 406.000], ["M9", 99.000, 444.000],
-    ["M9", 99.000, 450.000], ["M9", 99.000, 456.000], ["M9", 147.000, 44.000], ["M9", 147.000, 50.000],
-    ["M9", 147.000, 56.000], ["M9", 147.000, 94.000], ["M9", 147.000, 100.000], ["M9", 147.000, 106.000],
-    ["M9", 147.000, 144.000], ["M9", 147.000, 150.000], ["M9", 147.000, 156.000], ["M9", 147.000, 194.000],
-    ["M9", 147.000, 200.000], ["M9", 147.000, 206.000], ["M9", 147.000, 244.000], ["M9", 147.000, 250.000],
-    ["M9", 147.000, 256.000], ["M9", 147.000, 294.000], ["M9", 147.000, 300.000], ["M9", 147.000, 306.000],
-    ["M9", 147.000, 344.000], ["M9", 147.000, 350.000], ["M9", 147.000, 356.000], ["M9", 147.000, 394.000],
-    ["M9", 147.000, 400.000], ["M9", 147.000, 406.000], ["M9", 147.000, 444.000], ["M9", 147.000, 450.000],
-    ["M9", 147.000, 456.000], ["M9", 207.000, 44.000], ["M9", 207.000, 50.000], ["M9", 207.000, 56.000],
-    ["M9", 195.000, 44.000], ["M9", 195.000, 50.000], ["M9", 195.000, 56.000], ["M9", 207.000, 94.000],
-    ["M9", 207.000, 100.000], ["M9", 207.000, 106.000], ["M9", 195.000, 94.000], ["M9", 195.000, 100.000],
-    ["M9", 195.000, 106.000], ["M9", 207.000, 144.000], ["M9", 207.000, 150.000], ["M9", 207.000, 156.000],
-    ["M9", 195.000, 144.000], ["M9", 195.000, 150.000], ["M9", 195.000, 156.000], ["M9", 207.000, 194.000],
-    ["M9", 207.000, 200.000], ["M9", 207.000, 206.000], ["M9", 195.000, 194.000], ["M9", 195.000, 200.000],
-    ["M9", 195.000, 206.000], ["M9", 207.000, 244.000], ["M9", 207.000, 250.000], ["M9", 207.000, 256.000],
-    ["M9", 195.000, 244.000], ["M9", 195.000, 250.000], ["M9", 195.000, 256.000], ["M9", 207.000, 294.000],
-    ["M9", 207.000, 300.000], ["M9", 207.000, 306.000], ["M9", 195.000, 294.000], ["M9", 195.000, 300.000],
-    ["M9", 195.000, 306.000], ["M9", 207.000, 344.000], ["M9", 207.000, 350.000], ["M9", 207.000, 356.000],
-    ["M9", 195.000, 344.000], ["M9", 195.000, 350.000], ["M9", 195.000, 356.000], ["M9", 207.000, 394.000],
-    ["M9", 207.000, 400.000], ["M9", 207.000, 406.000], ["M9", 195.000, 394.000], ["M9", 195.000, 400.000],
-    ["M9", 195.000, 406.000], ["M9", 207.000, 444.000], ["M9", 207.000, 450.000], ["M9", 207.000, 456.000],
-    ["M9", 195.000, 444.000], ["M9", 195.000, 450.000], ["M9", 195.000, 456.000], ["M9", 255.000, 44.000],
-    ["M9", 255.000, 50.000], ["M9", 255.000, 56.000], ["M9", 243.000, 44.000], ["M9", 243.000, 50.000],
-    ["M9", 243.000, 56.000], ["M9", 255.000, 94.000], ["M9", 255.000, 100.000], ["M9", 255.000, 106.000],
-    ["M9", 243.000, 94.000], ["M9", 243.000, 100.000], ["M9", 243.000, 106.000], ["M9", 255.000, 144.000],
-    ["M9", 255.000, 150.000], ["M9", 255.000, 156.000], ["M9", 243.000, 144.000], ["M9", 243.000, 150.000],
-    ["M9", 243.000, 156.000], ["M9", 255.000, 194.000], ["M9", 255.000, 200.000], ["M9", 255.000, 206.000],
-    ["M9", 243.000, 194.000], ["M9", 243.000, 200.000], ["M9", 243.000, 206.000], ["M9", 255.000, 244.000],
-    ["M9", 255.000, 256.000], ["M9", 243.000, 244.000], ["M9", 243.000, 250.000], ["M9", 243.000, 256.000],
-    ["M9", 255.000, 294.000], ["M9", 255.000, 300.000], ["M9", 255.000, 306.000], ["M9", 243.000, 294.000],
-    ["M9", 243.000, 300.000], ["M9", 243.000, 306.000], ["M9", 255.000, 344.000], ["M9", 255.000, 350.000],
-    ["M9", 255.000, 356.000], ["M9", 243.000, 344.000], ["M9", 243.000, 350.000], ["M9", 243.000, 356.000],
-    ["M9", 255.000, 394.000], ["M9", 255.000, 400.000], ["M9", 255.000, 406.000], ["M9", 243.000, 394.000],
-    ["M9", 243.000, 400.000], ["M9", 243.000, 406.000], ["M9", 255.000, 444.000], ["M9", 255.000, 450.000],
-    ["M9", 255.000, 456.000], ["M9", 243.000, 444.000], ["M9", 243.000, 450.000], ["M9", 243.000, 456.000],
+    ["M9", 99.000, 44.000], ["M9", 99.000, 50.000], ["M9", 99.000, 56.000], ["M9", 99.000, 94.000],
+    ["M9", 99.000, 100.000], ["M9", 99.000, 106.000], ["M9", 99.000, 144.000], ["M9", 99.000, 150.000],
+    ["M9", 99.000, 156.000], ["M9", 99.000, 194.000], ["M9", 99.000, 200.000], ["M9", 99.000, 206.000],
+    ["M9", 99.000, 244.000], ["M9", 99.000, 250.000], ["M9", 99.000, 256.000], ["M9", 99.000, 294.000],
+    ["M9", 99.000, 300.000], ["M9", 99.000, 306.000], ["M9", 99.000, 344.000], ["M9", 99.000, 350.000],
+    ["M9", 99.000, 356.000], ["M9", 99.000, 394.000], ["M9", 99.000, 400.000], ["M9", 99.000, 406.000],
+    ["M9", 147.000, 44.000], ["M9", 147.000, 50.000], ["M9", 147.000, 56.000], ["M9", 147.000, 94.000],
+    ["M9", 147.000, 100.000], ["M9", 147.000, 106.000], ["M9", 147.000, 144.000], ["M9", 147.000, 150.000],
+    ["M9", 147.000, 156.000], ["M9", 147.000, 194.000], ["M9", 147.000, 200.000], ["M9", 147.000, 206.000],
+    ["M9", 147.000, 244.000], ["M9", 147.000, 250.000], ["M9", 147.000, 256.000], ["M9", 147.000, 294.000],
+    ["M9", 147.000, 300.000], ["M9", 147.000, 306.000], ["M9", 147.000, 344.000], ["M9", 147.000, 350.000],
+    ["M9", 147.000, 356.000], ["M9", 147.000, 394.000], ["M9", 147.000, 400.000], ["M9", 147.000, 406.000],
+    ["M9", 207.000, 44.000], ["M9", 207.000, 50.000], ["M9", 207.000, 56.000], ["M9", 195.000, 44.000],
+    ["M9", 195.000, 50.000], ["M9", 195.000, 56.000], ["M9", 207.000, 94.000], ["M9", 207.000, 100.000],
+    ["M9", 207.000, 106.000], ["M9", 195.000, 94.000], ["M9", 195.000, 100.000], ["M9", 195.000, 106.000],
+    ["M9", 207.000, 144.000], ["M9", 207.000, 150.000], ["M9", 207.000, 156.000], ["M9", 195.000, 144.000],
+    ["M9", 195.000, 150.000], ["M9", 195.000, 156.000], ["M9", 207.000, 194.000], ["M9", 207.000, 200.000],
+    ["M9", 207.000, 206.000], ["M9", 195.000, 194.000], ["M9", 195.000, 200.000], ["M9", 195.000, 206.000],
+    ["M9", 207.000, 244.000], ["M9", 207.000, 250.000], ["M9", 207.000, 256.000], ["M9", 195.000, 244.000],
+    ["M9", 195.000, 250.000], ["M9", 195.000, 256.000], ["M9", 207.000, 294.000], ["M9", 207.000, 300.000],
+    ["M9", 207.000, 306.000], ["M9", 195.000, 294.000], ["M9", 195.000, 300.000], ["M9", 195.000, 306.000],
+    ["M9", 207.000, 344.000], ["M9", 207.000, 350.000], ["M9", 207.000, 356.000], ["M9", 195.000, 344.000],
+    ["M9", 195.000, 350.000], ["M9", 195.000, 356.000], ["M9", 207.000, 394.000], ["M9", 207.000, 400.000],
+    ["M9", 207.000, 406.000], ["M9", 195.000, 394.000], ["M9", 195.000, 400.000], ["M9", 195.000, 406.000],
+    ["M9", 255.000, 44.000], ["M9", 255.000, 50.000], ["M9", 255.000, 56.000], ["M9", 243.000, 44.000],
+    ["M9", 243.000, 50.000], ["M9", 243.000, 56.000], ["M9", 255.000, 94.000], ["M9", 255.000, 100.000],
+    ["M9", 255.000, 106.000], ["M9", 243.000, 94.000], ["M9", 243.000, 100.000], ["M9", 243.000, 106.000],
+    ["M9", 255.000, 144.000], ["M9", 255.000, 150.000], ["M9", 255.000, 156.000], ["M9", 243.000, 144.000],
+    ["M9", 243.000, 150.000], ["M9", 243.000, 156.000], ["M9", 255.000, 194.000], ["M9", 255.000, 200.000],
+    ["M9", 255.000, 206.000], ["M9", 243.000, 194.000], ["M9", 243.000, 200.000], ["M9", 243.000, 206.000],
+    ["M9", 255.000, 244.000], ["M9", 255.000, 250.000], ["M9", 255.000, 256.000], ["M9", 243.000, 244.000],
+    ["M9", 243.000, 250.000], ["M9", 243.000, 256.000], ["M9", 255.000, 294.000], ["M9", 255.000, 300.000],
+    ["M9", 255.000, 306.000], ["M9", 243.000, 294.000], ["M9", 243.000, 300.000], ["M9", 243.000, 306.000],
+    ["M9", 255.000, 344.000], ["M9", 255.000, 350.000], ["M9", 255.000, 356.000], ["M9", 243.000, 344.000],
+    ["M9", 243.000, 350.000], ["M9", 243.000, 356.000], ["M9", 255.000, 394.000], ["M9", 255.000, 400.000],
+    ["M9", 255.000, 406.000], ["M9", 243.000, 394.000], ["M9", 243.000, 400.000], ["M9", 243.000, 406.000],
 ]
 
 # Outline frozen with the RTL: 290.304 x 470.88 um

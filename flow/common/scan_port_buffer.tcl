@@ -3,13 +3,14 @@
 # Put a buffer between a scan port and its flop where the flow left none
 # The flow buffers its ports before the chains are stitched, so a port that
 # the RTL left unread or tied low reaches its flop directly once stitched.
+# A buffer that the placer's repair put on the last flop's output does not
+# count, since that net also reaches logic.
 proc scan_port_buffer {bterm} {
     set block [ord::get_db_block]
     set net [$bterm getNet]
-    foreach iterm [$net getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            return 0
-        }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        return 0
     }
 
     # Insert the buffer on the port's side of the net

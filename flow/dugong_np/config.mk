@@ -67,6 +67,7 @@ export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(DN_FLOW)/global_place_post.tcl
 export SCAN_DEF_FILE           = $(DN_ROOT)/build/dugong_np/dugong_np.scandef
+export POST_RESIZE_TCL         = $(DN_FLOW)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL   = $(DN_FLOW)/place_report.tcl
 
 # Clock tree and repair

@@ -3,6 +3,69 @@
 global sram_clocks
 set block [ord::get_db_block]
 
+# Split the register port tree's wide leaf nets
+# The tree builder leaves the reg_clk flops, spread along the spine, on eight
+# leaf nets up to 57 um across, where the clock-pin slew reads about 85 ps at
+# TT. Cut each leaf net wider than 20 um in two across its longer side, with a
+# copy of its buffer for the second half, and put every leaf buffer at the
+# centre of its flops.
+proc move_to_centre {inst sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign $sink x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+}
+
+set splits 0
+set queue {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [string match *leaf_reg_clk [$net getName]]} {
+        lappend queue $net
+    }
+}
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= 20000 || [llength $sinks] < 2} {
+        move_to_centre $driver $sinks
+        continue
+    }
+
+    # Move the half of the sinks beyond the median to a copy of the driver
+    incr splits
+    set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set half [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$splits"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split$splits"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $half {
+        [lindex $sink 2] connect $copy_net
+    }
+    $copy setPlacementStatus PLACED
+    lappend queue $net $copy_net
+}
+puts "cts: reg_clk leaf nets split $splits times"
+
 # Tell whether a clock net hangs from clk through buffers alone, with no clock gate on the way
 proc ungated {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -66,5 +129,6 @@ read_sdc $::env(DN_SDC)
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing_helper -max_buffer_percent 40
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
