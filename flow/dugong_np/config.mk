@@ -86,6 +86,7 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(DN_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DN_FLOW)/grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(DN_FLOW)/drt_pre.tcl
 
 # Global routing may end with overflow, which detailed routing is left to
 # clear. Repair after global routing is skipped, because each incremental
