@@ -137,10 +137,12 @@ dugong_np-route: dugong_np-cts
 dugong_np-gds: dugong_np-route
 	$(DUGONG_NP_ORFS) finish
 
-# Timing ECO on the routed top: setup repair by Vt swaps on its extraction
-# The ECO writes the fill stage of a folder of its own, and the flow's final
-# report and GDS steps finish it there. DUGONG_NP_ECO_BASE= takes a routed top
-# as it stands, without running the flow's stages first.
+# Timing ECO on the routed top: Vt swaps for setup and buffers for hold on
+# its extraction, planned in one session and applied to the routed database
+# in a second, which routes the touched nets again. The ECO writes the fill
+# stage of a folder of its own, and the flow's final report and GDS steps
+# finish it there. DUGONG_NP_ECO_BASE= takes a routed top as it stands,
+# without running the flow's stages first.
 DUGONG_NP_ECO         = $(DUGONG_NP_BUILD)/eco
 DUGONG_NP_ECO_RESULTS = $(DUGONG_NP_ECO)/results
 DUGONG_NP_ECO_BASE   ?= dugong_np-gds
@@ -155,9 +157,12 @@ dugong_np-eco: $(DUGONG_NP_ECO_BASE)
 
 # Redo the ECO only when the routed top or the script has changed
 $(DUGONG_NP_ECO_RESULTS)/6_final.gds: $(DUGONG_NP_RESULTS)/6_final.odb $(DUGONG_NP_RESULTS)/6_final.sdc \
-        flow/dugong_np/eco.tcl
-	$(DUGONG_NP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+        flow/dugong_np/eco_plan.tcl flow/dugong_np/eco.tcl flow/dugong_np/straps.tcl
+	mkdir -p $(DUGONG_NP_ECO_RESULTS)
+	$(DUGONG_NP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco_plan.tcl RUN_LOG_NAME_STEM=6_eco_plan \
 	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_RESULTS))
+	$(DUGONG_NP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_RESULTS)) ECO_BASE_REPORTS=$(abspath $(DUGONG_NP_BUILD)/reports)
 	cp $(DUGONG_NP_ECO_RESULTS)/6_1_fill.sdc $(DUGONG_NP_ECO_RESULTS)/6_final.sdc
 	$(DUGONG_NP_ECO_ORFS) do-6_report do-gds
 	test -s $(DUGONG_NP_ECO_RESULTS)/6_final.spef

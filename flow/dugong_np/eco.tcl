@@ -1,48 +1,60 @@
 # dugong_np timing ECO
 
-# Load the routed top with its extraction
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# Load the routed top
 set base $::env(ECO_BASE_RESULTS)
 read_db $base/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] report_pre.tcl]
-foreach corner {slow fast} {
-    read_spef -corner $corner $base/6_final.spef
-}
 set block [ord::get_db_block]
 puts "eco: $base/6_final.odb"
 
-# Count port budgets from the routed tree
-set ::clock_tree_built 1
-read_sdc $::env(DN_SDC)
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+# Apply the edits of the plan, cell by cell
+proc eco_swap {name master} {
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
 
-# Record every cell before the edit
+proc eco_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_add {name master x y orient} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc eco_connect {inst_name pin_name net_name} {
+    global touched
+    set block [ord::get_db_block]
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] 1
+        $iterm disconnect
+    }
+    $iterm connect [$block findNet $net_name]
+    dict set touched $net_name 1
+}
+
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set touched {}
+remove_fillers
+source $::env(RESULTS_DIR)/eco_changes.tcl
 
-# Swap the cells of failing setup paths to a faster Vt
-# The Vt flavours of a cell share one layout, so every wire stays as routed
-# and the extraction still holds. Buffering and resizing would move cells and
-# open the detailed route again, which took an hour a pass on this top.
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100 -verbose
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-# Check that only the Vt changed
+# Check that only the Vt changed, beside the new buffers
 set swapped 0
+set added 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![dict exists $before $name]} {
-        error "eco: $name was added"
+        if {![regexp {^(BUF|HB)} $master]} {
+            error "eco: $name ($master) was added"
+        }
+        incr added
+        continue
     }
     set old [dict get $before $name]
     if {$old eq $master} continue
@@ -53,10 +65,101 @@ foreach inst [$block getInsts] {
     }
     incr swapped
 }
-if {[dict size $before] != [llength [$block getInsts]]} {
-    error "eco: cells were removed"
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} {
+        error "eco: $name was removed"
+    }
 }
-puts "eco: $swapped cells swapped to a faster Vt, no wire changed"
+puts "eco: $swapped cells swapped in Vt, $added buffers added, [dict size $touched] nets to route again"
+
+# Build the power grid again from the strap plan
+# The grid below M8 comes out as the flow built it. Where the plan has
+# changed since the routed top was built, only the M8 and M9 mesh moves,
+# and no signal runs there.
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+}
+source [file join [file dirname [info script]] pdn.tcl]
+pdngen
+source [file join [file dirname [info script]] pdn_post.tcl]
+
+# Route again the nets that the flow's detailed route left with a violation
+set drc_report $::env(ECO_BASE_REPORTS)/5_route_drc.rpt
+set drc [open $drc_report]
+foreach name [regexp -all -inline {net:(\S+)} [read $drc]] {
+    if {[string match net:* $name] || $name in {VDD VSS}} continue
+    if {[$block findNet $name] eq "NULL"} {
+        set name [string map {\\ ""} $name]
+    }
+    if {[$block findNet $name] eq "NULL"} {
+        error "eco: no net $name, named in $drc_report"
+    }
+    dict set touched $name 1
+}
+close $drc
+puts "eco: [dict size $touched] nets to route again, with those in $drc_report"
+
+# Guide each touched net: a north or south pin's wire down its M7 column to
+# its buffer, any other over the spine, two routing cells around its pins
+source [file join [file dirname [info script]] pin_guides.tcl]
+set tech [[ord::get_db] getTech]
+set layers [lmap name {M1 M2 M3 M4 M5 M6 M7} {$tech findLayer $name}]
+set tile_height [[[ord::get_db] findMaster np_tile] getHeight]
+set die [$block getDieArea]
+set cell 570
+set spine_low [expr {$cell * int($tile_height / $cell)}]
+set spine_high [expr {$cell * int(([$die yMax] - $tile_height) / $cell) + $cell}]
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set edge_pins [lmap bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        if {[$box yMin] != 0 && [$box yMax] != [$die yMax]} continue
+        set bterm
+    }]
+    if {[llength $edge_pins]} {
+        pin_wire_guide [lindex $edge_pins 0]
+        continue
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x0 [expr {max([$die xMin], $cell * (int([tcl::mathfunc::min {*}$xs] / $cell) - 2))}]
+    set x1 [expr {min([$die xMax], $cell * (int([tcl::mathfunc::max {*}$xs] / $cell) + 3))}]
+    set y0 [expr {max($spine_low, $cell * (int([tcl::mathfunc::min {*}$ys] / $cell) - 2))}]
+    set y1 [expr {min($spine_high, $cell * (int([tcl::mathfunc::max {*}$ys] / $cell) + 3))}]
+    set box [odb::new_Rect $x0 $y0 $x1 $y1]
+    for {set index 0} {$index < 7} {incr index} {
+        set via [lindex $layers [expr {min($index + 1, 6)}]]
+        set guide [odb::dbGuide_create $net [lindex $layers $index] $via $box 0]
+        if {$index == 0} {
+            $guide setIsConnectedToTerm 1
+        }
+    }
+}
+
+# Route the touched nets, and around the grid's new vias, then fill the rows again
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 # Write the fill stage of the ECO
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
