@@ -99,111 +99,184 @@ reason = "scan flops replace the plain ones after floorplan, and the top's chain
 # database of the 290.304 x 453.60 um outline.
 [power]
 sources.VDD = [
-    ["M9", 33.000, 19.000], ["M9", 33.000, 25.000], ["M9", 33.000, 31.000], ["M9", 21.000, 19.000],
-    ["M9", 21.000, 25.000], ["M9", 21.000, 31.000], ["M9", 33.000, 69.000], ["M9", 33.000, 75.000],
-    ["M9", 33.000, 81.000], ["M9", 21.000, 69.000], ["M9", 21.000, 75.000], ["M9", 21.000, 81.000],
-    ["M9", 33.000, 119.000], ["M9", 33.000, 125.000], ["M9", 33.000, 131.000], ["M9", 21.000, 119.000],
-    ["M9", 21.000, 125.000], ["M9", 21.000, 131.000], ["M9", 33.000, 169.000], ["M9", 33.000, 175.000],
-    ["M9", 33.000, 181.000], ["M9", 21.000, 169.000], ["M9", 21.000, 175.000], ["M9", 21.000, 181.000],
-    ["M9", 33.000, 219.000], ["M9", 33.000, 225.000], ["M9", 33.000, 231.000], ["M9", 21.000, 219.000],
-    ["M9", 21.000, 225.000], ["M9", 21.000, 231.000], ["M9", 33.000, 269.000], ["M9", 33.000, 275.000],
-    ["M9", 33.000, 281.000], ["M9", 21.000, 269.000], ["M9", 21.000, 275.000], ["M9", 21.000, 281.000],
-    ["M9", 33.000, 319.000], ["M9", 33.000, 325.000], ["M9", 33.000, 331.000], ["M9", 21.000, 319.000],
-    ["M9", 21.000, 325.000], ["M9", 21.000, 331.000], ["M9", 33.000, 369.000], ["M9", 33.000, 375.000],
-    ["M9", 33.000, 381.000], ["M9", 21.000, 369.000], ["M9", 21.000, 375.000], ["M9", 21.000, 381.000],
-    ["M9", 33.000, 419.000], ["M9", 33.000, 425.000], ["M9", 33.000, 431.000], ["M9", 21.000, 419.000],
-    ["M9", 21.000, 425.000], ["M9", 21.000, 431.000], ["M9", 81.000, 19.000], ["M9", 81.000, 25.000],
-    ["M9", 81.000, 31.000], ["M9", 69.000, 19.000], ["M9", 69.000, 25.000], ["M9", 69.000, 31.000],
-    ["M9", 81.000, 69.000], ["M9", 81.000, 75.000], ["M9", 81.000, 81.000], ["M9", 69.000, 69.000],
-    ["M9", 69.000, 75.000], ["M9", 69.000, 81.000], ["M9", 81.000, 119.000], ["M9", 81.000, 125.000],
-    ["M9", 81.000, 131.000], ["M9", 69.000, 119.000], ["M9", 69.000, 125.000], ["M9", 69.000, 131.000],
-    ["M9", 81.000, 169.000], ["M9", 81.000, 175.000], ["M9", 81.000, 181.000], ["M9", 69.000, 169.000],
-    ["M9", 69.000, 175.000], ["M9", 69.000, 181.000], ["M9", 81.000, 219.000], ["M9", 81.000, 225.000],
-    ["M9", 81.000, 231.000], ["M9", 69.000, 219.000], ["M9", 69.000, 225.000], ["M9", 69.000, 231.000],
-    ["M9", 81.000, 269.000], ["M9", 81.000, 275.000], ["M9", 81.000, 281.000], ["M9", 69.000, 269.000],
-    ["M9", 69.000, 275.000], ["M9", 69.000, 281.000], ["M9", 81.000, 319.000], ["M9", 81.000, 325.000],
-    ["M9", 81.000, 331.000], ["M9", 69.000, 319.000], ["M9", 69.000, 325.000], ["M9", 69.000, 331.000],
-    ["M9", 81.000, 369.000], ["M9", 81.000, 375.000], ["M9", 81.000, 381.000], ["M9", 69.000, 369.000],
-    ["M9", 69.000, 375.000], ["M9", 69.000, 381.000], ["M9", 81.000, 419.000], ["M9", 81.000, 425.000],
-    ["M9", 81.000, 431.000], ["M9", 69.000, 419.000], ["M9", 69.000, 425.000], ["M9", 69.000, 431.000],
-    ["M9", 129.000, 19.000], ["M9", 129.000, 25.000], ["M9", 129.000, 31.000], ["M9", 117.000, 19.000],
-    ["M9", 117.000, 25.000], ["M9", 117.000, 31.000], ["M9", 129.000, 69.000], ["M9", 129.000, 75.000],
-    ["M9", 129.000, 81.000], ["M9", 117.000, 69.000], ["M9", 117.000, 75.000], ["M9", 117.000, 81.000],
-    ["M9", 129.000, 119.000], ["M9", 129.000, 125.000], ["M9", 129.000, 131.000], ["M9", 117.000, 119.000],
-    ["M9", 117.000, 125.000], ["M9", 117.000, 131.000], ["M9", 129.000, 169.000], ["M9", 129.000, 175.000],
-    ["M9", 129.000, 181.000], ["M9", 117.000, 169.000], ["M9", 117.000, 175.000], ["M9", 117.000, 181.000],
-    ["M9", 129.000, 219.000], ["M9", 129.000, 225.000], ["M9", 129.000, 231.000], ["M9", 117.000, 219.000],
-    ["M9", 117.000, 225.000], ["M9", 117.000, 231.000], ["M9", 129.000, 269.000], ["M9", 129.000, 275.000],
-    ["M9", 129.000, 281.000], ["M9", 117.000, 269.000], ["M9", 117.000, 275.000], ["M9", 117.000, 281.000],
-    ["M9", 129.000, 319.000], ["M9", 129.000, 325.000], ["M9", 129.000, 331.000], ["M9", 117.000, 319.000],
-    ["M9", 117.000, 325.000], ["M9", 117.000, 331.000], ["M9", 129.000, 369.000], ["M9", 129.000, 375.000],
-    ["M9", 129.000, 381.000], ["M9", 117.000, 369.000], ["M9", 117.000, 375.000], ["M9", 117.000, 381.000],
-    ["M9", 129.000, 419.000], ["M9", 129.000, 425.000], ["M9", 129.000, 431.000], ["M9", 117.000, 419.000],
-    ["M9", 117.000, 425.000], ["M9", 117.000, 431.000], ["M9", 177.000, 19.000], ["M9", 177.000, 25.000],
-    ["M9", 177.000, 31.000], ["M9", 177.000, 69.000], ["M9", 177.000, 75.000], ["M9", 177.000, 81.000],
-    ["M9", 177.000, 119.000], ["M9", 177.000, 125.000], ["M9", 177.000, 131.000], ["M9", 177.000, 169.000],
-    ["M9", 177.000, 175.000], ["M9", 177.000, 181.000], ["M9", 177.000, 219.000], ["M9", 177.000, 225.000],
-    ["M9", 177.000, 231.000], ["M9", 177.000, 269.000], ["M9", 177.000, 275.000], ["M9", 177.000, 281.000],
-    ["M9", 177.000, 319.000], ["M9", 177.000, 325.000], ["M9", 177.000, 331.000], ["M9", 177.000, 369.000],
-    ["M9", 177.000, 375.000], ["M9", 177.000, 381.000], ["M9", 177.000, 419.000], ["M9", 177.000, 425.000],
-    ["M9", 177.000, 431.000], ["M9", 225.000, 19.000], ["M9", 225.000, 25.000], ["M9", 225.000, 31.000],
-    ["M9", 225.000, 69.000], ["M9", 225.000, 75.000], ["M9", 225.000, 81.000], ["M9", 225.000, 119.000],
-    ["M9", 225.000, 125.000], ["M9", 225.000, 131.000], ["M9", 225.000, 169.000], ["M9", 225.000, 175.000],
-    ["M9", 225.000, 181.000], ["M9", 225.000, 219.000], ["M9", 225.000, 225.000], ["M9", 225.000, 231.000],
-    ["M9", 225.000, 269.000], ["M9", 225.000, 275.000], ["M9", 225.000, 281.000], ["M9", 225.000, 319.000],
-    ["M9", 225.000, 325.000], ["M9", 225.000, 331.000], ["M9", 225.000, 369.000], ["M9", 225.000, 375.000],
-    ["M9", 225.000, 381.000], ["M9", 225.000, 419.000], ["M9", 225.000, 425.000], ["M9", 225.000, 431.000],
-    ["M9", 273.000, 19.000], ["M9", 273.000, 25.000], ["M9", 273.000, 31.000], ["M9", 273.000, 69.000],
-    ["M9", 273.000, 75.000], ["M9", 273.000, 81.000], ["M9", 273.000, 119.000], ["M9", 273.000, 125.000],
-    ["M9", 273.000, 131.000], ["M9", 273.000, 169.000], ["M9", 273.000, 175.000], ["M9", 273.000, 181.000],
-    ["M9", 273.000, 219.000], ["M9", 273.000, 225.000], ["M9", 273.000, 231.000], ["M9", 273.000, 269.000],
-    ["M9", 273.000, 275.000], ["M9", 273.000, 281.000], ["M9", 273.000, 319.000], ["M9", 273.000, 325.000],
-    ["M9", 273.000, 331.000], ["M9", 273.000, 369.000], ["M9", 273.000, 375.000], ["M9", 273.000, 381.000],
-    ["M9", 273.000, 419.000], ["M9", 273.000, 425.000], ["M9", 273.000, 431.000],
+    ["M9", 36.800, 8.300], ["M9", 36.800, 14.300], ["M9", 36.800, 20.300], ["M9", 30.400, 8.300],
+    ["M9", 30.400, 14.300], ["M9", 30.400, 20.300], ["M9", 36.800, 58.300], ["M9", 36.800, 64.300],
+    ["M9", 36.800, 70.300], ["M9", 30.400, 58.300], ["M9", 30.400, 64.300], ["M9", 30.400, 70.300],
+    ["M9", 36.800, 108.300], ["M9", 36.800, 114.300], ["M9", 36.800, 120.300], ["M9", 30.400, 108.300],
+    ["M9", 30.400, 114.300], ["M9", 30.400, 120.300], ["M9", 36.800, 158.300], ["M9", 36.800, 164.300],
+    ["M9", 36.800, 170.300], ["M9", 30.400, 158.300], ["M9", 30.400, 164.300], ["M9", 30.400, 170.300],
+    ["M9", 36.800, 208.300], ["M9", 36.800, 214.300], ["M9", 36.800, 220.300], ["M9", 30.400, 208.300],
+    ["M9", 30.400, 214.300], ["M9", 30.400, 220.300], ["M9", 36.800, 258.300], ["M9", 36.800, 264.300],
+    ["M9", 36.800, 270.300], ["M9", 30.400, 258.300], ["M9", 30.400, 264.300], ["M9", 30.400, 270.300],
+    ["M9", 36.800, 308.300], ["M9", 36.800, 314.300], ["M9", 36.800, 320.300], ["M9", 30.400, 308.300],
+    ["M9", 30.400, 314.300], ["M9", 30.400, 320.300], ["M9", 36.800, 358.300], ["M9", 36.800, 364.300],
+    ["M9", 36.800, 370.300], ["M9", 30.400, 358.300], ["M9", 30.400, 364.300], ["M9", 30.400, 370.300],
+    ["M9", 36.800, 408.300], ["M9", 36.800, 414.300], ["M9", 36.800, 420.300], ["M9", 30.400, 408.300],
+    ["M9", 30.400, 414.300], ["M9", 30.400, 420.300], ["M9", 88.000, 8.300], ["M9", 88.000, 14.300],
+    ["M9", 88.000, 20.300], ["M9", 81.600, 8.300], ["M9", 81.600, 14.300], ["M9", 81.600, 20.300],
+    ["M9", 75.200, 8.300], ["M9", 75.200, 14.300], ["M9", 75.200, 20.300], ["M9", 88.000, 58.300],
+    ["M9", 88.000, 64.300], ["M9", 88.000, 70.300], ["M9", 81.600, 58.300], ["M9", 81.600, 64.300],
+    ["M9", 81.600, 70.300], ["M9", 75.200, 58.300], ["M9", 75.200, 64.300], ["M9", 75.200, 70.300],
+    ["M9", 88.000, 108.300], ["M9", 88.000, 114.300], ["M9", 88.000, 120.300], ["M9", 81.600, 108.300],
+    ["M9", 81.600, 114.300], ["M9", 81.600, 120.300], ["M9", 75.200, 108.300], ["M9", 75.200, 114.300],
+    ["M9", 75.200, 120.300], ["M9", 88.000, 158.300], ["M9", 88.000, 164.300], ["M9", 88.000, 170.300],
+    ["M9", 81.600, 158.300], ["M9", 81.600, 164.300], ["M9", 81.600, 170.300], ["M9", 75.200, 158.300],
+    ["M9", 75.200, 164.300], ["M9", 75.200, 170.300], ["M9", 88.000, 208.300], ["M9", 88.000, 214.300],
+    ["M9", 88.000, 220.300], ["M9", 81.600, 208.300], ["M9", 81.600, 214.300], ["M9", 81.600, 220.300],
+    ["M9", 75.200, 208.300], ["M9", 75.200, 214.300], ["M9", 75.200, 220.300], ["M9", 88.000, 258.300],
+    ["M9", 88.000, 264.300], ["M9", 88.000, 270.300], ["M9", 81.600, 258.300], ["M9", 81.600, 264.300],
+    ["M9", 81.600, 270.300], ["M9", 75.200, 258.300], ["M9", 75.200, 264.300], ["M9", 75.200, 270.300],
+    ["M9", 88.000, 308.300], ["M9", 88.000, 314.300], ["M9", 88.000, 320.300], ["M9", 81.600, 308.300],
+    ["M9", 81.600, 314.300], ["M9", 81.600, 320.300], ["M9", 75.200, 308.300], ["M9", 75.200, 314.300],
+    ["M9", 75.200, 320.300], ["M9", 88.000, 358.300], ["M9", 88.000, 364.300], ["M9", 88.000, 370.300],
+    ["M9", 81.600, 358.300], ["M9", 81.600, 364.300], ["M9", 81.600, 370.300], ["M9", 75.200, 358.300],
+    ["M9", 75.200, 364.300], ["M9", 75.200, 370.300], ["M9", 88.000, 408.300], ["M9", 88.000, 414.300],
+    ["M9", 88.000, 420.300], ["M9", 81.600, 408.300], ["M9", 81.600, 414.300], ["M9", 81.600, 420.300],
+    ["M9", 75.200, 408.300], ["M9", 75.200, 414.300], ["M9", 75.200, 420.300], ["M9", 139.200, 8.300],
+    ["M9", 139.200, 14.300], ["M9", 139.200, 20.300], ["M9", 132.800, 8.300], ["M9", 132.800, 14.300],
+    ["M9", 132.800, 20.300], ["M9", 126.400, 8.300], ["M9", 126.400, 14.300], ["M9", 126.400, 20.300],
+    ["M9", 139.200, 58.300], ["M9", 139.200, 64.300], ["M9", 139.200, 70.300], ["M9", 132.800, 58.300],
+    ["M9", 132.800, 64.300], ["M9", 132.800, 70.300], ["M9", 126.400, 58.300], ["M9", 126.400, 64.300],
+    ["M9", 126.400, 70.300], ["M9", 139.200, 108.300], ["M9", 139.200, 114.300], ["M9", 139.200, 120.300],
+    ["M9", 132.800, 108.300], ["M9", 132.800, 114.300], ["M9", 132.800, 120.300], ["M9", 126.400, 108.300],
+    ["M9", 126.400, 114.300], ["M9", 126.400, 120.300], ["M9", 139.200, 158.300], ["M9", 139.200, 164.300],
+    ["M9", 132.800, 158.300], ["M9", 132.800, 164.300], ["M9", 132.800, 170.300], ["M9", 126.400, 158.300],
+    ["M9", 126.400, 164.300], ["M9", 126.400, 170.300], ["M9", 139.200, 208.300], ["M9", 139.200, 214.300],
+    ["M9", 139.200, 220.300], ["M9", 132.800, 208.300], ["M9", 132.800, 214.300], ["M9", 132.800, 220.300],
+    ["M9", 126.400, 208.300], ["M9", 126.400, 214.300], ["M9", 126.400, 220.300], ["M9", 139.200, 258.300],
+    ["M9", 139.200, 264.300], ["M9", 139.200, 270.300], ["M9", 132.800, 258.300], ["M9", 132.800, 264.300],
+    ["M9", 132.800, 270.300], ["M9", 126.400, 258.300], ["M9", 126.400, 264.300], ["M9", 126.400, 270.300],
+    ["M9", 139.200, 308.300], ["M9", 139.200, 314.300], ["M9", 139.200, 320.300], ["M9", 132.800, 308.300],
+    ["M9", 132.800, 314.300], ["M9", 132.800, 320.300], ["M9", 126.400, 308.300], ["M9", 126.400, 314.300],
+    ["M9", 126.400, 320.300], ["M9", 139.200, 358.300], ["M9", 139.200, 364.300], ["M9", 139.200, 370.300],
+    ["M9", 132.800, 358.300], ["M9", 132.800, 364.300], ["M9", 132.800, 370.300], ["M9", 126.400, 358.300],
+    ["M9", 126.400, 364.300], ["M9", 126.400, 370.300], ["M9", 139.200, 408.300], ["M9", 139.200, 414.300],
+    ["M9", 139.200, 420.300], ["M9", 132.800, 408.300], ["M9", 132.800, 414.300], ["M9", 132.800, 420.300],
+    ["M9", 126.400, 408.300], ["M9", 126.400, 414.300], ["M9", 126.400, 420.300], ["M9", 190.400, 8.300],
+    ["M9", 190.400, 14.300], ["M9", 190.400, 20.300], ["M9", 184.000, 8.300], ["M9", 184.000, 14.300],
+    ["M9", 184.000, 20.300], ["M9", 177.600, 8.300], ["M9", 177.600, 14.300], ["M9", 177.600, 20.300],
+    ["M9", 190.400, 58.300], ["M9", 190.400, 64.300], ["M9", 190.400, 70.300], ["M9", 184.000, 58.300],
+    ["M9", 184.000, 64.300], ["M9", 184.000, 70.300], ["M9", 177.600, 58.300], ["M9", 177.600, 64.300],
+    ["M9", 177.600, 70.300], ["M9", 190.400, 108.300], ["M9", 190.400, 114.300], ["M9", 190.400, 120.300],
+    ["M9", 184.000, 108.300], ["M9", 184.000, 114.300], ["M9", 184.000, 120.300], ["M9", 177.600, 108.300],
+    ["M9", 177.600, 114.300], ["M9", 177.600, 120.300], ["M9", 190.400, 158.300], ["M9", 190.400, 164.300],
+    ["M9", 190.400, 170.300], ["M9", 184.000, 158.300], ["M9", 184.000, 164.300], ["M9", 184.000, 170.300],
+    ["M9", 177.600, 158.300], ["M9", 177.600, 164.300], ["M9", 177.600, 170.300], ["M9", 190.400, 208.300],
+    ["M9", 190.400, 214.300], ["M9", 190.400, 220.300], ["M9", 184.000, 208.300], ["M9", 184.000, 214.300],
+    ["M9", 184.000, 220.300], ["M9", 177.600, 208.300], ["M9", 177.600, 214.300], ["M9", 177.600, 220.300],
+    ["M9", 190.400, 258.300], ["M9", 190.400, 264.300], ["M9", 190.400, 270.300], ["M9", 184.000, 258.300],
+    ["M9", 184.000, 264.300], ["M9", 184.000, 270.300], ["M9", 177.600, 258.300], ["M9", 177.600, 264.300],
+    ["M9", 177.600, 270.300], ["M9", 190.400, 308.300], ["M9", 190.400, 314.300], ["M9", 190.400, 320.300],
+    ["M9", 184.000, 308.300], ["M9", 184.000, 314.300], ["M9", 184.000, 320.300], ["M9", 177.600, 308.300],
+    ["M9", 177.600, 314.300], ["M9", 177.600, 320.300], ["M9", 190.400, 358.300], ["M9", 190.400, 364.300],
+    ["M9", 190.400, 370.300], ["M9", 184.000, 358.300], ["M9", 184.000, 364.300], ["M9", 184.000, 370.300],
+    ["M9", 177.600, 358.300], ["M9", 177.600, 364.300], ["M9", 177.600, 370.300], ["M9", 190.400, 408.300],
+    ["M9", 190.400, 414.300], ["M9", 190.400, 420.300], ["M9", 184.000, 408.300], ["M9", 184.000, 414.300],
+    ["M9", 184.000, 420.300], ["M9", 177.600, 408.300], ["M9", 177.600, 414.300], ["M9", 177.600, 420.300],
+    ["M9", 235.200, 8.300], ["M9", 235.200, 14.300], ["M9", 235.200, 20.300], ["M9", 228.800, 8.300],
+    ["M9", 228.800, 14.300], ["M9", 228.800, 20.300], ["M9", 235.200, 58.300], ["M9", 235.200, 64.300],
+    ["M9", 235.200, 70.300], ["M9", 228.800, 58.300], ["M9", 228.800, 64.300], ["M9", 228.800, 70.300],
+    ["M9", 235.200, 108.300], ["M9", 235.200, 114.300], ["M9", 235.200, 120.300], ["M9", 228.800, 108.300],
+    ["M9", 228.800, 114.300], ["M9", 228.800, 120.300], ["M9", 235.200, 158.300], ["M9", 235.200, 164.300],
+    ["M9", 235.200, 170.300], ["M9", 228.800, 158.300], ["M9", 228.800, 164.300], ["M9", 228.800, 170.300],
+    ["M9", 235.200, 208.300], ["M9", 235.200, 214.300], ["M9", 228.800, 208.300], ["M9", 228.800, 214.300],
+    ["M9", 228.800, 220.300], ["M9", 235.200, 258.300], ["M9", 235.200, 264.300], ["M9", 235.200, 270.300],
+    ["M9", 228.800, 258.300], ["M9", 228.800, 264.300], ["M9", 228.800, 270.300], ["M9", 235.200, 308.300],
+    ["M9", 235.200, 314.300], ["M9", 235.200, 320.300], ["M9", 228.800, 308.300], ["M9", 228.800, 314.300],
+    ["M9", 228.800, 320.300], ["M9", 235.200, 358.300], ["M9", 235.200, 364.300], ["M9", 235.200, 370.300],
+    ["M9", 228.800, 358.300], ["M9", 228.800, 364.300], ["M9", 228.800, 370.300], ["M9", 235.200, 408.300],
+    ["M9", 235.200, 414.300], ["M9", 235.200, 420.300], ["M9", 228.800, 408.300], ["M9", 228.800, 414.300],
+    ["M9", 228.800, 420.300],
 ]
 sources.VSS = [
-    ["M9", 51.000, 44.000], ["M9", 51.000, 50.000], ["M9", 51.000, 56.000], ["M9", 51.000, 94.000],
-    ["M9", 51.000, 100.000], ["M9", 51.000, 106.000], ["M9", 51.000, 144.000], ["M9", 51.000, 150.000],
-    ["M9", 51.000, 156.000], ["M9", 51.000, 194.000], ["M9", 51.000, 200.000], ["M9", 51.000, 206.000],
-    ["M9", 51.000, 244.000], ["M9", 51.000, 250.000], ["M9", 51.000, 256.000], ["M9", 51.000, 294.000],
-    ["M9", 51.000, 300.000], ["M9", 51.000, 306.000], ["M9", 51.000, 344.000], ["M9", 51.000, 350.000],
-    ["M9", 51.000, 356.000], ["M9", 51.000, 394.000], ["M9", 51.000, 400.000], ["M9", 51.000, 406.000],
-    ["M9", 99.000, 44.000], ["M9", 99.000, 50.000], ["M9", 99.000, 56.000], ["M9", 99.000, 94.000],
-    ["M9", 99.000, 100.000], ["M9", 99.000, 106.000], ["M9", 99.000, 144.000], ["M9", 99.000, 150.000],
-    ["M9", 99.000, 156.000], ["M9", 99.000, 194.000], ["M9", 99.000, 200.000], ["M9", 99.000, 206.000],
-    ["M9", 99.000, 244.000], ["M9", 99.000, 250.000], ["M9", 99.000, 256.000], ["M9", 99.000, 294.000],
-    ["M9", 99.000, 300.000], ["M9", 99.000, 306.000], ["M9", 99.000, 344.000], ["M9", 99.000, 350.000],
-    ["M9", 99.000, 356.000], ["M9", 99.000, 394.000], ["M9", 99.000, 400.000], ["M9", 99.000, 406.000],
-    ["M9", 147.000, 44.000], ["M9", 147.000, 50.000], ["M9", 147.000, 56.000], ["M9", 147.000, 94.000],
-    ["M9", 147.000, 100.000], ["M9", 147.000, 106.000], ["M9", 147.000, 144.000], ["M9", 147.000, 150.000],
-    ["M9", 147.000, 156.000], ["M9", 147.000, 194.000], ["M9", 147.000, 200.000], ["M9", 147.000, 206.000],
-    ["M9", 147.000, 244.000], ["M9", 147.000, 250.000], ["M9", 147.000, 256.000], ["M9", 147.000, 294.000],
-    ["M9", 147.000, 300.000], ["M9", 147.000, 306.000], ["M9", 147.000, 344.000], ["M9", 147.000, 350.000],
-    ["M9", 147.000, 356.000], ["M9", 147.000, 394.000], ["M9", 147.000, 400.000], ["M9", 147.000, 406.000],
-    ["M9", 207.000, 44.000], ["M9", 207.000, 50.000], ["M9", 207.000, 56.000], ["M9", 195.000, 44.000],
-    ["M9", 195.000, 50.000], ["M9", 195.000, 56.000], ["M9", 207.000, 94.000], ["M9", 207.000, 100.000],
-    ["M9", 207.000, 106.000], ["M9", 195.000, 94.000], ["M9", 195.000, 100.000], ["M9", 195.000, 106.000],
-    ["M9", 207.000, 144.000], ["M9", 207.000, 150.000], ["M9", 207.000, 156.000], ["M9", 195.000, 144.000],
-    ["M9", 195.000, 150.000], ["M9", 195.000, 156.000], ["M9", 207.000, 194.000], ["M9", 207.000, 200.000],
-    ["M9", 207.000, 206.000], ["M9", 195.000, 194.000], ["M9", 195.000, 200.000], ["M9", 195.000, 206.000],
-    ["M9", 207.000, 244.000], ["M9", 207.000, 250.000], ["M9", 207.000, 256.000], ["M9", 195.000, 244.000],
-    ["M9", 195.000, 250.000], ["M9", 195.000, 256.000], ["M9", 207.000, 294.000], ["M9", 207.000, 300.000],
-    ["M9", 207.000, 306.000], ["M9", 195.000, 294.000], ["M9", 195.000, 300.000], ["M9", 195.000, 306.000],
-    ["M9", 207.000, 344.000], ["M9", 207.000, 350.000], ["M9", 207.000, 356.000], ["M9", 195.000, 344.000],
-    ["M9", 195.000, 350.000], ["M9", 195.000, 356.000], ["M9", 207.000, 394.000], ["M9", 207.000, 400.000],
-    ["M9", 207.000, 406.000], ["M9", 195.000, 394.000], ["M9", 195.000, 400.000], ["M9", 195.000, 406.000],
-    ["M9", 255.000, 44.000], ["M9", 255.000, 50.000], ["M9", 255.000, 56.000], ["M9", 243.000, 44.000],
-    ["M9", 243.000, 50.000], ["M9", 243.000, 56.000], ["M9", 255.000, 94.000], ["M9", 255.000, 100.000],
-    ["M9", 255.000, 106.000], ["M9", 243.000, 94.000], ["M9", 243.000, 100.000], ["M9", 243.000, 106.000],
-    ["M9", 255.000, 144.000], ["M9", 255.000, 150.000], ["M9", 255.000, 156.000], ["M9", 243.000, 144.000],
-    ["M9", 243.000, 150.000], ["M9", 243.000, 156.000], ["M9", 255.000, 194.000], ["M9", 255.000, 200.000],
-    ["M9", 255.000, 206.000], ["M9", 243.000, 194.000], ["M9", 243.000, 200.000], ["M9", 243.000, 206.000],
-    ["M9", 255.000, 244.000], ["M9", 255.000, 250.000], ["M9", 255.000, 256.000], ["M9", 243.000, 244.000],
-    ["M9", 243.000, 250.000], ["M9", 243.000, 256.000], ["M9", 255.000, 294.000], ["M9", 255.000, 300.000],
-    ["M9", 255.000, 306.000], ["M9", 243.000, 294.000], ["M9", 243.000, 300.000], ["M9", 243.000, 306.000],
-    ["M9", 255.000, 344.000], ["M9", 255.000, 350.000], ["M9", 255.000, 356.000], ["M9", 243.000, 344.000],
-    ["M9", 243.000, 350.000], ["M9", 243.000, 356.000], ["M9", 255.000, 394.000], ["M9", 255.000, 400.000],
-    ["M9", 255.000, 406.000], ["M9", 243.000, 394.000], ["M9", 243.000, 400.000], ["M9", 243.000, 406.000],
+    ["M9", 65.600, 33.300], ["M9", 65.600, 39.300], ["M9", 65.600, 45.300], ["M9", 59.200, 33.300],
+    ["M9", 59.200, 39.300], ["M9", 59.200, 45.300], ["M9", 52.800, 33.300], ["M9", 52.800, 39.300],
+    ["M9", 52.800, 45.300], ["M9", 65.600, 83.300], ["M9", 65.600, 89.300], ["M9", 65.600, 95.300],
+    ["M9", 59.200, 83.300], ["M9", 59.200, 89.300], ["M9", 59.200, 95.300], ["M9", 52.800, 83.300],
+    ["M9", 52.800, 89.300], ["M9", 52.800, 95.300], ["M9", 65.600, 133.300], ["M9", 65.600, 139.300],
+    ["M9", 65.600, 145.300], ["M9", 59.200, 133.300], ["M9", 59.200, 139.300], ["M9", 59.200, 145.300],
+    ["M9", 52.800, 133.300], ["M9", 52.800, 139.300], ["M9", 52.800, 145.300], ["M9", 65.600, 183.300],
+    ["M9", 65.600, 189.300], ["M9", 65.600, 195.300], ["M9", 59.200, 183.300], ["M9", 59.200, 189.300],
+    ["M9", 59.200, 195.300], ["M9", 52.800, 183.300], ["M9", 52.800, 189.300], ["M9", 52.800, 195.300],
+    ["M9", 65.600, 233.300], ["M9", 65.600, 239.300], ["M9", 65.600, 245.300], ["M9", 59.200, 233.300],
+    ["M9", 59.200, 239.300], ["M9", 59.200, 245.300], ["M9", 52.800, 233.300], ["M9", 52.800, 239.300],
+    ["M9", 52.800, 245.300], ["M9", 65.600, 283.300], ["M9", 65.600, 289.300], ["M9", 65.600, 295.300],
+    ["M9", 59.200, 283.300], ["M9", 59.200, 289.300], ["M9", 59.200, 295.300], ["M9", 52.800, 283.300],
+    ["M9", 52.800, 289.300], ["M9", 52.800, 295.300], ["M9", 65.600, 333.300], ["M9", 65.600, 339.300],
+    ["M9", 65.600, 345.300], ["M9", 59.200, 333.300], ["M9", 59.200, 339.300], ["M9", 59.200, 345.300],
+    ["M9", 52.800, 333.300], ["M9", 52.800, 339.300], ["M9", 52.800, 345.300], ["M9", 65.600, 383.300],
+    ["M9", 65.600, 389.300], ["M9", 65.600, 395.300], ["M9", 59.200, 383.300], ["M9", 59.200, 389.300],
+    ["M9", 59.200, 395.300], ["M9", 52.800, 383.300], ["M9", 52.800, 389.300], ["M9", 52.800, 395.300],
+    ["M9", 65.600, 433.300], ["M9", 65.600, 439.300], ["M9", 65.600, 445.300], ["M9", 59.200, 433.300],
+    ["M9", 59.200, 439.300], ["M9", 59.200, 445.300], ["M9", 52.800, 433.300], ["M9", 52.800, 439.300],
+    ["M9", 52.800, 445.300], ["M9", 110.400, 33.300], ["M9", 110.400, 39.300], ["M9", 110.400, 45.300],
+    ["M9", 104.000, 33.300], ["M9", 104.000, 39.300], ["M9", 104.000, 45.300], ["M9", 110.400, 83.300],
+    ["M9", 110.400, 89.300], ["M9", 110.400, 95.300], ["M9", 104.000, 83.300], ["M9", 104.000, 89.300],
+    ["M9", 104.000, 95.300], ["M9", 110.400, 133.300], ["M9", 110.400, 139.300], ["M9", 110.400, 145.300],
+    ["M9", 104.000, 133.300], ["M9", 104.000, 139.300], ["M9", 104.000, 145.300], ["M9", 110.400, 183.300],
+    ["M9", 110.400, 189.300], ["M9", 110.400, 195.300], ["M9", 104.000, 183.300], ["M9", 104.000, 189.300],
+    ["M9", 104.000, 195.300], ["M9", 110.400, 233.300], ["M9", 110.400, 239.300], ["M9", 110.400, 245.300],
+    ["M9", 104.000, 233.300], ["M9", 104.000, 239.300], ["M9", 104.000, 245.300], ["M9", 110.400, 283.300],
+    ["M9", 110.400, 289.300], ["M9", 110.400, 295.300], ["M9", 104.000, 283.300], ["M9", 104.000, 289.300],
+    ["M9", 104.000, 295.300], ["M9", 110.400, 333.300], ["M9", 110.400, 339.300], ["M9", 110.400, 345.300],
+    ["M9", 104.000, 333.300], ["M9", 104.000, 339.300], ["M9", 104.000, 345.300], ["M9", 110.400, 383.300],
+    ["M9", 110.400, 389.300], ["M9", 110.400, 395.300], ["M9", 104.000, 383.300], ["M9", 104.000, 389.300],
+    ["M9", 104.000, 395.300], ["M9", 110.400, 433.300], ["M9", 110.400, 439.300], ["M9", 110.400, 445.300],
+    ["M9", 104.000, 433.300], ["M9", 104.000, 439.300], ["M9", 104.000, 445.300], ["M9", 161.600, 33.300],
+    ["M9", 161.600, 39.300], ["M9", 161.600, 45.300], ["M9", 155.200, 33.300], ["M9", 155.200, 39.300],
+    ["M9", 155.200, 45.300], ["M9", 161.600, 83.300], ["M9", 161.600, 89.300], ["M9", 161.600, 95.300],
+    ["M9", 155.200, 83.300], ["M9", 155.200, 89.300], ["M9", 155.200, 95.300], ["M9", 161.600, 133.300],
+    ["M9", 161.600, 139.300], ["M9", 161.600, 145.300], ["M9", 155.200, 133.300], ["M9", 155.200, 139.300],
+    ["M9", 155.200, 145.300], ["M9", 161.600, 183.300], ["M9", 161.600, 189.300], ["M9", 161.600, 195.300],
+    ["M9", 155.200, 183.300], ["M9", 155.200, 189.300], ["M9", 155.200, 195.300], ["M9", 161.600, 233.300],
+    ["M9", 161.600, 239.300], ["M9", 161.600, 245.300], ["M9", 155.200, 233.300], ["M9", 155.200, 239.300],
+    ["M9", 155.200, 245.300], ["M9", 161.600, 283.300], ["M9", 161.600, 289.300], ["M9", 161.600, 295.300],
+    ["M9", 155.200, 283.300], ["M9", 155.200, 289.300], ["M9", 155.200, 295.300], ["M9", 161.600, 333.300],
+    ["M9", 161.600, 339.300], ["M9", 161.600, 345.300], ["M9", 155.200, 333.300], ["M9", 155.200, 339.300],
+    ["M9", 155.200, 345.300], ["M9", 161.600, 383.300], ["M9", 161.600, 389.300], ["M9", 161.600, 395.300],
+    ["M9", 155.200, 383.300], ["M9", 155.200, 389.300], ["M9", 155.200, 395.300], ["M9", 161.600, 433.300],
+    ["M9", 161.600, 439.300], ["M9", 161.600, 445.300], ["M9", 155.200, 433.300], ["M9", 155.200, 439.300],
+    ["M9", 155.200, 445.300], ["M9", 212.800, 33.300], ["M9", 212.800, 39.300], ["M9", 212.800, 45.300],
+    ["M9", 206.400, 33.300], ["M9", 206.400, 39.300], ["M9", 206.400, 45.300], ["M9", 200.000, 33.300],
+    ["M9", 200.000, 39.300], ["M9", 200.000, 45.300], ["M9", 212.800, 83.300], ["M9", 212.800, 89.300],
+    ["M9", 212.800, 95.300], ["M9", 206.400, 83.300], ["M9", 206.400, 89.300], ["M9", 206.400, 95.300],
+    ["M9", 200.000, 83.300], ["M9", 200.000, 89.300], ["M9", 200.000, 95.300], ["M9", 212.800, 133.300],
+    ["M9", 212.800, 139.300], ["M9", 212.800, 145.300], ["M9", 206.400, 133.300], ["M9", 206.400, 139.300],
+    ["M9", 206.400, 145.300], ["M9", 200.000, 133.300], ["M9", 200.000, 139.300], ["M9", 200.000, 145.300],
+    ["M9", 212.800, 183.300], ["M9", 212.800, 189.300], ["M9", 212.800, 195.300], ["M9", 206.400, 183.300],
+    ["M9", 206.400, 189.300], ["M9", 206.400, 195.300], ["M9", 200.000, 183.300], ["M9", 200.000, 189.300],
+    ["M9", 200.000, 195.300], ["M9", 212.800, 233.300], ["M9", 212.800, 239.300], ["M9", 212.800, 245.300],
+    ["M9", 206.400, 233.300], ["M9", 206.400, 239.300], ["M9", 206.400, 245.300], ["M9", 200.000, 233.300],
+    ["M9", 200.000, 239.300], ["M9", 200.000, 245.300], ["M9", 212.800, 283.300], ["M9", 212.800, 289.300],
+    ["M9", 212.800, 295.300], ["M9", 206.400, 283.300], ["M9", 206.400, 289.300], ["M9", 206.400, 295.300],
+    ["M9", 200.000, 283.300], ["M9", 200.000, 289.300], ["M9", 200.000, 295.300], ["M9", 212.800, 333.300],
+    ["M9", 212.800, 339.300], ["M9", 212.800, 345.300], ["M9", 206.400, 333.300], ["M9", 206.400, 339.300],
+    ["M9", 206.400, 345.300], ["M9", 200.000, 333.300], ["M9", 200.000, 339.300], ["M9", 200.000, 345.300],
+    ["M9", 212.800, 383.300], ["M9", 212.800, 389.300], ["M9", 212.800, 395.300], ["M9", 206.400, 383.300],
+    ["M9", 206.400, 389.300], ["M9", 206.400, 395.300], ["M9", 200.000, 383.300], ["M9", 200.000, 389.300],
+    ["M9", 200.000, 395.300], ["M9", 212.800, 433.300], ["M9", 212.800, 439.300], ["M9", 212.800, 445.300],
+    ["M9", 206.400, 433.300], ["M9", 206.400, 439.300], ["M9", 206.400, 445.300], ["M9", 200.000, 433.300],
+    ["M9", 200.000, 439.300], ["M9", 200.000, 445.300], ["M9", 264.000, 33.300], ["M9", 264.000, 39.300],
+    ["M9", 264.000, 45.300], ["M9", 257.600, 33.300], ["M9", 257.600, 39.300], ["M9", 257.600, 45.300],
+    ["M9", 251.200, 33.300], ["M9", 251.200, 39.300], ["M9", 251.200, 45.300], ["M9", 264.000, 83.300],
+    ["M9", 264.000, 89.300], ["M9", 264.000, 95.300], ["M9", 257.600, 83.300], ["M9", 257.600, 89.300],
+    ["M9", 257.600, 95.300], ["M9", 251.200, 83.300], ["M9", 251.200, 89.300], ["M9", 251.200, 95.300],
+    ["M9", 264.000, 133.300], ["M9", 264.000, 139.300], ["M9", 264.000, 145.300], ["M9", 257.600, 133.300],
+    ["M9", 257.600, 139.300], ["M9", 257.600, 145.300], ["M9", 251.200, 133.300], ["M9", 251.200, 139.300],
+    ["M9", 251.200, 145.300], ["M9", 264.000, 183.300], ["M9", 264.000, 189.300], ["M9", 264.000, 195.300],
+    ["M9", 257.600, 183.300], ["M9", 257.600, 189.300], ["M9", 257.600, 195.300], ["M9", 251.200, 183.300],
+    ["M9", 251.200, 189.300], ["M9", 251.200, 195.300], ["M9", 264.000, 233.300], ["M9", 264.000, 239.300],
+    ["M9", 264.000, 245.300], ["M9", 257.600, 233.300], ["M9", 257.600, 239.300], ["M9", 257.600, 245.300],
+    ["M9", 251.200, 233.300], ["M9", 251.200, 239.300], ["M9", 251.200, 245.300], ["M9", 264.000, 283.300],
+    ["M9", 264.000, 289.300], ["M9", 264.000, 295.300], ["M9", 257.600, 283.300], ["M9", 257.600, 289.300],
+    ["M9", 257.600, 295.300], ["M9", 251.200, 283.300], ["M9", 251.200, 289.300], ["M9", 251.200, 295.300],
+    ["M9", 264.000, 333.300], ["M9", 264.000, 339.300], ["M9", 264.000, 345.300], ["M9", 257.600, 333.300],
+    ["M9", 257.600, 339.300], ["M9", 257.600, 345.300], ["M9", 251.200, 333.300], ["M9", 251.200, 339.300],
+    ["M9", 251.200, 345.300], ["M9", 264.000, 383.300], ["M9", 264.000, 389.300], ["M9", 264.000, 395.300],
+    ["M9", 257.600, 383.300], ["M9", 257.600, 389.300], ["M9", 257.600, 395.300], ["M9", 251.200, 383.300],
+    ["M9", 251.200, 389.300], ["M9", 251.200, 395.300], ["M9", 264.000, 433.300], ["M9", 264.000, 439.300],
+    ["M9", 264.000, 445.300], ["M9", 257.600, 433.300], ["M9", 257.600, 439.300], ["M9", 257.600, 445.300],
+    ["M9", 251.200, 433.300], ["M9", 251.200, 439.300], ["M9", 251.200, 445.300],
 ]
 
 # Outline frozen with the RTL: 290.304 x 470.88 um
