@@ -491,3 +491,103 @@ over the tile, where M6 has no capacity, and not in the spine. The buffer
 must stand under its pin's track, or the jog must be kept in the spine.
 The final report then ran with both supplies connected. Timing, the GDS and
 sign-off of this run were not reached at this landing.
+
+North pin wires on their tracks (top-16)
+----------------------------------------
+
+Run top-16 is the flow of commit ``cd9c809`` from global placement on, with
+three changes:
+
+- Each north and south port buffer is placed with its port-side pin under
+  the pin's M7 track, in the first of six edge rows where it fits, and fixed
+  there. Repair may resize it but not buffer the pin's wire, and the buffer
+  is placed again after each repair. Of the 178 buffers, the 42 whose pins
+  stand over an SRAM sit at the nearest free site beside it, up to 10.9 um
+  off the track (``port_buffers.tcl``).
+- ``scan_out[15]``, whose flop also drives logic, gets a port buffer of its
+  own. A buffer that the placer had put on the shared net had counted as one.
+- The tree's ``reg_clk`` leaf nets are cut in two until none is wider than
+  20 um, and each leaf buffer stands at the centre of its flops
+  (``cts_post.tcl``). The tree builder had left eight leaf nets up to 57 um
+  across, and the cuts gave 16 more.
+
+The run placed 31,003 cells (4,666.2 um2, top-logic utilization 41.7%, SLVT
+7.1%), and the tree's repair added 5,230 hold buffers and left the pair-port
+input flops 9.8 ps short of hold. Global routing still ended with 33 of
+overflow, 30 of it on M6, where 14 north pin wires turned over the north
+tiles although their buffers stood under their pins:
+
+.. code-block:: text
+
+   M6              343416        140603           40.94%             1 /  0 / 30
+   Total          3921241        678694           17.31%             2 /  0 / 33
+
+The global router moved each of these wires a routing cell or two east or
+west over the tile and back, and the M7 columns that it left held no more
+than three wires. Its reason is not known. Detailed routing now starts from
+a step that gives such a wire its pin's M7 column down to its buffer, with
+the lower layers only around the buffer in the spine (``drt_pre.tcl``). The
+detailed route then took 50 minutes on 14 threads and ended with one
+violation, where a south pin wire turns over a tile beside an SRAM:
+
+.. code-block:: text
+
+   Number of violations = 12273. 1865. 1264. 77. 10. 10. 2. 2. ... 2. 1. 1. 1.
+   violation type: Short
+     srcs: net:reg_rdata[25] inst:g_tile\[9\].u_tile
+     bbox = (178.2930, 0.7040) - (178.4750, 0.7360) on Layer M6
+
+The ECO routes that net again with the same kind of guide.
+
+Timing ECO of run top-16
+------------------------
+
+Repair on the routed database crashed at its first Vt swap, inside the
+global router's net update:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::swapMaster(odb::dbMaster*)
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+
+Plain ``swapMaster`` calls in the same session did not crash, and repair did
+not crash once the signal wires were dropped. The ECO is therefore planned in
+one session that drops the wires, keeps the SPEF as loaded, swaps Vt for
+setup and adds buffers for hold, and writes its edits as a list
+(``eco_plan.tcl``). A second session applies the list to the routed
+database, builds the power grid from the strap plan, guides the touched nets
+and the net that the flow's route left with a violation, and routes them
+beside the others (``eco.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (flow's extraction)
+     - hold (flow's extraction)
+     - edits
+   * - routed top
+     - -152.1 ps
+     - -25.7 ps
+     -
+   * - Vt swaps for setup
+     - -15.1 ps
+     - -25.7 ps
+     - 324 cells
+   * - buffers for hold
+     - -15.1 ps
+     - -1.8 ps
+     - 198 buffers, 592 pins on new nets
+   * - detailed route of 389 nets
+     -
+     -
+     - 788, 271, 260, 1, 0 violations, about 30 minutes on 14 threads
+
+The M8 and M9 straps are now 2.0 um wide at a 6.4 um pitch, from 1.6 um at
+12 um. Where the drop was measured at the index banks of run top-15, about
+half of it lay between the bumps and M7, in the thin M9 and M8 mesh, where
+each rail covered 13% of the area. The ECO builds the new mesh on the routed
+top, and the floorplan builds it from now on.

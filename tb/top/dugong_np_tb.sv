@@ -227,6 +227,7 @@ module dugong_np_tb;
     int     core_low_edges;
     logic [2:0] rst_history;
     bit     core_checked;
+    bit     core_reset_seen;
     bit     flush_pending;
     bit     session_active;
     bit     session_early;
@@ -1183,8 +1184,11 @@ module dugong_np_tb;
                 report_error("verdict port dropped or changed a verdict before it was accepted");
         end
 
-        // Transfers
-        if (!in_reset) begin
+        // Transfers, once the core has been seen in reset, since the outputs are
+        // not defined before the reset reaches the core after power-up
+        if (in_reset)
+            core_reset_seen = 1'b1;
+        if (!in_reset && core_reset_seen) begin
             if (kill_valid)
                 on_kill();
             if (pair_valid && pair_ready)
@@ -2710,6 +2714,7 @@ module dugong_np_tb;
         reg_rst_history = 3'b111;
         core_low_edges = 0;
         core_checked = 1'b0;
+        core_reset_seen = 1'b0;
         reg_checked = 1'b0;
         flush_pending = 1'b0;
         session_active = 1'b0;
