@@ -423,6 +423,14 @@ as points on the straps under each pad. The static drop limit of 2.5% per rail
 is shared as 0.5% inside the tile and 2.0% at the top, because the drops of the
 two levels add. Every SRAM counts 3 mW in the drop analysis.
 
+M9 is thin, so the mesh above M7 sets much of the top's drop. Its straps are
+2.0 um wide, the widest that the rules allow, at a 6.4 um pitch with VDD and
+VSS alternating, so each rail covers 31% of the area. With straps of 1.6 um
+at 12 um the worst drop read 2.2% to 2.8% at the index banks, by bump array,
+and about half of it lay between the bumps and M7.
+The index banks draw the largest local current, and below M7 each is fed by
+one M5 strap of each rail.
+
 The tiles' pins lie on M5 at their spine edge, under the tiles' own
 obstructions, so each pin is reached by an M5 wire from the spine alone. The
 spine's M5 straps therefore stop 0.71 um short of the tile edges and no M6
