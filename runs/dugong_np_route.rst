@@ -591,3 +591,83 @@ The M8 and M9 straps are now 2.0 um wide at a 6.4 um pitch, from 1.6 um at
 half of it lay between the bumps and M7, in the thin M9 and M8 mesh, where
 each rail covered 13% of the area. The ECO builds the new mesh on the routed
 top, and the floorplan builds it from now on.
+
+Sign-off of run top-16
+----------------------
+
+Sign-off ran in parts on the ECO's database, then as a whole with
+``--record`` on commit ``ef46cba``, which gave SIGNOFF OPEN: 25 checks
+passed, and slack, clocks, electrical and mutants are open. The gate-level
+runs first failed in every run from a random or all-ones start, because the
+bench took a kill or verdict at the first two edges after power-up, before
+the reset reached the core. The bench now takes no transfer before it has
+seen the core in reset, and the check then passed 24 of 24 runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup at SS -20.6 ps (55 of 11,955 endpoints, TNS -319 ps, the worst
+       from ``verdict_ready`` into the verdict queue); hold +2.5 ps at SS,
+       +3.9 ps at TT, -3.7 ps at FF (31 endpoints, ``pair_data`` inputs);
+       shift setup +5,364 ps
+   * - electrical
+     - 199 pins over the 320 ps slew limit at SS (worst 502 ps), 18 at TT,
+       17 at FF
+   * - clocks
+     - clock-pin slew 73.6 ps at TT on 210 of 5,110 pins, the worst in the
+       pair queue; one port register 68.2 ps from the mean arrival at SS;
+       latency 690 ps and skew 121 ps at SS
+   * - ir
+     - VDD 1.39% (9.76 mV at index bank 2), VSS 1.51% (10.6 mV at index
+       bank 3), against 2.0%
+   * - power
+     - 242.6 mW on the throughput run, 228.0 mW of it in the tiles and SRAMs
+   * - drc, lvs, routing, grid
+     - pass (DRC in 31 minutes)
+   * - rtl, equiv, size, structure, crossings
+     - pass
+   * - placement, macros, parasitics, corners, sdc, constrained, exceptions
+     - pass
+   * - bench, coverage, gatesim
+     - pass
+   * - mutants
+     - 25 of 30, as before
+
+Hold at FF misses on the pair port's inputs. The ECO's repair, aimed at a
+2 ps margin, left them 1.8 ps short on the flow's extraction, and sign-off
+reads them at -3.7 ps. The setup misses are on paths that a Vt swap alone cannot
+close. The next ECO should allow resizing for setup, repair slew, and repair
+hold with a margin of about 8 ps.
+
+The project's own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift simulation
+     - pass, 16 chains
+   * - four-state reset
+     - pass, 309 core and 56 ``reg_clk`` cycles checked
+   * - layout check
+     - SLVT 7.25% of 37,624 logic cells passes; utilization 45.3% fails
+   * - flat timing, func
+     - setup -47.1 ps at SS (``scan_in`` into a tile's first scan flop,
+       which the functional constraints cut at the tile's pin), -20.5 ps
+       into the tiles; hold -24.9 ps at SS and -33.5 ps at FF on fill and
+       pair inputs
+   * - flat timing, shift
+     - setup +5,470 ps; hold -22.7 ps at SS and -28.6 ps at FF on the same
+       inputs
+   * - clock report, SS
+     - the tile alone 320 to 375 ps of insertion, 55 ps of skew; flat, the
+       top's registers at 732 ps mean and the tiles' at 675 ps, the tiles
+       23 to 111 ps ahead of the top's mean
+
+The flat port-input hold misses come from the reference. Flat timing counts
+a port's budget from the mean clock arrival of all registers, 597.6 ps at SS
+with the tiles' flops among them, and sign-off from the top's own, 689.5 ps.

@@ -244,6 +244,18 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 8 (M6 shorts over the north tiles)
      - 4,679.1 placed
 
+   * - top-16
+     - ``dugong_np``
+     - port buffers under their pins, ``reg_clk`` leaves cut, straight pin
+       guides; ECO with Vt swaps, hold buffers and a wider M8 and M9 mesh
+     - GDS after the ECO, SIGNOFF OPEN (4 open)
+     - -20.6
+     - -319
+     - -3.7
+     - 33
+     - 0
+     - 5,258.1
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst`` and
 ``dugong_np_route.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole

@@ -12,19 +12,14 @@ the query tracker, the register port and eight SRAMs.
 ![dugong_np after placement: two rows of six tiles around the spine of SRAMs and top logic](runs/dugong_np_placement.png)
 
 The design is **not signed off**. The tile is signed off: its whole
-sign-off run gives SIGNOFF PASS (run tile-6). The
-top was routed to GDS for the first time in run top-13, with eight routing
-violations left, and its sign-off, run in parts on that database before its
-timing ECO, failed on setup, hold, slew, clock slew at the register port,
-static IR drop, the power grid, routing and RTL matching. Its rebuild from
-synthesis with the fixes for those faults (run top-14) was placed and
-globally routed, and its detailed route stopped on the SRAM pins, which the
-new keep-out had put off the M4 tracks (`DRT-0255`). With the keep-out
-corrected, run top-15 reached every SRAM pin, and its detailed route ended
-with 8 shorts on M6, where north pin wires jog over the north tiles between
-pin and port buffer. Its timing and sign-off were not reached. The top's figures below
-are therefore still those of run top-13. The RTL
-is frozen (see the specification's RTL freeze section).
+sign-off run gives SIGNOFF PASS (run tile-6). The top was rebuilt and routed
+to GDS in run top-16, whose north and south port buffers stand under their
+pins, and its timing ECO swapped 324 cells to a faster Vt, added 198 hold
+buffers, routed their nets clean and widened the M8 and M9 power mesh. Its
+whole sign-off run on that database passes every check but four, each listed in
+`signoff/pending`: setup and hold slack, slew, clock-pin slew with one port
+register's clock arrival, and the mutant score. The RTL is frozen (see the
+specification's RTL freeze section).
 
 ## Targets and results
 
@@ -45,33 +40,31 @@ is frozen (see the specification's RTL freeze section).
 | tile power, TT, throughput run | | 15.0 mW | tile-6 |
 | tile DRC, LVS, routing | `signoff` PASS | pass | tile-6 |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-6 |
-| top cells of its own | 16,000 estimate, 32,000 ceiling | 30,905 synthesized, 38,429 routed | top-13 |
-| top-logic utilization | 53% starting | 42.6% placed, 46.1% routed | top-13 |
-| outline | 1.6 : 1 | 290.304 x 470.88 um, 1.622 : 1 | top-13 |
-| top global route overflow | 0 | 0 after 14 iterations | top-13 |
-| top routing violations | 0 | 8 (M4 spacing at the SRAMs' lowest pins) | top-13 |
-| top setup slack, SS with OCV, extracted | 0 or better | -110.2 ps before the ECO | top-13, sign-off in parts |
-| top hold slack, SS and FF | 0 or better | -15.3 ps (FF) before the ECO | top-13, sign-off in parts |
-| top static IR drop | at most 2.0% (2.5% shared) | VSS 2.15%, VDD not judged | top-13, sign-off in parts |
-| top SLVT share | at most 28% | 6.48% of routed cells | top-13, `make layout-check-dugong_np` |
-| top clock | 60 ps clock-pin slew at TT | latency 669 ps, skew 132 ps at SS, 84.5 ps slew on the `reg_clk` flops | top-13, sign-off in parts |
-| top power, TT, throughput run | | 243.9 mW, with the tiles' and SRAMs' 229.4 mW | top-13, sign-off in parts |
-| top LVS | `signoff` PASS | pass | top-13, sign-off in parts |
-| top DRC | `signoff` PASS | 172 markers in two rules on pins | top-13, sign-off in parts |
-| top sign-off | SIGNOFF PASS | FAIL in parts, see below | top-13 |
-| flat timing across the hierarchy | no negative slack | setup -110.2 ps at SS, hold -30.8 ps at SS and -14.2 ps at FF | top-13, `make flat-timing` |
+| top cells of its own | 16,000 estimate, 32,000 ceiling | 30,819 synthesized, 37,624 routed | top-16 |
+| top-logic utilization | 53% starting | 41.7% placed, 45.3% routed | top-16 |
+| outline | 1.6 : 1 | 290.304 x 453.60 um, 1.563 : 1 | top-16 |
+| top global route overflow | 0 | 33, M6 turns over the north tiles that the guide step takes out | top-16 |
+| top routing violations | 0 | 0 after the ECO | top-16 |
+| top setup slack, SS with OCV, extracted | 0 or better | -20.6 ps on 55 endpoints after the ECO | top-16, sign-off |
+| top hold slack, SS and FF | 0 or better | +2.5 ps (SS), -3.7 ps (FF) on 31 endpoints after the ECO | top-16, sign-off |
+| top static IR drop | at most 2.0% (2.5% shared) | VDD 1.39%, VSS 1.51% | top-16, sign-off |
+| top SLVT share | at most 28% | 7.25% of routed cells | top-16, `make layout-check-dugong_np` |
+| top clock | 60 ps clock-pin slew at TT | latency 690 ps, skew 121 ps at SS, 73.6 ps slew on 210 of 5,110 clock pins | top-16, sign-off |
+| top power, TT, throughput run | | 242.6 mW, with the tiles' and SRAMs' 228.0 mW | top-16, sign-off |
+| top LVS | `signoff` PASS | pass | top-16, sign-off |
+| top DRC | `signoff` PASS | pass | top-16, sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks passed, 4 open | top-16 |
+| flat timing across the hierarchy | no negative slack | setup -20.5 ps into the tiles at SS, -47.1 ps on a scan input that the functional constraints cut; hold -33.5 ps at FF on port inputs | top-16, `make flat-timing` |
 
 The tile's figures, its bench figures among them, come from its whole
 sign-off run (tile-6), built by `make np_tile-views` and judged by `signoff
-run signoff/np_tile.toml --record` on commit `0d23c63`. The top's
-figures come from run top-13, routed with the flow of commit `3775f2e` (whose
-power grid step also drops the orphan power pins, which the run's floorplan
-did not yet do) and judged before its timing ECO by `signoff run signoff/dugong_np.toml` in three parts
-(`--only timing,layout`, `--only logic` and `--only decks`, with `-D
-final=build/dugong_np/results -D tile_final=build/np_tile/results`). The
-function checks were not run again at the top for this route, since the RTL and
-benches are those of the freeze. The runs named tile-N and top-N are listed in
-[Runs](runs/runs.rst), with records of each beside it.
+run signoff/np_tile.toml --record` on commit `0d23c63`. The top's figures
+come from run top-16, routed with the flow of commit `cd9c809` and repaired
+by the ECO of commit `b57b6d0` (`make dugong_np-eco`), and judged by a whole run of `signoff run signoff/dugong_np.toml --record`
+on commit `ef46cba`, which gives SIGNOFF OPEN with 25 checks passed and
+slack, clocks, electrical and mutants open. The runs named
+tile-N and top-N are listed in [Runs](runs/runs.rst), with records of each
+beside it.
 
 ## What is closed and what is open
 
@@ -81,7 +74,10 @@ both benches with coverage above 99% of lines and branches at each level, the
 constraints of both modes, the tile's flow to GDS with its timing views and its sign-off, and
 the project's own checks (scan shift simulation, four-state reset simulation,
 flat timing and clock reports, SLVT share, utilization and register-file read),
-each seen to fail on a bad input.
+each seen to fail on a bad input. At the top, routing, the power grid, static
+IR drop, the RTL match, equivalence, structure, crossings, LVS, the constraint
+checks, DRC and the gate-level runs pass in run top-16, as do the scan shift
+simulation through all 16 chains and the four-state reset run.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
@@ -90,39 +86,33 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   see: a coplanar touch term that the containment test already covers, a
   load-bus slot bit whose two inversions cancel, an axis tie rule under which
   every 2D sign flips together, and two SRAM enables stuck at 1.
-- The routed top misses setup by 110.2 ps at SS and hold by up to 15.3 ps at
-  FF before its ECO, with 163 pins over the slew limit (`slack`,
-  `electrical`). The ECO's repair reaches setup +0.0 ps and hold +0.1 ps on
-  the flow's extraction. Its first detailed route stopped with `DRT-1231` on
-  an untouched flop's pin. The detailed route of its third attempt, which
-  also routes the row neighbours' nets again (3,990 nets), went from 10,789
-  violations to 932 in two iterations and had not ended at this landing.
-- The top's RTL check fails on 2,478 registers, because synthesis widens
-  twelve small register arrays and names each flop after the widened word, so
-  that some flops carry the RTL name of another bit (`rtl`). A trial synthesis
-  that maps the arrays to flops first passes the check. The flow now does so,
-  and run top-14 is built with it, but its RTL check has not been run yet.
-- Eight routing faults at the top: each SRAM's lowest pin lies 48 nm from the
-  south tile's obstruction (`routing`). The banks now stand six M4 pitches
-  (0.288 um) off the tile edge, from run top-15 on, whose detailed route
-  reached every SRAM pin. It left 8 M6 shorts where north pin wires jog over
-  the north tiles, because their port buffers stand up to a micron off the
-  pins' tracks.
-- The top's DRC finds 170 markers on its west and east M4 pins, drawn 48 nm
-  tall, an even multiple of the M4 width, and two on a cut-off power pin
-  (`drc`). The M4 pins are now drawn 24 nm tall, and the power grid step
-  removes such pins, both from run top-14 on.
-- The `reg_clk` tree reaches 108 flops at 84.5 ps of slew at TT against 60 ps
-  (`clocks`), and `scan_in[15]` has no port buffer (`electrical`). The chain
-  stitch now buffers every scan port that reaches its flop directly, from run
-  top-14 on.
-- The top's VSS drop is 2.15% against its 2.0% share, at the index banks
-  (`ir`), and VDD is not judged while its grid check fails on the cut-off pin
-  (`grid`).
-- Top-logic utilization is 42.6% placed against the 53% starting target,
-  because the spine's logic strip was raised from 10 to 48 rows after the
-  first global route overflowed (floorplan and layout checks).
-- About 5,500 hold buffers at the top's tree, most on scan links between gated
+- The routed top misses setup by 20.6 ps at SS on 55 endpoints after its ECO,
+  the worst from `verdict_ready` into the verdict queue, and hold by 3.7 ps at
+  FF on 31 endpoints, all `pair_data` inputs into the pair port's flops
+  (`slack`). The ECO swaps Vt alone for setup, which left -15.1 ps on the
+  flow's extraction.
+- 199 pins at SS are over the 320 ps slew limit (worst 502 ps), 18 at TT and
+  17 at FF (`electrical`). The ECO repairs no slew.
+- The clock-pin slew at TT reaches 73.6 ps against 60 ps on 210 of 5,110
+  clock pins, the worst in the pair queue, and one robot-cache register on a
+  port path is clocked 68.2 ps from the mean arrival at SS against 46.9 ps
+  (`clocks`). The `reg_clk` leaf nets are now cut to 20 um, where run top-13
+  read 84.5 ps on that tree.
+- Flat timing misses setup by 20.5 ps at SS from the dispatcher's load bus
+  into the tiles, and reads -47.1 ps from `scan_in` into a tile's first scan
+  flop, which the functional constraints cut at the tile's pin, a pin that the
+  flat netlist does not have. Hold misses by up to 33.5 ps at FF on fill and
+  pair inputs, since flat timing counts their budgets from the mean clock
+  arrival of all registers, the tiles' among them (597.6 ps at SS), where
+  sign-off counts from the top's own (689.5 ps).
+- Top-logic utilization is 41.7% placed and 45.3% routed against the 53%
+  starting target, because the spine's logic strip was raised from 10 to 48
+  rows after the first global route overflowed (floorplan and layout checks).
+- The global router turns a few north pin wires on M6 over the north tiles,
+  where they have no room, although their buffers stand under the pins. A
+  step before detailed routing gives such wires a straight guide, so the
+  route is clean, but the router's reason is not known.
+- About 5,200 hold buffers at the top's tree, most on scan links between gated
   and free clock branches. The tile keeps RVT clock gates, which cost it 2,242
   hold buffers.
 - The tile's outline follows its synthesized area, so the rebuild with the
