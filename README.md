@@ -145,8 +145,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's tests, the function checks (lock, design, benches,
 coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off, and the top's floorplan, early sign-off and floorplan
-checks. It took 24 min 21 s on commit `adbdbf0`, from a clean clone with an
-empty HOME.
+checks. It passed in 49 min 49 s on commit `ef46cba`, from a clean clone with
+an empty HOME, at low priority beside a sign-off run of the top (24 min 21 s
+on an idle machine on commit `adbdbf0`).
 
 `make` builds both levels to GDS and writes the hand-off views of each (GDS,
 LEF, Liberty for the slow, fast and typical corners, netlist, SPEF, SDC and
