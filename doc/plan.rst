@@ -132,8 +132,17 @@ exact.
    ``(u, v)``: ``(y, z)``, ``(z, x)`` or ``(x, y)``. With
    ``orient(a, b, c) = (b.u - a.u)(c.v - a.v) - (b.v - a.v)(c.u - a.u)``, the
    18 orientations of each triangle's vertices against the other's edges
-   decide. The pair collides when a closed edge of one triangle meets a closed
-   edge of the other, or a vertex of one lies inside or on the other.
+   decide. The pair collides when an edge of one triangle crosses an edge of
+   the other at a point inside both, which is when the two ends of each edge
+   have orientations of opposite sign against the other edge, or when a vertex
+   of one triangle lies inside or on the other, which is when none of its three
+   orientations is negative or none is positive. A vertex on an edge of the
+   other triangle needs no separate touch test. Each of its three orientations
+   is zero or a fraction between 0 and 1 of the orientation of that triangle's
+   own vertices, so no two have opposite signs and the vertex counts as
+   contained. Closed edges that meet in any other way, collinear overlaps
+   included, put an end vertex of one edge on the other, so the two tests find
+   every touching pair.
 7. Touching counts as a hit.
 
 A full test is 48 multiplier passes: 12 for the normals, 18 for the distances

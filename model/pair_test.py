@@ -121,23 +121,9 @@ def orient(a, b, c):
     return (b[0] - a[0]) * (c[1] - a[1]) - (b[1] - a[1]) * (c[0] - a[0])
 
 
-def inside_box(point, a, b):
-    return all(min(a[i], b[i]) <= point[i] <= max(a[i], b[i]) for i in range(2))
-
-
-def segments_meet(a0, a1, b0, b1, o_a_b0, o_a_b1, o_b_a0, o_b_a1):
-    if ((o_a_b0 > 0 and o_a_b1 < 0) or (o_a_b0 < 0 and o_a_b1 > 0)) and \
-            ((o_b_a0 > 0 and o_b_a1 < 0) or (o_b_a0 < 0 and o_b_a1 > 0)):
-        return True
-    if o_a_b0 == 0 and inside_box(b0, a0, a1):
-        return True
-    if o_a_b1 == 0 and inside_box(b1, a0, a1):
-        return True
-    if o_b_a0 == 0 and inside_box(a0, b0, b1):
-        return True
-    if o_b_a1 == 0 and inside_box(a1, b0, b1):
-        return True
-    return False
+def edges_cross(o_a_b0, o_a_b1, o_b_a0, o_b_a1):
+    return ((o_a_b0 > 0 and o_a_b1 < 0) or (o_a_b0 < 0 and o_a_b1 > 0)) and \
+        ((o_b_a0 > 0 and o_b_a1 < 0) or (o_b_a0 < 0 and o_b_a1 > 0))
 
 
 def coplanar_overlap(robot, obstacle, normal):
@@ -149,15 +135,14 @@ def coplanar_overlap(robot, obstacle, normal):
     a_edges = [[orient(a[i], a[(i + 1) % 3], b[j]) for j in range(3)] for i in range(3)]
     b_edges = [[orient(b[i], b[(i + 1) % 3], a[j]) for j in range(3)] for i in range(3)]
 
-    # Test every edge pair
+    # Test every edge pair for a proper crossing
     for i in range(3):
         for j in range(3):
-            if segments_meet(a[i], a[(i + 1) % 3], b[j], b[(j + 1) % 3],
-                             a_edges[i][j], a_edges[i][(j + 1) % 3],
-                             b_edges[j][i], b_edges[j][(i + 1) % 3]):
+            if edges_cross(a_edges[i][j], a_edges[i][(j + 1) % 3], b_edges[j][i], b_edges[j][(i + 1) % 3]):
                 return True
 
-    # Test containment of each vertex
+    # Test containment of each vertex. A vertex on an edge of the other triangle
+    # counts here, so the edge test needs no touch term.
     for j in range(3):
         values = [a_edges[i][j] for i in range(3)]
         if all(x >= 0 for x in values) or all(x <= 0 for x in values):

@@ -37,9 +37,8 @@ TOUCH_SHAPES = (
 
 def touch_pairs():
     """Each shape in the three coordinate planes, in the eight mirror images of the square, with every
-    rotation of both vertex orders and with robot and obstacle swapped. The edges lie along the projected
-    axes, so in a pair with a vertex beyond an edge one box test, of one axis, sign and vertex position,
-    is all that keeps the pair a miss."""
+    rotation of both vertex orders and with robot and obstacle swapped. A vertex beyond an edge's end
+    has one orientation of the opposite sign, which is all that keeps the pair a miss."""
     rng = random.Random(TOUCH_SEED)
     pairs = []
     for first, second in TOUCH_SHAPES:
@@ -230,8 +229,8 @@ def readme(cases, all_scenarios):
         "``touch_tile_pairs.hex`` has the same format and holds %d coplanar pairs (%d hits) in which one vertex"
         % (len(touches), sum(1 for _, _, result in touches if result.hit)),
         "lies on the line of an edge of the other triangle: beyond its end, inside it, or on its end vertex.",
-        "The edges lie along the projected axes, so where a vertex lies beyond an edge, one box test of one",
-        "axis, sign and vertex position is all that keeps the pair a miss. Each shape is placed in the three",
+        "Where a vertex lies beyond an edge's end, the sign of one other orientation is all that keeps the",
+        "pair a miss, since containment decides every vertex on an edge. Each shape is placed in the three",
         "coordinate planes, in the eight mirror images of the square, with every rotation of both vertex",
         "orders and with the triangles swapped.",
         "Only the tile bench reads this file.",

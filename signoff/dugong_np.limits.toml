@@ -97,3 +97,11 @@ min = 0.8
 [[goal]]
 figure = "bench_kill_latency_cycles"
 max = 5
+
+# Outline, fixed at RTL freeze: 12 tiles of 9,615 um2, plus a spine with the
+# eight SRAMs and keep-outs (4,658 um2) and 4,688 um2 of placed top logic at
+# the 53% starting utilization (8,845 um2), is 128,882 um2. The 1.6:1 shape is
+# held by the project's floorplan check.
+[[goal]]
+figure = "die_area_um2"
+max = 129000

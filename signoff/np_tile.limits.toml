@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline, fixed at RTL freeze: 5,698 um2 of cells after synthesis and scan at
+# the 60% starting utilization is 9,497 um2, with 1.6% for the row and track grid
+[[goal]]
+figure = "die_area_um2"
+max = 9650

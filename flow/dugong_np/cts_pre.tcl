@@ -12,19 +12,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held back from the tree"
 
-# Swap the clock gates to LVT, the Vt of the tree's buffers
-# With the RVT gate that the wrapper names, gated branches balanced at SS ran
-# about 90 ps ahead of the free ones at FF, which gave some 3,000 hold misses
-# on scan and data paths out of gated registers.
-set lvt_gate [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
-    $inst swapMaster $lvt_gate
-    incr swapped
-}
-puts "cts: $swapped clock gates swapped to LVT"
-
 # Estimate clock wires on M5, where the tree runs, in place of the platform's average
 set_wire_rc -clock -layer M5
 

@@ -31,9 +31,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Synthesis
-# LVT first gives the flops and clock buffers, RVT is needed for the
-# clock-gate cell that dn_clock_gate instantiates, and SLVT serves the
-# deepest paths (at most 28% of the cells).
+# LVT first gives the flops, clock buffers and clock gates, and SLVT serves
+# the deepest paths (at most 28% of the cells).
 export ASAP7_USE_VT          = LVT RVT SLVT
 export ADDER_MAP_FILE        =
 # Keep the RTL's state encoding. The fsm pass would recode each lane's
@@ -60,7 +59,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
 
 # Placement
-export PLACE_DENSITY         = 0.66
+export PLACE_DENSITY         = 0.68
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/np_tile/post_place.tcl
 

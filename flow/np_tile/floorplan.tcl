@@ -22,14 +22,17 @@ set core_area [expr {$cell_area / $::env(NP_TILE_UTILIZATION)}]
 
 # Shape the tile for the top's outline
 # The top is 1.6 times as tall as wide and holds two rows of six tiles with
-# a 46 um spine between them: 2h + 46 = 1.6 * 6w. With A = w * h this gives
-# 9.6 w^2 - 46 w - 2 A = 0.
-set width [expr {(46.0 + sqrt(46.0 * 46.0 + 4 * 9.6 * 2 * $core_area)) / (2 * 9.6)}]
-set height [expr {$core_area / $width}]
+# a spine of 50.2 um between them (42 um of SRAM with its keep-outs and edge
+# rows): 2h + s = 1.6 * 6w. With A = w * h this gives 9.6 w^2 - s w - 2 A = 0.
+set spine_height 50.22
+set width [expr {($spine_height + sqrt($spine_height ** 2 + 4 * 9.6 * 2 * $core_area)) / (2 * 9.6)}]
 
-# Snap the outline to the tile grid
-set die_width [expr {round(($width + 2 * $::tile_margin_x) / $::tile_grid_x) * $::tile_grid_x}]
-set die_height [expr {round(($height + 2 * $::tile_margin_y) / $::tile_grid_y) * $::tile_grid_y}]
+# Snap the width down to the tile grid and take the height from the aspect
+# ratio. Rounding the width down keeps the die within its area, and the
+# tile's core then sits a little above the starting utilization.
+set die_width [expr {floor(($width + 2 * $::tile_margin_x) / $::tile_grid_x) * $::tile_grid_x}]
+set height [expr {(9.6 * $die_width - $spine_height) / 2}]
+set die_height [expr {round($height / $::tile_grid_y) * $::tile_grid_y}]
 set die_width [format %.3f $die_width]
 set die_height [format %.3f $die_height]
 set ::env(DIE_AREA) "0 0 $die_width $die_height"

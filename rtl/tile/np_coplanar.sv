@@ -1,17 +1,12 @@
 // Coplanar overlap decision
 
 // Orientation signs come as flags: robot_edge[3*i+j] is orient(A_i, A_i+1, B_j)
-// and obstacle_edge[3*i+j] is orient(B_i, B_i+1, A_j). Bounding-box tests use
-// the signs of B_j - A_i on both projected axes (pair_*[3*i+j]).
+// and obstacle_edge[3*i+j] is orient(B_i, B_i+1, A_j).
 module np_coplanar (
     input  logic [8:0] robot_edge_positive,
     input  logic [8:0] robot_edge_negative,
     input  logic [8:0] obstacle_edge_positive,
     input  logic [8:0] obstacle_edge_negative,
-    input  logic [8:0] pair_u_positive,
-    input  logic [8:0] pair_u_negative,
-    input  logic [8:0] pair_v_positive,
-    input  logic [8:0] pair_v_negative,
     output logic       hit
 );
 
@@ -19,43 +14,12 @@ module np_coplanar (
         return (position == 4'd2) ? 4'd0 : position + 4'd1;
     endfunction
 
-    // Test whether B_m lies in the box of edge A_i A_i+1
-    function automatic logic obstacle_vertex_in_box(input logic [3:0] edge_start, input logic [3:0] vertex,
-                                                    input logic [8:0] u_positive,
-                                                    input logic [8:0] u_negative,
-                                                    input logic [8:0] v_positive,
-                                                    input logic [8:0] v_negative);
-        logic [3:0] first;
-        logic [3:0] second;
-        first = 4'd3 * edge_start + vertex;
-        second = 4'd3 * next(edge_start) + vertex;
-        return !(u_positive[first] && u_positive[second])
-            && !(u_negative[first] && u_negative[second])
-            && !(v_positive[first] && v_positive[second])
-            && !(v_negative[first] && v_negative[second]);
-    endfunction
-
-    // Test whether A_m lies in the box of edge B_j B_j+1
-    function automatic logic robot_vertex_in_box(input logic [3:0] edge_start, input logic [3:0] vertex,
-                                                 input logic [8:0] u_positive,
-                                                 input logic [8:0] u_negative,
-                                                 input logic [8:0] v_positive,
-                                                 input logic [8:0] v_negative);
-        logic [3:0] first;
-        logic [3:0] second;
-        first = 4'd3 * vertex + edge_start;
-        second = 4'd3 * vertex + next(edge_start);
-        return !(u_positive[first] && u_positive[second])
-            && !(u_negative[first] && u_negative[second])
-            && !(v_positive[first] && v_positive[second])
-            && !(v_negative[first] && v_negative[second]);
-    endfunction
-
     always_comb begin
         logic edge_hit;
         logic contain_hit;
 
-        // Test every edge pair
+        // Test every edge pair for a proper crossing. A vertex that lies on an edge
+        // of the other triangle passes the containment test, so it needs no touch term.
         edge_hit = 1'b0;
         for (int i = 0; i < 3; i++) begin
             for (int j = 0; j < 3; j++) begin
@@ -67,7 +31,6 @@ module np_coplanar (
                 logic [3:0] b_a1;
                 logic robot_straddles;
                 logic obstacle_straddles;
-                logic touch;
 
                 row = 4'(i);
                 column = 4'(j);
@@ -79,19 +42,7 @@ module np_coplanar (
                     || (robot_edge_negative[a_b0] && robot_edge_positive[a_b1]);
                 obstacle_straddles = (obstacle_edge_positive[b_a0] && obstacle_edge_negative[b_a1])
                     || (obstacle_edge_negative[b_a0] && obstacle_edge_positive[b_a1]);
-                touch = (!robot_edge_positive[a_b0] && !robot_edge_negative[a_b0]
-                        && obstacle_vertex_in_box(row, column, pair_u_positive, pair_u_negative,
-                                                  pair_v_positive, pair_v_negative))
-                    || (!robot_edge_positive[a_b1] && !robot_edge_negative[a_b1]
-                        && obstacle_vertex_in_box(row, next(column), pair_u_positive, pair_u_negative,
-                                                  pair_v_positive, pair_v_negative))
-                    || (!obstacle_edge_positive[b_a0] && !obstacle_edge_negative[b_a0]
-                        && robot_vertex_in_box(column, row, pair_u_positive, pair_u_negative,
-                                               pair_v_positive, pair_v_negative))
-                    || (!obstacle_edge_positive[b_a1] && !obstacle_edge_negative[b_a1]
-                        && robot_vertex_in_box(column, next(row), pair_u_positive, pair_u_negative,
-                                               pair_v_positive, pair_v_negative));
-                edge_hit = edge_hit || (robot_straddles && obstacle_straddles) || touch;
+                edge_hit = edge_hit || (robot_straddles && obstacle_straddles);
             end
         end
 

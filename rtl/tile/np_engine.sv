@@ -65,10 +65,6 @@ module np_engine #(
     logic [17:0]     coplanar_positive;
     logic [17:0]     coplanar_negative;
     logic [17:0]     coplanar_ready;
-    logic [8:0]      pair_u_positive;
-    logic [8:0]      pair_u_negative;
-    logic [8:0]      pair_v_positive;
-    logic [8:0]      pair_v_negative;
 
     // Normal stream
     logic                   normal_active;
@@ -552,8 +548,6 @@ module np_engine #(
     logic            load_tail;
     logic            load_edges;
     logic [1:0]      load_slot;
-    logic            load_box;
-    logic [1:0]      load_box_row;
 
     // Load pipeline: second read, first data, write
     logic       stage1_valid;
@@ -561,20 +555,14 @@ module np_engine #(
     logic       stage1_edges;
     logic       stage1_bank;
     logic [1:0] stage1_slot;
-    logic       stage1_box;
-    logic [1:0] stage1_box_row;
     logic       stage2_valid;
     logic       stage2_tail;
     logic       stage2_edges;
     logic       stage2_bank;
-    logic       stage2_box;
-    logic [1:0] stage2_box_row;
     logic       stage3_valid;
     logic       stage3_tail;
     logic       stage3_edges;
     logic       stage3_bank;
-    logic       stage3_box;
-    logic [1:0] stage3_box_row;
 
     logic [2:0][47:0] previous_data;
 
@@ -615,9 +603,7 @@ module np_engine #(
         load_tail = tail_request;
         load_edges = !tail_request;
         load_slot = tail_request ? source_slot : normal_slot;
-        load_box = tail_request && source_coplanar && (source_round < 3'd3);
         round_vertex = (source_round < 3'd3) ? source_round[1:0] : 2'(source_round - 3'd3);
-        load_box_row = round_vertex;
 
         // Robot vertices first, then obstacle vertices, unless reordered
         for (int port = 0; port < 3; port++) begin
@@ -669,18 +655,12 @@ module np_engine #(
         stage1_edges <= load_edges;
         stage1_bank <= normal_bank;
         stage1_slot <= load_slot;
-        stage1_box <= load_box;
-        stage1_box_row <= load_box_row;
         stage2_tail <= stage1_tail;
         stage2_edges <= stage1_edges;
         stage2_bank <= stage1_bank;
-        stage2_box <= stage1_box;
-        stage2_box_row <= stage1_box_row;
         stage3_tail <= stage2_tail;
         stage3_edges <= stage2_edges;
         stage3_bank <= stage2_bank;
-        stage3_box <= stage2_box;
-        stage3_box_row <= stage2_box_row;
     end
 
     // Gate the vector registers on their loads
@@ -783,34 +763,6 @@ module np_engine #(
         tail_vectors[2] <= first2_first0;
         tail_vectors[3] <= second_first0[1];
         tail_vectors[4] <= second_first0[2];
-    end
-
-    // Record the box signs of B_j - A_i on the projected axes
-    always_ff @(posedge clk) begin
-        if (stage3_valid && stage3_box) begin
-            for (int vertex = 0; vertex < 3; vertex++) begin
-                logic [16:0] u_value;
-                logic [16:0] v_value;
-                case (tail_axis)
-                    2'd0: begin
-                        u_value = second_first0[vertex][33:17];
-                        v_value = second_first0[vertex][50:34];
-                    end
-                    2'd1: begin
-                        u_value = second_first0[vertex][50:34];
-                        v_value = second_first0[vertex][16:0];
-                    end
-                    default: begin
-                        u_value = second_first0[vertex][16:0];
-                        v_value = second_first0[vertex][33:17];
-                    end
-                endcase
-                pair_u_negative[3*stage3_box_row+vertex] <= u_value[16];
-                pair_u_positive[3*stage3_box_row+vertex] <= !u_value[16] && (|u_value);
-                pair_v_negative[3*stage3_box_row+vertex] <= v_value[16];
-                pair_v_positive[3*stage3_box_row+vertex] <= !v_value[16] && (|v_value);
-            end
-        end
     end
 
     // Track the owners of the loaded vectors
@@ -1047,10 +999,6 @@ module np_engine #(
         .robot_edge_negative   (coplanar_negative[8:0]),
         .obstacle_edge_positive(coplanar_positive[17:9]),
         .obstacle_edge_negative(coplanar_negative[17:9]),
-        .pair_u_positive       (pair_u_positive),
-        .pair_u_negative       (pair_u_negative),
-        .pair_v_positive       (pair_v_positive),
-        .pair_v_negative       (pair_v_negative),
         .hit                   (coplanar_hit)
     );
 
