@@ -17,8 +17,9 @@ Ports
 -----
 
 Every functional input enters a flop and every functional output leaves one.
-All ports except the register port and the scan ports are in the ``clk``
-domain.
+``verdict_data`` leaves one of two buffer flops through a 2:1 multiplexer whose
+select is a flop. All ports except the register port and the scan ports are in
+the ``clk`` domain.
 
 .. list-table::
    :header-rows: 1

@@ -95,6 +95,13 @@ intake or for its canceled results, so a broad phase that stops after a kill
 and waits for the verdict gets it. A miss is decided once its query has ended
 at intake and every one of its pairs has returned its result.
 
+The verdict queue holds three verdicts in a staging register and a two-entry
+output buffer, and a verdict reaches ``verdict_valid`` two cycles after it
+enters. ``verdict_valid`` and the buffer's read pointer are flops, and
+``verdict_data`` is the entry that the pointer selects. Because
+``verdict_ready`` arrives late in the cycle, it updates only the pointer, the
+buffer count and the valid and accepted flops.
+
 An entry is freed, oldest first, when its verdict has been sent, its query has
 ended at intake, its queued pairs are dropped or issued and every issued slot
 has returned its result. Until then a killed entry keeps its flag and its tag,

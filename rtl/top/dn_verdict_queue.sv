@@ -17,61 +17,84 @@ module dn_verdict_queue (
     output logic        empty
 );
 
-    logic [39:0] queue [2];
+    logic        stage_clk;
+    logic [39:0] stage_q;
+    logic        staged_q;
+    logic        move;
+    logic [39:0] entry [2];
     logic        read_q;
     logic        write_q;
     logic [1:0]  count_q;
+    logic [1:0]  count_next;
     logic        valid_q;
-    logic [39:0] data_q;
     logic        accepted_q;
-    logic        load;
+    logic        take;
 
-    assign room = count_q != 2'd2;
+    // Stage each pushed verdict for one cycle to keep two cycles from push
+    // to verdict_valid
+    dn_clock_gate u_stage_gate (
+        .clk      (clk),
+        .enable   (push),
+        .scan_en  (scan_en),
+        .gated_clk(stage_clk)
+    );
 
-    // Refill the output register when it is empty or taken
-    assign load = (count_q != 2'd0) & (~valid_q | verdict_ready);
+    always_ff @(posedge stage_clk) begin
+        stage_q <= push_data;
+    end
 
-    for (genvar k = 0; k < 2; k++) begin : g_place
-        logic        place_clk;
+    // Move it into the output buffer while an entry is free
+    assign move = staged_q & (count_q != 2'd2);
+    assign room = ~staged_q | (count_q != 2'd2);
+
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+        logic        entry_clk;
         logic [39:0] verdict_q;
 
         dn_clock_gate u_gate (
             .clk      (clk),
-            .enable   (push & (write_q == 1'(k))),
+            .enable   (rst | (move & (write_q == 1'(k)))),
             .scan_en  (scan_en),
-            .gated_clk(place_clk)
+            .gated_clk(entry_clk)
         );
 
-        always_ff @(posedge place_clk) begin
-            verdict_q <= push_data;
+        always_ff @(posedge entry_clk) begin
+            if (rst) begin
+                verdict_q <= 40'd0;
+            end else begin
+                verdict_q <= stage_q;
+            end
         end
 
-        assign queue[k] = verdict_q;
+        assign entry[k] = verdict_q;
     end
+
+    // Take the head verdict at the port. verdict_ready arrives late, so it
+    // reaches only the pointer, count, valid and accepted flops.
+    assign take       = valid_q & verdict_ready;
+    assign count_next = count_q + 2'(move) - 2'(take);
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            staged_q   <= 1'b0;
             read_q     <= 1'b0;
             write_q    <= 1'b0;
             count_q    <= 2'd0;
             valid_q    <= 1'b0;
-            data_q     <= 40'd0;
             accepted_q <= 1'b0;
         end else begin
-            read_q     <= read_q ^ load;
-            write_q    <= write_q ^ push;
-            count_q    <= count_q + 2'(push) - 2'(load);
-            valid_q    <= load | (valid_q & ~verdict_ready);
-            accepted_q <= valid_q & verdict_ready;
-            if (load) begin
-                data_q <= queue[read_q];
-            end
+            staged_q   <= push | (staged_q & ~move);
+            read_q     <= read_q ^ take;
+            write_q    <= write_q ^ move;
+            count_q    <= count_next;
+            valid_q    <= count_next != 2'd0;
+            accepted_q <= take;
         end
     end
 
     assign verdict_valid = valid_q;
-    assign verdict_data  = data_q;
+    assign verdict_data  = entry[read_q];
     assign accepted      = accepted_q;
-    assign empty         = (count_q == 2'd0) & ~valid_q;
+    assign empty         = ~staged_q & ~valid_q;
 
 endmodule
