@@ -210,10 +210,18 @@ floorplan-check-bad:
 	    && grep -q 'FAIL orientation: .* is R90' $(DUGONG_NP_BUILD)/floorplan_bad.log \
 	    && grep -q 'FAIL pins: .*fill_valid on the west edge' $(DUGONG_NP_BUILD)/floorplan_bad.log \
 	    && grep -q 'FAIL tiles: not abutted' $(DUGONG_NP_BUILD)/floorplan_bad.log \
-	    && grep -q 'FAIL tiles: .* tile pins land over an SRAM' $(DUGONG_NP_BUILD)/floorplan_bad.log \
 	    && grep -q 'FAIL scan: chain15 is not wired' $(DUGONG_NP_BUILD)/floorplan_bad.log \
 	    && grep -q "FAIL scan: chain15: a synchronizer's first stage" $(DUGONG_NP_BUILD)/floorplan_bad.log \
 	    && echo "floorplan check: fails on the bad case as it must"
+	CHECK_LEVEL=dugong_np CHECK_ODB=$(DUGONG_NP_RESULTS)/2_floorplan.odb \
+	CHECK_CONFIG=flow/dugong_np/config.mk CHECK_SCANDEF=$(NP_TILE_BUILD)/np_tile.scandef \
+	CHECK_CASE=tests/cases/floorplan/outline_bad.tcl \
+	    $(FLOORPLAN_CHECK) > $(DUGONG_NP_BUILD)/outline_bad.log 2>&1; \
+	    status=$$?; grep '^check FAIL' $(DUGONG_NP_BUILD)/outline_bad.log; \
+	    test $$status -ne 0 \
+	    && grep -q 'FAIL outline: die 290.304 x 453.600 um, 1.563:1' $(DUGONG_NP_BUILD)/outline_bad.log \
+	    && grep -q 'FAIL area: die 131681.9 um2' $(DUGONG_NP_BUILD)/outline_bad.log \
+	    && echo "floorplan check: fails on the outline of run top-16 as it must"
 
 # Scan shift simulation through every chain of the gate netlists
 # A netlist may also be given as a database (.odb). The top takes the tile's

@@ -24,8 +24,9 @@ proc fail {name message} {
 
 # Bands around the floorplan targets
 set targets {
-    np_tile   {utilization 0.60 band 0.05 top_layer M6 supply_layer M6}
-    dugong_np {utilization 0.53 band 0.05 top_layer M7 supply_layer M9 aspect 1.6 aspect_band 0.05}
+    np_tile   {utilization 0.60 band 0.05 top_layer M6 supply_layer M6 die_area 9650}
+    dugong_np {utilization 0.53 band 0.03 top_layer M7 supply_layer M9 aspect 1.6 aspect_band 0.016
+               die_area 129000}
 }
 if {![dict exists $targets $level]} { error "unknown level $level" }
 set target [dict get $targets $level]
@@ -276,7 +277,7 @@ if {$level eq "dugong_np"} {
     set width [expr {[$die dx] / $dbu}]
     set height [expr {[$die dy] / $dbu}]
     set aspect [expr {$height / $width}]
-    set message [format "die %.3f x %.3f um, %.3f:1, target %.1f:1 +- %.2f" $width $height $aspect \
+    set message [format "die %.3f x %.3f um, %.3f:1, target %.1f:1 +- %.3f" $width $height $aspect \
         [dict get $target aspect] [dict get $target aspect_band]]
     if {abs($aspect - [dict get $target aspect]) > [dict get $target aspect_band]} {
         fail outline $message
@@ -304,30 +305,39 @@ if {$level eq "dugong_np"} {
         pass tiles "12 tiles abut in two rows of six, no channel, south row MX"
     }
 
-    # Tile pins land on logic, not over an SRAM or its halo
-    set covered {}
-    foreach tile $tiles {
-        foreach iterm [$tile getITerms] {
-            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} continue
-            foreach sram $srams {
-                set box [$sram getBBox]
-                set halo [$sram getHalo]
-                set x0 [expr {[$box xMin] - ($halo eq "NULL" ? 0 : [$halo xMin])}]
-                set x1 [expr {[$box xMax] + ($halo eq "NULL" ? 0 : [$halo xMax])}]
-                if {$x > $x0 && $x < $x1} {
-                    lappend covered "[$tile getName]/[[$iterm getMTerm] getName]"
-                    break
-                }
+    # Tile pins over an SRAM are reached on their own layer, above every layer that the SRAM blocks
+    set tile_pin_level 0
+    foreach mterm [[[lindex $tiles 0] getMaster] getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set tile_pin_level [expr {max($tile_pin_level, [[$box getTechLayer] getRoutingLevel])}]
             }
         }
     }
-    if {[llength $covered]} {
-        fail tiles "[llength $covered] tile pins land over an SRAM column, such as [lrange $covered 0 2]"
-    } else {
-        pass tiles "every tile pin lands on a logic part of the spine"
+    set blocking {}
+    foreach master [lsort -unique [lmap sram $srams {$sram getMaster}]] {
+        foreach box [$master getObstructions] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $tile_pin_level} {
+                lappend blocking "[$master getName] on [$layer getName]"
+            }
+        }
     }
+    if {[llength [lsort -unique $blocking]]} {
+        fail tiles "SRAMs block the tile pins' layer: [lsort -unique $blocking]"
+    } else {
+        pass tiles "the SRAMs block no layer at or above the tile pins' level $tile_pin_level"
+    }
+}
+
+# Die area against the outline goal
+set area [expr {[$die dx] * [$die dy] / ($dbu * $dbu)}]
+set message [format "die %.1f um2, goal at most %d um2" $area [dict get $target die_area]]
+if {$area > [dict get $target die_area]} {
+    fail area $message
+} else {
+    pass area $message
 }
 
 # Scan chains from the DEF SCANCHAINS sections

@@ -49,8 +49,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_FAST)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_LIB_TYPICAL)
 
 # Floorplan: the outline follows from the tile and the SRAM height
-DN_STRIP_ROWS ?= 48
-DN_OUTLINE := $(shell tclsh $(DN_FLOW)/outline.tcl $(TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(DN_STRIP_ROWS))
+DN_OUTLINE := $(shell tclsh $(DN_FLOW)/outline.tcl $(TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef)
 export DIE_AREA            = $(DN_OUTLINE)
 export CORE_AREA           = $(DN_OUTLINE)
 export FOOTPRINT_TCL       = $(DN_FLOW)/io.tcl
@@ -66,7 +65,7 @@ export PLACE_DENSITY           = 0.62
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(DN_FLOW)/global_place_post.tcl
-export SCAN_DEF_FILE           = $(DN_ROOT)/build/dugong_np/dugong_np.scandef
+export SCAN_DEF_FILE           = $(abspath $(WORK_HOME))/dugong_np.scandef
 export POST_RESIZE_TCL         = $(DN_FLOW)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL   = $(DN_FLOW)/place_report.tcl
 
@@ -75,6 +74,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DN_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(DN_FLOW)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Keep leaf clusters small: with the builder's own clusters, leaves in the
+# pair queue reached 73.6 ps of clock-pin slew at TT against the 60 ps limit.
+export CTS_CLUSTER_SIZE       = 16
+export CTS_CLUSTER_DIAMETER   = 20
 export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 

@@ -11,6 +11,20 @@ proc eco_swap {name master} {
     [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
 }
 
+# A cell that moved needs every one of its nets routed again
+proc eco_move {name x y orient} {
+    global touched
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+
 proc eco_net {name} {
     odb::dbNet_create [ord::get_db_block] $name
 }
@@ -43,8 +57,14 @@ set touched {}
 remove_fillers
 source $::env(RESULTS_DIR)/eco_changes.tcl
 
-# Check that only the Vt changed, beside the new buffers
+# Check that cells changed only in Vt or drive, beside the new buffers
+# A resized cell's pins lie elsewhere, so its nets are routed again.
+proc cell_function {master} {
+    regsub {x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master "" function
+    return $function
+}
 set swapped 0
+set resized 0
 set added 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -58,19 +78,29 @@ foreach inst [$block getInsts] {
     }
     set old [dict get $before $name]
     if {$old eq $master} continue
+    if {[cell_function $old] ne [cell_function $master]} {
+        error "eco: $name changed from $old to $master, another function"
+    }
     regsub {_ASAP7_75t_[A-Z]+$} $old "" old_cell
     regsub {_ASAP7_75t_[A-Z]+$} $master "" new_cell
-    if {$old_cell ne $new_cell} {
-        error "eco: $name changed from $old to $master, not in Vt alone"
+    if {$old_cell eq $new_cell} {
+        incr swapped
+        continue
     }
-    incr swapped
+    incr resized
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
 }
 foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} {
         error "eco: $name was removed"
     }
 }
-puts "eco: $swapped cells swapped in Vt, $added buffers added, [dict size $touched] nets to route again"
+puts "eco: $swapped cells swapped in Vt, $resized resized, $added buffers added, [dict size $touched] nets to route again"
 
 # Build the power grid again from the strap plan
 # The grid below M8 comes out as the flow built it. Where the plan has

@@ -37,11 +37,13 @@ foreach net [$block getNets] {
 }
 remove_fillers
 
-# Record every cell and pin before the edits
+# Record every cell, its place and its pins before the edits
 set masters {}
+set places {}
 set pins {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL"} {
@@ -54,29 +56,43 @@ foreach net [$block getNets] {
     dict set nets [$net getName] 1
 }
 
-# Swap the cells of failing setup paths to a faster Vt
-# The Vt flavours of a cell share one layout, so no wire moves.
-set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100 -verbose
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-# Repair the hold misses that remain with buffers, moving nothing else
-if {[sta::worst_slack_cmd min] < 0} {
+# Legalize the cells that the repair changed, moving nothing else
+proc place_changed {} {
+    global masters
     set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-    unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-    repair_timing -hold -hold_margin 2 -max_buffer_percent 5 -verbose
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
+
+# Repair slew and capacitance
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
+place_changed
+report_check_types -max_slew -max_capacitance -violators -digits 1
+
+# Repair setup by Vt swaps, sizing, pin swaps and buffering
+repair_timing -setup -sequence "vt_swap,sizeup,swap,buffer" -skip_last_gasp -repair_tns 100 -verbose
+place_changed
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair the hold misses that remain with buffers
+# The margin covers the difference between this session's timing and
+# sign-off's extraction, which left 2 ps short in an earlier ECO.
+if {[sta::worst_slack_cmd min] < 0.008} {
+    unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -verbose
+    place_changed
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }
@@ -85,12 +101,18 @@ if {[sta::worst_slack_cmd min] < 0} {
 set changes [open $::env(RESULTS_DIR)/eco_changes.tcl w]
 puts $changes "# dugong_np ECO edits, written by flow/dugong_np/eco_plan.tcl"
 set swaps 0
+set moves 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
         puts $changes [list eco_swap $name $master]
         incr swaps
+    }
+    set place [concat [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $places $name] && [dict get $places $name] ne $place} {
+        puts $changes [list eco_move $name {*}$place]
+        incr moves
     }
 }
 foreach net [$block getNets] {
@@ -119,4 +141,4 @@ foreach inst [$block getInsts] {
     }
 }
 close $changes
-puts "eco plan: $swaps Vt swaps, $added buffers, $moved pins connected, in $::env(RESULTS_DIR)/eco_changes.tcl"
+puts "eco plan: $swaps cells swapped, $moves moved, $added buffers, $moved pins connected, in $::env(RESULTS_DIR)/eco_changes.tcl"

@@ -71,15 +71,21 @@ place_side west $west [expr {$spine_bottom + 0.5}] [expr {$spine_top - 0.5}] {M4
 set east [concat [ports verdict_valid] [ports verdict_ready] [ports verdict_data*]]
 place_side east $east [expr {$spine_bottom + 8.0}] [expr {$spine_top - 8.0}] {M4 M6}
 
-# North edge, centred over the transform lane: fill
+# North edge, west of the die's centre over the logic region: fill
+# The SRAMs stand in the east part of the spine, so every north and south pin
+# lands west of the centre, where its port buffer can stand under it.
 set centre [expr {$die_width / 2.0}]
 set north [concat [ports fill_valid] [ports fill_ready] [ports fill_data*]]
-place_top_bottom north $north [expr {$centre - 0.2 * [llength $north]}]
+place_top_bottom north $north [expr {$centre - 2.0 - 0.5 * [llength $north]}]
 
-# South edge: clock and reset at the centre, scan to the west of them, the register port to the east
+# South edge: clock and reset at the centre, scan to the west of them, the register port west of scan
 set scan [concat [ports scan_en] [ports scan_in*] [ports scan_out*]]
 set register [concat [ports reg_clk] [ports reg_rst_n] [ports reg_req] [ports reg_write] \
     [ports reg_addr*] [ports reg_wdata*] [ports reg_ack] [ports reg_rdata*]]
-set end [place_top_bottom south [concat [ports clk] [ports rst_n]] [expr {$centre - 0.3}]]
-place_top_bottom south $scan [expr {$centre - 2.0 - 0.5 * [llength $scan]}]
-place_top_bottom south $register [expr {$end + 1.5}]
+place_top_bottom south [concat [ports clk] [ports rst_n]] [expr {$centre - 0.3}]
+set scan_start [expr {$centre - 2.0 - 0.5 * [llength $scan]}]
+set scan_end [place_top_bottom south $scan $scan_start]
+if {$scan_end > $centre - 0.3} { error "scan pins reach the clock pin" }
+set register_start [expr {$scan_start - 2.0 - 0.5 * [llength $register]}]
+set register_end [place_top_bottom south $register $register_start]
+if {$register_end > $scan_start} { error "register port pins reach the scan pins" }

@@ -54,42 +54,13 @@ foreach tile $tiles {
     }
 }
 
-# SRAMs: upright, standing on the south tile row, in the east part of each column
+# SRAMs: upright, standing on the south tile row, in one group at the east end of the spine
+# The spine west of the group is one region of logic over its full height, with the pair port at
+# its west edge and the clock at the die's centre. The group holds the vertex banks next to that
+# region, since their read data is the widest bus, and the index banks east of them.
 set vertex_banks [instances_by_index fakeram_256x64]
 set index_banks [instances_by_index fakeram7_256x32]
 if {[llength $vertex_banks] != 4 || [llength $index_banks] != 4} { error "expected 4 + 4 SRAMs" }
-
-# Find how far east the tile's signal pins reach, in both rows, since MX keeps x
-set pin_edge 0
-foreach mterm [[[lindex $tiles 0] getMaster] getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            set pin_edge [expr {max($pin_edge, [$box xMax])}]
-        }
-    }
-}
-puts [format "Tile pins end %.3f um from the west edge of their column" [expr {$pin_edge / double($dbu)}]]
-
-# Each entry is a bank with the width of the logic lane on its pin (west) side. The tile pins take
-# the west half of every column (0.4 to 24.6 um), so the banks are pushed against the east edge of
-# their column and the rows under the pins stay logic, with the tile interface beside the first
-# bank's lane.
-# The index banks sit next to the pair intake, which reads them first, and the vertex banks under the
-# centre and east columns, near the transform lane that writes them.
-# Each SRAM input needs about five hold buffers: 74 inputs x 5 x 0.073 um2 = 27 um2 for a vertex
-# bank in a 3 x 42 um lane, 43 x 5 x 0.073 = 16 um2 for an index bank in 2 x 42 um.
-# Against the 48.384 um column, a vertex bank with its lane takes 3.0 + 0.5 + 16.72 + 0.5 = 20.72 um
-# and starts 27.6 um from the column's west edge. Two index banks take 2.5 + 2 x 9.36 + 2.0 = 23.22 um
-# and start 25.1 um in (25.6 um in the second column, whose first lane is 2.0 um). Every lane
-# clears the 24.6 um pin edge once the banks are snapped west to the site grid.
-set columns [list \
-    [list [list [lindex $index_banks 0] 2.5] [list [lindex $index_banks 1] 2.0]] \
-    [list [list [lindex $index_banks 2] 2.0] [list [lindex $index_banks 3] 2.0]] \
-    [list [list [lindex $vertex_banks 0] 3.0]] \
-    [list [list [lindex $vertex_banks 1] 3.0]] \
-    [list [list [lindex $vertex_banks 2] 3.0]] \
-    [list [list [lindex $vertex_banks 3] 3.0]]]
 
 # Keep-outs around each SRAM (west, south, east, north), held as instance halos for the row cutting
 # The south keep-out lifts each bank off the tile edge, since its lowest pins lie 48 nm above its
@@ -101,23 +72,36 @@ set keepout_south 0.288
 set keepout_east 0.5
 set keepout_north 1.0
 
-# Place each column's banks from its east edge westward, each R0 so that its pins face west.
+# Order the group from west to east, each bank with its orientation and the lane on its pin side
+# The first bank faces the logic region. The others stand in mirrored pairs whose pin edges face
+# one lane, and the last bank's lane runs along the die's east edge. A lane holds the hold buffers
+# of both its banks, about five for each input: 2 x 74 x 5 x 0.073 um2 = 54 um2 for two vertex
+# banks in 5 x 42 um, and half that for the smaller index banks.
+set group [list \
+    [list [lindex $vertex_banks 0] R0 0.0] \
+    [list [lindex $vertex_banks 1] MY 5.0] \
+    [list [lindex $vertex_banks 2] R0 0.0] \
+    [list [lindex $vertex_banks 3] MY 4.0] \
+    [list [lindex $index_banks 0] R0 0.0] \
+    [list [lindex $index_banks 1] MY 3.5] \
+    [list [lindex $index_banks 2] R0 0.0] \
+    [list [lindex $index_banks 3] MY 2.5]]
+
+# Place the group from the die's east edge westward
 puts "SRAMs"
-set column 0
-foreach banks $columns {
-    set column_west [expr {$column * $tile_width}]
-    set x [expr {$column_west + $tile_width}]
-    foreach entry [lreverse $banks] {
-        lassign $entry sram lane
-        set x [expr {$x - [um $keepout_east] - [[$sram getMaster] getWidth]}]
-        set x [expr {int(floor(double($x) / $site_width)) * $site_width}]
-        place_fixed $sram $x [expr {$spine_bottom + [um $keepout_south]}] R0
-        if {[$sram getOrient] ni {R0 R180 MX MY}} { error "[$sram getName] is not upright" }
-        odb::dbBox_create $sram [um $keepout_west] [um $keepout_south] [um $keepout_east] [um $keepout_north]
-        set x [expr {$x - [um [expr {$keepout_west + $lane}]]}]
-    }
-    if {$x < $column_west + $pin_edge} {
-        error "column $column: the SRAM lanes reach over the tile pins"
-    }
-    incr column
+set x [$die xMax]
+foreach entry [lreverse $group] {
+    lassign $entry sram orient lane
+    set x [expr {$x - [um [expr {$keepout_east + $lane}]] - [[$sram getMaster] getWidth]}]
+    set x [expr {int(floor(double($x) / $site_width)) * $site_width}]
+    place_fixed $sram $x [expr {$spine_bottom + [um $keepout_south]}] $orient
+    if {[$sram getOrient] ni {R0 R180 MX MY}} { error "[$sram getName] is not upright" }
+    odb::dbBox_create $sram [um $keepout_west] [um $keepout_south] [um $keepout_east] [um $keepout_north]
+    set x [expr {$x - [um $keepout_west]}]
+}
+set logic_width [expr {$x / double($dbu)}]
+puts [format "SRAM group starts %.3f um from the west edge, which leaves a logic region %.1f um wide" \
+    $logic_width $logic_width]
+if {$logic_width < 0.5 * [$die xMax] / double($dbu)} {
+    error "the SRAM group takes more than half the spine"
 }

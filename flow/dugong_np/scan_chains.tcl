@@ -150,6 +150,45 @@ proc order_units {units} {
     return $order
 }
 
+# Return the clock gate that clocks a flop, or "free" for a flop on the ungated tree
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return free
+}
+
+# Order a chain's units branch by branch: the units behind each clock gate together, then the free ones
+# A scan link from a gated branch to a free one sees the skew between the two branches, and each
+# such link took a hold buffer. Within a branch the links see almost none, so only the few links
+# between branches need repair.
+proc order_by_branch {units} {
+    set branches [dict create]
+    foreach unit $units {
+        dict lappend branches [clock_gate [lindex $unit 0 0]] $unit
+    }
+    set keyed {}
+    dict for {gate members} $branches {
+        if {$gate eq "free"} continue
+        set x [expr {[tcl::mathop::+ {*}[lmap unit $members {lindex $unit 1}]] / [llength $members]}]
+        lappend keyed [list $x $members]
+    }
+    set order {}
+    foreach entry [lsort -real -index 0 $keyed] {
+        lappend order {*}[order_units [lindex $entry 1]]
+    }
+    if {[dict exists $branches free]} {
+        lappend order {*}[order_units [dict get $branches free]]
+    }
+    puts [format "scan chains: %d units behind %d clock gates and %d free" [llength $units] \
+        [expr {[dict size $branches] - [dict exists $branches free]}] \
+        [expr {[dict exists $branches free] ? [llength [dict get $branches free]] : 0}]]
+    return $order
+}
+
 # Cut the clk units west to east into three chains of nearly equal length
 set clk_units [lsort -real -index 1 [units_of [dict get $domains clk]]]
 set clk_total [llength [dict get $domains clk]]
@@ -162,9 +201,9 @@ foreach unit $clk_units {
 }
 set chains {}
 foreach index {12 13 14} group $groups {
-    dict set chains $index [order_units $group]
+    dict set chains $index [order_by_branch $group]
 }
-dict set chains 15 [order_units [units_of [dict get $domains reg_clk]]]
+dict set chains 15 [order_by_branch [units_of [dict get $domains reg_clk]]]
 
 # Drive a group of scan-enable pins from one buffer at their centre
 proc scan_enable_buffer {master loads name} {
