@@ -256,8 +256,20 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 5,258.1
 
+   * - top-17a
+     - ``dugong_np``
+     - ``993b428``: 1.6:1 die, SRAMs grouped at the spine's east end, scan
+       by clock branch, LVT clock gates; tile of 46.656 um with tile-6 views
+     - global route (study)
+     - +23.4 at placement
+     - 0
+     -
+     - 22
+     -
+     - 4,699.7 placed
+
 The records of these runs are in ``np_tile_placement.rst``,
-``np_tile_route.rst``, ``dugong_np_placement.rst`` and
-``dugong_np_route.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
+``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``
+and ``dugong_np_route.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
 sign-off runs. Its slacks are sign-off's, at SS for setup and at FF for hold,
 and its DRC count is of the rules that sign-off judges.
