@@ -356,32 +356,27 @@ SRAMs between the rows. The north row is placed as drawn, with the tile's pins
 on its south edge, and the south row is mirrored about the x axis, so every
 tile's pins face the spine. There are no channels between tiles.
 
-The eight SRAMs stand upright in one row along the spine. A macro turned by
-90 degrees would put its fins and gates across the rest of the die, which a
-FinFET process cannot make, so the floorplan script allows only R0, R180, MX
-and MY and fails on any other orientation. The upright SRAMs are 42 um tall,
-and the spine is 56.16 um high: 42 um of SRAM, a 1 um keep-out and a strip of
-48 rows of logic that runs the full width for the north tiles' pins and the
-east-west wires. Past each SRAM column the east-west wires have only this
-strip on M2 and M4, and M6 over the macro.
+The eight SRAMs stand upright in one group at the east end of the spine, on
+the south tile row. A macro turned by 90 degrees would put its fins and gates
+across the rest of the die, which a FinFET process cannot make, so the
+floorplan script allows only R0, R180, MX and MY and fails on any other
+orientation. West of the group the spine is one region of logic over its full
+height. The SRAMs block M1 to M4 only, so the wires to the east tile columns
+and to the SRAM pins cross the group on M5 and M6, and 22 rows of logic run
+above the SRAMs.
 
 Outline
 ~~~~~~~
 
-The tile's area follows from its cells at the starting utilization of 60%,
-and its shape from the die. With ``w`` the tile width and ``A`` its area, a
-die six tiles wide and two tiles plus a 45.9 um spine high is 1.6 times as
-tall as it is wide when ``9.6 w^2 - 45.9 w - 2 A = 0``. A spine that long
-across the long side of a landscape die would be 341 um long and leave top
-logic near 23% of its free area, so the die is taller than it is wide.
-
-The spine was first drawn with a 10-row logic strip, which put the top's
-logic at 54.7% of its rows, near the 53% target. Its global route did not
-converge (run top-8 in the table of runs): the logic between the vertex banks
-and the east-west wires past the SRAM columns overflowed M2 and M3 by some
-7,000 in the spine. A 48-row strip took the spine's overflow down to about
-600 in a trial. The strip's height is therefore set by routing, not by the
-utilization target, and the top's logic sits below 53%.
+The die is six tiles wide and two tiles plus the spine high, and 1.6 times as
+tall as it is wide. The spine must hold the 42 um SRAMs with their keep-outs
+and edge rows, so its height is fixed near 50 um, and the tile's width follows
+from its area. With ``w`` the tile width, ``A`` its area and ``s`` the spine
+height, ``9.6 w^2 - s w - 2 A = 0``. For ``A`` = 9,413 um2 (the cells at 60%)
+and ``s`` = 50.22 um this gives 46.98 um, which is rounded down to the tile's
+grid (1.728 um), so that the die stays within its area goal. The tile's height
+is then taken from the aspect ratio and rounded to its grid (8.64 um), and the
+spine is the rest of the die's height, rounded to an even row count.
 
 .. list-table::
    :header-rows: 1
@@ -389,45 +384,41 @@ utilization target, and the top's logic sits below 53%.
    * - item
      - value
    * - tile cells after synthesis and scan
-     - 5,698 um2
-   * - tile core at 60%
-     - 9,497 um2, solved as 46.94 x 202.32 um
-   * - tile outline, snapped to the row, site and track grid
-     - 48.384 x 198.720 um
-   * - tile cells when routed, with the tree and repair
-     - 6,017.0 um2, 63.9% of the core (run tile-6)
+     - 5,648 um2
+   * - tile outline, on the row, site and track grid
+     - 46.656 x 198.720 um, 62.2% at synthesis
    * - die width, six tiles
-     - 290.304 um
-   * - spine height, 208 rows of 0.27 um
-     - 56.16 um (42 um SRAM, 1 um keep-out, 48-row strip)
+     - 279.936 um
+   * - spine height, 186 rows of 0.27 um
+     - 50.22 um (42 um SRAM, 0.288 um and 1 um keep-outs, 22 rows above)
    * - die height, two tiles and the spine
-     - 453.60 um
+     - 447.66 um
    * - outline
-     - 290.304 x 453.60 um, 131,682 um2, 1.563 : 1
-   * - SRAMs with keep-outs
-     - 4,658 um2
+     - 279.936 x 447.66 um, 125,316 um2, 1.599 : 1 (goal at most 129,000 um2)
+   * - SRAMs with keep-outs and their lanes
+     - 156.3 um to 279.936 um of the spine
    * - rows left for top logic
-     - 11,189 um2, with the spine's three outermost rows on each side dropped
+     - 8,965 um2, with the spine's three outermost rows on each side dropped
    * - top-logic cells placed, with scan and repair
-     - 4,688 um2, 41.9% against the 53% target (run top-14)
+     - 4,700 um2, 52.4% against the 53% target (run top-17a)
 
-The aspect ratio is 1.563 rather than 1.60, because the tile's grid fixes the
-width in steps of 0.432 um and the height in steps of 8.64 um, and the strip
-adds rows of 0.27 um. The outline frozen with the RTL was 290.304 x 470.88 um
-(136,698 um2, 1.622 : 1), from a tile 207.36 um tall. Synthesis with the
-RTL's state encoding, which the RTL check needs, gave 20 um2 less tile area,
-and the tile's height fell by one step of its grid. Sign-off holds the die
-to the frozen area as a goal, which the smaller outline meets, and the
-floorplan check holds the aspect ratio to 1.6 within 0.05.
+The outline frozen with the RTL was 290.304 x 470.88 um (136,698 um2, 1.622 :
+1). Sign-off now holds the die to the outline goal of 129,000 um2, and the
+floorplan check holds the aspect ratio to 1.6 within 1% and the top-logic
+utilization to 53% within 3 points.
 
 The west end of the spine holds the pair and kill flops, with their pins on
-the spine's west edge on M4 and M6. The east end holds the verdict queue and
-its pins. The fill pins are on the north edge, and the register port, scan,
-``clk`` and ``rst_n`` pins on the south edge. Their wires cross the tiles on M7,
-which the tiles leave free, to port buffers in the spine.
+the spine's west edge on M4 and M6. The verdict pins are on the east edge, in
+the last SRAM's lane. The fill pins are on the north edge, and the register
+port, scan, ``clk`` and ``rst_n`` pins on the south edge, all west of the die's
+centre, where the spine holds logic. Their wires cross the tiles on M7, which
+the tiles leave free, to port buffers in the spine.
 
-Each SRAM has its pins on its west edge. A lane of logic on that side holds
-the hold buffers that its input pins need, about five for each.
+The first vertex bank faces the logic region with its pins. The other seven
+stand in mirrored pairs whose pin edges face one lane of 2.5 to 5 um, which
+holds the hold buffers of both banks, about five for each input. The vertex
+banks stand next to the logic, since their read data is the widest bus, and
+the index banks east of them.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -471,12 +462,13 @@ taken off the net before the tree is built and hung on the register tree
 after it, because the tree builder would otherwise put them on a separate
 macro tree that is clocked early.
 
-The wrapper names the RVT clock gate. The top's tree step swaps its gates to
-LVT, because an RVT gate under LVT buffers, balanced at SS, runs about 90 ps
-ahead of the free branches at FF. The tile was routed before this was found
-and keeps the RVT gates, and took 2,242 hold buffers at its tree. Scan links
-between gated and free branches still need hold buffers at the top, about
-5,000, which the library's hold cells keep small.
+The clock-gate wrapper names the LVT gate, the Vt of the tree's buffers. An
+RVT gate under LVT buffers, balanced at SS, ran about 90 ps ahead of the free
+branches at FF, and the tile that was built with it took 2,242 hold buffers
+at its tree. Scan links between gated and free branches also need hold
+buffers, about 5,000 at the top when its chains were stitched by location
+alone, so the top's chains now take the flops behind each clock gate
+together (see Scan).
 
 Scan
 ----
@@ -488,6 +480,12 @@ every stage. Each tile has one chain of 5,285 flops. The top's core-domain
 flops form chains 12 to 14, each no longer than a tile's, and the ``reg_clk``
 domain has chain 15 to itself. Chains 0 to 11 are the tiles' chains, wired from
 ``scan_in[i]`` through tile ``i`` to ``scan_out[i]``.
+
+The top cuts its core-domain flops west to east into three chains, and orders
+each chain branch by branch: the flops behind each clock gate together, the
+gates' groups from west to east, then the flops on the ungated tree. Within a
+branch the scan links see almost no skew, so only the links between branches
+can need a hold buffer.
 
 Size
 ----
