@@ -496,40 +496,134 @@ picture:
 # Hand-off views and sign-off
 # ---------------------------------------------------------------------------
 
-# Views for chip integration, both levels: GDS, LEF, Liberty by corner,
-# netlist, SPEF (the flow's extraction), SDC and scan definitions
-HANDOFF = build/handoff
-.PHONY: all handoff-np_tile handoff-dugong_np
+# Views for chip integration, both levels, in build/handoff/NAME: GDS, LEF,
+# Liberty and constraints by corner, netlist, SPEF, scan definitions with
+# their table, and the corner table, loaded together before the target ends.
+# NP_TILE_HANDOFF_BASE= and DUGONG_NP_HANDOFF_BASE= take routed levels and
+# their views as they stand, without running the flow first. The top's
+# Liberty views and abstract are read from DUGONG_NP_VIEWS.
+HANDOFF                ?= build/handoff
+HANDOFF_WORK           ?= build/handoff-work
+HANDOFF_MODES           = func shift
+HANDOFF_JOBS           ?= 3
+NP_TILE_HANDOFF_BASE   ?= np_tile-views
+DUGONG_NP_HANDOFF_BASE ?= dugong_np-views
+DUGONG_NP_VIEWS        ?= $(DUGONG_NP_BUILD)
+HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+HANDOFF_STA   = FLOW_HOME=$(FLOW_HOME) HANDOFF_WORK=$(HANDOFF_WORK) $(NICE) sta -no_init -no_splash -exit
+HANDOFF_LOAD  = FLOW_HOME=$(FLOW_HOME) HANDOFF_WORK=$(HANDOFF_WORK) $(NICE) \
+    openroad -no_init -no_splash -threads 1 -exit flow/handoff/load_views.tcl
+HANDOFF_GDS   = $(NICE) klayout -b -r flow/handoff/load_gds.py
+
+.PHONY: all handoff-np_tile handoff-dugong_np handoff-check-np_tile handoff-check-dugong_np handoff-bad
 all: handoff-dugong_np
 
-handoff-np_tile: np_tile-views
+handoff-np_tile: $(NP_TILE_HANDOFF_BASE)
+	$(if $(HANDOFF),,$(error HANDOFF is empty))
+	rm -rf $(HANDOFF)/np_tile
 	mkdir -p $(HANDOFF)/np_tile
 	cp $(NP_TILE_RESULTS)/6_final.gds $(HANDOFF)/np_tile/np_tile.gds
 	cp $(NP_TILE_RESULTS)/6_final.v $(HANDOFF)/np_tile/np_tile.v
 	cp $(NP_TILE_RESULTS)/6_final.spef $(HANDOFF)/np_tile/np_tile.spef
 	cp $(NP_TILE_BUILD)/np_tile.lef $(NP_TILE_BUILD)/np_tile.scandef $(HANDOFF)/np_tile/
 	cp $(foreach corner,$(VIEW_CORNERS),$(NP_TILE_BUILD)/np_tile_$(corner).lib) $(HANDOFF)/np_tile/
-	cp flow/np_tile/np_tile.sdc $(HANDOFF)/np_tile/
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/np_tile/np_tile_$(case).sdc)
+	python3 flow/handoff/scan_table.py --level np_tile --scandef $(HANDOFF)/np_tile/np_tile.scandef \
+	    --netlist $(HANDOFF)/np_tile/np_tile.v --out $(HANDOFF)/np_tile/np_tile_scan.txt
+	FLOW_HOME=$(FLOW_HOME) python3 flow/handoff/corner_table.py --level np_tile --dir $(HANDOFF)/np_tile \
+	    --corners $(VIEW_CORNERS)
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-check-np_tile
 	@echo "hand-off: $(HANDOFF)/np_tile"
 
 # The top is built once the tile's views exist, since its tree balances the
 # tile's insertion delay
 handoff-dugong_np: handoff-np_tile
-	$(MAKE) --no-print-directory dugong_np-views
+	$(if $(DUGONG_NP_HANDOFF_BASE),$(MAKE) --no-print-directory $(DUGONG_NP_HANDOFF_BASE))
+	rm -rf $(HANDOFF)/dugong_np
 	mkdir -p $(HANDOFF)/dugong_np
 	cp $(DUGONG_NP_ECO_RESULTS)/6_final.gds $(HANDOFF)/dugong_np/dugong_np.gds
 	cp $(DUGONG_NP_ECO_RESULTS)/6_final.v $(HANDOFF)/dugong_np/dugong_np.v
 	cp $(DUGONG_NP_ECO_RESULTS)/6_final.spef $(HANDOFF)/dugong_np/dugong_np.spef
-	cp $(DUGONG_NP_BUILD)/dugong_np.lef $(DUGONG_NP_BUILD)/dugong_np.scandef $(HANDOFF)/dugong_np/
-	cp $(foreach corner,$(VIEW_CORNERS),$(DUGONG_NP_BUILD)/dugong_np_$(corner).lib) $(HANDOFF)/dugong_np/
-	cp flow/dugong_np/dugong_np.sdc $(HANDOFF)/dugong_np/
+	cp $(DUGONG_NP_VIEWS)/dugong_np.lef $(DUGONG_NP_BUILD)/dugong_np.scandef $(HANDOFF)/dugong_np/
+	cp $(foreach corner,$(VIEW_CORNERS),$(DUGONG_NP_VIEWS)/dugong_np_$(corner).lib) $(HANDOFF)/dugong_np/
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/dugong_np/dugong_np_$(case).sdc)
+	python3 flow/handoff/scan_table.py --level dugong_np --scandef $(HANDOFF)/dugong_np/dugong_np.scandef \
+	    --netlist $(HANDOFF)/dugong_np/dugong_np.v --tile-table $(HANDOFF)/np_tile/np_tile_scan.txt \
+	    --out $(HANDOFF)/dugong_np/dugong_np_scan.txt
+	FLOW_HOME=$(FLOW_HOME) python3 flow/handoff/corner_table.py --level dugong_np --dir $(HANDOFF)/dugong_np \
+	    --corners $(VIEW_CORNERS)
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-check-dugong_np
 	@echo "hand-off: $(HANDOFF)/dugong_np"
+
+# Standalone constraints of one mode and corner, written from the project's
+# constraints on the routed level
+define handoff_sdc
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst _, ,$(2))) HANDOFF_CORNER=$(word 2,$(subst _, ,$(2))) \
+	HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	HANDOFF_TILE_LIB=$(HANDOFF)/np_tile/np_tile_$(word 2,$(subst _, ,$(2))).lib HANDOFF_SDC=$(3) \
+	    $(HANDOFF_STA) flow/handoff/write_sdc.tcl
+	test -s $(3)
+endef
+
+$(HANDOFF)/np_tile/np_tile_%.sdc:
+	$(call handoff_sdc,np_tile,$*,$@)
+
+$(HANDOFF)/dugong_np/dugong_np_%.sdc:
+	$(call handoff_sdc,dugong_np,$*,$@)
+
+# Load each level's views together in OpenSTA, one session for each mode and
+# corner, and its GDS in KLayout
+handoff-check-np_tile: $(foreach case,$(HANDOFF_CASES),handoff-load-np_tile-$(case))
+	$(HANDOFF_GDS) -rd level=np_tile -rd dir=$(HANDOFF)/np_tile
+	@echo "hand-off check np_tile: PASS"
+
+handoff-check-dugong_np: $(foreach case,$(HANDOFF_CASES),handoff-load-dugong_np-$(case))
+	$(HANDOFF_GDS) -rd level=dugong_np -rd dir=$(HANDOFF)/dugong_np -rd tile_dir=$(HANDOFF)/np_tile
+	@echo "hand-off check dugong_np: PASS"
+
+# Arguments: level, mode and corner, folder, log
+define handoff_load
+	mkdir -p $(dir $(4))
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst _, ,$(2))) HANDOFF_CORNER=$(word 2,$(subst _, ,$(2))) \
+	HANDOFF_DIR=$(3) HANDOFF_TILE_DIR=$(HANDOFF)/np_tile $(HANDOFF_LOAD) > $(4) 2>&1; \
+	    status=$$?; grep '^handoff load' $(4); \
+	    test $$status -eq 0 && grep -q '^handoff load: PASS' $(4)
+endef
+
+handoff-load-np_tile-%:
+	$(call handoff_load,np_tile,$*,$(HANDOFF)/np_tile,$(HANDOFF_WORK)/load/np_tile_$*.log)
+
+handoff-load-dugong_np-%:
+	$(call handoff_load,dugong_np,$*,$(HANDOFF)/dugong_np,$(HANDOFF_WORK)/load/dugong_np_$*.log)
+
+# The loader must fail on a broken copy of the tile's hand-off, which must
+# exist: constraints that name a port the netlist lacks, and an abstract wider
+# than the layout
+HANDOFF_BAD_CASE = tests/cases/handoff/np_tile_broken.txt
+HANDOFF_BAD      = $(HANDOFF_WORK)/bad/np_tile
+handoff-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	ln -s $(abspath $(wildcard $(HANDOFF)/np_tile/*)) $(HANDOFF_BAD)/
+	grep '^edit ' $(HANDOFF_BAD_CASE) | while read -r key file edit; do \
+	    rm $(HANDOFF_BAD)/$$file && sed "$$edit" $(HANDOFF)/np_tile/$$file > $(HANDOFF_BAD)/$$file \
+	    && ! cmp -s $(HANDOFF)/np_tile/$$file $(HANDOFF_BAD)/$$file || { echo "handoff bad: could not break $$file"; exit 1; }; \
+	done
+	$(call handoff_load,np_tile,func_slow,$(HANDOFF_BAD),$(HANDOFF_WORK)/bad/load.log); \
+	    test $$? -ne 0
+	$(HANDOFF_GDS) -rd level=np_tile -rd dir=$(HANDOFF_BAD) > $(HANDOFF_WORK)/bad/gds.log 2>&1; \
+	    status=$$?; grep '^handoff gds' $(HANDOFF_WORK)/bad/gds.log; test $$status -ne 0
+	grep '^expect ' $(HANDOFF_BAD_CASE) | cut -d' ' -f2- | while read -r line; do \
+	    cat $(HANDOFF_WORK)/bad/load.log $(HANDOFF_WORK)/bad/gds.log | grep -qF "$$line" \
+	    || { echo "handoff bad: no '$$line'"; exit 1; }; \
+	done
+	@echo "hand-off loader: fails on the bad case as it must"
 
 # Whole sign-off of both levels, then the project's own checks and their bad
 # cases. Every step runs, and the target fails if any of them failed.
 OWN_CHECKS    = scan-sim-np_tile scan-sim-dugong_np xreset-np_tile xreset-dugong_np \
     flat-timing clock-report own-checks
-OWN_BAD_CASES = scan-sim-bad xreset-bad flat-timing-bad clock-report-bad own-checks-bad
+OWN_BAD_CASES = scan-sim-bad xreset-bad flat-timing-bad clock-report-bad own-checks-bad handoff-bad
 .PHONY: signoff signoff-np_tile signoff-dugong_np
 signoff: all
 	status=0; \

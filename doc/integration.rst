@@ -1,0 +1,460 @@
+dugong-np integration notes
+===========================
+
+``dugong_np`` is the narrow-phase collision unit that you place between the
+broad-phase block and the planner. It is one hard macro, 12 instances of the
+hardened tile ``np_tile`` under a control top that holds the pair queue, the
+transform lane, the tracker, the register port and eight SRAMs. You place
+``dugong_np`` alone. The tile's views come with it because the top's netlist
+and GDS instantiate the tile. What is seen at the ports and registers is given
+in *dugong-np interface*, and the design itself in *dugong-np specification*.
+
+The design is not signed off. The tile passes its whole sign-off (run tile-6).
+The top passes every check but four, which are listed under `Known misses`_.
+Figures in this document carry the name of the run that measured them, as
+listed in *Runs*.
+
+Outline and pins
+----------------
+
+The block is a rectangle of two rows of six tiles, the north row as drawn and
+the south row mirrored, with a spine of top logic and SRAMs between the rows.
+Every pin sits within the spine's height on the west and east edges, or near
+the middle of the north and south edges. The abstract obstructs
+every layer from M1 to M9 over the whole outline, so you route nothing across
+the block. You reach its signals at the edges and its supply at the bumps.
+
+The table holds every figure that the outline sets, as measured in run
+top-16. The flow at this revision narrows the tile to 46.656 x 198.72 um,
+which makes the die 279.936 um wide and about 447.7 um tall at 1.6 : 1. Until
+a routed run of that outline replaces them, the figures below are run
+top-16's.
+
+.. list-table:: Outline, run top-16
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 290.304 x 453.60 um, 131,682 um2, 1.563 : 1
+   * - tile
+     - 48.384 x 198.72 um
+   * - spine, between the tile rows
+     - 56.16 um high, from y = 198.72 to 254.88 um
+   * - pair stream and kill, west edge
+     - y = 199.4 to 254.2 um, on M4 and M6
+   * - verdict, east edge
+     - y = 207.2 to 246.4 um, on M4 and M6
+   * - fill, north edge
+     - x = 133.3 to 157.6 um, on M7
+   * - scan, clocks, resets and register port, south edge
+     - x = 128.0 to 178.5 um, on M7
+
+Each pin is a rectangle at the die edge on the layer given. The north and
+south pins are on M7 at its wire width, and their wires cross the tiles on M7,
+which the tiles leave free. The west and east pins alternate between M4 and
+M6. The exact shapes are in the LEF abstract.
+
+The keep-outs that the floorplan needs lie inside the outline, around each
+SRAM and along the spine's edges, so the block needs none outside it. Leave
+room at the four pin spans for your wires to reach the pins.
+
+Power
+-----
+
+The tiles carry their power on M6 straps, which the top's M7 straps cross and
+join. The top brings M5 to M7 straps down to the tiles and the SRAMs, and its
+M8 and M9 straps form a mesh over the whole block. Both are 2.0 um wide at a
+6.4 um pitch with VDD and VSS alternating, M8 running east to west and M9 north
+to south.
+
+Power enters at a bump array over the block. Each rail has 45 pads of 16 um on
+a grid of about 50 um, and the VSS grid is offset from the VDD grid by about
+25 um in each direction. The static drop was analysed with every pad modelled
+as three points on each M9 strap of its net that passes under it. The points
+are listed under ``power.sources`` in the top's sign-off configuration, and
+your bump plan must feed at least those straps. Each SRAM counts 3 mW in the
+analysis.
+
+The specification's static drop limit of 2.5% per rail is shared between the
+two levels, since their drops add. The analysis holds the bump points at the
+nominal voltage, so the whole 2.5% lies between the bumps and the cells, and
+any drop ahead of the bumps (package, bumps and your own grid) is outside it.
+Your supply budget must bring the nominal voltage to the bump points.
+
+.. list-table:: Static drop
+   :header-rows: 1
+
+   * - part of the path
+     - share of 2.5%
+     - measured
+     - run
+   * - inside the tile, from its M6 pins
+     - 0.5%
+     - 0.48%
+     - tile-6
+   * - the top, from the bumps to the tiles' pins and its own cells
+     - 2.0%
+     - VDD 1.39%, VSS 1.51%
+     - top-16
+   * - ahead of the bumps
+     - none
+     -
+     -
+
+The LEF abstract lists VDD and VSS with the shapes where the top's grid meets
+the die edge (M8 strap ends on the west and east edges, and M1, M2 and M6
+rails). It does not list the M9 straps that the bumps land on.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - uncertainty (hold, setup)
+     - relation
+   * - ``clk``
+     - 937.5 ps
+     - 10 ns
+     - 8 ps, 28 ps
+     - taken from the LPDDR5X interface at 1:8
+   * - ``reg_clk``
+     - 5 ns
+     - 10 ns
+     - 8 ps, 28 ps
+     - asynchronous to ``clk``
+
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each enters a
+two-flop synchronizer in its own domain, so you need not synchronize them. You
+may assert and release them in any order. Keep both clocks running while a
+reset is low, and hold each reset low for at least 16 cycles of its own clock
+(*dugong-np interface*, section Resets). A core reset alone clears every query,
+counter and the pose while the register port keeps running, and a
+``reg_clk`` reset alone idles the register port while the core keeps its
+state. The outcome of each reset in each phase of a register access is given
+in the same document, section Reset during a register access. The minimum
+length holds at power-up too.
+
+The block's constraints bound the path from each reset pin to its
+synchronizer to one period of its clock, so you only need to bring the resets
+to the pins.
+
+Port budgets
+------------
+
+Every functional input enters a flop and every functional output leaves one.
+A budget is the time that your side of a path may take, counted from the
+clock edge at the block's registers. The block assumes that a
+``BUFx4_ASAP7_75t_R`` drives every input, the clocks included, and that every
+output drives 10 fF. Every minimum delay is 0.
+
+.. list-table:: Port budgets (ps, input and output alike)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func
+     - shift
+   * - ``pair_valid``, ``pair_ready``, ``pair_data``, ``kill_valid``, ``kill_query``
+     - ``clk``
+     - 609
+     - 4,000
+   * - ``fill_valid``, ``fill_ready``, ``fill_data``
+     - ``clk``
+     - 420
+     - 4,000
+   * - ``verdict_valid``, ``verdict_ready``, ``verdict_data``
+     - ``clk``
+     - 375
+     - 4,000
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 375
+     - 4,000
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 2,000
+     - 4,000
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``reg_clk``
+     - 2,000
+     - 4,000
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - no input delay
+     - no input delay
+
+In the functional mode, the pair stream and kill take 65% of the period
+outside, which leaves 328.5 ps inside, and the register port takes 40% of its
+period. In the shift mode every port takes 40% of the 10 ns period. The
+functional constraints cut the path from ``scan_in[11:0]`` into each tile's
+first scan flop, whose scan input is deselected while ``scan_en`` is low.
+
+The budgets count from the mean clock arrival at the block's registers,
+measured from the edge at the clock pin. Sign-off puts it at 689.5 ps for
+``clk`` at SS (run top-16). Your flops on these paths must see their clock
+about as late, or you take the difference from the budget. The standalone
+constraints give the arrival as the early and late arrival at the register
+nearest the mean, as below.
+
+.. list-table:: Clock arrival at the reference register, ``dugong_np``, run top-16 (ps, early and late)
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - ``reg_clk``
+   * - slow
+     - 645.9, 731.3
+     - 221.7, 251.2
+   * - typical
+     - 483.6, 545.6
+     - 168.2, 190.8
+   * - fast
+     - 392.5, 442.8
+     - 140.0, 158.6
+
+The tile's own constraints give every port 60% of the period outside, since
+every tile port is registered at the tile's edge. You need them only if you
+time the tile alone.
+
+Scan
+----
+
+The block has 16 chains, which shift at 100 MHz in the shift mode with both
+clocks at 10 ns and ``scan_en`` held at 1. The rule on ``scan_en`` is given in
+*dugong-np interface*, section Scan. In short, you stop both clocks while
+``scan_en`` changes, and hold both resets low across a fall of ``scan_en``
+that meets running clocks. Chains 0 to 11 run from
+``scan_in[i]`` through tile ``i`` to ``scan_out[i]``. Chains 12 to 14 hold the
+top's ``clk`` flops and chain 15 its ``reg_clk`` flops, so no chain mixes
+clocks. Every chain captures on the rising edge.
+
+The library's scan flop has only an inverted output, so a chain inverts at
+each flop. The hand-off's scan table gives for each chain its ports, length,
+clock, edge, mode and whether data arrives at ``scan_out`` inverted. It is
+generated from the scan definitions and the routed netlists, which it checks
+link by link.
+
+.. list-table:: Scan chains, runs tile-6 and top-16
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - clock
+     - inverts end to end
+   * - 0 to 11
+     - 5,281
+     - ``clk``
+     - yes
+   * - 12, 13
+     - 1,675
+     - ``clk``
+     - yes
+   * - 14
+     - 1,674
+     - ``clk``
+     - no
+   * - 15
+     - 86
+     - ``reg_clk``
+     - no
+
+Views
+-----
+
+``make`` builds both levels and writes their views to ``build/handoff/NAME``
+(``make handoff-np_tile`` and ``make handoff-dugong_np`` for one level). The
+hand-off target then loads the views of each level together and fails on any
+error, as described under `Loading the views`_.
+
+.. list-table:: Views of each level (NAME is ``np_tile`` or ``dugong_np``)
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``NAME.gds``
+     - the routed layout
+   * - ``NAME.lef``
+     - abstract with signal pins on their layers, supply pins and obstructions
+   * - ``NAME_slow.lib``, ``NAME_fast.lib``, ``NAME_typical.lib``
+     - timing models from the routed database, one corner a session
+   * - ``NAME.v``
+     - routed netlist
+   * - ``NAME.spef``
+     - parasitics of the routed netlist
+   * - ``NAME_func_CORNER.sdc``, ``NAME_shift_CORNER.sdc``
+     - standalone constraints of each mode at each corner
+   * - ``NAME.scandef``, ``NAME_scan.txt``
+     - scan definitions and the scan table
+   * - ``NAME_corners.txt``
+     - corner table
+   * - ``np_tile_regfile_read.rpt``
+     - the tile's register-file read at SS, copied in by ``make signoff``
+
+The top's GDS holds the tile's own layout as the cell ``np_tile``, placed 12
+times, and the loader checks that it matches the tile's GDS. The kit gives the
+SRAMs as abstracts without layout, so ``fakeram_256x64`` and
+``fakeram7_256x32`` are empty cells in the GDS, placed four times each. You
+merge their layout, if you have one, by cell name. The top's netlist
+instantiates the 12 tiles and the 8 SRAMs.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - process
+     - voltage
+     - temperature
+     - used for
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+     - hold
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+     - power
+
+ASAP7 has one set of extraction rules, so the flow writes one extraction, and
+the same SPEF serves every corner. Each standalone constraint file counts its
+port budgets from the clock arrival at its own corner, which is why the
+constraints come by corner as well as by mode. The files are generated from
+the project's constraints on the routed design. Every value in them is a
+number, and a comment gives the source of each budget and arrival.
+
+Two details of the views need care:
+
+- The Liberty views list the supply pins VDD and VSS as plain inputs without
+  arcs. Leave them unconnected in a timing netlist.
+- The kit's clock gate conditions its clock arc on ``ENA + !ENA & SE``. With
+  ``scan_en`` held at 1 in the shift mode, OpenSTA then passes no rising edge
+  through the gate and leaves every gated register unclocked. The hand-off's
+  scripts read the kit's register views with that condition removed, and you
+  must do the same to time the shift mode in OpenSTA.
+
+Estimates
+~~~~~~~~~
+
+The SRAMs have typical views only (218 ps clock to output). Every corner uses
+them, and the constraints derate their cells by 10% early and late in place
+of the 5% that every other cell gets, as sign-off requires for any instance
+that has only a typical view. Every slack on a path into or out of an
+SRAM is therefore an estimate, as is every power and drop figure that counts
+the SRAMs at 3 mW each.
+
+Loading the views
+~~~~~~~~~~~~~~~~~
+
+For each level, mode and corner, the hand-off target reads in OpenSTA the
+kit's cells, the tile's abstract and Liberty view where the level holds tiles,
+the level's netlist, SPEF and constraints. It fails on any warning or error in
+reading them, on a constraint that matches no object, on an unconstrained
+endpoint or an input without a delay other than the two resets, which must be
+bounded by ``set_max_delay``, and on a net without parasitics. It then matches
+the level's abstract and Liberty view to its netlist port by port. KLayout
+reads the GDS, checks its single top cell against the abstract's size, and for
+the top checks the 12 tiles against the tile's GDS. ``make handoff-bad`` shows
+the loader failing on a broken copy of the tile's views.
+
+On run top-16's database, the top timed with the tile's Liberty view and the
+flow's SPEF reads a setup slack of -18.0 ps at SS (TNS -209.5 ps) and a hold
+slack of -4.1 ps at FF. Sign-off reads -20.6 ps and -3.7 ps on the flat layout
+with its own extraction.
+
+Register-file read and Vt share
+-------------------------------
+
+The specification fixes the tile's read from a registered index through the
+register file to one cycle. At SS with 5% OCV and extracted parasitics, its
+worst path runs from ``u_regfile.read_select[23]`` to
+``u_regfile.read_data[36]`` with +376.6 ps of slack, and the multiplier
+operand flops that the read data feed a cycle later have +305.9 ps (run
+tile-6, ``make regfile-read``). The report, which ``make signoff`` copies into
+the tile's hand-off, gives the read as follows.
+
+::
+
+   Startpoint: u_regfile.read_select[23]$_DFF_P_
+   Endpoint: u_regfile.read_data[36]$_DFF_P_
+                     344.6  344.6   clock network delay (propagated)
+                            857.1   data arrival time
+                     314.3 1251.8   clock network delay (propagated)
+                            1233.7   data required time
+                             376.6   slack (MET)
+
+.. list-table:: SLVT share of the routed netlists
+   :header-rows: 1
+
+   * - level
+     - SLVT share
+     - limit
+     - run
+   * - ``np_tile``
+     - 10.7% of routed cells
+     - 28%
+     - tile-6
+   * - ``dugong_np``, own cells
+     - 7.25% of 37,624 logic cells
+     - 28%
+     - top-16
+
+Known misses
+------------
+
+Each open item stands in ``signoff/pending`` with its figure. The table gives
+those that touch integration, each from the run named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+     - run
+   * - top setup at SS
+     - -20.6 ps on 55 endpoints, TNS -319 ps, the worst from ``verdict_ready`` into the verdict queue
+     - the timing ECO swaps Vt alone for setup
+     - top-16
+   * - top hold at FF
+     - -3.7 ps on 31 endpoints, ``pair_data`` into the pair port's flops
+     - left after the ECO's 198 hold buffers
+     - top-16
+   * - slew
+     - 199 pins over the 320 ps limit at SS (worst 502 ps), 18 at TT, 17 at FF
+     - the ECO repairs no slew
+     - top-16
+   * - clock-pin slew and port register arrival
+     - 73.6 ps at TT against 60 ps on 210 of 5,110 clock pins, the worst in the pair queue, and one robot-cache register on a port path clocked 68.2 ps from the mean arrival at SS against 46.9 ps
+     - not yet found
+     - top-16
+   * - flat setup into the tiles
+     - -20.5 ps at SS from the dispatcher's load bus
+     - not yet found
+     - top-16
+   * - flat setup from ``scan_in``
+     - -47.1 ps at SS into a tile's first scan flop in the functional mode
+     - the functional constraints cut this path at the tile's ``scan_in`` pin, which the flat netlist does not have
+     - top-16
+   * - flat hold on port inputs
+     - -33.5 ps at FF on fill and pair inputs
+     - flat timing counts port budgets from the mean arrival of every register, the tiles' included (597.6 ps at SS), where sign-off counts from the top's own (689.5 ps)
+     - top-16
+   * - top-logic utilization
+     - 41.7% placed and 45.3% routed against the 53% starting target
+     - the spine's logic strip was raised from 10 to 48 rows after the first global route overflowed
+     - top-16
+   * - mutants
+     - 25 of 30 caught over all modules (26 needed)
+     - the five survivors change no output that a test can see
+     - top-16
