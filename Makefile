@@ -20,6 +20,10 @@ ORFS = $(NICE) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
     'DONT_USE_CELLS=$(ASAP7_DONT_USE)'
 
+# Date each flow input of a level by its content before the flow runs, so
+# that a file touched without a change redoes no stage
+CONTENT_DATES = python3 flow/common/content_dates.py
+
 .PHONY: help
 help:
 	@echo "np_tile:   np_tile-synth np_tile-count np_tile-floorplan np_tile-place"
@@ -31,7 +35,8 @@ help:
 
 NP_TILE_BUILD   = build/np_tile
 NP_TILE_RESULTS = $(NP_TILE_BUILD)/results
-NP_TILE_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/np_tile/config.mk \
+NP_TILE_ORFS    = $(CONTENT_DATES) np_tile --stamp $(NP_TILE_BUILD)/content_dates.txt && \
+    $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/np_tile/config.mk \
     WORK_HOME=$(NP_TILE_BUILD) \
     RESULTS_DIR=$(NP_TILE_RESULTS) LOG_DIR=$(NP_TILE_BUILD)/logs \
     REPORTS_DIR=$(NP_TILE_BUILD)/reports OBJECTS_DIR=$(NP_TILE_BUILD)/objects
@@ -90,16 +95,20 @@ np_tile-count:
 	done | tee $(NP_TILE_BUILD)/count/cells.txt
 
 # Early sign-off of the placed tile
+EARLY_CORES ?= 4
 .PHONY: np_tile-early
 np_tile-early:
-	$(SIGNOFF) run signoff/np_tile.toml --early $(NP_TILE_RESULTS)/3_place.odb \
+	$(SIGNOFF) run signoff/np_tile.toml -j $(EARLY_CORES) --early $(NP_TILE_RESULTS)/3_place.odb \
 	    --out $(NP_TILE_BUILD)/signoff-early
 
-# CI: place the tile, hold it to its constraints, then judge it early
+# CI: place the tile, hold it to its constraints, judge it early, and hold it
+# to its floorplan and scan targets
 .PHONY: ci-np_tile
 ci-np_tile: np_tile-place
 	$(NP_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/np_tile/ci_check.tcl RUN_LOG_NAME_STEM=ci_check
 	$(MAKE) --no-print-directory np_tile-early
+	$(MAKE) --no-print-directory floorplan-check-np_tile
+	@echo "CI: np_tile flow checks passed at $$(date +%T)"
 
 .PHONY: clean-np_tile
 clean-np_tile:
@@ -111,7 +120,8 @@ clean-np_tile:
 
 DUGONG_NP_BUILD   = build/dugong_np
 DUGONG_NP_RESULTS = $(DUGONG_NP_BUILD)/results
-DUGONG_NP_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk \
+DUGONG_NP_ORFS    = $(CONTENT_DATES) dugong_np --stamp $(DUGONG_NP_BUILD)/content_dates.txt && \
+    $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk \
     WORK_HOME=$(DUGONG_NP_BUILD) \
     RESULTS_DIR=$(DUGONG_NP_RESULTS) LOG_DIR=$(DUGONG_NP_BUILD)/logs \
     REPORTS_DIR=$(DUGONG_NP_BUILD)/reports OBJECTS_DIR=$(DUGONG_NP_BUILD)/objects
@@ -146,7 +156,8 @@ dugong_np-gds: dugong_np-route
 DUGONG_NP_ECO         = $(DUGONG_NP_BUILD)/eco
 DUGONG_NP_ECO_RESULTS = $(DUGONG_NP_ECO)/results
 DUGONG_NP_ECO_BASE   ?= dugong_np-gds
-DUGONG_NP_ECO_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk \
+DUGONG_NP_ECO_ORFS    = $(CONTENT_DATES) dugong_np --stamp $(DUGONG_NP_BUILD)/content_dates.txt && \
+    $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk \
     WORK_HOME=$(DUGONG_NP_ECO) \
     RESULTS_DIR=$(DUGONG_NP_ECO_RESULTS) LOG_DIR=$(DUGONG_NP_ECO)/logs \
     REPORTS_DIR=$(DUGONG_NP_ECO)/reports OBJECTS_DIR=$(DUGONG_NP_ECO)/objects
@@ -181,7 +192,7 @@ dugong_np-views: dugong_np-eco
 DUGONG_NP_EARLY_INPUT ?= $(DUGONG_NP_RESULTS)/3_place.odb
 .PHONY: dugong_np-early
 dugong_np-early:
-	$(SIGNOFF) run signoff/dugong_np.toml --early $(DUGONG_NP_EARLY_INPUT) \
+	$(SIGNOFF) run signoff/dugong_np.toml -j $(EARLY_CORES) --early $(DUGONG_NP_EARLY_INPUT) \
 	    --out $(DUGONG_NP_BUILD)/signoff-early
 
 # Floorplan and scan checks of the placed tile and top
@@ -433,14 +444,19 @@ regfile-read-bad:
 	    && grep -q '^regfile read: FAIL: negative slack' $(OWN_CHECKS_DIR)/regfile_read_bad.log \
 	    && echo "regfile read: fails on the bad case as it must"
 
-# CI for the top: synthesize and floorplan it, judge its constraints early,
-# hold the placed tile to its floorplan targets, and see the check fail on the
+# CI for the top: synthesize it and judge its constraints early on the
+# netlist, which needs nothing of the tile, then floorplan it on the tile's
+# abstract from the tile's placement and see the floorplan check fail on the
 # bad case
-.PHONY: ci-dugong_np
-ci-dugong_np: dugong_np-floorplan
+.PHONY: ci-dugong_np ci-dugong_np-early
+ci-dugong_np-early:
+	$(DUGONG_NP_ORFS) $(DUGONG_NP_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory dugong_np-early DUGONG_NP_EARLY_INPUT=$(DUGONG_NP_RESULTS)/1_2_yosys.v
-	$(MAKE) --no-print-directory floorplan-check-np_tile
+
+ci-dugong_np: ci-dugong_np-early np_tile-place
+	$(MAKE) --no-print-directory dugong_np-floorplan
 	$(MAKE) --no-print-directory floorplan-check-bad
+	@echo "CI: dugong_np flow checks passed at $$(date +%T)"
 
 .PHONY: clean-dugong_np
 clean-dugong_np:
@@ -465,21 +481,37 @@ cases:
 # Lock, design description, benches and mutants at both levels, each in a
 # folder of its own because a run empties its folder
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+NP_TILE_FUNCTION_CORES   ?= 4
+DUGONG_NP_FUNCTION_CORES ?= 4
 .PHONY: function-np_tile function-dugong_np
 function-np_tile:
-	$(SIGNOFF) run signoff/np_tile.toml --only $(FUNCTION_CHECKS) --out build/signoff-function/np_tile
+	$(SIGNOFF) run signoff/np_tile.toml -j $(NP_TILE_FUNCTION_CORES) --only $(FUNCTION_CHECKS) \
+	    --out build/signoff-function/np_tile
+	@echo "function checks: np_tile ended at $$(date +%T)"
 
 function-dugong_np:
-	$(SIGNOFF) run signoff/dugong_np.toml --only $(FUNCTION_CHECKS) --out build/signoff-function/dugong_np
+	$(SIGNOFF) run signoff/dugong_np.toml -j $(DUGONG_NP_FUNCTION_CORES) --only $(FUNCTION_CHECKS) \
+	    --out build/signoff-function/dugong_np
+	@echo "function checks: dugong_np ended at $$(date +%T)"
 
-# The test command: model tests and function checks run beside the tile's
-# flow, then the top's floorplan and early checks, which need the tile's LEF
+# The test command. Its parts run side by side on about 12 of the machine's
+# 15 cores: the top's function checks take 6 threads, the tile's 4 until
+# they end, the tile's flow 1 and 4 in global placement, and the model's
+# tests and each synthesis 1, and an early sign-off run 3. Only the top's
+# floorplan waits, for the tile's abstract. Every part runs to its end, so
+# that one failure hides no other.
+CI_JOBS                = 5
+CI_FLOW_CORES          = 4
+CI_TILE_FUNCTION_CORES = 4
+CI_TOP_FUNCTION_CORES  = 6
+CI_EARLY_CORES         = 3
 .PHONY: ci
 ci:
-	$(MAKE) --no-print-directory -j3 model-test function-np_tile ci-np_tile
-	$(MAKE) --no-print-directory function-dugong_np
-	$(MAKE) --no-print-directory ci-dugong_np
-	@echo "CI: all checks passed"
+	@echo "CI: started at $$(date +%T)"
+	$(MAKE) --no-print-directory --keep-going -j$(CI_JOBS) NUM_CORES=$(CI_FLOW_CORES) \
+	    NP_TILE_FUNCTION_CORES=$(CI_TILE_FUNCTION_CORES) DUGONG_NP_FUNCTION_CORES=$(CI_TOP_FUNCTION_CORES) \
+	    EARLY_CORES=$(CI_EARLY_CORES) model-test function-np_tile function-dugong_np ci-np_tile ci-dugong_np
+	@echo "CI: all checks passed at $$(date +%T)"
 
 # Layout picture of the placed top for the README
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \

@@ -8,9 +8,13 @@ DN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 DN_FLOW := $(DN_ROOT)/flow/dugong_np
 
 # Sources, as sign-off reads them
-export VERILOG_FILES ?= $(addprefix $(DN_ROOT)/,$(shell python3 -c \
+# Evaluate the list once, since a recursive variable ran the command at every
+# reference, some 27 times a stage.
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(addprefix $(DN_ROOT)/,$(shell python3 -c \
     'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     $(DN_ROOT)/designs/dugong_np.json))
+endif
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(DN_FLOW)/dugong_np.sdc
 export DN_SDC   = $(SDC_FILE)
@@ -61,7 +65,10 @@ export PDN_TCL             = $(DN_FLOW)/pdn.tcl
 export POST_PDN_TCL        = $(DN_FLOW)/pdn_post.tcl
 
 # Placement
-export PLACE_DENSITY           = 0.62
+# At 0.62 over a logic region that sits at 52% the placer spread the load
+# buses over the whole spine, repair added 1,300 buffers, and placement
+# ended at -174.8 ps; at 0.70 it ends at +2.3 ps (run top-17).
+export PLACE_DENSITY           = 0.70
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(DN_FLOW)/global_place_post.tcl

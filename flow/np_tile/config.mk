@@ -9,9 +9,13 @@ export FLOW_DIR     = $(PROJECT_DIR)/flow
 # Sources
 # Take the file list from the design description, so that the flow and
 # sign-off read the same RTL.
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+# Evaluate the list once, since a recursive variable ran the command at every
+# reference, some 27 times a stage.
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
     'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     $(PROJECT_DIR)/designs/np_tile.json))
+endif
 export SYNTH_HDL_FRONTEND = slang
 
 # Constraints
