@@ -253,11 +253,15 @@ scan-sim-dugong_np:
 	    --tile-netlist $(NP_TILE_SCAN_NETLIST) --tile-scandef $(NP_TILE_BUILD)/np_tile.scandef \
 	    --work $(SCAN_SIM_WORK)/dugong_np
 
-# Passes only when the simulation fails on the broken tile chain for the expected reason
+# Passes only when the simulation fails for the expected reason on each bad case: a
+# tile chain with one flop bypassed, and a scan_en pulse that breaks the scan enable rule
 scan-sim-bad:
 	$(SCAN_SIM) --level np_tile --netlist $(NP_TILE_SCAN_NETLIST) \
 	    --scandef $(NP_TILE_BUILD)/np_tile.scandef --work $(SCAN_SIM_WORK)/bad \
 	    --case tests/cases/scan/np_tile_bypass.txt
+	$(SCAN_SIM) --level np_tile --netlist $(NP_TILE_SCAN_NETLIST) \
+	    --scandef $(NP_TILE_BUILD)/np_tile.scandef --work $(SCAN_SIM_WORK)/bad_scan_en \
+	    --case tests/cases/scan/np_tile_scan_en_pulse.txt
 
 # Four-state reset checks on the gate netlists
 # The top runs the tile's netlist in each of its 12 tile instances.

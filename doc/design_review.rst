@@ -257,3 +257,79 @@ Interface review
        reset edges and says that transfers in the first three edges may be
        lost.
      - top ``resets``
+
+Reset rules
+-----------
+
+The requirements ask for the resets to be tested in the ways listed below. The
+table names the top bench runs and the other runs that cover each way.
+``resets`` is in the bench's sign-off list. ``reset_random`` is not, because the
+list already holds the bench's twelve runs, so you run it by hand
+(``+test=reset_random``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - covered by
+   * - ``rst_n`` alone
+     - ``resets``: a core reset in traffic with the pair and fill sources
+       presenting through it, one followed by accesses in its first cycle, one
+       after a finished write, and one in each ``clk`` cycle of a register
+       write and of a read. ``reset_random``.
+   * - ``reg_rst_n`` alone
+     - ``resets``: a register reset in core traffic with a write request that it
+       must ignore, and one in each ``reg_clk`` cycle of a register write and
+       of a read. ``reset_random``.
+   * - in mid-traffic
+     - ``resets`` and ``reset_random``: every reset lands in a running session
+       of the ``mixed`` scenario with fill noise and random gaps, and the
+       session that follows is compared bit for bit.
+   * - at the minimum length, 16 ``clk`` and 16 ``reg_clk`` cycles
+     - The power-up reset of every run and the resets of ``resets`` are held
+       for exactly the minimum, except the 40-cycle core resets of the cases
+       in which a register reset cuts a write that waits at the core, and the
+       random cases. The random cases hold each reset for 16 to 24 cycles, and
+       about half of them for exactly 16.
+   * - both together
+     - ``resets``: both released together and overlapping either way, and both
+       in each ``reg_clk`` cycle of a register write and of a read.
+       ``reset_random``.
+   * - from a random start state
+     - Sign-off's gate simulation, which repeats every bench run, power-up
+       reset included, from three random starts and from all ones on the
+       synthesized and the final netlist. The four-state reset runs
+       (``make xreset-np_tile`` and ``make xreset-dugong_np``) start from
+       unknown values. On RTL only ``reset_random`` run with
+       ``+verilator+rand+reset+2`` starts from a random state, and the runs in
+       the sign-off list start from zeros.
+   * - in each cycle of a transfer between the clocks
+     - ``resets``: the core reset in each ``clk`` cycle from 3 cycles before a
+       register write or read until 2 after it ends, and the register reset
+       alone and both resets in each ``reg_clk`` cycle of a write and of a
+       read. The phase of ``reg_clk`` to ``clk`` is fixed in these sweeps. It
+       is random in the 8 random cases of ``resets`` and the 40 of
+       ``reset_random``.
+   * - an access in the first cycle after each reset ends
+     - ``resets``: a pair, a fill word and a register write presented from the
+       first cycle after ``rst_n`` rises, and a register read raised in the
+       first ``reg_clk`` cycle after ``reg_rst_n`` rises, alone and with
+       ``rst_n``. ``reset_random`` reads ``SCRATCH`` in the first ``reg_clk``
+       cycle after each reset.
+   * - no port accepts a transfer while the logic behind it is in reset
+     - Every run checks that ``pair_ready``, ``fill_ready``, ``verdict_valid``
+       and ``kill_valid`` are low from the third ``clk`` edge after ``rst_n``
+       falls until the third after it rises, and that ``reg_ack`` is low from
+       the third ``reg_clk`` edge after ``reg_rst_n`` falls. In ``resets`` the
+       pair and fill sources present through a core reset, and a register
+       request is raised during a register reset.
+   * - a register access that reaches a core in reset completes after it
+     - ``resets``: every access of the core reset sweep must complete, with
+       the outcome that the interface document gives for its phase.
+       ``reset_random`` holds every access across a core reset alone to the
+       same rule.
+
+In the register reset sweep every write was performed, so the outcome in
+which a register reset stops a write before the core performs it has not been
+seen.

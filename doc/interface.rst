@@ -501,6 +501,26 @@ access, so the same access can be performed twice. Write accesses to
 ``SCRATCH`` and ``CONTROL`` give the same result when repeated, and no read has
 a side effect.
 
+Scan
+----
+
+``scan_en`` selects the mode and is not meant to change at speed. Sign-off
+times the functional mode with ``scan_en`` held at 0 and the shift mode with
+it held at 1. The implementation bounds the path from ``scan_en`` to every
+flop and clock gate at ten core cycles (9.375 ns), and a flop that is clocked
+sooner after ``scan_en`` changes may take either its scan input or its
+functional input. You must keep these rules:
+
+#. Every rising edge of ``clk`` or ``reg_clk`` that shifts a chain or captures
+   into it comes at least 9.375 ns after the last change of ``scan_en``.
+   ``reg_clk`` is asynchronous to ``clk``, so no moment of a running shift
+   leaves that time before the next edge of both clocks. Stop both clocks
+   before you change ``scan_en`` and keep them stopped for 9.375 ns after it.
+#. If ``scan_en`` falls while the clocks run, for example at power-up, hold
+   ``rst_n`` and ``reg_rst_n`` low across the fall and count their minimum low
+   times from 9.375 ns after it. The state that the flops take while
+   ``scan_en`` settles is then cleared.
+
 Where requests meet
 -------------------
 

@@ -31,12 +31,59 @@ module scan_shift_tb;
 
     // Run both clocks at the shift period, reg_clk a quarter period later
     // With the offset, a flop of the other clock inside a chain passes data on
-    // within the same period, so a chain that mixes clocks reads short.
-    always #5 clk = ~clk;
+    // within the same period, so a chain that mixes clocks reads short. The
+    // clocks start 10 ns after scan_en is set, as the scan enable rule needs.
+    initial begin
+        #10;
+        forever #5 clk = ~clk;
+    end
 
     initial begin
-        #2.5;
+        #12.5;
         forever #5 reg_clk = ~reg_clk;
+    end
+
+    // Check the scan enable rule at every rising edge of either clock
+    // Sign-off holds scan_en in each mode and the flow bounds it at ten core
+    // cycles, so a flop clocked sooner after a change may take its scan or its
+    // functional input. Setting scan_en at time 0 counts as a change.
+    localparam real SCAN_EN_SETTLE_NS = 9.375;
+    real scan_en_changed = 0.0;
+    int  rule_edges = 0;
+    int  rule_breaks = 0;
+
+    // Take both edges by name, because Verilator runs a plain @(scan_en) block as logic, not at the change
+    always @(posedge scan_en or negedge scan_en) scan_en_changed = $realtime;
+
+    task automatic check_scan_en(string name);
+        real settled = $realtime - scan_en_changed;
+        rule_edges++;
+        if (settled >= SCAN_EN_SETTLE_NS) return;
+        rule_breaks++;
+        if (rule_breaks <= 10) begin
+            $display("scan_en rule: FAIL, %s rose at %0.3f ns, %0.3f ns after scan_en changed, under %0.3f ns",
+                     name, $realtime, settled, SCAN_EN_SETTLE_NS);
+        end
+    endtask
+
+    always @(posedge clk) check_scan_en("clk");
+`ifdef SCAN_DUGONG_NP
+    always @(posedge reg_clk) check_scan_en("reg_clk");
+`endif
+
+    // Pulse scan_en low when a bad case asks for it
+    initial begin
+        real low_at = -1.0;
+        real low_for = 0.0;
+        void'($value$plusargs("scan_en_low_ns=%f", low_at));
+        void'($value$plusargs("scan_en_low_width_ns=%f", low_for));
+        if (low_at >= 0.0) begin
+            #(low_at);
+            $display("scan shift: scan_en low for %0.3f ns from %0.3f ns", low_for, $realtime);
+            scan_en = 1'b0;
+            #(low_for);
+            scan_en = 1'b1;
+        end
     end
 
     // Toggle every functional input, which scan_en must keep away from the chains
@@ -223,8 +270,19 @@ module scan_shift_tb;
         join
 
         for (int chain = 0; chain < CHAINS; chain++) judge(chain);
+        if (rule_breaks) begin
+            $display("scan_en rule: FAIL, %0d of %0d clock edges came within %0.3f ns of a scan_en change",
+                     rule_breaks, rule_edges, SCAN_EN_SETTLE_NS);
+        end else begin
+            $display("scan_en rule: PASS, all %0d clock edges came at least %0.3f ns after scan_en last changed",
+                     rule_edges, SCAN_EN_SETTLE_NS);
+        end
         if (failures) begin
             $display("scan shift: FAIL, %0d of %0d chains", failures, CHAINS);
+            $fatal(1, "scan shift failed");
+        end
+        if (rule_breaks) begin
+            $display("scan shift: FAIL, the stimulus broke the scan enable rule");
             $fatal(1, "scan shift failed");
         end
         $display("scan shift: PASS, %0d of %0d chains", CHAINS, CHAINS);

@@ -271,13 +271,21 @@ def read_case(path):
             key, _, value = line.partition(" ")
             if key == "expect":
                 case["expect"].append(value.strip())
-            elif key in ("level", "chain", "bypass"):
+            elif key in ("level", "chain", "bypass", "scan_en_low"):
                 case[key] = value.strip()
             else:
                 fail(f"{path}: unknown key '{key}'")
-    for key in ("level", "chain", "bypass"):
-        if key not in case:
-            fail(f"{path}: no '{key}' line")
+    if "level" not in case:
+        fail(f"{path}: no 'level' line")
+    if ("chain" in case) != ("bypass" in case):
+        fail(f"{path}: a bypass needs both a 'chain' and a 'bypass' line")
+    if "bypass" not in case and "scan_en_low" not in case:
+        fail(f"{path}: no 'bypass' or 'scan_en_low' line")
+    if "scan_en_low" in case:
+        pulse = case["scan_en_low"].split()
+        if len(pulse) != 2 or not all(re.fullmatch(r"\d+(\.\d+)?", word) for word in pulse):
+            fail(f"{path}: 'scan_en_low' takes a start and a width in ns, not '{case['scan_en_low']}'")
+        case["scan_en_low"] = pulse
     if not case["expect"]:
         fail(f"{path}: no 'expect' line")
     return case
@@ -366,13 +374,14 @@ def main():
     netlist = Netlist(netlist_file(args.netlist, work, args.level))
     check_flops(netlist, args.level, chains, "np_tile")
 
-    # Break the chain that the bad case names, in a copy of the netlist
+    # Break the chain that the bad case names, in a copy of the netlist, or pulse scan_en later
     case = None
     if args.case:
         case = read_case(args.case)
         if case["level"] != args.level:
             fail(f"{args.case} is a case for {case['level']}, not {args.level}")
-        bypass_flop(netlist, args.level, chains, case)
+        if "bypass" in case:
+            bypass_flop(netlist, args.level, chains, case)
     netlists.append(netlist)
 
     # Follow every link, and take the length and polarity of each chain
@@ -448,6 +457,10 @@ def main():
     plusargs = ["+verilator+seed+17", "+verilator+rand+reset+2"]
     for index, (length, invert) in sorted(figures.items()):
         plusargs += [f"+length{index}={length}", f"+invert{index}={invert}"]
+    if case and "scan_en_low" in case:
+        start, width = case["scan_en_low"]
+        plusargs += [f"+scan_en_low_ns={start}", f"+scan_en_low_width_ns={width}"]
+        print(f"scan-sim: bad case: scan_en is pulsed low for {width} ns at {start} ns", flush=True)
     log_path = os.path.join(work, "scan_sim.log")
     lines = []
     with open(log_path, "w") as log:
@@ -461,6 +474,7 @@ def main():
     run_time = time.time() - run_began
     passed = status == 0 and f"scan shift: PASS, {len(figures)} of {len(figures)} chains" in lines
     passed = passed and sum(line.startswith("scan chain ") and ": PASS," in line for line in lines) == len(figures)
+    passed = passed and any(line.startswith("scan_en rule: PASS,") for line in lines)
     lines += problems
     if problems:
         print(f"scan-sim: {len(problems)} links do not follow the scan definition", flush=True)
@@ -478,7 +492,7 @@ def main():
     if missing:
         print(f"scan-sim: bad case: FAIL, the check failed, but not as expected: no line matches '{missing[0]}' ({timing})", flush=True)
         return 1
-    print(f"scan-sim: bad case: PASS, the check fails on the broken chain as it must ({timing})", flush=True)
+    print(f"scan-sim: bad case: PASS, the check fails on the bad case as it must ({timing})", flush=True)
     return 0
 
 

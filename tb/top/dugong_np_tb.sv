@@ -2421,8 +2421,8 @@ module dugong_np_tb;
         scratch_value = new_value;
     endtask
 
-    // One write with a register reset (and the core reset too, when both is set) offset reg_clk cycles after the request
-    task automatic reg_reset_case(int offset, bit both);
+    // One transfer with a register reset (and the core reset too, when both is set) offset reg_clk cycles after the request
+    task automatic reg_reset_case(int offset, bit both, bit write);
         logic [31:0] old_value;
         logic [31:0] new_value;
         logic [31:0] value;
@@ -2434,7 +2434,7 @@ module dugong_np_tb;
         reg_write_word(ADDR_SCRATCH, old_value);
         @(negedge reg_clk);
         fork
-            reg_access(1'b1, ADDR_SCRATCH, new_value, sweep_result, sweep_completed, 1'b1);
+            reg_access(write, ADDR_SCRATCH, new_value, sweep_result, sweep_completed, 1'b1);
             begin
                 wait_ns(real'(offset) * reg_period_ns + 0.3);
                 fall_time = now_ns();
@@ -2455,21 +2455,42 @@ module dugong_np_tb;
         reg_read(ADDR_SCRATCH, again);
         if (again !== value)
             report_error($sformatf("register reset at %0d: SCRATCH changed from %h to %h with no write", offset, value, again));
-        if (value === new_value)
-            outcome_written++;
-        else if (value === old_value)
-            outcome_kept++;
-        else if (value === 32'd0)
-            outcome_cleared++;
-        if (both) begin
-            if (value !== new_value && value !== 32'd0)
-                report_error($sformatf("both resets %0d cycles into a write: SCRATCH %h, expected %h or 0", offset, value, new_value));
-        end else if (after_ack) begin
-            if (value !== new_value)
-                report_error($sformatf("register reset after the write's acknowledge: SCRATCH %h, expected %h", value, new_value));
-        end else if (value !== new_value && value !== old_value) begin
-            report_error($sformatf("register reset %0d cycles into a write: SCRATCH %h, expected %h or %h", offset, value,
-                                   old_value, new_value));
+
+        // A read has no side effect, and one that completed returns the value before the reset
+        if (!write) begin
+            if (sweep_completed)
+                reads_stood++;
+            if (both) begin
+                if (value !== 32'd0)
+                    report_error($sformatf("both resets %0d cycles into a read: SCRATCH %h, expected 0", offset, value));
+                if (sweep_completed && sweep_result !== old_value && sweep_result !== 32'd0)
+                    report_error($sformatf("both resets %0d cycles into a read: read %h, expected %h or 0", offset, sweep_result,
+                                           old_value));
+            end else begin
+                if (value !== old_value)
+                    report_error($sformatf("register reset %0d cycles into a read: SCRATCH %h, expected %h", offset, value, old_value));
+                if (sweep_completed && sweep_result !== old_value)
+                    report_error($sformatf("register reset %0d cycles into a read: read %h, expected %h", offset, sweep_result,
+                                           old_value));
+            end
+        end else begin
+            if (value === new_value)
+                outcome_written++;
+            else if (value === old_value)
+                outcome_kept++;
+            else if (value === 32'd0)
+                outcome_cleared++;
+            if (both) begin
+                if (value !== new_value && value !== 32'd0)
+                    report_error($sformatf("both resets %0d cycles into a write: SCRATCH %h, expected %h or 0", offset, value,
+                                           new_value));
+            end else if (after_ack) begin
+                if (value !== new_value)
+                    report_error($sformatf("register reset after the write's acknowledge: SCRATCH %h, expected %h", value, new_value));
+            end else if (value !== new_value && value !== old_value) begin
+                report_error($sformatf("register reset %0d cycles into a write: SCRATCH %h, expected %h or %h", offset, value,
+                                       old_value, new_value));
+            end
         end
         new_value = random_word(STREAM_TEST);
         reg_write_word(ADDR_SCRATCH, new_value);
@@ -2522,6 +2543,116 @@ module dugong_np_tb;
             report_error($sformatf("register reset %0d cycles from the core's release: SCRATCH %h, expected %h or 0 (data changed to %h)",
                                    offset, value, new_value, changed_value));
         reg_write_word(ADDR_SCRATCH, scratch_value);
+    endtask
+
+    // Resets at random times and clock phases in traffic. Each is the core reset, the register
+    // reset or both with a random overlap, held from the minimum length to half as long again,
+    // with a register access to SCRATCH started at a random time around it. SCRATCH is read in
+    // the first reg_clk cycle after the release and must hold a value that the outcomes of
+    // each reset alone allow.
+    localparam int RANDOM_RESETS       = 40;
+    localparam int RANDOM_RESETS_SHORT = 8;
+    localparam int RANDOM_SPREAD_PS    = 80000;
+
+    task automatic random_resets(int count);
+        int  kind;
+        int  core_length;
+        int  register_length;
+        bit  write;
+        bit  early;
+        real access_delay;
+        real core_delay;
+        real register_delay;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] value;
+        string name;
+        for (int n = 0; n < count; n++) begin
+            wait_cycles(50 + random_below(STREAM_TEST, 400));
+            kind = random_below(STREAM_TEST, 3);
+            write = random_below(STREAM_TEST, 2) == 1;
+            early = random_below(STREAM_TEST, 2) == 1;
+            core_length = RESET_CYCLES;
+            if (random_below(STREAM_TEST, 2) == 1)
+                core_length += random_below(STREAM_TEST, RESET_CYCLES / 2 + 1);
+            register_length = RESET_CYCLES;
+            if (random_below(STREAM_TEST, 2) == 1)
+                register_length += random_below(STREAM_TEST, RESET_CYCLES / 2 + 1);
+            access_delay = real'(random_below(STREAM_TEST, RANDOM_SPREAD_PS)) / 1000.0;
+            core_delay = real'(random_below(STREAM_TEST, RANDOM_SPREAD_PS)) / 1000.0;
+            register_delay = real'(random_below(STREAM_TEST, RANDOM_SPREAD_PS)) / 1000.0;
+            name = (kind == 0) ? "core reset" : (kind == 1) ? "register reset" : "both resets";
+            old_value = random_word(STREAM_TEST) | 32'h1;
+            new_value = random_word(STREAM_TEST) | 32'h1;
+            reg_write_word(ADDR_SCRATCH, old_value);
+            $display("[%0t] resets: random case %0d, %s (clk %0d, reg_clk %0d cycles low), %s %0.3f ns in", $realtime, n, name,
+                     core_length, register_length, write ? "write" : "read", access_delay);
+
+            // Run the access and the resets side by side
+            fork
+                begin
+                    wait_ns(access_delay);
+                    reg_access(write, ADDR_SCRATCH, new_value, sweep_result, sweep_completed);
+                end
+                if (kind != 1) begin
+                    wait_ns(core_delay);
+                    core_reset_session(early, core_length);
+                end
+                if (kind != 0) begin
+                    wait_ns(register_delay);
+                    reg_reset_pulse(register_length);
+                end
+            join
+
+            // First cycle after the release
+            reg_read(ADDR_SCRATCH, value);
+            if (kind == 1) begin
+                if (write && value !== new_value && value !== old_value)
+                    report_error($sformatf("random case %0d: SCRATCH %h after a write and a register reset, expected %h or %h", n,
+                                           value, new_value, old_value));
+                if (!write && value !== old_value)
+                    report_error($sformatf("random case %0d: SCRATCH %h after a read and a register reset, expected %h", n, value,
+                                           old_value));
+                if (sweep_completed && write && value !== new_value)
+                    report_error($sformatf("random case %0d: SCRATCH %h after a completed write, expected %h", n, value, new_value));
+                if (sweep_completed && !write && sweep_result !== old_value)
+                    report_error($sformatf("random case %0d: completed read returned %h, expected %h", n, sweep_result, old_value));
+            end else begin
+                if (write && value !== new_value && value !== 32'd0)
+                    report_error($sformatf("random case %0d: SCRATCH %h after a write and a %s, expected %h or 0", n, value, name,
+                                           new_value));
+                if (!write && value !== 32'd0)
+                    report_error($sformatf("random case %0d: SCRATCH %h after a read and a %s, expected 0", n, value, name));
+                if (sweep_completed && !write && sweep_result !== old_value && sweep_result !== 32'd0)
+                    report_error($sformatf("random case %0d: completed read returned %h, expected %h or 0", n, sweep_result,
+                                           old_value));
+                if (kind == 0 && !sweep_completed)
+                    report_error($sformatf("random case %0d: the register access did not complete across a core reset", n));
+            end
+            new_value = random_word(STREAM_TEST);
+            reg_write_word(ADDR_SCRATCH, new_value);
+            reg_expect(ADDR_SCRATCH, new_value, "SCRATCH after a random reset case");
+            scratch_value = new_value;
+        end
+    endtask
+
+    // Random resets alone, after the power-up reset, which starts from a random state when the
+    // simulator's variables start random
+    task automatic run_reset_random();
+        load_scenario("mixed");
+        session_query_limit = 40;
+        session_lead_query = 1'b1;
+        session_tail_queries = 0;
+        session_long_pairs = 0;
+        noise_on = 1'b1;
+        build_session_program();
+        session_start(1'b0);
+        reg_expect(ADDR_SCRATCH, 32'd0, "SCRATCH after the power-up reset");
+        random_resets(RANDOM_RESETS);
+        wait_session_done();
+        $display("[%0t] reset_random: last session complete, %0d verdicts", $realtime, verdicts_accepted);
+        check_quiet("reset_random");
+        check_counters("reset_random");
     endtask
 
     task automatic run_resets();
@@ -2623,29 +2754,35 @@ module dugong_np_tb;
         reads_stood = 0;
         for (int offset = -3; offset <= transfer_clk + 2; offset++) begin
             core_reset_case(offset, 1'b1);
-            if (offset % 2 == 0)
-                core_reset_case(offset, 1'b0);
+            core_reset_case(offset, 1'b0);
         end
 
         $display("[%0t] resets: after a core reset SCRATCH held the write in %0d cases and was cleared in %0d", $realtime,
                  outcome_written, outcome_cleared);
         $display("[%0t] resets: %0d reads acknowledged before a repeat could finish", $realtime, reads_stood);
 
-        // Register reset, and both, in each reg_clk cycle of a write
+        // Register reset, and both, in each reg_clk cycle of a write and of a read
         $display("[%0t] resets: register reset in each cycle of a transfer", $realtime);
         outcome_written = 0;
         outcome_cleared = 0;
         outcome_kept = 0;
-        for (int offset = 0; offset <= transfer_reg + 1; offset++)
-            reg_reset_case(offset, 1'b0);
-        $display("[%0t] resets: after a register reset the write was done in %0d cases and not done in %0d", $realtime,
-                 outcome_written, outcome_kept);
+        reads_stood = 0;
+        for (int offset = 0; offset <= transfer_reg + 1; offset++) begin
+            reg_reset_case(offset, 1'b0, 1'b1);
+            reg_reset_case(offset, 1'b0, 1'b0);
+        end
+        $display("[%0t] resets: after a register reset the write was done in %0d cases and not done in %0d, %0d reads completed",
+                 $realtime, outcome_written, outcome_kept, reads_stood);
+        $display("[%0t] resets: both resets in each cycle of a transfer", $realtime);
         outcome_written = 0;
         outcome_cleared = 0;
-        for (int offset = 0; offset <= transfer_reg + 1; offset += 2)
-            reg_reset_case(offset, 1'b1);
-        $display("[%0t] resets: after both resets the write was done in %0d cases and cleared in %0d", $realtime,
-                 outcome_written, outcome_cleared);
+        reads_stood = 0;
+        for (int offset = 0; offset <= transfer_reg + 1; offset++) begin
+            reg_reset_case(offset, 1'b1, 1'b1);
+            reg_reset_case(offset, 1'b1, 1'b0);
+        end
+        $display("[%0t] resets: after both resets the write was done in %0d cases and cleared in %0d, %0d reads completed",
+                 $realtime, outcome_written, outcome_cleared, reads_stood);
 
         // Register reset with changed write data around the release of a core reset
         outcome_written = 0;
@@ -2654,6 +2791,10 @@ module dugong_np_tb;
             reg_hold_case(offset);
         $display("[%0t] resets: with the write data changed in register reset the write was done in %0d cases and cleared in %0d",
                  $realtime, outcome_written, outcome_cleared);
+
+        // A few resets at random times, phases and lengths
+        $display("[%0t] resets: resets at random times", $realtime);
+        random_resets(RANDOM_RESETS_SHORT);
 
         // Core reset alone after a finished write clears SCRATCH
         data = random_word(STREAM_TEST) | 32'h1;
@@ -2839,6 +2980,7 @@ module dugong_np_tb;
                 sink_mode = 2;
             end
             "resets": cycle_limit = 200000;
+            "reset_random": cycle_limit = 200000;
             "regs": ;
             default: begin
                 report_error($sformatf("unknown test %s", test_name));
@@ -2871,6 +3013,7 @@ module dugong_np_tb;
             "workload": run_workload();
             "kill": run_kill();
             "resets": run_resets();
+            "reset_random": run_reset_random();
             "regs": run_regs();
             "rewrite": run_scenario("rewrite", 1'b0);
             "directed": begin
