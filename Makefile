@@ -370,32 +370,36 @@ clock-report:
 	if [ $$status -ne 0 ]; then echo "clock report: FAIL"; exit 1; fi; \
 	echo "clock report: PASS"
 
-# Both must fail on a missing SPEF and on a tile netlist that does not link
-FLAT_BAD_TILE = tests/cases/flat_timing/np_tile_unlinked.v
+# Both must fail on a missing SPEF, on a tile netlist that does not link and
+# on a tile flop that no clock reaches. Flat timing must also fail where a
+# tile's scan_in reaches no scan input, since its scan_in cut would then
+# match nothing.
+define flat_bad_case
+	$(MAKE) --no-print-directory $(1) FLAT_MODES=func FLAT_CORNERS=slow $(3) \
+	    FLAT_TIMING_DIR=$(FLAT_TIMING_DIR)/bad/$(2) > $(FLAT_TIMING_DIR)/bad/$(1)_$(2).log 2>&1; \
+	    status=$$?; grep '^$(subst -, ,$(1))' $(FLAT_TIMING_DIR)/bad/$(1)_$(2).log; \
+	    test $$status -ne 0 && grep -q '$(4)' $(FLAT_TIMING_DIR)/bad/$(1)_$(2).log
+endef
+
 define flat_bad
 	mkdir -p $(FLAT_TIMING_DIR)/bad
-	$(MAKE) --no-print-directory $(1) FLAT_MODES=func FLAT_CORNERS=slow FLAT_PARASITICS=spef \
-	    FLAT_TOP_SPEF_DIR=$(FLAT_TIMING_DIR)/bad/missing FLAT_TIMING_DIR=$(FLAT_TIMING_DIR)/bad/spef \
-	    > $(FLAT_TIMING_DIR)/bad/$(1)_spef.log 2>&1; \
-	    status=$$?; grep '^$(2)' $(FLAT_TIMING_DIR)/bad/$(1)_spef.log; \
-	    test $$status -ne 0 && grep -q 'FAIL: FLAT_TOP_SPEF: no file at' $(FLAT_TIMING_DIR)/bad/$(1)_spef.log
-	$(MAKE) --no-print-directory $(1) FLAT_MODES=func FLAT_CORNERS=slow FLAT_PARASITICS=none \
-	    FLAT_TILE_NETLIST=$(FLAT_BAD_TILE) FLAT_TIMING_DIR=$(FLAT_TIMING_DIR)/bad/link \
-	    > $(FLAT_TIMING_DIR)/bad/$(1)_link.log 2>&1; \
-	    status=$$?; grep '^$(2)' $(FLAT_TIMING_DIR)/bad/$(1)_link.log; \
-	    test $$status -ne 0 && grep -q 'FAIL: g_tile\[0\].u_tile holds no cells' $(FLAT_TIMING_DIR)/bad/$(1)_link.log
-	@echo "$(2): fails on both bad cases as it must"
+	$(call flat_bad_case,$(1),spef,FLAT_PARASITICS=spef FLAT_TOP_SPEF_DIR=$(FLAT_TIMING_DIR)/bad/missing,FAIL: FLAT_TOP_SPEF: no file at)
+	$(call flat_bad_case,$(1),link,FLAT_PARASITICS=none FLAT_TILE_NETLIST=tests/cases/flat_timing/np_tile_unlinked.v,FAIL: g_tile\[0\].u_tile holds no cells)
+	$(call flat_bad_case,$(1),clock,FLAT_PARASITICS=none FLAT_TILE_NETLIST=tests/cases/flat_timing/np_tile_unclocked.v,FAIL: registers without a clock: 12 )
 endef
 
 flat-timing-bad:
-	$(call flat_bad,flat-timing,flat timing)
+	$(call flat_bad,flat-timing)
+	$(call flat_bad_case,flat-timing,scan,FLAT_PARASITICS=none FLAT_TILE_NETLIST=tests/cases/flat_timing/np_tile_scan_to_data.v,FAIL: scan_in of g_tile\[0\].u_tile reaches no scan input)
+	@echo "flat timing: fails on all four bad cases as it must"
 
 clock-report-bad:
-	$(call flat_bad,clock-report,clock report)
+	$(call flat_bad,clock-report)
+	@echo "clock report: fails on all three bad cases as it must"
 
 # SLVT share and utilization of the routed tile and top, and the tile's
 # register-file read at SS, written for the hand-off
-NP_TILE_FINAL_ODB   ?= $(NP_TILE_RESULTS)/6_final.odb
+NP_TILE_FINAL_ODB   ?= $(NP_TILE_FINAL)/6_final.odb
 DUGONG_NP_FINAL_ODB ?= $(DUGONG_NP_ECO_RESULTS)/6_final.odb
 SLVT_LIMIT          ?= 28
 UTILIZATION_BAND    ?= 0.05

@@ -110,6 +110,7 @@ if {$level eq "np_tile"} {
     puts $report [format "SRAM clock pins against top registers: mean offset %+.1f ps" [expr {$sram_mean - $top_mean}]]
     puts $report [format "inside the tiles: %.1f to %.1f ps (mean register arrival less the arrival at the cells on the tile's clk pin)" \
         [tcl::mathfunc::min {*}$insides] [tcl::mathfunc::max {*}$insides]]
+    puts $report "core port budgets count from $reference"
     set summary [format "flat %s: top registers %.1f ps mean, skew %.1f; tiles %.1f ps mean (%.1f to %.1f inside), skew %.1f; tile offset %+.1f to %+.1f; SRAMs %+.1f" \
         $corner $top_mean [expr {$top_high - $top_low}] $tile_mean [tcl::mathfunc::min {*}$insides] \
         [tcl::mathfunc::max {*}$insides] [expr {$tile_high - $tile_low}] $early $late [expr {$sram_mean - $top_mean}]]
@@ -120,4 +121,5 @@ set file [open $out/clock_${level}_$corner.summary w]
 puts $file $summary
 close $file
 puts "$check: report in $report_path"
+puts "$check: session took [expr {[clock seconds] - $started}] s"
 puts "$check: PASS: $summary"

@@ -35,6 +35,7 @@ proc input {name} {
     return $path
 }
 
+set started [clock seconds]
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set level [setting FLAT_LEVEL {dugong_np np_tile}]
 set mode [setting FLAT_MODE {func shift}]
@@ -83,8 +84,31 @@ foreach sram {fakeram_256x64 fakeram7_256x32} {
 # cells without a view, and SPEF pins that the netlist lacks. The checks below count the last two.
 suppress_msg 1212 198 199 1652
 
+# Take the condition off each clock gate's clock arc in the register views
+# The kit puts the condition (ENA) + (!ENA * SE) on the CLK to GCLK fall arc. With scan_en held
+# high it is always true, and OpenSTA then drops the gate's unconditional arc and passes no rising
+# edge, which leaves every gated register without a clock in shift. The session reads a copy of
+# each register view without the condition, written under the output folder.
+proc without_gate_condition {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set count [regsub -all {\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+    if {!$count} { stop "no clock-gate condition to remove in [file tail $path]" }
+    file mkdir $::out/liberty
+    set copy $::out/liberty/[file tail $path]
+    set file [open $copy.[pid] w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $copy.[pid] $copy
+    return $copy
+}
+
 define_corners $corner
 foreach lib $libs {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+        set lib [without_gate_condition $lib]
+    }
     read_liberty $lib
 }
 
@@ -176,7 +200,7 @@ if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
 set session {}
-foreach name {check root level mode corner parasitics clocks out tiles tile_cells tile_netlist sdc} {
+foreach name {check started root level mode corner parasitics clocks out tiles tile_cells tile_netlist sdc} {
     dict set session $name [set $name]
 }
 foreach name {top_netlist tile_spef top_spef} {
@@ -189,6 +213,70 @@ dict for {name value} $session {
 if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
+
+# Count the core budgets from the top's own registers
+# Sign-off times the top with each tile as a macro, so its budgets on clk count from the register
+# nearest the mean clock arrival of the top's own registers. Here the constraints took that mean
+# over the tiles' registers too, so the budgets on clk are set again, with the same values, from
+# the register that sign-off's rule picks among the top's. Each register counts midway between its
+# early and late arrival, as the constraints' helper measures it.
+proc inside_tile {name} {
+    foreach tile $::tiles {
+        if {[string first "$tile/" $name] == 0} { return 1 }
+    }
+    return 0
+}
+
+set reference "the edge of clk"
+if {$clocks eq "propagated"} {
+    set reference "the register that the constraints pick"
+}
+if {$clocks eq "propagated" && $level eq "dugong_np"} {
+    # Take the mean over the top's registers
+    set top_latencies {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        if {![inside_tile [get_full_name $pin]]} {
+            dict set top_latencies $pin [lindex [dict values $corners] 0]
+        }
+    }
+    if {![dict size $top_latencies]} { stop "clk reaches no register of the top" }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $top_latencies]] / [dict size $top_latencies]}]
+
+    # Pick the rising-edge flop nearest the mean
+    set distance Inf
+    foreach pin [all_registers -edge_triggered -rise_clock clk -clock_pins] {
+        if {[dict exists $top_latencies $pin] && abs([dict get $top_latencies $pin] - $mean) < $distance} {
+            set distance [expr {abs([dict get $top_latencies $pin] - $mean)}]
+            set reference_pin [get_full_name $pin]
+        }
+    }
+    if {$distance == Inf} { stop "clk reaches no rising-edge flop of the top" }
+
+    # Set each budget on clk again from that flop
+    # write_sdc gives the budgets as the session holds them. A delay set again on the same clock
+    # edge replaces the one before, reference pin included.
+    set constraints $out/constraints_${mode}_$corner.sdc
+    write_sdc -no_timestamp $constraints
+    set file [open $constraints]
+    set lines [split [read $file] \n]
+    close $file
+    set count 0
+    set marker "-reference_pin \[get_pins \{"
+    foreach line $lines {
+        if {![regexp {^set_(input|output)_delay } $line] || [string first {-clock [get_clocks {clk}]} $line] < 0} continue
+        set start [string first $marker $line]
+        if {$start < 0} continue
+        set start [expr {$start + [string length $marker]}]
+        set end [string first "\}\]" $line $start]
+        set line [string replace $line $start [expr {$end - 1}] $reference_pin]
+        uplevel #0 [string map {" -add_delay" ""} $line]
+        incr count
+    }
+    if {!$count} { stop "no budget on clk counts from a register" }
+    set reference [format "%s, nearest the mean clock arrival of the top's own registers (%.1f ps), in %d port delays" \
+        $reference_pin [sta::time_sta_ui $mean] $count]
+}
+puts "$::check: core port budgets count from $reference"
 
 # Read the parasitics again, since the constraints set the port loads after the first read and
 # OpenSTA leaves them out of nets read before. The tiles' follow the top's again, because reading
@@ -211,3 +299,17 @@ if {$parasitics eq "spef"} {
     puts "$::check: note: no parasitics, so wires have no delay"
 }
 
+# See that a clock reaches every register
+# A clock pin can sit in the clock network and still see no edge, as behind a clock gate that
+# passes none, so both are checked.
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if {![sta::is_clock $pin] || ![string is double -strict $time] || abs($time) > 1e6} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+if {[llength $unclocked]} {
+    stop "registers without a clock: [llength $unclocked] ([lrange $unclocked 0 4])"
+}
+puts "$::check: a clock reaches every register"

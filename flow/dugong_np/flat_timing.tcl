@@ -62,8 +62,52 @@ if {![llength $top_clock_pins] || ![llength $tile_inputs] || ![llength $tile_out
 set into_tiles [list -from $top_clock_pins -through $tile_inputs]
 set out_of_tiles [list -through $tile_outputs -to $top_data_pins]
 
+# Return the leaf input pins on a net, named as in the netlist
+proc leaf_loads {net_name} {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $net_name]]
+    if {![llength $net]} { return {} }
+    return [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
+}
+
+# Return the scan input of the flop that a tile's scan_in pin feeds through buffers
+proc first_scan_input {tile} {
+    set pins [leaf_loads $tile/scan_in]
+    while {[llength $pins] == 1} {
+        set pin [lindex $pins 0]
+        if {[get_property $pin lib_pin_name] eq "SI"} { return $pin }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![string match BUF* $master] && ![string match HB* $master]} break
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set pins [leaf_loads [get_full_name [get_nets -of_objects $output]]]
+    }
+    set names [lmap pin $pins {get_full_name $pin}]
+    stop "scan_in of $tile reaches no scan input through buffers (it ends at [join $names {, }])"
+}
+
+# Cut scan_in into each tile's first scan flop outside shift
+# The constraints cut these paths at the tile's scan_in pin, which the flat netlist does not have,
+# so the same cut is made at the scan input of the flop behind that pin.
+set scan_inputs {}
+if {$mode ne "shift"} {
+    foreach tile $tiles {
+        lappend scan_inputs [first_scan_input $tile]
+    }
+    set_false_path -from [get_ports {scan_in[*]}] -to $scan_inputs
+    puts "$check: scan_in cut at [llength $scan_inputs] first scan flops"
+}
+
+# See that the cut applies
+if {[llength $scan_inputs]} {
+    set cut [find_timing_paths -from [get_ports {scan_in[*]}] -to $scan_inputs -path_delay min_max]
+    if {[llength $cut]} {
+        stop "[llength $cut] timed paths from scan_in into the tiles' first scan flops"
+    }
+}
+
 set report [open $out/${mode}_$corner.rpt w]
-puts $report "Flat timing of dugong_np with 12 np_tile netlists, mode $mode, corner $corner, parasitics $parasitics, clocks $clocks\n"
+puts $report "Flat timing of dugong_np with 12 np_tile netlists, mode $mode, corner $corner, parasitics $parasitics, clocks $clocks"
+puts $report "Core port budgets count from $reference.\n"
 
 # Setup at the slow corner, hold at both
 set sides [expr {$corner eq "slow" ? {max min} : {min}}]
@@ -101,5 +145,6 @@ set summary [open $out/${mode}_$corner.summary w]
 puts $summary $line
 close $summary
 puts "$check: paths in $out/${mode}_$corner.rpt"
+puts "$check: session took [expr {[clock seconds] - $started}] s"
 puts "$check: $verdict: $line"
 if {$failed} { exit 1 }
