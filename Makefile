@@ -65,13 +65,43 @@ np_tile-route:
 np_tile-gds:
 	$(NP_TILE_ORFS) finish
 
+# Electrical ECO on the routed tile: slew and capacitance repair on its
+# extraction, planned in one session and applied to the routed database in a
+# second, which routes the touched nets again, in a folder of its own.
+# NP_TILE_ECO_BASE= takes a routed tile as it stands, without running the
+# flow's stages first. Its detailed route did not converge on run tile-7, so
+# the tile's final results remain the flow's own (NP_TILE_FINAL).
+NP_TILE_ECO         = $(NP_TILE_BUILD)/eco
+NP_TILE_ECO_RESULTS = $(NP_TILE_ECO)/results
+NP_TILE_FINAL       = $(NP_TILE_RESULTS)
+NP_TILE_ECO_BASE   ?= np_tile-gds
+NP_TILE_ECO_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/np_tile/config.mk \
+    WORK_HOME=$(NP_TILE_ECO) \
+    RESULTS_DIR=$(NP_TILE_ECO_RESULTS) LOG_DIR=$(NP_TILE_ECO)/logs \
+    REPORTS_DIR=$(NP_TILE_ECO)/reports OBJECTS_DIR=$(NP_TILE_ECO)/objects
+
+.PHONY: np_tile-eco
+np_tile-eco: $(NP_TILE_ECO_BASE)
+	$(MAKE) --no-print-directory $(NP_TILE_ECO_RESULTS)/6_final.gds
+
+$(NP_TILE_ECO_RESULTS)/6_final.gds: $(NP_TILE_RESULTS)/6_final.odb $(NP_TILE_RESULTS)/6_final.sdc \
+        flow/np_tile/eco_plan.tcl flow/np_tile/eco.tcl
+	mkdir -p $(NP_TILE_ECO_RESULTS)
+	$(NP_TILE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/np_tile/eco_plan.tcl RUN_LOG_NAME_STEM=6_eco_plan \
+	    ECO_BASE_RESULTS=$(abspath $(NP_TILE_RESULTS))
+	$(NP_TILE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/np_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_BASE_RESULTS=$(abspath $(NP_TILE_RESULTS))
+	cp $(NP_TILE_ECO_RESULTS)/6_1_fill.sdc $(NP_TILE_ECO_RESULTS)/6_final.sdc
+	$(NP_TILE_ECO_ORFS) do-6_report do-gds
+	test -s $(NP_TILE_ECO_RESULTS)/6_final.spef
+
 # Timing views of the routed tile, one corner a session, and its abstract
 VIEW_CORNERS = slow fast typical
 np_tile-views: np_tile-gds
 	for corner in $(VIEW_CORNERS); do \
 	    $(NP_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
-	        VIEW_RESULTS=$(CURDIR)/$(NP_TILE_RESULTS) VIEW_DIR=$(CURDIR)/$(NP_TILE_BUILD) \
+	        VIEW_RESULTS=$(CURDIR)/$(NP_TILE_FINAL) VIEW_DIR=$(CURDIR)/$(NP_TILE_BUILD) \
 	        VIEW_SDC=$(CURDIR)/flow/np_tile/np_tile_views.sdc || exit 1; \
 	    test -s $(NP_TILE_BUILD)/np_tile_$$corner.lib || exit 1; \
 	done
@@ -237,7 +267,7 @@ floorplan-check-bad:
 # Scan shift simulation through every chain of the gate netlists
 # A netlist may also be given as a database (.odb). The top takes the tile's
 # netlist for all 12 tiles.
-NP_TILE_SCAN_NETLIST   ?= $(NP_TILE_RESULTS)/6_final.v
+NP_TILE_SCAN_NETLIST   ?= $(NP_TILE_FINAL)/6_final.v
 DUGONG_NP_SCAN_NETLIST ?= $(DUGONG_NP_ECO_RESULTS)/6_final.v
 SCAN_SIM_WORK          ?= build/scan-sim
 SCAN_SIM_THREADS       ?= 4
@@ -265,7 +295,7 @@ scan-sim-bad:
 
 # Four-state reset checks on the gate netlists
 # The top runs the tile's netlist in each of its 12 tile instances.
-XRESET_TILE_NETLIST ?= $(NP_TILE_RESULTS)/6_final.v
+XRESET_TILE_NETLIST ?= $(NP_TILE_FINAL)/6_final.v
 XRESET_TOP_NETLIST  ?= $(DUGONG_NP_ECO_RESULTS)/6_final.v
 XRESET_WORK         ?= build/xreset
 XRESET_TIMEOUT      ?= 1200
@@ -562,9 +592,9 @@ handoff-np_tile: $(NP_TILE_HANDOFF_BASE)
 	$(if $(HANDOFF),,$(error HANDOFF is empty))
 	rm -rf $(HANDOFF)/np_tile
 	mkdir -p $(HANDOFF)/np_tile
-	cp $(NP_TILE_RESULTS)/6_final.gds $(HANDOFF)/np_tile/np_tile.gds
-	cp $(NP_TILE_RESULTS)/6_final.v $(HANDOFF)/np_tile/np_tile.v
-	cp $(NP_TILE_RESULTS)/6_final.spef $(HANDOFF)/np_tile/np_tile.spef
+	cp $(NP_TILE_FINAL)/6_final.gds $(HANDOFF)/np_tile/np_tile.gds
+	cp $(NP_TILE_FINAL)/6_final.v $(HANDOFF)/np_tile/np_tile.v
+	cp $(NP_TILE_FINAL)/6_final.spef $(HANDOFF)/np_tile/np_tile.spef
 	cp $(NP_TILE_BUILD)/np_tile.lef $(NP_TILE_BUILD)/np_tile.scandef $(HANDOFF)/np_tile/
 	cp $(foreach corner,$(VIEW_CORNERS),$(NP_TILE_BUILD)/np_tile_$(corner).lib) $(HANDOFF)/np_tile/
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/np_tile/np_tile_$(case).sdc)

@@ -147,8 +147,8 @@ set die [$block getDieArea]
 set cell 570
 set spine_low [expr {$cell * int($tile_height / $cell)}]
 set spine_high [expr {$cell * int(([$die yMax] - $tile_height) / $cell) + $cell}]
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
+proc guide_net {net} {
+    global layers die cell spine_low spine_high
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -160,7 +160,7 @@ foreach name [dict keys $touched] {
     }]
     if {[llength $edge_pins]} {
         pin_wire_guide [lindex $edge_pins 0]
-        continue
+        return
     }
     foreach guide [$net getGuides] {
         odb::dbGuide_destroy $guide
@@ -185,9 +185,32 @@ foreach name [dict keys $touched] {
         }
     }
 }
+foreach name [dict keys $touched] {
+    guide_net [$block findNet $name]
+}
 
 # Route the touched nets, and around the grid's new vias, then fill the rows again
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
+# Detailed routing can stop with DRT-1231 on a pin of a net that was not
+# touched, whose old wire leaves the pin no access point. That net's wire is
+# then destroyed too and the route run again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+        error "eco: detailed route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "eco: routing again [$net getName], whose wire left $inst_name/$pin_name without access"
+    guide_net $net
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -57,6 +57,10 @@ foreach net [$block getNets] {
 }
 
 # Legalize the cells that the repair changed, moving nothing else
+# Each keeps two sites from its neighbours: a buffer placed against a scan
+# flop in the tile's ECO left the flop's SE pin without an access point, and
+# detailed routing stopped on it (DRT-1231).
+set_placement_padding -global -left 2 -right 2
 proc place_changed {} {
     global masters
     set locked {}
