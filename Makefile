@@ -551,16 +551,19 @@ ci:
 	    EARLY_CORES=$(CI_EARLY_CORES) model-test function-np_tile function-dugong_np ci-np_tile ci-dugong_np
 	@echo "CI: all checks passed at $$(date +%T)"
 
-# Layout picture of the placed top for the README
+# Layout pictures of the routed tile and top, with the cell and macro
+# outlines, for the README and the run records
 PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
     fakeram_256x64.lef fakeram7_256x32.lef) $(CURDIR)/$(NP_TILE_BUILD)/np_tile.lef
+PICTURE_TILE_DEF ?= $(NP_TILE_FINAL)/6_final.def
+PICTURE_TOP_DEF  ?= $(DUGONG_NP_ECO_RESULTS)/6_final.def
 .PHONY: picture
 picture:
-	echo "read_db $(DUGONG_NP_RESULTS)/3_place.odb; write_def $(DUGONG_NP_BUILD)/3_place.def" > $(DUGONG_NP_BUILD)/picture.tcl
-	openroad -no_init -exit $(DUGONG_NP_BUILD)/picture.tcl
-	klayout -zz -r flow/common/layout_picture.py -rd def=$(CURDIR)/$(DUGONG_NP_BUILD)/3_place.def \
-	    -rd lefs="$(PICTURE_LEFS)" -rd png=runs/dugong_np_placement.png
+	klayout -zz -r flow/common/layout_picture.py -rd def=$(abspath $(PICTURE_TILE_DEF)) \
+	    -rd lefs="$(PICTURE_LEFS)" -rd layers="M5 M6" -rd size=200x800 -rd png=runs/np_tile_layout.png
+	klayout -zz -r flow/common/layout_picture.py -rd def=$(abspath $(PICTURE_TOP_DEF)) \
+	    -rd lefs="$(PICTURE_LEFS)" -rd layers="M2 M7" -rd size=450x720 -rd png=runs/dugong_np_layout.png
 
 # ---------------------------------------------------------------------------
 # Hand-off views and sign-off

@@ -671,3 +671,78 @@ The project's own checks on the same database:
 The flat port-input hold misses come from the reference. Flat timing counts
 a port's budget from the mean clock arrival of all registers, 597.6 ps at SS
 with the tiles' flops among them, and sign-off from the top's own, 689.5 ps.
+
+Grouped SRAM spine on the narrow tile (top-17)
+----------------------------------------------
+
+Run top-17 is the flow of commit ``2de52ce`` on tile-7, with the spine of
+study run top-17a and the verdict queue whose ready reaches five flops.
+
+The first placement of this netlist, at the earlier density of 0.62, ended
+at -174.8 ps with 32,562 cells: the start-data path from the pair queue's
+read pointer to the load buses ran through a select of fanout 66 and a
+19 fF wire. The placer's routing estimate counts the tiles' M1 to M6 as
+blocked under every pin wire that crosses them on M7, so it reads 86% of its
+bins as overflowed and stops with 20% overlap (GPL-0324). A run without the
+routing estimate diverged in the same way. At a density of 0.70 the same
+netlist placed at +2.3 ps with 31,068 cells and 52.2% top-logic
+utilization, and that placement was kept.
+
+.. code-block:: text
+
+   cells 31068, cell area 4683.7 um2, spine rows 8965.4 um2, top-logic utilization 52.2%, SLVT 8.0%
+   worst setup slack 2.3 ps, total negative slack 0.0 ps
+
+The tree step's repair added 2,343 hold buffers (5,230 in top-16) and left
+setup at +0.3 ps on its own estimate. Global routing ended with 28 of
+overflow (M6 27), all over the north tiles. Detailed routing took 47 min 47 s
+on 12 threads and ended with no violation.
+
+Sign-off's timing group on the routed database before the ECO (``signoff run
+signoff/dugong_np.toml -D final=build/dugong_np/results --only timing``):
+
+.. code-block:: text
+
+   fail slew/func/SS: 380 pins over; worst g_tile[11].u_tile/load_data[65] 0.5608 ns (at most 0.32)
+   fail setup/func/SS: -0.13246 ns (at least 0), u_pair_queue.g_place[2].pair_q[144]$_DFF_P_/QN to u_dispatcher.g_bus[2].u_bus.data_q[5]$_DFF_P_/D; 111 of 11958 endpoints miss
+   fail hold/func/SS: -0.024878 ns (at least 0), g_tile[11].u_tile/result_slot[1] to g_capture[2].u_capture.slot[7]$_DFF_P_/D; 22 of 11956 endpoints miss
+   fail hold/func/FF: -0.043813 ns (at least 0), g_tile[9].u_tile/result_slot[1] to g_capture[1].u_capture.slot[7]$_DFF_P_/D; 52 of 11956 endpoints miss
+
+The clock check passed port skew and failed clock-pin slew:
+
+.. code-block:: text
+
+   fail slew/func/TT: 167.13 ps (at most 60), u_dispatcher.g_bus[2].u_bus.issue_valid[3]$_SDFF_PN0_/CLK; 708 of 5111 pins over
+
+The tree's leaves of the third load bus reach its flops over the SRAM
+group, where no buffer can stand, so the 16-sink, 20 um clusters did not
+keep their wires short there.
+
+The slew misses are new to sign-off, not to the layout: the tile's views now
+carry the 320 ps limit at their inputs, and the load-bus nets reach the tile
+pins with up to 560.8 ps. The setup misses are the start data into the third
+load bus, whose flops stand above the SRAM group, and the hold misses are
+the tiles' result outputs into the result capture.
+
+The timing ECO planned, on the flow's extraction:
+
+.. code-block:: text
+
+   worst slack max -132.5
+   worst slack min -43.8
+   [INFO RSZ-0034] Found 87 slew violations.
+   [INFO RSZ-0038] Inserted 154 buffers in 87 nets.
+   [INFO RSZ-0051] Resized 49 instances: 9 up, 0 up match, 0 down, 40 VT
+   [INFO RSZ-0032] Inserted 531 hold buffers.
+   worst slack max 0.0
+   worst slack min 1.0
+   eco plan: 60 cells swapped, 50 moved, 685 buffers, 2199 pins connected
+
+Its detailed route on the routed top started from 73,740 violations, where
+run top-16's had started from 788, and stopped three times with
+``DRT-1231`` on the SE or SI pin of a scan flop whose net it had not
+touched. The ECO now destroys that net's wire and routes again, but each
+restart repeats the whole route, and the third attempt had not finished
+when this record was written. The ECO's route is the next work: the cause of
+the 73,740 first-pass violations, and routing the pins that lose their
+access without restarting.

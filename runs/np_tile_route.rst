@@ -171,3 +171,43 @@ its flop +10.7 ps, into the lane operand flops +305.9 ps, at SS with OCV).
 The outline moved after the RTL freeze, because the tile's floorplan sizes
 the core from the synthesized area. The frozen outline is not held by a
 check.
+
+Narrow tile with LVT clock gates (tile-7)
+-----------------------------------------
+
+Run tile-7 is the tile of commit ``fa29dbe``: the coplanar touch terms are
+gone (45 flops fewer), the clock-gate wrapper names the LVT gate, and the
+outline is 46.656 x 198.72 um, one step of the tile grid narrower, for the
+1.6:1 die. The core sits at 62.2% at synthesis and 61.3% placed (density
+0.68). Global routing had no overflow. Detailed routing took 1 h 30 min on 8
+threads, from 12,250 violations through 3,544, 2,933, 176 and 23 to 17 that
+three guide and stubborn iterations held, all but one in a cluster of clock
+gates of the engine's product registers, and then to none.
+
+The tree's hold repair still added 1,960 buffers (2,242 in tile-6), and
+global routing 186 more. The LVT gates took out the gated branches' lead at
+FF, but most of the buffers serve the tile's hold margin of 15 ps.
+
+The whole sign-off run on the routed tile (``signoff run
+signoff/np_tile.toml -j 6 --record``, 870 s) failed on one check:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 143 s
+           fail slew/func/SS: 14 pins over; worst place3699/A 0.3576 ns (at most 0.32), _39132_/B 0.3494 ns (at most 0.32)
+   SIGNOFF FAIL np_tile (not signed off): 26 passed; failed: electrical
+
+The 14 pins hang on three nets. The flow's repair before the tree met the
+limit with the placement estimate, and the routed wires came out longer.
+Every other check passed: setup +1.5 ps at SS, hold +8.0 ps, port skew 17.0
+ps (limit 46.9), clock-pin slew 25.9 ps at TT, IR drop 0.45% (VSS), power
+14.6 mW, DRC, LVS and the 12 bench runs.
+
+The tile now has an electrical ECO of its own (``make np_tile-eco``), built
+as the top's: a planning session on the routed tile's extraction repairs
+slew and capacitance with a 15% margin and writes the edits, and a second
+session applies them to the routed database and routes the touched nets
+again. On tile-7 it buffered the three nets with six buffers. Detailed
+routing in the ECO stopped twice with ``DRT-1231`` on the SE pin of a scan
+flop that the edits did not touch; the ECO now destroys that net's wire too
+and routes again, up to five times.

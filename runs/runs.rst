@@ -268,6 +268,29 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 4,699.7 placed
 
+   * - tile-7
+     - ``np_tile``
+     - ``fa29dbe``: 46.656 um wide, LVT clock gates, touch terms removed
+     - GDS, SIGNOFF FAIL (electrical)
+     - +1.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,923.6
+
+   * - top-17
+     - ``dugong_np``
+     - ``2de52ce`` on tile-7: spine of top-17a, placement density 0.70,
+       verdict queue with a registered ready
+     - detailed route; timing ECO stopped in routing
+     - -132.5 (sign-off, before the ECO)
+     - -1,862
+     - -43.8 (FF)
+     - 28
+     - 0
+     - 4,683.7 placed
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``
 and ``dugong_np_route.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
