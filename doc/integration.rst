@@ -9,8 +9,9 @@ transform lane, the tracker, the register port and eight SRAMs. You place
 and GDS instantiate the tile. What is seen at the ports and registers is given
 in *dugong-np interface*, and the design itself in *dugong-np specification*.
 
-The design is not signed off. The tile passes its whole sign-off (run tile-6).
-The top passes every check but four, which are listed under `Known misses`_.
+The design is not signed off. The tile's whole sign-off passes every check
+but one, its slew at SS (run tile-7). The top is routed (run top-17), and its
+timing ECO has not yet finished. The misses are listed under `Known misses`_.
 Figures in this document carry the name of the run that measured them, as
 listed in *Runs*.
 
@@ -25,30 +26,29 @@ every layer from M1 to M9 over the whole outline, so you route nothing across
 the block. You reach its signals at the edges and its supply at the bumps.
 
 The table holds every figure that the outline sets, as measured in run
-top-16. The flow at this revision narrows the tile to 46.656 x 198.72 um,
-which makes the die 279.936 um wide and about 447.7 um tall at 1.6 : 1. Until
-a routed run of that outline replaces them, the figures below are run
-top-16's.
+top-17.
 
-.. list-table:: Outline, run top-16
+.. list-table:: Outline, run top-17
    :header-rows: 1
 
    * - item
      - value
    * - die
-     - 290.304 x 453.60 um, 131,682 um2, 1.563 : 1
+     - 279.936 x 447.66 um, 125,316 um2, 1.599 : 1
    * - tile
-     - 48.384 x 198.72 um
+     - 46.656 x 198.72 um
    * - spine, between the tile rows
-     - 56.16 um high, from y = 198.72 to 254.88 um
+     - 50.22 um high, from y = 198.72 to 248.94 um
+   * - SRAM group
+     - the spine's east end, from x = 156.3 um to the east edge
    * - pair stream and kill, west edge
-     - y = 199.4 to 254.2 um, on M4 and M6
+     - y = 199.3 to 248.4 um, on M4 and M6
    * - verdict, east edge
-     - y = 207.2 to 246.4 um, on M4 and M6
+     - y = 207.1 to 240.6 um, on M4 and M6
    * - fill, north edge
-     - x = 133.3 to 157.6 um, on M7
+     - x = 106.2 to 130.6 um, on M7
    * - scan, clocks, resets and register port, south edge
-     - x = 128.0 to 178.5 um, on M7
+     - x = 79.2 to 140.0 um, on M7
 
 Each pin is a rectangle at the die edge on the layer given. The north and
 south pins are on M7 at its wire width, and their wires cross the tiles on M7,
@@ -401,9 +401,9 @@ the tile's hand-off, gives the read as follows.
      - limit
      - run
    * - ``np_tile``
-     - 10.7% of routed cells
+     - 9.80% of 39,234 logic cells
      - 28%
-     - tile-6
+     - tile-7
    * - ``dugong_np``, own cells
      - 7.25% of 37,624 logic cells
      - 28%
@@ -422,39 +422,31 @@ those that touch integration, each from the run named.
      - figure
      - cause
      - run
-   * - top setup at SS
-     - -20.6 ps on 55 endpoints, TNS -319 ps, the worst from ``verdict_ready`` into the verdict queue
-     - the timing ECO swaps Vt alone for setup
-     - top-16
-   * - top hold at FF
-     - -3.7 ps on 31 endpoints, ``pair_data`` into the pair port's flops
-     - left after the ECO's 198 hold buffers
-     - top-16
-   * - slew
-     - 199 pins over the 320 ps limit at SS (worst 502 ps), 18 at TT, 17 at FF
-     - the ECO repairs no slew
-     - top-16
-   * - clock-pin slew and port register arrival
-     - 73.6 ps at TT against 60 ps on 210 of 5,110 clock pins, the worst in the pair queue, and one robot-cache register on a port path clocked 68.2 ps from the mean arrival at SS against 46.9 ps
-     - not yet found
-     - top-16
+   * - tile slew at SS
+     - 14 pins on three nets over 320 ps, worst 357.6 ps
+     - the flow's repair met the limit on the placement estimate; the tile's ECO did not converge in routing
+     - tile-7
+   * - top setup at SS, before the ECO
+     - -132.5 ps on 111 endpoints, the pair queue into the third load bus
+     - the third load bus's flops stand above the SRAM group, far from the pair queue
+     - top-17
+   * - top hold at FF, before the ECO
+     - -43.8 ps on 52 endpoints, the tiles' result outputs into the result capture
+     - not yet repaired; the ECO plans +1.0 ps
+     - top-17
+   * - slew at the tile inputs, before the ECO
+     - 380 pins over 320 ps at SS, worst 560.8 ps at a tile's ``load_data`` input
+     - the tile's views now carry the limit at their inputs; the ECO plans 154 buffers on 87 nets
+     - top-17
+   * - clock-pin slew
+     - 167.1 ps at TT against 60 ps on 708 of 5,111 clock pins
+     - the third load bus's leaves reach its flops over the SRAM group
+     - top-17
    * - flat setup into the tiles
      - -20.5 ps at SS from the dispatcher's load bus
-     - not yet found
-     - top-16
-   * - flat setup from ``scan_in``
-     - -47.1 ps at SS into a tile's first scan flop in the functional mode
-     - the functional constraints cut this path at the tile's ``scan_in`` pin, which the flat netlist does not have
-     - top-16
-   * - flat hold on port inputs
-     - -33.5 ps at FF on fill and pair inputs
-     - flat timing counts port budgets from the mean arrival of every register, the tiles' included (597.6 ps at SS), where sign-off counts from the top's own (689.5 ps)
-     - top-16
-   * - top-logic utilization
-     - 41.7% placed and 45.3% routed against the 53% starting target
-     - the spine's logic strip was raised from 10 to 48 rows after the first global route overflowed
+     - 959 ps of slew at the tile pins, which the tile's old views did not show
      - top-16
    * - mutants
      - 25 of 30 caught over all modules (26 needed)
-     - the five survivors change no output that a test can see
-     - top-16
+     - the bench may not reach inside the design, and the survivors change no output that the interface defines
+     - commit ``1ca12bb``
