@@ -57,11 +57,12 @@ the ECO. Every miss is listed in `signoff/pending`.
 | flat timing across the hierarchy | no negative slack | not run on top-17 | |
 
 The tile's figures come from its whole sign-off run, `signoff run
-signoff/np_tile.toml -j 6 --record` on the routed tile of commit `fa29dbe`
-(flow) with the views of commit `2c05f7c`. The top's come from run top-17,
-routed with the flow of commit `2de52ce` and judged before its ECO by
+signoff/np_tile.toml -j 6 --record` on commit `1ca12bb`, of the tile routed
+with the flow of commit `fa29dbe`. The top's come from run top-17, routed
+with the flow of commit `2de52ce` on tile-7's timing views, written with the
+view scripts that commit `2c05f7c` holds, and judged before its ECO by
 `signoff run signoff/dugong_np.toml -D final=build/dugong_np/results --only
-timing`. The runs named tile-N and top-N are
+timing` on commit `d6bf968`. The runs named tile-N and top-N are
 listed in [Runs](runs/runs.rst), with records of each beside it.
 
 ## What is closed and what is open
