@@ -96,187 +96,177 @@ reason = "scan flops replace the plain ones after floorplan, and the top's chain
 
 # Bump points: each rail's 16 um pads 50 um apart, the rails staggered by 25 um, three points on
 # every M9 strap under a pad. Generated: written by flow/dugong_np/bumps.tcl from the floorplan
-# database of the 290.304 x 453.60 um outline.
+# database of the 279.936 x 447.66 um outline (run top-17).
 [power]
 sources.VDD = [
-    ["M9", 36.800, 8.300], ["M9", 36.800, 14.300], ["M9", 36.800, 20.300], ["M9", 30.400, 8.300],
-    ["M9", 30.400, 14.300], ["M9", 30.400, 20.300], ["M9", 36.800, 58.300], ["M9", 36.800, 64.300],
-    ["M9", 36.800, 70.300], ["M9", 30.400, 58.300], ["M9", 30.400, 64.300], ["M9", 30.400, 70.300],
-    ["M9", 36.800, 108.300], ["M9", 36.800, 114.300], ["M9", 36.800, 120.300], ["M9", 30.400, 108.300],
-    ["M9", 30.400, 114.300], ["M9", 30.400, 120.300], ["M9", 36.800, 158.300], ["M9", 36.800, 164.300],
-    ["M9", 36.800, 170.300], ["M9", 30.400, 158.300], ["M9", 30.400, 164.300], ["M9", 30.400, 170.300],
-    ["M9", 36.800, 208.300], ["M9", 36.800, 214.300], ["M9", 36.800, 220.300], ["M9", 30.400, 208.300],
-    ["M9", 30.400, 214.300], ["M9", 30.400, 220.300], ["M9", 36.800, 258.300], ["M9", 36.800, 264.300],
-    ["M9", 36.800, 270.300], ["M9", 30.400, 258.300], ["M9", 30.400, 264.300], ["M9", 30.400, 270.300],
-    ["M9", 36.800, 308.300], ["M9", 36.800, 314.300], ["M9", 36.800, 320.300], ["M9", 30.400, 308.300],
-    ["M9", 30.400, 314.300], ["M9", 30.400, 320.300], ["M9", 36.800, 358.300], ["M9", 36.800, 364.300],
-    ["M9", 36.800, 370.300], ["M9", 30.400, 358.300], ["M9", 30.400, 364.300], ["M9", 30.400, 370.300],
-    ["M9", 36.800, 408.300], ["M9", 36.800, 414.300], ["M9", 36.800, 420.300], ["M9", 30.400, 408.300],
-    ["M9", 30.400, 414.300], ["M9", 30.400, 420.300], ["M9", 88.000, 8.300], ["M9", 88.000, 14.300],
-    ["M9", 88.000, 20.300], ["M9", 81.600, 8.300], ["M9", 81.600, 14.300], ["M9", 81.600, 20.300],
-    ["M9", 75.200, 8.300], ["M9", 75.200, 14.300], ["M9", 75.200, 20.300], ["M9", 88.000, 58.300],
-    ["M9", 88.000, 64.300], ["M9", 88.000, 70.300], ["M9", 81.600, 58.300], ["M9", 81.600, 64.300],
-    ["M9", 81.600, 70.300], ["M9", 75.200, 58.300], ["M9", 75.200, 64.300], ["M9", 75.200, 70.300],
-    ["M9", 88.000, 108.300], ["M9", 88.000, 114.300], ["M9", 88.000, 120.300], ["M9", 81.600, 108.300],
-    ["M9", 81.600, 114.300], ["M9", 81.600, 120.300], ["M9", 75.200, 108.300], ["M9", 75.200, 114.300],
-    ["M9", 75.200, 120.300], ["M9", 88.000, 158.300], ["M9", 88.000, 164.300], ["M9", 88.000, 170.300],
-    ["M9", 81.600, 158.300], ["M9", 81.600, 164.300], ["M9", 81.600, 170.300], ["M9", 75.200, 158.300],
-    ["M9", 75.200, 164.300], ["M9", 75.200, 170.300], ["M9", 88.000, 208.300], ["M9", 88.000, 214.300],
-    ["M9", 88.000, 220.300], ["M9", 81.600, 208.300], ["M9", 81.600, 214.300], ["M9", 81.600, 220.300],
-    ["M9", 75.200, 208.300], ["M9", 75.200, 214.300], ["M9", 75.200, 220.300], ["M9", 88.000, 258.300],
-    ["M9", 88.000, 264.300], ["M9", 88.000, 270.300], ["M9", 81.600, 258.300], ["M9", 81.600, 264.300],
-    ["M9", 81.600, 270.300], ["M9", 75.200, 258.300], ["M9", 75.200, 264.300], ["M9", 75.200, 270.300],
-    ["M9", 88.000, 308.300], ["M9", 88.000, 314.300], ["M9", 88.000, 320.300], ["M9", 81.600, 308.300],
-    ["M9", 81.600, 314.300], ["M9", 81.600, 320.300], ["M9", 75.200, 308.300], ["M9", 75.200, 314.300],
-    ["M9", 75.200, 320.300], ["M9", 88.000, 358.300], ["M9", 88.000, 364.300], ["M9", 88.000, 370.300],
-    ["M9", 81.600, 358.300], ["M9", 81.600, 364.300], ["M9", 81.600, 370.300], ["M9", 75.200, 358.300],
-    ["M9", 75.200, 364.300], ["M9", 75.200, 370.300], ["M9", 88.000, 408.300], ["M9", 88.000, 414.300],
-    ["M9", 88.000, 420.300], ["M9", 81.600, 408.300], ["M9", 81.600, 414.300], ["M9", 81.600, 420.300],
-    ["M9", 75.200, 408.300], ["M9", 75.200, 414.300], ["M9", 75.200, 420.300], ["M9", 139.200, 8.300],
-    ["M9", 139.200, 14.300], ["M9", 139.200, 20.300], ["M9", 132.800, 8.300], ["M9", 132.800, 14.300],
-    ["M9", 132.800, 20.300], ["M9", 126.400, 8.300], ["M9", 126.400, 14.300], ["M9", 126.400, 20.300],
-    ["M9", 139.200, 58.300], ["M9", 139.200, 64.300], ["M9", 139.200, 70.300], ["M9", 132.800, 58.300],
-    ["M9", 132.800, 64.300], ["M9", 132.800, 70.300], ["M9", 126.400, 58.300], ["M9", 126.400, 64.300],
-    ["M9", 126.400, 70.300], ["M9", 139.200, 108.300], ["M9", 139.200, 114.300], ["M9", 139.200, 120.300],
-    ["M9", 132.800, 108.300], ["M9", 132.800, 114.300], ["M9", 132.800, 120.300], ["M9", 126.400, 108.300],
-    ["M9", 126.400, 114.300], ["M9", 126.400, 120.300], ["M9", 139.200, 158.300], ["M9", 139.200, 164.300],
-    ["M9", 132.800, 158.300], ["M9", 132.800, 164.300], ["M9", 132.800, 170.300], ["M9", 126.400, 158.300],
-    ["M9", 126.400, 164.300], ["M9", 126.400, 170.300], ["M9", 139.200, 208.300], ["M9", 139.200, 214.300],
-    ["M9", 139.200, 220.300], ["M9", 132.800, 208.300], ["M9", 132.800, 214.300], ["M9", 132.800, 220.300],
-    ["M9", 126.400, 208.300], ["M9", 126.400, 214.300], ["M9", 126.400, 220.300], ["M9", 139.200, 258.300],
-    ["M9", 139.200, 264.300], ["M9", 139.200, 270.300], ["M9", 132.800, 258.300], ["M9", 132.800, 264.300],
-    ["M9", 132.800, 270.300], ["M9", 126.400, 258.300], ["M9", 126.400, 264.300], ["M9", 126.400, 270.300],
-    ["M9", 139.200, 308.300], ["M9", 139.200, 314.300], ["M9", 139.200, 320.300], ["M9", 132.800, 308.300],
-    ["M9", 132.800, 314.300], ["M9", 132.800, 320.300], ["M9", 126.400, 308.300], ["M9", 126.400, 314.300],
-    ["M9", 126.400, 320.300], ["M9", 139.200, 358.300], ["M9", 139.200, 364.300], ["M9", 139.200, 370.300],
-    ["M9", 132.800, 358.300], ["M9", 132.800, 364.300], ["M9", 132.800, 370.300], ["M9", 126.400, 358.300],
-    ["M9", 126.400, 364.300], ["M9", 126.400, 370.300], ["M9", 139.200, 408.300], ["M9", 139.200, 414.300],
-    ["M9", 139.200, 420.300], ["M9", 132.800, 408.300], ["M9", 132.800, 414.300], ["M9", 132.800, 420.300],
-    ["M9", 126.400, 408.300], ["M9", 126.400, 414.300], ["M9", 126.400, 420.300], ["M9", 190.400, 8.300],
-    ["M9", 190.400, 14.300], ["M9", 190.400, 20.300], ["M9", 184.000, 8.300], ["M9", 184.000, 14.300],
-    ["M9", 184.000, 20.300], ["M9", 177.600, 8.300], ["M9", 177.600, 14.300], ["M9", 177.600, 20.300],
-    ["M9", 190.400, 58.300], ["M9", 190.400, 64.300], ["M9", 190.400, 70.300], ["M9", 184.000, 58.300],
-    ["M9", 184.000, 64.300], ["M9", 184.000, 70.300], ["M9", 177.600, 58.300], ["M9", 177.600, 64.300],
-    ["M9", 177.600, 70.300], ["M9", 190.400, 108.300], ["M9", 190.400, 114.300], ["M9", 190.400, 120.300],
-    ["M9", 184.000, 108.300], ["M9", 184.000, 114.300], ["M9", 184.000, 120.300], ["M9", 177.600, 108.300],
-    ["M9", 177.600, 114.300], ["M9", 177.600, 120.300], ["M9", 190.400, 158.300], ["M9", 190.400, 164.300],
-    ["M9", 190.400, 170.300], ["M9", 184.000, 158.300], ["M9", 184.000, 164.300], ["M9", 184.000, 170.300],
-    ["M9", 177.600, 158.300], ["M9", 177.600, 164.300], ["M9", 177.600, 170.300], ["M9", 190.400, 208.300],
-    ["M9", 190.400, 214.300], ["M9", 190.400, 220.300], ["M9", 184.000, 208.300], ["M9", 184.000, 214.300],
-    ["M9", 184.000, 220.300], ["M9", 177.600, 208.300], ["M9", 177.600, 214.300], ["M9", 177.600, 220.300],
-    ["M9", 190.400, 258.300], ["M9", 190.400, 264.300], ["M9", 190.400, 270.300], ["M9", 184.000, 258.300],
-    ["M9", 184.000, 264.300], ["M9", 184.000, 270.300], ["M9", 177.600, 258.300], ["M9", 177.600, 264.300],
-    ["M9", 177.600, 270.300], ["M9", 190.400, 308.300], ["M9", 190.400, 314.300], ["M9", 190.400, 320.300],
-    ["M9", 184.000, 308.300], ["M9", 184.000, 314.300], ["M9", 184.000, 320.300], ["M9", 177.600, 308.300],
-    ["M9", 177.600, 314.300], ["M9", 177.600, 320.300], ["M9", 190.400, 358.300], ["M9", 190.400, 364.300],
-    ["M9", 190.400, 370.300], ["M9", 184.000, 358.300], ["M9", 184.000, 364.300], ["M9", 184.000, 370.300],
-    ["M9", 177.600, 358.300], ["M9", 177.600, 364.300], ["M9", 177.600, 370.300], ["M9", 190.400, 408.300],
-    ["M9", 190.400, 414.300], ["M9", 190.400, 420.300], ["M9", 184.000, 408.300], ["M9", 184.000, 414.300],
-    ["M9", 184.000, 420.300], ["M9", 177.600, 408.300], ["M9", 177.600, 414.300], ["M9", 177.600, 420.300],
-    ["M9", 235.200, 8.300], ["M9", 235.200, 14.300], ["M9", 235.200, 20.300], ["M9", 228.800, 8.300],
-    ["M9", 228.800, 14.300], ["M9", 228.800, 20.300], ["M9", 235.200, 58.300], ["M9", 235.200, 64.300],
-    ["M9", 235.200, 70.300], ["M9", 228.800, 58.300], ["M9", 228.800, 64.300], ["M9", 228.800, 70.300],
-    ["M9", 235.200, 108.300], ["M9", 235.200, 114.300], ["M9", 235.200, 120.300], ["M9", 228.800, 108.300],
-    ["M9", 228.800, 114.300], ["M9", 228.800, 120.300], ["M9", 235.200, 158.300], ["M9", 235.200, 164.300],
-    ["M9", 235.200, 170.300], ["M9", 228.800, 158.300], ["M9", 228.800, 164.300], ["M9", 228.800, 170.300],
-    ["M9", 235.200, 208.300], ["M9", 235.200, 214.300], ["M9", 228.800, 208.300], ["M9", 228.800, 214.300],
-    ["M9", 228.800, 220.300], ["M9", 235.200, 258.300], ["M9", 235.200, 264.300], ["M9", 235.200, 270.300],
-    ["M9", 228.800, 258.300], ["M9", 228.800, 264.300], ["M9", 228.800, 270.300], ["M9", 235.200, 308.300],
-    ["M9", 235.200, 314.300], ["M9", 235.200, 320.300], ["M9", 228.800, 308.300], ["M9", 228.800, 314.300],
-    ["M9", 228.800, 320.300], ["M9", 235.200, 358.300], ["M9", 235.200, 364.300], ["M9", 235.200, 370.300],
-    ["M9", 228.800, 358.300], ["M9", 228.800, 364.300], ["M9", 228.800, 370.300], ["M9", 235.200, 408.300],
-    ["M9", 235.200, 414.300], ["M9", 235.200, 420.300], ["M9", 228.800, 408.300], ["M9", 228.800, 414.300],
-    ["M9", 228.800, 420.300],
+    ["M9", 30.400, 19.000], ["M9", 30.400, 25.000], ["M9", 30.400, 31.000], ["M9", 24.000, 19.000],
+    ["M9", 24.000, 25.000], ["M9", 24.000, 31.000], ["M9", 17.600, 19.000], ["M9", 17.600, 25.000],
+    ["M9", 17.600, 31.000], ["M9", 30.400, 69.000], ["M9", 30.400, 75.000], ["M9", 30.400, 81.000],
+    ["M9", 24.000, 69.000], ["M9", 24.000, 75.000], ["M9", 24.000, 81.000], ["M9", 17.600, 69.000],
+    ["M9", 17.600, 75.000], ["M9", 17.600, 81.000], ["M9", 30.400, 119.000], ["M9", 30.400, 125.000],
+    ["M9", 30.400, 131.000], ["M9", 24.000, 119.000], ["M9", 24.000, 125.000], ["M9", 24.000, 131.000],
+    ["M9", 17.600, 119.000], ["M9", 17.600, 125.000], ["M9", 17.600, 131.000], ["M9", 30.400, 169.000],
+    ["M9", 30.400, 175.000], ["M9", 30.400, 181.000], ["M9", 24.000, 169.000], ["M9", 24.000, 175.000],
+    ["M9", 24.000, 181.000], ["M9", 17.600, 169.000], ["M9", 17.600, 175.000], ["M9", 17.600, 181.000],
+    ["M9", 30.400, 219.000], ["M9", 30.400, 225.000], ["M9", 30.400, 231.000], ["M9", 24.000, 219.000],
+    ["M9", 24.000, 225.000], ["M9", 24.000, 231.000], ["M9", 17.600, 219.000], ["M9", 17.600, 225.000],
+    ["M9", 17.600, 231.000], ["M9", 30.400, 269.000], ["M9", 30.400, 275.000], ["M9", 30.400, 281.000],
+    ["M9", 24.000, 269.000], ["M9", 24.000, 275.000], ["M9", 24.000, 281.000], ["M9", 17.600, 269.000],
+    ["M9", 17.600, 275.000], ["M9", 17.600, 281.000], ["M9", 30.400, 319.000], ["M9", 30.400, 325.000],
+    ["M9", 30.400, 331.000], ["M9", 24.000, 319.000], ["M9", 24.000, 325.000], ["M9", 24.000, 331.000],
+    ["M9", 17.600, 319.000], ["M9", 17.600, 325.000], ["M9", 17.600, 331.000], ["M9", 30.400, 369.000],
+    ["M9", 30.400, 375.000], ["M9", 30.400, 381.000], ["M9", 24.000, 369.000], ["M9", 24.000, 375.000],
+    ["M9", 24.000, 381.000], ["M9", 17.600, 369.000], ["M9", 17.600, 375.000], ["M9", 17.600, 381.000],
+    ["M9", 30.400, 419.000], ["M9", 30.400, 425.000], ["M9", 30.400, 431.000], ["M9", 24.000, 419.000],
+    ["M9", 24.000, 425.000], ["M9", 24.000, 431.000], ["M9", 17.600, 419.000], ["M9", 17.600, 425.000],
+    ["M9", 17.600, 431.000], ["M9", 81.600, 19.000], ["M9", 81.600, 25.000], ["M9", 81.600, 31.000],
+    ["M9", 75.200, 19.000], ["M9", 75.200, 25.000], ["M9", 75.200, 31.000], ["M9", 68.800, 19.000],
+    ["M9", 68.800, 25.000], ["M9", 68.800, 31.000], ["M9", 81.600, 69.000], ["M9", 81.600, 75.000],
+    ["M9", 81.600, 81.000], ["M9", 75.200, 69.000], ["M9", 75.200, 75.000], ["M9", 75.200, 81.000],
+    ["M9", 68.800, 69.000], ["M9", 68.800, 75.000], ["M9", 68.800, 81.000], ["M9", 81.600, 119.000],
+    ["M9", 81.600, 125.000], ["M9", 81.600, 131.000], ["M9", 75.200, 119.000], ["M9", 75.200, 125.000],
+    ["M9", 75.200, 131.000], ["M9", 68.800, 119.000], ["M9", 68.800, 125.000], ["M9", 68.800, 131.000],
+    ["M9", 81.600, 169.000], ["M9", 81.600, 175.000], ["M9", 81.600, 181.000], ["M9", 75.200, 169.000],
+    ["M9", 75.200, 175.000], ["M9", 75.200, 181.000], ["M9", 68.800, 169.000], ["M9", 68.800, 175.000],
+    ["M9", 68.800, 181.000], ["M9", 81.600, 219.000], ["M9", 81.600, 225.000], ["M9", 81.600, 231.000],
+    ["M9", 75.200, 219.000], ["M9", 75.200, 225.000], ["M9", 75.200, 231.000], ["M9", 68.800, 219.000],
+    ["M9", 68.800, 225.000], ["M9", 68.800, 231.000], ["M9", 81.600, 269.000], ["M9", 81.600, 275.000],
+    ["M9", 81.600, 281.000], ["M9", 75.200, 269.000], ["M9", 75.200, 275.000], ["M9", 75.200, 281.000],
+    ["M9", 68.800, 269.000], ["M9", 68.800, 275.000], ["M9", 68.800, 281.000], ["M9", 81.600, 319.000],
+    ["M9", 81.600, 325.000], ["M9", 81.600, 331.000], ["M9", 75.200, 319.000], ["M9", 75.200, 325.000],
+    ["M9", 75.200, 331.000], ["M9", 68.800, 319.000], ["M9", 68.800, 325.000], ["M9", 68.800, 331.000],
+    ["M9", 81.600, 369.000], ["M9", 81.600, 375.000], ["M9", 81.600, 381.000], ["M9", 75.200, 369.000],
+    ["M9", 75.200, 375.000], ["M9", 75.200, 381.000], ["M9", 68.800, 369.000], ["M9", 68.800, 375.000],
+    ["M9", 68.800, 381.000], ["M9", 81.600, 419.000], ["M9", 81.600, 425.000], ["M9", 81.600, 431.000],
+    ["M9", 75.200, 419.000], ["M9", 75.200, 425.000], ["M9", 75.200, 431.000], ["M9", 68.800, 419.000],
+    ["M9", 68.800, 425.000], ["M9", 68.800, 431.000], ["M9", 132.800, 19.000], ["M9", 132.800, 25.000],
+    ["M9", 132.800, 31.000], ["M9", 126.400, 19.000], ["M9", 126.400, 25.000], ["M9", 126.400, 31.000],
+    ["M9", 120.000, 19.000], ["M9", 120.000, 25.000], ["M9", 120.000, 31.000], ["M9", 132.800, 69.000],
+    ["M9", 132.800, 75.000], ["M9", 132.800, 81.000], ["M9", 126.400, 69.000], ["M9", 126.400, 75.000],
+    ["M9", 126.400, 81.000], ["M9", 120.000, 69.000], ["M9", 120.000, 75.000], ["M9", 120.000, 81.000],
+    ["M9", 132.800, 119.000], ["M9", 132.800, 125.000], ["M9", 132.800, 131.000], ["M9", 126.400, 119.000],
+    ["M9", 126.400, 125.000], ["M9", 126.400, 131.000], ["M9", 120.000, 119.000], ["M9", 120.000, 125.000],
+    ["M9", 120.000, 131.000], ["M9", 132.800, 169.000], ["M9", 132.800, 175.000], ["M9", 132.800, 181.000],
+    ["M9", 126.400, 169.000], ["M9", 126.400, 175.000], ["M9", 126.400, 181.000], ["M9", 120.000, 169.000],
+    ["M9", 120.000, 175.000], ["M9", 120.000, 181.000], ["M9", 132.800, 219.000], ["M9", 132.800, 225.000],
+    ["M9", 132.800, 231.000], ["M9", 126.400, 219.000], ["M9", 126.400, 225.000], ["M9", 126.400, 231.000],
+    ["M9", 120.000, 219.000], ["M9", 120.000, 225.000], ["M9", 120.000, 231.000], ["M9", 132.800, 269.000],
+    ["M9", 132.800, 275.000], ["M9", 132.800, 281.000], ["M9", 126.400, 269.000], ["M9", 126.400, 275.000],
+    ["M9", 126.400, 281.000], ["M9", 120.000, 269.000], ["M9", 120.000, 275.000], ["M9", 120.000, 281.000],
+    ["M9", 132.800, 319.000], ["M9", 132.800, 325.000], ["M9", 132.800, 331.000], ["M9", 126.400, 319.000],
+    ["M9", 126.400, 325.000], ["M9", 126.400, 331.000], ["M9", 120.000, 319.000], ["M9", 120.000, 325.000],
+    ["M9", 120.000, 331.000], ["M9", 132.800, 369.000], ["M9", 132.800, 375.000], ["M9", 132.800, 381.000],
+    ["M9", 126.400, 369.000], ["M9", 126.400, 375.000], ["M9", 126.400, 381.000], ["M9", 120.000, 369.000],
+    ["M9", 120.000, 375.000], ["M9", 120.000, 381.000], ["M9", 132.800, 419.000], ["M9", 132.800, 425.000],
+    ["M9", 132.800, 431.000], ["M9", 126.400, 419.000], ["M9", 126.400, 425.000], ["M9", 126.400, 431.000],
+    ["M9", 120.000, 419.000], ["M9", 120.000, 425.000], ["M9", 120.000, 431.000], ["M9", 177.600, 19.000],
+    ["M9", 177.600, 25.000], ["M9", 177.600, 31.000], ["M9", 171.200, 19.000], ["M9", 171.200, 25.000],
+    ["M9", 171.200, 31.000], ["M9", 177.600, 69.000], ["M9", 177.600, 75.000], ["M9", 177.600, 81.000],
+    ["M9", 171.200, 69.000], ["M9", 171.200, 75.000], ["M9", 171.200, 81.000], ["M9", 177.600, 119.000],
+    ["M9", 177.600, 125.000], ["M9", 177.600, 131.000], ["M9", 171.200, 119.000], ["M9", 171.200, 125.000],
+    ["M9", 171.200, 131.000], ["M9", 177.600, 169.000], ["M9", 177.600, 175.000], ["M9", 177.600, 181.000],
+    ["M9", 171.200, 169.000], ["M9", 171.200, 175.000], ["M9", 171.200, 181.000], ["M9", 177.600, 219.000],
+    ["M9", 177.600, 225.000], ["M9", 177.600, 231.000], ["M9", 171.200, 219.000], ["M9", 171.200, 225.000],
+    ["M9", 171.200, 231.000], ["M9", 177.600, 269.000], ["M9", 177.600, 275.000], ["M9", 177.600, 281.000],
+    ["M9", 171.200, 269.000], ["M9", 171.200, 275.000], ["M9", 171.200, 281.000], ["M9", 177.600, 319.000],
+    ["M9", 177.600, 325.000], ["M9", 177.600, 331.000], ["M9", 171.200, 319.000], ["M9", 171.200, 325.000],
+    ["M9", 171.200, 331.000], ["M9", 177.600, 369.000], ["M9", 177.600, 375.000], ["M9", 177.600, 381.000],
+    ["M9", 171.200, 369.000], ["M9", 171.200, 375.000], ["M9", 171.200, 381.000], ["M9", 177.600, 419.000],
+    ["M9", 177.600, 425.000], ["M9", 177.600, 431.000], ["M9", 171.200, 419.000], ["M9", 171.200, 425.000],
+    ["M9", 171.200, 431.000], ["M9", 228.800, 19.000], ["M9", 228.800, 25.000], ["M9", 228.800, 31.000],
+    ["M9", 222.400, 19.000], ["M9", 222.400, 25.000], ["M9", 222.400, 31.000], ["M9", 228.800, 69.000],
+    ["M9", 228.800, 75.000], ["M9", 228.800, 81.000], ["M9", 222.400, 69.000], ["M9", 222.400, 75.000],
+    ["M9", 222.400, 81.000], ["M9", 228.800, 119.000], ["M9", 228.800, 125.000], ["M9", 228.800, 131.000],
+    ["M9", 222.400, 119.000], ["M9", 222.400, 125.000], ["M9", 222.400, 131.000], ["M9", 228.800, 169.000],
+    ["M9", 228.800, 175.000], ["M9", 228.800, 181.000], ["M9", 222.400, 169.000], ["M9", 222.400, 175.000],
+    ["M9", 222.400, 181.000], ["M9", 228.800, 219.000], ["M9", 228.800, 225.000], ["M9", 228.800, 231.000],
+    ["M9", 222.400, 219.000], ["M9", 222.400, 225.000], ["M9", 222.400, 231.000], ["M9", 228.800, 269.000],
+    ["M9", 228.800, 275.000], ["M9", 228.800, 281.000], ["M9", 222.400, 269.000], ["M9", 222.400, 275.000],
+    ["M9", 222.400, 281.000], ["M9", 228.800, 319.000], ["M9", 228.800, 325.000], ["M9", 228.800, 331.000],
+    ["M9", 222.400, 319.000], ["M9", 222.400, 325.000], ["M9", 222.400, 331.000], ["M9", 228.800, 369.000],
+    ["M9", 228.800, 375.000], ["M9", 228.800, 381.000], ["M9", 222.400, 369.000], ["M9", 222.400, 375.000],
+    ["M9", 222.400, 381.000], ["M9", 228.800, 419.000], ["M9", 228.800, 425.000], ["M9", 228.800, 431.000],
+    ["M9", 222.400, 419.000], ["M9", 222.400, 425.000], ["M9", 222.400, 431.000],
 ]
 sources.VSS = [
-    ["M9", 65.600, 33.300], ["M9", 65.600, 39.300], ["M9", 65.600, 45.300], ["M9", 59.200, 33.300],
-    ["M9", 59.200, 39.300], ["M9", 59.200, 45.300], ["M9", 52.800, 33.300], ["M9", 52.800, 39.300],
-    ["M9", 52.800, 45.300], ["M9", 65.600, 83.300], ["M9", 65.600, 89.300], ["M9", 65.600, 95.300],
-    ["M9", 59.200, 83.300], ["M9", 59.200, 89.300], ["M9", 59.200, 95.300], ["M9", 52.800, 83.300],
-    ["M9", 52.800, 89.300], ["M9", 52.800, 95.300], ["M9", 65.600, 133.300], ["M9", 65.600, 139.300],
-    ["M9", 65.600, 145.300], ["M9", 59.200, 133.300], ["M9", 59.200, 139.300], ["M9", 59.200, 145.300],
-    ["M9", 52.800, 133.300], ["M9", 52.800, 139.300], ["M9", 52.800, 145.300], ["M9", 65.600, 183.300],
-    ["M9", 65.600, 189.300], ["M9", 65.600, 195.300], ["M9", 59.200, 183.300], ["M9", 59.200, 189.300],
-    ["M9", 59.200, 195.300], ["M9", 52.800, 183.300], ["M9", 52.800, 189.300], ["M9", 52.800, 195.300],
-    ["M9", 65.600, 233.300], ["M9", 65.600, 239.300], ["M9", 65.600, 245.300], ["M9", 59.200, 233.300],
-    ["M9", 59.200, 239.300], ["M9", 59.200, 245.300], ["M9", 52.800, 233.300], ["M9", 52.800, 239.300],
-    ["M9", 52.800, 245.300], ["M9", 65.600, 283.300], ["M9", 65.600, 289.300], ["M9", 65.600, 295.300],
-    ["M9", 59.200, 283.300], ["M9", 59.200, 289.300], ["M9", 59.200, 295.300], ["M9", 52.800, 283.300],
-    ["M9", 52.800, 289.300], ["M9", 52.800, 295.300], ["M9", 65.600, 333.300], ["M9", 65.600, 339.300],
-    ["M9", 65.600, 345.300], ["M9", 59.200, 333.300], ["M9", 59.200, 339.300], ["M9", 59.200, 345.300],
-    ["M9", 52.800, 333.300], ["M9", 52.800, 339.300], ["M9", 52.800, 345.300], ["M9", 65.600, 383.300],
-    ["M9", 65.600, 389.300], ["M9", 65.600, 395.300], ["M9", 59.200, 383.300], ["M9", 59.200, 389.300],
-    ["M9", 59.200, 395.300], ["M9", 52.800, 383.300], ["M9", 52.800, 389.300], ["M9", 52.800, 395.300],
-    ["M9", 65.600, 433.300], ["M9", 65.600, 439.300], ["M9", 65.600, 445.300], ["M9", 59.200, 433.300],
-    ["M9", 59.200, 439.300], ["M9", 59.200, 445.300], ["M9", 52.800, 433.300], ["M9", 52.800, 439.300],
-    ["M9", 52.800, 445.300], ["M9", 110.400, 33.300], ["M9", 110.400, 39.300], ["M9", 110.400, 45.300],
-    ["M9", 104.000, 33.300], ["M9", 104.000, 39.300], ["M9", 104.000, 45.300], ["M9", 110.400, 83.300],
-    ["M9", 110.400, 89.300], ["M9", 110.400, 95.300], ["M9", 104.000, 83.300], ["M9", 104.000, 89.300],
-    ["M9", 104.000, 95.300], ["M9", 110.400, 133.300], ["M9", 110.400, 139.300], ["M9", 110.400, 145.300],
-    ["M9", 104.000, 133.300], ["M9", 104.000, 139.300], ["M9", 104.000, 145.300], ["M9", 110.400, 183.300],
-    ["M9", 110.400, 189.300], ["M9", 110.400, 195.300], ["M9", 104.000, 183.300], ["M9", 104.000, 189.300],
-    ["M9", 104.000, 195.300], ["M9", 110.400, 233.300], ["M9", 110.400, 239.300], ["M9", 110.400, 245.300],
-    ["M9", 104.000, 233.300], ["M9", 104.000, 239.300], ["M9", 104.000, 245.300], ["M9", 110.400, 283.300],
-    ["M9", 110.400, 289.300], ["M9", 110.400, 295.300], ["M9", 104.000, 283.300], ["M9", 104.000, 289.300],
-    ["M9", 104.000, 295.300], ["M9", 110.400, 333.300], ["M9", 110.400, 339.300], ["M9", 110.400, 345.300],
-    ["M9", 104.000, 333.300], ["M9", 104.000, 339.300], ["M9", 104.000, 345.300], ["M9", 110.400, 383.300],
-    ["M9", 110.400, 389.300], ["M9", 110.400, 395.300], ["M9", 104.000, 383.300], ["M9", 104.000, 389.300],
-    ["M9", 104.000, 395.300], ["M9", 110.400, 433.300], ["M9", 110.400, 439.300], ["M9", 110.400, 445.300],
-    ["M9", 104.000, 433.300], ["M9", 104.000, 439.300], ["M9", 104.000, 445.300], ["M9", 161.600, 33.300],
-    ["M9", 161.600, 39.300], ["M9", 161.600, 45.300], ["M9", 155.200, 33.300], ["M9", 155.200, 39.300],
-    ["M9", 155.200, 45.300], ["M9", 161.600, 83.300], ["M9", 161.600, 89.300], ["M9", 161.600, 95.300],
-    ["M9", 155.200, 83.300], ["M9", 155.200, 89.300], ["M9", 155.200, 95.300], ["M9", 161.600, 133.300],
-    ["M9", 161.600, 139.300], ["M9", 161.600, 145.300], ["M9", 155.200, 133.300], ["M9", 155.200, 139.300],
-    ["M9", 155.200, 145.300], ["M9", 161.600, 183.300], ["M9", 161.600, 189.300], ["M9", 161.600, 195.300],
-    ["M9", 155.200, 183.300], ["M9", 155.200, 189.300], ["M9", 155.200, 195.300], ["M9", 161.600, 233.300],
-    ["M9", 161.600, 239.300], ["M9", 161.600, 245.300], ["M9", 155.200, 233.300], ["M9", 155.200, 239.300],
-    ["M9", 155.200, 245.300], ["M9", 161.600, 283.300], ["M9", 161.600, 289.300], ["M9", 161.600, 295.300],
-    ["M9", 155.200, 283.300], ["M9", 155.200, 289.300], ["M9", 155.200, 295.300], ["M9", 161.600, 333.300],
-    ["M9", 161.600, 339.300], ["M9", 161.600, 345.300], ["M9", 155.200, 333.300], ["M9", 155.200, 339.300],
-    ["M9", 155.200, 345.300], ["M9", 161.600, 383.300], ["M9", 161.600, 389.300], ["M9", 161.600, 395.300],
-    ["M9", 155.200, 383.300], ["M9", 155.200, 389.300], ["M9", 155.200, 395.300], ["M9", 161.600, 433.300],
-    ["M9", 161.600, 439.300], ["M9", 161.600, 445.300], ["M9", 155.200, 433.300], ["M9", 155.200, 439.300],
-    ["M9", 155.200, 445.300], ["M9", 212.800, 33.300], ["M9", 212.800, 39.300], ["M9", 212.800, 45.300],
-    ["M9", 206.400, 33.300], ["M9", 206.400, 39.300], ["M9", 206.400, 45.300], ["M9", 200.000, 33.300],
-    ["M9", 200.000, 39.300], ["M9", 200.000, 45.300], ["M9", 212.800, 83.300], ["M9", 212.800, 89.300],
-    ["M9", 212.800, 95.300], ["M9", 206.400, 83.300], ["M9", 206.400, 89.300], ["M9", 206.400, 95.300],
-    ["M9", 200.000, 83.300], ["M9", 200.000, 89.300], ["M9", 200.000, 95.300], ["M9", 212.800, 133.300],
-    ["M9", 212.800, 139.300], ["M9", 212.800, 145.300], ["M9", 206.400, 133.300], ["M9", 206.400, 139.300],
-    ["M9", 206.400, 145.300], ["M9", 200.000, 133.300], ["M9", 200.000, 139.300], ["M9", 200.000, 145.300],
-    ["M9", 212.800, 183.300], ["M9", 212.800, 189.300], ["M9", 212.800, 195.300], ["M9", 206.400, 183.300],
-    ["M9", 206.400, 189.300], ["M9", 206.400, 195.300], ["M9", 200.000, 183.300], ["M9", 200.000, 189.300],
-    ["M9", 200.000, 195.300], ["M9", 212.800, 233.300], ["M9", 212.800, 239.300], ["M9", 212.800, 245.300],
-    ["M9", 206.400, 233.300], ["M9", 206.400, 239.300], ["M9", 206.400, 245.300], ["M9", 200.000, 233.300],
-    ["M9", 200.000, 239.300], ["M9", 200.000, 245.300], ["M9", 212.800, 283.300], ["M9", 212.800, 289.300],
-    ["M9", 212.800, 295.300], ["M9", 206.400, 283.300], ["M9", 206.400, 289.300], ["M9", 206.400, 295.300],
-    ["M9", 200.000, 283.300], ["M9", 200.000, 289.300], ["M9", 200.000, 295.300], ["M9", 212.800, 333.300],
-    ["M9", 212.800, 339.300], ["M9", 212.800, 345.300], ["M9", 206.400, 333.300], ["M9", 206.400, 339.300],
-    ["M9", 206.400, 345.300], ["M9", 200.000, 333.300], ["M9", 200.000, 339.300], ["M9", 200.000, 345.300],
-    ["M9", 212.800, 383.300], ["M9", 212.800, 389.300], ["M9", 212.800, 395.300], ["M9", 206.400, 383.300],
-    ["M9", 206.400, 389.300], ["M9", 206.400, 395.300], ["M9", 200.000, 383.300], ["M9", 200.000, 389.300],
-    ["M9", 200.000, 395.300], ["M9", 212.800, 433.300], ["M9", 212.800, 439.300], ["M9", 212.800, 445.300],
-    ["M9", 206.400, 433.300], ["M9", 206.400, 439.300], ["M9", 206.400, 445.300], ["M9", 200.000, 433.300],
-    ["M9", 200.000, 439.300], ["M9", 200.000, 445.300], ["M9", 264.000, 33.300], ["M9", 264.000, 39.300],
-    ["M9", 264.000, 45.300], ["M9", 257.600, 33.300], ["M9", 257.600, 39.300], ["M9", 257.600, 45.300],
-    ["M9", 251.200, 33.300], ["M9", 251.200, 39.300], ["M9", 251.200, 45.300], ["M9", 264.000, 83.300],
-    ["M9", 264.000, 89.300], ["M9", 264.000, 95.300], ["M9", 257.600, 83.300], ["M9", 257.600, 89.300],
-    ["M9", 257.600, 95.300], ["M9", 251.200, 83.300], ["M9", 251.200, 89.300], ["M9", 251.200, 95.300],
-    ["M9", 264.000, 133.300], ["M9", 264.000, 139.300], ["M9", 264.000, 145.300], ["M9", 257.600, 133.300],
-    ["M9", 257.600, 139.300], ["M9", 257.600, 145.300], ["M9", 251.200, 133.300], ["M9", 251.200, 139.300],
-    ["M9", 251.200, 145.300], ["M9", 264.000, 183.300], ["M9", 264.000, 189.300], ["M9", 264.000, 195.300],
-    ["M9", 257.600, 183.300], ["M9", 257.600, 189.300], ["M9", 257.600, 195.300], ["M9", 251.200, 183.300],
-    ["M9", 251.200, 189.300], ["M9", 251.200, 195.300], ["M9", 264.000, 233.300], ["M9", 264.000, 239.300],
-    ["M9", 264.000, 245.300], ["M9", 257.600, 233.300], ["M9", 257.600, 239.300], ["M9", 257.600, 245.300],
-    ["M9", 251.200, 233.300], ["M9", 251.200, 239.300], ["M9", 251.200, 245.300], ["M9", 264.000, 283.300],
-    ["M9", 264.000, 289.300], ["M9", 264.000, 295.300], ["M9", 257.600, 283.300], ["M9", 257.600, 289.300],
-    ["M9", 257.600, 295.300], ["M9", 251.200, 283.300], ["M9", 251.200, 289.300], ["M9", 251.200, 295.300],
-    ["M9", 264.000, 333.300], ["M9", 264.000, 339.300], ["M9", 264.000, 345.300], ["M9", 257.600, 333.300],
-    ["M9", 257.600, 339.300], ["M9", 257.600, 345.300], ["M9", 251.200, 333.300], ["M9", 251.200, 339.300],
-    ["M9", 251.200, 345.300], ["M9", 264.000, 383.300], ["M9", 264.000, 389.300], ["M9", 264.000, 395.300],
-    ["M9", 257.600, 383.300], ["M9", 257.600, 389.300], ["M9", 257.600, 395.300], ["M9", 251.200, 383.300],
-    ["M9", 251.200, 389.300], ["M9", 251.200, 395.300], ["M9", 264.000, 433.300], ["M9", 264.000, 439.300],
-    ["M9", 264.000, 445.300], ["M9", 257.600, 433.300], ["M9", 257.600, 439.300], ["M9", 257.600, 445.300],
-    ["M9", 251.200, 433.300], ["M9", 251.200, 439.300], ["M9", 251.200, 445.300],
+    ["M9", 52.800, 44.000], ["M9", 52.800, 50.000], ["M9", 52.800, 56.000], ["M9", 46.400, 44.000],
+    ["M9", 46.400, 50.000], ["M9", 46.400, 56.000], ["M9", 52.800, 94.000], ["M9", 52.800, 100.000],
+    ["M9", 52.800, 106.000], ["M9", 46.400, 94.000], ["M9", 46.400, 100.000], ["M9", 46.400, 106.000],
+    ["M9", 52.800, 144.000], ["M9", 52.800, 150.000], ["M9", 52.800, 156.000], ["M9", 46.400, 144.000],
+    ["M9", 46.400, 150.000], ["M9", 46.400, 156.000], ["M9", 52.800, 194.000], ["M9", 52.800, 200.000],
+    ["M9", 52.800, 206.000], ["M9", 46.400, 194.000], ["M9", 46.400, 200.000], ["M9", 46.400, 206.000],
+    ["M9", 52.800, 244.000], ["M9", 52.800, 250.000], ["M9", 52.800, 256.000], ["M9", 46.400, 244.000],
+    ["M9", 46.400, 250.000], ["M9", 46.400, 256.000], ["M9", 52.800, 294.000], ["M9", 52.800, 300.000],
+    ["M9", 52.800, 306.000], ["M9", 46.400, 294.000], ["M9", 46.400, 300.000], ["M9", 46.400, 306.000],
+    ["M9", 52.800, 344.000], ["M9", 52.800, 350.000], ["M9", 52.800, 356.000], ["M9", 46.400, 344.000],
+    ["M9", 46.400, 350.000], ["M9", 46.400, 356.000], ["M9", 52.800, 394.000], ["M9", 52.800, 400.000],
+    ["M9", 52.800, 406.000], ["M9", 46.400, 394.000], ["M9", 46.400, 400.000], ["M9", 46.400, 406.000],
+    ["M9", 104.000, 44.000], ["M9", 104.000, 50.000], ["M9", 104.000, 56.000], ["M9", 97.600, 44.000],
+    ["M9", 97.600, 50.000], ["M9", 97.600, 56.000], ["M9", 104.000, 94.000], ["M9", 104.000, 100.000],
+    ["M9", 104.000, 106.000], ["M9", 97.600, 94.000], ["M9", 97.600, 100.000], ["M9", 97.600, 106.000],
+    ["M9", 104.000, 144.000], ["M9", 104.000, 150.000], ["M9", 104.000, 156.000], ["M9", 97.600, 144.000],
+    ["M9", 97.600, 150.000], ["M9", 97.600, 156.000], ["M9", 104.000, 194.000], ["M9", 104.000, 200.000],
+    ["M9", 104.000, 206.000], ["M9", 97.600, 194.000], ["M9", 97.600, 200.000], ["M9", 97.600, 206.000],
+    ["M9", 104.000, 244.000], ["M9", 104.000, 250.000], ["M9", 104.000, 256.000], ["M9", 97.600, 244.000],
+    ["M9", 97.600, 250.000], ["M9", 97.600, 256.000], ["M9", 104.000, 294.000], ["M9", 104.000, 300.000],
+    ["M9", 104.000, 306.000], ["M9", 97.600, 294.000], ["M9", 97.600, 300.000], ["M9", 97.600, 306.000],
+    ["M9", 104.000, 344.000], ["M9", 104.000, 350.000], ["M9", 104.000, 356.000], ["M9", 97.600, 344.000],
+    ["M9", 97.600, 350.000], ["M9", 97.600, 356.000], ["M9", 104.000, 394.000], ["M9", 104.000, 400.000],
+    ["M9", 104.000, 406.000], ["M9", 97.600, 394.000], ["M9", 97.600, 400.000], ["M9", 97.600, 406.000],
+    ["M9", 155.200, 44.000], ["M9", 155.200, 50.000], ["M9", 155.200, 56.000], ["M9", 148.800, 44.000],
+    ["M9", 148.800, 50.000], ["M9", 148.800, 56.000], ["M9", 142.400, 44.000], ["M9", 142.400, 50.000],
+    ["M9", 142.400, 56.000], ["M9", 155.200, 94.000], ["M9", 155.200, 100.000], ["M9", 155.200, 106.000],
+    ["M9", 148.800, 94.000], ["M9", 148.800, 100.000], ["M9", 148.800, 106.000], ["M9", 142.400, 94.000],
+    ["M9", 142.400, 100.000], ["M9", 142.400, 106.000], ["M9", 155.200, 144.000], ["M9", 155.200, 150.000],
+    ["M9", 155.200, 156.000], ["M9", 148.800, 144.000], ["M9", 148.800, 150.000], ["M9", 148.800, 156.000],
+    ["M9", 142.400, 144.000], ["M9", 142.400, 150.000], ["M9", 142.400, 156.000], ["M9", 155.200, 194.000],
+    ["M9", 155.200, 200.000], ["M9", 155.200, 206.000], ["M9", 148.800, 194.000], ["M9", 148.800, 200.000],
+    ["M9", 148.800, 206.000], ["M9", 142.400, 194.000], ["M9", 142.400, 200.000], ["M9", 142.400, 206.000],
+    ["M9", 155.200, 244.000], ["M9", 155.200, 250.000], ["M9", 155.200, 256.000], ["M9", 148.800, 244.000],
+    ["M9", 148.800, 250.000], ["M9", 148.800, 256.000], ["M9", 142.400, 244.000], ["M9", 142.400, 250.000],
+    ["M9", 142.400, 256.000], ["M9", 155.200, 294.000], ["M9", 155.200, 300.000], ["M9", 155.200, 306.000],
+    ["M9", 148.800, 294.000], ["M9", 148.800, 300.000], ["M9", 148.800, 306.000], ["M9", 142.400, 294.000],
+    ["M9", 142.400, 300.000], ["M9", 142.400, 306.000], ["M9", 155.200, 344.000], ["M9", 155.200, 350.000],
+    ["M9", 155.200, 356.000], ["M9", 148.800, 344.000], ["M9", 148.800, 350.000], ["M9", 148.800, 356.000],
+    ["M9", 142.400, 344.000], ["M9", 142.400, 350.000], ["M9", 142.400, 356.000], ["M9", 155.200, 394.000],
+    ["M9", 155.200, 400.000], ["M9", 155.200, 406.000], ["M9", 148.800, 394.000], ["M9", 148.800, 400.000],
+    ["M9", 148.800, 406.000], ["M9", 142.400, 394.000], ["M9", 142.400, 400.000], ["M9", 142.400, 406.000],
+    ["M9", 206.400, 44.000], ["M9", 206.400, 50.000], ["M9", 206.400, 56.000], ["M9", 200.000, 44.000],
+    ["M9", 200.000, 50.000], ["M9", 200.000, 56.000], ["M9", 193.600, 44.000], ["M9", 193.600, 50.000],
+    ["M9", 193.600, 56.000], ["M9", 206.400, 94.000], ["M9", 206.400, 100.000], ["M9", 206.400, 106.000],
+    ["M9", 200.000, 94.000], ["M9", 200.000, 100.000], ["M9", 200.000, 106.000], ["M9", 193.600, 94.000],
+    ["M9", 193.600, 100.000], ["M9", 193.600, 106.000], ["M9", 206.400, 144.000], ["M9", 206.400, 150.000],
+    ["M9", 206.400, 156.000], ["M9", 200.000, 144.000], ["M9", 200.000, 150.000], ["M9", 200.000, 156.000],
+    ["M9", 193.600, 144.000], ["M9", 193.600, 150.000], ["M9", 193.600, 156.000], ["M9", 206.400, 194.000],
+    ["M9", 206.400, 200.000], ["M9", 206.400, 206.000], ["M9", 200.000, 194.000], ["M9", 200.000, 200.000],
+    ["M9", 200.000, 206.000], ["M9", 193.600, 194.000], ["M9", 193.600, 200.000], ["M9", 193.600, 206.000],
+    ["M9", 206.400, 244.000], ["M9", 206.400, 250.000], ["M9", 206.400, 256.000], ["M9", 200.000, 244.000],
+    ["M9", 200.000, 250.000], ["M9", 200.000, 256.000], ["M9", 193.600, 244.000], ["M9", 193.600, 250.000],
+    ["M9", 193.600, 256.000], ["M9", 206.400, 294.000], ["M9", 206.400, 300.000], ["M9", 206.400, 306.000],
+    ["M9", 200.000, 294.000], ["M9", 200.000, 300.000], ["M9", 200.000, 306.000], ["M9", 193.600, 294.000],
+    ["M9", 193.600, 300.000], ["M9", 193.600, 306.000], ["M9", 206.400, 344.000], ["M9", 206.400, 350.000],
+    ["M9", 206.400, 356.000], ["M9", 200.000, 344.000], ["M9", 200.000, 350.000], ["M9", 200.000, 356.000],
+    ["M9", 193.600, 344.000], ["M9", 193.600, 350.000], ["M9", 193.600, 356.000], ["M9", 206.400, 394.000],
+    ["M9", 206.400, 400.000], ["M9", 206.400, 406.000], ["M9", 200.000, 394.000], ["M9", 200.000, 400.000],
+    ["M9", 200.000, 406.000], ["M9", 193.600, 394.000], ["M9", 193.600, 400.000], ["M9", 193.600, 406.000],
+    ["M9", 257.600, 44.000], ["M9", 257.600, 50.000], ["M9", 257.600, 56.000], ["M9", 251.200, 44.000],
+    ["M9", 251.200, 50.000], ["M9", 251.200, 56.000], ["M9", 244.800, 44.000], ["M9", 244.800, 50.000],
+    ["M9", 244.800, 56.000], ["M9", 257.600, 94.000], ["M9", 257.600, 100.000], ["M9", 257.600, 106.000],
+    ["M9", 251.200, 94.000], ["M9", 251.200, 100.000], ["M9", 251.200, 106.000], ["M9", 244.800, 94.000],
+    ["M9", 244.800, 100.000], ["M9", 244.800, 106.000], ["M9", 257.600, 144.000], ["M9", 257.600, 150.000],
+    ["M9", 257.600, 156.000], ["M9", 251.200, 144.000], ["M9", 251.200, 150.000], ["M9", 251.200, 156.000],
+    ["M9", 244.800, 144.000], ["M9", 244.800, 150.000], ["M9", 244.800, 156.000], ["M9", 257.600, 194.000],
+    ["M9", 257.600, 200.000], ["M9", 257.600, 206.000], ["M9", 251.200, 194.000], ["M9", 251.200, 200.000],
+    ["M9", 251.200, 206.000], ["M9", 244.800, 194.000], ["M9", 244.800, 200.000], ["M9", 244.800, 206.000],
+    ["M9", 257.600, 244.000], ["M9", 257.600, 250.000], ["M9", 257.600, 256.000], ["M9", 251.200, 244.000],
+    ["M9", 251.200, 250.000], ["M9", 251.200, 256.000], ["M9", 244.800, 244.000], ["M9", 244.800, 250.000],
+    ["M9", 244.800, 256.000], ["M9", 257.600, 294.000], ["M9", 257.600, 300.000], ["M9", 257.600, 306.000],
+    ["M9", 251.200, 294.000], ["M9", 251.200, 300.000], ["M9", 251.200, 306.000], ["M9", 244.800, 294.000],
+    ["M9", 244.800, 300.000], ["M9", 244.800, 306.000], ["M9", 257.600, 344.000], ["M9", 257.600, 350.000],
+    ["M9", 257.600, 356.000], ["M9", 251.200, 344.000], ["M9", 251.200, 350.000], ["M9", 251.200, 356.000],
+    ["M9", 244.800, 344.000], ["M9", 244.800, 350.000], ["M9", 244.800, 356.000], ["M9", 257.600, 394.000],
+    ["M9", 257.600, 400.000], ["M9", 257.600, 406.000], ["M9", 251.200, 394.000], ["M9", 251.200, 400.000],
+    ["M9", 251.200, 406.000], ["M9", 244.800, 394.000], ["M9", 244.800, 400.000], ["M9", 244.800, 406.000],
 ]
 
 # Outline frozen with the RTL: 290.304 x 470.88 um
