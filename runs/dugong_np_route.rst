@@ -746,3 +746,20 @@ restart repeats the whole route, and the third attempt had not finished
 when this record was written. The ECO's route is the next work: the cause of
 the 73,740 first-pass violations, and routing the pins that lose their
 access without restarting.
+
+A whole sign-off run of the same database (``-D final=build/dugong_np/results
+-j 6``, without ``--record``) passed lock, placement, size, design,
+structure, grid, equivalence, crossings, parasitics, corners, macros,
+routing, the 16 bench runs, power, LVS, the constraint checks, coverage, RTL
+and the 24 gate-level runs, with slack, electrical and clocks open as above.
+Its IR check failed:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.1887 % (at most 2), 15.3 mV at u_memories.g_bank[2].u_index.u_macro (263.326, 220.176)
+   error drop/VSS: power.sources: ['M9', 65.6, 445.3] lies on no wire of VSS
+
+The bump points were still those of the 453.60 um outline, and one VSS
+point now lies beyond the mesh. They were generated again for the new
+outline (351 VDD and 312 VSS points). The VDD drop sits at the index banks,
+which now draw their current together at the east end of the spine.
