@@ -763,3 +763,16 @@ The bump points were still those of the 453.60 um outline, and one VSS
 point now lies beyond the mesh. They were generated again for the new
 outline (351 VDD and 312 VSS points). The VDD drop sits at the index banks,
 which now draw their current together at the east end of the spine.
+
+With the new points (``signoff run signoff/dugong_np.toml -D
+final=build/dugong_np/results --only ir`` on commit ``030d835``):
+
+.. code-block:: text
+
+   fail drop/VDD: 2.3493 % (at most 2), 16.4 mV at u_memories.g_bank[2].u_index.u_macro (263.326, 220.176)
+   pass drop/VSS: 1.2699 % (at most 2), 8.89 mV at u_memories.g_bank[3].u_index.u_macro (272.722, 219.792)
+
+Run top-16, with the banks spread over the spine, read 1.39% and 1.51%.
+Below M7 each index bank is fed by one M5 strap of each rail, and the group
+puts four of them within 40 um; more M5 and M6 straps over the group, or
+bump pads centred on it, are the next fix.

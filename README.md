@@ -53,7 +53,7 @@ the ECO. Every miss is listed in `signoff/pending`.
 | top hold slack, SS and FF | 0 or better | -24.9 ps (SS), -43.8 ps (FF) before the ECO | top-17, sign-off timing |
 | top slew at SS | within 320 ps | 380 pins over, worst 560.8 ps at a tile's load input, before the ECO | top-17, sign-off timing |
 | top clock | 60 ps clock-pin slew at TT | 167.1 ps on 708 of 5,111 clock pins; port skew passes | top-17, sign-off timing |
-| top static IR drop | at most 2.0% (2.5% shared) | VDD 2.19% at an index bank, with the earlier outline's bump points | top-17, sign-off before the ECO |
+| top static IR drop | at most 2.0% (2.5% shared) | VDD 2.35%, VSS 1.27%, both at the index banks | top-17, `signoff ... --only ir` |
 | top LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | top-17, sign-off before the ECO |
 | top sign-off | SIGNOFF PASS | not signed off: slack, electrical, clocks open and IR failed before the ECO | top-17 |
 | flat timing across the hierarchy | no negative slack | not run on top-17 | |
@@ -110,11 +110,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   capture), 380 pins over the slew limit (the load bus at the tile inputs,
   which the tile's views now hold to the limit) and 167.1 ps of clock-pin
   slew at TT on 708 clock pins, the worst on the third load bus.
-- The top's static drop reads 2.19% on VDD at the index banks, which now
-  stand together at the spine's east end, against the top's 2.0% share
-  (top-17, before the ECO). That run still had the earlier outline's bump
-  points and stopped on VSS at a point that lies on no VSS wire; the points
-  are now generated for the new outline but not yet judged.
+- The top's static drop reads 2.35% on VDD (VSS 1.27%) at the index banks,
+  which now stand together at the spine's east end, against the top's 2.0%
+  share (top-17, with the bump points generated for the new outline).
 - The global router turns a few north pin wires on M6 over the north tiles
   (25 routing cells in top-17). Two wires share one routing cell's M7 column
   there and one is moved to the next column. A step before detailed routing
