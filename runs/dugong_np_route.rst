@@ -765,7 +765,7 @@ outline (351 VDD and 312 VSS points). The VDD drop sits at the index banks,
 which now draw their current together at the east end of the spine.
 
 With the new points (``signoff run signoff/dugong_np.toml -D
-final=build/dugong_np/results --only ir`` on commit ``030d835``):
+final=build/dugong_np/results --only ir`` on commit ``e0c0848``):
 
 .. code-block:: text
 
