@@ -18,9 +18,8 @@ passes every check but one: 14 pins on three nets are over the 320 ps slew
 limit at SS, by up to 37.6 ps. The top was rebuilt on that tile with a new
 spine, whose eight SRAMs stand in one group at its east end and leave one
 region of logic west of them at 52.2% (run top-17). It is routed without
-violations, but its timing ECO had not finished when these figures were
-written, so the top's figures below are those of the routed database before
-the ECO. Every miss is listed in `signoff/pending`.
+violations, but its timing ECO did not route (see below), so the top's
+figures are those of the routed database before the ECO. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -97,8 +96,10 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   buffers for setup and repairs hold with an 8 ps margin. On top-17 it
   planned 685 buffers and 60 swaps, with setup at 0.0 ps and hold +1.0 ps on
   the flow's extraction, but its detailed route stopped three times on
-  `DRT-1231` at pins of nets that it had not touched, and it had not finished
-  when these figures were written.
+  `DRT-1231` at pins of nets that it had not touched, each time after 15 to 30
+  minutes, and was stopped after the fourth. Its first pass starts from some
+  75,000 violations, where run top-16's started from 788, which is the next
+  thing to explain.
 - The top bench catches 25 of 30 mutants over all modules (26 needed). The
   bench may not reach inside the design, and the survivors change no output
   that the interface defines: a load-bus slot bit whose two inversions
