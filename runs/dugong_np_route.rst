@@ -739,11 +739,11 @@ The timing ECO planned, on the flow's extraction:
    eco plan: 60 cells swapped, 50 moved, 685 buffers, 2199 pins connected
 
 Its detailed route on the routed top started from 73,740 violations, where
-run top-16's had started from 788, and stopped three times with
+run top-16's had started from 788, and stopped four times with
 ``DRT-1231`` on the SE or SI pin of a scan flop whose net it had not
 touched. The ECO now destroys that net's wire and routes again, but each
-restart repeats the whole route. The third attempt stopped the same way on
-a load-bus flop's SE pin, and the ECO was stopped. The ECO's route is the next work: the cause of
+restart repeats the whole route. The fourth stop came on a load-bus flop's
+SE pin, and the ECO was then stopped. The ECO's route is the next work: the cause of
 the 73,740 first-pass violations, and routing the pins that lose their
 access without restarting.
 

@@ -95,9 +95,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - The top's timing ECO (`make dugong_np-eco`) now repairs slew, resizes and
   buffers for setup and repairs hold with an 8 ps margin. On top-17 it
   planned 685 buffers and 60 swaps, with setup at 0.0 ps and hold +1.0 ps on
-  the flow's extraction, but its detailed route stopped three times on
+  the flow's extraction, but its detailed route stopped four times on
   `DRT-1231` at pins of nets that it had not touched, each time after 15 to 30
-  minutes, and was stopped after the fourth. Its first pass starts from some
+  minutes, and the ECO was then stopped. Its first pass starts from some
   75,000 violations, where run top-16's started from 788, which is the next
   thing to explain.
 - The top bench catches 25 of 30 mutants over all modules (26 needed). The
