@@ -64,8 +64,8 @@ with the flow of commit `2de52ce` on tile-7's timing views, written with the
 view scripts that commit `2c05f7c` holds, and judged before its ECO by
 `signoff run signoff/dugong_np.toml -D final=build/dugong_np/results --only
 timing` on commit `d6bf968`, and by a whole run of the same command (without
-`--only`) on commit `4640bd8`, whose DRC and mutant results were not in when
-these figures were written. The runs named tile-N and top-N are
+`--only`) on commit `4640bd8`, whose DRC result was not in when these figures
+were written. The runs named tile-N and top-N are
 listed in [Runs](runs/runs.rst), with records of each beside it.
 
 ## What is closed and what is open
@@ -100,11 +100,12 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   minutes, and the ECO was then stopped. Its first pass starts from some
   75,000 violations, where run top-16's started from 788, which is the next
   thing to explain.
-- The top bench catches 25 of 30 mutants over all modules (26 needed). The
-  bench may not reach inside the design, and the survivors change no output
-  that the interface defines: a load-bus slot bit whose two inversions
-  cancel, an axis rule under which every 2D sign flips together, and two SRAM
-  enables stuck at 1.
+- The top bench catches 25 of 30 mutants over all modules (26 needed, run
+  top-17). One survivor, a coplanar edge-straddle term stuck at 1, needs a
+  top run with coplanar near misses, which the tile bench has and the top
+  bench lacks. The other four change no output that the interface defines:
+  a load-bus slot bit whose two inversions cancel, an axis rule under which
+  every 2D sign flips together, and two SRAM enables stuck at 1.
 - Before its ECO, sign-off's timing group on top-17 reads setup -132.5 ps at
   SS (pair queue into the third load bus, whose flops stand above the SRAM
   group), hold -43.8 ps at FF (the tiles' result outputs into the result
