@@ -291,6 +291,50 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 4,683.7 placed
 
+   * - top-17 at density 0.62
+     - ``dugong_np``
+     - ``993b428`` with the new verdict queue, placement density 0.62
+     - placement, not kept (timing)
+     - -174.8
+     - -30,621
+     -
+     -
+     -
+     - 4,847.4 placed
+
+   * - top-17 without routability
+     - ``dugong_np``
+     - same, density 0.70, placer's routing estimate off
+     - global placement, stopped (diverged, then a port buffer error)
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - tile-7 ECO
+     - ``np_tile``
+     - ``d6bf968``: slew repair on tile-7 (6 buffers on 3 nets)
+     - ECO route, stopped (DRT-1231, then 300 and 230 violations)
+     -
+     -
+     -
+     -
+     - 230
+     -
+
+   * - top-17 ECO
+     - ``dugong_np``
+     - ``d6bf968``: slew, setup and hold repair on top-17 (685 buffers)
+     - ECO route, stopped after four DRT-1231 restarts
+     - 0.0 (plan)
+     -
+     - +1.0 (plan)
+     -
+     - 6,537 at the last pass
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``
 and ``dugong_np_route.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole

@@ -64,8 +64,8 @@ with the flow of commit `2de52ce` on tile-7's timing views, written with the
 view scripts that commit `2c05f7c` holds, and judged before its ECO by
 `signoff run signoff/dugong_np.toml -D final=build/dugong_np/results --only
 timing` on commit `d6bf968`, and by a whole run of the same command (without
-`--only`) on commit `4640bd8`, whose DRC result was not in when these figures
-were written. The runs named tile-N and top-N are
+`--only`) on commit `4640bd8`, whose DRC check was stopped unfinished, so DRC
+is not judged on top-17. The runs named tile-N and top-N are
 listed in [Runs](runs/runs.rst), with records of each beside it.
 
 ## What is closed and what is open
