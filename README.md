@@ -54,6 +54,7 @@ figures are those of the routed database before the ECO. Every miss is listed in
 | top clock | 60 ps clock-pin slew at TT | 167.1 ps on 708 of 5,111 clock pins; port skew passes | top-17, sign-off timing |
 | top static IR drop | at most 2.0% (2.5% shared) | VDD 2.35%, VSS 1.27%, both at the index banks | top-17, `signoff ... --only ir` |
 | top LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | top-17, sign-off before the ECO |
+| top DRC | `signoff` PASS | not judged on top-17 (run stopped); pass on top-16 | |
 | top sign-off | SIGNOFF PASS | not signed off: slack, electrical, clocks open and IR failed before the ECO | top-17 |
 | flat timing across the hierarchy | no negative slack | not run on top-17 | |
 
