@@ -65,15 +65,14 @@ np_tile-route:
 np_tile-gds:
 	$(NP_TILE_ORFS) finish
 
-# Electrical ECO on the routed tile: slew and capacitance repair on its
-# extraction, planned in one session and applied to the routed database in a
-# second, which routes the touched nets again, in a folder of its own.
-# NP_TILE_ECO_BASE= takes a routed tile as it stands, without running the
-# flow's stages first. Its detailed route did not converge on run tile-7, so
-# the tile's final results remain the flow's own (NP_TILE_FINAL).
+# Electrical ECO on the routed tile: the drivers of nets over the slew limit
+# are swapped to a faster Vt on its extraction, planned in one session and
+# applied to the routed database in a second, in a folder of its own. The
+# ECO's results are the tile's final ones (NP_TILE_FINAL). NP_TILE_ECO_BASE=
+# takes a routed tile as it stands, without running the flow's stages first.
 NP_TILE_ECO         = $(NP_TILE_BUILD)/eco
 NP_TILE_ECO_RESULTS = $(NP_TILE_ECO)/results
-NP_TILE_FINAL       = $(NP_TILE_RESULTS)
+NP_TILE_FINAL       = $(NP_TILE_ECO_RESULTS)
 NP_TILE_ECO_BASE   ?= np_tile-gds
 NP_TILE_ECO_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/np_tile/config.mk \
     WORK_HOME=$(NP_TILE_ECO) \
@@ -85,7 +84,7 @@ np_tile-eco: $(NP_TILE_ECO_BASE)
 	$(MAKE) --no-print-directory $(NP_TILE_ECO_RESULTS)/6_final.gds
 
 $(NP_TILE_ECO_RESULTS)/6_final.gds: $(NP_TILE_RESULTS)/6_final.odb $(NP_TILE_RESULTS)/6_final.sdc \
-        flow/np_tile/eco_plan.tcl flow/np_tile/eco.tcl
+        flow/np_tile/eco_plan.tcl flow/np_tile/eco.tcl flow/common/eco_edits.tcl
 	mkdir -p $(NP_TILE_ECO_RESULTS)
 	$(NP_TILE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/np_tile/eco_plan.tcl RUN_LOG_NAME_STEM=6_eco_plan \
 	    ECO_BASE_RESULTS=$(abspath $(NP_TILE_RESULTS))
@@ -97,7 +96,7 @@ $(NP_TILE_ECO_RESULTS)/6_final.gds: $(NP_TILE_RESULTS)/6_final.odb $(NP_TILE_RES
 
 # Timing views of the routed tile, one corner a session, and its abstract
 VIEW_CORNERS = slow fast typical
-np_tile-views: np_tile-gds
+np_tile-views: np_tile-eco
 	for corner in $(VIEW_CORNERS); do \
 	    $(NP_TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
@@ -198,12 +197,13 @@ dugong_np-eco: $(DUGONG_NP_ECO_BASE)
 
 # Redo the ECO only when the routed top or the script has changed
 $(DUGONG_NP_ECO_RESULTS)/6_final.gds: $(DUGONG_NP_RESULTS)/6_final.odb $(DUGONG_NP_RESULTS)/6_final.sdc \
-        flow/dugong_np/eco_plan.tcl flow/dugong_np/eco.tcl flow/dugong_np/straps.tcl
+        flow/dugong_np/eco_plan.tcl flow/dugong_np/eco.tcl flow/dugong_np/pin_guides.tcl \
+        flow/common/eco_edits.tcl
 	mkdir -p $(DUGONG_NP_ECO_RESULTS)
 	$(DUGONG_NP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco_plan.tcl RUN_LOG_NAME_STEM=6_eco_plan \
 	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_RESULTS))
 	$(DUGONG_NP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_RESULTS)) ECO_BASE_REPORTS=$(abspath $(DUGONG_NP_BUILD)/reports)
+	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_RESULTS))
 	cp $(DUGONG_NP_ECO_RESULTS)/6_1_fill.sdc $(DUGONG_NP_ECO_RESULTS)/6_final.sdc
 	$(DUGONG_NP_ECO_ORFS) do-6_report do-gds
 	test -s $(DUGONG_NP_ECO_RESULTS)/6_final.spef

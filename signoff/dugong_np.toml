@@ -9,7 +9,7 @@ patience = 4
 # it, before its ECO.
 [vars]
 final = "build/dugong_np/eco/results"
-tile_final = "build/np_tile/results"
+tile_final = "build/np_tile/eco/results"
 
 [files]
 synth = "build/dugong_np/results/1_2_yosys.v"
@@ -95,8 +95,8 @@ stage = "layout"
 reason = "scan flops replace the plain ones after floorplan, and the top's chains are stitched after global placement"
 
 # Bump points: each rail's 16 um pads 50 um apart, the rails staggered by 25 um, three points on
-# every M9 strap under a pad. Generated: written by flow/dugong_np/bumps.tcl from the floorplan
-# database of the 279.936 x 447.66 um outline (run top-17).
+# every M9 strap under a pad whose centre lies on the die. Generated: written by
+# flow/dugong_np/bumps.tcl from the routed database of the 279.936 x 447.66 um outline (run top-17).
 [power]
 sources.VDD = [
     ["M9", 30.400, 19.000], ["M9", 30.400, 25.000], ["M9", 30.400, 31.000], ["M9", 24.000, 19.000],
@@ -186,7 +186,21 @@ sources.VDD = [
     ["M9", 222.400, 319.000], ["M9", 222.400, 325.000], ["M9", 222.400, 331.000], ["M9", 228.800, 369.000],
     ["M9", 228.800, 375.000], ["M9", 228.800, 381.000], ["M9", 222.400, 369.000], ["M9", 222.400, 375.000],
     ["M9", 222.400, 381.000], ["M9", 228.800, 419.000], ["M9", 228.800, 425.000], ["M9", 228.800, 431.000],
-    ["M9", 222.400, 419.000], ["M9", 222.400, 425.000], ["M9", 222.400, 431.000],
+    ["M9", 222.400, 419.000], ["M9", 222.400, 425.000], ["M9", 222.400, 431.000], ["M9", 273.600, 19.000],
+    ["M9", 273.600, 25.000], ["M9", 273.600, 31.000], ["M9", 267.200, 19.000], ["M9", 267.200, 25.000],
+    ["M9", 267.200, 31.000], ["M9", 273.600, 69.000], ["M9", 273.600, 75.000], ["M9", 273.600, 81.000],
+    ["M9", 267.200, 69.000], ["M9", 267.200, 75.000], ["M9", 267.200, 81.000], ["M9", 273.600, 119.000],
+    ["M9", 273.600, 125.000], ["M9", 273.600, 131.000], ["M9", 267.200, 119.000], ["M9", 267.200, 125.000],
+    ["M9", 267.200, 131.000], ["M9", 273.600, 169.000], ["M9", 273.600, 175.000], ["M9", 273.600, 181.000],
+    ["M9", 267.200, 169.000], ["M9", 267.200, 175.000], ["M9", 267.200, 181.000], ["M9", 273.600, 219.000],
+    ["M9", 273.600, 225.000], ["M9", 273.600, 231.000], ["M9", 267.200, 219.000], ["M9", 267.200, 225.000],
+    ["M9", 267.200, 231.000], ["M9", 273.600, 269.000], ["M9", 273.600, 275.000], ["M9", 273.600, 281.000],
+    ["M9", 267.200, 269.000], ["M9", 267.200, 275.000], ["M9", 267.200, 281.000], ["M9", 273.600, 319.000],
+    ["M9", 273.600, 325.000], ["M9", 273.600, 331.000], ["M9", 267.200, 319.000], ["M9", 267.200, 325.000],
+    ["M9", 267.200, 331.000], ["M9", 273.600, 369.000], ["M9", 273.600, 375.000], ["M9", 273.600, 381.000],
+    ["M9", 267.200, 369.000], ["M9", 267.200, 375.000], ["M9", 267.200, 381.000], ["M9", 273.600, 419.000],
+    ["M9", 273.600, 425.000], ["M9", 273.600, 431.000], ["M9", 267.200, 419.000], ["M9", 267.200, 425.000],
+    ["M9", 267.200, 431.000],
 ]
 sources.VSS = [
     ["M9", 52.800, 44.000], ["M9", 52.800, 50.000], ["M9", 52.800, 56.000], ["M9", 46.400, 44.000],

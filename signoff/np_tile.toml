@@ -3,8 +3,8 @@ design = "designs/np_tile.json"
 
 [files]
 synth = "build/np_tile/results/1_2_yosys.v"
-odb = "build/np_tile/results/6_final.odb"
-gds = "build/np_tile/results/6_final.gds"
+odb = "build/np_tile/eco/results/6_final.odb"
+gds = "build/np_tile/eco/results/6_final.gds"
 
 # Functional mode: scan enable held low
 [[mode]]

@@ -2,7 +2,9 @@
 
 # Print power.sources for signoff/dugong_np.toml: every VDD and VSS bump is a 16 um pad, each
 # rail's pads 50 um apart with the two rails staggered by 25 um, and a pad feeds the M9 straps of
-# its net that pass under it at three points each.
+# its net that pass under it at three points each. A pad whose centre lies on the die feeds it,
+# even where the pad reaches past the die's edge, since the chip's bump array does not stop at
+# the block's outline.
 # Usage: openroad -no_init -exit bumps.tcl, with BUMPS_ODB set to a database that has the grid.
 
 read_db $::env(BUMPS_ODB)
@@ -24,8 +26,8 @@ foreach {net offset} {VDD 25.0 VSS 50.0} {
         }
     }
     set points {}
-    for {set x $offset} {$x < $width - $pad / 2} {set x [expr {$x + $pitch}]} {
-        for {set y $offset} {$y < $height - $pad / 2} {set y [expr {$y + $pitch}]} {
+    for {set x $offset} {$x < $width} {set x [expr {$x + $pitch}]} {
+        for {set y $offset} {$y < $height} {set y [expr {$y + $pitch}]} {
             foreach strap $straps {
                 lassign $strap strap_x bottom top
                 if {abs($strap_x - $x) > $pad / 2} continue
@@ -38,5 +40,9 @@ foreach {net offset} {VDD 25.0 VSS 50.0} {
             }
         }
     }
-    puts "sources.$net = \[[join $points {, }]\]"
+    puts "sources.$net = \["
+    for {set index 0} {$index < [llength $points]} {incr index 4} {
+        puts "    [join [lrange $points $index [expr {$index + 3}]] {, }],"
+    }
+    puts "\]"
 }

@@ -81,12 +81,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(DN_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(DN_FLOW)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Keep leaf clusters small: with the builder's own clusters, leaves in the
-# pair queue reached 73.6 ps of clock-pin slew at TT against the 60 ps limit.
-export CTS_CLUSTER_SIZE       = 16
-export CTS_CLUSTER_DIAMETER   = 20
+# Keep leaf clusters small, and place the tree's buffers by their sinks
+# With obstruction awareness, the builder's default, 504 of 513 clock buffers
+# were moved into the spine's top rows, on average 22 um and up to 182 um from
+# their loads, and 708 clock pins read up to 167 ps of slew at TT (run top-17).
+# Without it, the mean distance is 5.1 um. CTS_ARGS replaces the flow's
+# arguments, so the cluster limits are given here as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+    -buf_list "$(CTS_BUF_LIST)" -no_obstruction_aware
 export HOLD_SLACK_MARGIN      = 5
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 10
+
+# Repair slew and capacitance with a margin
+# The tile's views limit their inputs to 320 ps. Run top-17 was built on
+# views without that limit, and sign-off then read up to 560 ps at the load
+# bus into the east tiles. The margin covers the gap between the placement
+# estimate and sign-off's extraction.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
 
 # Reports
 export SKIP_REPORT_METRICS = 1
@@ -113,5 +126,5 @@ export PRE_FINAL_REPORT_TCL  = $(DN_FLOW)/report_pre.tcl
 
 # GDS: the routed tile is merged in. The kit's SRAMs are abstracts with no
 # layout, so their cells stay empty.
-export ADDITIONAL_GDS  = $(DN_ROOT)/build/np_tile/results/6_final.gds
+export ADDITIONAL_GDS  = $(DN_ROOT)/build/np_tile/eco/results/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*

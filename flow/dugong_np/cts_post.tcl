@@ -3,12 +3,12 @@
 global sram_clocks
 set block [ord::get_db_block]
 
-# Split the register port tree's wide leaf nets
-# The tree builder leaves the reg_clk flops, spread along the spine, on eight
-# leaf nets up to 57 um across, where the clock-pin slew reads about 85 ps at
-# TT. Cut each leaf net wider than 20 um in two across its longer side, with a
+# Split the wide leaf nets of every clock
+# A leaf net up to 57 um across reads about 85 ps of clock-pin slew at TT.
+# Cut each leaf net wider than 20 um in two across its longer side, with a
 # copy of its buffer for the second half, and put every leaf buffer at the
-# centre of its flops.
+# centre of its loads. A leaf net here is one whose buffer drives at least
+# one sink (a flop, a clock gate or a macro), beside any buffers.
 proc move_to_centre {inst sinks} {
     set sum_x 0
     set sum_y 0
@@ -20,17 +20,33 @@ proc move_to_centre {inst sinks} {
     $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
 }
 
+proc leaf_driver {net} {
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+            incr sinks
+        }
+    }
+    if {$driver eq "" || !$sinks || ![string match BUF* [[$driver getMaster] getName]]} {
+        return ""
+    }
+    return $driver
+}
+
 set splits 0
 set queue {}
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [string match *leaf_reg_clk [$net getName]]} {
+    if {[$net getSigType] eq "CLOCK" && [leaf_driver $net] ne ""} {
         lappend queue $net
     }
 }
 while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set driver ""
     set sinks {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -64,7 +80,45 @@ while {[llength $queue]} {
     $copy setPlacementStatus PLACED
     lappend queue $net $copy_net
 }
-puts "cts: reg_clk leaf nets split $splits times"
+puts "cts: leaf nets split $splits times"
+
+# Give a macro clock pin a buffer of its own beside it
+# An SRAM's clock pin loads 25 fF. Four of them on one leaf net, with its
+# flops, read 167 ps of clock-pin slew at TT (run top-17), and tile clock
+# pins spread over 93 um on one net read 150 ps. The new buffer is a copy of
+# the net's driver at the same depth of the tree, fed from the driver's input.
+proc own_driver {pin suffix} {
+    set block [ord::get_db_block]
+    set net [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "cts: [[$pin getInst] getName] has no clock buffer to copy"
+    }
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "[$driver getName]_$suffix"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_$suffix"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    $pin connect $copy_net
+    lassign [$pin getAvgXY] found x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+}
+
+set tiles 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "np_tile"} continue
+    set pin [$inst findITerm clk]
+    if {[llength [[$pin getNet] getITerms]] > 2} {
+        own_driver $pin tile[incr tiles]
+    }
+}
+puts "cts: $tiles tile clock pins on buffers of their own"
 
 # Tell whether a clock net hangs from clk through buffers alone, with no clock gate on the way
 proc ungated {net} {
@@ -101,6 +155,7 @@ foreach net [$block getNets] {
     }
 }
 if {![llength $leaves]} { error "cts: no leaf net of the register tree found" }
+set srams 0
 foreach {sram root} $sram_clocks {
     set pin [$sram findITerm clk]
     lassign [$pin getAvgXY] found x y
@@ -116,6 +171,7 @@ foreach {sram root} $sram_clocks {
     $pin connect $best
     puts [format "cts: %s on %s, %.1f um away" [$sram getName] [$best getName] \
         [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    own_driver $pin sram[incr srams]
 }
 
 # Count port budgets from the built tree, then repair setup and hold

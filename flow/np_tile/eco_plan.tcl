@@ -20,22 +20,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
-# Drop the signal wires and guides in this session
-# Repair on a routed database crashes in the global router's net update, so
-# timing comes from the SPEF, which stays loaded, and the edits are written as
-# a list that the ECO applies to the routed tile.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    foreach guide [$net getGuides] {
-        odb::dbGuide_destroy $guide
-    }
-}
-remove_fillers
-
 # Record every cell, its place and its pins before the edits
 set masters {}
 set places {}
@@ -55,30 +39,46 @@ foreach net [$block getNets] {
     dict set nets [$net getName] 1
 }
 
-# Repair slew and capacitance with a margin, moving nothing else
-# The margin covers the difference between the extraction of this session and
-# sign-off's, where 14 pins read up to 357.6 ps against the 320 ps limit.
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 15 -cap_margin 10 -verbose
-# Keep two sites between a new buffer and its neighbours
-# A buffer placed against a scan flop left the flop's SE pin without an
-# access point, and detailed routing stopped on it (DRT-1231).
-set_placement_padding -global -left 2 -right 2
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+# Speed up the drivers of nets over the slew limit by their Vt alone
+# A Vt swap keeps the cell's footprint and pins, so the routed wires stand
+# and nothing moves. Each round swaps the driver of every pin over its limit
+# one flavour faster (R to L, L to SL). This session's extraction reads the
+# same 357.6 ps as sign-off's at the worst pin (run tile-7).
+set faster {R L L SL}
+set violators $::env(RESULTS_DIR)/eco_slew.rpt
+for {set round 1} {$round <= 3} {incr round} {
+    sta::redirect_file_begin $violators
+    report_check_types -max_slew -violators -digits 1
+    sta::redirect_file_end
+    set file [open $violators]
+    set report [read $file]
+    close $file
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+        set net [get_nets -of_objects [get_pins $pin]]
+        foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    puts "eco plan: round $round, [dict size $drivers] drivers of nets over the slew limit"
+    if {![dict size $drivers]} break
+    foreach name [dict keys $drivers] {
+        set master [get_property [get_cells $name] ref_name]
+        if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> cell vt] || ![dict exists $faster $vt]} {
+            puts "eco plan: $name ($master) has no faster Vt"
+            continue
+        }
+        set new_master $cell[dict get $faster $vt]
+        puts "eco plan: $name from $master to $new_master"
+        replace_cell $name $new_master
+    }
 }
 report_check_types -max_slew -max_capacitance -violators -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+if {[sta::worst_slack_cmd min] < 0} {
+    error "eco plan: the Vt swaps leave a hold miss"
+}
 
 # Write the edits as a list of commands
 set changes [open $::env(RESULTS_DIR)/eco_changes.tcl w]
