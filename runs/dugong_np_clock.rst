@@ -1,0 +1,113 @@
+dugong_np clock tree and ECO route
+==================================
+
+Run top-17 failed sign-off's clock check with 708 of 5,111 clock pins over
+the 60 ps slew limit at TT, the worst at 167.1 ps. Its timing ECO then could
+not be routed. This record gives the cause of both and the changes that run
+top-18 carries.
+
+Clock buffers pushed to the spine's north rows
+----------------------------------------------
+
+Sign-off named the worst pin on a leaf net of the register tree:
+
+.. code-block:: text
+
+   clocks slew/func/TT fail 167.13 ps (at most 60), u_dispatcher.g_bus[2].u_bus.issue_valid[3]$_SDFF_PN0_/CLK; 708 of 5111 pins over
+
+A survey of the routed top, with sign-off's SS extraction, found two kinds of
+slow clock net. The first is ``clknet_leaf_119_clk_regs``: one BUFx8 drives
+16 flops in the lanes between the index banks and the clock pins of all four
+index banks. The SRAM's clock pin loads 25 fF, so the net carries 119 fF and
+its pins read 227 ps at SS. The tile clock pins were similar: three of them,
+93 um apart, hung on one leaf net and read 199 ps.
+
+The second kind covered the rest, in the pair port and the pair queue at the
+west edge. Their leaf nets held 16 flops within 14 x 6 um, but each net's
+buffer stood 30 to 40 um away, at y = 242 um. Of the 513 clock buffers that
+the tree builder placed, 504 stood in the rows above y = 239 um, the top
+nine micrometres of the 50 um spine. The builder's log gave the average
+sink wire of a gated pair queue clock as 102 um, for sinks a few micrometres
+apart:
+
+.. code-block:: text
+
+   [INFO CTS-0098] Clock net "u_pair_queue.g_place\[2\].place_clk"
+   [INFO CTS-0099]  Sinks 159
+   [INFO CTS-0101]  Average sink wire length 102.62 um
+
+The tree builder was run again on the placed top in a session of its own,
+once with its default obstruction awareness and once without:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree (placed top-17)
+     - buffers over 20 um from their loads' centre
+     - mean distance (um)
+     - buffers above y = 239 um
+     - legalization, largest move (um)
+   * - obstruction aware (default)
+     - 268 of 513
+     - 22.2
+     - 504
+     - 181.7
+   * - ``-no_obstruction_aware``
+     - 33 of 513
+     - 5.6
+     - 72
+     - 93.5
+
+The average sink wire of the same pair queue clock fell from 102.6 to
+59.8 um, and that of a robot cache vertex gate from 65 to 13 um.
+
+Changes for run top-18
+----------------------
+
+- The tree is built with ``-no_obstruction_aware``. ``CTS_ARGS`` replaces the
+  flow's own arguments, so the cluster limits are repeated as flags.
+- After the tree, every leaf net wider than 20 um is cut in two across its
+  longer side, as the register port's leaves already were, and each leaf
+  buffer moves to the centre of its loads.
+- Each SRAM clock pin gets a BUFx12 of its own, a copy of the nearest leaf
+  buffer fed from that buffer's input, so it stays at the same depth of the
+  tree. A tile clock pin that shares its net gets the same.
+- Repair margins: setup 10 ps at the tree, slew 20% and capacitance 10% in
+  ``repair_design``. Run top-17 was built on tile views without the 320 ps
+  input limit, which sign-off then read at 380 pins, up to 560.8 ps.
+
+On the placed top-17, the changed tree read a worst clock-pin slew of 71 ps at
+SS on the placement estimate, with 21 pins over 60 ps and none over 80 ps.
+
+ECO route on a routed database
+------------------------------
+
+The timing ECO of run top-17 (685 buffers, 24 resized cells, 1,392 nets to
+route again) stopped four times. Each detailed route started far worse than
+the flow's own route of the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route
+     - after the first pass
+     - after the second pass
+   * - flow, from global routing
+     - 11,665
+     - 1,573
+   * - ECO, old wires kept
+     - 74,787
+     - 2,884
+
+The ECO's first pass had 14,653 ``eolKeepOut`` and 6,149 short violations on
+M6 alone, where the flow's first pass had few, and each attempt stopped on
+DRT-1231 at a scan pin of a net that the ECO had not touched. The power grid,
+which the ECO built again, was ruled out: dumped shape by shape before and
+after the rebuild, its 44,035 shapes were the same. The cause is the router's
+treatment of the old wires on a database read from disk, which it kept as
+fixed shapes around the nets it routed.
+
+The ECO now destroys every signal wire, keeps the global route's guides of the
+untouched nets, guides each touched net afresh, and routes the whole top
+again. The grid is no longer rebuilt. An ECO that touches no net, such as the
+tile's Vt swaps, leaves the routed wires as they are.
