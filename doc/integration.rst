@@ -68,9 +68,11 @@ M8 and M9 straps form a mesh over the whole block. Both are 2.0 um wide at a
 6.4 um pitch with VDD and VSS alternating, M8 running east to west and M9 north
 to south.
 
-Power enters at a bump array over the block. Each rail has 45 pads of 16 um on
-a grid of about 50 um, and the VSS grid is offset from the VDD grid by about
-25 um in each direction. The static drop was analysed with every pad modelled
+Power enters at a bump array over the block. Each rail's pads of 16 um stand
+on a 50 um grid, and the VSS grid is offset from the VDD grid by 25 um in each
+direction. Every pad whose centre lies on the block feeds it, 54 for VDD and
+40 for VSS, including the VDD column at x = 275 um whose pads reach 3 um past
+the east edge over the index banks. The static drop was analysed with every pad modelled
 as three points on each M9 strap of its net that passes under it. The points
 are listed under ``power.sources`` in the top's sign-off configuration, and
 your bump plan must feed at least those straps. Each SRAM counts 3 mW in the
@@ -91,12 +93,12 @@ Your supply budget must bring the nominal voltage to the bump points.
      - run
    * - inside the tile, from its M6 pins
      - 0.5%
-     - 0.48%
-     - tile-6
+     - 0.45%
+     - tile-7
    * - the top, from the bumps to the tiles' pins and its own cells
      - 2.0%
-     - VDD 1.39%, VSS 1.51%
-     - top-16
+     - VDD 1.69%, VSS 1.24%
+     - top-17
    * - ahead of the bumps
      - none
      -

@@ -426,7 +426,9 @@ Layers and power
 The tiles route on M1 to M6 and bring their power to M6 straps every 8.64 um.
 The top routes on M1 to M7 and over the tiles on M7 alone. M8 and M9 carry the
 top's power, fed at a bump array with each rail's bumps 50 um apart, modelled
-as points on the straps under each pad. The static drop limit of 2.5% per rail
+as points on the straps under each pad. Every pad whose centre lies on the die
+feeds it, so the VDD column at x = 275 um, whose pads overhang the east edge
+by 3 um, feeds the index banks from above. The static drop limit of 2.5% per rail
 is shared as 0.5% inside the tile and 2.0% at the top, because the drops of the
 two levels add. Every SRAM counts 3 mW in the drop analysis.
 
@@ -436,7 +438,8 @@ VSS alternating, so each rail covers 31% of the area. With straps of 1.6 um
 at 12 um the worst drop read 2.2% to 2.8% at the index banks, by bump array,
 and about half of it lay between the bumps and M7.
 The index banks draw the largest local current, and below M7 each is fed by
-one M5 strap of each rail.
+one M5 strap of each rail. Without the VDD column over them their drop read
+2.35% (run top-17), and 1.69% with it.
 
 The tiles' pins lie on M5 at their spine edge, under the tiles' own
 obstructions, so each pin is reached by an M5 wire from the spine alone. The
@@ -460,7 +463,15 @@ views, is balanced against the top's flops, so the tile clock pins are
 clocked about 265 ps ahead of the top's registers. The SRAM clock pins are
 taken off the net before the tree is built and hung on the register tree
 after it, because the tree builder would otherwise put them on a separate
-macro tree that is clocked early.
+macro tree that is clocked early. Each SRAM's clock pin loads 25 fF, so it
+gets a BUFx12 of its own beside it, at the depth of the leaf buffers, and a
+tile clock pin that shares a net gets the same.
+
+The tree builder runs without its obstruction awareness. With it, the
+builder moved 504 of 513 clock buffers into the spine's top rows, 22 um from
+their loads on average, and 708 clock pins exceeded the 60 ps slew limit
+(run top-17). Leaf clusters hold at most 16 sinks within 20 um, and after the
+tree every leaf net wider than 20 um is cut in two with a copy of its buffer.
 
 The clock-gate wrapper names the LVT gate, the Vt of the tree's buffers. An
 RVT gate under LVT buffers, balanced at SS, ran about 90 ps ahead of the free
