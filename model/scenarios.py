@@ -7,6 +7,7 @@ from math import gcd
 from . import tile_cases
 from .formats import (KIND_BARRIER, KIND_FILL, KIND_PAIR, fill_pose, fill_triangle, fill_vertex, pack_pair)
 from .pair_test import CLASS_COPLANAR, CLASS_DEGENERATE, CLASS_FULL, CLASS_REJECT, cross, dot, pair_test, sub
+from .pair_test import coplanar_overlap, orient
 from .transform import COORD_MAX, COORD_MIN, FRACTION_BITS, HALF, IDENTITY_ROTATION, round_q14, row_accumulator
 from .unit import NarrowPhase
 
@@ -844,7 +845,285 @@ def tiles():
     return scenario.finish()
 
 
-SCENARIOS = (workload, kill, mixed, rewrite, extreme, short, saturate, directed, tiles)
+# Coplanar near misses
+
+COPLANAR_ROBOTS = 150
+COPLANAR_LARGE_EVERY = 5
+COPLANAR_MISSES = 4
+COPLANAR_LEAD_STEP = 7
+COPLANAR_LEAD_LIMIT = 48
+COPLANAR_FILLERS = 4
+COPLANAR_CANDIDATES = 400
+STRADDLE_QUOTA = 48
+COLLINEAR_QUOTA = 120
+UNIT_MOVES = tuple((da, db) for da in (-1, 0, 1) for db in (-1, 0, 1) if da or db)
+COPLANAR_HIT_KINDS = ("touch, obstacle vertex", "touch, robot vertex", "crossing",
+                      "touch, obstacle vertex", "touch, robot vertex", "overlap")
+COPLANAR_KINDS = ("miss", "miss on an edge line", "touch, obstacle vertex", "touch, robot vertex",
+                  "touch, vertices of both", "crossing", "overlap")
+COPLANAR_HITS = 2
+COPLANAR_HIT_RUN = 3
+STRADDLE_TERMS = tuple((side, i, j) for side in ("robot", "obstacle") for i in range(3) for j in range(3))
+
+
+def flat(triangle):
+    return [(a, b, 0) for a, b in triangle]
+
+
+def plane_hit(robot, obstacle):
+    return coplanar_overlap(flat(robot), flat(obstacle), (0, 0, 1))
+
+
+def plane_orientations(robot, obstacle):
+    across = [[orient(robot[i], robot[(i + 1) % 3], obstacle[k]) for k in range(3)] for i in range(3)]
+    back = [[orient(obstacle[j], obstacle[(j + 1) % 3], robot[k]) for k in range(3)] for j in range(3)]
+    return across, back
+
+
+def straddle_terms(robot, obstacle):
+    """Edge pairs (side, robot edge, obstacle edge) in which the line of the named side's edge
+    alone separates the ends of the other edge"""
+    across, back = plane_orientations(robot, obstacle)
+    terms = set()
+    for i in range(3):
+        for j in range(3):
+            robot_line = across[i][j] * across[i][(j + 1) % 3] < 0
+            obstacle_line = back[j][i] * back[j][(i + 1) % 3] < 0
+            if robot_line != obstacle_line:
+                terms.add(("robot" if robot_line else "obstacle", i, j))
+    return terms
+
+
+def strict_overlap(robot, obstacle):
+    # Look for more than a touch: a proper crossing, or a vertex strictly inside
+    across, back = plane_orientations(robot, obstacle)
+    for i in range(3):
+        for j in range(3):
+            if across[i][j] * across[i][(j + 1) % 3] < 0 and back[j][i] * back[j][(i + 1) % 3] < 0:
+                return True
+    for rows in (across, back):
+        for k in range(3):
+            values = [rows[i][k] for i in range(3)]
+            if all(x > 0 for x in values) or all(x < 0 for x in values):
+                return True
+    return False
+
+
+def has_zero(robot, obstacle):
+    across, back = plane_orientations(robot, obstacle)
+    return any(value == 0 for rows in (across, back) for row in rows for value in row)
+
+
+def unit_flips(robot, obstacle, hit, first=False):
+    # Step each obstacle vertex one grid unit and keep the steps that change the verdict
+    flipped = []
+    for k in range(3):
+        for da, db in UNIT_MOVES:
+            moved = list(obstacle)
+            moved[k] = (obstacle[k][0] + da, obstacle[k][1] + db)
+            if orient(*moved) != 0 and plane_hit(robot, moved) != hit:
+                flipped.append(moved)
+                if first:
+                    return flipped
+    return flipped
+
+
+def vertex_on(triangle, other):
+    # Find a vertex of other inside or on triangle
+    across, _ = plane_orientations(triangle, other)
+    return any(all(across[i][k] >= 0 for i in range(3)) or all(across[i][k] <= 0 for i in range(3)) for k in range(3))
+
+
+def plane_kind(robot, obstacle, hit):
+    if not hit:
+        return "miss on an edge line" if has_zero(robot, obstacle) else "miss"
+    if not strict_overlap(robot, obstacle):
+        obstacle_vertex = vertex_on(robot, obstacle)
+        robot_vertex = vertex_on(obstacle, robot)
+        if obstacle_vertex and robot_vertex:
+            return "touch, vertices of both"
+        return "touch, obstacle vertex" if obstacle_vertex else "touch, robot vertex"
+    if not vertex_on(robot, obstacle) and not vertex_on(obstacle, robot):
+        return "crossing"
+    return "overlap"
+
+
+def random_plane_triangle(rng, low, high):
+    while True:
+        triangle = [(rng.randint(low, high), rng.randint(low, high)) for _ in range(3)]
+        if orient(*triangle) != 0:
+            return triangle
+
+
+def near_obstacle(rng, robot, margin):
+    low = min(min(p) for p in robot) - margin
+    high = max(max(p) for p in robot) + margin
+    return random_plane_triangle(rng, low, high)
+
+
+def edge_point_obstacle(rng, robot, margin):
+    # Put one obstacle vertex on a grid point inside a robot edge, where there is one
+    i = rng.randrange(3)
+    start, end = robot[i], robot[(i + 1) % 3]
+    steps = gcd(abs(end[0] - start[0]), abs(end[1] - start[1]))
+    obstacle = near_obstacle(rng, robot, margin)
+    if steps < 2:
+        return obstacle
+    step = rng.randint(1, steps - 1)
+    obstacle[rng.randrange(3)] = tuple(start[k] + step * (end[k] - start[k]) // steps for k in range(2))
+    return obstacle if orient(*obstacle) != 0 else near_obstacle(rng, robot, margin)
+
+
+class PlaneFrame:
+    """Integer points origin + a u + b v of one plane"""
+
+    def __init__(self, rng, basis, triangles):
+        self.u, self.v = basis
+        reach = max(abs(c) for triangle in triangles for point in triangle for c in point)
+        span = [reach * (abs(self.u[k]) + abs(self.v[k])) for k in range(3)]
+        self.origin = tuple(rng.randint(COORD_MIN + span[k], COORD_MAX - span[k]) for k in range(3))
+
+    def place(self, triangle):
+        return tuple(tuple(self.origin[k] + a * self.u[k] + b * self.v[k] for k in range(3)) for a, b in triangle)
+
+
+def large_obstacles(rng, small_robot, factor):
+    # Scale touching pairs up, then step one obstacle vertex one unit off the contact
+    robot = [(a * factor, b * factor) for a, b in small_robot]
+    obstacles = []
+    for _ in range(COPLANAR_CANDIDATES):
+        if len(obstacles) == 4:
+            break
+        small_obstacle = near_obstacle(rng, small_robot, 3)
+        if not plane_hit(small_robot, small_obstacle) or strict_overlap(small_robot, small_obstacle):
+            continue
+        touch = [(a * factor, b * factor) for a, b in small_obstacle]
+        misses = unit_flips(robot, touch, True)
+        if misses:
+            obstacles.append((touch, True))
+            obstacles.append((rng.choice(misses), False))
+    return robot, obstacles
+
+
+def small_obstacles(rng, robot, wanted, counts):
+    # Draw near misses and one near hit of each wanted kind, with a vertex on a robot edge once
+    # the near misses are in
+    pool = []
+    near_hits = {}
+    for _ in range(COPLANAR_CANDIDATES):
+        if len(pool) == 2 * COPLANAR_MISSES and len(near_hits) == len(wanted):
+            break
+        if len(pool) == 2 * COPLANAR_MISSES:
+            obstacle = edge_point_obstacle(rng, robot, 3)
+        else:
+            obstacle = near_obstacle(rng, robot, 3)
+        if plane_hit(robot, obstacle):
+            kind = plane_kind(robot, obstacle, True)
+            if kind in wanted and kind not in near_hits and unit_flips(robot, obstacle, True, first=True):
+                near_hits[kind] = obstacle
+        elif len(pool) < 2 * COPLANAR_MISSES and unit_flips(robot, obstacle, False, first=True):
+            pool.append(obstacle)
+
+    # Keep the near misses that reach the straddle terms and collinear cases still short
+    def score(obstacle):
+        value = sum(1 for term in straddle_terms(robot, obstacle) if counts[term] < STRADDLE_QUOTA)
+        if counts["miss on an edge line"] < COLLINEAR_QUOTA and has_zero(robot, obstacle):
+            value += 2
+        return value
+
+    pool.sort(key=score, reverse=True)
+    obstacles = [(obstacle, False) for obstacle in pool[:COPLANAR_MISSES]]
+    obstacles += [(near_hits[kind], True) for kind in wanted if kind in near_hits]
+    return obstacles
+
+
+def coplanar_near(rng):
+    """Robot triangles, each with near misses and touching or overlapping obstacles in its plane"""
+    counts = Counter()
+    robots = []
+    for number in range(COPLANAR_ROBOTS):
+        basis = tile_cases.PLANE_BASES[number % len(tile_cases.PLANE_BASES)]
+        small_robot = random_plane_triangle(rng, -6, 6)
+        while all(gcd(abs(small_robot[(i + 1) % 3][0] - small_robot[i][0]),
+                      abs(small_robot[(i + 1) % 3][1] - small_robot[i][1])) < 2 for i in range(3)):
+            small_robot = random_plane_triangle(rng, -6, 6)
+        if number % COPLANAR_LARGE_EVERY == COPLANAR_LARGE_EVERY - 1:
+            stretch = max(abs(basis[0][k]) + abs(basis[1][k]) for k in range(3))
+            robot, obstacles = large_obstacles(rng, small_robot, rng.choice((97, 2900 // stretch)))
+        else:
+            robot = small_robot
+            first = (COPLANAR_HITS * number) % len(COPLANAR_HIT_KINDS)
+            obstacles = small_obstacles(rng, robot, COPLANAR_HIT_KINDS[first:first + COPLANAR_HITS], counts)
+
+        # Count the kinds and the straddle terms that the near misses reach
+        for obstacle, hit in obstacles:
+            counts[plane_kind(robot, obstacle, hit)] += 1
+            if not hit:
+                counts.update(straddle_terms(robot, obstacle))
+        frame = PlaneFrame(rng, basis, [robot] + [obstacle for obstacle, _ in obstacles])
+        robots.append((frame.place(robot), [(frame.place(obstacle), hit) for obstacle, hit in obstacles]))
+
+    # Require every straddle term to decide enough near misses
+    short_terms = [term for term in STRADDLE_TERMS if counts[term] < STRADDLE_QUOTA]
+    if short_terms or counts["miss on an edge line"] < COLLINEAR_QUOTA:
+        raise RuntimeError("coplanar near misses fall short: %s, %d collinear" % (short_terms, counts["miss on an edge line"]))
+    return robots, counts
+
+
+def coplanar():
+    scenario = Scenario("coplanar", 0x636F706C)
+    robots, counts = coplanar_near(scenario.rng)
+    scenario.plane_counts = counts
+
+    # Write every robot triangle with the identity pose
+    scenario.pose(IDENTITY_ROTATION, (0, 0, 0), 0)
+    for number, (robot, _) in enumerate(robots):
+        for k, point in enumerate(robot):
+            scenario.vertex(3 * number + k, point)
+        scenario.triangle(number, (3 * number, 3 * number + 1, 3 * number + 2))
+
+    # Check every pair against the full model and sort the hits from the near misses
+    hits = []
+    near_misses = []
+    for number, (robot, obstacles) in enumerate(robots):
+        assert scenario.robot(number) == robot
+        for obstacle, hit in obstacles:
+            result = pair_test(robot, obstacle)
+            assert result.cls == CLASS_COPLANAR and result.hit == hit
+            (hits if hit else near_misses).append((number, obstacle))
+
+    # Draw a few general misses of each robot triangle as filler
+    rng = scenario.rng
+    fillers = {}
+
+    def filler(number):
+        if number not in fillers:
+            fillers[number] = [scenario.obstacle(number, "miss") for _ in range(COPLANAR_FILLERS)]
+        return (number, rng.choice(fillers[number]))
+
+    # Send hits alone, a few at a time right behind a miss query whose length steps through the tile
+    # slots, so that hits land on every tile. The near misses are spread over those miss queries.
+    groups = [hits[i:i + COPLANAR_HIT_RUN] for i in range(0, len(hits), COPLANAR_HIT_RUN)]
+    leads = [(COPLANAR_LEAD_STEP * index) % COPLANAR_LEAD_LIMIT for index in range(len(groups))]
+    total = sum(leads)
+    taken = 0
+    sent = 0
+    for group, lead in zip(groups, leads):
+        sent += lead
+        share = len(near_misses) * sent // total
+        pairs = near_misses[taken:share]
+        taken = share
+        pairs += [filler(group[0][0]) for _ in range(lead - len(pairs))]
+        rng.shuffle(pairs)
+        if pairs:
+            scenario.query(pairs)
+        for number, obstacle in group:
+            scenario.query([(number, obstacle)])
+    assert taken == len(near_misses)
+    return scenario.finish()
+
+
+SCENARIOS = (workload, kill, mixed, rewrite, extreme, short, saturate, directed, tiles, coplanar)
 
 
 def generate():

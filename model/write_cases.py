@@ -186,6 +186,13 @@ SCENARIO_TEXT = [
     "  indices that differ only in bit 7 in consecutive pairs.",
     "  Hits go alone and misses in runs of up to six. Then, after a barrier each, queries of a general hit",
     "  followed by 12 to 23 coplanar pairs of the same robot triangle, which are all canceled.",
+    "* coplanar: %d robot triangles written with the identity pose, each in a plane of the tile vectors, and" % scenarios.COPLANAR_ROBOTS,
+    "  obstacles in its plane that miss it by one step of one vertex on the plane's grid, touch it or just",
+    "  overlap it.",
+    "  Each hit goes alone, right behind a miss query of 0 to %d pairs, so that hits land on every tile." % (scenarios.COPLANAR_LEAD_LIMIT - 1),
+    "  The miss queries hold the near misses, filled up with general misses of the hit's robot triangle.",
+    "  Every fifth robot triangle and its obstacles are scaled up, from touching pairs whose obstacle then",
+    "  steps one unit away.",
     "",
     "The mixed and extreme scenarios write vertex and triangle entries up to index 1023.",
 ]
@@ -246,6 +253,24 @@ def readme(cases, all_scenarios):
     text += [""]
     text += table(("scenario", "commands", "fill", "reserved", "pairs", "barriers", "verdicts", "hits"),
                   scenario_rows(all_scenarios))
+    coplanar = next(s for s in all_scenarios if s.name == "coplanar")
+    text += [
+        "",
+        "Near misses of the coplanar scenario in which the line of one edge alone separates the ends of the",
+        "other edge, by edge pair and by the triangle whose edge line does (each needs at least %d):" % scenarios.STRADDLE_QUOTA,
+        "",
+    ]
+    text += table(("robot edge", "obstacle edge", "robot line", "obstacle line"),
+                  [(i, j, coplanar.plane_counts[("robot", i, j)], coplanar.plane_counts[("obstacle", i, j)])
+                   for i in range(3) for j in range(3)])
+    text += ["", "Coplanar pairs of that scenario by kind:", ""]
+    text += table(("kind", "pairs"), [(kind, coplanar.plane_counts[kind]) for kind in scenarios.COPLANAR_KINDS])
+    text += [
+        "",
+        "A touch has no proper edge crossing and no vertex strictly inside, and is named by the triangle whose",
+        "vertex lies on the other. A crossing has edges that cross with no vertex inside, and an overlap has a",
+        "vertex inside.",
+    ]
     text += ["", "Pairs by class:", ""]
     text += table(("scenario", "reject", "full", "coplanar", "degenerate", "hit pairs", "ties + / -", "saturated"),
                   scenarios.pair_rows(all_scenarios))

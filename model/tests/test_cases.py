@@ -16,7 +16,7 @@ from model.unit import NarrowPhase, SourceRuleError
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 FRESH = {}
 
-SCENARIOS = ("workload", "kill", "mixed", "rewrite", "extreme", "short", "saturate", "directed", "tiles")
+SCENARIOS = ("workload", "kill", "mixed", "rewrite", "extreme", "short", "saturate", "directed", "tiles", "coplanar")
 WIDTHS = {"tile_pairs.hex": 76, "_expect.hex": 10, ".count.hex": 8, ".hex": 43}
 
 

@@ -2086,6 +2086,34 @@ module dugong_np_tb;
                  real'(pairs) / span_ns, real'(full) / span_ns);
     endtask
 
+    // Coplanar near misses and touching pairs, with progress every 40 verdicts
+    task automatic run_coplanar();
+        int reported;
+        load_scenario("coplanar");
+        session_query_limit = 0;
+        session_lead_query = 1'b0;
+        session_tail_queries = 0;
+        session_long_pairs = 0;
+        build_session_program();
+        $display("[%0t] coplanar: %0d pairs in %0d queries, %0d of them single-pair hits", $realtime, prog_pair_total,
+                 prog_query_count, prog_hit_count);
+        session_start(1'b0);
+        reported = 0;
+        while (!session_done()) begin
+            @(posedge clk);
+            if (verdicts_accepted >= reported + 40) begin
+                reported = verdicts_accepted;
+                $display("[%0t] coplanar: %0d of %0d verdicts checked, %0d errors", $realtime, verdicts_accepted,
+                         prog_query_count, error_count);
+            end
+        end
+        $display("[%0t] coplanar: %0d verdicts, %0d kills, %0d pairs, longest intake stall %0d cycles", $realtime,
+                 verdicts_accepted, total_kills, pairs_accepted, intake_stall_longest);
+        check_timed_kills("coplanar");
+        check_quiet("coplanar");
+        check_counters("coplanar");
+    endtask
+
     // Backpressure: long verdict stalls fill the tracker and close the intake
     task automatic run_backpressure();
         logic [31:0] status;
@@ -2975,6 +3003,11 @@ module dugong_np_tb;
                 gaps_on = 1'b0;
                 sink_mode = 0;
             end
+            // Send pairs back to back, so that the hits behind each miss query reach every tile
+            "coplanar": begin
+                gaps_on = 1'b0;
+                sink_mode = 0;
+            end
             "backpressure": begin
                 gaps_on = 1'b0;
                 sink_mode = 2;
@@ -3019,12 +3052,14 @@ module dugong_np_tb;
             "directed": begin
                 run_scenario("directed", 1'b0);
                 run_tiles();
+                run_coplanar();
             end
             "mixed": run_scenario("mixed", 1'b1);
             "extreme": run_scenario("extreme", 1'b0);
             "backpressure": run_backpressure();
             "short": run_short();
             "saturate": run_scenario("saturate", 1'b0);
+            "coplanar": run_coplanar();
             default: ;
         endcase
         $display("[%0t] %s done: %0d cycles, %0d pairs, %0d fill words, %0d verdicts, %0d kills", $realtime, test_name, cycle,
