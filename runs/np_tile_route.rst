@@ -211,3 +211,62 @@ again. On tile-7 it buffered the three nets with six buffers. Detailed
 routing in the ECO stopped twice with ``DRT-1231`` on the SE pin of a scan
 flop that the edits did not touch; the ECO now destroys that net's wire too
 and routes again, up to five times.
+
+Vt-swap ECO (tile-7e)
+---------------------
+
+The buffered ECO did not converge in routing (300, then 230 violations a pass
+of 18 minutes). The 14 pins lie on two nets, not three: ``_09013_``, driven by
+``_37231_`` (AND3x1, RVT), and ``_08955_``, driven by ``_37138_`` (NOR2x1,
+RVT). Each runs about 70 um from the engine's datapath up to a buffer at
+``place3699`` or ``place3703``. On the routed tile, with sign-off's SS
+extraction loaded in a session of its own, a swap of the two drivers to LVT
+brought the worst pin from 357.6 ps to 295.2 ps, and to SLVT 259.8 ps. A swap
+of Vt keeps the cell's footprint and pins, so the routed wires stand.
+
+The tile's ECO plan now swaps the driver of each net over the slew limit one
+Vt faster, round by round, and the ECO routes nothing when no net is touched:
+
+.. code-block:: text
+
+   eco plan: round 1, 2 drivers of nets over the slew limit
+   eco plan: _37231_ from AND3x1_ASAP7_75t_R to AND3x1_ASAP7_75t_L
+   eco plan: _37138_ from NOR2x1_ASAP7_75t_R to NOR2x1_ASAP7_75t_L
+   eco plan: round 2, 0 drivers of nets over the slew limit
+   eco: 2 cells swapped in Vt, 0 resized, 0 buffers added, 0 nets to route again
+   eco: no net touched, the routed wires stand
+
+The ECO's results are the tile's final ones. Its whole sign-off run
+(``signoff run signoff/np_tile.toml -j 4 --record`` on commit ``74dfcca``)
+passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS np_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-7
+     - tile-7e
+   * - worst slew at SS
+     - 357.6 ps (14 pins over)
+     - within 320 ps
+   * - setup slack at SS
+     - +1.5 ps
+     - +1.5 ps
+   * - hold slack
+     - +8.0 ps
+     - +8.0 ps
+   * - power at TT
+     - 14.6 mW
+     - 14.6 mW
+   * - verdict
+     - SIGNOFF FAIL (electrical)
+     - SIGNOFF PASS
+
+The project's own checks on tile-7e: scan shift PASS (one chain of 5,236
+flops), four-state reset PASS, register-file read PASS (+365.1, +13.3 and
++302.6 ps), SLVT share 9.80% PASS, and utilization 65.3% routed against the
+starting 60% +- 5, which fails.

@@ -335,8 +335,19 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 6,537 at the last pass
      -
 
+   * - tile-7e
+     - ``np_tile``
+     - ``79718c0``: tile-7 with two slew drivers swapped from RVT to LVT
+     - GDS, SIGNOFF PASS
+     - +1.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,923.6
+
 The records of these runs are in ``np_tile_placement.rst``,
-``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``
-and ``dugong_np_route.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
+``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
+``dugong_np_route.rst`` and ``dugong_np_clock.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
 sign-off runs. Its slacks are sign-off's, at SS for setup and at FF for hold,
 and its DRC count is of the rules that sign-off judges.
