@@ -197,7 +197,7 @@ dugong_np-eco: $(DUGONG_NP_ECO_BASE)
 
 # Redo the ECO only when the routed top or the script has changed
 $(DUGONG_NP_ECO_RESULTS)/6_final.gds: $(DUGONG_NP_RESULTS)/6_final.odb $(DUGONG_NP_RESULTS)/6_final.sdc \
-        flow/dugong_np/eco_plan.tcl flow/dugong_np/eco.tcl flow/dugong_np/pin_guides.tcl \
+        flow/dugong_np/eco_plan.tcl flow/dugong_np/eco.tcl flow/dugong_np/pin_guides.tcl flow/dugong_np/drt_pre.tcl \
         flow/common/eco_edits.tcl
 	mkdir -p $(DUGONG_NP_ECO_RESULTS)
 	$(DUGONG_NP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco_plan.tcl RUN_LOG_NAME_STEM=6_eco_plan \

@@ -60,6 +60,9 @@ proc guide_net {net} {
     }
 }
 
+# Straighten the pin wires that turn over a tile, as before the flow's route
+source [file join [file dirname [info script]] drt_pre.tcl]
+
 # Route again, then fill the rows
 eco_route guide_net
 filler_placement $::env(FILL_CELLS)
