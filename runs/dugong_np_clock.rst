@@ -111,3 +111,58 @@ The ECO now destroys every signal wire, keeps the global route's guides of the
 untouched nets, guides each touched net afresh, and routes the whole top
 again. The grid is no longer rebuilt. An ECO that touches no net, such as the
 tile's Vt swaps, leaves the routed wires as they are.
+
+Result on run top-18
+--------------------
+
+Run top-18 was built with these changes on tile-7's views (flow of commit
+``79718c0``, placement density 0.70). The tree's post-route figures come from
+``signoff run signoff/dugong_np.toml -D final=build/dugong_np/results --only
+timing`` on the routed top before its ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-17
+     - top-18
+   * - clock-pin slew at TT, worst
+     - 167.1 ps (708 of 5,111 pins over 60 ps)
+     - 25.0 ps (none over)
+   * - ``clk`` insertion delay at SS, mean of the top's registers
+     - 644.5 ps
+     - 584.1 ps
+   * - clock skew at SS
+     - 158.6 ps
+     - 101.3 ps
+   * - hold buffers at the tree
+     - 2,343
+     - 1,522
+   * - leaf nets split after the tree
+     - 8 (``reg_clk`` only)
+     - 125
+   * - setup slack at SS, before the ECO
+     - -132.5 ps on 111 endpoints
+     - -16.0 ps on 15 endpoints
+   * - hold slack, before the ECO
+     - -24.9 ps (SS), -43.8 ps (FF)
+     - -18.0 ps (SS), -14.5 ps (FF)
+   * - pins over the slew limit at SS, before the ECO
+     - 380, worst 560.8 ps
+     - 5, worst 467.5 ps
+   * - global route overflow
+     - 28
+     - 24
+   * - detailed route violations at the end
+     - 0
+     - 2 (M6 shorts at ``scan_in[0]``)
+
+The two shorts lie over tile 8 in the pin's own routing cell: the global
+router put the pin's M7 column one cell west of the pin and jogged on M6
+there. The guide step before detailed routing now straightens such a wire
+too (51 pins on top-18's ECO route, 9 in the flow's), and the ECO runs it
+before its own route, which clears them. The five slew pins are the input
+buffer of ``reg_wdata[12]``, whose route detoured to 54 fF against 23 to
+26 fF for its neighbours and is straightened the same way, and two nets of
+the third load bus, which the ECO's plan speeds up by a slew margin of 30% in
+its repair and by Vt swaps of their drivers.

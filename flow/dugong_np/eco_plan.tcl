@@ -77,10 +77,64 @@ proc place_changed {} {
     }
 }
 
-# Repair slew and capacitance
+# Repair slew and capacitance with a margin
+# The margin covers wires that routing made longer than repair's estimate.
+# On run top-18 a flop drove 65 um to an inverter at 467.5 ps of slew, which
+# repair without a margin left alone.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 place_changed
+report_check_types -max_slew -max_capacitance -violators -digits 1
+
+# Speed up the drivers of nets still over the slew limit on the extraction
+# Each round swaps the driver one Vt faster (R to L, L to SL), or, at SLVT,
+# one drive stronger. A net that a port drives has no cell to change.
+proc faster_cell {master} {
+    if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> base drive suffix vt]} {
+        return ""
+    }
+    set faster {R L L SL}
+    if {[dict exists $faster $vt]} {
+        return ${base}x$drive${suffix}_ASAP7_75t_[dict get $faster $vt]
+    }
+    for {set stronger [expr {$drive + 1}]} {$stronger <= $drive + 3} {incr stronger} {
+        set cell ${base}x$stronger${suffix}_ASAP7_75t_$vt
+        if {[llength [get_lib_cells -quiet */$cell]]} {
+            return $cell
+        }
+    }
+    return ""
+}
+
+set violators $::env(RESULTS_DIR)/eco_slew.rpt
+for {set round 1} {$round <= 4} {incr round} {
+    sta::redirect_file_begin $violators
+    report_check_types -max_slew -violators -digits 1
+    sta::redirect_file_end
+    set file [open $violators]
+    set report [read $file]
+    close $file
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+        set net [get_nets -of_objects [get_pins $pin]]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    puts "eco plan: round $round, [dict size $drivers] cell drivers of nets over the slew limit"
+    if {![dict size $drivers]} break
+    foreach name [dict keys $drivers] {
+        set master [get_property [get_cells $name] ref_name]
+        set cell [faster_cell $master]
+        if {$cell eq ""} {
+            puts "eco plan: $name ($master) has no faster cell"
+            continue
+        }
+        puts "eco plan: $name from $master to $cell"
+        replace_cell $name $cell
+    }
+    place_changed
+}
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
 # Repair setup by Vt swaps, sizing, pin swaps and buffering
