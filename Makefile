@@ -208,12 +208,38 @@ $(DUGONG_NP_ECO_RESULTS)/6_final.gds: $(DUGONG_NP_RESULTS)/6_final.odb $(DUGONG_
 	$(DUGONG_NP_ECO_ORFS) do-6_report do-gds
 	test -s $(DUGONG_NP_ECO_RESULTS)/6_final.spef
 
-# Timing views of the top after its ECO, one corner a session, and its abstract
-dugong_np-views: dugong_np-eco
+# Vt ECO on the top after its timing ECO: the last setup and hold misses are
+# mended by Vt swaps alone, which keep every routed wire. Its results are the
+# top's final ones (DUGONG_NP_FINAL).
+DUGONG_NP_VT         = $(DUGONG_NP_BUILD)/eco_vt
+DUGONG_NP_FINAL      = $(DUGONG_NP_VT)/results
+DUGONG_NP_VT_ORFS    = $(CONTENT_DATES) dugong_np --stamp $(DUGONG_NP_BUILD)/content_dates.txt && \
+    $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk \
+    WORK_HOME=$(DUGONG_NP_VT) \
+    RESULTS_DIR=$(DUGONG_NP_FINAL) LOG_DIR=$(DUGONG_NP_VT)/logs \
+    REPORTS_DIR=$(DUGONG_NP_VT)/reports OBJECTS_DIR=$(DUGONG_NP_VT)/objects
+
+.PHONY: dugong_np-eco-vt
+dugong_np-eco-vt: dugong_np-eco
+	$(MAKE) --no-print-directory $(DUGONG_NP_FINAL)/6_final.gds
+
+$(DUGONG_NP_FINAL)/6_final.gds: $(DUGONG_NP_ECO_RESULTS)/6_final.odb $(DUGONG_NP_ECO_RESULTS)/6_final.sdc \
+        flow/dugong_np/eco_vt_plan.tcl flow/dugong_np/eco.tcl flow/common/eco_edits.tcl
+	mkdir -p $(DUGONG_NP_FINAL)
+	$(DUGONG_NP_VT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco_vt_plan.tcl RUN_LOG_NAME_STEM=6_eco_vt_plan \
+	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_ECO_RESULTS))
+	$(DUGONG_NP_VT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_ECO_RESULTS))
+	cp $(DUGONG_NP_FINAL)/6_1_fill.sdc $(DUGONG_NP_FINAL)/6_final.sdc
+	$(DUGONG_NP_VT_ORFS) do-6_report do-gds
+	test -s $(DUGONG_NP_FINAL)/6_final.spef
+
+# Timing views of the final top, one corner a session, and its abstract
+dugong_np-views: dugong_np-eco-vt
 	for corner in $(VIEW_CORNERS); do \
-	    $(DUGONG_NP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    $(DUGONG_NP_VT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
-	        VIEW_RESULTS=$(abspath $(DUGONG_NP_ECO_RESULTS)) VIEW_DIR=$(abspath $(DUGONG_NP_BUILD)) \
+	        VIEW_RESULTS=$(abspath $(DUGONG_NP_FINAL)) VIEW_DIR=$(abspath $(DUGONG_NP_BUILD)) \
 	        VIEW_SDC=$(CURDIR)/flow/dugong_np/dugong_np_views.sdc || exit 1; \
 	    test -s $(DUGONG_NP_BUILD)/dugong_np_$$corner.lib || exit 1; \
 	done
@@ -268,7 +294,7 @@ floorplan-check-bad:
 # A netlist may also be given as a database (.odb). The top takes the tile's
 # netlist for all 12 tiles.
 NP_TILE_SCAN_NETLIST   ?= $(NP_TILE_FINAL)/6_final.v
-DUGONG_NP_SCAN_NETLIST ?= $(DUGONG_NP_ECO_RESULTS)/6_final.v
+DUGONG_NP_SCAN_NETLIST ?= $(DUGONG_NP_FINAL)/6_final.v
 SCAN_SIM_WORK          ?= build/scan-sim
 SCAN_SIM_THREADS       ?= 4
 SCAN_SIM = $(NICE) python3 tb/scan/scan_sim.py --threads $(SCAN_SIM_THREADS)
@@ -296,7 +322,7 @@ scan-sim-bad:
 # Four-state reset checks on the gate netlists
 # The top runs the tile's netlist in each of its 12 tile instances.
 XRESET_TILE_NETLIST ?= $(NP_TILE_FINAL)/6_final.v
-XRESET_TOP_NETLIST  ?= $(DUGONG_NP_ECO_RESULTS)/6_final.v
+XRESET_TOP_NETLIST  ?= $(DUGONG_NP_FINAL)/6_final.v
 XRESET_WORK         ?= build/xreset
 XRESET_TIMEOUT      ?= 1200
 XRESET_MODELS        = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
@@ -430,7 +456,7 @@ clock-report-bad:
 # SLVT share and utilization of the routed tile and top, and the tile's
 # register-file read at SS, written for the hand-off
 NP_TILE_FINAL_ODB   ?= $(NP_TILE_FINAL)/6_final.odb
-DUGONG_NP_FINAL_ODB ?= $(DUGONG_NP_ECO_RESULTS)/6_final.odb
+DUGONG_NP_FINAL_ODB ?= $(DUGONG_NP_FINAL)/6_final.odb
 SLVT_LIMIT          ?= 28
 UTILIZATION_BAND    ?= 0.05
 OWN_CHECKS_DIR      ?= build/own_checks
@@ -557,7 +583,7 @@ PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_20120
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
     fakeram_256x64.lef fakeram7_256x32.lef) $(CURDIR)/$(NP_TILE_BUILD)/np_tile.lef
 PICTURE_TILE_DEF ?= $(NP_TILE_FINAL)/6_final.def
-PICTURE_TOP_DEF  ?= $(DUGONG_NP_ECO_RESULTS)/6_final.def
+PICTURE_TOP_DEF  ?= $(DUGONG_NP_FINAL)/6_final.def
 .PHONY: picture
 picture:
 	klayout -zz -r flow/common/layout_picture.py -rd def=$(abspath $(PICTURE_TILE_DEF)) \
@@ -614,9 +640,9 @@ handoff-dugong_np: handoff-np_tile
 	$(if $(DUGONG_NP_HANDOFF_BASE),$(MAKE) --no-print-directory $(DUGONG_NP_HANDOFF_BASE))
 	rm -rf $(HANDOFF)/dugong_np
 	mkdir -p $(HANDOFF)/dugong_np
-	cp $(DUGONG_NP_ECO_RESULTS)/6_final.gds $(HANDOFF)/dugong_np/dugong_np.gds
-	cp $(DUGONG_NP_ECO_RESULTS)/6_final.v $(HANDOFF)/dugong_np/dugong_np.v
-	cp $(DUGONG_NP_ECO_RESULTS)/6_final.spef $(HANDOFF)/dugong_np/dugong_np.spef
+	cp $(DUGONG_NP_FINAL)/6_final.gds $(HANDOFF)/dugong_np/dugong_np.gds
+	cp $(DUGONG_NP_FINAL)/6_final.v $(HANDOFF)/dugong_np/dugong_np.v
+	cp $(DUGONG_NP_FINAL)/6_final.spef $(HANDOFF)/dugong_np/dugong_np.spef
 	cp $(DUGONG_NP_VIEWS)/dugong_np.lef $(DUGONG_NP_BUILD)/dugong_np.scandef $(HANDOFF)/dugong_np/
 	cp $(foreach corner,$(VIEW_CORNERS),$(DUGONG_NP_VIEWS)/dugong_np_$(corner).lib) $(HANDOFF)/dugong_np/
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) $(foreach case,$(HANDOFF_CASES),$(HANDOFF)/dugong_np/dugong_np_$(case).sdc)
