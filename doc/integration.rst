@@ -203,21 +203,21 @@ about as late, or you take the difference from the budget. The standalone
 constraints give the arrival as the early and late arrival at the register
 nearest the mean, as below.
 
-.. list-table:: Clock arrival at the reference register, ``dugong_np``, run top-16 (ps, early and late)
+.. list-table:: Clock arrival at the reference register, ``dugong_np``, run top-18 (ps, early and late)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``reg_clk``
    * - slow
-     - 645.9, 731.3
-     - 221.7, 251.2
+     - 542.9, 619.7
+     - 177.9, 202.0
    * - typical
-     - 483.6, 545.6
-     - 168.2, 190.8
+     - 403.5, 456.7
+     - 132.8, 151.2
    * - fast
-     - 392.5, 442.8
-     - 140.0, 158.6
+     - 323.7, 368.8
+     - 109.7, 124.6
 
 The tile's own constraints give every port 60% of the period outside, since
 every tile port is registered at the tile's edge. You need them only if you
@@ -241,7 +241,7 @@ clock, edge, mode and whether data arrives at ``scan_out`` inverted. It is
 generated from the scan definitions and the routed netlists, which it checks
 link by link.
 
-.. list-table:: Scan chains, runs tile-6 and top-16
+.. list-table:: Scan chains, runs tile-7e and top-18
    :header-rows: 1
 
    * - chains
@@ -249,17 +249,13 @@ link by link.
      - clock
      - inverts end to end
    * - 0 to 11
-     - 5,281
+     - 5,236
      - ``clk``
-     - yes
-   * - 12, 13
+     - no
+   * - 12 to 14
      - 1,675
      - ``clk``
      - yes
-   * - 14
-     - 1,674
-     - ``clk``
-     - no
    * - 15
      - 86
      - ``reg_clk``
@@ -405,11 +401,11 @@ the tile's hand-off, gives the read as follows.
    * - ``np_tile``
      - 9.80% of 39,234 logic cells
      - 28%
-     - tile-7
+     - tile-7e
    * - ``dugong_np``, own cells
-     - 7.25% of 37,624 logic cells
+     - 7.68% of 34,551 logic cells
      - 28%
-     - top-16
+     - top-18
 
 Known misses
 ------------

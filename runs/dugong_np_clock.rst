@@ -166,3 +166,68 @@ buffer of ``reg_wdata[12]``, whose route detoured to 54 fF against 23 to
 26 fF for its neighbours and is straightened the same way, and two nets of
 the third load bus, which the ECO's plan speeds up by a slew margin of 30% in
 its repair and by Vt swaps of their drivers.
+
+ECOs and sign-off of run top-18
+-------------------------------
+
+The timing ECO (commit ``b1bf5d9``) planned 363 buffers, 3 Vt swaps and 3
+resized cells on the flow's extraction, destroyed every signal wire and
+routed the top again from the kept guides, with the 51 pin wires that turned
+over a tile straightened. The route converged like the flow's own:
+
+.. code-block:: text
+
+   eco: 3 cells swapped in Vt, 3 resized, 363 buffers added, 735 nets to route again
+   eco: wires of 34606 nets destroyed, 735 nets guided again
+   [INFO DRT-0199]   Number of violations = 13827.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off's timing then read setup -10.2 ps at SS on 2 endpoints and hold
+-0.6 ps on 1, the capture of ``g_tile[11]``'s ``result_slot[1]``, whose flop
+the tile's output reaches with no cell between. The Vt ECO (commit
+``032d23a``) swapped 54 cells, which keeps every wire, and the whole sign-off
+run (``signoff run signoff/dugong_np.toml -j 8 --record`` on commit
+``6dab663``) passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dugong_np: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-18, before the ECOs
+     - after the timing ECO
+     - after the Vt ECO
+   * - setup slack at SS
+     - -16.0 ps
+     - -10.2 ps
+     - +13.3 ps
+   * - hold slack at SS and FF
+     - -18.0 ps, -14.5 ps
+     - -0.6 ps
+     - +0.9 ps, +2.3 ps
+   * - pins over the slew limit
+     - 5
+     - 0
+     - 0
+   * - detailed route violations
+     - 2
+     - 0
+     - 0
+
+IR drop read VDD 1.75% and VSS 1.27%, power 236.5 mW at TT on the workload
+run, and the bench caught 26 of 30 mutants. Flat timing on the same
+netlists and extractions (``make flat-timing``) failed on hold:
+
+.. code-block:: text
+
+   func slow: setup 2.8 ps (into tiles 152.6, out of tiles 201.5), hold -8.7 ps (into tiles 173.7, out of tiles -8.7) FAIL
+   func fast: hold -5.2 ps (into tiles 71.4, out of tiles -5.2) FAIL
+
+The worst path is the one that sign-off read at +0.9 ps on the tile's views,
+so the views read hold out of the tile 9.6 ps better than the flat netlist.
+The timing ECO's plan now holds the result capture's 147 flops to 12 ps of
+hold margin beyond the others, and the ECOs are being run again with it.

@@ -346,6 +346,41 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 5,923.6
 
+   * - top-18
+     - ``dugong_np``
+     - ``79718c0`` on tile-7: tree without obstruction awareness, leaf
+       splits, SRAM clock buffers, repair margins
+     - GDS, before the ECOs (sign-off timing)
+     - -16.0
+     - -76.4
+     - -18.0 (SS)
+     - 24
+     - 2
+     - 4,734.2 placed
+
+   * - top-18 ECO
+     - ``dugong_np``
+     - ``b1bf5d9``: slew margin 30%, driver swaps, setup and hold repair (363
+       buffers), full route from the kept guides
+     - GDS (sign-off, run stopped after its timing checks)
+     - -10.2
+     - -17.0
+     - -0.6 (SS)
+     -
+     - 0
+     -
+
+   * - top-18 Vt ECO
+     - ``dugong_np``
+     - ``032d23a``: 54 Vt swaps, no routing change
+     - GDS, whole sign-off
+     - +13.3
+     - 0
+     - +0.9 (SS)
+     -
+     - 0
+     - 5,045.8
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst`` and ``dugong_np_clock.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
