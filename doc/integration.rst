@@ -9,9 +9,11 @@ transform lane, the tracker, the register port and eight SRAMs. You place
 and GDS instantiate the tile. What is seen at the ports and registers is given
 in *dugong-np interface*, and the design itself in *dugong-np specification*.
 
-The design is not signed off. The tile's whole sign-off passes every check
-but one, its slew at SS (run tile-7). The top is routed (run top-17), and its
-timing ECO has not yet finished. The misses are listed under `Known misses`_.
+Both levels pass the sign-off command's whole run: the tile as run tile-7e
+and the top as run top-18 after its two ECOs. The design is not yet signed
+off as a whole, because flat timing across the hierarchy misses hold at the
+capture of the tiles' result outputs. The misses are listed under `Known
+misses`_.
 Figures in this document carry the name of the run that measured them, as
 listed in *Runs*.
 
@@ -26,9 +28,9 @@ every layer from M1 to M9 over the whole outline, so you route nothing across
 the block. You reach its signals at the edges and its supply at the bumps.
 
 The table holds every figure that the outline sets, as measured in run
-top-17.
+top-18, whose floorplan is that of run top-17.
 
-.. list-table:: Outline, run top-17
+.. list-table:: Outline, run top-18
    :header-rows: 1
 
    * - item
@@ -94,11 +96,11 @@ Your supply budget must bring the nominal voltage to the bump points.
    * - inside the tile, from its M6 pins
      - 0.5%
      - 0.45%
-     - tile-7
+     - tile-7e
    * - the top, from the bumps to the tiles' pins and its own cells
      - 2.0%
-     - VDD 1.69%, VSS 1.24%
-     - top-17
+     - VDD 1.75%, VSS 1.27%
+     - top-18
    * - ahead of the bumps
      - none
      -
@@ -197,8 +199,8 @@ functional constraints cut the path from ``scan_in[11:0]`` into each tile's
 first scan flop, whose scan input is deselected while ``scan_en`` is low.
 
 The budgets count from the mean clock arrival at the block's registers,
-measured from the edge at the clock pin. Sign-off puts it at 689.5 ps for
-``clk`` at SS (run top-16). Your flops on these paths must see their clock
+measured from the edge at the clock pin. Sign-off puts it at 582.0 ps for
+``clk`` at SS (run top-18). Your flops on these paths must see their clock
 about as late, or you take the difference from the budget. The standalone
 constraints give the arrival as the early and late arrival at the register
 nearest the mean, as below.
@@ -365,31 +367,30 @@ reads the GDS, checks its single top cell against the abstract's size, and for
 the top checks the 12 tiles against the tile's GDS. ``make handoff-bad`` shows
 the loader failing on a broken copy of the tile's views.
 
-On run top-16's database, the top timed with the tile's Liberty view and the
-flow's SPEF reads a setup slack of -18.0 ps at SS (TNS -209.5 ps) and a hold
-slack of -4.1 ps at FF. Sign-off reads -20.6 ps and -3.7 ps on the flat layout
-with its own extraction.
+On run top-18 after its ECOs, the top timed with the tile's Liberty views and
+the flow's SPEF reads a setup slack of +15.1 ps at SS and a hold slack of
++0.9 ps. Sign-off reads +13.3 ps and +0.9 ps with its own extraction.
 
 Register-file read and Vt share
 -------------------------------
 
 The specification fixes the tile's read from a registered index through the
 register file to one cycle. At SS with 5% OCV and extracted parasitics, its
-worst path runs from ``u_regfile.read_select[23]`` to
-``u_regfile.read_data[36]`` with +376.6 ps of slack, and the multiplier
-operand flops that the read data feed a cycle later have +305.9 ps (run
-tile-6, ``make regfile-read``). The report, which ``make signoff`` copies into
+worst path runs from ``u_regfile.read_select[55]`` to
+``u_regfile.read_data[137]`` with +365.1 ps of slack, and the multiplier
+operand flops that the read data feed a cycle later have +302.6 ps (run
+tile-7e, ``make regfile-read``). The report, which ``make signoff`` copies into
 the tile's hand-off, gives the read as follows.
 
 ::
 
-   Startpoint: u_regfile.read_select[23]$_DFF_P_
-   Endpoint: u_regfile.read_data[36]$_DFF_P_
-                     344.6  344.6   clock network delay (propagated)
-                            857.1   data arrival time
-                     314.3 1251.8   clock network delay (propagated)
-                            1233.7   data required time
-                             376.6   slack (MET)
+   Startpoint: u_regfile.read_select[55]$_DFF_P_
+   Endpoint: u_regfile.read_data[137]$_DFF_P_
+                     302.0  302.0   clock network delay (propagated)
+                            808.2   data arrival time
+                     270.6 1208.1   clock network delay (propagated)
+                            1173.3   data required time
+                             365.1   slack (MET)
 
 .. list-table:: SLVT share of the routed netlists
    :header-rows: 1
@@ -420,31 +421,15 @@ those that touch integration, each from the run named.
      - figure
      - cause
      - run
-   * - tile slew at SS
-     - 14 pins on three nets over 320 ps, worst 357.6 ps
-     - the flow's repair met the limit on the placement estimate; the tile's ECO did not converge in routing
-     - tile-7
-   * - top setup at SS, before the ECO
-     - -132.5 ps on 111 endpoints, the pair queue into the third load bus
-     - the third load bus's flops stand above the SRAM group, far from the pair queue
-     - top-17
-   * - top hold at FF, before the ECO
-     - -43.8 ps on 52 endpoints, the tiles' result outputs into the result capture
-     - not yet repaired; the ECO plans +1.0 ps
-     - top-17
-   * - slew at the tile inputs, before the ECO
-     - 380 pins over 320 ps at SS, worst 560.8 ps at a tile's ``load_data`` input
-     - the tile's views now carry the limit at their inputs; the ECO plans 154 buffers on 87 nets
-     - top-17
-   * - clock-pin slew
-     - 167.1 ps at TT against 60 ps on 708 of 5,111 clock pins
-     - the third load bus's leaves reach its flops over the SRAM group
-     - top-17
-   * - flat setup into the tiles
-     - -20.5 ps at SS from the dispatcher's load bus
-     - 959 ps of slew at the tile pins, which the tile's old views did not show
-     - top-16
+   * - flat hold out of the tiles
+     - -8.7 ps at SS and -5.2 ps at FF, from ``g_tile[11]``'s ``result_slot[1]`` into ``g_capture[2].u_capture.slot[7]``
+     - the tile's views read this hold 9.6 ps better than the flat netlist, and sign-off times the top on the views (+0.9 ps)
+     - top-18
+   * - four-state reset of the top
+     - 26 flops of the verdict queue's staging register unknown after reset
+     - the register has no reset and its clock gate opens only on a push; the output takes it only once the reset ``staged_q`` flag is set
+     - top-18
    * - mutants
-     - 25 of 30 caught over all modules (26 needed)
-     - the bench may not reach inside the design, and the survivors change no output that the interface defines
-     - commit ``1ca12bb``
+     - 26 of 30 caught over all modules, 16 of 20 in control logic
+     - the survivors change no output that the interface defines
+     - top-18
