@@ -144,6 +144,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Hold the result capture's flops to 12 ps more
+# Flat timing across the hierarchy read hold from a tile's result output into
+# the capture 9.6 ps worse than the tile's views did (-8.7 ps against +0.9 ps
+# at SS on run top-18), so these flops get the difference as extra margin.
+set capture_clocks [get_pins -of_objects [get_cells g_capture*] -filter "name==CLK"]
+set_clock_uncertainty -hold 20 $capture_clocks
+puts "eco plan: [llength $capture_clocks] result capture flops held to 12 ps more"
+
 # Repair the hold misses that remain with buffers
 # The margin covers the difference between this session's timing and
 # sign-off's extraction, which left 2 ps short in an earlier ECO.
