@@ -10,10 +10,10 @@ and GDS instantiate the tile. What is seen at the ports and registers is given
 in *dugong-np interface*, and the design itself in *dugong-np specification*.
 
 Both levels pass the sign-off command's whole run: the tile as run tile-7e
-and the top as run top-18 after its two ECOs. The design is not yet signed
-off as a whole, because flat timing across the hierarchy misses hold at the
-capture of the tiles' result outputs. The misses are listed under `Known
-misses`_.
+and the top as run top-18 after its ECOs, and flat timing across the
+hierarchy passes on the same netlists. The design is not yet signed off as
+a whole, because two of the project's own checks fail. The misses are listed
+under `Known misses`_.
 Figures in this document carry the name of the run that measured them, as
 listed in *Runs*.
 
@@ -199,7 +199,7 @@ functional constraints cut the path from ``scan_in[11:0]`` into each tile's
 first scan flop, whose scan input is deselected while ``scan_en`` is low.
 
 The budgets count from the mean clock arrival at the block's registers,
-measured from the edge at the clock pin. Sign-off puts it at 582.0 ps for
+measured from the edge at the clock pin. Sign-off puts it at 581.7 ps for
 ``clk`` at SS (run top-18). Your flops on these paths must see their clock
 about as late, or you take the difference from the budget. The standalone
 constraints give the arrival as the early and late arrival at the register
@@ -368,8 +368,8 @@ the top checks the 12 tiles against the tile's GDS. ``make handoff-bad`` shows
 the loader failing on a broken copy of the tile's views.
 
 On run top-18 after its ECOs, the top timed with the tile's Liberty views and
-the flow's SPEF reads a setup slack of +15.1 ps at SS and a hold slack of
-+0.9 ps. Sign-off reads +13.3 ps and +0.9 ps with its own extraction.
+the flow's SPEF reads a setup slack of +15.2 ps at SS and a hold slack of
++3.2 ps. Sign-off reads +15.6 ps and +3.2 ps with its own extraction.
 
 Register-file read and Vt share
 -------------------------------
@@ -404,7 +404,7 @@ the tile's hand-off, gives the read as follows.
      - 28%
      - tile-7e
    * - ``dugong_np``, own cells
-     - 7.68% of 34,551 logic cells
+     - 7.80% of 34,616 logic cells
      - 28%
      - top-18
 
@@ -421,9 +421,9 @@ those that touch integration, each from the run named.
      - figure
      - cause
      - run
-   * - flat hold out of the tiles
-     - -8.7 ps at SS and -5.2 ps at FF, from ``g_tile[11]``'s ``result_slot[1]`` into ``g_capture[2].u_capture.slot[7]``
-     - the tile's views read this hold 9.6 ps better than the flat netlist, and sign-off times the top on the views (+0.9 ps)
+   * - hold out of the tiles, views against flat
+     - the tile's views read hold from a result output into the capture 9.6 ps better than the flat netlist
+     - not found; the top's ECO holds the capture's flops to 12 ps more margin, and flat hold then reads +5.7 ps at SS and +2.1 ps at FF
      - top-18
    * - four-state reset of the top
      - 26 flops of the verdict queue's staging register unknown after reset

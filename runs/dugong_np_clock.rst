@@ -231,3 +231,46 @@ The worst path is the one that sign-off read at +0.9 ps on the tile's views,
 so the views read hold out of the tile 9.6 ps better than the flat netlist.
 The timing ECO's plan now holds the result capture's 147 flops to 12 ps of
 hold margin beyond the others, and the ECOs are being run again with it.
+
+Second ECO of run top-18
+------------------------
+
+The timing ECO's plan now gives the result capture's 147 flops a hold
+uncertainty of 20 ps in its own session, 12 ps above the specification's
+8 ps, and the ECOs were run again from the routed top-18 (commit
+``dbaa697``). The plan added 428 buffers in place of 363, the route again
+ended with no violation, and the Vt ECO swapped 47 cells. The whole sign-off
+run (``signoff run signoff/dugong_np.toml -j 12 --record`` on commit
+``482dacf``) passed, and flat timing passed on its netlists and extractions:
+
+.. code-block:: text
+
+   SIGNOFF PASS dugong_np: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   func slow: setup 2.9 ps (into tiles 151.4, out of tiles 200.9), hold 5.7 ps (into tiles 171.9, out of tiles 11.3) PASS
+   func fast: hold 2.1 ps (into tiles 70.7, out of tiles 2.1) PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first ECOs
+     - second ECOs
+   * - setup slack at SS (sign-off)
+     - +13.3 ps
+     - +15.6 ps
+   * - hold slack at SS and FF (sign-off)
+     - +0.9 ps, +2.3 ps
+     - +5.7 ps, +3.2 ps
+   * - flat hold at SS and FF
+     - -8.7 ps, -5.2 ps
+     - +5.7 ps, +2.1 ps
+   * - flat setup at SS
+     - +2.8 ps
+     - +2.9 ps
+   * - buffers added by the timing ECO
+     - 363
+     - 428
+
+The cause of the 9.6 ps between the tile's views and the flat netlist was not
+found. The margin covers it on this database, and a change to the tile or to
+its views will need the comparison again.

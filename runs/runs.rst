@@ -381,6 +381,29 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 5,045.8
 
+   * - top-18 ECO 2
+     - ``dugong_np``
+     - ``dbaa697``: the timing ECO again from top-18, with 12 ps more hold
+       margin at the result capture (428 buffers)
+     - GDS
+     -
+     -
+     -
+     -
+     - 0
+     -
+
+   * - top-18 Vt ECO 2
+     - ``dugong_np``
+     - ``482dacf``: 47 Vt swaps on top-18 ECO 2
+     - GDS, whole sign-off, SIGNOFF PASS; flat timing passes
+     - +15.6
+     - 0
+     - +3.2 (FF)
+     -
+     - 0
+     - 5,050.6
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst`` and ``dugong_np_clock.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole

@@ -14,11 +14,10 @@ the query tracker, the register port and eight SRAMs.
 The tile is **signed off**: its whole sign-off run gives SIGNOFF PASS on run
 tile-7e, the routed tile-7 with two slew drivers swapped from RVT to LVT. The
 top is also passed by the `signoff` command: its whole sign-off run gives SIGNOFF
-PASS on run top-18 after its timing ECO and its Vt ECO. The design as a whole
-is **not yet signed off**, because three of the project's own checks fail:
-flat timing across the hierarchy reads a hold miss of 8.7 ps at SS from a
-tile's result output into the result capture, which the tile's views do not
-show, the top's four-state reset run finds the verdict queue's staging
+PASS on run top-18 after its second timing ECO and its Vt ECO, and flat
+timing across the hierarchy passes on the same netlists. The design as a
+whole is **not yet signed off**, because two of the project's own checks
+fail: the top's four-state reset run finds the verdict queue's staging
 register unknown after reset, and the tile's routed utilization lies just
 above its band. No `make signoff` run from a clean checkout has been made. Every miss is listed in `signoff/pending`.
 
@@ -45,28 +44,29 @@ above its band. No `make signoff` run from a clean checkout has been made. Every
 | top cells of its own | 16,000 estimate, 32,000 ceiling | 31,626 placed | top-18 |
 | top-logic utilization | 53% +- 3 at placement | 52.8% placed, 53.9% routed | top-18 |
 | outline | 1.6 : 1, within 129,000 um2 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 | top-18 |
-| top hold buffers | | 1,522 at the tree, 335 in the ECO | top-18 |
-| top clock | 60 ps clock-pin slew at TT | 24.9 ps (167.1 ps on top-17); skew 100.7 ps, port skew 29.5 ps | top-18, sign-off |
+| top hold buffers | | 1,522 at the tree, 428 buffers in the ECO | top-18 |
+| top clock | 60 ps clock-pin slew at TT | 25.0 ps (167.1 ps on top-17); skew 99.3 ps, port skew 29.3 ps | top-18, sign-off |
 | top global route overflow | 0 | 24, cleared by detailed routing | top-18 |
 | top routing violations | 0 | 0 after the ECO | top-18 ECO |
-| top setup slack, SS with OCV, extracted | 0 or better | +13.3 ps (func), +5,399 ps (shift) | top-18 Vt ECO, sign-off |
-| top hold slack, SS and FF | 0 or better | +0.9 ps (SS), +2.3 ps (FF) | top-18 Vt ECO, sign-off |
-| top slew, capacitance, fanout | within the library's limits | pass | top-18 Vt ECO, sign-off |
-| top static IR drop | at most 2.0% (2.5% shared) | VDD 1.75%, VSS 1.27%, both at the index banks | top-18 Vt ECO, sign-off |
-| top SLVT share | at most 28% | 7.68% of routed cells | top-18 ECO, `make layout-check-dugong_np` |
-| top power, TT, workload run | | 236.5 mW | top-18 Vt ECO, sign-off |
-| top mutants | 85% caught | 26 of 30 (86.7%) | top-18 Vt ECO, sign-off |
-| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | top-18 Vt ECO, sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-18 Vt ECO |
-| flat timing across the hierarchy | no negative slack | setup +2.8 ps (func, SS); hold -8.7 ps (SS) and -5.2 ps (FF) from a tile result output into the result capture | |
+| top setup slack, SS with OCV, extracted | 0 or better | +15.6 ps | top-18 Vt ECO 2, sign-off |
+| top hold slack, SS and FF | 0 or better | +5.7 ps (SS), +3.2 ps (FF) | top-18 Vt ECO 2, sign-off |
+| top slew, capacitance, fanout | within the library's limits | pass | top-18 Vt ECO 2, sign-off |
+| top static IR drop | at most 2.0% (2.5% shared) | VDD 1.75%, VSS 1.27%, both at the index banks | top-18 Vt ECO 2, sign-off |
+| top SLVT share | at most 28% | 7.80% of routed cells | top-18 Vt ECO 2, `make layout-check-dugong_np` |
+| top power, TT, workload run | | 236.5 mW | top-18 Vt ECO 2, sign-off |
+| top mutants | 85% caught | 26 of 30 (86.7%) | top-18 Vt ECO 2, sign-off |
+| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | top-18 Vt ECO 2, sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-18 Vt ECO 2 |
+| flat timing across the hierarchy | no negative slack | setup +2.9 ps (func, SS), hold +5.7 ps (SS) and +2.1 ps (FF) | top-18 Vt ECO 2, `make flat-timing` |
 
 The tile's figures come from its whole sign-off run, `signoff run
 signoff/np_tile.toml -j 4 --record` on commit `74dfcca`, of tile-7 (routed
 with the flow of commit `fa29dbe`) after its Vt ECO of commit `79718c0`. The
 top's come from run top-18, routed with the flow of commit `79718c0` on
-tile-7's timing views, then its timing ECO (commit `b1bf5d9`) and its Vt ECO
-(commit `032d23a`), judged by `signoff run signoff/dugong_np.toml -j 8
---record` on commit `6dab663`. The runs named tile-N and top-N are
+tile-7's timing views, then its second timing ECO (commit `dbaa697`) and its
+Vt ECO, judged by `signoff run signoff/dugong_np.toml -j 12 --record` on
+commit `482dacf`, and by `make flat-timing` on the netlists and extractions
+that run wrote. The runs named tile-N and top-N are
 listed in [Runs](runs/runs.rst), with records of each beside it.
 
 ## What is closed and what is open
@@ -75,7 +75,8 @@ Closed: the specification, the reference model and its vectors, the Murphi
 models of the query protocol, the RTL of both levels at full size, both
 benches with coverage above 99% of lines and branches at each level, the
 constraints of both modes, both levels' flows to GDS with their ECOs, the
-tile's sign-off, the timing views, the hand-off views and their loader, and
+sign-off command's whole run at each level, flat timing across the
+hierarchy, the timing views, the hand-off views and their loader, and
 the project's own checks (scan shift simulation with the `scan_en` rule,
 four-state reset simulation, flat timing and clock reports, SLVT share,
 utilization, register-file read and the floorplan check), each seen to fail
@@ -83,13 +84,10 @@ on a bad input.
 
 Open, each with its figure in `signoff/pending`:
 
-- Flat timing across the hierarchy (`make flat-timing` on run top-18's
-  sign-off netlists and extractions) misses hold by 8.7 ps at SS and 5.2 ps
-  at FF, in both modes, from `g_tile[11]`'s `result_slot[1]` into
-  `g_capture[2].u_capture.slot[7]`. Sign-off, timing the same path on the
-  tile's views, reads +0.9 ps. The timing ECO now holds the result capture's
-  flops to 12 ps more than the rest, and run top-18's ECOs are being redone
-  with it; its figures are not in this README yet.
+- The tile's views read hold out of the tile about 9.6 ps better than flat
+  timing does (+0.9 ps against -8.7 ps at SS after the first ECOs of run
+  top-18). The timing ECO holds the result capture's flops to 12 ps more
+  margin to cover it, which is a margin, not a cure of the views.
 - The top's four-state reset run (`make xreset-dugong_np`) finds 26 of 218
   gated flops with a clear unknown after each reset. They are the verdict
   queue's staging register, which has no reset, and whose clock gate opens
@@ -145,6 +143,7 @@ own checks, with each check's bad case. It takes several hours.
 | `make np_tile-views` | the tile's LEF and Liberty views from its routed database |
 | `make np_tile-eco` | the tile's electrical ECO on its routed database, in `build/np_tile/eco` |
 | `make dugong_np-eco` | the top's timing ECO on its routed database, in `build/dugong_np/eco` |
+| `make dugong_np-eco-vt` | the top's Vt ECO after its timing ECO, in `build/dugong_np/eco_vt`, whose results are the top's final ones |
 | `make handoff-np_tile`, `make handoff-dugong_np`, `make handoff-bad` | the hand-off views of each level, loaded together, and the loader's bad case |
 | `make scan-sim-np_tile`, `make scan-sim-dugong_np` | scan shift simulation through every chain |
 | `make xreset-np_tile`, `make xreset-dugong_np` | four-state reset simulation in Icarus |
