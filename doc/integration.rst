@@ -212,14 +212,14 @@ nearest the mean, as below.
      - ``clk``
      - ``reg_clk``
    * - slow
-     - 542.9, 619.7
-     - 177.9, 202.0
+     - 542.5, 619.4
+     - 177.4, 202.3
    * - typical
-     - 403.5, 456.7
+     - 401.3, 458.0
      - 132.8, 151.2
    * - fast
-     - 323.7, 368.8
-     - 109.7, 124.6
+     - 323.2, 368.1
+     - 109.8, 124.7
 
 The tile's own constraints give every port 60% of the period outside, since
 every tile port is registered at the tile's edge. You need them only if you
