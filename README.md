@@ -13,13 +13,13 @@ the query tracker, the register port and eight SRAMs.
 
 The tile is **signed off**: its whole sign-off run gives SIGNOFF PASS on run
 tile-7e, the routed tile-7 with two slew drivers swapped from RVT to LVT. The
-top is also passed by the `signoff` command: its whole sign-off run gives SIGNOFF
-PASS on run top-18 after its second timing ECO and its Vt ECO, and flat
-timing across the hierarchy passes on the same netlists. The design as a
-whole is **not yet signed off**, because two of the project's own checks
-fail: the top's four-state reset run finds the verdict queue's staging
-register unknown after reset, and the tile's routed utilization lies just
-above its band. No `make signoff` run from a clean checkout has been made. Every miss is listed in `signoff/pending`.
+top's whole sign-off run also gives SIGNOFF PASS, on run top-18 after its
+second timing ECO and its Vt ECO, and flat timing across the hierarchy passes
+on the same netlists. The design as a whole is **not yet signed off**,
+because two of the project's own checks fail: the top's four-state reset run
+finds the verdict queue's staging register unknown after reset, and the
+tile's routed utilization lies just above its band. No `make signoff` run
+from a clean checkout has been made. Both misses stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -82,7 +82,8 @@ four-state reset simulation, flat timing and clock reports, SLVT share,
 utilization, register-file read and the floorplan check), each seen to fail
 on a bad input.
 
-Open, each with its figure in `signoff/pending`:
+Open, the two misses of the project's checks with their figures also in
+`signoff/pending`:
 
 - The tile's views read hold out of the tile about 9.6 ps better than flat
   timing does (+0.9 ps against -8.7 ps at SS after the first ECOs of run
