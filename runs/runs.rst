@@ -335,10 +335,45 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 6,537 at the last pass
      -
 
+   * - top-17 tree study
+     - ``dugong_np``
+     - placed top-17, tree built again in a session of its own with and
+       without ``-no_obstruction_aware``
+     - clock tree, not kept (study): 504 and 72 of 513 buffers in the top rows
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - top-17 IR with the bump column
+     - ``dugong_np``
+     - ``79718c0`` bump points on top-17's routed grid (``--only ir``)
+     - IR check: VDD 1.69%, VSS 1.24%, pass
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - tile-7e, first plan
+     - ``np_tile``
+     - Vt plan whose violator report went to the log, not the script
+     - ECO with no edit, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+
    * - tile-7e
      - ``np_tile``
      - ``79718c0``: tile-7 with two slew drivers swapped from RVT to LVT
-     - GDS, SIGNOFF PASS
+     - GDS, SIGNOFF PASS (a first whole run on ``79718c0`` failed only on
+       the stale pending row of its electrical check)
      - +1.5
      - 0
      - +8.0
@@ -358,6 +393,18 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 2
      - 4,734.2 placed
 
+   * - top-18 ECO, first plan
+     - ``dugong_np``
+     - ``79718c0`` plan: slew repair without a margin (334 hold buffers), 3
+       slew pins left
+     - ECO route, stopped at its start to redo the plan
+     - +1.1 (plan)
+     -
+     - +8.0 (plan)
+     -
+     -
+     -
+
    * - top-18 ECO
      - ``dugong_np``
      - ``b1bf5d9``: slew margin 30%, driver swaps, setup and hold repair (363
@@ -373,7 +420,8 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
    * - top-18 Vt ECO
      - ``dugong_np``
      - ``032d23a``: 54 Vt swaps, no routing change
-     - GDS, whole sign-off
+     - GDS, SIGNOFF PASS on ``6dab663`` (a first whole run was stopped
+       to drop stale pending rows); flat hold -8.7 (SS), -5.2 (FF) FAIL
      - +13.3
      - 0
      - +0.9 (SS)
