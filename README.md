@@ -126,9 +126,9 @@ coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
 side by side on about 12 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 14 min 24 s on commit `dbaa697`, from a clean
-clone with an empty HOME, beside a detailed route of the top on 8 threads
-(10 min 7 s on commit `fbd4814` on an idle machine).
+tile's placement. It passed in 10 min 16 s on commit `42988b5`, from a clean
+clone with an empty HOME on an otherwise idle machine (14 min 24 s on commit
+`dbaa697`, beside a detailed route of the top on 8 threads).
 
 `make` builds both levels to GDS and writes the hand-off views of each to
 `build/handoff`: GDS, LEF, Liberty for the slow, fast and typical corners,
