@@ -1,7 +1,9 @@
 # dugong-np build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 6
+# The flow's results repeat exactly only at one thread count: the figures in
+# the README were made with 8
+NUM_CORES ?= 8
 NICE      ?= nice -n 10
 SIGNOFF   ?= signoff
 
@@ -636,7 +638,9 @@ handoff-np_tile: $(NP_TILE_HANDOFF_BASE)
 
 # The top is built once the tile's views exist, since its tree balances the
 # tile's insertion delay
-handoff-dugong_np: handoff-np_tile
+# DUGONG_NP_HANDOFF_NEEDS= leaves the tile's hand-off as it stands.
+DUGONG_NP_HANDOFF_NEEDS ?= handoff-np_tile
+handoff-dugong_np: $(DUGONG_NP_HANDOFF_NEEDS)
 	$(if $(DUGONG_NP_HANDOFF_BASE),$(MAKE) --no-print-directory $(DUGONG_NP_HANDOFF_BASE))
 	rm -rf $(HANDOFF)/dugong_np
 	mkdir -p $(HANDOFF)/dugong_np
@@ -719,22 +723,54 @@ handoff-bad:
 	@echo "hand-off loader: fails on the bad case as it must"
 
 # Whole sign-off of both levels, then the project's own checks and their bad
-# cases. Every step runs, and the target fails if any of them failed.
-OWN_CHECKS    = scan-sim-np_tile scan-sim-dugong_np xreset-np_tile xreset-dugong_np \
-    flat-timing clock-report own-checks
-OWN_BAD_CASES = scan-sim-bad xreset-bad flat-timing-bad clock-report-bad own-checks-bad handoff-bad
-.PHONY: signoff signoff-np_tile signoff-dugong_np
-signoff: all
+# cases. Once the tile's hand-off exists, the tile's checks run beside the
+# top's flow, and the top's sign-off and the checks that read its extraction
+# run beside the top's other checks. Every step runs, and the target fails if
+# any of them failed.
+SIGNOFF_TILE_STEPS  = signoff-np_tile regfile-read layout-check-np_tile scan-sim-np_tile xreset-np_tile
+SIGNOFF_TOP_STEPS   = signoff-dugong_np flat-timing clock-report
+SIGNOFF_OTHER_STEPS = scan-sim-dugong_np xreset-dugong_np layout-check-dugong_np \
+    scan-sim-bad xreset-bad flat-timing-bad clock-report-bad own-checks-bad handoff-bad
+NP_TILE_SIGNOFF_JOBS   ?= 4
+DUGONG_NP_SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS          ?=
+
+# Arguments: targets, run one after the other
+define run_each
 	status=0; \
-	for target in signoff-np_tile signoff-dugong_np $(OWN_CHECKS) $(OWN_BAD_CASES); do \
-	    echo "signoff: $$target"; \
+	for target in $(1); do \
+	    echo "signoff: $$target started at $$(date +%T)"; \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
+	exit $$status
+endef
+
+.PHONY: signoff signoff-np_tile signoff-dugong_np signoff-top-build signoff-tile-steps \
+    signoff-top-steps signoff-other-steps
+signoff:
+	@echo "signoff: started at $$(date +%T)"
+	$(MAKE) --no-print-directory handoff-np_tile
+	status=0; \
+	$(MAKE) --no-print-directory --keep-going -j2 signoff-top-build signoff-tile-steps || status=1; \
+	$(MAKE) --no-print-directory --keep-going -j2 signoff-top-steps signoff-other-steps || status=1; \
 	cp $(OWN_CHECKS_DIR)/np_tile_regfile_read.rpt $(HANDOFF)/np_tile/ || status=1; \
+	echo "signoff: ended at $$(date +%T)"; \
 	exit $$status
 
+signoff-top-build:
+	$(MAKE) --no-print-directory handoff-dugong_np DUGONG_NP_HANDOFF_NEEDS=
+
+signoff-tile-steps:
+	$(call run_each,$(SIGNOFF_TILE_STEPS))
+
+signoff-top-steps:
+	$(call run_each,$(SIGNOFF_TOP_STEPS))
+
+signoff-other-steps:
+	$(call run_each,$(SIGNOFF_OTHER_STEPS))
+
 signoff-np_tile:
-	$(SIGNOFF) run signoff/np_tile.toml --out build/signoff/np_tile
+	$(SIGNOFF) run signoff/np_tile.toml -j $(NP_TILE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/np_tile
 
 signoff-dugong_np:
-	$(SIGNOFF) run signoff/dugong_np.toml --out build/signoff/dugong_np
+	$(SIGNOFF) run signoff/dugong_np.toml -j $(DUGONG_NP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dugong_np

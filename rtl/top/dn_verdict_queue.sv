@@ -31,16 +31,22 @@ module dn_verdict_queue (
     logic        take;
 
     // Stage each pushed verdict for one cycle to keep two cycles from push
-    // to verdict_valid
+    // to verdict_valid. The gate also opens in reset, which clears the stage
+    // as it clears the output buffer, so that no register of the queue holds
+    // an unknown once a reset has ended.
     dn_clock_gate u_stage_gate (
         .clk      (clk),
-        .enable   (push),
+        .enable   (rst | push),
         .scan_en  (scan_en),
         .gated_clk(stage_clk)
     );
 
     always_ff @(posedge stage_clk) begin
-        stage_q <= push_data;
+        if (rst) begin
+            stage_q <= 40'd0;
+        end else begin
+            stage_q <= push_data;
+        end
     end
 
     // Move it into the output buffer while an entry is free
