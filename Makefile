@@ -591,7 +591,8 @@ picture:
 	klayout -zz -r flow/common/layout_picture.py -rd def=$(abspath $(PICTURE_TILE_DEF)) \
 	    -rd lefs="$(PICTURE_LEFS)" -rd layers="M5 M6" -rd size=200x800 -rd png=runs/np_tile_layout.png
 	klayout -zz -r flow/common/layout_picture.py -rd def=$(abspath $(PICTURE_TOP_DEF)) \
-	    -rd lefs="$(PICTURE_LEFS)" -rd layers="M2 M7" -rd size=450x720 -rd png=runs/dugong_np_layout.png
+	    -rd lefs="$(PICTURE_LEFS)" -rd layers="M2 M7" -rd size=450x720 -rd macros="np_tile fakeram*" \
+	    -rd png=runs/dugong_np_layout.png
 
 # ---------------------------------------------------------------------------
 # Hand-off views and sign-off
