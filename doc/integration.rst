@@ -342,6 +342,13 @@ Two details of the views need care:
   through the gate and leaves every gated register unclocked. The hand-off's
   scripts read the kit's register views with that condition removed, and you
   must do the same to time the shift mode in OpenSTA.
+- Each Liberty view holds one table for each arc, the delay of the max
+  analysis. Within one corner the min analysis is about 3% faster, because
+  the kit gives each input pin a capacitance range and the min analysis
+  takes its low end. Hold that a level above reads from a view's outputs is
+  therefore optimistic by about 3% of the clock-to-output arc: 6.2 ps on the
+  worst path out of a tile at FF in run top-18. Time hold into your
+  registers from the block's outputs flat, or keep that much margin there.
 
 Estimates
 ~~~~~~~~~
@@ -423,7 +430,7 @@ those that touch integration, each from the run named.
      - run
    * - hold out of the tiles, views against flat
      - the tile's views read hold from a result output into the capture 9.6 ps better than the flat netlist
-     - not found; the top's ECO holds the capture's flops to 12 ps more margin, and flat hold then reads +5.7 ps at SS and +2.1 ps at FF
+     - the views' clock-to-output arcs are the max analysis's delays, which within one corner lie about 3% above the min analysis's (the kit's pin capacitance ranges), and a view holds one table for each arc; the top's ECO holds the capture's flops to 12 ps more margin, and flat hold then reads +5.7 ps at SS and +2.1 ps at FF
      - top-18
    * - four-state reset of the top
      - 26 flops of the verdict queue's staging register unknown after reset

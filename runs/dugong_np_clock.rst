@@ -271,6 +271,67 @@ run (``signoff run signoff/dugong_np.toml -j 12 --record`` on commit
      - 363
      - 428
 
-The cause of the 9.6 ps between the tile's views and the flat netlist was not
-found. The margin covers it on this database, and a change to the tile or to
-its views will need the comparison again.
+Cause of the difference between the views and flat hold
+--------------------------------------------------------
+
+The worst flat hold path of top-18 after the second ECOs at FF runs from
+``g_tile[11].u_tile/u_sequencer.result_slot[1]`` through the tile's output
+``result_slot[1]`` into ``g_capture[2].u_capture.slot[7]``. The same
+endpoint was timed at FF in OpenSTA in two sessions on the final netlist and
+sign-off's FF extraction: once with the tile's fast view, as sign-off times
+the top, and once flat (``make flat-timing``). The capture side is the same
+in both (387.5 ps required); the launch differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - tile's output reached
+     - data at the capture
+     - hold slack
+   * - top with the tile's fast view
+     - 380.7 ps (clock pin 158.4 ps, view arc 222.3 ps with the 5% early derate)
+     - 395.8 ps
+     - +8.3 ps
+   * - flat
+     - 373.9 ps
+     - 389.6 ps
+     - +2.1 ps
+
+The tile was then timed alone at FF from its clock port to ``result_slot[1]``
+(falling, 2.5 fF load), with the flow's extraction and with sign-off's FF
+extraction in turn. Both gave the same figures, so the extraction is not the
+cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis in the tile alone
+     - clock at the flop
+     - at the output
+   * - min (hold)
+     - 153.8 ps
+     - 228.2 ps
+   * - max (setup)
+     - 158.7 ps
+     - 235.7 ps
+   * - the fast view's ``cell_fall`` at 2.5 fF
+     -
+     - 234.1 ps
+
+The view's arc is the max analysis's delay. ``write_timing_model`` writes one
+table for each arc, and the level above uses it for hold as well as setup.
+Within one corner, min and max differ at every stage because the kit's
+Liberty gives each input pin a capacitance range (``BUFx8`` ``A``: 0.78 to
+0.98 fF at FF), and OpenSTA loads each net with the range's low end in the
+min analysis. Over the tile's clock tree, flop and output buffer that is
+about 3% of the arc: 7.5 ps here, and with the top's 5% early derate on the
+flat path the 6.2 ps between the two sessions above. At SS the same effect
+gave the 9.6 ps of the first ECOs.
+
+So the tile's views read hold out of the tile optimistically by about 3% of
+the clock-to-output arc, at every corner, and no view written by
+``write_timing_model`` can carry both delays. Flat timing is the check that
+sees the min delays, and the timing ECO's 12 ps of extra hold margin at the
+result capture covers the difference. A change to the tile, or to the clock
+arrival at the tiles, needs flat timing again.

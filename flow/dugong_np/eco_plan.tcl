@@ -148,6 +148,8 @@ report_tns -digits 1
 # Flat timing across the hierarchy read hold from a tile's result output into
 # the capture 9.6 ps worse than the tile's views did (-8.7 ps against +0.9 ps
 # at SS on run top-18), so these flops get the difference as extra margin.
+# The views' clock-to-output arcs are the max analysis's delays, about 3%
+# above the min analysis's, which hold in the flat netlist uses.
 set capture_clocks [get_pins -of_objects [get_cells g_capture*] -filter "name==CLK"]
 set_clock_uncertainty -hold 20 $capture_clocks
 puts "eco plan: [llength $capture_clocks] result capture flops held to 12 ps more"
