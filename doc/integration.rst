@@ -10,10 +10,11 @@ and GDS instantiate the tile. What is seen at the ports and registers is given
 in *dugong-np interface*, and the design itself in *dugong-np specification*.
 
 Both levels pass the sign-off command's whole run: the tile as run tile-7e
-and the top as run top-18 after its ECOs, and flat timing across the
-hierarchy passes on the same netlists. The design is not yet signed off as
-a whole, because two of the project's own checks fail. The misses are listed
-under `Known misses`_.
+and the top as run top-19 after its ECOs, and flat timing across the
+hierarchy, the scan shift runs and the four-state reset runs pass on the
+same netlists. The design is not signed off as a whole, because one of the
+project's own checks fails: the tile's routed utilization. The misses are
+listed under `Known misses`_.
 Figures in this document carry the name of the run that measured them, as
 listed in *Runs*.
 
@@ -28,9 +29,9 @@ every layer from M1 to M9 over the whole outline, so you route nothing across
 the block. You reach its signals at the edges and its supply at the bumps.
 
 The table holds every figure that the outline sets, as measured in run
-top-18, whose floorplan is that of run top-17.
+top-19, whose floorplan is that of run top-17.
 
-.. list-table:: Outline, run top-18
+.. list-table:: Outline, run top-19
    :header-rows: 1
 
    * - item
@@ -99,8 +100,8 @@ Your supply budget must bring the nominal voltage to the bump points.
      - tile-7e
    * - the top, from the bumps to the tiles' pins and its own cells
      - 2.0%
-     - VDD 1.75%, VSS 1.27%
-     - top-18
+     - VDD 1.76%, VSS 1.27%
+     - top-19
    * - ahead of the bumps
      - none
      -
@@ -199,27 +200,27 @@ functional constraints cut the path from ``scan_in[11:0]`` into each tile's
 first scan flop, whose scan input is deselected while ``scan_en`` is low.
 
 The budgets count from the mean clock arrival at the block's registers,
-measured from the edge at the clock pin. Sign-off puts it at 581.7 ps for
-``clk`` at SS (run top-18). Your flops on these paths must see their clock
+measured from the edge at the clock pin. Sign-off puts it at 599.1 ps for
+``clk`` at SS (run top-19). Your flops on these paths must see their clock
 about as late, or you take the difference from the budget. The standalone
 constraints give the arrival as the early and late arrival at the register
 nearest the mean, as below.
 
-.. list-table:: Clock arrival at the reference register, ``dugong_np``, run top-18 (ps, early and late)
+.. list-table:: Clock arrival at the reference register, ``dugong_np``, run top-19 (ps, early and late)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``reg_clk``
    * - slow
-     - 542.5, 619.4
-     - 177.4, 202.3
+     - 559.6, 637.1
+     - 164.6, 188.4
    * - typical
-     - 401.3, 458.0
-     - 132.8, 151.2
+     - 416.0, 469.2
+     - 122.6, 140.2
    * - fast
-     - 323.2, 368.1
-     - 109.8, 124.7
+     - 335.2, 377.6
+     - 100.8, 115.2
 
 The tile's own constraints give every port 60% of the period outside, since
 every tile port is registered at the tile's edge. You need them only if you
@@ -243,7 +244,7 @@ clock, edge, mode and whether data arrives at ``scan_out`` inverted. It is
 generated from the scan definitions and the routed netlists, which it checks
 link by link.
 
-.. list-table:: Scan chains, runs tile-7e and top-18
+.. list-table:: Scan chains, runs tile-7e and top-19
    :header-rows: 1
 
    * - chains
@@ -374,9 +375,10 @@ reads the GDS, checks its single top cell against the abstract's size, and for
 the top checks the 12 tiles against the tile's GDS. ``make handoff-bad`` shows
 the loader failing on a broken copy of the tile's views.
 
-On run top-18 after its ECOs, the top timed with the tile's Liberty views and
-the flow's SPEF reads a setup slack of +15.2 ps at SS and a hold slack of
-+3.2 ps. Sign-off reads +15.6 ps and +3.2 ps with its own extraction.
+On run top-19 after its ECOs, the loader, which times the top with the
+tile's Liberty views and the flow's SPEF, reads a setup slack of +13.6 ps at
+SS and a hold slack of +3.6 ps at FF. Sign-off reads +14.4 ps and +3.6 ps
+with its own extraction.
 
 Register-file read and Vt share
 -------------------------------
@@ -411,9 +413,9 @@ the tile's hand-off, gives the read as follows.
      - 28%
      - tile-7e
    * - ``dugong_np``, own cells
-     - 7.80% of 34,616 logic cells
+     - 7.65% of 34,390 logic cells
      - 28%
-     - top-18
+     - top-19
 
 Known misses
 ------------
@@ -430,13 +432,9 @@ those that touch integration, each from the run named.
      - run
    * - hold out of the tiles, views against flat
      - the tile's views read hold from a result output into the capture 9.6 ps better than the flat netlist
-     - the views' clock-to-output arcs are the max analysis's delays, which within one corner lie about 3% above the min analysis's (the kit's pin capacitance ranges), and a view holds one table for each arc; the top's ECO holds the capture's flops to 12 ps more margin, and flat hold then reads +5.7 ps at SS and +2.1 ps at FF
-     - top-18
-   * - four-state reset of the top
-     - 26 flops of the verdict queue's staging register unknown after reset
-     - the register has no reset and its clock gate opens only on a push; the output takes it only once the reset ``staged_q`` flag is set
-     - top-18
+     - the views' clock-to-output arcs are the max analysis's delays, which within one corner lie about 3% above the min analysis's (the kit's pin capacitance ranges), and a view holds one table for each arc; the top's ECO holds the capture's flops to 12 ps more margin, and flat hold reads +17.5 ps at SS and +3.6 ps at FF on top-19, where the worst hold paths out of the tiles have +25.4 and +11.8 ps
+     - top-18, top-19
    * - mutants
      - 26 of 30 caught over all modules, 16 of 20 in control logic
      - the survivors change no output that the interface defines
-     - top-18
+     - top-19

@@ -452,8 +452,43 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 5,050.6
 
+   * - top-19
+     - ``dugong_np``
+     - ``53c782b`` on tile-7e: verdict queue's staging register cleared in
+       reset
+     - GDS, before the ECOs (timing ECO's session)
+     - -94.3
+     - -5,098.6
+     - -17.3
+     - 38
+     - 0
+     - 4,713.1 placed
+
+   * - top-19 ECO
+     - ``dugong_np``
+     - ``53c782b``: 404 buffers, 44 swaps, full route from the kept guides
+     - GDS
+     - -54.2 (Vt ECO's session)
+     -
+     - +3.6
+     -
+     - 0
+     -
+
+   * - top-19 Vt ECO
+     - ``dugong_np``
+     - ``53c782b``: 141 Vt swaps, no routing change
+     - GDS, whole sign-off, SIGNOFF PASS; flat timing, four-state reset and
+       scan shift pass
+     - +14.4
+     - 0
+     - +3.6 (FF)
+     -
+     - 0
+     - 5,024.1
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
-``dugong_np_route.rst`` and ``dugong_np_clock.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
+``dugong_np_route.rst``, ``dugong_np_clock.rst`` and ``dugong_np_top19.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
 sign-off runs. Its slacks are sign-off's, at SS for setup and at FF for hold,
 and its DRC count is of the rules that sign-off judges.

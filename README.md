@@ -9,17 +9,19 @@ ASAP7 at 1.0667 GHz as 12 hardened test tiles (`np_tile`) under a control top
 (`dugong_np`) that holds the transform lane, the pair queue, the dispatcher,
 the query tracker, the register port and eight SRAMs.
 
-![dugong_np routed (run top-18 with its ECOs): two rows of six tiles around the spine, the SRAM group at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
+![dugong_np routed (run top-19 with its ECOs): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
 
-The tile is **signed off**: its whole sign-off run gives SIGNOFF PASS on run
-tile-7e, the routed tile-7 with two slew drivers swapped from RVT to LVT. The
-top's whole sign-off run also gives SIGNOFF PASS, on run top-18 after its
-second timing ECO and its Vt ECO, and flat timing across the hierarchy passes
-on the same netlists. The design as a whole is **not yet signed off**,
-because two of the project's own checks fail: the top's four-state reset run
-finds the verdict queue's staging register unknown after reset, and the
-tile's routed utilization lies just above its band. No `make signoff` run
-from a clean checkout has been made. Both misses stand in `signoff/pending`.
+The tile's whole sign-off run gives SIGNOFF PASS on run tile-7e, the routed
+tile-7 with two slew drivers swapped from RVT to LVT. The top's whole
+sign-off run gives SIGNOFF PASS on run top-19, rebuilt with the verdict
+queue's reset and taken through its timing ECO and its Vt ECO, and flat
+timing across the hierarchy, the four-state reset runs and the scan shift
+runs pass on the same netlists. The design as a whole is **not signed off**,
+because one of the project's own checks fails: the tile's routed
+utilization, 65.3%, lies just above its band of 60% +- 5. It stands in
+`signoff/pending`. A `make signoff` run from a clean
+checkout of commit `53c782b` had rebuilt the tile, with the same databases
+as tile-7e and SIGNOFF PASS, and was rebuilding the top at this landing.
 
 ## Targets and results
 
@@ -41,33 +43,36 @@ from a clean checkout has been made. Both misses stand in `signoff/pending`.
 | tile utilization | 60% starting | 61.3% placed, 65.3% routed | tile-7e |
 | tile power, TT, throughput run | | 14.6 mW | tile-7e, sign-off |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-7e |
-| top cells of its own | 16,000 estimate, 32,000 ceiling | 31,626 placed | top-18 |
-| top-logic utilization | 53% +- 3 at placement | 52.8% placed, 53.9% routed | top-18 |
-| outline | 1.6 : 1, within 129,000 um2 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 | top-18 |
-| top hold buffers | | 1,522 at the tree, 428 buffers in the ECO | top-18 |
-| top clock | 60 ps clock-pin slew at TT | 25.0 ps (167.1 ps on top-17); skew 99.3 ps, port skew 29.3 ps | top-18, sign-off |
-| top global route overflow | 0 | 24, cleared by detailed routing | top-18 |
-| top routing violations | 0 | 0 after the ECO | top-18 ECO |
-| top setup slack, SS with OCV, extracted | 0 or better | +15.6 ps | top-18 Vt ECO 2, sign-off |
-| top hold slack, SS and FF | 0 or better | +5.7 ps (SS), +3.2 ps (FF) | top-18 Vt ECO 2, sign-off |
-| top slew, capacitance, fanout | within the library's limits | pass | top-18 Vt ECO 2, sign-off |
-| top static IR drop | at most 2.0% (2.5% shared) | VDD 1.75%, VSS 1.27%, both at the index banks | top-18 Vt ECO 2, sign-off |
-| top SLVT share | at most 28% | 7.80% of routed cells | top-18 Vt ECO 2, `make layout-check-dugong_np` |
-| top power, TT, workload run | | 236.5 mW | top-18 Vt ECO 2, sign-off |
-| top mutants | 85% caught | 26 of 30 (86.7%) | top-18 Vt ECO 2, sign-off |
-| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | top-18 Vt ECO 2, sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-18 Vt ECO 2 |
-| flat timing across the hierarchy | no negative slack | setup +2.9 ps (func, SS), hold +5.7 ps (SS) and +2.1 ps (FF) | top-18 Vt ECO 2, `make flat-timing` |
+| top cells of its own | 16,000 estimate, 32,000 ceiling | 30,746 synthesized, 31,501 placed | top-19 |
+| top-logic utilization | 53% +- 3 at placement | 52.6% placed, 53.6% routed | top-19 |
+| outline | 1.6 : 1, within 129,000 um2 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 | top-19 |
+| top hold buffers | | 1,467 at the tree, 404 buffers in the ECO | top-19 |
+| top clock | 60 ps clock-pin slew at TT | 24.6 ps (167.1 ps on top-17); skew 124.4 ps, port skew 39.3 ps, insertion 599.1 ps at SS | top-19, sign-off |
+| top global route overflow | 0 | 38, cleared by detailed routing | top-19 |
+| top routing violations | 0 | 0 in the flow's route and after the ECO | top-19 |
+| top setup slack, SS with OCV, extracted | 0 or better | +14.4 ps | top-19, sign-off |
+| top hold slack, SS and FF | 0 or better | +17.5 ps (SS), +3.6 ps (FF) | top-19, sign-off |
+| top slew, capacitance, fanout | within the library's limits | pass | top-19, sign-off |
+| top static IR drop | at most 2.0% (2.5% shared) | VDD 1.76%, VSS 1.27%, both at the index banks | top-19, sign-off |
+| top SLVT share | at most 28% | 7.65% of routed cells | top-19, `make layout-check-dugong_np` |
+| top power, TT, workload run | | 236.5 mW | top-19, sign-off |
+| top mutants | 85% caught | 26 of 30 (86.7%) | top-19, sign-off |
+| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | top-19, sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-19 |
+| top four-state reset | no unknown after reset | pass | top-19, `make xreset-dugong_np` |
+| flat timing across the hierarchy | no negative slack | setup +2.6 ps (func, SS), hold +17.5 ps (SS) and +3.6 ps (FF), both modes | top-19, `make flat-timing` |
 
 The tile's figures come from its whole sign-off run, `signoff run
 signoff/np_tile.toml -j 4 --record` on commit `74dfcca`, of tile-7 (routed
 with the flow of commit `fa29dbe`) after its Vt ECO of commit `79718c0`. The
-top's come from run top-18, routed with the flow of commit `79718c0` on
-tile-7's timing views, then its second timing ECO (commit `dbaa697`) and its
-Vt ECO, judged by `signoff run signoff/dugong_np.toml -j 12 --record` on
-commit `482dacf`, and by `make flat-timing` on the netlists and extractions
-that run wrote. The runs named tile-N and top-N are
-listed in [Runs](runs/runs.rst), with records of each beside it.
+top's come from run top-19, built with `make dugong_np-views NUM_CORES=8` on
+commit `53c782b` from tile-7e's views (flow, timing ECO and Vt ECO), and
+judged by `make signoff-top-steps signoff-other-steps
+DUGONG_NP_SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on the same commit: the
+sign-off command's whole run, flat timing, the clock report, the scan shift
+and four-state reset runs, the layout check and the bad cases. The runs
+named tile-N and top-N are listed in [Runs](runs/runs.rst), with records of
+each beside it; top-19's is [its record](runs/dugong_np_top19.rst).
 
 ## What is closed and what is open
 
@@ -82,21 +87,23 @@ four-state reset simulation, flat timing and clock reports, SLVT share,
 utilization, register-file read and the floorplan check), each seen to fail
 on a bad input.
 
-Open, the two misses of the project's checks with their figures also in
-`signoff/pending`:
+Open:
 
-- The tile's views read hold out of the tile about 9.6 ps better than flat
-  timing does (+0.9 ps against -8.7 ps at SS after the first ECOs of run
-  top-18). The timing ECO holds the result capture's flops to 12 ps more
-  margin to cover it, which is a margin, not a cure of the views.
-- The top's four-state reset run (`make xreset-dugong_np`) finds 26 of 218
-  gated flops with a clear unknown after each reset. They are the verdict
-  queue's staging register, which has no reset, and whose clock gate opens
-  only on a push. The reset `staged_q` flag keeps the unknown word from the
-  output, but the check counts every gated flop that synthesis gave a clear.
 - The tile's routed utilization is 65.3%, just over the 60% +- 5 band of the
   layout check, because its width was rounded down to the tile grid to keep
-  the die within its area goal.
+  the die within its area goal. It is placed at 61.3%, within the band. It
+  stands in `signoff/pending`.
+- The tile's views read hold out of the tile optimistically: each view's arc
+  is the max analysis's delay, about 3% above the min analysis's within one
+  corner, since the kit gives every input pin a capacitance range and
+  `write_timing_model` writes one table for each arc (6.2 ps on the worst
+  path at FF on top-18). Flat timing sees the min delays, and the top's
+  timing ECO holds the result capture's flops to 12 ps more hold margin.
+  That is a margin, not a cure of the views.
+- The tree of top-19 clocks the pair queue's gated branches up to 172 ps
+  after the dispatcher, which left load bus 1's data paths at -94.3 ps before
+  the ECOs. The ECOs recovered them (+14.4 ps at sign-off), but the tree was
+  not balanced at the cause.
 - Four mutants survive the top bench (26 of 30 caught over all modules, 85%
   needed, and 16 of 20 in control logic, 70% needed): a
   load-bus slot bit whose two inversions cancel, an axis rule under which
@@ -105,9 +112,9 @@ Open, the two misses of the project's checks with their figures also in
 - The read from the register file lands in a read-data flop in one cycle, and
   the multiplier operands are formed from it a cycle later, so the operand
   flop is not the read's own endpoint.
-- `make signoff` has not been run from a clean checkout. The figures above
-  come from the stages run one by one, each as `make` runs it.
-- Release 1.0 is not cut, since the design is not signed off as a whole.
+- `make signoff` has not yet run to its end from a clean checkout. The
+  figures above come from the same make targets, run stage by stage.
+- Release 1.0 is not cut.
 
 ## Using it
 
@@ -135,8 +142,12 @@ clone with an empty HOME on an otherwise idle machine (14 min 24 s on commit
 netlist, SPEF, standalone constraints for each mode and corner, scan
 definitions with a table of the chains, and a corner table. A loader then
 reads them together in OpenROAD and KLayout and fails on any error. `make
-signoff` runs the whole sign-off of the tile and the top and the project's
-own checks, with each check's bad case. It takes several hours.
+signoff` builds the same, runs the sign-off command's whole run at both
+levels and the project's own checks, each with its bad case, and fails if
+any step fails. The tile's checks run beside the top's flow, and the top's
+sign-off beside its other checks. The flow runs on 8 threads
+(`NUM_CORES`), the count at which its results repeat. It takes about four
+hours.
 
 | target | what it does |
 |---|---|
