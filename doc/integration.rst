@@ -12,9 +12,11 @@ in *dugong-np interface*, and the design itself in *dugong-np specification*.
 Both levels pass the sign-off command's whole run: the tile as run tile-7e
 and the top as run top-19 after its ECOs, and flat timing across the
 hierarchy, the scan shift runs and the four-state reset runs pass on the
-same netlists. The design is not signed off as a whole, because one of the
-project's own checks fails: the tile's routed utilization. The misses are
-listed under `Known misses`_.
+same netlists. A ``make signoff`` run from a clean checkout rebuilt both
+levels to the same databases. The design is not signed off as a whole,
+because one of the project's own checks fails: the tile's routed
+utilization. The misses are listed under `Known misses`_. The views handed
+over are those of release 1.0, described in *dugong-np releases*.
 Figures in this document carry the name of the run that measured them, as
 listed in *Runs*.
 

@@ -487,8 +487,21 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 5,024.1
 
+   * - make signoff
+     - both
+     - ``53c782b`` from a clean checkout: both levels rebuilt, every check
+       run
+     - GDS, the same databases as tile-7e and top-19; SIGNOFF PASS at both
+       levels; failed on the tile's layout check and two bad cases
+     - +14.4 (top)
+     - 0
+     - +3.6 (top, FF)
+     - 38 (top)
+     - 0
+     - 5,024.1 (top)
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
-``dugong_np_route.rst``, ``dugong_np_clock.rst`` and ``dugong_np_top19.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
+``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst`` and ``make_signoff.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
 sign-off runs. Its slacks are sign-off's, at SS for setup and at FF for hold,
 and its DRC count is of the rules that sign-off judges.

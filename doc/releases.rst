@@ -1,0 +1,116 @@
+dugong-np releases
+==================
+
+1.0
+---
+
+Release 1.0 is the commit tagged ``1.0`` on the main branch, whose README
+carries the figures of the ``make signoff`` run that it rests on. Its
+design, flow and constraints are those of commit ``53c782b``; the commits
+after it correct two bad cases and the documents, and change no design or
+flow file.
+
+The design is **not signed off**. The ``make signoff`` run from a clean
+checkout of ``53c782b``, recorded in *Runs*, rebuilt
+both levels to GDS with their ECOs, reaching the same databases as runs
+tile-7e and top-19, and gave SIGNOFF PASS at ``np_tile`` (26 checks) and at
+``dugong_np`` (28 checks; the lock check does not apply outside the
+project's tree). Flat timing, the clock report, the scan shift and
+four-state reset runs, the register-file read and the top's layout check
+passed. The run failed on the tile's layout check, whose routed utilization
+of 65.3% lies over its band of 60% +- 5 and stands in ``signoff/pending``,
+and on two bad cases whose cases were wrong and were corrected afterwards.
+The release is therefore made from the best routed databases, those of
+tile-7e and top-19, and ``signoff run --release`` was not run, since not
+every check passes.
+
+.. list-table:: Figures of release 1.0
+   :header-rows: 1
+
+   * - figure
+     - ``np_tile`` (tile-7e)
+     - ``dugong_np`` (top-19)
+   * - setup slack, SS
+     - +1.5 ps
+     - +14.4 ps
+   * - hold slack, SS and FF
+     - +8.0 ps (worst)
+     - +17.5 ps, +3.6 ps
+   * - flat timing across the hierarchy
+     -
+     - setup +2.6 ps, hold +17.5 ps (SS) and +3.6 ps (FF)
+   * - static IR drop
+     - 0.45%
+     - VDD 1.76%, VSS 1.27%
+   * - power at TT
+     - 14.6 mW
+     - 236.5 mW
+   * - utilization
+     - 61.3% placed, 65.3% routed
+     - 52.6% placed, 53.6% routed
+   * - SLVT share
+     - 9.80%
+     - 7.65%
+   * - outline
+     - 46.656 x 198.72 um
+     - 279.936 x 447.66 um, 1.599 : 1
+   * - hand-off views in ``build/handoff``
+     - 142 MB
+     - 175 MB
+
+What it holds
+~~~~~~~~~~~~~
+
+- The RTL of both levels: the tile ``np_tile`` and the top ``dugong_np`` with
+  its 12 tiles and eight SRAMs.
+- The flows of both levels to GDS with their ECOs, the constraints of the
+  functional and shift modes, and the sign-off configurations with the
+  specification's locked limits.
+- The benches, the reference model and its vectors, and the project's own
+  checks with their bad cases.
+- The hand-off views that ``make`` writes to ``build/handoff``, described in
+  *dugong-np integration notes*.
+
+Tools
+~~~~~
+
+The machine's tools, on ``PATH``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tool
+     - version used
+   * - OpenROAD-flow-scripts, with the ASAP7 platform, in ``$FLOW_HOME``
+     - the installed 26Q2
+   * - OpenROAD and OpenSTA
+     - 26Q2, OpenSTA 3.1.0
+   * - Yosys, with ``read_slang`` built in
+     - 0.69
+   * - Verilator
+     - 5.046
+   * - Icarus Verilog
+     - 13.0
+   * - KLayout
+     - 0.30.8
+   * - Python, with NumPy
+     - 3.11.7
+   * - ``signoff``, the sign-off command, which the project needs but does
+       not contain
+     - 1.6d
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+From a clean checkout of the release commit, with ``build/`` empty or a link
+to an empty folder::
+
+    make signoff
+
+It rebuilds the tile to GDS with its ECO and views, then the top on the
+tile's views with its timing ECO and Vt ECO, writes the hand-off views of
+both levels and loads them, and runs the sign-off command's whole run at
+each level, flat timing, the clock report, the scan shift and four-state
+reset runs, the layout and register-file checks, and every check's bad
+case. The flow runs on 8 threads (``NUM_CORES``), the count at which its
+results repeat. ``make`` alone stops after the hand-off views.

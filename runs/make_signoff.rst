@@ -1,0 +1,118 @@
+make signoff from a clean checkout
+==================================
+
+Commit ``53c782b`` was cloned into a folder of its own, with no ``build/``,
+and ``make signoff SIGNOFF_FLAGS=--record`` was run there with the flow's
+default of 8 threads. It rebuilt both levels from RTL to GDS with their ECOs
+and views, wrote and loaded the hand-off views, and ran every check. It ran
+beside the stages of run top-19 in another folder, on 7 of the 15 cores
+until top-19's checks ended at 16:44 and on all of them after.
+
+Same databases as the stage-by-stage runs
+-----------------------------------------
+
+The flow repeats exactly at a fixed thread count. The clean run's databases
+equal those of tile-7e and top-19, which were built stage by stage with the
+same make targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - clean run against tile-7e and top-19
+   * - the tile's routed database (flow log checksum after detailed route and fill)
+     - equal
+   * - the tile's final netlist and its fast view
+     - equal (MD5)
+   * - the top's timing ECO edit list and Vt ECO edit list
+     - equal
+   * - the top's final netlist, DEF and slow view
+     - equal (MD5)
+
+So every figure of tile-7e and top-19 is also a figure of this run.
+
+Timeline
+--------
+
+The whole run took 5 h 30 min, from 12:51 to 18:21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start
+     - end
+   * - tile: synthesis to detailed route
+     - 12:51
+     - 14:17
+   * - tile: ECO, views and hand-off
+     - 14:17
+     - 14:25
+   * - tile: sign-off command (4 cores)
+     - 14:25
+     - 14:42
+   * - tile: register-file read, layout check, scan shift, four-state reset
+     - 14:42
+     - 14:48
+   * - top: synthesis to detailed route
+     - 14:26
+     - 15:39
+   * - top: timing ECO and its route, Vt ECO, views, hand-off
+     - 15:42
+     - 16:52
+   * - top: sign-off command (8 cores), flat timing, clock report
+     - 16:52
+     - 18:21
+   * - top: scan shift, four-state reset, layout check, bad cases
+     - 16:52
+     - 17:18
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+   * - ``signoff run signoff/np_tile.toml -j 4 --record``
+     - SIGNOFF PASS np_tile, 26 passed; lock not applicable
+   * - ``signoff run signoff/dugong_np.toml -j 8 --record``
+     - SIGNOFF PASS dugong_np, 28 passed; lock not applicable
+   * - hand-off views of both levels, loaded in every mode and corner
+     - PASS
+   * - register-file read
+     - PASS: +365.1 ps to the read data, +302.6 ps to the operand flops
+   * - layout check, tile
+     - FAIL: utilization 65.3% routed against 60% +- 5 (SLVT 9.80% passes)
+   * - layout check, top
+     - PASS: utilization 53.6% routed, SLVT 7.65%
+   * - scan shift, tile and top
+     - PASS, 1 and 16 chains
+   * - four-state reset, tile and top
+     - PASS
+   * - flat timing
+     - PASS: setup +2.6 ps, hold +17.5 ps (SS) and +3.6 ps (FF), both modes
+   * - clock report
+     - PASS, the same figures as top-19's
+   * - bad cases: layout check, register-file read, flat timing, clock report, hand-off loader
+     - each fails as it must
+   * - bad case of scan shift
+     - FAILED: the bypass case expected the shortened chain to be non-inverting
+   * - bad case of four-state reset
+     - FAILED: the top's case named a verdict queue gate that the queue no longer has
+
+Every figure of both sign-off runs equals that of the stage-by-stage runs
+(tile-7e, and top-19 on the same commit), the simulation times aside. The
+lock check is not applicable in the clone, whose parent folder holds no
+lock; in the project's own tree it passes (2 of 2).
+
+The run ended with a failure, for three reasons. The tile's layout check
+fails on its routed utilization, which stands in ``signoff/pending``. The
+two bad cases failed for reasons of the cases, not of the checks: tile-7's
+chain of 5,236 flops does not invert, so one flop less leaves it inverted
+where the bypass case expected it not to, and the top's reset case named a
+gate of the verdict queue as it was before run top-17. Commit ``7f8f751``
+corrects both cases, and ``make scan-sim-bad`` and ``make xreset-bad`` then
+pass on the same databases. No clean run of a commit with the corrected
+cases has been made.

@@ -19,9 +19,11 @@ timing across the hierarchy, the four-state reset runs and the scan shift
 runs pass on the same netlists. The design as a whole is **not signed off**,
 because one of the project's own checks fails: the tile's routed
 utilization, 65.3%, lies just above its band of 60% +- 5. It stands in
-`signoff/pending`. A `make signoff` run from a clean
-checkout of commit `53c782b` had rebuilt the tile, with the same databases
-as tile-7e and SIGNOFF PASS, and was rebuilding the top at this landing.
+`signoff/pending`. A `make signoff` run from a clean checkout of
+commit `53c782b` rebuilt both levels to the same databases as tile-7e and
+top-19, and gave SIGNOFF PASS at both; it failed on that layout check and on
+two bad cases whose cases were wrong, since corrected. Release 1.0 is cut
+from these databases, as [the release notes](doc/releases.rst) say.
 
 ## Targets and results
 
@@ -62,11 +64,14 @@ as tile-7e and SIGNOFF PASS, and was rebuilding the top at this landing.
 | top four-state reset | no unknown after reset | pass | top-19, `make xreset-dugong_np` |
 | flat timing across the hierarchy | no negative slack | setup +2.6 ps (func, SS), hold +17.5 ps (SS) and +3.6 ps (FF), both modes | top-19, `make flat-timing` |
 
-The tile's figures come from its whole sign-off run, `signoff run
-signoff/np_tile.toml -j 4 --record` on commit `74dfcca`, of tile-7 (routed
-with the flow of commit `fa29dbe`) after its Vt ECO of commit `79718c0`. The
-top's come from run top-19, built with `make dugong_np-views NUM_CORES=8` on
-commit `53c782b` from tile-7e's views (flow, timing ECO and Vt ECO), and
+Every figure of both levels is also a figure of the clean `make signoff`
+run of commit `53c782b`, which reached the same databases and the same
+sign-off figures. The tile's figures come from its whole sign-off run,
+`signoff run signoff/np_tile.toml -j 4 --record` on commit `74dfcca`, of
+tile-7 (routed with the flow of commit `fa29dbe`) after its Vt ECO of commit
+`79718c0`. The top's come from run top-19, built with `make dugong_np-views
+NUM_CORES=8` on commit `53c782b` from tile-7e's views (flow, timing ECO and
+Vt ECO), and
 judged by `make signoff-top-steps signoff-other-steps
 DUGONG_NP_SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on the same commit: the
 sign-off command's whole run, flat timing, the clock report, the scan shift
@@ -90,9 +95,11 @@ on a bad input.
 Open:
 
 - The tile's routed utilization is 65.3%, just over the 60% +- 5 band of the
-  layout check, because its width was rounded down to the tile grid to keep
-  the die within its area goal. It is placed at 61.3%, within the band. It
-  stands in `signoff/pending`.
+  layout check; it is placed at 61.3%, within the band. Of three outlines,
+  the larger two (tile-5 at 61.1% and tile-6 at 63.9% routed) left the die
+  over its 129,000 um2 goal, and the tree, repair and hold buffers add about
+  four points from placement to routing in the outline that the die's area
+  and shape leave. It stands in `signoff/pending`.
 - The tile's views read hold out of the tile optimistically: each view's arc
   is the max analysis's delay, about 3% above the min analysis's within one
   corner, since the kit gives every input pin a capacitance range and
@@ -112,9 +119,12 @@ Open:
 - The read from the register file lands in a read-data flop in one cycle, and
   the multiplier operands are formed from it a cycle later, so the operand
   flop is not the read's own endpoint.
-- `make signoff` has not yet run to its end from a clean checkout. The
-  figures above come from the same make targets, run stage by stage.
-- Release 1.0 is not cut.
+- `make signoff` from a clean checkout of commit `53c782b` ([its
+  record](runs/make_signoff.rst)) ended with a failure: the tile's layout
+  check above, and the bad cases of the scan shift and four-state reset
+  runs, whose cases named parts of older netlists. Commit `7f8f751`
+  corrected the cases, and both pass on the same databases, but no clean
+  run of a commit with the corrected cases has been made.
 
 ## Using it
 
@@ -134,8 +144,8 @@ its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
 side by side on about 12 cores, and only the top's floorplan waits for the
 tile's placement. It passed in 10 min 16 s on commit `42988b5`, from a clean
-clone with an empty HOME on an otherwise idle machine (14 min 24 s on commit
-`dbaa697`, beside a detailed route of the top on 8 threads).
+clone with an empty HOME on an otherwise idle machine, and in 14 min 30 s on
+commit `bed05c1`, held to 8 cores beside a `make signoff` run on 8 threads.
 
 `make` builds both levels to GDS and writes the hand-off views of each to
 `build/handoff`: GDS, LEF, Liberty for the slow, fast and typical corners,
@@ -146,8 +156,8 @@ signoff` builds the same, runs the sign-off command's whole run at both
 levels and the project's own checks, each with its bad case, and fails if
 any step fails. The tile's checks run beside the top's flow, and the top's
 sign-off beside its other checks. The flow runs on 8 threads
-(`NUM_CORES`), the count at which its results repeat. It takes about four
-hours.
+(`NUM_CORES`), the count at which its results repeat. From a clean
+checkout it took 5 h 30 min, for most of it beside other runs.
 
 | target | what it does |
 |---|---|
@@ -180,3 +190,5 @@ before the first build if you want results outside the checkout.
   chip integration, outline and pins, power and bumps, clocks and resets,
   port budgets, scan, corners, estimates and known misses.
 - [Runs](runs/runs.rst): the table of runs and their records.
+- [dugong-np releases](doc/releases.rst): release 1.0, the run it rests on,
+  the tools it needs and how to rebuild it.
