@@ -114,5 +114,6 @@ chain of 5,236 flops does not invert, so one flop less leaves it inverted
 where the bypass case expected it not to, and the top's reset case named a
 gate of the verdict queue as it was before run top-17. Commit ``7f8f751``
 corrects both cases, and ``make scan-sim-bad`` and ``make xreset-bad`` then
-pass on the same databases. No clean run of a commit with the corrected
-cases has been made.
+pass on the same databases: in top-19's folder, and in the clean run's own
+folder once its checkout was brought to commit ``2969c6d``. No clean run of
+a commit with the corrected cases has been made from an empty folder.
