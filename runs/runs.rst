@@ -452,6 +452,32 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 5,050.6
 
+   * - top-18 views study
+     - both
+     - top-18's final netlists and sign-off's FF extraction: one hold path
+       timed with the tile's fast view and flat, and the tile alone in the
+       min and max analyses with both extractions (OpenSTA sessions)
+     - study, not kept: the views' arcs are the max analysis's delays
+       (234.1 ps against 228.2 min and 235.7 max)
+     -
+     -
+     - +8.3 (view), +2.1 (flat), FF
+     -
+     -
+     -
+
+   * - top-19, first detailed route
+     - ``dugong_np``
+     - ``53c782b``; a second global route, started by a stray ``make`` in the
+       same folder, rewrote the route guides after it began
+     - detailed route, stopped two minutes in and started again
+     -
+     -
+     -
+     - 38
+     -
+     -
+
    * - top-19
      - ``dugong_np``
      - ``53c782b`` on tile-7e: verdict queue's staging register cleared in
@@ -479,7 +505,8 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - ``dugong_np``
      - ``53c782b``: 141 Vt swaps, no routing change
      - GDS, whole sign-off, SIGNOFF PASS; flat timing, four-state reset and
-       scan shift pass
+       scan shift pass; the scan and reset bad cases failed on their cases,
+       which ``7f8f751`` corrected
      - +14.4
      - 0
      - +3.6 (FF)
