@@ -143,7 +143,7 @@ coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
 side by side on about 12 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 10 min 16 s on commit `42988b5`, from a clean
+tile's placement. It passed in 9 min 17 s on commit `120f027`, from a clean
 clone with an empty HOME on an otherwise idle machine, and in 14 min 30 s on
 commit `bed05c1`, held to 8 cores beside a `make signoff` run on 8 threads.
 
