@@ -76,10 +76,13 @@ module dn_load_bus (
 
     // Shift the pair down by two vertices a beat
     // The top third is read only in the cycle after a start, so it is
-    // loaded in every cycle without an enable.
+    // loaded in every cycle without an enable. The rest is loaded whenever
+    // the bus could start, not on the start itself, so that the dispatch
+    // decision does not select 192 data flops. Data loaded without a start
+    // is never sent, because load_valid stays low.
     always_ff @(posedge clk) begin
         data_q[287:192] <= start_data[287:192];
-        data_q[191:0]   <= start ? start_data[191:0] : data_q[287:96];
+        data_q[191:0]   <= available ? start_data[191:0] : data_q[287:96];
     end
 
     // Issue in the cycle after the last beat

@@ -31,12 +31,9 @@ module dn_pair_queue (
         return (place == 3'(DEPTH - 1)) ? 3'd0 : place + 3'd1;
     endfunction
 
-    assign room          = count_q != 3'(DEPTH);
-    assign head_valid    = count_q != 3'd0;
-    assign head_tag      = pair[read_q][147:146];
-    assign head_entry    = pair[read_q][145:144];
-    assign head_obstacle = pair[read_q][143:0];
-    assign empty         = count_q == 3'd0;
+    assign room       = count_q != 3'(DEPTH);
+    assign head_valid = count_q != 3'd0;
+    assign empty      = count_q == 3'd0;
 
     // Write a pair at the tail with its tracker entry and cache entry
     for (genvar k = 0; k < DEPTH; k++) begin : g_place
@@ -60,17 +57,44 @@ module dn_pair_queue (
     always_ff @(posedge clk) begin
         if (rst) begin
             write_q <= 3'd0;
-            read_q  <= 3'd0;
             count_q <= 3'd0;
         end else begin
             if (push) begin
                 write_q <= next_place(write_q);
             end
-            if (pop) begin
-                read_q <= next_place(read_q);
-            end
             count_q <= count_q + 3'(push) - 3'(pop);
         end
+    end
+
+    // Read the tag and cache entry at the head
+    // Each slice of the head has its own copy of the read pointer, since one
+    // pointer drove about 600 loads. The keep attribute goes on the always_ff
+    // so that it reaches the flops and stops synthesis from merging the copies.
+    // On the variable it marks only the net.
+    (* keep *) always_ff @(posedge clk) begin
+        if (rst) begin
+            read_q <= 3'd0;
+        end else if (pop) begin
+            read_q <= next_place(read_q);
+        end
+    end
+
+    assign head_tag   = pair[read_q][147:146];
+    assign head_entry = pair[read_q][145:144];
+
+    // Read each obstacle vertex with a pointer copy of its own
+    for (genvar v = 0; v < 3; v++) begin : g_vertex
+        logic [2:0] vertex_read_q;
+
+        (* keep *) always_ff @(posedge clk) begin
+            if (rst) begin
+                vertex_read_q <= 3'd0;
+            end else if (pop) begin
+                vertex_read_q <= next_place(vertex_read_q);
+            end
+        end
+
+        assign head_obstacle[48*v +: 48] = pair[vertex_read_q][48*v +: 48];
     end
 
 endmodule
