@@ -246,6 +246,13 @@ dugong_np-views: dugong_np-eco-vt
 	    test -s $(DUGONG_NP_BUILD)/dugong_np_$$corner.lib || exit 1; \
 	done
 
+# Cell area by class on each level's final database
+.PHONY: cell-classes
+cell-classes:
+	for db in $(NP_TILE_FINAL)/6_final.odb $(DUGONG_NP_FINAL)/6_final.odb; do \
+	    CLASSES_DB=$$db $(NICE) openroad -no_init -exit flow/common/cell_classes.tcl || exit 1; \
+	done
+
 # Early sign-off, on the placed top or on its netlist
 DUGONG_NP_EARLY_INPUT ?= $(DUGONG_NP_RESULTS)/3_place.odb
 .PHONY: dugong_np-early
@@ -427,6 +434,31 @@ clock-report:
 	cat $(FLAT_TIMING_DIR)/clock_summary.txt; \
 	if [ $$status -ne 0 ]; then echo "clock report: FAIL"; exit 1; fi; \
 	echo "clock report: PASS"
+
+# Hold slack of the tile alone against its 12 instances in the flat top, at
+# each corner: the tile's session first, then the top's, which reads its list
+HOLD_COMPARE_DIR ?= build/hold_compare
+HOLD_COMPARE_STA  = $(subst FLAT_OUT=$(FLAT_TIMING_DIR),FLAT_OUT=$(HOLD_COMPARE_DIR),$(FLAT_STA))
+.PHONY: hold-compare hold-compare-bad
+hold-compare:
+	mkdir -p $(HOLD_COMPARE_DIR)
+	for corner in $(FLAT_CORNERS); do \
+	    for level in np_tile dugong_np; do \
+	        FLAT_LEVEL=$$level FLAT_MODE=func FLAT_CORNER=$$corner \
+	            $(HOLD_COMPARE_STA) flow/np_tile/hold_compare.tcl || exit 1; \
+	    done; \
+	done
+	cat $(HOLD_COMPARE_DIR)/hold_compare_func_*.summary
+
+# It must fail on a missing extraction
+hold-compare-bad:
+	mkdir -p $(HOLD_COMPARE_DIR)
+	if $(MAKE) --no-print-directory hold-compare FLAT_CORNERS=slow HOLD_COMPARE_DIR=$(HOLD_COMPARE_DIR)/bad \
+	        FLAT_TILE_SPEF_DIR=$(HOLD_COMPARE_DIR)/bad/missing > $(HOLD_COMPARE_DIR)/bad.log 2>&1; then \
+	    echo "hold compare: passed on a missing extraction"; exit 1; \
+	fi
+	grep -q "FAIL: FLAT_TILE_SPEF: no file at" $(HOLD_COMPARE_DIR)/bad.log
+	@echo "hold compare: fails on a missing extraction as it must"
 
 # Both must fail on a missing SPEF, on a tile netlist that does not link and
 # on a tile flop that no clock reaches. Flat timing must also fail where a

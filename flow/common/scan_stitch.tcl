@@ -52,7 +52,7 @@ if {![llength $flops]} {
     error "scan stitch: no scan flops found"
 }
 
-# Order the flops in a U from the middle of the south edge
+# Rank the flops along a U from the middle of the south edge
 # The west half is taken northwards and the east half southwards, each in
 # horizontal bands walked alternately west and east, so that the chain starts
 # and ends near the scan pins. The band height suits the flop density.
@@ -75,13 +75,81 @@ foreach flop $flops {
         lappend east [list $inst $row [expr {$row % 2 ? $x : -$x}]]
     }
 }
-set order {}
+set ranked {}
 foreach flop [lsort -integer -index 1 [lsort -real -index 2 $west]] {
-    lappend order [lindex $flop 0]
+    lappend ranked [lindex $flop 0]
 }
 foreach flop [lsort -integer -decreasing -index 1 [lsort -real -index 2 $east]] {
-    lappend order [lindex $flop 0]
+    lappend ranked [lindex $flop 0]
 }
+
+# Return the clock gate that drives a flop's clock, or "free" for the ungated tree
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return free
+}
+
+# Order the chain branch by branch
+# A scan link between a gated branch and another branch sees the skew between
+# the two, and such links took most of the hold buffers. The free flops are
+# walked along the U, and each gated branch is taken whole, in U order, where
+# the free walk passes its mean rank, so that every link stays short.
+set branches [dict create]
+set ranks [dict create]
+set rank 0
+foreach inst $ranked {
+    set gate [clock_gate $inst]
+    dict lappend branches $gate $inst
+    dict lappend ranks $gate $rank
+    incr rank
+}
+set anchors {}
+dict for {gate members} $branches {
+    if {$gate eq "free"} continue
+    set mean [expr {[tcl::mathop::+ {*}[dict get $ranks $gate]] / double([llength $members])}]
+    lappend anchors [list $mean $gate]
+}
+set anchors [lsort -real -index 0 $anchors]
+set free_members {}
+set free_ranks {}
+if {[dict exists $branches free]} {
+    set free_members [dict get $branches free]
+    set free_ranks [dict get $ranks free]
+}
+set order {}
+set next 0
+foreach inst $free_members rank $free_ranks {
+    while {$next < [llength $anchors] && [lindex $anchors $next 0] <= $rank} {
+        lappend order {*}[dict get $branches [lindex $anchors $next 1]]
+        incr next
+    }
+    lappend order $inst
+}
+while {$next < [llength $anchors]} {
+    lappend order {*}[dict get $branches [lindex $anchors $next 1]]
+    incr next
+}
+if {[llength $order] != [llength $flops]} {
+    error "scan stitch: ordered [llength $order] of [llength $flops] flops"
+}
+
+# Count the links that cross from one branch to another
+set crossings 0
+set previous_gate ""
+foreach inst $order {
+    set gate [clock_gate $inst]
+    if {$previous_gate ne "" && $gate ne $previous_gate} {
+        incr crossings
+    }
+    set previous_gate $gate
+}
+puts [format "scan stitch: %d flops behind %d clock gates and %d free, %d links cross a branch" \
+    [llength $order] [llength $anchors] [llength $free_members] $crossings]
 
 # Stitch scan_in through every SI, each fed by the previous flop's QN
 # SDFH has only QN, so the chain inverts at every stage.

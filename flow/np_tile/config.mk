@@ -68,15 +68,25 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/np_tile/post_place.tcl
 
 # Clock tree and repair
-# The tree runs on LVT buffers, the first Vt named. Repair after the tree
+# The tree runs on LVT buffers, the first Vt named. Leaf clusters of up to 30
+# flops within 30 um and no dummy loads took the tree from 1,354 cells
+# (205 um2) to about 320 (58 um2) at the same skew. Repair after the tree
 # reads the flow's constraints again so that port budgets follow the tree.
-# Hold keeps a margin because flat timing reads a few ps worse inside a tile.
 export PRE_CTS_TCL            = $(FLOW_DIR)/np_tile/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/np_tile/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 15
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 30 -dont_use_dummy_load
 export SETUP_SLACK_MARGIN     = 0
+
+# Hold margins
+# Internal paths keep the margin that covers the routed extraction and the
+# flat hierarchy, as measured in the tile's run record. The registers behind
+# the data inputs keep the wider boundary margin, set in the flow's
+# constraints as a hold uncertainty on their clock pins.
+export HOLD_SLACK_MARGIN      = 10
+export HOLD_BOUNDARY_MARGIN   = 15
 
 # Reports
 export SKIP_REPORT_METRICS  = 1

@@ -80,6 +80,70 @@ if {[sta::worst_slack_cmd min] < 0} {
     error "eco plan: the Vt swaps leave a hold miss"
 }
 
+# Move logic with a wide setup margin to a slower Vt
+# A swap keeps the footprint, so it costs no routing. Cells whose worst
+# setup slack at SS is over the wide margin go one flavour slower (SL to L,
+# L to R). The swaps on any path that then falls under the floor, or on a net
+# that then breaks the slew limit, are undone, round by round. Flops, clock
+# gates and the clock tree keep their Vt.
+report_power -corner slow
+set slower {SL L L R}
+set wide_margin 80
+set floor 20
+set swapped {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential] || [regexp {^(ICG|TAPCELL|FILL|DECAP)} $master]} continue
+    if {[regexp {^(clkbuf|clkload|delaybuf)} $name]} continue
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> cell vt] || ![dict exists $slower $vt]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set pin [get_pins -quiet $name/Y]
+    if {$pin eq ""} continue
+    set slack [sta::time_sta_ui [get_property $pin slack_max]]
+    if {$slack eq "INF" || $slack < $wide_margin} continue
+    dict set swapped $name $master
+    replace_cell $name $cell[dict get $slower $vt]
+}
+puts "eco plan: [dict size $swapped] cells swapped to a slower Vt"
+for {set round 1} {$round <= 10} {incr round} {
+    set undo {}
+    dict for {name master} $swapped {
+        set slack [sta::time_sta_ui [get_property [get_pins $name/Y] slack_max]]
+        if {$slack < $floor} {
+            dict set undo $name $master
+        }
+    }
+    sta::redirect_file_begin $violators
+    report_check_types -max_slew -violators -digits 1
+    sta::redirect_file_end
+    set file [open $violators]
+    set report [read $file]
+    close $file
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+            set name [get_full_name [get_cells -of_objects $driver]]
+            if {[dict exists $swapped $name]} {
+                dict set undo $name [dict get $swapped $name]
+            }
+        }
+    }
+    puts "eco plan: power round $round, [dict size $undo] swaps undone"
+    if {![dict size $undo]} break
+    dict for {name master} $undo {
+        replace_cell $name $master
+        dict unset swapped $name
+    }
+}
+puts "eco plan: [dict size $swapped] cells stay on a slower Vt"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_power -corner slow
+if {[sta::worst_slack_cmd max] < 0} {
+    error "eco plan: the power swaps leave a setup miss"
+}
+
 # Write the edits as a list of commands
 set changes [open $::env(RESULTS_DIR)/eco_changes.tcl w]
 puts $changes "# np_tile ECO edits, written by flow/np_tile/eco_plan.tcl"
