@@ -174,6 +174,9 @@ foreach {sram root} $sram_clocks {
     own_driver $pin sram[incr srams]
 }
 
+# Bring the late gated branches back to the free flops
+source [file join [file dirname [info script]] gate_balance.tcl]
+
 # Count port budgets from the built tree, then repair setup and hold
 # The tree balances the tiles' insertion delay, so the top's flops are clocked
 # late and the gated branches spread at FF. Most hold misses are then on scan

@@ -1,0 +1,165 @@
+# dugong_np gated branch balance
+
+# The tree builder puts each clock gate at a leaf of the register tree and
+# then builds the gate's own subtree below it, so the flops behind a gate are
+# clocked later than the free flops by the depth of that subtree (run top-19:
+# the pair queue's entries 105 ps after the dispatcher's load bus flops at
+# CTS, 172 ps once routed). Each late gate is fed from an earlier net of its
+# own clock path instead, the one whose arrival comes nearest to taking out
+# the difference, and so is the buffer of each late SRAM clock pin.
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(DN_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Collect the flops below a clock net, through buffers and inverters
+proc sinks_below {net} {
+    set sinks {}
+    if {$net eq "NULL"} {
+        return $sinks
+    }
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach current $frontier {
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match ICG* $master]} continue
+                if {[regexp {^(BUF|INV)} $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend sinks "[$inst getName]/CLK"
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Take the mean arrival of the free flops of the core clock
+set free [sinks_below [[$block findBTerm clk] getNet]]
+set free_mean [mean_arrival $free]
+puts [format "gate balance: %d free flops at %.1f ps on average" [llength $free] $free_mean]
+
+# Feed a clock input from the earlier net of its own clock path whose
+# arrival comes nearest to taking out the given lateness
+proc move_up {pin late} {
+    set target [expr {[arrival "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] - $late}]
+    set best ""
+    set best_error 0.0
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        if {![regexp {^BUF} [[$cell getMaster] getName]]} break
+        set input [[$cell findITerm A] getNet]
+        set upstream [driver_of $input]
+        if {$upstream eq ""} break
+        set at [arrival "[[$upstream getInst] getName]/[[$upstream getMTerm] getName]"]
+        if {$best eq "" || abs($at - $target) < $best_error} {
+            set best $input
+            set best_error [expr {abs($at - $target)}]
+        }
+        set net $input
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    set old [$pin getNet]
+    set old_name [$old getName]
+    $pin disconnect
+    $pin connect $best
+
+    # Remove the buffers that the move left without loads
+    while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+        set driver [driver_of $old]
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        set input [[$cell findITerm A] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $old
+        set old $input
+    }
+    return "from $old_name to [$best getName]"
+}
+
+# Move each late gate up its own clock path
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set late [expr {[mean_arrival $sinks] - $free_mean}]
+    if {$late < 20.0} continue
+    set move [move_up [$inst findITerm CLK] $late]
+    if {$move eq ""} continue
+    incr moved
+    puts [format "gate balance: %s %.1f ps late, moved %s" [$inst getName] $late $move]
+
+    # Time the tree again, since the gate loads its new net
+    estimate_parasitics -placement
+    set free_mean [mean_arrival $free]
+}
+
+# Move each late SRAM's own clock buffer up its clock path
+# An SRAM hangs on a buffer of its own at its clock pin, fed from the net
+# above the nearest leaf, and that buffer's long input wire clocked the SRAMs
+# about 60 ps after the free flops, which the read paths into the robot cache
+# could not spare (run top-20 at global route).
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set late [expr {[arrival [$inst getName]/clk] - $free_mean}]
+    if {$late < 20.0} continue
+    set buffer [[driver_of [[$inst findITerm clk] getNet]] getInst]
+    set move [move_up [$buffer findITerm A] $late]
+    if {$move eq ""} continue
+    incr moved
+    puts [format "gate balance: %s %.1f ps late, its buffer moved %s" [$inst getName] $late $move]
+    estimate_parasitics -placement
+    set free_mean [mean_arrival $free]
+}
+# Report the gated branches after the move
+puts [format "gate balance: free flops now at %.1f ps on average" $free_mean]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    puts [format "gate balance: %s sinks %.1f ps from the free flops' mean" \
+        [$inst getName] [expr {[mean_arrival $sinks] - $free_mean}]]
+}
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    puts [format "gate balance: %s clock %.1f ps from the free flops' mean" \
+        [$inst getName] [expr {[arrival [$inst getName]/clk] - $free_mean}]]
+}
+puts "gate balance: $moved gates and SRAM buffers moved"
