@@ -80,6 +80,29 @@ if {[sta::worst_slack_cmd min] < 0} {
     error "eco plan: the Vt swaps leave a hold miss"
 }
 
+# Mend the setup misses by Vt swaps alone
+# A swap keeps the footprint and the routed wires. Repair swaps a cell at a
+# time and crashes on a routed database, so the plan's own session drops the
+# signal wires and guides first; timing comes from the extraction, which stays
+# loaded. Tile-7's plan read the same worst setup path as sign-off, and the
+# margin is kept small.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -sequence "vt_swap" -setup_margin 5 -skip_last_gasp -verbose
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # Move logic with a wide setup margin to a slower Vt
 # A swap keeps the footprint, so it costs no routing. Cells whose worst
 # setup slack at SS is over the wide margin go one flavour slower (SL to L,
