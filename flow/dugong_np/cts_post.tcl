@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 # A leaf net up to 57 um across reads about 85 ps of clock-pin slew at TT.
 # Cut each leaf net wider than 20 um in two across its longer side, with a
 # copy of its buffer for the second half, and put every leaf buffer at the
-# centre of its loads. A leaf net here is one whose buffer drives at least
-# one sink (a flop, a clock gate or a macro), beside any buffers.
+# centre of its loads. A leaf net here is one whose buffer drives sinks
+# alone (flops, clock gates or macros). A net that also feeds the next buffer
+# of a delay chain is left whole: split, its copies' long wires put tile 8's
+# clock pin 140 ps after the other tiles' (run top-21).
 proc move_to_centre {inst sinks} {
     set sum_x 0
     set sum_y 0
@@ -27,7 +29,9 @@ proc leaf_driver {net} {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
-        } elseif {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+        } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+            return ""
+        } else {
             incr sinks
         }
     }

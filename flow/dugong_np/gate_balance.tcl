@@ -9,6 +9,7 @@
 # the difference, and so is the buffer of each late SRAM clock pin.
 
 set block [ord::get_db_block]
+set ::balance_buffers 0
 set ::clock_tree_built 1
 read_sdc $::env(DN_SDC)
 set_propagated_clock [all_clocks]
@@ -65,6 +66,20 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
+# Take the worst setup slack at one pin of each flop
+proc worst_slack {clock_pins pin_name} {
+    set worst 1e9
+    foreach clock_pin $clock_pins {
+        set pin [get_pins -quiet [file dirname $clock_pin]/$pin_name]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
 # Take the mean arrival of the free flops of the core clock
 set free [sinks_below [[$block findBTerm clk] getNet]]
 set free_mean [mean_arrival $free]
@@ -72,8 +87,15 @@ puts [format "gate balance: %d free flops at %.1f ps on average" [llength $free]
 
 # Feed a clock input from the earlier net of its own clock path whose
 # arrival comes nearest to taking out the given lateness
+# The input gets a buffer of its own beside that net's driver, so that the
+# long wire to the input loads the new buffer and not the delay chain that
+# feeds the rest of the tree. Fed directly, eleven robot cache gates on one
+# delay net slowed everything below it, and tile 8's clock came 140 ps late
+# (run top-21). The buffer's own delay is allowed for in the choice.
 proc move_up {pin late} {
-    set target [expr {[arrival "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] - $late}]
+    global balance_buffers
+    set buffer_delay 25.0
+    set target [expr {[arrival "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] - $late - $buffer_delay}]
     set best ""
     set best_error 0.0
     set net [$pin getNet]
@@ -88,6 +110,7 @@ proc move_up {pin late} {
         set at [arrival "[[$upstream getInst] getName]/[[$upstream getMTerm] getName]"]
         if {$best eq "" || abs($at - $target) < $best_error} {
             set best $input
+            set best_source [$upstream getInst]
             set best_error [expr {abs($at - $target)}]
         }
         set net $input
@@ -95,10 +118,19 @@ proc move_up {pin late} {
     if {$best eq ""} {
         return ""
     }
+    set block [ord::get_db_block]
     set old [$pin getNet]
     set old_name [$old getName]
+    set name clkbuf_balance_[incr balance_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+    set buffer_net [odb::dbNet_create $block $name]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $buffer_net
     $pin disconnect
-    $pin connect $best
+    $pin connect $buffer_net
+    $buffer setLocation {*}[$best_source getLocation]
+    $buffer setPlacementStatus PLACED
 
     # Remove the buffers that the move left without loads
     while {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
@@ -110,7 +142,7 @@ proc move_up {pin late} {
         odb::dbNet_destroy $old
         set old $input
     }
-    return "from $old_name to [$best getName]"
+    return "from $old_name to [$best getName] through $name"
 }
 
 # Move each late gate up its own clock path
@@ -121,10 +153,26 @@ foreach inst [$block getInsts] {
     if {![llength $sinks]} continue
     set late [expr {[mean_arrival $sinks] - $free_mean}]
     if {$late < 20.0} continue
-    set move [move_up [$inst findITerm CLK] $late]
+
+    # Take back only what the branch's own paths can spare
+    # A late branch lends time to the paths that it captures and takes it
+    # from the paths that it launches. The move is cut to half the gap
+    # between the worst of each, so that neither side ends worse than the
+    # other: the robot cache's word gates, moved by their whole lateness,
+    # left the index to word paths at -40 ps at global route (study run
+    # top-22).
+    set launch [worst_slack $sinks QN]
+    set capture [worst_slack $sinks D]
+    set step [expr {min($late, max(0.0, ($capture - $launch) / 2.0))}]
+    if {$step < 10.0} {
+        puts [format "gate balance: %s %.1f ps late, kept (launch %.1f ps, capture %.1f ps)" \
+            [$inst getName] $late $launch $capture]
+        continue
+    }
+    set move [move_up [$inst findITerm CLK] $step]
     if {$move eq ""} continue
     incr moved
-    puts [format "gate balance: %s %.1f ps late, moved %s" [$inst getName] $late $move]
+    puts [format "gate balance: %s %.1f ps late, moved %.1f ps %s" [$inst getName] $late $step $move]
 
     # Time the tree again, since the gate loads its new net
     estimate_parasitics -placement
