@@ -17,15 +17,15 @@ dugong_np,wire_length_um,334595
 np_tile,bench_coplanar_interval_cycles,28
 np_tile,bench_full_test_interval_cycles,12.93
 np_tile,bench_reject_interval_cycles,7.5
-np_tile,cell_area_um2,5923.64
+np_tile,cell_area_um2,5675.21
 np_tile,core_area_um2,9075.06
 np_tile,die_area_um2,9271.48
 np_tile,excepted_endpoints,0
 np_tile,exceptions,2
-np_tile,hold_slack_ns,0.008026
+np_tile,hold_slack_ns,0.00694
 np_tile,period_ns,0.9375
-np_tile,power_mw,14.601
-np_tile,setup_slack_ns,0.001529
+np_tile,power_mw,13.0469
+np_tile,setup_slack_ns,0.001615
 np_tile,synth_cells,37378
 np_tile,timed_endpoints,21002
-np_tile,wire_length_um,257908
+np_tile,wire_length_um,274530

@@ -68,16 +68,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/np_tile/post_place.tcl
 
 # Clock tree and repair
-# The tree runs on LVT buffers, the first Vt named. Leaf clusters of up to 30
-# flops within 30 um and no dummy loads took the tree from 1,354 cells
-# (205 um2) to about 320 (58 um2) at the same skew. Repair after the tree
-# reads the flow's constraints again so that port budgets follow the tree.
+# The tree runs on LVT buffers, the first Vt named. Leaf clusters of up to 24
+# flops within 24 um and no dummy loads took the tree from 1,354 cells
+# (205 um2) to about 360 (65 um2). Clusters of 30 within 30 um (tile-8)
+# left two leaf nets at up to 64.5 ps of clock-pin slew at TT, over the 60 ps
+# limit. Repair after the tree reads the flow's constraints again so that
+# port budgets follow the tree.
 export PRE_CTS_TCL            = $(FLOW_DIR)/np_tile/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/np_tile/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 30 -dont_use_dummy_load
+    -sink_clustering_size 24 -sink_clustering_max_diameter 24 -dont_use_dummy_load
 export SETUP_SLACK_MARGIN     = 0
 
 # Hold margins
