@@ -17,6 +17,13 @@ levels to the same databases. The design is not signed off as a whole,
 because one of the project's own checks fails: the tile's routed
 utilization. The misses are listed under `Known misses`_. The views handed
 over are those of release 1.0, described in *dugong-np releases*.
+
+The current tree holds a rebuilt tile, run tile-9, which passes the sign-off
+command's whole run and every check of its own, the routed utilization
+(62.5%) among them, at 13.05 mW at TT (14.6 mW on tile-7e), +1.6 ps of
+setup at SS and +6.9 ps of hold at FF. No top has yet been built and signed
+off on its views, so every figure below, and every view that you receive,
+is still that of release 1.0.
 Figures in this document carry the name of the run that measured them, as
 listed in *Runs*.
 

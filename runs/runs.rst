@@ -527,8 +527,71 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 5,024.1 (top)
 
+   * - tile-8
+     - ``np_tile``
+     - ``8e90ab9`` and ``9828a51``: chain by clock branch, leaf clusters of 30
+       within 30 um without dummy loads, hold margins 10 ps inside and 15 ps
+       at the input registers, Vt power round in the ECO
+     - GDS, whole sign-off, SIGNOFF FAIL on clock-pin slew (64.5 ps at TT,
+       7 pins over 60 ps); utilization 62.5% routed
+     - +3.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 5,667.7
+
+   * - tile-9
+     - ``np_tile``
+     - 71f1615: tile-8's placement, leaf clusters of 24 within 24 um
+     - GDS, whole sign-off, SIGNOFF PASS; layout check (62.5% routed),
+       register-file read, scan shift and four-state reset pass
+     - +1.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,675.2
+
+   * - top-20
+     - ``dugong_np``
+     - ``34a29b6`` RTL with the first gate balance, on tile-7e's views
+       (study)
+     - timing ECO's plan, then stopped while the ECO routed
+     - -21.0 (plan, before the ECO)
+     - -56.9
+     - -21.1 (plan)
+     - 27 (M6)
+     - 0
+     -
+
+   * - top-21
+     - ``dugong_np``
+     - ``b778a78`` on tile-8's views
+     - detailed route, stopped: tile 8 clocked 140 ps late, 3,609 tree hold
+       buffers
+     - -182.2 (tree)
+     - 
+     -
+     -
+     -
+     -
+
+   * - top-22
+     - ``dugong_np``
+     - ``02a2bbd`` on top-21's placement and tile-8's views (study)
+     - routed with no violation; timing ECO planned (470 buffers, 27
+       swaps) and routing when this row was written
+     - -46.8 (plan, before the ECO)
+     - -475.4
+     - -17.8 (plan)
+     - 27 (M4 6, M6 21)
+     - 0
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
-``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst`` and ``make_signoff.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
+``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst`` and
+``dugong_np_top22.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
 sign-off runs. Its slacks are sign-off's, at SS for setup and at FF for hold,
 and its DRC count is of the rules that sign-off judges.

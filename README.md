@@ -11,19 +11,17 @@ the query tracker, the register port and eight SRAMs.
 
 ![dugong_np routed (run top-19 with its ECOs): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
 
-The tile's whole sign-off run gives SIGNOFF PASS on run tile-7e, the routed
-tile-7 with two slew drivers swapped from RVT to LVT. The top's whole
-sign-off run gives SIGNOFF PASS on run top-19, rebuilt with the verdict
-queue's reset and taken through its timing ECO and its Vt ECO, and flat
-timing across the hierarchy, the four-state reset runs and the scan shift
-runs pass on the same netlists. The design as a whole is **not signed off**,
-because one of the project's own checks fails: the tile's routed
-utilization, 65.3%, lies just above its band of 60% +- 5. It stands in
-`signoff/pending`. A `make signoff` run from a clean checkout of
-commit `53c782b` rebuilt both levels to the same databases as tile-7e and
-top-19, and gave SIGNOFF PASS at both; it failed on that layout check and on
-two bad cases whose cases were wrong, since corrected. Release 1.0 is cut
-from these databases, as [the release notes](doc/releases.rst) say.
+The tile has been rebuilt as run tile-9 with a scan chain ordered by clock
+branch, a lighter clock tree, hold margins set from a measurement and a Vt
+power round, and its whole sign-off run gives SIGNOFF PASS with every one of
+its own checks passing, the routed utilization (62.5%) among them. The top's
+RTL and clock-tree scripts have changed since release 1.0, and the top has
+not yet been rebuilt on tile-9's views, so the top's figures below are still
+those of run top-19, built on the previous tile (tile-7e) from commit
+`53c782b`. The design as a whole is therefore **not signed off**: no top
+on tile-9, no flat timing across tile-9, and no clean `make signoff` of the
+current commit exist yet. Release 1.0 stays as [the release notes](doc/releases.rst)
+describe it.
 
 ## Targets and results
 
@@ -34,17 +32,18 @@ from these databases, as [the release notes](doc/releases.rst) say.
 | full-test interval per tile at MULTS = 4 | at most 16 cycles | 12.9 cycles | tile bench |
 | sign-rejection interval per tile | at most 9 cycles | 7.5 cycles | tile bench |
 | verdicts bit-exact against the model | every verdict | every verdict of 12 top runs | top bench, all runs |
-| tile cells | 27,000 estimate, 54,000 ceiling | 37,378 synthesized, 39,234 routed | tile-7e |
-| tile outline | within 9,650 um2 | 46.656 x 198.72 um, 9,271.5 um2 | tile-7e |
-| tile setup slack, SS with OCV, extracted | 0 or better | +1.5 ps | tile-7e, sign-off |
-| tile hold slack, SS and FF | 0 or better | +8.0 ps | tile-7e, sign-off |
-| tile slew, capacitance, fanout | within the library's limits | pass | tile-7e, sign-off |
-| register-file read, SS with OCV | no negative slack | +365.1 ps to the read data, +302.6 ps to the operand flops | tile-7e, `make regfile-read` |
-| tile static IR drop | at most 0.5% (2.5% shared) | 0.45% (VSS) | tile-7e, sign-off |
-| tile SLVT share | at most 28% | 9.80% of routed cells | tile-7e, `make layout-check-np_tile` |
-| tile utilization | 60% starting | 61.3% placed, 65.3% routed | tile-7e |
-| tile power, TT, throughput run | | 14.6 mW | tile-7e, sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-7e |
+| tile cells | 27,000 estimate, 54,000 ceiling | 37,378 synthesized, 36,688 routed | tile-9 |
+| tile outline | within 9,650 um2 | 46.656 x 198.72 um, 9,271.5 um2 | tile-9 |
+| tile setup slack, SS with OCV, extracted | 0 or better | +1.6 ps | tile-9, sign-off |
+| tile hold slack, SS and FF | 0 or better | +25.6 ps (SS), +6.9 ps (FF) | tile-9, sign-off |
+| tile slew, capacitance, fanout | within the library's limits | pass; clock-pin slew 45.7 ps at TT (60 allowed) | tile-9, sign-off |
+| register-file read, SS with OCV | no negative slack | +268.9 ps to the read data, +201.7 ps to the operand flops | tile-9, `make regfile-read` |
+| tile static IR drop | at most 0.5% (2.5% shared) | 0.44% | tile-9, sign-off |
+| tile SLVT share | at most 28% | 2.79% of routed cells | tile-9, `make layout-check-np_tile` |
+| tile utilization | 60% +- 5 | 61.4% placed, 62.5% routed (65.3% on tile-7e) | tile-9, `make layout-check-np_tile` |
+| tile hold buffers | | 542 at the tree, 17 at global route (1,960 and 186 on tile-7e) | tile-9 |
+| tile power, TT, throughput run | | 13.05 mW (14.6 mW on tile-7e) | tile-9, sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-9 |
 | top cells of its own | 16,000 estimate, 32,000 ceiling | 30,746 synthesized, 31,501 placed | top-19 |
 | top-logic utilization | 53% +- 3 at placement | 52.6% placed, 53.6% routed | top-19 |
 | outline | 1.6 : 1, within 129,000 um2 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 | top-19 |
@@ -64,20 +63,21 @@ from these databases, as [the release notes](doc/releases.rst) say.
 | top four-state reset | no unknown after reset | pass | top-19, `make xreset-dugong_np` |
 | flat timing across the hierarchy | no negative slack | setup +2.6 ps (func, SS), hold +17.5 ps (SS) and +3.6 ps (FF), both modes | top-19, `make flat-timing` |
 
-Every figure of both levels is also a figure of the clean `make signoff`
-run of commit `53c782b`, which reached the same databases and the same
-sign-off figures. The tile's figures come from its whole sign-off run,
-`signoff run signoff/np_tile.toml -j 4 --record` on commit `74dfcca`, of
-tile-7 (routed with the flow of commit `fa29dbe`) after its Vt ECO of commit
-`79718c0`. The top's come from run top-19, built with `make dugong_np-views
-NUM_CORES=8` on commit `53c782b` from tile-7e's views (flow, timing ECO and
-Vt ECO), and
-judged by `make signoff-top-steps signoff-other-steps
-DUGONG_NP_SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record` on the same commit: the
-sign-off command's whole run, flat timing, the clock report, the scan shift
-and four-state reset runs, the layout check and the bad cases. The runs
-named tile-N and top-N are listed in [Runs](runs/runs.rst), with records of
-each beside it; top-19's is [its record](runs/dugong_np_top19.rst).
+The tile's figures come from run tile-9, built by `make np_tile-views
+NUM_CORES=8` with the flow of commit `71f1615` and judged on that commit by
+`make signoff-np_tile SIGNOFF_FLAGS=--record NP_TILE_SIGNOFF_JOBS=6` and the
+tile's own checks ([its record](runs/np_tile_tile8.rst)). The top's come
+from run top-19, built with `make dugong_np-views NUM_CORES=8` on commit
+`53c782b` from tile-7e's views (flow, timing ECO and Vt ECO), and judged by
+`make signoff-top-steps signoff-other-steps DUGONG_NP_SIGNOFF_JOBS=7
+SIGNOFF_FLAGS=--record` on the same commit: the sign-off command's whole
+run, flat timing, the clock report, the scan shift and four-state reset
+runs, the layout check and the bad cases. Those top figures, and tile-7e's,
+are also those of the clean `make signoff` run of commit `53c782b`. The
+top's changes since then were judged in study runs top-20 to top-22
+([their record](runs/dugong_np_top22.rst)), not by sign-off. The runs named
+tile-N and top-N are listed in [Runs](runs/runs.rst), with records of each
+beside it.
 
 ## What is closed and what is open
 
@@ -94,12 +94,12 @@ on a bad input.
 
 Open:
 
-- The tile's routed utilization is 65.3%, just over the 60% +- 5 band of the
-  layout check; it is placed at 61.3%, within the band. Of three outlines,
-  the larger two (tile-5 at 61.1% and tile-6 at 63.9% routed) left the die
-  over its 129,000 um2 goal, and the tree, repair and hold buffers add about
-  four points from placement to routing in the outline that the die's area
-  and shape leave. It stands in `signoff/pending`.
+- The top has not been rebuilt on tile-9's views with the current RTL and
+  tree scripts, so it has no sign-off run, flat timing, clock report, scan
+  shift or four-state reset run on the current commit. The study runs on
+  the previous tiles' views brought the setup before the ECOs from -94.3 ps
+  (top-19) to -21.0 ps (top-20, tile-7e's views) and -46.8 ps (top-22,
+  tile-8's views), against the -20 ps aimed at.
 - The tile's views read hold out of the tile optimistically: each view's arc
   is the max analysis's delay, about 3% above the min analysis's within one
   corner, since the kit gives every input pin a capacitance range and
@@ -108,9 +108,9 @@ Open:
   timing ECO holds the result capture's flops to 12 ps more hold margin.
   That is a margin, not a cure of the views.
 - The tree of top-19 clocks the pair queue's gated branches up to 172 ps
-  after the dispatcher, which left load bus 1's data paths at -94.3 ps before
-  the ECOs. The ECOs recovered them (+14.4 ps at sign-off), but the tree was
-  not balanced at the cause.
+  after the dispatcher. The tree's hook now balances them (top-22: the pair
+  queue's gates within a few ps of the free flops at the tree), but no
+  routed top with it has been signed off.
 - Four mutants survive the top bench (26 of 30 caught over all modules, 85%
   needed, and 16 of 20 in control logic, 70% needed): a
   load-bus slot bit whose two inversions cancel, an axis rule under which
@@ -121,10 +121,10 @@ Open:
   flop is not the read's own endpoint.
 - `make signoff` from a clean checkout of commit `53c782b` ([its
   record](runs/make_signoff.rst)) ended with a failure: the tile's layout
-  check above, and the bad cases of the scan shift and four-state reset
-  runs, whose cases named parts of older netlists. Commit `7f8f751`
-  corrected the cases, and both pass on the same databases, but no clean
-  run of a commit with the corrected cases has been made.
+  check, since passed by tile-9, and the bad cases of the scan shift and
+  four-state reset runs, whose cases named parts of older netlists. Commit
+  `7f8f751` corrected the cases. No clean run of the current commit has
+  been made.
 
 ## Using it
 
@@ -171,6 +171,8 @@ checkout it took 5 h 30 min, for most of it beside other runs.
 | `make xreset-np_tile`, `make xreset-dugong_np` | four-state reset simulation in Icarus |
 | `make flat-timing`, `make clock-report` | flat timing and clock arrival across the hierarchy, every mode and corner |
 | `make own-checks` | SLVT share, utilization and the register-file read report |
+| `make cell-classes` | cell count and area of each level's final database by class (flops, clock tree, clock gates, hold, repair and port buffers, logic) |
+| `make hold-compare` | hold slack of every tile endpoint alone and in each tile of the flat top, at SS and FF |
 | `make model` | the Murphi models, outside CI |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make floorplan-check-np_tile`, `make floorplan-check-dugong_np` | the placed design against its floorplan and scan targets |
