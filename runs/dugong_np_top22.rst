@@ -121,9 +121,33 @@ counter to bus 2's ``load_valid``, across the spine (-46.8 ps). So the setup
 before the ECOs fell from -94.3 ps to -46.8 ps on tile-8's views, short of
 the -20 ps aimed at, and the timing ECO added more buffers than top-19's
 (470 against 404) with fewer swaps (27 against 44). The tree's hold buffers
-fell from 1,467 to 1,412. The clock skew at sign-off was not measured, since
-no study run was signed off.
+fell from 1,467 to 1,412. The timing ECO routed clean, and the Vt ECO made
+81 swaps (141 on top-19), ending at +15.0 ps of setup in its session but
+-10.0 ps of hold at FF:
+
+.. code-block:: text
+
+   Startpoint: u_verdict_queue.stage_q[25]$_SDFF_PP0_
+   Endpoint: u_verdict_queue.g_entry[0].verdict_q[25]$_DFF_P_
+          0.7  331.9 ^ u_verdict_queue.stage_q[25]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+          1.7  406.4 ^ u_verdict_queue.g_entry[0].verdict_q[25]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+               -10.0   slack (VIOLATED)
+
+The verdict queue's entry gates clock their flops 75 ps after its staging
+gate, and the balance step moves only late gates up, never an early one
+down, so this pair of branches is not balanced and the ECO's hold repair did
+not close it. No sign-off run was made on top-22, since its views are
+tile-8's and the tile in the tree is tile-9; its clock skew at sign-off is
+therefore not measured either.
 
 The remaining misses at global route of top-22 are the SRAM reads into the
 robot cache's word flops (44 endpoints, worst -21.8 ps), the transform
 lane's pose rows (25, -16.2 ps) and a few dispatcher flops.
+
+Run top-23 is a study of the current commit's top on tile-9's views, from
+synthesis to global route in a folder of its own, to see whether tile-9's
+views bring a surprise of their own before the clean rebuild. They did not:
+the twelve tile clock pins came within 281 to 337 ps, the tree added 1,428
+hold buffers, and global route read -37.6 ps (one endpoint, an SRAM read
+into the robot cache's ``word_write_q``) and TNS -763 ps, with an overflow
+of 65 for detailed routing to clear (38 on top-19).

@@ -580,13 +580,25 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
    * - top-22
      - ``dugong_np``
      - ``02a2bbd`` on top-21's placement and tile-8's views (study)
-     - routed with no violation; timing ECO planned (470 buffers, 27
-       swaps) and routing when this row was written
+     - GDS after the timing ECO (470 buffers, 27 swaps, routed clean) and
+       the Vt ECO (81 swaps); not signed off; hold -10.0 ps at FF in the Vt
+       plan's session
      - -46.8 (plan, before the ECO)
      - -475.4
      - -17.8 (plan)
      - 27 (M4 6, M6 21)
      - 0
+     -
+
+   * - top-23
+     - ``dugong_np``
+     - ``efba8c7`` on tile-9's views (study, from synthesis)
+     - global route
+     - -37.6
+     - -763
+     - -19.0 (estimate)
+     - 65
+     -
      -
 
 The records of these runs are in ``np_tile_placement.rst``,

@@ -99,7 +99,9 @@ Open:
   shift or four-state reset run on the current commit. The study runs on
   the previous tiles' views brought the setup before the ECOs from -94.3 ps
   (top-19) to -21.0 ps (top-20, tile-7e's views) and -46.8 ps (top-22,
-  tile-8's views), against the -20 ps aimed at.
+  tile-8's views), against the -20 ps aimed at, and top-22 ended its ECOs
+  with -10.0 ps of hold at FF between the verdict queue's staging and entry
+  gates, which the balance step does not treat.
 - The tile's views read hold out of the tile optimistically: each view's arc
   is the max analysis's delay, about 3% above the min analysis's within one
   corner, since the kit gives every input pin a capacitance range and
