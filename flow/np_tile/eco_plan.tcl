@@ -39,14 +39,9 @@ foreach net [$block getNets] {
     dict set nets [$net getName] 1
 }
 
-# Speed up the drivers of nets over the slew limit by their Vt alone
-# A Vt swap keeps the cell's footprint and pins, so the routed wires stand
-# and nothing moves. Each round swaps the driver of every pin over its limit
-# one flavour faster (R to L, L to SL). This session's extraction reads the
-# same 357.6 ps as sign-off's at the worst pin (run tile-7).
-set faster {R L L SL}
-set violators $::env(RESULTS_DIR)/eco_slew.rpt
-for {set round 1} {$round <= 3} {incr round} {
+# List the drivers of nets with a pin over the slew limit
+proc slew_violator_drivers {} {
+    set violators $::env(RESULTS_DIR)/eco_slew.rpt
     sta::redirect_file_begin $violators
     report_check_types -max_slew -violators -digits 1
     sta::redirect_file_end
@@ -60,6 +55,17 @@ for {set round 1} {$round <= 3} {incr round} {
             dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
         }
     }
+    return $drivers
+}
+
+# Speed up the drivers of nets over the slew limit by their Vt alone
+# A Vt swap keeps the cell's footprint and pins, so the routed wires stand
+# and nothing moves. Each round swaps the driver of every pin over its limit
+# one flavour faster (R to L, L to SL). This session's extraction reads the
+# same 357.6 ps as sign-off's at the worst pin (run tile-7).
+set faster {R L L SL}
+for {set round 1} {$round <= 3} {incr round} {
+    set drivers [slew_violator_drivers]
     puts "eco plan: round $round, [dict size $drivers] drivers of nets over the slew limit"
     if {![dict size $drivers]} break
     foreach name [dict keys $drivers] {
@@ -138,18 +144,9 @@ for {set round 1} {$round <= 10} {incr round} {
             dict set undo $name $master
         }
     }
-    sta::redirect_file_begin $violators
-    report_check_types -max_slew -violators -digits 1
-    sta::redirect_file_end
-    set file [open $violators]
-    set report [read $file]
-    close $file
-    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
-        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
-            set name [get_full_name [get_cells -of_objects $driver]]
-            if {[dict exists $swapped $name]} {
-                dict set undo $name [dict get $swapped $name]
-            }
+    foreach name [dict keys [slew_violator_drivers]] {
+        if {[dict exists $swapped $name]} {
+            dict set undo $name [dict get $swapped $name]
         }
     }
     puts "eco plan: power round $round, [dict size $undo] swaps undone"
