@@ -527,6 +527,32 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 5,024.1 (top)
 
+   * - hold-compare on top-19
+     - both
+     - ``8e90ab9``'s ``hold_compare.tcl`` on tile-7e and top-19's sign-off
+       netlists and extractions, SS and FF
+     - measurement: internal hold at most 1.3 ps worse flat than alone
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - tile tree trials
+     - ``np_tile``
+     - tree and hold repair alone on tile-7e's and tile-8's placements:
+       dummy loads, cluster sizes, hold margins, ``-recover_power``
+     - tree; set the clusters, the margins, and left out
+       ``-recover_power`` (0.1% of area in 12 min)
+     -
+     -
+     -
+     -
+     -
+     - 5,661 to 5,910 at the tree
+
+
    * - tile-8
      - ``np_tile``
      - ``8e90ab9`` and ``9828a51``: chain by clock branch, leaf clusters of 30
@@ -540,6 +566,19 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 0
      - 5,667.7
+
+   * - tile-8 ECO, first plan
+     - ``np_tile``
+     - ``8e90ab9`` plan without setup repair
+     - ECO plan, stopped on its own check (-6.3 ps at SS before the power
+       round)
+     - -6.3
+     -
+     - +6.5
+     -
+     -
+     -
+
 
    * - tile-9
      - ``np_tile``
@@ -564,6 +603,20 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 27 (M6)
      - 0
      -
+
+   * - top-20 tree trials
+     - ``dugong_np``
+     - the balance step on top-20's placement: gates fed directly, SRAM
+       buffers added, lateness timed again after each move
+     - global route; the SRAM reads into the robot cache went from -70 ps
+       to -37 ps and then off the list of misses
+     - -23.7 (last)
+     - -467 (last)
+     -
+     -
+     -
+     -
+
 
    * - top-21
      - ``dugong_np``
