@@ -145,9 +145,9 @@ coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
 side by side on about 12 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 9 min 11 s on commit `9ee248b`, from a clean
-clone with an empty HOME, beside a routing run on 6 threads, and in 9 min
-17 s on commit `120f027` on an otherwise idle machine.
+tile's placement. It passed in 9 min 0 s on commit `ae83a20`, from a clean
+clone with an empty HOME on an otherwise idle machine, and in 9 min 11 s on
+commit `9ee248b` beside a routing run on 6 threads.
 
 `make` builds both levels to GDS and writes the hand-off views of each to
 `build/handoff`: GDS, LEF, Liberty for the slow, fast and typical corners,
