@@ -179,6 +179,67 @@ foreach inst [$block getInsts] {
     set free_mean [mean_arrival $free]
 }
 
+# Delay each early gate by buffers in front of its clock input
+# A gate that the tree builder hangs high in the tree clocks its branch
+# before the free flops, and a gate pair whose flops feed each other then
+# holds only on the wires between them: the verdict queue's staging gate
+# came 75 ps before its entry gates once routed and left -10.0 ps of hold at
+# FF after both ECOs (study run top-22). Each early gate gets a chain of small
+# buffers beside its clock input, one at a time and at most six, until its
+# input comes within 6 ps of the step, so the last buffer can overshoot the
+# step by up to its own delay (about 20 ps at the flow's corner). The step is
+# cut as for a late gate, here to half the gap between the launch and capture
+# slack of the branch's own paths.
+proc delay_down {pin step} {
+    global balance_buffers
+    set block [ord::get_db_block]
+    set inst [$pin getInst]
+    set pin_name "[$inst getName]/[[$pin getMTerm] getName]"
+    set target [expr {[arrival $pin_name] + $step}]
+    set added {}
+    for {set count 0} {$count < 6} {incr count} {
+        if {[arrival $pin_name] > $target - 6.0} break
+        set old [$pin getNet]
+        set name clkbuf_balance_[incr balance_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+        set buffer_net [odb::dbNet_create $block $name]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $old
+        [$buffer findITerm Y] connect $buffer_net
+        $pin disconnect
+        $pin connect $buffer_net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend added $name
+        estimate_parasitics -placement
+    }
+    return $added
+}
+
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [sinks_below [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    set early [expr {$free_mean - [mean_arrival $sinks]}]
+    if {$early < 20.0} continue
+    set launch [worst_slack $sinks QN]
+    set capture [worst_slack $sinks D]
+    set step [expr {min($early, max(0.0, ($launch - $capture) / 2.0))}]
+    if {$step < 10.0} {
+        puts [format "gate balance: %s %.1f ps early, kept (launch %.1f ps, capture %.1f ps)" \
+            [$inst getName] $early $launch $capture]
+        continue
+    }
+    set clock_pin "[$inst getName]/CLK"
+    set before [arrival $clock_pin]
+    set added [delay_down [$inst findITerm CLK] $step]
+    if {![llength $added]} continue
+    incr moved
+    puts [format "gate balance: %s %.1f ps early, delayed %.1f ps of %.1f through %s" \
+        [$inst getName] $early [expr {[arrival $clock_pin] - $before}] $step [join $added ", "]]
+    set free_mean [mean_arrival $free]
+}
+
 # Move each late SRAM's own clock buffer up its clock path
 # An SRAM hangs on a buffer of its own at its clock pin, fed from the net
 # above the nearest leaf, and that buffer's long input wire clocked the SRAMs
@@ -210,4 +271,4 @@ foreach inst [$block getInsts] {
     puts [format "gate balance: %s clock %.1f ps from the free flops' mean" \
         [$inst getName] [expr {[arrival [$inst getName]/clk] - $free_mean}]]
 }
-puts "gate balance: $moved gates and SRAM buffers moved"
+puts "gate balance: $moved gates and SRAM buffers moved or delayed"
