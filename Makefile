@@ -199,7 +199,8 @@ dugong_np-eco: $(DUGONG_NP_ECO_BASE)
 
 # Redo the ECO only when the routed top or the script has changed
 $(DUGONG_NP_ECO_RESULTS)/6_final.gds: $(DUGONG_NP_RESULTS)/6_final.odb $(DUGONG_NP_RESULTS)/6_final.sdc \
-        flow/dugong_np/eco_plan.tcl flow/dugong_np/eco.tcl flow/dugong_np/pin_guides.tcl flow/dugong_np/drt_pre.tcl \
+        flow/dugong_np/eco_plan.tcl flow/dugong_np/eco_record.tcl flow/dugong_np/eco.tcl \
+        flow/dugong_np/pin_guides.tcl flow/dugong_np/drt_pre.tcl \
         flow/common/eco_edits.tcl
 	mkdir -p $(DUGONG_NP_ECO_RESULTS)
 	$(DUGONG_NP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco_plan.tcl RUN_LOG_NAME_STEM=6_eco_plan \
@@ -211,8 +212,9 @@ $(DUGONG_NP_ECO_RESULTS)/6_final.gds: $(DUGONG_NP_RESULTS)/6_final.odb $(DUGONG_
 	test -s $(DUGONG_NP_ECO_RESULTS)/6_final.spef
 
 # Vt ECO on the top after its timing ECO: the last setup and hold misses are
-# mended by Vt swaps alone, which keep every routed wire. Its results are the
-# top's final ones (DUGONG_NP_FINAL).
+# mended by Vt swaps, which keep every routed wire, and a hold miss that the
+# swaps leave by hold buffers, whose nets the ECO step routes. Its results are
+# the top's final ones (DUGONG_NP_FINAL).
 DUGONG_NP_VT         = $(DUGONG_NP_BUILD)/eco_vt
 DUGONG_NP_FINAL      = $(DUGONG_NP_VT)/results
 DUGONG_NP_VT_ORFS    = $(CONTENT_DATES) dugong_np --stamp $(DUGONG_NP_BUILD)/content_dates.txt && \
@@ -226,7 +228,8 @@ dugong_np-eco-vt: dugong_np-eco
 	$(MAKE) --no-print-directory $(DUGONG_NP_FINAL)/6_final.gds
 
 $(DUGONG_NP_FINAL)/6_final.gds: $(DUGONG_NP_ECO_RESULTS)/6_final.odb $(DUGONG_NP_ECO_RESULTS)/6_final.sdc \
-        flow/dugong_np/eco_vt_plan.tcl flow/dugong_np/eco.tcl flow/common/eco_edits.tcl
+        flow/dugong_np/eco_vt_plan.tcl flow/dugong_np/eco_record.tcl flow/dugong_np/eco.tcl \
+        flow/dugong_np/pin_guides.tcl flow/dugong_np/drt_pre.tcl flow/common/eco_edits.tcl
 	mkdir -p $(DUGONG_NP_FINAL)
 	$(DUGONG_NP_VT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco_vt_plan.tcl RUN_LOG_NAME_STEM=6_eco_vt_plan \
 	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_ECO_RESULTS))

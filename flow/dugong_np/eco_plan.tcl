@@ -38,44 +38,8 @@ foreach net [$block getNets] {
 remove_fillers
 
 # Record every cell, its place and its pins before the edits
-set masters {}
-set places {}
-set pins {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-            dict set pins "[$inst getName] [[$iterm getMTerm] getName]" [$net getName]
-        }
-    }
-}
-set nets {}
-foreach net [$block getNets] {
-    dict set nets [$net getName] 1
-}
-
-# Legalize the cells that the repair changed, moving nothing else
-# Each keeps two sites from its neighbours: a buffer placed against a scan
-# flop in the tile's ECO left the flop's SE pin without an access point, and
-# detailed routing stopped on it (DRT-1231).
-set_placement_padding -global -left 2 -right 2
-proc place_changed {} {
-    global masters
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-        if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
+source [file join [file dirname [info script]] eco_record.tcl]
+eco_record
 
 # Repair slew and capacitance with a margin
 # The margin covers wires that routing made longer than repair's estimate.
@@ -166,47 +130,6 @@ if {[sta::worst_slack_cmd min] < 0.008} {
 }
 
 # Write the edits as a list of commands
-set changes [open $::env(RESULTS_DIR)/eco_changes.tcl w]
-puts $changes "# dugong_np ECO edits, written by flow/dugong_np/eco_plan.tcl"
-set swaps 0
-set moves 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
-        puts $changes [list eco_swap $name $master]
-        incr swaps
-    }
-    set place [concat [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $places $name] && [dict get $places $name] ne $place} {
-        puts $changes [list eco_move $name {*}$place]
-        incr moves
-    }
-}
-foreach net [$block getNets] {
-    if {![dict exists $nets [$net getName]]} {
-        puts $changes [list eco_net [$net getName]]
-    }
-}
-set added 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name]} continue
-    lassign [$inst getLocation] x y
-    puts $changes [list eco_add $name [[$inst getMaster] getName] $x $y [$inst getOrient]]
-    incr added
-}
-set moved 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        set key "[$inst getName] [[$iterm getMTerm] getName]"
-        if {![dict exists $pins $key] || [dict get $pins $key] ne [$net getName]} {
-            puts $changes [list eco_connect [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-            incr moved
-        }
-    }
-}
-close $changes
+lassign [eco_write $::env(RESULTS_DIR)/eco_changes.tcl \
+    "# dugong_np ECO edits, written by flow/dugong_np/eco_plan.tcl"] swaps moves added moved
 puts "eco plan: $swaps cells swapped, $moves moved, $added buffers, $moved pins connected, in $::env(RESULTS_DIR)/eco_changes.tcl"

@@ -31,11 +31,11 @@ foreach net [$block getNets] {
         odb::dbGuide_destroy $guide
     }
 }
+remove_fillers
 
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# Record every cell, its place and its pins before the edits
+source [file join [file dirname [info script]] eco_record.tcl]
+eco_record
 
 # Repair setup by Vt swaps alone, which keep every routed wire
 # The margin covers sign-off's extraction, which read the timing ECO's
@@ -79,20 +79,20 @@ foreach {name pin} $flops {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Write the swaps as a list of commands
-set changes [open $::env(RESULTS_DIR)/eco_changes.tcl w]
-puts $changes "# dugong_np Vt ECO edits, written by flow/dugong_np/eco_vt_plan.tcl"
-set swaps 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $masters $name]} {
-        error "eco vt plan: $name was added"
-    }
-    if {[dict get $masters $name] ne $master} {
-        puts $changes [list eco_swap $name $master]
-        incr swaps
-    }
+# Buffer the hold misses that the swaps leave
+# Vt swaps alone left -10.0 ps of hold at FF on the verdict queue's entries
+# (study run top-22), whose data had become faster once the timing ECO's own
+# buffer on the path was routed. A miss that remains gets hold buffers, which
+# the ECO step places and routes as it does the timing ECO's.
+if {[sta::worst_slack_cmd min] < 0.0} {
+    unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+    repair_timing -hold -hold_margin 3 -max_buffer_percent 1 -verbose
+    place_changed
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
 }
-close $changes
-puts "eco vt plan: $swaps cells swapped in Vt, in $::env(RESULTS_DIR)/eco_changes.tcl"
+
+# Write the edits as a list of commands
+lassign [eco_write $::env(RESULTS_DIR)/eco_changes.tcl \
+    "# dugong_np Vt ECO edits, written by flow/dugong_np/eco_vt_plan.tcl"] swaps moves added moved
+puts "eco vt plan: $swaps cells swapped, $moves moved, $added hold buffers, $moved pins connected, in $::env(RESULTS_DIR)/eco_changes.tcl"
