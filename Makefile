@@ -211,10 +211,11 @@ $(DUGONG_NP_ECO_RESULTS)/6_final.gds: $(DUGONG_NP_RESULTS)/6_final.odb $(DUGONG_
 	$(DUGONG_NP_ECO_ORFS) do-6_report do-gds
 	test -s $(DUGONG_NP_ECO_RESULTS)/6_final.spef
 
-# Vt ECO on the top after its timing ECO: the last setup and hold misses are
-# mended by Vt swaps, which keep every routed wire, and a hold miss that the
-# swaps leave by hold buffers, whose nets the ECO step routes. Its results are
-# the top's final ones (DUGONG_NP_FINAL).
+# Vt ECO on the top after its timing ECO: clock pins over the slew limit get
+# a buffer nearer to them and early port registers a delay at their clock pin,
+# the last setup and hold misses are mended by Vt swaps, and a hold miss that
+# the swaps leave by hold buffers; the ECO step routes the new nets. Its
+# results are the top's final ones (DUGONG_NP_FINAL).
 DUGONG_NP_VT         = $(DUGONG_NP_BUILD)/eco_vt
 DUGONG_NP_FINAL      = $(DUGONG_NP_VT)/results
 DUGONG_NP_VT_ORFS    = $(CONTENT_DATES) dugong_np --stamp $(DUGONG_NP_BUILD)/content_dates.txt && \

@@ -37,6 +37,144 @@ remove_fillers
 source [file join [file dirname [info script]] eco_record.tcl]
 eco_record
 
+# Mend the clock pins that the tree left too slow or too early
+# Top-24 failed sign-off's clock checks on two things that its tree left.
+# A leaf net reached three flops 46 um from its buffer, which read 68.8 ps of
+# clock-pin slew at TT (60 allowed; about 80 ps at SS in this session): the
+# tree's hook splits wide leaf nets, but not one that also drives a dummy
+# load cell of the tree builder. And one port register, behind a clock gate
+# that the balance step keeps early for its setup, came 65.3 ps before the
+# mean arrival (46.9 allowed). A clock pin over 62 ps at SS here has the
+# sinks of its net that lie over 20 um from the buffer moved to a copy of
+# the buffer at their centre, fed from the buffer's own input. A port
+# register over 35 ps before the mean gets small buffers in front of its
+# clock pin, one at a time and at most four, until it is within 20 ps.
+set clock_fixes 0
+proc clock_buffer {master input} {
+    global clock_fixes
+    set block [ord::get_db_block]
+    incr clock_fixes
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_eco_$clock_fixes]
+    set net [odb::dbNet_create $block clknet_eco_$clock_fixes]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    return [list $buffer $net]
+}
+
+set slow_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 62.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set slow_nets [[$iterm getNet] getName] [format %.1f $slew]
+}
+puts "eco vt plan: [dict size $slow_nets] clock nets with a pin over 62 ps of slew"
+dict for {name slew} $slow_nets {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        puts "eco vt plan: $name, $slew ps of clock slew, has no buffer to copy"
+        continue
+    }
+    lassign [$driver getLocation] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $dx) + abs($y - $dy) > 20 * [$block getDbUnitsPerMicron]} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        puts "eco vt plan: $name, $slew ps of clock slew, has no sink over 20 um from its buffer"
+        continue
+    }
+    lassign [clock_buffer [[$driver getMaster] getName] [[$driver findITerm A] getNet]] buffer copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts "eco vt plan: $name, $slew ps of clock slew, [llength $far] far sinks moved to [$buffer getName]"
+}
+
+# Registers on the paths of the data and scan ports, and their clock arrival
+# midway between early and late at SS, as the SDC's port budgets count it.
+# The early port register of top-24 was the first flop of a scan chain.
+set skip {clk reg_clk rst_n reg_rst_n scan_en}
+set data_inputs [lmap port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $skip} continue
+    set port
+}]
+set data_outputs [get_ports -filter "direction == output"]
+set port_flops {}
+set port_pins {}
+foreach path [find_timing_paths -path_delay max -from $data_inputs -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_pins [get_property $path endpoint]
+}
+foreach path [find_timing_paths -path_delay max -to $data_outputs -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    lappend port_pins [get_property $path startpoint]
+}
+foreach pin $port_pins {
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} continue
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    dict set port_flops [get_full_name $cell] $inst
+}
+proc clk_latencies {} {
+    set found {}
+    set latencies [::clock_arrival::latencies]
+    if {![dict exists $latencies clk]} {
+        error "eco vt plan: no register latency on clk"
+    }
+    dict for {pin corners} [dict get $latencies clk] {
+        if {![dict exists $corners slow]} continue
+        dict set found [file dirname [get_full_name $pin]] [expr {[dict get $corners slow] * 1e12}]
+    }
+    return $found
+}
+set latencies [clk_latencies]
+set sum 0.0
+foreach latency [dict values $latencies] {
+    set sum [expr {$sum + $latency}]
+}
+set mean [expr {$sum / [dict size $latencies]}]
+puts [format "eco vt plan: %d port registers, clk mean arrival %.1f ps at SS" [dict size $port_flops] $mean]
+dict for {name inst} $port_flops {
+    if {![dict exists $latencies $name]} continue
+    set early [expr {$mean - [dict get $latencies $name]}]
+    if {$early <= 35.0} continue
+    set pin [$inst findITerm CLK]
+    set added 0
+    while {$added < 4 && $mean - [dict get [clk_latencies] $name] > 20.0} {
+        lassign [clock_buffer BUFx2_ASAP7_75t_L [$pin getNet]] buffer net
+        $pin disconnect
+        $pin connect $net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    puts [format "eco vt plan: port register %s %.1f ps before the mean, %d buffers, now %.1f ps" \
+        $name $early $added [expr {$mean - [dict get [clk_latencies] $name]}]]
+}
+puts "eco vt plan: $clock_fixes clock buffers added"
+
 # Repair setup by Vt swaps alone, which keep every routed wire
 # The margin covers sign-off's extraction, which read the timing ECO's
 # worst setup path 11 ps worse than this session (run top-18).
@@ -95,4 +233,4 @@ if {[sta::worst_slack_cmd min] < 0.0} {
 # Write the edits as a list of commands
 lassign [eco_write $::env(RESULTS_DIR)/eco_changes.tcl \
     "# dugong_np Vt ECO edits, written by flow/dugong_np/eco_vt_plan.tcl"] swaps moves added moved
-puts "eco vt plan: $swaps cells swapped, $moves moved, $added hold buffers, $moved pins connected, in $::env(RESULTS_DIR)/eco_changes.tcl"
+puts "eco vt plan: $swaps cells swapped, $moves moved, $added cells added ($clock_fixes of them clock buffers), $moved pins connected, in $::env(RESULTS_DIR)/eco_changes.tcl"
