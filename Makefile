@@ -211,39 +211,53 @@ $(DUGONG_NP_ECO_RESULTS)/6_final.gds: $(DUGONG_NP_RESULTS)/6_final.odb $(DUGONG_
 	$(DUGONG_NP_ECO_ORFS) do-6_report do-gds
 	test -s $(DUGONG_NP_ECO_RESULTS)/6_final.spef
 
-# Vt ECO on the top after its timing ECO: clock pins over the slew limit get
-# a buffer nearer to them and early port registers a delay at their clock pin,
-# the last setup and hold misses are mended by Vt swaps, and a hold miss that
-# the swaps leave by hold buffers; the ECO step routes the new nets. Its
-# results are the top's final ones (DUGONG_NP_FINAL).
+# Vt ECO on the top after its timing ECO, in two rounds: clock pins over the
+# slew limit get a buffer nearer to them and early port registers a delay at
+# their clock pin, the last setup and hold misses are mended by Vt swaps, and
+# a hold miss that the swaps leave by hold buffers; the ECO step routes the
+# new nets. The plan times new clock nets with no wire, so the second round
+# plans again on the first round's extraction (run top-25: the first round
+# read +4.4 ps of hold in its plan and -22.7 ps once routed). The second
+# round's results are the top's final ones (DUGONG_NP_FINAL).
 DUGONG_NP_VT         = $(DUGONG_NP_BUILD)/eco_vt
-DUGONG_NP_FINAL      = $(DUGONG_NP_VT)/results
-DUGONG_NP_VT_ORFS    = $(CONTENT_DATES) dugong_np --stamp $(DUGONG_NP_BUILD)/content_dates.txt && \
-    $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk \
-    WORK_HOME=$(DUGONG_NP_VT) \
-    RESULTS_DIR=$(DUGONG_NP_FINAL) LOG_DIR=$(DUGONG_NP_VT)/logs \
-    REPORTS_DIR=$(DUGONG_NP_VT)/reports OBJECTS_DIR=$(DUGONG_NP_VT)/objects
+DUGONG_NP_VT_RESULTS = $(DUGONG_NP_VT)/results
+DUGONG_NP_VT2        = $(DUGONG_NP_BUILD)/eco_vt2
+DUGONG_NP_FINAL      = $(DUGONG_NP_VT2)/results
+DUGONG_NP_VT_SCRIPTS = flow/dugong_np/eco_vt_plan.tcl flow/dugong_np/eco_record.tcl flow/dugong_np/eco.tcl \
+    flow/dugong_np/pin_guides.tcl flow/dugong_np/drt_pre.tcl flow/common/eco_edits.tcl
+
+# The flow in the folder of one round; argument: the folder
+vt_orfs = $(CONTENT_DATES) dugong_np --stamp $(DUGONG_NP_BUILD)/content_dates.txt && \
+    $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk WORK_HOME=$(1) \
+    RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
+
+# One round; arguments: its folder, the results that it starts from
+define vt_round
+	mkdir -p $(1)/results
+	$(call vt_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco_vt_plan.tcl RUN_LOG_NAME_STEM=6_eco_vt_plan \
+	    ECO_BASE_RESULTS=$(abspath $(2))
+	$(call vt_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_BASE_RESULTS=$(abspath $(2))
+	cp $(1)/results/6_1_fill.sdc $(1)/results/6_final.sdc
+	$(call vt_orfs,$(1)) do-6_report do-gds
+	test -s $(1)/results/6_final.spef
+endef
 
 .PHONY: dugong_np-eco-vt
 dugong_np-eco-vt: dugong_np-eco
 	$(MAKE) --no-print-directory $(DUGONG_NP_FINAL)/6_final.gds
 
-$(DUGONG_NP_FINAL)/6_final.gds: $(DUGONG_NP_ECO_RESULTS)/6_final.odb $(DUGONG_NP_ECO_RESULTS)/6_final.sdc \
-        flow/dugong_np/eco_vt_plan.tcl flow/dugong_np/eco_record.tcl flow/dugong_np/eco.tcl \
-        flow/dugong_np/pin_guides.tcl flow/dugong_np/drt_pre.tcl flow/common/eco_edits.tcl
-	mkdir -p $(DUGONG_NP_FINAL)
-	$(DUGONG_NP_VT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco_vt_plan.tcl RUN_LOG_NAME_STEM=6_eco_vt_plan \
-	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_ECO_RESULTS))
-	$(DUGONG_NP_VT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_ECO_RESULTS))
-	cp $(DUGONG_NP_FINAL)/6_1_fill.sdc $(DUGONG_NP_FINAL)/6_final.sdc
-	$(DUGONG_NP_VT_ORFS) do-6_report do-gds
-	test -s $(DUGONG_NP_FINAL)/6_final.spef
+$(DUGONG_NP_VT_RESULTS)/6_final.gds: $(DUGONG_NP_ECO_RESULTS)/6_final.odb $(DUGONG_NP_ECO_RESULTS)/6_final.sdc \
+        $(DUGONG_NP_VT_SCRIPTS)
+	$(call vt_round,$(DUGONG_NP_VT),$(DUGONG_NP_ECO_RESULTS))
+
+$(DUGONG_NP_FINAL)/6_final.gds: $(DUGONG_NP_VT_RESULTS)/6_final.gds $(DUGONG_NP_VT_SCRIPTS)
+	$(call vt_round,$(DUGONG_NP_VT2),$(DUGONG_NP_VT_RESULTS))
 
 # Timing views of the final top, one corner a session, and its abstract
 dugong_np-views: dugong_np-eco-vt
 	for corner in $(VIEW_CORNERS); do \
-	    $(DUGONG_NP_VT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    $(call vt_orfs,$(DUGONG_NP_VT2)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
 	        VIEW_RESULTS=$(abspath $(DUGONG_NP_FINAL)) VIEW_DIR=$(abspath $(DUGONG_NP_BUILD)) \
 	        VIEW_SDC=$(CURDIR)/flow/dugong_np/dugong_np_views.sdc || exit 1; \

@@ -54,8 +54,13 @@ proc clock_buffer {master input} {
     global clock_fixes
     set block [ord::get_db_block]
     incr clock_fixes
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_eco_$clock_fixes]
-    set net [odb::dbNet_create $block clknet_eco_$clock_fixes]
+    # Take the first free number, since an earlier round may have used some
+    set index 1
+    while {[$block findInst clkbuf_eco_$index] ne "NULL" || [$block findNet clknet_eco_$index] ne "NULL"} {
+        incr index
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_eco_$index]
+    set net [odb::dbNet_create $block clknet_eco_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
@@ -73,6 +78,9 @@ foreach pin [get_pins -hierarchical */CLK] {
 puts "eco vt plan: [dict size $slow_nets] clock nets with a pin over 62 ps of slew"
 dict for {name slew} $slow_nets {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco vt plan: no net $name in the database"
+    }
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
