@@ -21,9 +21,11 @@ over are those of release 1.0, described in *dugong-np releases*.
 The current tree holds a rebuilt tile, run tile-9, which passes the sign-off
 command's whole run and every check of its own, the routed utilization
 (62.5%) among them, at 13.05 mW at TT (14.6 mW on tile-7e), +1.6 ps of
-setup at SS and +6.9 ps of hold at FF. No top has yet been built and signed
-off on its views, so every figure below, and every view that you receive,
-is still that of release 1.0.
+setup at SS and +6.9 ps of hold at FF. The top has been rebuilt on tile-9's
+views in study runs top-24 and top-25 (see *Runs*), but no clean
+``make signoff`` of one commit has yet passed at both levels, so every
+figure below, and every view that you receive, is still that of release
+1.0.
 Figures in this document carry the name of the run that measured them, as
 listed in *Runs*.
 

@@ -117,3 +117,38 @@ corrects both cases, and ``make scan-sim-bad`` and ``make xreset-bad`` then
 pass on the same databases: in top-19's folder, and in the clean run's own
 folder once its checkout was brought to commit ``2969c6d``. No clean run of
 a commit with the corrected cases has been made from an empty folder.
+
+Second clean run, commit ``378cfb2`` (stopped)
+-----------------------------------------------
+
+Commit ``378cfb2`` was cloned into a folder of its own, with ``build/`` a
+link to an empty folder, and ``make signoff SIGNOFF_FLAGS=--record`` was
+started there at 06:36 with the default of 8 threads, beside the stages of
+study run top-24 in another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tile: synthesis to views (06:36 to about 08:23)
+     - the same databases as tile-9: equal flow checksums after detailed
+       placement and global route, the same 4,777 Vt swaps in the ECO,
+       equal final netlist and equal slow, fast and typical views and
+       abstract (MD5)
+   * - ``signoff run signoff/np_tile.toml -j 4 --record``
+     - SIGNOFF PASS np_tile, 26 passed; lock not applicable in the clone;
+       every figure as tile-9's
+   * - register-file read, tile layout check, tile scan shift, tile
+       four-state reset
+     - PASS; layout check at 62.5% routed, SLVT 2.79%
+   * - top: synthesis to the fill stage
+     - detailed route equal to top-24's (flow checksum)
+   * - top: ECOs, views and the top's checks
+     - not run: the run was stopped at 09:31
+
+Top-24's sign-off, started on the same databases ahead of the clean run,
+had by then failed its clock checks on two items (record of top-23 to
+top-25), which the clean run would have met again at the same commit. It
+was stopped to free its cores for the cure, so no clean run of a commit
+whose top passes exists yet.

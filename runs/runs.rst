@@ -654,9 +654,81 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
 
+   * - top-23 again
+     - ``dugong_np``
+     - ``2dddefa`` on tile-9's views (baseline, from synthesis)
+     - stopped in detailed routing once top-24's tree showed the cause
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - top-24 trials
+     - ``dugong_np``
+     - top-23's placement: early gates delayed (kept), and the clock nets
+       held to M4 and above in global route (no effect: the same database)
+     - global route
+     - -20.4
+     - -526
+     - -24.8 (estimate)
+     - 61
+     -
+     -
+
+   * - top-24
+     - ``dugong_np``
+     - ``0ba6c2f`` to the fill stage and ``378cfb2`` for the ECOs, on
+       tile-9's views (study, from synthesis)
+     - GDS after the timing ECO (39 slew and 435 hold buffers, 14 swaps) and
+       the Vt ECO (96 swaps, 1 hold buffer)
+     - -13.6 (routed, before the ECOs)
+     - -45.1
+     - -25.3 (routed, before the ECOs)
+     - 61
+     - 0
+     -
+
+   * - top-24 sign-off
+     - ``dugong_np``
+     - top-24, ``signoff run`` on ``378cfb2``
+     - SIGNOFF FAIL, 27 passed: clock-pin slew 68.8 ps at TT, port skew
+       65.3 ps, and the record's power; flat timing passes (+1.6 ps setup)
+     - +11.4
+     -
+     - +3.9
+     -
+     - 0
+     - 4,993.7
+
+   * - clean run of ``378cfb2``
+     - both
+     - ``make signoff`` from a clean checkout
+     - tile equal to tile-9, SIGNOFF PASS and its checks pass; top routed
+       equal to top-24; stopped before the top's ECOs
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - top-25
+     - ``dugong_np``
+     - top-24 to its timing ECO, Vt ECO of ``351aa76`` (clock steps)
+     - GDS; sign-off stopped after its timing checks: clocks pass, hold
+       -22.7 ps at FF on two flops behind a new clock buffer
+     - +3.6 (flow's session)
+     -
+     - -22.7
+     -
+     -
+     - 4,995.0
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
-``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst`` and
-``dugong_np_top22.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
+``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,
+``dugong_np_top22.rst`` and ``dugong_np_top24.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
 sign-off runs. Its slacks are sign-off's, at SS for setup and at FF for hold,
 and its DRC count is of the rules that sign-off judges.

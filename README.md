@@ -14,14 +14,18 @@ the query tracker, the register port and eight SRAMs.
 The tile has been rebuilt as run tile-9 with a scan chain ordered by clock
 branch, a lighter clock tree, hold margins set from a measurement and a Vt
 power round, and its whole sign-off run gives SIGNOFF PASS with every one of
-its own checks passing, the routed utilization (62.5%) among them. The top's
-RTL and clock-tree scripts have changed since release 1.0, and the top has
-not yet been rebuilt on tile-9's views, so the top's figures below are still
-those of run top-19, built on the previous tile (tile-7e) from commit
-`53c782b`. The design as a whole is therefore **not signed off**: no top
-on tile-9, no flat timing across tile-9, and no clean `make signoff` of the
-current commit exist yet. Release 1.0 stays as [the release notes](doc/releases.rst)
-describe it.
+its own checks passing, the routed utilization (62.5%) among them; a clean
+rebuild reproduced it exactly. The top has been rebuilt on tile-9's views in
+study runs top-24 and top-25 ([their record](runs/dugong_np_top24.rst)).
+Top-24 failed its sign-off on two clock items (clock-pin slew 68.8 ps at TT,
+port skew 65.3 ps at SS), which the Vt ECO now mends; top-25 passes the clock
+checks but misses hold by 22.7 ps at FF on two flops whose clock the ECO
+moved, and a second round of the Vt ECO is in the flow to mend that. The
+top's figures in the table below are still those of run top-19, built on
+the previous tile (tile-7e) from commit `53c782b`. The design as a whole is
+therefore **not signed off**: no top on tile-9 has passed sign-off, and no
+clean `make signoff` of one commit has passed at both levels. Release 1.0
+stays as [the release notes](doc/releases.rst) describe it.
 
 ## Targets and results
 
@@ -94,14 +98,22 @@ on a bad input.
 
 Open:
 
-- The top has not been rebuilt on tile-9's views with the current RTL and
-  tree scripts, so it has no sign-off run, flat timing, clock report, scan
-  shift or four-state reset run on the current commit. The study runs on
-  the previous tiles' views brought the setup before the ECOs from -94.3 ps
-  (top-19) to -21.0 ps (top-20, tile-7e's views) and -46.8 ps (top-22,
-  tile-8's views), against the -20 ps aimed at, and top-22 ended its ECOs
-  with -10.0 ps of hold at FF between the verdict queue's staging and entry
-  gates, which the balance step does not treat.
+- The top on tile-9's views has not passed sign-off. Top-24 (commit
+  `378cfb2`) reached -13.6 ps of setup before its ECOs (aim: -20 ps; top-19
+  -94.3 ps) and +11.4 ps of setup and +3.9 ps of hold at sign-off, but
+  failed the clock checks on a leaf net that the tree's hook did not split
+  and on one early port register, and its clock skew rose to 141.3 ps
+  (top-19 124.4 ps). Top-25 (commit `351aa76`) mends both in the Vt ECO and
+  passes the clock checks, but its new clock buffer left -22.7 ps of hold at
+  FF, which its plan, timing new nets with no wire, read as met. Commit
+  `2ef8c15` runs the Vt ECO a second time on the first round's extraction;
+  the run on it is under way. The timing ECO's buffers rose (474 against
+  404, 435 of them for hold) while its swaps fell (14 against 44).
+- The tree and its balance step time the top's long clock branches on the
+  placement's estimate, and global route lays them longer: on top-24 one
+  branch took 50.5 ps at the tree and 124.5 ps at global route at SS, which
+  put the verdict queue's entry gates 83 ps after its staging gate. The ECOs
+  mend the hold misses that follow, not the cause.
 - The tile's views read hold out of the tile optimistically: each view's arc
   is the max analysis's delay, about 3% above the min analysis's within one
   corner, since the kit gives every input pin a capacitance range and
@@ -125,7 +137,10 @@ Open:
   record](runs/make_signoff.rst)) ended with a failure: the tile's layout
   check, since passed by tile-9, and the bad cases of the scan shift and
   four-state reset runs, whose cases named parts of older netlists. Commit
-  `7f8f751` corrected the cases. No clean run of the current commit has
+  `7f8f751` corrected the cases. A clean run of commit `378cfb2` rebuilt
+  tile-9 exactly and passed the tile's sign-off and checks, and its top
+  routed as top-24's did; it was stopped before the top's ECOs once top-24
+  had failed its clock checks. No clean run of a commit whose top passes has
   been made.
 
 ## Using it
@@ -145,9 +160,9 @@ coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
 side by side on about 12 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 9 min 0 s on commit `ae83a20`, from a clean
-clone with an empty HOME on an otherwise idle machine, and in 9 min 11 s on
-commit `9ee248b` beside a routing run on 6 threads.
+tile's placement. It passed in 9 min 30 s on commit `351aa76`, from a clean
+clone with an empty HOME, beside a routing run of the top, and in 9 min
+0 s on commit `ae83a20` on an otherwise idle machine.
 
 `make` builds both levels to GDS and writes the hand-off views of each to
 `build/handoff`: GDS, LEF, Liberty for the slow, fast and typical corners,
