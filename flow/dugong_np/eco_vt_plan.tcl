@@ -104,19 +104,41 @@ dict for {name slew} $slow_nets {
         puts "eco vt plan: $name, $slew ps of clock slew, has no sink over 20 um from its buffer"
         continue
     }
-    lassign [clock_buffer [[$driver getMaster] getName] [[$driver findITerm A] getNet]] buffer copy_net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-        $iterm disconnect
-        $iterm connect $copy_net
+
+    # Group the far sinks, each group within 10 um of its first sink, so that
+    # no sink lies over 20 um from its group's centre
+    # One copy at the centre of all five far sinks of a pair queue net left
+    # two of them 69.9 ps of slew, and the second round's move of those two
+    # put a hold miss of -7.5 ps at FF where its plan could not see it (runs
+    # top-25 and top-26).
+    set radius [expr {10 * [$block getDbUnitsPerMicron]}]
+    while {[llength $far]} {
+        lassign [[lindex $far 0] getAvgXY] found seed_x seed_y
+        set group {}
+        set rest {}
+        foreach iterm $far {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set far $rest
+        lassign [clock_buffer [[$driver getMaster] getName] [[$driver findITerm A] getNet]] buffer copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        puts "eco vt plan: $name, $slew ps of clock slew, [llength $group] far sinks moved to [$buffer getName]"
     }
-    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $buffer setPlacementStatus PLACED
-    puts "eco vt plan: $name, $slew ps of clock slew, [llength $far] far sinks moved to [$buffer getName]"
 }
 
 # Registers on the paths of the data and scan ports, and their clock arrival
