@@ -1,6 +1,49 @@
 dugong-np releases
 ==================
 
+After 1.0: toward 1.1 (not released)
+------------------------------------
+
+Release 1.1 is to be the first commit whose clean ``make signoff`` passes
+every check at both levels. No such run exists yet, so there is no 1.1: the
+figures of the work since 1.0 below come from study runs, each named, and
+are recorded in *Runs*.
+
+.. list-table:: Changes since 1.0 and what they gained
+   :header-rows: 1
+
+   * - change
+     - gain, with its run
+   * - Tile: hold margins set from a measurement of flat against alone
+       timing (10 ps inside, 15 ps at the input registers), scan chain
+       ordered by clock branch, leaf clusters of 24 within 24 um without
+       dummy loads, a Vt power round in the ECO
+     - tile-9 against tile-7e: hold buffers 2,146 -> 559, clock cells 1,354
+       -> 364, cell area 5,923.6 -> 5,675.2 um2, routed utilization 65.3%
+       -> 62.5% (the layout check now passes), power 14.6 -> 13.05 mW,
+       SLVT 9.80% -> 2.79%; SIGNOFF PASS at +1.6 ps setup and +6.9 ps hold
+   * - Top RTL: load bus data loaded whenever the bus could start; the pair
+       queue's read pointer copied for each obstacle vertex
+     - the worst path before the ECOs left the load bus data (top-19:
+       -94.3 ps through a BUFx24 with 112 loads)
+   * - Top tree: late clock gates and SRAM clock buffers fed from an earlier
+       net of their own path, early gates delayed, delay-chain nets no longer
+       split
+     - setup before the ECOs -94.3 ps (top-19) -> -13.6 ps (top-24); the
+       timing ECO's swaps 44 -> 14, but its hold buffers 365 -> 435 and the
+       clock skew 124.4 -> 141.3 ps
+   * - Top Vt ECO: clock pins over the slew limit and early port registers
+       mended, hold misses that the swaps leave buffered, two rounds
+     - top-24's two clock misses (slew 68.8 ps, port skew 65.3 ps) pass on
+       top-25 and top-26; top-26 still misses hold by 7.5 ps at FF on one
+       flop that its second round moved, mended in the plan of commit
+       ``e32c396``, which is not yet routed
+
+A clean run of commit ``378cfb2`` rebuilt tile-9 exactly and passed its
+sign-off and checks, and routed the top as top-24 did; it was stopped once
+top-24 had failed its clock checks. How to rebuild a release is given under
+1.0.
+
 1.0
 ---
 
@@ -102,8 +145,8 @@ The machine's tools, on ``PATH``:
 Rebuilding it
 ~~~~~~~~~~~~~
 
-From a clean checkout of the release commit, with ``build/`` empty or a link
-to an empty folder::
+From a clean checkout of the release commit (``git checkout 1.0``), with
+``build/`` empty or a link to an empty folder::
 
     make signoff
 

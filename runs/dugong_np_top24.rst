@@ -212,3 +212,80 @@ clock buffer by the first free number and in stopping on a net that it
 cannot find, neither of which its round meets, so
 top-25's first round was kept and only the second round was run, as run
 top-26.
+
+Top-26: the second round
+------------------------
+
+Run top-26 is top-25 with the second round of commit ``2ef8c15``'s Vt ECO
+(``make dugong_np-eco-vt`` in top-25's folder, with the first round's
+results kept). Its plan moved the two far sinks of ``clknet_eco_4`` to
+``clkbuf_eco_8`` and made 25 Vt swaps and 3 hold buffers; the ECO step
+routed 8 nets again, clean. Its sign-off (``signoff run
+signoff/dugong_np.toml -j 8`` on ``2ef8c15``) passed the clock checks, 16 of
+16, and failed on hold again at one pair of flops:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.007535 ns (at least 0), u_pair_queue.g_place[2].pair_q[95]$_DFF_P_/QN
+        to u_pair_queue.g_place[2].pair_q[90]$_DFF_P_/SI; 2 of 11974 endpoints miss
+   fail hold/func/TT: -0.000991 ns (at least 0), the same path; 1 of 11974 endpoints miss
+
+The rest of top-26's sign-off, against top-19 (release 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-26
+     - top-19
+   * - verdict
+     - SIGNOFF FAIL, 27 passed; failed: slack (the hold above) and record
+       (power moved from top-19's recorded 236.47 mW)
+     - SIGNOFF PASS, 29 checks
+   * - setup, SS / TT / FF
+     - +14.8 / +112.0 / +161.3 ps
+     - +14.4 / +109.9 / +156.9 ps
+   * - hold, SS / TT / FF
+     - +7.6 / -1.0 / -7.5 ps
+     - +17.5 / +11.3 / +3.6 ps
+   * - flat timing across the hierarchy
+     - setup +1.6 ps, hold +7.6 ps (SS) and -7.5 ps (FF): FAIL
+     - setup +2.6 ps, hold +17.5 ps and +3.6 ps: PASS
+   * - clock-pin slew at TT, skew, port skew, insertion at SS
+     - 52.6, 141.8, 26.5, 587.8 ps
+     - 24.6, 124.4, 39.3, 599.1 ps
+   * - power at TT, workload run
+     - 217.3 mW
+     - 236.5 mW
+   * - static IR drop
+     - VDD 1.74%, VSS 1.27%
+     - VDD 1.76%, VSS 1.27%
+   * - cells: synthesized, routed; cell area
+     - 30,831, 34,179; 4,995.4 um2
+     - 30,746, 34,390; 5,024.1 um2
+   * - cell area by class (um2, cells)
+     - sequential 1,873.0; clock gates 7.9; clock tree 159.2 (961); hold
+       buffers 135.6 (1,860); repair 213.1; port and scan-enable 49.2;
+       logic 2,557.5
+     - sequential 1,868.7; clock gates 7.9; clock tree 170.5; hold buffers
+       133.6; repair 240.5; port and scan-enable 49.7; logic 2,553.2
+   * - layout check: utilization routed, SLVT
+     - 53.3%, 6.89%: PASS
+     - 53.6%, 7.65%: PASS
+   * - scan shift, four-state reset
+     - PASS (16 chains), PASS
+     - PASS, PASS
+   * - DRC, LVS, routing, grid, equivalence, gate-level runs, mutants
+     - pass; mutants 86.7%, control 80%
+     - pass; mutants 86.7%, control 80%
+
+``pair_q[90]`` was one of the two sinks moved in the second round; its scan
+input is wired straight to ``pair_q[95]``'s output, so its later clock
+needs a hold buffer, and the round's plan, timing the new clock net with no
+wire, saw none. The plan can time what it changes in the data paths, not in
+the clock, so a round that moves clock sinks needs a round after it that
+moves none. Commit ``e32c396`` groups the far sinks so that each lies within
+20 um of its new buffer in the first round (on top-24's timing ECO: the
+pair queue net's five far sinks in groups of four and one, 8 clock
+buffers), which leaves the second round only data-path repairs. It has been
+planned on top-24's timing ECO, not routed.

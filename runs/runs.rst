@@ -726,6 +726,31 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 4,995.0
 
+   * - top-26
+     - ``dugong_np``
+     - top-25 with the second round of ``2ef8c15``'s Vt ECO
+     - GDS; sign-off: clocks pass, hold -7.5 ps at FF (-1.0 ps at TT) on
+       one flop moved to a new clock buffer by the second round; layout
+       check (53.3% routed, SLVT 6.89%), scan shift and four-state reset
+       pass; flat timing fails on the same hold path
+     - +14.8
+     -
+     - -7.5
+     -
+     - 0
+     - 4,995.4
+
+   * - CI on ``351aa76``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME
+     - passed in 9 min 30 s, beside top-25's route
+     -
+     -
+     -
+     -
+     -
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,

@@ -9,79 +9,86 @@ ASAP7 at 1.0667 GHz as 12 hardened test tiles (`np_tile`) under a control top
 (`dugong_np`) that holds the transform lane, the pair queue, the dispatcher,
 the query tracker, the register port and eight SRAMs.
 
-![dugong_np routed (run top-19 with its ECOs): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
+![dugong_np routed (run top-26 with its ECOs): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
 
 The tile has been rebuilt as run tile-9 with a scan chain ordered by clock
 branch, a lighter clock tree, hold margins set from a measurement and a Vt
 power round, and its whole sign-off run gives SIGNOFF PASS with every one of
 its own checks passing, the routed utilization (62.5%) among them; a clean
 rebuild reproduced it exactly. The top has been rebuilt on tile-9's views in
-study runs top-24 and top-25 ([their record](runs/dugong_np_top24.rst)).
-Top-24 failed its sign-off on two clock items (clock-pin slew 68.8 ps at TT,
-port skew 65.3 ps at SS), which the Vt ECO now mends; top-25 passes the clock
-checks but misses hold by 22.7 ps at FF on two flops whose clock the ECO
-moved, and a second round of the Vt ECO is in the flow to mend that. The
-top's figures in the table below are still those of run top-19, built on
-the previous tile (tile-7e) from commit `53c782b`. The design as a whole is
-therefore **not signed off**: no top on tile-9 has passed sign-off, and no
-clean `make signoff` of one commit has passed at both levels. Release 1.0
-stays as [the release notes](doc/releases.rst) describe it.
+study runs top-24 to top-26 ([their record](runs/dugong_np_top24.rst)), with
+the setup before its ECOs at -13.6 ps (top-19: -94.3 ps). Top-24 failed its
+sign-off on two clock items, which the Vt ECO now mends, and top-26 passes
+every clock check but misses hold by 7.5 ps at FF on one flop whose clock
+the Vt ECO's second round moved; commit `e32c396` changes the first round so
+that the second moves no clock, and has not been routed yet. The design as
+a whole is therefore **not signed off**: no top on tile-9 has passed
+sign-off, and no clean `make signoff` of one commit has passed at both
+levels. Release 1.0 stays as [the release notes](doc/releases.rst) describe
+it, and the table gives its figures beside the current ones.
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | now: tile-9, top-26 | release 1.0: tile-7e, top-19 |
 |---|---|---|---|
-| sustained full pair tests | at least 0.8 G/s | 0.857 G/s | top bench, `+test=workload` |
-| kill latency | at most 5 cycles | 4 cycles | top bench, `+test=kill` |
-| full-test interval per tile at MULTS = 4 | at most 16 cycles | 12.9 cycles | tile bench |
-| sign-rejection interval per tile | at most 9 cycles | 7.5 cycles | tile bench |
-| verdicts bit-exact against the model | every verdict | every verdict of 12 top runs | top bench, all runs |
-| tile cells | 27,000 estimate, 54,000 ceiling | 37,378 synthesized, 36,688 routed | tile-9 |
-| tile outline | within 9,650 um2 | 46.656 x 198.72 um, 9,271.5 um2 | tile-9 |
-| tile setup slack, SS with OCV, extracted | 0 or better | +1.6 ps | tile-9, sign-off |
-| tile hold slack, SS and FF | 0 or better | +25.6 ps (SS), +6.9 ps (FF) | tile-9, sign-off |
-| tile slew, capacitance, fanout | within the library's limits | pass; clock-pin slew 45.7 ps at TT (60 allowed) | tile-9, sign-off |
-| register-file read, SS with OCV | no negative slack | +268.9 ps to the read data, +201.7 ps to the operand flops | tile-9, `make regfile-read` |
-| tile static IR drop | at most 0.5% (2.5% shared) | 0.44% | tile-9, sign-off |
-| tile SLVT share | at most 28% | 2.79% of routed cells | tile-9, `make layout-check-np_tile` |
-| tile utilization | 60% +- 5 | 61.4% placed, 62.5% routed (65.3% on tile-7e) | tile-9, `make layout-check-np_tile` |
-| tile hold buffers | | 542 at the tree, 17 at global route (1,960 and 186 on tile-7e) | tile-9 |
-| tile power, TT, throughput run | | 13.05 mW (14.6 mW on tile-7e) | tile-9, sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile-9 |
-| top cells of its own | 16,000 estimate, 32,000 ceiling | 30,746 synthesized, 31,501 placed | top-19 |
-| top-logic utilization | 53% +- 3 at placement | 52.6% placed, 53.6% routed | top-19 |
-| outline | 1.6 : 1, within 129,000 um2 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 | top-19 |
-| top hold buffers | | 1,467 at the tree, 404 buffers in the ECO | top-19 |
-| top clock | 60 ps clock-pin slew at TT | 24.6 ps (167.1 ps on top-17); skew 124.4 ps, port skew 39.3 ps, insertion 599.1 ps at SS | top-19, sign-off |
-| top global route overflow | 0 | 38, cleared by detailed routing | top-19 |
-| top routing violations | 0 | 0 in the flow's route and after the ECO | top-19 |
-| top setup slack, SS with OCV, extracted | 0 or better | +14.4 ps | top-19, sign-off |
-| top hold slack, SS and FF | 0 or better | +17.5 ps (SS), +3.6 ps (FF) | top-19, sign-off |
-| top slew, capacitance, fanout | within the library's limits | pass | top-19, sign-off |
-| top static IR drop | at most 2.0% (2.5% shared) | VDD 1.76%, VSS 1.27%, both at the index banks | top-19, sign-off |
-| top SLVT share | at most 28% | 7.65% of routed cells | top-19, `make layout-check-dugong_np` |
-| top power, TT, workload run | | 236.5 mW | top-19, sign-off |
-| top mutants | 85% caught | 26 of 30 (86.7%) | top-19, sign-off |
-| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | top-19, sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-19 |
-| top four-state reset | no unknown after reset | pass | top-19, `make xreset-dugong_np` |
-| flat timing across the hierarchy | no negative slack | setup +2.6 ps (func, SS), hold +17.5 ps (SS) and +3.6 ps (FF), both modes | top-19, `make flat-timing` |
+| sustained full pair tests | at least 0.8 G/s | 0.857 G/s | 0.857 G/s |
+| kill latency | at most 5 cycles | 4 cycles | 4 cycles |
+| full-test interval per tile at MULTS = 4 | at most 16 cycles | 12.9 cycles | 12.9 cycles |
+| sign-rejection interval per tile | at most 9 cycles | 7.5 cycles | 7.5 cycles |
+| verdicts bit-exact against the model | every verdict | every verdict of 12 top runs | every verdict of 12 top runs |
+| tile cells | 27,000 estimate, 54,000 ceiling | 37,378 synthesized, 36,688 routed | 37,378 synthesized, 39,234 routed |
+| tile outline | within 9,650 um2 | 46.656 x 198.72 um, 9,271.5 um2 | the same |
+| tile setup slack, SS with OCV, extracted | 0 or better | +1.6 ps | +1.5 ps |
+| tile hold slack, SS and FF | 0 or better | +25.6 ps (SS), +6.9 ps (FF) | +25.2 ps (SS), +8.0 ps (FF) |
+| tile slew, capacitance, fanout | within the library's limits | pass; clock-pin slew 45.7 ps at TT (60 allowed) | pass; 25.9 ps |
+| register-file read, SS with OCV | no negative slack | +268.9 ps to the read data, +201.7 ps to the operand flops | +365.1 ps, +302.6 ps |
+| tile static IR drop | at most 0.5% (2.5% shared) | 0.44% | 0.45% |
+| tile SLVT share | at most 28% | 2.79% of routed cells | 9.80% |
+| tile utilization | 60% +- 5 | 61.4% placed, 62.5% routed | 61.3% placed, 65.3% routed (fails) |
+| tile cell area | | 5,675.2 um2 | 5,923.6 um2 |
+| tile hold buffers | | 542 at the tree, 17 at global route | 1,960 and 186 |
+| tile power, TT, throughput run | | 13.05 mW | 14.6 mW |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks |
+| top cells of its own | 16,000 estimate, 32,000 ceiling | 30,831 synthesized, 34,179 routed | 30,746 synthesized, 31,501 placed, 34,390 routed |
+| top-logic utilization | 53% +- 3 at placement | 53.3% routed | 52.6% placed, 53.6% routed |
+| outline | 1.6 : 1, within 129,000 um2 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 | the same |
+| top setup before the ECOs, SS | | -13.6 ps, TNS -45.1 ps | -94.3 ps, TNS -5.1 ns |
+| top ECOs | | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 124 swaps, 10 hold and 8 clock buffers | timing: 39 slew and 365 hold buffers, 44 swaps; Vt: 141 swaps |
+| top hold buffers | | 1,415 at the tree, 1,860 in all | 1,467 at the tree |
+| top clock | 60 ps clock-pin slew at TT | 52.6 ps; skew 141.8 ps, port skew 26.5 ps, insertion 587.8 ps at SS | 24.6 ps; skew 124.4 ps, port skew 39.3 ps, insertion 599.1 ps at SS |
+| top global route overflow | 0 | 61, cleared by detailed routing | 38, cleared by detailed routing |
+| top routing violations | 0 | 0 in the flow's route and after each ECO | 0 |
+| top setup slack, SS with OCV, extracted | 0 or better | +14.8 ps | +14.4 ps |
+| top hold slack, SS and FF | 0 or better | +7.6 ps (SS), -7.5 ps (FF), -1.0 ps (TT): fails | +17.5 ps (SS), +3.6 ps (FF) |
+| top slew, capacitance, fanout | within the library's limits | pass | pass |
+| top static IR drop | at most 2.0% (2.5% shared) | VDD 1.74%, VSS 1.27% | VDD 1.76%, VSS 1.27% |
+| top SLVT share | at most 28% | 6.89% of routed cells | 7.65% |
+| top cell area | | 4,995.4 um2 | 5,024.1 um2 |
+| top power, TT, workload run | | 217.3 mW | 236.5 mW |
+| top mutants | 85% caught | 26 of 30 (86.7%) | 26 of 30 (86.7%) |
+| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | pass |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; slack (hold) and record (power moved from top-19's) failed | SIGNOFF PASS, 29 checks |
+| top scan shift, four-state reset | pass | pass, 16 chains; pass | pass; pass |
+| flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +7.6 ps (SS) and -7.5 ps (FF): fails | setup +2.6 ps (func, SS), hold +17.5 ps (SS) and +3.6 ps (FF), both modes |
 
-The tile's figures come from run tile-9, built by `make np_tile-views
-NUM_CORES=8` with the flow of commit `71f1615` and judged on that commit by
-`make signoff-np_tile SIGNOFF_FLAGS=--record NP_TILE_SIGNOFF_JOBS=6` and the
-tile's own checks ([its record](runs/np_tile_tile8.rst)). The top's come
-from run top-19, built with `make dugong_np-views NUM_CORES=8` on commit
-`53c782b` from tile-7e's views (flow, timing ECO and Vt ECO), and judged by
-`make signoff-top-steps signoff-other-steps DUGONG_NP_SIGNOFF_JOBS=7
-SIGNOFF_FLAGS=--record` on the same commit: the sign-off command's whole
-run, flat timing, the clock report, the scan shift and four-state reset
-runs, the layout check and the bad cases. Those top figures, and tile-7e's,
-are also those of the clean `make signoff` run of commit `53c782b`. The
-top's changes since then were judged in study runs top-20 to top-22
-([their record](runs/dugong_np_top22.rst)), not by sign-off. The runs named
-tile-N and top-N are listed in [Runs](runs/runs.rst), with records of each
-beside it.
+The current tile's figures come from run tile-9, built by `make
+np_tile-views NUM_CORES=8` with the flow of commit `71f1615` and judged on
+that commit by `make signoff-np_tile SIGNOFF_FLAGS=--record
+NP_TILE_SIGNOFF_JOBS=6` and the tile's own checks ([its
+record](runs/np_tile_tile8.rst)); the clean run of commit `378cfb2` gave the
+same databases and figures. The current top's come from run top-26: the
+top of commit `0ba6c2f` on tile-9's views to the fill stage, the timing ECO
+of `378cfb2` and the Vt ECO of `2ef8c15` (first round as in `351aa76`),
+each built by the make targets above at 8 threads in a folder of its own,
+and judged on `2ef8c15` by `signoff run signoff/dugong_np.toml -j 8`, `make
+flat-timing clock-report` on both levels' sign-off netlists and
+extractions, and `make layout-check-dugong_np scan-sim-dugong_np
+xreset-dugong_np` ([its record](runs/dugong_np_top24.rst)). The top's setup
+before the ECOs, its ECOs' counts and its global route are top-24's, whose
+databases top-26 shares up to the timing ECO. Release 1.0's figures are
+those of tile-7e and top-19 and of the clean `make signoff` run of commit
+`53c782b`. The runs named tile-N and top-N are listed in
+[Runs](runs/runs.rst), with records of each beside it.
 
 ## What is closed and what is open
 
@@ -99,16 +106,19 @@ on a bad input.
 Open:
 
 - The top on tile-9's views has not passed sign-off. Top-24 (commit
-  `378cfb2`) reached -13.6 ps of setup before its ECOs (aim: -20 ps; top-19
-  -94.3 ps) and +11.4 ps of setup and +3.9 ps of hold at sign-off, but
+  `378cfb2`) reached +11.4 ps of setup and +3.9 ps of hold at sign-off but
   failed the clock checks on a leaf net that the tree's hook did not split
-  and on one early port register, and its clock skew rose to 141.3 ps
-  (top-19 124.4 ps). Top-25 (commit `351aa76`) mends both in the Vt ECO and
-  passes the clock checks, but its new clock buffer left -22.7 ps of hold at
-  FF, which its plan, timing new nets with no wire, read as met. Commit
-  `2ef8c15` runs the Vt ECO a second time on the first round's extraction;
-  the run on it is under way. The timing ECO's buffers rose (474 against
-  404, 435 of them for hold) while its swaps fell (14 against 44).
+  (68.8 ps of clock-pin slew at TT) and on one early port register (65.3 ps
+  of port skew). Top-25 (commit `351aa76`) mends both in the Vt ECO and
+  passes the clock checks, but a new clock buffer left -22.7 ps of hold at
+  FF, which its plan, timing new nets with no wire, read as met. Top-26
+  (commit `2ef8c15`, a second round planned on the first round's
+  extraction) misses by -7.5 ps at FF on one flop that the second round
+  itself moved to a new buffer. Commit `e32c396` groups the far sinks in the
+  first round so that the second has none to move; it is planned, not
+  routed. The timing ECO's buffers rose (474 against 404, 435 of them for
+  hold) while its swaps fell (14 against 44), and the clock skew rose to
+  141.3 ps on top-24 (124.4 ps on top-19).
 - The tree and its balance step time the top's long clock branches on the
   placement's estimate, and global route lays them longer: on top-24 one
   branch took 50.5 ps at the tree and 124.5 ps at global route at SS, which
@@ -182,7 +192,7 @@ checkout it took 5 h 30 min, for most of it beside other runs.
 | `make np_tile-views` | the tile's LEF and Liberty views from its routed database |
 | `make np_tile-eco` | the tile's electrical ECO on its routed database, in `build/np_tile/eco` |
 | `make dugong_np-eco` | the top's timing ECO on its routed database, in `build/dugong_np/eco` |
-| `make dugong_np-eco-vt` | the top's Vt ECO after its timing ECO, in `build/dugong_np/eco_vt`, whose results are the top's final ones |
+| `make dugong_np-eco-vt` | the top's Vt ECO after its timing ECO, in two rounds in `build/dugong_np/eco_vt` and `eco_vt2`, whose results are the top's final ones |
 | `make handoff-np_tile`, `make handoff-dugong_np`, `make handoff-bad` | the hand-off views of each level, loaded together, and the loader's bad case |
 | `make scan-sim-np_tile`, `make scan-sim-dugong_np` | scan shift simulation through every chain |
 | `make xreset-np_tile`, `make xreset-dugong_np` | four-state reset simulation in Icarus |
