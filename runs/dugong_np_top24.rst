@@ -279,6 +279,16 @@ The rest of top-26's sign-off, against top-19 (release 1.0):
      - pass; mutants 86.7%, control 80%
      - pass; mutants 86.7%, control 80%
 
+The clock report across the hierarchy (``make clock-report`` on the same
+netlists) passed:
+
+.. code-block:: text
+
+   flat slow: top registers 625.0 ps mean, skew 150.9; tiles 573.2 ps mean (270.3 to 274.9 inside),
+              skew 152.3; tile offset -95.7 to +4.1; SRAMs -14.5
+   flat fast: top registers 372.3 ps mean, skew 80.5; tiles 355.5 ps mean (158.3 to 160.9 inside),
+              skew 121.1; tile offset -54.1 to +28.2; SRAMs -1.2
+
 ``pair_q[90]`` was one of the two sinks moved in the second round; its scan
 input is wired straight to ``pair_q[95]``'s output, so its later clock
 needs a hold buffer, and the round's plan, timing the new clock net with no
