@@ -299,3 +299,18 @@ moves none. Commit ``e32c396`` groups the far sinks so that each lies within
 pair queue net's five far sinks in groups of four and one, 8 clock
 buffers), which leaves the second round only data-path repairs. It has been
 planned on top-24's timing ECO, not routed.
+
+Top-27: the first round of ``e32c396`` (second round not finished)
+-------------------------------------------------------------------
+
+Run top-27 is top-24 up to its timing ECO with the Vt ECO of ``e32c396``
+(``make dugong_np-eco-vt`` in a folder of its own). Its first round moved
+the same four nets' far sinks, the pair queue net's in groups of four and
+one (8 clock buffers), and made 99 Vt swaps and 7 hold buffers; the ECO step
+routed clean. Read in the flow's session on its extraction (not by
+sign-off), the routed first round holds at FF, worst +2.4 ps on
+``u_pair_queue.g_place[2].pair_q[120]``'s scan input, misses setup by
+5.1 ps at SS on ``u_robot_cache.word_write_q``, and has no clock pin over
+60.8 ps of slew at SS, so its second round has no clock net to move and
+plans Vt swaps for the setup miss. The second round was still routing when
+the session ended; top-27 has not been judged by sign-off.

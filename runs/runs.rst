@@ -751,6 +751,19 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
 
+   * - top-27
+     - ``dugong_np``
+     - top-24 to its timing ECO, Vt ECO of ``e32c396``
+     - first round routed clean (flow's session: hold +2.4 ps at FF, setup
+       -5.1 ps at SS, clock-pin slew at most 60.8 ps at SS); second round
+       not finished
+     - -5.1 (flow's session)
+     -
+     - +2.4 (flow's session)
+     -
+     - 0
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,
