@@ -300,17 +300,44 @@ pair queue net's five far sinks in groups of four and one, 8 clock
 buffers), which leaves the second round only data-path repairs. It has been
 planned on top-24's timing ECO, not routed.
 
-Top-27: the first round of ``e32c396`` (second round not finished)
--------------------------------------------------------------------
+Top-27: the Vt ECO of ``e32c396``
+---------------------------------
 
 Run top-27 is top-24 up to its timing ECO with the Vt ECO of ``e32c396``
 (``make dugong_np-eco-vt`` in a folder of its own). Its first round moved
 the same four nets' far sinks, the pair queue net's in groups of four and
 one (8 clock buffers), and made 99 Vt swaps and 7 hold buffers; the ECO step
-routed clean. Read in the flow's session on its extraction (not by
-sign-off), the routed first round holds at FF, worst +2.4 ps on
-``u_pair_queue.g_place[2].pair_q[120]``'s scan input, misses setup by
-5.1 ps at SS on ``u_robot_cache.word_write_q``, and has no clock pin over
-60.8 ps of slew at SS, so its second round has no clock net to move and
-plans Vt swaps for the setup miss. The second round was still routing when
-the session ended; top-27 has not been judged by sign-off.
+routed clean. Read in the flow's session, the routed first round held at FF
+(worst +2.4 ps) and missed setup by 5.1 ps at SS on
+``u_robot_cache.word_write_q``, with no clock pin over 60.8 ps of slew at
+SS. The second round therefore moved no clock and added no cell: 10 Vt
+swaps, which keep every routed wire.
+
+The sign-off command's timing groups (``signoff run signoff/dugong_np.toml
+-j 8 --only parasitics,electrical,slack,corners,clocks,constrained,sdc,exceptions``
+on ``e32c396``) all passed: SIGNOFF PARTIAL, 8 groups passed, the others not
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-27
+     - top-26
+     - top-19
+   * - setup, SS / TT / FF
+     - +12.0 / +109.5 / +160.7 ps
+     - +14.8 / +112.0 / +161.3 ps
+     - +14.4 / +109.9 / +156.9 ps
+   * - hold, SS / TT / FF
+     - +15.9 / +7.8 / +2.4 ps
+     - +7.6 / -1.0 / -7.5 ps
+     - +17.5 / +11.3 / +3.6 ps
+   * - clock-pin slew at TT, skew, port skew, insertion at SS
+     - 53.0, 141.3, 25.7, 587.5 ps
+     - 52.6, 141.8, 26.5, 587.8 ps
+     - 24.6, 124.4, 39.3, 599.1 ps
+
+The rest of its sign-off (DRC, LVS, gate-level runs, mutants, power, IR and
+the record), flat timing, the clock report and the own checks were not run
+on top-27 by the end of the session.

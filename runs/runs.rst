@@ -753,13 +753,12 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
 
    * - top-27
      - ``dugong_np``
-     - top-24 to its timing ECO, Vt ECO of ``e32c396``
-     - first round routed clean (flow's session: hold +2.4 ps at FF, setup
-       -5.1 ps at SS, clock-pin slew at most 60.8 ps at SS); second round
-       not finished
-     - -5.1 (flow's session)
+     - top-24 to its timing ECO, Vt ECO of ``e32c396`` (two rounds)
+     - GDS; sign-off's timing groups only: slack, clocks and the rest of
+       the eight pass (SIGNOFF PARTIAL); the other checks not run
+     - +12.0
      -
-     - +2.4 (flow's session)
+     - +2.4
      -
      - 0
      -

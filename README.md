@@ -21,9 +21,10 @@ the setup before its ECOs at -13.6 ps (top-19: -94.3 ps). Top-24 failed its
 sign-off on two clock items, which the Vt ECO now mends, and top-26 passes
 every clock check but misses hold by 7.5 ps at FF on one flop whose clock
 the Vt ECO's second round moved; commit `e32c396` changes the first round so
-that the second moves no clock: its first round, routed as run top-27,
-holds at FF (+2.4 ps in the flow's session) with no clock net left to move,
-and its second round and sign-off have not yet run to the end. The design as
+that the second moves no clock. Run top-27, built with it, passes the
+sign-off command's timing groups (setup +12.0 ps, hold +2.4 ps at FF, every
+clock check), but its other checks, flat timing and own checks have not
+been run. The design as
 a whole is therefore **not signed off**: no top on tile-9 has passed
 sign-off, and no clean `make signoff` of one commit has passed at both
 levels. Release 1.0 stays as [the release notes](doc/releases.rst) describe
@@ -117,10 +118,11 @@ Open:
   (commit `2ef8c15`, a second round planned on the first round's
   extraction) misses by -7.5 ps at FF on one flop that the second round
   itself moved to a new buffer. Commit `e32c396` groups the far sinks in the
-  first round so that the second has none to move; its first round, routed
-  as top-27, holds at FF (+2.4 ps) and misses setup by 5.1 ps at SS in the
-  flow's session, for its second round to mend by Vt swaps; that round and
-  the sign-off have not run to the end. The timing ECO's buffers rose (474 against 404, 435 of them for
+  first round so that the second has none to move: on top-27 the second
+  round made 10 Vt swaps and nothing else, and the sign-off command's timing
+  groups pass (setup +12.0 ps at SS, hold +2.4 ps at FF, clock-pin slew
+  53.0 ps, port skew 25.7 ps). Top-27's remaining sign-off checks, flat
+  timing and own checks have not been run, so it is not signed off. The timing ECO's buffers rose (474 against 404, 435 of them for
   hold) while its swaps fell (14 against 44), and the clock skew rose to
   141.3 ps on top-24 (124.4 ps on top-19).
 - The tree and its balance step time the top's long clock branches on the
