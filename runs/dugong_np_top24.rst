@@ -338,6 +338,9 @@ run.
      - 52.6, 141.8, 26.5, 587.8 ps
      - 24.6, 124.4, 39.3, 599.1 ps
 
-The rest of its sign-off (DRC, LVS, gate-level runs, mutants, power, IR and
-the record), flat timing, the clock report and the own checks were not run
-on top-27 by the end of the session.
+Flat timing across the hierarchy (``make flat-timing`` on the same
+netlists) passed in the functional mode: setup +1.6 ps and hold +15.9 ps at
+SS, hold +2.4 ps at FF. Its shift-mode sessions, the rest of the sign-off
+(DRC, LVS, gate-level runs, mutants, power, IR and the record), the clock
+report and the own checks were not run to the end on top-27 by the end of
+the session.
