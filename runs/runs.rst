@@ -763,6 +763,34 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      -
 
+   * - clean run of ``0ba6c2f``
+     - both
+     - ``make signoff`` from a clean checkout
+     - stopped in the tile's synthesis after 6 minutes, to start again on
+       ``378cfb2`` with the Vt ECO's hold buffers
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - ECO plan trials
+     - ``dugong_np``
+     - plan sessions alone, no routing: the Vt plan on top-22's and
+       top-24's timing ECOs and on top-25; the timing plan of ``2dddefa``
+       against ``378cfb2`` on top-22
+     - the same swaps, nets and connections before and after the shared
+       record script, 23 -> 10 moved cells; the Vt plan's hold buffers
+       (top-22: -10.0 -> +3.5 ps in the plan); the clock steps and the
+       grouping of far sinks (record of top-23 to top-27)
+     -
+     -
+     -
+     -
+     -
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,
