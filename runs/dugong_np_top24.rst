@@ -340,7 +340,83 @@ run.
 
 Flat timing across the hierarchy (``make flat-timing`` on the same
 netlists) passed in the functional mode: setup +1.6 ps and hold +15.9 ps at
-SS, hold +2.4 ps at FF. Its shift-mode sessions, the rest of the sign-off
-(DRC, LVS, gate-level runs, mutants, power, IR and the record), the clock
-report and the own checks were not run to the end on top-27 by the end of
-the session.
+SS, hold +2.4 ps at FF.
+
+Top-27 judged whole
+~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run, ``signoff run signoff/dugong_np.toml -j 6
+--record`` on ``e32c396`` in the top-27 folder, gave **SIGNOFF PASS
+dugong_np: 28 passed** (not applicable: lock, outside the project's tree;
+frozen, antenna, rebuilt, faults; record, since the run wrote the record).
+DRC took 51 minutes of it. Its timing figures equal those of the timing
+groups above. Beside it, on the same netlists and extractions and tile-9's
+sign-off netlist and extraction, the rest of ``make flat-timing`` (shift
+mode at FF) and ``make clock-report`` ran, and in the same folder ``make
+layout-check-dugong_np scan-sim-dugong_np xreset-dugong_np``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-27
+   * - flat timing, four sessions
+     - PASS: func SS setup +1.6 ps, hold +15.9 ps; func FF hold +2.4 ps;
+       shift SS setup +5,415.4 ps, hold +15.9 ps; shift FF hold +2.4 ps
+   * - clock report
+     - PASS: flat slow top registers 624.7 ps mean, skew 150.3 ps; tiles
+       573.0 ps mean, offset -95.2 to +3.7 ps; flat fast top registers
+       372.2 ps mean, skew 80.3 ps
+   * - layout check
+     - PASS: utilization 53.3% (4,995.2 um2 over 9,369.4 um2), SLVT 2,341
+       of 34,176 logic cells (6.85%)
+   * - scan shift
+     - PASS, 16 chains (12 of 5,236 flops in the tiles, 3 of 1,678 on clk
+       and one of 86 on reg_clk at the top), every link as the
+       scan definition gives
+   * - four-state reset
+     - PASS
+   * - DRC, LVS, routing, grid, equivalence, gate-level runs (24 items)
+     - pass
+   * - power at TT, workload run; IR drop
+     - 217.3 mW; VDD 1.74%, VSS 1.27%
+   * - mutants
+     - 26 of 30 (86.7%), control 16 of 20 (80%)
+
+``make cell-classes`` on top-27's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+   * - sequential
+     - 5,120
+     - 1,873.0
+   * - clock gates
+     - 30
+     - 7.9
+   * - clock tree
+     - 961
+     - 159.2
+   * - hold buffers (1,415 tree, 435 timing ECO, 7 Vt ECO)
+     - 1,857
+     - 135.4
+   * - repair buffers
+     - 2,123
+     - 213.1
+   * - port and scan-enable buffers
+     - 535
+     - 49.2
+   * - logic
+     - 23,550
+     - 2,557.5
+   * - total
+     - 34,176
+     - 4,995.2
+
+Top-27 is the first top on tile-9's views to pass its whole sign-off and
+every own check. It is a study run, built stage by stage in folders of its
+own, so a clean ``make signoff`` of a commit with ``e32c396``'s flow is
+what is to sign it off.

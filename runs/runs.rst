@@ -763,6 +763,20 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      -
 
+   * - top-27 sign-off
+     - ``dugong_np``
+     - top-27, ``signoff run ... -j 6 --record`` on ``e32c396``, with
+       tile-9's sign-off netlist and extraction for the flat runs
+     - SIGNOFF PASS, 28 checks; flat timing (both modes, SS and FF),
+       clock report, layout check (53.3% routed, SLVT 6.85%), scan shift
+       and four-state reset pass
+     - +12.0
+     -
+     - +2.4
+     -
+     - 0
+     - 4,995.2
+
    * - clean run of ``0ba6c2f``
      - both
      - ``make signoff`` from a clean checkout

@@ -16,23 +16,20 @@ branch, a lighter clock tree, hold margins set from a measurement and a Vt
 power round, and its whole sign-off run gives SIGNOFF PASS with every one of
 its own checks passing, the routed utilization (62.5%) among them; a clean
 rebuild reproduced it exactly. The top has been rebuilt on tile-9's views in
-study runs top-24 to top-26 ([their record](runs/dugong_np_top24.rst)), with
+study runs top-24 to top-27 ([their record](runs/dugong_np_top24.rst)), with
 the setup before its ECOs at -13.6 ps (top-19: -94.3 ps). Top-24 failed its
-sign-off on two clock items, which the Vt ECO now mends, and top-26 passes
-every clock check but misses hold by 7.5 ps at FF on one flop whose clock
-the Vt ECO's second round moved; commit `e32c396` changes the first round so
-that the second moves no clock. Run top-27, built with it, passes the
-sign-off command's timing groups (setup +12.0 ps, hold +2.4 ps at FF, every
-clock check), but its other checks, flat timing and own checks have not
-been run. The design as
-a whole is therefore **not signed off**: no top on tile-9 has passed
-sign-off, and no clean `make signoff` of one commit has passed at both
-levels. Release 1.0 stays as [the release notes](doc/releases.rst) describe
+sign-off on two clock items, which the Vt ECO now mends, and top-26 missed
+hold by 7.5 ps at FF on one flop whose clock the Vt ECO's second round
+moved. Run top-27, built with the Vt ECO of commit `e32c396`, whose second
+round moves no clock, gives SIGNOFF PASS with 28 checks, and flat timing,
+the clock report and the top's own checks pass on it. Top-27 is a study
+run built stage by stage, and no clean `make signoff` of one commit has yet
+passed at both levels, so the design as a whole is **not signed off**. Release 1.0 stays as [the release notes](doc/releases.rst) describe
 it, and the table gives its figures beside the current ones.
 
 ## Targets and results
 
-| target | specification | now: tile-9, top-26 | release 1.0: tile-7e, top-19 |
+| target | specification | now: tile-9, top-27 | release 1.0: tile-7e, top-19 |
 |---|---|---|---|
 | sustained full pair tests | at least 0.8 G/s | 0.857 G/s | 0.857 G/s |
 | kill latency | at most 5 cycles | 4 cycles | 4 cycles |
@@ -52,43 +49,44 @@ it, and the table gives its figures beside the current ones.
 | tile hold buffers | | 542 at the tree, 17 at global route | 1,960 and 186 |
 | tile power, TT, throughput run | | 13.05 mW | 14.6 mW |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks |
-| top cells of its own | 16,000 estimate, 32,000 ceiling | 30,831 synthesized, 34,179 routed | 30,746 synthesized, 31,501 placed, 34,390 routed |
+| top cells of its own | 16,000 estimate, 32,000 ceiling | 30,831 synthesized, 34,176 routed | 30,746 synthesized, 31,501 placed, 34,390 routed |
 | top-logic utilization | 53% +- 3 at placement | 53.3% routed | 52.6% placed, 53.6% routed |
 | outline | 1.6 : 1, within 129,000 um2 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 | the same |
 | top setup before the ECOs, SS | | -13.6 ps, TNS -45.1 ps | -94.3 ps, TNS -5.1 ns |
-| top ECOs | | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 124 swaps, 10 hold and 8 clock buffers | timing: 39 slew and 365 hold buffers, 44 swaps; Vt: 141 swaps |
-| top hold buffers | | 1,415 at the tree, 1,860 in all | 1,467 at the tree |
-| top clock | 60 ps clock-pin slew at TT | 52.6 ps; skew 141.8 ps, port skew 26.5 ps, insertion 587.8 ps at SS | 24.6 ps; skew 124.4 ps, port skew 39.3 ps, insertion 599.1 ps at SS |
+| top ECOs | | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers | timing: 39 slew and 365 hold buffers, 44 swaps; Vt: 141 swaps |
+| top hold buffers | | 1,415 at the tree, 1,857 in all | 1,467 at the tree |
+| top clock | 60 ps clock-pin slew at TT | 53.0 ps; skew 141.3 ps, port skew 25.7 ps, insertion 587.5 ps at SS | 24.6 ps; skew 124.4 ps, port skew 39.3 ps, insertion 599.1 ps at SS |
 | top global route overflow | 0 | 61, cleared by detailed routing | 38, cleared by detailed routing |
 | top routing violations | 0 | 0 in the flow's route and after each ECO | 0 |
-| top setup slack, SS with OCV, extracted | 0 or better | +14.8 ps | +14.4 ps |
-| top hold slack, SS and FF | 0 or better | +7.6 ps (SS), -7.5 ps (FF), -1.0 ps (TT): fails | +17.5 ps (SS), +3.6 ps (FF) |
+| top setup slack, SS with OCV, extracted | 0 or better | +12.0 ps | +14.4 ps |
+| top hold slack, SS and FF | 0 or better | +15.9 ps (SS), +2.4 ps (FF) | +17.5 ps (SS), +3.6 ps (FF) |
 | top slew, capacitance, fanout | within the library's limits | pass | pass |
 | top static IR drop | at most 2.0% (2.5% shared) | VDD 1.74%, VSS 1.27% | VDD 1.76%, VSS 1.27% |
-| top SLVT share | at most 28% | 6.89% of routed cells | 7.65% |
-| top cell area | | 4,995.4 um2 | 5,024.1 um2 |
+| top SLVT share | at most 28% | 6.85% of routed cells | 7.65% |
+| top cell area | | 4,995.2 um2 | 5,024.1 um2 |
 | top power, TT, workload run | | 217.3 mW | 236.5 mW |
 | top mutants | 85% caught | 26 of 30 (86.7%) | 26 of 30 (86.7%) |
 | top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | pass |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; slack (hold) and record (power moved from top-19's) failed | SIGNOFF PASS, 29 checks |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (the lock check is not applicable outside the project's tree) | SIGNOFF PASS, 29 checks |
 | top scan shift, four-state reset | pass | pass, 16 chains; pass | pass; pass |
-| flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +7.6 ps (SS) and -7.5 ps (FF): fails | setup +2.6 ps (func, SS), hold +17.5 ps (SS) and +3.6 ps (FF), both modes |
+| flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes | setup +2.6 ps (func, SS), hold +17.5 ps (SS) and +3.6 ps (FF), both modes |
 
 The current tile's figures come from run tile-9, built by `make
 np_tile-views NUM_CORES=8` with the flow of commit `71f1615` and judged on
 that commit by `make signoff-np_tile SIGNOFF_FLAGS=--record
 NP_TILE_SIGNOFF_JOBS=6` and the tile's own checks ([its
 record](runs/np_tile_tile8.rst)); the clean run of commit `378cfb2` gave the
-same databases and figures. The current top's come from run top-26: the
+same databases and figures. The current top's come from run top-27: the
 top of commit `0ba6c2f` on tile-9's views to the fill stage, the timing ECO
-of `378cfb2` and the Vt ECO of `2ef8c15` (first round as in `351aa76`),
-each built by the make targets above at 8 threads in a folder of its own,
-and judged on `2ef8c15` by `signoff run signoff/dugong_np.toml -j 8`, `make
-flat-timing clock-report` on both levels' sign-off netlists and
-extractions, and `make layout-check-dugong_np scan-sim-dugong_np
-xreset-dugong_np` ([its record](runs/dugong_np_top24.rst)). The top's setup
-before the ECOs, its ECOs' counts and its global route are top-24's, whose
-databases top-26 shares up to the timing ECO. Release 1.0's figures are
+of `378cfb2` and the Vt ECO of `e32c396`, each built by the make targets
+above at 8 threads in a folder of its own, and judged on `e32c396` by
+`signoff run signoff/dugong_np.toml -j 6 --record`, `make flat-timing
+clock-report` on both levels' sign-off netlists and extractions, and `make
+layout-check-dugong_np scan-sim-dugong_np xreset-dugong_np` ([its
+record](runs/dugong_np_top24.rst)). The top's setup before the ECOs, the
+timing ECO's counts and its global route are top-24's, whose databases
+top-27 shares up to the timing ECO. No top flow or design file changed
+from `e32c396` to the commit of these figures. Release 1.0's figures are
 those of tile-7e and top-19 and of the clean `make signoff` run of commit
 `53c782b`. The runs named tile-N and top-N are listed in
 [Runs](runs/runs.rst), with records of each beside it.
@@ -108,23 +106,19 @@ on a bad input.
 
 Open:
 
-- The top on tile-9's views has not passed sign-off. Top-24 (commit
-  `378cfb2`) reached +11.4 ps of setup and +3.9 ps of hold at sign-off but
-  failed the clock checks on a leaf net that the tree's hook did not split
-  (68.8 ps of clock-pin slew at TT) and on one early port register (65.3 ps
-  of port skew). Top-25 (commit `351aa76`) mends both in the Vt ECO and
-  passes the clock checks, but a new clock buffer left -22.7 ps of hold at
-  FF, which its plan, timing new nets with no wire, read as met. Top-26
-  (commit `2ef8c15`, a second round planned on the first round's
-  extraction) misses by -7.5 ps at FF on one flop that the second round
-  itself moved to a new buffer. Commit `e32c396` groups the far sinks in the
-  first round so that the second has none to move: on top-27 the second
-  round made 10 Vt swaps and nothing else, and the sign-off command's timing
-  groups pass (setup +12.0 ps at SS, hold +2.4 ps at FF, clock-pin slew
-  53.0 ps, port skew 25.7 ps). Top-27's remaining sign-off checks, flat
-  timing and own checks have not been run, so it is not signed off. The timing ECO's buffers rose (474 against 404, 435 of them for
-  hold) while its swaps fell (14 against 44), and the clock skew rose to
-  141.3 ps on top-24 (124.4 ps on top-19).
+- No clean `make signoff` of a commit whose top passes has been made, so the
+  design is not signed off as a whole and release 1.1 does not exist. Run
+  top-27, built stage by stage with the flow of commit `e32c396`, is the
+  first top on tile-9's views to pass its whole sign-off (SIGNOFF PASS, 28
+  checks) and every own check. Before it, top-24 (commit `378cfb2`) failed
+  the clock checks (68.8 ps of clock-pin slew at TT, 65.3 ps of port skew),
+  top-25 (commit `351aa76`) mended them in the Vt ECO but left -22.7 ps of
+  hold at FF behind a new clock buffer, and top-26 (commit `2ef8c15`)
+  missed by -7.5 ps at FF on one flop that the Vt ECO's second round moved;
+  `e32c396` groups the far sinks in the first round so that the second
+  moves no clock. The timing ECO's buffers rose (474 against 404, 435 of
+  them for hold) while its swaps fell (14 against 44), and the clock skew
+  rose to 141.3 ps (124.4 ps on top-19).
 - The tree and its balance step time the top's long clock branches on the
   placement's estimate, and global route lays them longer: on top-24 one
   branch took 50.5 ps at the tree and 124.5 ps at global route at SS, which
@@ -139,8 +133,8 @@ Open:
   That is a margin, not a cure of the views.
 - The tree of top-19 clocks the pair queue's gated branches up to 172 ps
   after the dispatcher. The tree's hook now balances them (top-22: the pair
-  queue's gates within a few ps of the free flops at the tree), but no
-  routed top with it has been signed off.
+  queue's gates within a few ps of the free flops at the tree), and top-27
+  carries it, but no clean run with it has been signed off.
 - Four mutants survive the top bench (26 of 30 caught over all modules, 85%
   needed, and 16 of 20 in control logic, 70% needed): a
   load-bus slot bit whose two inversions cancel, an axis rule under which
