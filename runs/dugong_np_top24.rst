@@ -420,3 +420,76 @@ Top-27 is the first top on tile-9's views to pass its whole sign-off and
 every own check. It is a study run, built stage by stage in folders of its
 own, so a clean ``make signoff`` of a commit with ``e32c396``'s flow is
 what is to sign it off.
+
+Probe: the long clock branch at global route
+--------------------------------------------
+
+The tree and its balance step time clock wires as M5 (``set_wire_rc -clock
+-layer M5``), and global route laid the branch from ``clkbuf_1_1_0_clk`` to
+``clkbuf_leaf_5_clk`` much slower on top-24. Two global-route sessions on
+top-24's ``4_cts.odb`` (3 threads, no repair, no detailed route) measured
+the flow's own route, which reproduced the flow's ``5_1_grt`` exactly
+(overflow 61, WNS -20.4 ps), against the same route with
+``set_routing_layers -clock M5-M7``. The stage is measured here from the
+late arrival at ``clkbuf_1_1_0_clk/A`` to that at ``clkbuf_leaf_5_clk/A``,
+which gives 53.7 ps at the tree where the record above, measured to the
+leaf net's loads, gives 50.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, SS
+     - tree, M5 estimate
+     - global route, flow
+     - global route, clock on M5 to M7
+   * - stage to ``clkbuf_leaf_5_clk/A`` (cell + wire)
+     - 53.7 (42.9 + 10.8) ps
+     - 106.7 (39.8 + 66.8) ps
+     - 82.2 (40.0 + 42.2) ps
+   * - slew at ``clkbuf_leaf_5_clk/A``
+     - 64 ps
+     - 208 ps
+     - 140 ps
+   * - ``clknet_1_1_0_clk``
+     - 40.9 fF
+     - 286 um (M4 55, M5 150, M6 67, M7 14), 47.0 fF
+     - 272 um (M5 103, M6 116, M7 53), 43.0 fF
+   * - top flops' clock arrival, min / mean / max
+     - 606.2 / 673.9 / 739.3 ps
+     - 595.1 / 664.2 / 738.2 ps
+     - 585.2 / 658.2 / 738.9 ps
+   * - setup WNS / TNS
+     - +7.9 / 0 ps
+     - -20.4 / -526.1 ps
+     - -53.7 / -3,028.0 ps
+   * - hold WNS / TNS at FF
+     - +2.6 / 0 ps
+     - -24.9 / -385.3 ps
+     - -5.2 / -6.9 ps
+   * - overflow
+     -
+     - 61 (M4 26, M6 35)
+     - 114 (M6 114)
+
+The layers are not the cause. The platform already holds the tree's inner
+nets to M4 to M7, and M4 and M5 have about the RC that the tree assumes.
+The cause is the route's shape: the SRAM row (y = 199 to 241 um) blocks M1
+to M4, and the route from the driver at (156, 226) goes north into the
+channel at y = 248 um, east to x = 202 um and back south through the 6 um
+gap between banks 1 and 2 to the leaf buffer at (196, 206), about 116 um
+against 60 um straight, on a trunk that also carries the net's east loads.
+The wire's Elmore delay grows from 11 to 80 ps and the 208 ps slew adds
+18 ps inside the leaf buffer. Over all 677 clock nets the stage grows by
+1.8 ps on average, and only 4 nets grow by more than 10 ps, so the miss is
+one branch, not the tree.
+
+Holding the clock to M5 to M7 recovers half of the branch's growth and
+most of the hold miss, but moves the detour onto M6, the one horizontal
+layer over the SRAMs, pushes the SRAM read nets off it (10 to 21 fF more
+on each; ``u_robot_cache.word_q`` loses 37.5 ps), doubles the overflow and
+widens the flops' spread. It is not taken. The cure lies in the leaf
+buffer's place or its driver: a leaf buffer south of the SRAM row fed from
+a driver on its own side, or the branch split before the row. The tree's
+estimate cannot see the detour with any wire value (57.0 ps with the
+platform's clock wire against 106.7 ps routed). Not run: detailed route,
+repair, TT.
