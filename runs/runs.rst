@@ -777,20 +777,6 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 4,995.2
 
-   * - clock-layer probe
-     - ``dugong_np``
-     - top-24's ``4_cts.odb``, global route alone, with and without
-       ``set_routing_layers -clock M5-M7``
-     - global route: the long branch 106.7 -> 82.2 ps, setup -20.4 ->
-       -53.7 ps, overflow 61 -> 114; not taken (record of top-23 to
-       top-27)
-     - -53.7
-     - -3,028
-     - -5.2
-     - 114
-     -
-     -
-
    * - clean run of ``0ba6c2f``
      - both
      - ``make signoff`` from a clean checkout
@@ -816,6 +802,20 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
      -
+     -
+     -
+
+   * - clock-layer probe
+     - ``dugong_np``
+     - top-24's ``4_cts.odb``, global route alone, with and without
+       ``set_routing_layers -clock M5-M7``
+     - global route: the long branch 106.7 -> 82.2 ps, setup -20.4 ->
+       -53.7 ps, overflow 61 -> 114; not taken (record of top-23 to
+       top-27)
+     - -53.7
+     - -3,028
+     - -5.2
+     - 114
      -
      -
 
