@@ -152,3 +152,42 @@ had by then failed its clock checks on two items (record of top-23 to
 top-25), which the clean run would have met again at the same commit. It
 was stopped to free its cores for the cure, so no clean run of a commit
 whose top passes exists yet.
+
+Third clean run, commit ``1ad18ea``
+-----------------------------------
+
+Commit ``1ad18ea`` was cloned into a folder of its own, with ``build/`` a
+link to an empty folder, and ``make signoff SIGNOFF_FLAGS=--record`` was
+started there at 14:03 with the default of 8 threads. Beside it ran the
+whole sign-off of top-27, a global-route probe on 3 threads and, from
+16:16, ``signoff run --release`` on tile-9 and top-27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tile: synthesis to views (14:03 to 15:45)
+     - the same databases as tile-9: equal final netlist, slow, fast and
+       typical views and abstract (MD5)
+   * - ``signoff run signoff/np_tile.toml -j 4 --record``
+     - SIGNOFF PASS np_tile, 26 passed; lock not applicable in the clone;
+       every figure as tile-9's
+   * - register-file read, tile layout check, tile scan shift, tile
+       four-state reset
+     - PASS; +268.9 ps to the read data, +201.7 ps to the operand flops;
+       62.5% routed, SLVT 2.79%
+   * - top: synthesis to the fill stage (15:45 to 16:55)
+     - the same databases as top-24: equal final netlist and DEF (MD5)
+   * - top: timing ECO, Vt ECO in two rounds, views, hand-off (16:55 to
+       18:34)
+     - the same edit lists as top-24's timing ECO and top-27's two Vt
+       rounds, equal final netlist and DEF (MD5); hand-off loaded in every
+       mode and corner (setup +15.0 ps at SS, hold +2.4 ps at FF)
+   * - ``signoff run signoff/dugong_np.toml -j 8 --record`` (18:34 to 19:12)
+     - SIGNOFF PASS dugong_np, 28 passed; lock not applicable in the clone
+   * - top scan shift, four-state reset, layout check
+     - PASS, 16 chains; PASS; 53.3% routed, SLVT 6.85%
+   * - bad cases: scan shift, four-state reset, flat timing, clock report,
+       own checks, hand-off loader
+     - each fails as it must
