@@ -9,23 +9,14 @@ transform lane, the tracker, the register port and eight SRAMs. You place
 and GDS instantiate the tile. What is seen at the ports and registers is given
 in *dugong-np interface*, and the design itself in *dugong-np specification*.
 
-Both levels pass the sign-off command's whole run: the tile as run tile-7e
-and the top as run top-19 after its ECOs, and flat timing across the
-hierarchy, the scan shift runs and the four-state reset runs pass on the
-same netlists. A ``make signoff`` run from a clean checkout rebuilt both
-levels to the same databases. The design is not signed off as a whole,
-because one of the project's own checks fails: the tile's routed
-utilization. The misses are listed under `Known misses`_. The views handed
-over are those of release 1.0, described in *dugong-np releases*.
-
-The current tree holds a rebuilt tile, run tile-9, which passes the sign-off
-command's whole run and every check of its own, the routed utilization
-(62.5%) among them, at 13.05 mW at TT (14.6 mW on tile-7e), +1.6 ps of
-setup at SS and +6.9 ps of hold at FF. The top has been rebuilt on tile-9's
-views in study runs top-24 and top-25 (see *Runs*), but no clean
-``make signoff`` of one commit has yet passed at both levels, so every
-figure below, and every view that you receive, is still that of release
-1.0.
+Both levels pass the sign-off command's whole run: the tile as run tile-9
+and the top as run top-27 after its ECOs, and flat timing across the
+hierarchy, the clock report, the scan shift runs, the four-state reset runs
+and the layout checks pass on the same netlists. A ``make signoff`` run from
+a clean checkout rebuilt both levels to the same databases and passed every
+check, so the design is signed off as release 1.1, described in *dugong-np
+releases*. The views handed over are those of release 1.1. What stays open
+is listed under `Known misses`_.
 Figures in this document carry the name of the run that measured them, as
 listed in *Runs*.
 
@@ -40,9 +31,9 @@ every layer from M1 to M9 over the whole outline, so you route nothing across
 the block. You reach its signals at the edges and its supply at the bumps.
 
 The table holds every figure that the outline sets, as measured in run
-top-19, whose floorplan is that of run top-17.
+top-27, whose floorplan is that of run top-17.
 
-.. list-table:: Outline, run top-19
+.. list-table:: Outline, run top-27
    :header-rows: 1
 
    * - item
@@ -107,12 +98,12 @@ Your supply budget must bring the nominal voltage to the bump points.
      - run
    * - inside the tile, from its M6 pins
      - 0.5%
-     - 0.45%
-     - tile-7e
+     - 0.44%
+     - tile-9
    * - the top, from the bumps to the tiles' pins and its own cells
      - 2.0%
-     - VDD 1.76%, VSS 1.27%
-     - top-19
+     - VDD 1.74%, VSS 1.27%
+     - top-27
    * - ahead of the bumps
      - none
      -
@@ -211,27 +202,27 @@ functional constraints cut the path from ``scan_in[11:0]`` into each tile's
 first scan flop, whose scan input is deselected while ``scan_en`` is low.
 
 The budgets count from the mean clock arrival at the block's registers,
-measured from the edge at the clock pin. Sign-off puts it at 599.1 ps for
-``clk`` at SS (run top-19). Your flops on these paths must see their clock
+measured from the edge at the clock pin. Sign-off puts it at 587.5 ps for
+``clk`` at SS (run top-27). Your flops on these paths must see their clock
 about as late, or you take the difference from the budget. The standalone
 constraints give the arrival as the early and late arrival at the register
 nearest the mean, as below.
 
-.. list-table:: Clock arrival at the reference register, ``dugong_np``, run top-19 (ps, early and late)
+.. list-table:: Clock arrival at the reference register, ``dugong_np``, run top-27 (ps, early and late)
    :header-rows: 1
 
    * - corner
      - ``clk``
      - ``reg_clk``
    * - slow
-     - 559.6, 637.1
-     - 164.6, 188.4
+     - 549.6, 623.9
+     - 190.9, 218.8
    * - typical
-     - 416.0, 469.2
-     - 122.6, 140.2
+     - 407.8, 461.5
+     - 143.2, 164.3
    * - fast
-     - 335.2, 377.6
-     - 100.8, 115.2
+     - 328.8, 371.5
+     - 119.6, 136.9
 
 The tile's own constraints give every port 60% of the period outside, since
 every tile port is registered at the tile's edge. You need them only if you
@@ -255,7 +246,7 @@ clock, edge, mode and whether data arrives at ``scan_out`` inverted. It is
 generated from the scan definitions and the routed netlists, which it checks
 link by link.
 
-.. list-table:: Scan chains, runs tile-7e and top-19
+.. list-table:: Scan chains, runs tile-9 and top-27
    :header-rows: 1
 
    * - chains
@@ -267,9 +258,9 @@ link by link.
      - ``clk``
      - no
    * - 12 to 14
-     - 1,675
+     - 1,678
      - ``clk``
-     - yes
+     - no
    * - 15
      - 86
      - ``reg_clk``
@@ -386,9 +377,9 @@ reads the GDS, checks its single top cell against the abstract's size, and for
 the top checks the 12 tiles against the tile's GDS. ``make handoff-bad`` shows
 the loader failing on a broken copy of the tile's views.
 
-On run top-19 after its ECOs, the loader, which times the top with the
-tile's Liberty views and the flow's SPEF, reads a setup slack of +13.6 ps at
-SS and a hold slack of +3.6 ps at FF. Sign-off reads +14.4 ps and +3.6 ps
+On run top-27 after its ECOs, the loader, which times the top with the
+tile's Liberty views and the flow's SPEF, reads a setup slack of +15.0 ps at
+SS and a hold slack of +2.4 ps at FF. Sign-off reads +12.0 ps and +2.4 ps
 with its own extraction.
 
 Register-file read and Vt share
@@ -396,21 +387,21 @@ Register-file read and Vt share
 
 The specification fixes the tile's read from a registered index through the
 register file to one cycle. At SS with 5% OCV and extracted parasitics, its
-worst path runs from ``u_regfile.read_select[55]`` to
-``u_regfile.read_data[137]`` with +365.1 ps of slack, and the multiplier
-operand flops that the read data feed a cycle later have +302.6 ps (run
-tile-7e, ``make regfile-read``). The report, which ``make signoff`` copies into
+worst path runs from ``u_regfile.read_select[67]`` to
+``u_regfile.read_data[122]`` with +268.9 ps of slack, and the multiplier
+operand flops that the read data feed a cycle later have +201.7 ps (run
+tile-9, ``make regfile-read``). The report, which ``make signoff`` copies into
 the tile's hand-off, gives the read as follows.
 
 ::
 
-   Startpoint: u_regfile.read_select[55]$_DFF_P_
-   Endpoint: u_regfile.read_data[137]$_DFF_P_
-                     302.0  302.0   clock network delay (propagated)
-                            808.2   data arrival time
-                     270.6 1208.1   clock network delay (propagated)
-                            1173.3   data required time
-                             365.1   slack (MET)
+   Startpoint: u_regfile.read_select[67]$_DFF_P_
+   Endpoint: u_regfile.read_data[122]$_DFF_P_
+                     309.8  309.8   clock network delay (propagated)
+                            906.5   data arrival time
+                     264.3 1201.8   clock network delay (propagated)
+                            1175.5   data required time
+                             268.9   slack (MET)
 
 .. list-table:: SLVT share of the routed netlists
    :header-rows: 1
@@ -420,19 +411,19 @@ the tile's hand-off, gives the read as follows.
      - limit
      - run
    * - ``np_tile``
-     - 9.80% of 39,234 logic cells
+     - 2.79% of 36,688 logic cells
      - 28%
-     - tile-7e
+     - tile-9
    * - ``dugong_np``, own cells
-     - 7.65% of 34,390 logic cells
+     - 6.85% of 34,176 logic cells
      - 28%
-     - top-19
+     - top-27
 
 Known misses
 ------------
 
-Each open item stands in ``signoff/pending`` with its figure. The table gives
-those that touch integration, each from the run named.
+No check fails on release 1.1. The table gives the weaknesses that touch
+integration, each with the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +434,9 @@ those that touch integration, each from the run named.
      - run
    * - hold out of the tiles, views against flat
      - the tile's views read hold from a result output into the capture 9.6 ps better than the flat netlist
-     - the views' clock-to-output arcs are the max analysis's delays, which within one corner lie about 3% above the min analysis's (the kit's pin capacitance ranges), and a view holds one table for each arc; the top's ECO holds the capture's flops to 12 ps more margin, and flat hold reads +17.5 ps at SS and +3.6 ps at FF on top-19, where the worst hold paths out of the tiles have +25.4 and +11.8 ps
-     - top-18, top-19
+     - the views' clock-to-output arcs are the max analysis's delays, which within one corner lie about 3% above the min analysis's (the kit's pin capacitance ranges), and a view holds one table for each arc; the top's ECO holds the capture's flops to 12 ps more margin, and flat hold reads +15.9 ps at SS and +2.4 ps at FF on top-27, where the worst hold paths out of the tiles have +33.9 and +11.6 ps
+     - top-18, top-27
    * - mutants
      - 26 of 30 caught over all modules, 16 of 20 in control logic
      - the survivors change no output that the interface defines
-     - top-19
+     - top-27

@@ -1,15 +1,92 @@
 dugong-np releases
 ==================
 
-After 1.0: toward 1.1 (not released)
-------------------------------------
+1.1
+---
 
-Release 1.1 is to be the first commit whose clean ``make signoff`` passes
-every check at both levels. No such run exists yet, so there is no 1.1: the
-figures of the work since 1.0 below come from study runs, each named, and
-are recorded in *Runs*.
+Release 1.1 is the commit tagged ``1.1`` on the main branch, whose README
+carries the figures of the ``make signoff`` run that it rests on. Its
+design, flow and constraints are those of commit ``1ad18ea``; the commits
+after it change only the documents, the run records, the sign-off record
+``runs/signoff.csv``, the layout pictures and ``signoff/pending``.
 
-.. list-table:: Changes since 1.0 and what they gained
+The design is **signed off**. The ``make signoff`` run from a clean
+checkout of ``1ad18ea``, recorded in *Runs*, rebuilt both levels to GDS
+with their ECOs, reaching the same databases as runs tile-9 and top-27,
+and gave SIGNOFF PASS at ``np_tile`` (26 checks) and at ``dugong_np`` (28
+checks), the lock check not applying outside the project's tree. Flat
+timing, the clock report, the scan shift and four-state reset runs, the
+register-file read, the layout check at both levels and every check's bad
+case passed. On the same databases, ``signoff run signoff/NAME.toml
+--release`` in the project's own tree, with ``signoff/pending`` empty,
+gave SIGNOFF PASS at ``np_tile`` (28 checks) and at ``dugong_np`` (30
+checks), the lock and record checks among them.
+
+.. list-table:: Figures of release 1.1 and release 1.0
+   :header-rows: 1
+
+   * - figure
+     - ``np_tile``, 1.1 (tile-9)
+     - ``dugong_np``, 1.1 (top-27)
+     - ``np_tile``, 1.0 (tile-7e)
+     - ``dugong_np``, 1.0 (top-19)
+   * - setup slack, SS
+     - +1.6 ps
+     - +12.0 ps
+     - +1.5 ps
+     - +14.4 ps
+   * - hold slack, SS and FF
+     - +25.6 ps, +6.9 ps
+     - +15.9 ps, +2.4 ps
+     - +25.2 ps, +8.0 ps
+     - +17.5 ps, +3.6 ps
+   * - flat timing across the hierarchy
+     -
+     - setup +1.6 ps, hold +15.9 ps (SS) and +2.4 ps (FF)
+     -
+     - setup +2.6 ps, hold +17.5 ps (SS) and +3.6 ps (FF)
+   * - cell area
+     - 5,675.2 um2
+     - 4,995.2 um2
+     - 5,923.6 um2
+     - 5,024.1 um2
+   * - utilization, placed and routed
+     - 61.4%, 62.5%
+     - 52.3%, 53.3%
+     - 61.3%, 65.3% (fails)
+     - 52.6%, 53.6%
+   * - SLVT share
+     - 2.79%
+     - 6.85%
+     - 9.80%
+     - 7.65%
+   * - static IR drop
+     - 0.44%
+     - VDD 1.74%, VSS 1.27%
+     - 0.45%
+     - VDD 1.76%, VSS 1.27%
+   * - power at TT
+     - 13.05 mW
+     - 217.3 mW
+     - 14.6 mW
+     - 236.5 mW
+   * - clock skew, insertion at SS
+     - 48.9 ps, 293 ps
+     - 141.3 ps, 587.5 ps
+     - 48.0 ps, 290 ps
+     - 124.4 ps, 599.1 ps
+   * - outline
+     - 46.656 x 198.72 um
+     - 279.936 x 447.66 um, 1.599 : 1
+     - the same
+     - the same
+   * - hand-off views in ``build/handoff``
+     - 143 MB
+     - 172 MB
+     - 142 MB
+     - 175 MB
+
+.. list-table:: Changes from 1.0 and what they gained
    :header-rows: 1
 
    * - change
@@ -21,7 +98,7 @@ are recorded in *Runs*.
      - tile-9 against tile-7e: hold buffers 2,146 -> 559, clock cells 1,354
        -> 364, cell area 5,923.6 -> 5,675.2 um2, routed utilization 65.3%
        -> 62.5% (the layout check now passes), power 14.6 -> 13.05 mW,
-       SLVT 9.80% -> 2.79%; SIGNOFF PASS at +1.6 ps setup and +6.9 ps hold
+       SLVT 9.80% -> 2.79%
    * - Top RTL: load bus data loaded whenever the bus could start; the pair
        queue's read pointer copied for each obstacle vertex
      - the worst path before the ECOs left the load bus data (top-19:
@@ -29,20 +106,32 @@ are recorded in *Runs*.
    * - Top tree: late clock gates and SRAM clock buffers fed from an earlier
        net of their own path, early gates delayed, delay-chain nets no longer
        split
-     - setup before the ECOs -94.3 ps (top-19) -> -13.6 ps (top-24); the
-       timing ECO's swaps 44 -> 14, but its hold buffers 365 -> 435 and the
-       clock skew 124.4 -> 141.3 ps
+     - setup before the ECOs -94.3 ps (top-19) -> -13.6 ps (top-24, whose
+       databases top-27 shares up to the timing ECO); the timing ECO's swaps
+       44 -> 14, but its hold buffers 365 -> 435 and the clock skew 124.4
+       -> 141.3 ps
    * - Top Vt ECO: clock pins over the slew limit and early port registers
-       mended, hold misses that the swaps leave buffered, two rounds
-     - top-24's two clock misses (slew 68.8 ps, port skew 65.3 ps) pass on
-       top-25 and top-26; top-26 still misses hold by 7.5 ps at FF on one
-       flop that its second round moved, mended in the plan of commit
-       ``e32c396``, which is not yet routed
+       mended, hold misses that the swaps leave buffered, two rounds, far
+       clock sinks moved in groups in the first round only
+     - top-27 against top-19: Vt swaps 141 -> 109, with 7 hold and 8 clock
+       buffers; power 236.5 -> 217.3 mW; the clock checks pass at a
+       clock-pin slew of 53.0 ps (24.6 ps) and a port skew of 25.7 ps
+       (39.3 ps)
 
-A clean run of commit ``378cfb2`` rebuilt tile-9 exactly and passed its
-sign-off and checks, and routed the top as top-24 did; it was stopped once
-top-24 had failed its clock checks. How to rebuild a release is given under
-1.0.
+Release 1.1 holds the same parts as 1.0, needs the same tools and is
+rebuilt in the same way, as given under 1.0.
+
+What stays open in 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The clock skew of the top rose from 124.4 to 141.3 ps, and its timing
+  ECO's hold buffers from 365 to 435. The tree and its balance step time
+  the top's long clock branches on the placement's estimate, and global
+  route lays them longer (record of top-23 to top-27).
+- Four mutants survive the top bench (26 of 30, 86.7%, and 16 of 20 in
+  control logic, 80%), as in 1.0.
+- The tiles' views read hold out of a tile optimistically by about 3% of the
+  clock-to-output arc, covered by a margin in the top's ECO, as in 1.0.
 
 1.0
 ---
@@ -142,11 +231,12 @@ The machine's tools, on ``PATH``:
        not contain
      - 1.6d
 
-Rebuilding it
-~~~~~~~~~~~~~
+Rebuilding a release
+~~~~~~~~~~~~~~~~~~~~
 
-From a clean checkout of the release commit (``git checkout 1.0``), with
-``build/`` empty or a link to an empty folder::
+Each release is rebuilt the same way. From a clean checkout of its commit
+(``git checkout 1.1`` or ``git checkout 1.0``), with ``build/`` empty or a
+link to an empty folder::
 
     make signoff
 

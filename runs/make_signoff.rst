@@ -191,3 +191,37 @@ whole sign-off of top-27, a global-route probe on 3 threads and, from
    * - bad cases: scan shift, four-state reset, flat timing, clock report,
        own checks, hand-off loader
      - each fails as it must
+   * - flat timing (19:12 to 19:47)
+     - PASS: func SS setup +1.6 ps, hold +15.9 ps; func FF hold +2.4 ps;
+       shift SS setup +5,415.4 ps, hold +15.9 ps; shift FF hold +2.4 ps
+   * - clock report (19:47 to 20:05)
+     - PASS: flat slow top registers 624.7 ps mean, skew 150.3 ps; flat
+       fast 372.2 ps mean, skew 80.3 ps; the same figures as top-27's
+
+The run ended without a failure at 20:05, 6 h 2 min after it started,
+beside the other runs named above. Its ``--record`` wrote the same
+``runs/signoff.csv`` as top-27's recording run. ``make picture`` in the
+clean run's folder drew the routed pictures ``runs/np_tile_layout.png``
+(equal to tile-9's) and ``runs/dugong_np_layout.png``.
+
+Release runs
+~~~~~~~~~~~~
+
+In the project's own tree, with ``build/`` linked to the clean run's build
+folder and ``signoff/pending`` empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - verdict
+   * - ``signoff run signoff/np_tile.toml -j 4 --release``
+     - SIGNOFF PASS np_tile: 28 passed; not applicable: frozen, macros,
+       antenna, rebuilt, levels, faults
+   * - ``signoff run signoff/dugong_np.toml -j 5 --release``
+     - SIGNOFF PASS dugong_np: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults
+
+The same two commands in the top-27 study folder (commit ``e32c396``),
+whose parent folder holds no lock, gave SIGNOFF PASS with 27 and 29
+checks. Release 1.1 rests on this run.

@@ -819,6 +819,45 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
 
+   * - ``--release`` on tile-9 and top-27
+     - both
+     - ``signoff run ... --release`` in the top-27 study folder (commit
+       ``e32c396``, ``signoff/pending`` emptied there), ahead of the clean
+       run's
+     - SIGNOFF PASS np_tile, 27 checks; SIGNOFF PASS dugong_np, 29 checks
+       (lock not applicable there)
+     - +12.0
+     -
+     - +2.4
+     -
+     - 0
+     - 4,995.2
+
+   * - clean run of ``1ad18ea``
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+     - both levels equal to tile-9 and top-27; SIGNOFF PASS np_tile (26)
+       and dugong_np (28), flat timing, clock report, every own check and
+       bad case pass (record ``make_signoff.rst``)
+     - +12.0
+     -
+     - +2.4
+     -
+     - 0
+     - 4,995.2
+
+   * - release 1.1
+     - both
+     - ``signoff run signoff/NAME.toml --release`` in the project's tree on
+       the clean run of ``1ad18ea``, ``signoff/pending`` empty
+     - SIGNOFF PASS np_tile, 28 checks; SIGNOFF PASS dugong_np, 30 checks
+     - +12.0
+     -
+     - +2.4
+     -
+     - 0
+     - 4,995.2
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,

@@ -9,27 +9,27 @@ ASAP7 at 1.0667 GHz as 12 hardened test tiles (`np_tile`) under a control top
 (`dugong_np`) that holds the transform lane, the pair queue, the dispatcher,
 the query tracker, the register port and eight SRAMs.
 
-![dugong_np routed (run top-26 with its ECOs): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
+![dugong_np routed (release 1.1, clean run of 1ad18ea, equal to run top-27): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
 
-The tile has been rebuilt as run tile-9 with a scan chain ordered by clock
-branch, a lighter clock tree, hold margins set from a measurement and a Vt
-power round, and its whole sign-off run gives SIGNOFF PASS with every one of
-its own checks passing, the routed utilization (62.5%) among them; a clean
-rebuild reproduced it exactly. The top has been rebuilt on tile-9's views in
-study runs top-24 to top-27 ([their record](runs/dugong_np_top24.rst)), with
-the setup before its ECOs at -13.6 ps (top-19: -94.3 ps). Top-24 failed its
-sign-off on two clock items, which the Vt ECO now mends, and top-26 missed
-hold by 7.5 ps at FF on one flop whose clock the Vt ECO's second round
-moved. Run top-27, built with the Vt ECO of commit `e32c396`, whose second
-round moves no clock, gives SIGNOFF PASS with 28 checks, and flat timing,
-the clock report and the top's own checks pass on it. Top-27 is a study
-run built stage by stage, and no clean `make signoff` of one commit has yet
-passed at both levels, so the design as a whole is **not signed off**. Release 1.0 stays as [the release notes](doc/releases.rst) describe
-it, and the table gives its figures beside the current ones.
+Release 1.1 is signed off. One `make signoff` from a clean checkout of
+commit `1ad18ea` rebuilt both levels to GDS with their ECOs, reaching the
+same databases as runs tile-9 and top-27, and gave SIGNOFF PASS at
+`np_tile` and at `dugong_np`, with flat timing, the clock report and every
+check of the project's own passing at both levels ([its
+record](runs/make_signoff.rst)). On the same databases, `signoff run
+signoff/NAME.toml --release` in the project's own tree, with
+`signoff/pending` empty, gave SIGNOFF PASS at `np_tile` (28 checks) and at
+`dugong_np` (30 checks), the lock and record checks among them. Since
+release 1.0 the tile has a scan chain ordered by clock branch, a lighter
+clock tree, hold margins set from a measurement and a Vt power round, which
+brought its routed utilization into its band, and the top has a tree
+balanced at its clock gates and a Vt ECO that mends clock slew, port skew
+and the hold misses that its swaps leave ([the release
+notes](doc/releases.rst)). The table gives the figures of both releases.
 
 ## Targets and results
 
-| target | specification | now: tile-9, top-27 | release 1.0: tile-7e, top-19 |
+| target | specification | release 1.1: tile-9, top-27 | release 1.0: tile-7e, top-19 |
 |---|---|---|---|
 | sustained full pair tests | at least 0.8 G/s | 0.857 G/s | 0.857 G/s |
 | kill latency | at most 5 cycles | 4 cycles | 4 cycles |
@@ -48,7 +48,7 @@ it, and the table gives its figures beside the current ones.
 | tile cell area | | 5,675.2 um2 | 5,923.6 um2 |
 | tile hold buffers | | 542 at the tree, 17 at global route | 1,960 and 186 |
 | tile power, TT, throughput run | | 13.05 mW | 14.6 mW |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 27 checks |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks in the clean run; 28 with `--release` in the project's tree | SIGNOFF PASS, 27 checks |
 | top cells of its own | 16,000 estimate, 32,000 ceiling | 30,831 synthesized, 34,176 routed | 30,746 synthesized, 31,501 placed, 34,390 routed |
 | top-logic utilization | 53% +- 3 at placement | 53.3% routed | 52.6% placed, 53.6% routed |
 | outline | 1.6 : 1, within 129,000 um2 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 | the same |
@@ -67,29 +67,21 @@ it, and the table gives its figures beside the current ones.
 | top power, TT, workload run | | 217.3 mW | 236.5 mW |
 | top mutants | 85% caught | 26 of 30 (86.7%) | 26 of 30 (86.7%) |
 | top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | pass |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (the lock check is not applicable outside the project's tree) | SIGNOFF PASS, 29 checks |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree | SIGNOFF PASS, 29 checks |
 | top scan shift, four-state reset | pass | pass, 16 chains; pass | pass; pass |
 | flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes | setup +2.6 ps (func, SS), hold +17.5 ps (SS) and +3.6 ps (FF), both modes |
 
-The current tile's figures come from run tile-9, built by `make
-np_tile-views NUM_CORES=8` with the flow of commit `71f1615` and judged on
-that commit by `make signoff-np_tile SIGNOFF_FLAGS=--record
-NP_TILE_SIGNOFF_JOBS=6` and the tile's own checks ([its
-record](runs/np_tile_tile8.rst)); the clean run of commit `378cfb2` gave the
-same databases and figures. The current top's come from run top-27: the
-top of commit `0ba6c2f` on tile-9's views to the fill stage, the timing ECO
-of `378cfb2` and the Vt ECO of `e32c396`, each built by the make targets
-above at 8 threads in a folder of its own, and judged on `e32c396` by
-`signoff run signoff/dugong_np.toml -j 6 --record`, `make flat-timing
-clock-report` on both levels' sign-off netlists and extractions, and `make
-layout-check-dugong_np scan-sim-dugong_np xreset-dugong_np` ([its
-record](runs/dugong_np_top24.rst)). The top's setup before the ECOs, the
+Release 1.1's figures come from the clean `make signoff
+SIGNOFF_FLAGS=--record` run of commit `1ad18ea`, whose databases equal
+those of runs tile-9 and top-27 (the same final netlists, views and edit
+lists), and from those runs' own records: the tile's
+([record](runs/np_tile_tile8.rst)) and the top's
+([record](runs/dugong_np_top24.rst)). The top's setup before the ECOs, the
 timing ECO's counts and its global route are top-24's, whose databases
-top-27 shares up to the timing ECO. No top flow or design file changed
-from `e32c396` to the commit of these figures. Release 1.0's figures are
-those of tile-7e and top-19 and of the clean `make signoff` run of commit
-`53c782b`. The runs named tile-N and top-N are listed in
-[Runs](runs/runs.rst), with records of each beside it.
+top-27 shares up to the timing ECO. Release 1.0's figures are those of
+tile-7e and top-19 and of the clean `make signoff` run of commit `53c782b`.
+The runs named tile-N and top-N are listed in [Runs](runs/runs.rst), with
+records of each beside it.
 
 ## What is closed and what is open
 
@@ -102,28 +94,25 @@ hierarchy, the timing views, the hand-off views and their loader, and
 the project's own checks (scan shift simulation with the `scan_en` rule,
 four-state reset simulation, flat timing and clock reports, SLVT share,
 utilization, register-file read and the floorplan check), each seen to fail
-on a bad input.
+on a bad input. Release 1.1 closes the sign-off of the design as a whole:
+one clean `make signoff` passes every check at both levels, and
+`signoff/pending` is empty.
 
 Open:
 
-- No clean `make signoff` of a commit whose top passes has been made, so the
-  design is not signed off as a whole and release 1.1 does not exist. Run
-  top-27, built stage by stage with the flow of commit `e32c396`, is the
-  first top on tile-9's views to pass its whole sign-off (SIGNOFF PASS, 28
-  checks) and every own check. Before it, top-24 (commit `378cfb2`) failed
-  the clock checks (68.8 ps of clock-pin slew at TT, 65.3 ps of port skew),
-  top-25 (commit `351aa76`) mended them in the Vt ECO but left -22.7 ps of
-  hold at FF behind a new clock buffer, and top-26 (commit `2ef8c15`)
-  missed by -7.5 ps at FF on one flop that the Vt ECO's second round moved;
-  `e32c396` groups the far sinks in the first round so that the second
-  moves no clock. The timing ECO's buffers rose (474 against 404, 435 of
-  them for hold) while its swaps fell (14 against 44), and the clock skew
-  rose to 141.3 ps (124.4 ps on top-19).
-- The tree and its balance step time the top's long clock branches on the
-  placement's estimate, and global route lays them longer: on top-24 one
-  branch took 50.5 ps at the tree and 124.5 ps at global route at SS, which
-  put the verdict queue's entry gates 83 ps after its staging gate. The ECOs
-  mend the hold misses that follow, not the cause.
+- The top's clock skew rose from 124.4 ps (top-19) to 141.3 ps (top-27),
+  and its timing ECO's buffers from 404 to 474 (435 of them for hold),
+  while the ECO's swaps fell from 44 to 14 and the tree's hold buffers from
+  1,467 to 1,415. The tree and its balance step time the top's clock
+  branches on the placement's estimate, and global route lays one of them
+  about twice as slow: the branch from `clkbuf_1_1_0_clk` to
+  `clkbuf_leaf_5_clk` detours around the SRAM row (about 116 um against
+  60 um straight), 53.7 ps at the tree and 106.7 ps at global route at SS
+  on top-24. Holding clock nets to M5 to M7 halves that growth but costs
+  33 ps of setup and doubles the overflow, so it was not taken; the cure
+  lies in where the leaf buffer and its driver stand ([the
+  record](runs/dugong_np_top24.rst)). The ECOs mend the hold misses that
+  follow, not the cause.
 - The tile's views read hold out of the tile optimistically: each view's arc
   is the max analysis's delay, about 3% above the min analysis's within one
   corner, since the kit gives every input pin a capacitance range and
@@ -131,10 +120,6 @@ Open:
   path at FF on top-18). Flat timing sees the min delays, and the top's
   timing ECO holds the result capture's flops to 12 ps more hold margin.
   That is a margin, not a cure of the views.
-- The tree of top-19 clocks the pair queue's gated branches up to 172 ps
-  after the dispatcher. The tree's hook now balances them (top-22: the pair
-  queue's gates within a few ps of the free flops at the tree), and top-27
-  carries it, but no clean run with it has been signed off.
 - Four mutants survive the top bench (26 of 30 caught over all modules, 85%
   needed, and 16 of 20 in control logic, 70% needed): a
   load-bus slot bit whose two inversions cancel, an axis rule under which
@@ -143,15 +128,17 @@ Open:
 - The read from the register file lands in a read-data flop in one cycle, and
   the multiplier operands are formed from it a cycle later, so the operand
   flop is not the read's own endpoint.
-- `make signoff` from a clean checkout of commit `53c782b` ([its
-  record](runs/make_signoff.rst)) ended with a failure: the tile's layout
-  check, since passed by tile-9, and the bad cases of the scan shift and
-  four-state reset runs, whose cases named parts of older netlists. Commit
-  `7f8f751` corrected the cases. A clean run of commit `378cfb2` rebuilt
-  tile-9 exactly and passed the tile's sign-off and checks, and its top
-  routed as top-24's did; it was stopped before the top's ECOs once top-24
-  had failed its clock checks. No clean run of a commit whose top passes has
-  been made.
+- Eight flops of each tile have a constant input and no timed path
+  (`middle_carry[52]` and `middle_sum[52]` of each lane's multiplier).
+- The flat session of `make hold-compare` times each tile's first scan
+  input from the top's `scan_in` port, since only the flat timing script
+  cuts that path.
+- Sign-off extracts once, so its SS, TT and FF extractions are the same
+  file.
+- Some flow code repeats itself: the ECO edit-list writer of the top and the
+  tile, the clock-buffer creation of the Vt ECO against the tree's hook and
+  the scan stitch, the early and late gate loops of the tree's balance
+  step, and the hold-repair block of the top's two ECO plans.
 
 ## Using it
 
@@ -185,7 +172,7 @@ levels and the project's own checks, each with its bad case, and fails if
 any step fails. The tile's checks run beside the top's flow, and the top's
 sign-off beside its other checks. The flow runs on 8 threads
 (`NUM_CORES`), the count at which its results repeat. From a clean
-checkout it took 5 h 30 min, for most of it beside other runs.
+checkout it took 6 h 2 min for release 1.1 (commit `1ad18ea`), beside other runs.
 
 | target | what it does |
 |---|---|
@@ -220,5 +207,6 @@ before the first build if you want results outside the checkout.
   chip integration, outline and pins, power and bumps, clocks and resets,
   port budgets, scan, corners, estimates and known misses.
 - [Runs](runs/runs.rst): the table of runs and their records.
-- [dugong-np releases](doc/releases.rst): release 1.0, the run it rests on,
-  the tools it needs and how to rebuild it.
+- [dugong-np releases](doc/releases.rst): releases 1.1 and 1.0, the runs
+  they rest on, the changes between them, the tools they need and how to
+  rebuild each.
