@@ -383,6 +383,8 @@ layout-check-dugong_np scan-sim-dugong_np xreset-dugong_np``.
    * - mutants
      - 26 of 30 (86.7%), control 16 of 20 (80%)
 
+The floorplan check on the placement that top-27 shares with top-24 reads
+52.3% placed (4,691.2 um2 over 8,965.4 um2 of rows, target 53% +- 3).
 ``make cell-classes`` on top-27's final database:
 
 .. list-table::

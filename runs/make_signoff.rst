@@ -204,6 +204,25 @@ beside the other runs named above. Its ``--record`` wrote the same
 clean run's folder drew the routed pictures ``runs/np_tile_layout.png``
 (equal to tile-9's) and ``runs/dugong_np_layout.png``.
 
+Lines from the run's log:
+
+.. code-block:: text
+
+   SIGNOFF PASS np_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   regfile read: PASS: select to read data 268.9 ps, read data onwards 12.2 ps, into the lane operand flops 201.7 ps
+   layout check PASS utilization: 62.5% (cells 5675.2 um2 over core 9075.1 um2), starting target 60% +- 5
+   scan-sim: np_tile: PASS, 1 chains (build 221 s, shift 0 s, total 224 s)
+   xreset np_tile: PASS
+   hand-off check dugong_np: PASS
+   SIGNOFF PASS dugong_np: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   scan-sim: dugong_np: PASS, 16 chains (build 1002 s, shift 64 s, total 1070 s)
+   xreset dugong_np: PASS
+   layout check PASS utilization: 53.3% (cells 4995.2 um2 over free area beside tiles and SRAMs 9369.4 um2), starting target 53% +- 5
+   layout check PASS slvt: 2341 of 34176 logic cells are SLVT, 6.85% (5.8% of the cell area), limit 28%
+   flat timing: PASS: func slow: setup 1.6 ps (into tiles 224.6, out of tiles 162.4), hold 15.9 ps (into tiles 165.0, out of tiles 33.9) PASS
+   flat timing: PASS: func fast: hold 2.4 ps (into tiles 45.2, out of tiles 11.6) PASS
+   signoff: ended at 20:05:39
+
 Release runs
 ~~~~~~~~~~~~
 

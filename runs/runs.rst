@@ -858,6 +858,17 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 0
      - 4,995.2
 
+   * - CI on ``3fe73a6``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME
+     - passed in 9 min 14 s on an otherwise idle machine
+     -
+     -
+     -
+     -
+     -
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,

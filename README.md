@@ -157,8 +157,9 @@ coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
 side by side on about 12 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 9 min 30 s on commit `82f7fa8`, from a clean
-clone with an empty HOME, and in 9 min 30 s on commit `351aa76`, from a clean
+tile's placement. It passed in 9 min 14 s on commit `3fe73a6` (release
+1.1), from a clean clone with an empty HOME, in 9 min 30 s on commit
+`82f7fa8`, from a clean clone with an empty HOME, and in 9 min 30 s on commit `351aa76`, from a clean
 clone with an empty HOME, beside a routing run of the top, and in 9 min
 0 s on commit `ae83a20` on an otherwise idle machine.
 
