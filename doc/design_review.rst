@@ -148,7 +148,7 @@ Later cases
      - severity
      - fix or reason for none
      - covered by
-   * - E1
+   * - S1
      - An entry freed at the first hit while results of its query were still
        outstanding was taken by the next query, and a late result with the
        same tag was counted for that query.
@@ -157,13 +157,13 @@ Later cases
        are dropped or issued, every issued slot has returned, its verdict is
        decided and it is the oldest.
      - ``make model``, top ``kill``
-   * - E2
+   * - S2
      - The SRAMs were turned R90, which a FinFET process does not allow.
      - serious
      - SRAMs are placed R0, R180, MX or MY only, and the floorplan is redrawn
        with upright SRAMs.
      - floorplan check (macro orientation)
-   * - E3
+   * - S3
      - A fill word rewrote a vertex while a pair that uses it was still on
        its way, so the pair was tested with a vertex of a later pose.
      - moderate
@@ -171,14 +171,14 @@ Later cases
        of every query that uses it have been accepted. If it is broken, each
        vertex read may return either value.
      - top ``rewrite``
-   * - E4
+   * - S4
      - A query ID reused while an earlier query with that ID was live made its
        kill and its verdict ambiguous.
      - moderate
      - A source rule: an ID is reused only after the earlier query's verdict
        has been accepted, and a hit verdict leaves only after its kill.
      - top ``kill`` and ``mixed``, ``make model``
-   * - E5
+   * - S5
      - A cancel returns up to four canceled results on one tile. A hit
        decided behind them waited up to four cycles for the result port, so
        its kill left up to six cycles after the hit.
@@ -257,6 +257,82 @@ Interface review
        reset edges and says that transfers in the first three edges may be
        lost.
      - top ``resets``
+
+Counter-control ECO review
+--------------------------
+
+The change of release 1.2 (counter freeze, writable saturating counters and
+the new ``ID``) was reviewed in the same way before its patch was written,
+with the released design, its ECO plan and its checks. The configuration
+``dugong_np_eco1`` runs the top bench of the patched copy, and the ECO's run
+record gives the layout figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - Rerouting only the nets whose pins change, with repair on the new
+       nets alone, fails on this top. A detailed route started on the routed
+       database ends with 74,787 violations (DRT-1231), so the ECO must
+       destroy and route again every signal wire, as 1.1's ECOs do. Wires of
+       untouched nets then move, and a hold miss on one of them cannot be
+       repaired (1.1's Vt ECO planned +4.4 ps of hold in its first round and
+       routed at -22.7 ps at FF).
+     - serious
+     - The ECO routes as 1.1's ECOs do, repair may touch any net whose wiring
+       changed, and a second planning round runs on the first round's routed
+       extraction. ``nets_rerouted`` is recorded without a bound.
+     - ECO run record (hold and setup at SS and FF after each round),
+       sign-off timing and flat timing of ``dugong_np_eco1``
+   * - E2
+     - ``FULL_COUNT``, ``REJECT_COUNT`` and ``CANCEL_COUNT`` take the results
+       of three captures of four tiles, up to 12 events a cycle. Written to
+       0xFFFF_FFF8, ``CANCEL_COUNT`` wraps to 0x0000_0001 after nine canceled
+       results in one cycle in a design tested with 1 to 4.
+     - serious
+     - The register map states up to 12 events a cycle on those counters,
+       and saturation is tested with 1 to 12 events in one cycle.
+     - top bench saturation tests, mutants of the saturation logic
+   * - E3
+     - The base bench writes ``CONTROL`` with random upper bits (the clear in
+       traffic and the read-only loop), so about half its clears would also
+       freeze the counters and its checks would fail. Software written for
+       1.1 that clears with 0xFFFF_FFFF would freeze the counters without
+       notice.
+     - moderate
+     - The bench patch writes bit 1 as 0 in those tests and names each
+       change. The register table and the integration notes say that 1.1
+       ignored bit 1.
+     - every run of the patched bench, *dugong-np integration notes*
+   * - E4
+     - Synthesized flop names carry the inferred type, so a counter that
+       gains an enable is renamed. The ECO would then add and remove its 32
+       flops, which breaks the frozen placement and clock tree and three scan
+       chains.
+     - moderate
+     - The ECO compares the register names of both syntheses and stops on any
+       difference but the FREEZE flop, except names that differ only in the
+       type suffix, which keep 1.1's instance.
+     - ECO run record (register comparison), the ``frozen`` check with only
+       the removed cells and the FREEZE flop as exceptions, scan shift
+       simulation of the ECO's netlist
+   * - E5
+     - The access cycle lies behind a two-flop synchronizer, and tile results
+       show at no port, so a bench at the ports cannot tell on which side of
+       a clear a result fell. A mutant of an event stage, or of the freeze or
+       saturation logic of the three result counters, would survive.
+     - moderate
+     - The five port counters get port-level boundary tests, and an
+       assertion inside the register file compares each result counter with
+       its own count of the captures' totals.
+     - top bench boundary tests, the result-counter assertion in every run,
+       the mutant list of the new logic in the ECO's run record
 
 Reset rules
 -----------

@@ -419,6 +419,48 @@ the tile's hand-off, gives the read as follows.
      - 28%
      - top-27
 
+Release 1.2: counter control
+----------------------------
+
+Release 1.2 changes the register map and nothing else that you see. The
+ports, pins, outline, port budgets and timing modes stay those of release
+1.1, and so does the tile. The change is made as an ECO of the top's routed
+database, so the block's abstract and its pins are those of 1.1, and the
+netlist, GDS, Liberty views and SPEF are the ECO's.
+
+For software, the map changes as follows. *dugong-np interface* (section
+Registers) gives the exact rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.1
+     - release 1.2
+   * - ``ID``
+     - 0x4E50_0100
+     - 0x4E50_0101
+   * - ``CONTROL[1]``
+     - ignored, reads 0
+     - ``FREEZE``: while 1, no counter counts
+   * - counters 0x010 to 0x02C
+     - read-only, wrap at 2^32
+     - writable, saturate at 0xFFFF_FFFF
+
+Read ``ID`` to tell the releases apart. A driver written for release 1.1
+that clears the counters with 0xFFFF_FFFF, or with any value whose bit 1 is
+set, freezes them on release 1.2, and they stay frozen until a ``CONTROL``
+write with bit 1 at 0. Clear with 0x1. To sample the counters in traffic,
+write 0x2, read the eight counters, then write 0x0 to go on counting, or 0x3
+to start again from 0 and stay frozen. The event in the cycle of each such
+write is lost, so the counters of one sampling window add up exactly only
+over windows that you freeze while no pair is in flight.
+
+``make handoff-dugong_np_eco1`` writes the ECO's hand-off views in
+``build/handoff-eco1/dugong_np``, beside a link to the tile's views of
+release 1.1, and loads them in every mode and corner as the release 1.1
+hand-off is loaded.
+
 Known misses
 ------------
 

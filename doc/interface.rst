@@ -318,7 +318,9 @@ Registers
 
 Every register is in the ``clk`` domain. Byte addresses are word aligned, and
 an address that the table does not list reads 0 and ignores writes. A write to
-a read-only register is ignored.
+a read-only register is ignored. The map is that of release 1.2. Where it
+differs from release 1.1, the row says so, and the differences are listed
+after the table.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +333,7 @@ a read-only register is ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4E50_0100
+     - 0x4E50_0101 (release 1.1: 0x4E50_0100)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -345,48 +347,114 @@ a read-only register is ignored.
    * - 0x00C
      - ``CONTROL``
      - RW
-     - ``[0]`` write 1 to clear every counter, reads 0
+     - ``[0]`` write 1 to clear every counter, reads 0. ``[1]`` ``FREEZE``,
+       reset 0: while it is 1, no counter takes an event. A write sets
+       ``FREEZE`` to bit 1 of its data. Bits ``[31:2]`` read 0. (Release 1.1:
+       bit 1 was ignored and read 0.)
    * - 0x010
      - ``PAIR_COUNT``
-     - RO
+     - RW
      - pairs transferred on the pair port, dropped pairs included
    * - 0x014
      - ``FULL_COUNT``
-     - RO
-     - tile results with full = 1
+     - RW
+     - tile results with full = 1, up to 12 in a cycle
    * - 0x018
      - ``REJECT_COUNT``
-     - RO
-     - tile results with full = 0 and canceled = 0
+     - RW
+     - tile results with full = 0 and canceled = 0, up to 12 in a cycle
    * - 0x01C
      - ``KILL_COUNT``
-     - RO
+     - RW
      - kills sent
    * - 0x020
      - ``VERDICT_COUNT``
-     - RO
+     - RW
      - verdicts transferred on the verdict port
    * - 0x024
      - ``FILL_COUNT``
-     - RO
+     - RW
      - fill words transferred, pose rows included
    * - 0x028
      - ``FILL_ERRORS``
-     - RO
+     - RW
      - fill words with a reserved opcode
    * - 0x02C
      - ``CANCEL_COUNT``
-     - RO
-     - canceled tile results
+     - RW
+     - canceled tile results, up to 12 in a cycle
    * - 0x030
      - ``SCRATCH``
      - RW
      - 32 bits, reset 0
 
-Counters are 32 bits wide and wrap. Every issued pair returns exactly one
-result, so ``FULL_COUNT + REJECT_COUNT + CANCEL_COUNT`` equals the pairs issued
-to the tiles, which is ``PAIR_COUNT`` less the pairs dropped for killed
-queries.
+Counters are 32 bits wide. A write to a counter loads the written value. A
+counter saturates at 0xFFFF_FFFF: when its value and the events of one cycle
+add up to more, it takes 0xFFFF_FFFF and holds it until a clear or a write.
+``FULL_COUNT``, ``REJECT_COUNT`` and ``CANCEL_COUNT`` take the results of all
+12 tiles, so each can take up to 12 events in one cycle. The other counters
+take at most one event a cycle.
+
+While ``FREEZE`` is 1 the counters hold, so that you can read all eight over
+the slow register port and get the values of one moment. Set it, read the
+counters, then clear it, or clear and freeze again in one write. A write of
+0x3 clears every counter and leaves them frozen at 0. A write to a counter
+while ``FREEZE`` is 1 loads it, and it stays at the written value. A core
+reset sets ``FREEZE`` to 0 and clears every counter.
+
+Every issued pair returns exactly one result, so ``FULL_COUNT + REJECT_COUNT +
+CANCEL_COUNT`` equals the pairs issued to the tiles, which is ``PAIR_COUNT``
+less the pairs dropped for killed queries. This holds only while no counter
+has saturated or been written since the last clear or reset, and only if no
+freeze began or ended while a pair was in flight between its issue and its
+result.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - ``ID``
+     - 0x4E50_0100
+     - 0x4E50_0101
+   * - ``CONTROL[1]``
+     - ignored, reads 0
+     - ``FREEZE``, RW, reset 0
+   * - counters
+     - read-only, wrap at 2^32
+     - RW, saturate at 0xFFFF_FFFF
+
+Software written for release 1.1 that clears the counters with a write of
+0xFFFF_FFFF, or with any value whose bit 1 is set, now also freezes them, and
+they stop counting until a write with bit 1 at 0. Write 0x1 to clear.
+
+Counter control and traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register access is performed in one ``clk`` cycle, the access cycle, which
+you cannot choose. The cycle of an event is the cycle of its transfer at the
+port, the cycle in which ``kill_valid`` is high, or the cycle in which the
+result is on the tile's result port.
+
+A clear, a freeze, an unfreeze and a write to a counter all take effect at
+the same boundary, for every counter alike. An event before the access cycle
+counts under the old state, an event in the access cycle is not counted, and
+an event after it counts under the new state. So after a clear the counter
+holds the events after the access cycle, after a write it holds the written
+value plus the events after the access cycle, after a freeze it holds the
+events up to the cycle before the access cycle, and after an unfreeze it
+counts the events from the cycle after the access cycle. A clear and a freeze
+in one write act at the same boundary.
+
+A write to a counter sets the boundary of that counter alone. A write to
+``CONTROL`` sets it for every counter when bit 0 is 1 or bit 1 differs from
+``FREEZE``. A write to ``CONTROL`` with bit 0 at 0 and bit 1 equal to
+``FREEZE`` changes nothing.
 
 Register port
 ~~~~~~~~~~~~~
@@ -433,10 +501,10 @@ overlap in any way.
        ``verdict_valid`` and ``kill_valid`` are 0. Words transferred on the
        pair and fill ports at the first three edges after ``rst_n`` falls are
        discarded. Every query, queued pair, verdict, counter and ``SCRATCH``
-       is cleared, and the pose returns to the identity. The SRAMs are not
-       cleared, but a fill word transferred shortly before the reset may or may
-       not have been written, so you fill such entries again. The ``reg_clk``
-       side keeps running.
+       is cleared, ``FREEZE`` returns to 0, and the pose returns to the
+       identity. The SRAMs are not cleared, but a fill word transferred
+       shortly before the reset may or may not have been written, so you fill
+       such entries again. The ``reg_clk`` side keeps running.
    * - ``reg_rst_n``
      - 16 ``reg_clk`` cycles
      - From the third rising edge of ``reg_clk`` after ``reg_rst_n`` falls
@@ -537,15 +605,14 @@ Fill and pairs side by side
    above. To make a pair see a fill word, transfer the fill word first.
 
 A register write meeting traffic
-   A register access is performed in one ``clk`` cycle that you cannot choose.
-   A counter read returns the count at that cycle, and events in the few
-   cycles around it may or may not be included. A clear in ``CONTROL`` clears
-   every event up to and including the cycle of the access, and every later
-   event is counted. The cycle of an event is the cycle of its transfer at
-   the port, the cycle in which ``kill_valid`` is high, or the cycle in which
-   the result is on the tile's result port. Because you cannot choose the
-   access cycle, clear while the counted ports are quiet if you expect exact
-   counts. ``SCRATCH`` and ``STATUS`` have no interaction with traffic.
+   A counter read returns the count at the access cycle, and because you
+   cannot choose that cycle, events in the few cycles around it may or may
+   not be included. A clear, a freeze, an unfreeze or a counter write
+   splits the events at the access cycle as given in section Counter
+   control and traffic, and the event in the access cycle itself is lost.
+   To read a consistent set of counters in traffic, freeze them first. To
+   get exact counts, clear or write while the counted ports are quiet.
+   ``SCRATCH`` and ``STATUS`` have no interaction with traffic.
 
 Two hits of one query in one cycle
    One kill and one hit verdict, and the second hit has no effect.

@@ -27,6 +27,15 @@ balanced at its clock gates and a Vt ECO that mends clock slew, port skew
 and the hold misses that its swaps leave ([the release
 notes](doc/releases.rst)). The table gives the figures of both releases.
 
+Release 1.2 is under work and not signed off. It changes the register map
+(a counter freeze bit, writable counters that saturate, and a new `ID`) and
+is made as an all-layer functional ECO of release 1.1's routed top: 1.1 has
+no spare cells, so the change adds cells in the base layers while every cell
+of 1.1 stays in place. Its patches are in `eco/`, its stage is `make
+dugong_np-eco1` and its sign-off configuration is
+`signoff/dugong_np_eco1.toml`. The ECO's first run, eco1-1, misses setup at
+SS on the counters' new saturation logic ([its record](runs/dugong_np_eco1.rst)).
+
 ## Targets and results
 
 | target | specification | release 1.1: tile-9, top-27 | release 1.0: tile-7e, top-19 |
