@@ -453,7 +453,7 @@ $(ECO1_PICTURE): $(ECO1_FINAL)/6_final.gds flow/dugong_np/eco1_picture.py
 
 # The whole ECO, to its final results in $(ECO1_FINAL)
 .PHONY: dugong_np-eco1
-dugong_np-eco1: $(ECO1_FINAL)/eco1_round.rpt $(ECO1_PICTURE)
+dugong_np-eco1: $(ECO1_ROUND1)/results/eco1_round.rpt $(ECO1_FINAL)/eco1_round.rpt $(ECO1_PICTURE)
 	cat $(ECO1)/registers.rpt $(ECO1)/cones.rpt $(ECO1_ROUND1)/results/eco1_round.rpt $(ECO1_FINAL)/eco1_round.rpt
 
 # Timing views of the ECO's top, one corner a session, and its abstract
@@ -1013,13 +1013,15 @@ define run_each
 endef
 
 .PHONY: signoff signoff-np_tile signoff-dugong_np signoff-top-build signoff-tile-steps \
-    signoff-top-steps signoff-other-steps
+    signoff-top-steps signoff-other-steps signoff-eco1-build signoff-eco1-steps signoff-eco1-other-steps
 signoff:
 	@echo "signoff: started at $$(date +%T)"
 	$(MAKE) --no-print-directory handoff-np_tile
 	status=0; \
 	$(MAKE) --no-print-directory --keep-going -j2 signoff-top-build signoff-tile-steps || status=1; \
-	$(MAKE) --no-print-directory --keep-going -j2 signoff-top-steps signoff-other-steps || status=1; \
+	$(MAKE) --no-print-directory --keep-going -j3 signoff-top-steps signoff-other-steps signoff-eco1-build \
+	    || status=1; \
+	$(MAKE) --no-print-directory --keep-going -j2 signoff-eco1-steps signoff-eco1-other-steps || status=1; \
 	cp $(OWN_CHECKS_DIR)/np_tile_regfile_read.rpt $(HANDOFF)/np_tile/ || status=1; \
 	echo "signoff: ended at $$(date +%T)"; \
 	exit $$status
@@ -1035,6 +1037,21 @@ signoff-top-steps:
 
 signoff-other-steps:
 	$(call run_each,$(SIGNOFF_OTHER_STEPS))
+
+# Release 1.2: the ECO on release 1.1's final top, once that exists, then
+# its sign-off and checks
+SIGNOFF_ECO1_STEPS       = signoff-dugong_np_eco1 flat-timing-eco1 clock-report-eco1
+SIGNOFF_ECO1_OTHER_STEPS = scan-sim-dugong_np_eco1 xreset-dugong_np_eco1 layout-check-dugong_np_eco1 \
+    floorplan-check-dugong_np_eco1 dugong_np-eco1-exceptions xreset-bad-eco1 dugong_np-eco1-registers-bad \
+    dugong_np-eco1-exceptions-bad
+signoff-eco1-build:
+	$(MAKE) --no-print-directory handoff-dugong_np_eco1
+
+signoff-eco1-steps:
+	$(call run_each,$(SIGNOFF_ECO1_STEPS))
+
+signoff-eco1-other-steps:
+	$(call run_each,$(SIGNOFF_ECO1_OTHER_STEPS))
 
 signoff-np_tile:
 	$(SIGNOFF) run signoff/np_tile.toml -j $(NP_TILE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/np_tile

@@ -9,7 +9,7 @@
      localparam logic [31:0] CONFIG_VALUE = {13'd0, 3'd4, 4'd0, 4'd12, 4'd0, 4'd4};
  
      localparam logic [9:0] ADDR_ID      = 10'h000;
-@@ -54,11 +54,23 @@
+@@ -54,11 +54,25 @@
      logic [31:0] rdata_q;
      logic [31:0] scratch_q;
      logic        clear_q;
@@ -28,12 +28,14 @@
      logic [3:0]  event_q [COUNTERS];
      logic [3:0]  event_now [COUNTERS];
      logic [31:0] count_q [COUNTERS];
-+    logic [32:0] count_sum [COUNTERS];
++    logic [COUNTERS-1:0] upper_ones;
++    logic [COUNTERS-1:0] upper_carry;
++    logic [4:0]  low_sum [COUNTERS];
 +    logic [31:0] count_next [COUNTERS];
  
      dn_sync u_request_sync (
          .clk     (clk),
-@@ -68,17 +80,42 @@
+@@ -68,17 +82,42 @@
      );
  
      // Serve a request once, then hold the acknowledge until it drops
@@ -78,7 +80,7 @@
              if (access & held_write & (held_addr == ADDR_SCRATCH)) begin
                  scratch_q <= held_wdata;
              end
-@@ -97,6 +134,7 @@
+@@ -97,6 +136,7 @@
              ADDR_ID:      read_value = ID_VALUE;
              ADDR_CONFIG:  read_value = CONFIG_VALUE;
              ADDR_STATUS:  read_value = {26'd0, verdict_empty, lane_idle, intake_empty, entries_in_use};
@@ -86,7 +88,7 @@
              ADDR_PAIRS:   read_value = count_q[0];
              ADDR_FULL:    read_value = count_q[1];
              ADDR_REJECT:  read_value = count_q[2];
-@@ -110,11 +148,19 @@
+@@ -110,11 +150,19 @@
          endcase
      end
  
@@ -110,7 +112,7 @@
      assign event_now[0] = {3'd0, pair_accepted};
      assign event_now[1] = full_results;
      assign event_now[2] = reject_results;
-@@ -125,19 +171,31 @@
+@@ -125,19 +173,37 @@
      assign event_now[7] = cancel_results;
  
      for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
@@ -132,8 +134,14 @@
          end
  
 +        // Add the events, saturating at all ones
-+        assign count_sum[c]  = {1'b0, count_q[c]} + {29'd0, event_q[c]};
-+        assign count_next[c] = count_sum[c][32] ? 32'hFFFF_FFFF : count_sum[c][31:0];
++        // At most 12 events come in a cycle, so a count can overflow only
++        // while its upper 28 bits are all ones. The upper bits then hold and
++        // the low four saturate, which keeps the wide AND off the carry chain.
++        assign upper_ones[c]        = &count_q[c][31:4];
++        assign low_sum[c]           = {1'b0, count_q[c][3:0]} + {1'b0, event_q[c]};
++        assign upper_carry[c]       = low_sum[c][4] & ~upper_ones[c];
++        assign count_next[c][31:4]  = count_q[c][31:4] + {27'd0, upper_carry[c]};
++        assign count_next[c][3:0]   = (low_sum[c][4] & upper_ones[c]) ? 4'hF : low_sum[c][3:0];
 +
          always_ff @(posedge clk) begin
 -            if (rst | clear_q) begin

@@ -1,6 +1,7 @@
 --- a/rtl/top/dn_register_file.sv
 +++ b/rtl/top/dn_register_file.sv
-@@ -204,3 +204,92 @@
+@@ -211,4 +211,93 @@
+     assign acknowledge = ack_q;
      assign core_rdata  = rdata_q;
  
 +    // Result counters against their own count of the captures' totals

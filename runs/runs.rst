@@ -868,10 +868,32 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
      -
+   * - eco1-1
+     - ``dugong_np``
+     - release 1.1's final top, counter ECO of ``004eb32``, two rounds
+     - GDS; whole sign-off: slack, electrical and mutants fail, the rest
+       pass
+     - -132.5
+     - -15,400
+     - -6.9
+     -
+     - 0
+     - 5,046.6
+   * - eco1-2
+     - ``dugong_np``
+     - release 1.1's final top, counter ECO with saturation apart from the
+       sum
+     - first round routed; second round under way
+     - -293.9
+     -
+     - -5.2
+     -
+     - 0
+     -
 
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,
-``dugong_np_top22.rst`` and ``dugong_np_top24.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
+``dugong_np_top22.rst``, ``dugong_np_top24.rst`` and ``dugong_np_eco1.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
 sign-off runs. Its slacks are sign-off's, at SS for setup and at FF for hold,
 and its DRC count is of the rules that sign-off judges.

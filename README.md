@@ -25,7 +25,8 @@ clock tree, hold margins set from a measurement and a Vt power round, which
 brought its routed utilization into its band, and the top has a tree
 balanced at its clock gates and a Vt ECO that mends clock slew, port skew
 and the hold misses that its swaps leave ([the release
-notes](doc/releases.rst)). The table gives the figures of both releases.
+notes](doc/releases.rst)). The table gives the figures of both releases, and
+those of release 1.2's ECO so far.
 
 Release 1.2 is under work and not signed off. It changes the register map
 (a counter freeze bit, writable counters that saturate, and a new `ID`) and
@@ -38,48 +39,51 @@ SS on the counters' new saturation logic ([its record](runs/dugong_np_eco1.rst))
 
 ## Targets and results
 
-| target | specification | release 1.1: tile-9, top-27 | release 1.0: tile-7e, top-19 |
-|---|---|---|---|
-| sustained full pair tests | at least 0.8 G/s | 0.857 G/s | 0.857 G/s |
-| kill latency | at most 5 cycles | 4 cycles | 4 cycles |
-| full-test interval per tile at MULTS = 4 | at most 16 cycles | 12.9 cycles | 12.9 cycles |
-| sign-rejection interval per tile | at most 9 cycles | 7.5 cycles | 7.5 cycles |
-| verdicts bit-exact against the model | every verdict | every verdict of 12 top runs | every verdict of 12 top runs |
-| tile cells | 27,000 estimate, 54,000 ceiling | 37,378 synthesized, 36,688 routed | 37,378 synthesized, 39,234 routed |
-| tile outline | within 9,650 um2 | 46.656 x 198.72 um, 9,271.5 um2 | the same |
-| tile setup slack, SS with OCV, extracted | 0 or better | +1.6 ps | +1.5 ps |
-| tile hold slack, SS and FF | 0 or better | +25.6 ps (SS), +6.9 ps (FF) | +25.2 ps (SS), +8.0 ps (FF) |
-| tile slew, capacitance, fanout | within the library's limits | pass; clock-pin slew 45.7 ps at TT (60 allowed) | pass; 25.9 ps |
-| register-file read, SS with OCV | no negative slack | +268.9 ps to the read data, +201.7 ps to the operand flops | +365.1 ps, +302.6 ps |
-| tile static IR drop | at most 0.5% (2.5% shared) | 0.44% | 0.45% |
-| tile SLVT share | at most 28% | 2.79% of routed cells | 9.80% |
-| tile utilization | 60% +- 5 | 61.4% placed, 62.5% routed | 61.3% placed, 65.3% routed (fails) |
-| tile cell area | | 5,675.2 um2 | 5,923.6 um2 |
-| tile hold buffers | | 542 at the tree, 17 at global route | 1,960 and 186 |
-| tile power, TT, throughput run | | 13.05 mW | 14.6 mW |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks in the clean run; 28 with `--release` in the project's tree | SIGNOFF PASS, 27 checks |
-| top cells of its own | 16,000 estimate, 32,000 ceiling | 30,831 synthesized, 34,176 routed | 30,746 synthesized, 31,501 placed, 34,390 routed |
-| top-logic utilization | 53% +- 3 at placement | 53.3% routed | 52.6% placed, 53.6% routed |
-| outline | 1.6 : 1, within 129,000 um2 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 | the same |
-| top setup before the ECOs, SS | | -13.6 ps, TNS -45.1 ps | -94.3 ps, TNS -5.1 ns |
-| top ECOs | | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers | timing: 39 slew and 365 hold buffers, 44 swaps; Vt: 141 swaps |
-| top hold buffers | | 1,415 at the tree, 1,857 in all | 1,467 at the tree |
-| top clock | 60 ps clock-pin slew at TT | 53.0 ps; skew 141.3 ps, port skew 25.7 ps, insertion 587.5 ps at SS | 24.6 ps; skew 124.4 ps, port skew 39.3 ps, insertion 599.1 ps at SS |
-| top global route overflow | 0 | 61, cleared by detailed routing | 38, cleared by detailed routing |
-| top routing violations | 0 | 0 in the flow's route and after each ECO | 0 |
-| top setup slack, SS with OCV, extracted | 0 or better | +12.0 ps | +14.4 ps |
-| top hold slack, SS and FF | 0 or better | +15.9 ps (SS), +2.4 ps (FF) | +17.5 ps (SS), +3.6 ps (FF) |
-| top slew, capacitance, fanout | within the library's limits | pass | pass |
-| top static IR drop | at most 2.0% (2.5% shared) | VDD 1.74%, VSS 1.27% | VDD 1.76%, VSS 1.27% |
-| top SLVT share | at most 28% | 6.85% of routed cells | 7.65% |
-| top cell area | | 4,995.2 um2 | 5,024.1 um2 |
-| top power, TT, workload run | | 217.3 mW | 236.5 mW |
-| top mutants | 85% caught | 26 of 30 (86.7%) | 26 of 30 (86.7%) |
-| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | pass |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree | SIGNOFF PASS, 29 checks |
-| top scan shift, four-state reset | pass | pass, 16 chains; pass | pass; pass |
-| flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes | setup +2.6 ps (func, SS), hold +17.5 ps (SS) and +3.6 ps (FF), both modes |
+| target | specification | release 1.2, under work: eco1-1, not signed off | release 1.1: tile-9, top-27 | release 1.0: tile-7e, top-19 |
+|---|---|---|---|---|
+| sustained full pair tests | at least 0.8 G/s | 0.857 G/s | 0.857 G/s | 0.857 G/s |
+| kill latency | at most 5 cycles | 4 cycles | 4 cycles | 4 cycles |
+| full-test interval per tile at MULTS = 4 | at most 16 cycles | as 1.1 | 12.9 cycles | 12.9 cycles |
+| sign-rejection interval per tile | at most 9 cycles | as 1.1 | 7.5 cycles | 7.5 cycles |
+| verdicts bit-exact against the model | every verdict | every verdict of 12 top runs of the patched bench | every verdict of 12 top runs | every verdict of 12 top runs |
+| tile cells | 27,000 estimate, 54,000 ceiling | as 1.1 | 37,378 synthesized, 36,688 routed | 37,378 synthesized, 39,234 routed |
+| tile outline | within 9,650 um2 | as 1.1 | 46.656 x 198.72 um, 9,271.5 um2 | the same |
+| tile setup slack, SS with OCV, extracted | 0 or better | as 1.1 | +1.6 ps | +1.5 ps |
+| tile hold slack, SS and FF | 0 or better | as 1.1 | +25.6 ps (SS), +6.9 ps (FF) | +25.2 ps (SS), +8.0 ps (FF) |
+| tile slew, capacitance, fanout | within the library's limits | as 1.1 | pass; clock-pin slew 45.7 ps at TT (60 allowed) | pass; 25.9 ps |
+| register-file read, SS with OCV | no negative slack | as 1.1 | +268.9 ps to the read data, +201.7 ps to the operand flops | +365.1 ps, +302.6 ps |
+| tile static IR drop | at most 0.5% (2.5% shared) | as 1.1 | 0.44% | 0.45% |
+| tile SLVT share | at most 28% | as 1.1 | 2.79% of routed cells | 9.80% |
+| tile utilization | 60% +- 5 | as 1.1 | 61.4% placed, 62.5% routed | 61.3% placed, 65.3% routed (fails) |
+| tile cell area | | 5,675.2 um2 | as 1.1 | 5,923.6 um2 |
+| tile hold buffers | | 542 at the tree, 17 at global route | as 1.1 | 1,960 and 186 |
+| tile power, TT, throughput run | | 13.05 mW | as 1.1 | 14.6 mW |
+| tile sign-off | SIGNOFF PASS | as 1.1 | SIGNOFF PASS, 26 checks in the clean run; 28 with `--release` in the project's tree | SIGNOFF PASS, 27 checks |
+| top cells of its own | 16,000 estimate, 32,000 ceiling | 31,381 synthesized, 34,517 routed | 30,831 synthesized, 34,176 routed | 30,746 synthesized, 31,501 placed, 34,390 routed |
+| top-logic utilization | 53% +- 3 at placement | not run | 53.3% routed | 52.6% placed, 53.6% routed |
+| outline | 1.6 : 1, within 129,000 um2 | the same | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 | the same |
+| top setup before the ECOs, SS | | -13.6 ps, TNS -45.1 ps | -137.7 ps after the ECO's first round | -94.3 ps, TNS -5.1 ns |
+| top ECOs | | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers | counter ECO: 1,625 cells added, 1,284 removed, 112 Vt swaps, no cell moved | timing: 39 slew and 365 hold buffers, 44 swaps; Vt: 141 swaps |
+| top hold buffers | | 1,415 at the tree, 1,857 in all | not counted | 1,467 at the tree |
+| top clock | 60 ps clock-pin slew at TT | 51.7 ps; skew 156.8 ps, port skew 30.5 ps, insertion 591.5 ps at SS | 53.0 ps; skew 141.3 ps, port skew 25.7 ps, insertion 587.5 ps at SS | 24.6 ps; skew 124.4 ps, port skew 39.3 ps, insertion 599.1 ps at SS |
+| top global route overflow | 0 | not recorded; each round routes the whole top again | 61, cleared by detailed routing | 38, cleared by detailed routing |
+| top routing violations | 0 | 0 after each round | 0 in the flow's route and after each ECO | 0 |
+| top setup slack, SS with OCV, extracted | 0 or better | -132.5 ps (fails) | +12.0 ps | +14.4 ps |
+| top hold slack, SS and FF | 0 or better | +8.9 ps (SS), -6.9 ps (FF) (fails) | +15.9 ps (SS), +2.4 ps (FF) | +17.5 ps (SS), +3.6 ps (FF) |
+| top slew, capacitance, fanout | within the library's limits | fails: 49 pins of new cells over the slew limit | pass | pass |
+| top static IR drop | at most 2.0% (2.5% shared) | 1.74% | VDD 1.74%, VSS 1.27% | VDD 1.76%, VSS 1.27% |
+| top SLVT share | at most 28% | not run | 6.85% of routed cells | 7.65% |
+| top cell area | | 4,995.2 um2 | 5,046.6 um2 | 5,024.1 um2 |
+| top power, TT, workload run | | 217.3 mW | 217.4 mW | 236.5 mW |
+| top mutants | 85% caught | 25 of 30 (83.3%, fails) | 26 of 30 (86.7%) | 26 of 30 (86.7%) |
+| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | pass | pass |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree | SIGNOFF PASS, 29 checks |
+| top scan shift, four-state reset | pass | not run on the final netlist | pass, 16 chains; pass | pass; pass |
+| flat timing across the hierarchy | no negative slack | not run | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes | setup +2.6 ps (func, SS), hold +17.5 ps (SS) and +3.6 ps (FF), both modes |
 
+Release 1.2's column holds run eco1-1's figures (commit `004eb32`), from
+its whole sign-off run on the release 1.1 build of commit `1ad18ea`; the
+tile is release 1.1's, unchanged ([record](runs/dugong_np_eco1.rst)).
 Release 1.1's figures come from the clean `make signoff
 SIGNOFF_FLAGS=--record` run of commit `1ad18ea`, whose databases equal
 those of runs tile-9 and top-27 (the same final netlists, views and edit
@@ -109,6 +113,25 @@ one clean `make signoff` passes every check at both levels, and
 
 Open:
 
+- Release 1.2 is not signed off. Run eco1-1 misses setup at SS by 132.5 ps
+  on 232 counter bits, whose new saturation waits for the sum's carry
+  chain, hold at FF by 6.9 ps on two wires that its reroute moved, the slew
+  limit on 49 pins of new cells, and the mutants bar on the patched copy
+  (25 of 30, 85% needed; the survivors lie outside the changed logic). Run
+  eco1-2 finds saturation apart from the sum (commit after `004eb32`);
+  after its first round the counters' load select, repaired into a row of
+  11 buffers, leads at -293.9 ps, and its second round is the next step.
+  The ECO's flat timing, clock report, scan shift, four-state reset, layout
+  and floorplan checks, hand-off and the clean `make signoff` with the ECO
+  have not run.
+- Each round of the ECO routes the whole top again, since a detailed route
+  kept on 1.1's guides did not converge, so wires of unchanged nets move
+  and new hold misses can open on them (design review E1). The first
+  round's plan times the new nets on the placement's estimate beside 1.1's
+  extraction and read about 100 ps better than its route.
+- The ECO's scripts repeat parts of 1.1's plan scripts (their loading
+  steps), and its two plan scripts share a repair block, because 1.1's
+  scripts stay frozen.
 - The top's clock skew rose from 124.4 ps (top-19) to 141.3 ps (top-27),
   and its timing ECO's buffers from 404 to 474 (435 of them for hold),
   while the ECO's swaps fell from 44 to 14 and the tree's hold buffers from
@@ -162,10 +185,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's tests, the function checks (lock, design, benches,
-coverage and mutants) at both levels, the tile's flow through placement with
+coverage and mutants) at both levels and on release 1.2's patched copy of
+the sources, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
-side by side on about 12 cores, and only the top's floorplan waits for the
+side by side on about 15 cores, and only the top's floorplan waits for the
 tile's placement. It passed in 9 min 14 s on commit `3fe73a6` (release
 1.1), from a clean clone with an empty HOME, in 9 min 30 s on commit
 `82f7fa8`, from a clean clone with an empty HOME, and in 9 min 30 s on commit `351aa76`, from a clean
@@ -180,7 +204,8 @@ reads them together in OpenROAD and KLayout and fails on any error. `make
 signoff` builds the same, runs the sign-off command's whole run at both
 levels and the project's own checks, each with its bad case, and fails if
 any step fails. The tile's checks run beside the top's flow, and the top's
-sign-off beside its other checks. The flow runs on 8 threads
+sign-off beside its other checks and beside release 1.2's ECO, whose own
+sign-off and checks follow. The flow runs on 8 threads
 (`NUM_CORES`), the count at which its results repeat. From a clean
 checkout it took 6 h 2 min for release 1.1 (commit `1ad18ea`), beside other runs.
 
@@ -201,6 +226,12 @@ checkout it took 6 h 2 min for release 1.1 (commit `1ad18ea`), beside other runs
 | `make model` | the Murphi models, outside CI |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make floorplan-check-np_tile`, `make floorplan-check-dugong_np` | the placed design against its floorplan and scan targets |
+| `make eco1-source` | release 1.2's sources: a copy of `rtl/` and `tb/` in `build/eco1` with every patch of `eco/` applied |
+| `make dugong_np-eco1` | release 1.2's ECO on release 1.1's final top: synthesis of the patched copy, register comparison, cone copy, locked placement and two rounds of repair and routing, in `build/dugong_np/eco1*` |
+| `make dugong_np-eco1-views`, `make handoff-dugong_np_eco1` | the ECO's timing views, and its hand-off in `build/handoff-eco1` beside release 1.1's tile |
+| `make signoff-dugong_np_eco1`, `make function-dugong_np_eco1` | the ECO's whole sign-off, and its function checks alone |
+| `make flat-timing-eco1`, `make clock-report-eco1`, `make scan-sim-dugong_np_eco1`, `make xreset-dugong_np_eco1`, `make layout-check-dugong_np_eco1`, `make floorplan-check-dugong_np_eco1` | the project's own checks on the ECO's database and netlist |
+| `make dugong_np-eco1-registers-bad`, `make dugong_np-eco1-exceptions-bad` | the ECO's register comparison and the frozen exceptions' comparison, each on a bad input |
 
 `build/` is where every result goes. Make it a link to a scratch folder
 before the first build if you want results outside the checkout.
