@@ -824,18 +824,18 @@ function-dugong_np_eco1: eco1-source
 	    --out build/signoff-function/dugong_np_eco1
 	@echo "function checks: dugong_np_eco1 ended at $$(date +%T)"
 
-# The test command. Its parts run side by side on about 15 of the machine's
-# 15 cores: the top's function checks take 6 threads, those of release 1.2
-# on the patched copy 4, the tile's 4 until they end, the tile's flow 1 and
-# 4 in global placement, and the model's tests and each synthesis 1, and an
-# early sign-off run 3. Only the top's floorplan waits, for the tile's
+# The test command. Its parts run side by side on the machine's 15 cores,
+# a few more at the start: the top's function checks take 6 threads, those
+# of release 1.2 on the patched copy 6, the tile's 4 until they end, the
+# tile's flow 1 and 4 in global placement, and the model's tests and each
+# synthesis 1, and an early sign-off run 3. Only the top's floorplan waits, for the tile's
 # abstract. Every part runs to its end, so that one failure hides no other.
 CI_JOBS                = 6
 CI_FLOW_CORES          = 4
 CI_TILE_FUNCTION_CORES = 4
 CI_TOP_FUNCTION_CORES  = 6
 CI_EARLY_CORES         = 3
-CI_ECO1_FUNCTION_CORES = 4
+CI_ECO1_FUNCTION_CORES = 6
 .PHONY: ci
 ci:
 	@echo "CI: started at $$(date +%T)"

@@ -154,9 +154,31 @@ counter, was repaired into a chain of 11 buffers in a row:
           -293.9   slack (VIOLATED)
 
 Within ``clk`` the worst path, -87.3 ps, is the same select from
-``clear_q``. The counter chains no longer lead. The second round's plan
-read +3.9 ps of setup and +3.1 ps of hold after sizing; its route is the
-next step.
+``clear_q``. The counter chains no longer lead. The second round sized the
+select's drivers and buffers on the first round's routed extraction and
+read +3.9 ps of setup and +3.1 ps of hold in its plan. Routed, it misses
+setup at SS by 12.3 ps on 31 endpoints, hold at SS by 5.0 ps on one and
+hold at FF by 3.3 ps on six. The worst ECO path is now the counter's own
+carry into its top bits, as in release 1.1, where the same path had
++33.5 ps:
+
+.. code-block:: text
+
+   Startpoint: u_registers.count_q[5][23]$_SDFF_PP0_
+   Endpoint: u_registers.count_q[5][30]$_SDFF_PP0_
+     2.2  617.2 ^ u_registers.count_q[5][23]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_SL)
+   110.6  727.8 ^ u_registers.count_q[5][23]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_SL)
+    36.4  764.2 ^ eco1_cell_1155/Y (OR4x1_ASAP7_75t_SL)
+     ... ten more OR and NOR gates ...
+    50.5 1394.1 v eco1_cell_1274/Y (XNOR2x2_ASAP7_75t_SL)
+    57.4 1451.5 v eco1_cell_1276/Y (AO21x1_ASAP7_75t_SL)
+    39.2 1490.7 v eco1_cell_1277/Y (AND2x2_ASAP7_75t_SL)
+     0.6 1477.9 ^ u_registers.count_q[5][30]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+           -11.0   slack (VIOLATED)
+
+The misses left are of the size that 1.1's Vt ECO mends with Vt swaps and
+hold buffers in a round on the routed extraction, so a third round of the
+same kind is the next step.
 
 .. list-table:: Slack after each round (SS setup, FF hold; ps)
    :header-rows: 1
@@ -184,8 +206,8 @@ next step.
    * - routed, round 2
      - -132.5 (232)
      - -6.9 (2)
-     -
-     -
+     - -12.3 (31)
+     - -3.3 (6); -5.0 (1) at SS
 
 .. list-table:: Cells against 1.1 after each routed round
    :header-rows: 1
@@ -218,16 +240,29 @@ next step.
      - 1
      - 201.1 um2
      - 33,279
+   * - eco1-2, round 2
+     - 1,898
+     - 1,307
+     - 0
+     - 113
+     - 201.8 um2
+     - 35,169
 
 What is open
 ------------
 
-- Setup and hold on the ECO's routed top: eco1-2's second round, and
-  the plan's estimate, which read about 100 ps better than the route in
-  each of eco1-1's rounds because it times the new nets on the placement's
-  estimate beside 1.1's extraction.
-- Slew on the new cells, and the mutants bar on the patched copy.
-- The ECO's flat timing, clock report, scan shift of the final netlist,
-  four-state reset, layout and floorplan checks, hand-off load and the
-  clean ``make signoff`` have not run. The scan shift simulation passed on
-  eco1-1's placed database (16 chains, chain 13 with 1,679 flops).
+- Setup and hold on the ECO's routed top: eco1-2 ends its second round at
+  -12.3 ps of setup at SS and -3.3 ps of hold at FF, and a third round is
+  next. Each round routes the whole top again, so wires of unchanged nets
+  move, and the plan's estimate read about 100 ps better than the route in
+  eco1-1's rounds and in eco1-2's first, because the first round times the
+  new nets on the placement's estimate beside 1.1's extraction.
+- Slew on the new cells (eco1-1), not yet judged on eco1-2, and the
+  mutants bar on the patched copy (25 of 30): a constant bit of the tile's
+  permute rule in tile 3 alone needs a top run that reaches that sign case
+  in that tile.
+- Eco1-2's whole sign-off, and the ECO's flat timing, clock report, scan
+  shift of the final netlist, four-state reset, layout and floorplan
+  checks, hand-off load and the clean ``make signoff`` have not run. The
+  scan shift simulation passed on eco1-1's placed database (16 chains,
+  chain 13 with 1,679 flops).

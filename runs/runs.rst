@@ -883,10 +883,10 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - ``dugong_np``
      - release 1.1's final top, counter ECO with saturation apart from the
        sum
-     - first round routed; second round under way
-     - -293.9
+     - GDS after two rounds; not yet judged by sign-off
+     - -12.3
      -
-     - -5.2
+     - -3.3
      -
      - 0
      -

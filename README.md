@@ -34,8 +34,10 @@ is made as an all-layer functional ECO of release 1.1's routed top: 1.1 has
 no spare cells, so the change adds cells in the base layers while every cell
 of 1.1 stays in place. Its patches are in `eco/`, its stage is `make
 dugong_np-eco1` and its sign-off configuration is
-`signoff/dugong_np_eco1.toml`. The ECO's first run, eco1-1, misses setup at
-SS on the counters' new saturation logic ([its record](runs/dugong_np_eco1.rst)).
+`signoff/dugong_np_eco1.toml`. The ECO's first run, eco1-1, missed setup
+at SS by 132.5 ps on the counters' new saturation logic, and the second,
+eco1-2, with the saturation taken off the carry chain, by 12.3 ps ([the
+record](runs/dugong_np_eco1.rst)).
 
 ## Targets and results
 
@@ -117,10 +119,13 @@ Open:
   on 232 counter bits, whose new saturation waits for the sum's carry
   chain, hold at FF by 6.9 ps on two wires that its reroute moved, the slew
   limit on 49 pins of new cells, and the mutants bar on the patched copy
-  (25 of 30, 85% needed; the survivors lie outside the changed logic). Run
-  eco1-2 finds saturation apart from the sum (commit after `004eb32`);
-  after its first round the counters' load select, repaired into a row of
-  11 buffers, leads at -293.9 ps, and its second round is the next step.
+  (25 of 30, 85% needed; the survivors lie outside the changed logic, one
+  of them a constant bit of the tile's permute rule in tile 3 alone that
+  no top run reaches). Run eco1-2 (commit `928083e`) finds saturation
+  apart from the sum and ends its second round at -12.3 ps of setup at SS
+  on the counters' carry chain and -3.3 ps of hold at FF; a third round of
+  Vt swaps and hold buffers on its routed extraction is the next step.
+  `signoff/pending` lists these misses.
   The ECO's flat timing, clock report, scan shift, four-state reset, layout
   and floorplan checks, hand-off and the clean `make signoff` with the ECO
   have not run.
