@@ -280,6 +280,7 @@ ECO1_STAMP    = $(ECO1_SOURCE)/sources.txt
 ECO1_SYNTH    = $(DUGONG_NP_BUILD)/eco1_synth
 ECO1_EDIT     = $(DUGONG_NP_BUILD)/eco1_edit
 ECO1_ROUND1   = $(DUGONG_NP_BUILD)/eco1_round1
+ECO1_ROUND2   = $(DUGONG_NP_BUILD)/eco1_round2
 ECO1          = $(DUGONG_NP_BUILD)/eco1
 ECO1_FINAL    = $(ECO1)/results
 ECO1_BASE     = $(DUGONG_NP_FINAL)
@@ -427,22 +428,32 @@ $(ECO1_ROUND1)/results/6_final.gds: $(ECO1_ROUND1)/results/eco_changes.tcl $(ECO
 $(ECO1_ROUND1)/results/eco1_round.rpt: $(ECO1_ROUND1)/results/6_final.gds flow/dugong_np/eco1_report.tcl
 	$(call eco1_report,$(ECO1_ROUND1),1,$@)
 
-# Round 2: 1.1's Vt plan on round 1's routed extraction, with Vt swaps for
-# setup, hold buffers for hold and clock-pin slew buffers anywhere, then
-# sizing on the ECO's own nets where setup still misses. Its results are the
-# ECO's final ones.
-dugong_np-eco1-round2: $(ECO1_FINAL)/eco1_round.rpt
+# Rounds 2 and 3: 1.1's Vt plan on the previous round's routed extraction,
+# with Vt swaps for setup, hold buffers for hold and clock-pin slew buffers
+# anywhere, then sizing on the ECO's own nets where setup still misses.
+# Each round routes the whole top again, which moves wires of unchanged
+# nets, so the third round mends what the second one's route left (run
+# eco1-2: -12.3 ps of setup at SS and -3.3 ps of hold at FF after round 2).
+# The third round's results are the ECO's final ones.
+.PHONY: dugong_np-eco1-round3
+dugong_np-eco1-round2: $(ECO1_ROUND2)/results/eco1_round.rpt
+dugong_np-eco1-round3: $(ECO1_FINAL)/eco1_round.rpt
 
-$(ECO1_FINAL)/eco_changes.tcl: $(ECO1_ROUND1)/results/6_final.gds flow/dugong_np/eco1_replan.tcl \
+# Arguments: the round's folder, the previous round's results, the round
+define eco1_replan_round
+$(1)/results/eco_changes.tcl: $(2)/6_final.gds flow/dugong_np/eco1_replan.tcl \
         flow/dugong_np/eco_vt_plan.tcl flow/dugong_np/eco_record.tcl
-	$(call eco1_plan,$(ECO1),$(ECO1_ROUND1)/results,flow/dugong_np/eco1_replan.tcl,\
-	    ECO1_EDIT_RESULTS=$(abspath $(ECO1_EDIT_RESULTS)))
+	$$(call eco1_plan,$(1),$(2),flow/dugong_np/eco1_replan.tcl,\
+	    ECO1_EDIT_RESULTS=$$(abspath $$(ECO1_EDIT_RESULTS)))
 
-$(ECO1_FINAL)/6_final.gds: $(ECO1_FINAL)/eco_changes.tcl $(ECO1_ROUTE_SCRIPTS)
-	$(call eco1_route,$(ECO1),$(ECO1_ROUND1)/results)
+$(1)/results/6_final.gds: $(1)/results/eco_changes.tcl $$(ECO1_ROUTE_SCRIPTS)
+	$$(call eco1_route,$(1),$(2))
 
-$(ECO1_FINAL)/eco1_round.rpt: $(ECO1_FINAL)/6_final.gds flow/dugong_np/eco1_report.tcl
-	$(call eco1_report,$(ECO1),2,$@)
+$(1)/results/eco1_round.rpt: $(1)/results/6_final.gds flow/dugong_np/eco1_report.tcl
+	$$(call eco1_report,$(1),$(3),$$@)
+endef
+$(eval $(call eco1_replan_round,$(ECO1_ROUND2),$(ECO1_ROUND1)/results,2))
+$(eval $(call eco1_replan_round,$(ECO1),$(ECO1_ROUND2)/results,3))
 
 # Picture of the new cells' places, cropped to them
 ECO1_PICTURE = $(ECO1)/eco1_cells.png
@@ -453,8 +464,10 @@ $(ECO1_PICTURE): $(ECO1_FINAL)/6_final.gds flow/dugong_np/eco1_picture.py
 
 # The whole ECO, to its final results in $(ECO1_FINAL)
 .PHONY: dugong_np-eco1
-dugong_np-eco1: $(ECO1_ROUND1)/results/eco1_round.rpt $(ECO1_FINAL)/eco1_round.rpt $(ECO1_PICTURE)
-	cat $(ECO1)/registers.rpt $(ECO1)/cones.rpt $(ECO1_ROUND1)/results/eco1_round.rpt $(ECO1_FINAL)/eco1_round.rpt
+dugong_np-eco1: $(ECO1_ROUND1)/results/eco1_round.rpt $(ECO1_ROUND2)/results/eco1_round.rpt \
+        $(ECO1_FINAL)/eco1_round.rpt $(ECO1_PICTURE)
+	cat $(ECO1)/registers.rpt $(ECO1)/cones.rpt $(ECO1_ROUND1)/results/eco1_round.rpt \
+	    $(ECO1_ROUND2)/results/eco1_round.rpt $(ECO1_FINAL)/eco1_round.rpt
 
 # Timing views of the ECO's top, one corner a session, and its abstract
 # The abstract is written with the slow corner.

@@ -177,8 +177,11 @@ carry into its top bits, as in release 1.1, where the same path had
            -11.0   slack (VIOLATED)
 
 The misses left are of the size that 1.1's Vt ECO mends with Vt swaps and
-hold buffers in a round on the routed extraction, so a third round of the
-same kind is the next step.
+hold buffers in a round on the routed extraction, so the stage now has a
+third round of the same kind, whose results are the ECO's final ones. On
+eco1-2 the second round's results were moved to that round's own folder
+(``build/dugong_np/eco1_round2``, as the stage names it) and the third round
+was started from them.
 
 .. list-table:: Slack after each round (SS setup, FF hold; ps)
    :header-rows: 1
