@@ -21,7 +21,8 @@ fan-in cone differs, found by hashing each gate by its function and inputs
 back to registers, ports and macro pins, get the new cone, copied into the
 database with new names. Every cell that nothing reads any more is then
 removed, the new cells are placed near their loads with every cell of 1.1
-locked, and two rounds of repair and routing follow. Each round destroys
+locked, and rounds of repair and routing follow: two in eco1-1, three in
+the stage since eco1-2. Each round destroys
 every signal wire and routes the whole top again, since a detailed route
 kept on 1.1's guides still had about 27,000 violations late in its second
 pass.

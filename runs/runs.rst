@@ -890,6 +890,18 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 0
      -
+   * - CI on ``aede1c9``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME
+     - passed in 23 min 34 s beside an ECO round on 8 threads; the patched
+       copy's function checks give SIGNOFF PARTIAL with mutants open (25 of
+       30), as ``signoff/pending`` lists
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,

@@ -195,8 +195,10 @@ the sources, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
 side by side on about 15 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 9 min 14 s on commit `3fe73a6` (release
-1.1), from a clean clone with an empty HOME, in 9 min 30 s on commit
+tile's placement. It passed in 23 min 34 s on commit `aede1c9`, from a
+clean clone with an empty HOME, beside the third ECO round of run eco1-2, with
+the patched copy's mutants open as `signoff/pending` lists them, in 9 min
+14 s on commit `3fe73a6` (release 1.1), from a clean clone with an empty HOME, in 9 min 30 s on commit
 `82f7fa8`, from a clean clone with an empty HOME, and in 9 min 30 s on commit `351aa76`, from a clean
 clone with an empty HOME, beside a routing run of the top, and in 9 min
 0 s on commit `ae83a20` on an otherwise idle machine.
@@ -232,7 +234,7 @@ checkout it took 6 h 2 min for release 1.1 (commit `1ad18ea`), beside other runs
 | `make cases` | regenerates `tests/cases` from the model |
 | `make floorplan-check-np_tile`, `make floorplan-check-dugong_np` | the placed design against its floorplan and scan targets |
 | `make eco1-source` | release 1.2's sources: a copy of `rtl/` and `tb/` in `build/eco1` with every patch of `eco/` applied |
-| `make dugong_np-eco1` | release 1.2's ECO on release 1.1's final top: synthesis of the patched copy, register comparison, cone copy, locked placement and two rounds of repair and routing, in `build/dugong_np/eco1*` |
+| `make dugong_np-eco1` | release 1.2's ECO on release 1.1's final top: synthesis of the patched copy, register comparison, cone copy, locked placement and three rounds of repair and routing, in `build/dugong_np/eco1*` |
 | `make dugong_np-eco1-views`, `make handoff-dugong_np_eco1` | the ECO's timing views, and its hand-off in `build/handoff-eco1` beside release 1.1's tile |
 | `make signoff-dugong_np_eco1`, `make function-dugong_np_eco1` | the ECO's whole sign-off, and its function checks alone |
 | `make flat-timing-eco1`, `make clock-report-eco1`, `make scan-sim-dugong_np_eco1`, `make xreset-dugong_np_eco1`, `make layout-check-dugong_np_eco1`, `make floorplan-check-dugong_np_eco1` | the project's own checks on the ECO's database and netlist |
