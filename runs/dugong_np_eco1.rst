@@ -177,6 +177,16 @@ carry into its top bits, as in release 1.1, where the same path had
      0.6 1477.9 ^ u_registers.count_q[5][30]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
            -11.0   slack (VIOLATED)
 
+A sign-off run of the groups that judge the layout (``--only
+slack,electrical,frozen,clocks,placement,structure,crossings,routing`` with
+``-D final=`` the second round's results) agrees: frozen, placement,
+structure, crossings, routing and clocks pass, with eco1-2's 1,307 removed
+cells as exceptions. Setup misses by 12.3 ps at SS, the worst path now an
+index SRAM's read into the robot-triangle cache, which the ECO did not
+change but whose wires the reroute moved; hold misses by 5.0 ps at SS on a
+scan path and by 3.3 ps at FF on six SRAM write-data pins; six pins are
+over the slew limit, the worst 347.9 ps on a repair buffer of 1.1.
+
 The misses left are of the size that 1.1's Vt ECO mends with Vt swaps and
 hold buffers in a round on the routed extraction, so the stage now has a
 third round of the same kind, whose results are the ECO's final ones. On
