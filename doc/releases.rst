@@ -22,8 +22,8 @@ passes the frozen, equivalence, gate-level, crossing, LVS, power and IR
 checks but misses setup at SS by 132.5 ps on the counters' new saturation
 logic, hold at FF by 6.9 ps on two wires that the reroute moved, the slew
 limit on 49 pins of new cells, and the mutants bar (25 of 30). The second
-run, eco1-2, takes the saturation off the carry chain and ends its second
-round at -12.3 ps of setup at SS and -3.3 ps of hold at FF; its record is
+run, eco1-2, takes the saturation off the carry chain and ends its third
+round at -12.8 ps of setup at SS on one endpoint, with hold met; its record is
 *Counter-control ECO of the top* in *Runs*. From a clean checkout of the
 release commit, ``make signoff`` will rebuild 1.1 at both levels, the ECO
 and its views, and judge ``np_tile``, ``dugong_np`` and ``dugong_np_eco1``.

@@ -192,7 +192,18 @@ hold buffers in a round on the routed extraction, so the stage now has a
 third round of the same kind, whose results are the ECO's final ones. On
 eco1-2 the second round's results were moved to that round's own folder
 (``build/dugong_np/eco1_round2``, as the stage names it) and the third round
-was started from them.
+was started from them (commit ``aa4232f``).
+
+The third round swapped 14 cells and added 7 hold buffers, read +1.7 ps
+of setup and +3.0 ps of hold in its plan, and routed with 0 violations.
+The same layout groups of the sign-off command then gave SIGNOFF PARTIAL:
+frozen, placement, structure, crossings, routing and clocks pass, hold
+passes in both modes at SS, TT and FF (+4.1 ps at FF), and two items stay
+open. Setup misses by 12.8 ps at SS on one endpoint,
+``u_registers.count_q[4][17]`` to ``u_registers.count_q[4][28]``, the
+counter's own carry. Two pins are over the slew limit, the D pins of
+``u_dispatcher.g_bus[2].u_bus.data_q[18]`` (332.7 ps) and ``data_q[27]``
+(321.3 ps, against 320 ps), on wires of 1.1 that the reroute laid anew.
 
 .. list-table:: Slack after each round (SS setup, FF hold; ps)
    :header-rows: 1
@@ -222,6 +233,16 @@ was started from them.
      - -6.9 (2)
      - -12.3 (31)
      - -3.3 (6); -5.0 (1) at SS
+   * - plan of round 3
+     -
+     -
+     - +1.7
+     - +3.0
+   * - routed, round 3
+     -
+     -
+     - -12.8 (1)
+     - +4.1
 
 .. list-table:: Cells against 1.1 after each routed round
    :header-rows: 1
@@ -261,13 +282,20 @@ was started from them.
      - 113
      - 201.8 um2
      - 35,169
+   * - eco1-2, round 3
+     - 1,905
+     - 1,307
+     - 0
+     - 122
+     - 202.3 um2
+     - 35,177
 
 What is open
 ------------
 
-- Setup and hold on the ECO's routed top: eco1-2 ends its second round at
-  -12.3 ps of setup at SS and -3.3 ps of hold at FF, and a third round is
-  next. Each round routes the whole top again, so wires of unchanged nets
+- Setup on the ECO's routed top: eco1-2 ends its third round at -12.8 ps
+  at SS on one counter bit, with hold met, and two slew pins over the limit
+  by up to 12.7 ps. Each round routes the whole top again, so wires of unchanged nets
   move, and the plan's estimate read about 100 ps better than the route in
   eco1-1's rounds and in eco1-2's first, because the first round times the
   new nets on the placement's estimate beside 1.1's extraction.

@@ -883,10 +883,11 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - ``dugong_np``
      - release 1.1's final top, counter ECO with saturation apart from the
        sum
-     - GDS after two rounds; not yet judged by sign-off
-     - -12.3
-     -
-     - -3.3
+     - GDS after three rounds; sign-off's layout groups: setup (one
+       endpoint) and slew (two pins) open, the rest pass
+     - -12.8
+     - -12.8
+     - +4.1
      -
      - 0
      -

@@ -36,7 +36,8 @@ of 1.1 stays in place. Its patches are in `eco/`, its stage is `make
 dugong_np-eco1` and its sign-off configuration is
 `signoff/dugong_np_eco1.toml`. The ECO's first run, eco1-1, missed setup
 at SS by 132.5 ps on the counters' new saturation logic, and the second,
-eco1-2, with the saturation taken off the carry chain, by 12.3 ps ([the
+eco1-2, with the saturation taken off the carry chain, by 12.8 ps on one
+endpoint after three rounds ([the
 record](runs/dugong_np_eco1.rst)).
 
 ## Targets and results
@@ -122,9 +123,11 @@ Open:
   (25 of 30, 85% needed; the survivors lie outside the changed logic, one
   of them a constant bit of the tile's permute rule in tile 3 alone that
   no top run reaches). Run eco1-2 (commit `928083e`) finds saturation
-  apart from the sum and ends its second round at -12.3 ps of setup at SS
-  on the counters' carry chain and -3.3 ps of hold at FF; a third round of
-  Vt swaps and hold buffers on its routed extraction is the next step.
+  apart from the sum; after three rounds the sign-off command's layout
+  groups give setup -12.8 ps at SS on one counter bit, hold met at every
+  corner, two pins 1.3 and 12.7 ps over the slew limit, and pass frozen,
+  placement, crossings, routing and clocks. A fourth round, or a Vt swap
+  on that path as a scripted ECO, is the next step.
   `signoff/pending` lists these misses.
   The ECO's flat timing, clock report, scan shift, four-state reset, layout
   and floorplan checks, hand-off and the clean `make signoff` with the ECO
