@@ -290,6 +290,11 @@ counter's own carry. Two pins are over the slew limit, the D pins of
      - 202.3 um2
      - 35,177
 
+.. figure:: dugong_np_eco1_cells.png
+
+   Eco1-2 after its third round, cropped to the ECO's cells (red) in the
+   spine, written by ``flow/dugong_np/eco1_picture.py``.
+
 What is open
 ------------
 
