@@ -164,7 +164,7 @@
              clear_last = cycle;
              wait_session_done();
              wait_cycles(64);
-@@ -2364,6 +2407,845 @@
+@@ -2364,6 +2407,857 @@
          session_start(1'b0);
          wait_session_done();
          check_counters("regs after clear");
@@ -269,8 +269,11 @@
 +    endtask
 +
 +    task automatic read_counters(output logic [31:0] values [COUNTERS]);
++        int order [$];
 +        for (int k = 0; k < COUNTERS; k++)
-+            reg_read(counter_address(k), values[k]);
++            order.push_back(k);
++        foreach (order[k])
++            reg_read(counter_address(order[k]), values[order[k]]);
 +    endtask
 +
 +    // Model of one access for each port counter: from its base it counts the events after the
@@ -706,6 +709,8 @@
 +        logic [31:0] values [COUNTERS];
 +        logic [31:0] expected [COUNTERS];
 +        string what;
++        int rounds [$];
++        int round;
 +        $display("[%0t] regs: saturation from written values", $realtime);
 +        load_scenario("mixed");
 +        session_query_limit = 10;
@@ -713,7 +718,9 @@
 +        session_tail_queries = 4;
 +        session_long_pairs = 0;
 +        noise_on = 1'b1;
-+        for (int round = 0; round < 4; round++) begin
++        rounds = '{0, 1, 2, 3};
++        foreach (rounds[r]) begin
++            round = rounds[r];
 +            case (round)
 +                0: what = "counter saturated from a written value";
 +                1: what = "counter kept saturated";
@@ -917,7 +924,7 @@
 +    // once every pair has returned its result
 +    task automatic result_burst_round(input string letters, input string waits, input logic [31:0] written [3],
 +                                      output logic [31:0] values [3]);
-+        logic [11:0] address [3];
++        logic [11:0] address [$];
 +        address = '{ADDR_FULL_COUNT, ADDR_REJECT_COUNT, ADDR_CANCEL_COUNT};
 +        for (int i = 0; i < 3; i++)
 +            step_write(address[i], written[i]);
@@ -928,7 +935,7 @@
 +        session_start(1'b0);
 +        wait_session_done();
 +        wait_results();
-+        for (int i = 0; i < 3; i++)
++        foreach (address[i])
 +            reg_read(address[i], values[i]);
 +    endtask
 +
@@ -944,6 +951,8 @@
 +        int burst;
 +        int distance;
 +        int pairs;
++        int q;
++        int queries [$];
 +        $display("[%0t] saturate: result counters in bursts", $realtime);
 +        gaps_on = 1'b0;
 +        noise_on = 1'b0;
@@ -958,7 +967,10 @@
 +
 +        // One query for each size of canceled burst, counted first from far below the top, then
 +        // the full and rejected bursts, whose counts the letters give
-+        for (int q = 0; q < 12 + BURST_QUERIES; q++) begin
++        for (int q = 0; q < 12 + BURST_QUERIES; q++)
++            queries.push_back(q);
++        foreach (queries[n]) begin
++            q = queries[n];
 +            if (q < 12) begin
 +                burst = q + 1;
 +                letters = "K";
@@ -1010,7 +1022,7 @@
      endtask
  
      // Register access during core and register resets
-@@ -2932,6 +3814,7 @@
+@@ -2932,6 +3826,7 @@
          pair_presenting = 1'b0;
          fill_presenting = 1'b0;
          pair_gap = 0;
@@ -1018,7 +1030,7 @@
          fill_gap = 0;
          pair_ptr = 0;
          fill_ptr = 0;
-@@ -3014,7 +3897,7 @@
+@@ -3014,7 +3909,7 @@
              end
              "resets": cycle_limit = 200000;
              "reset_random": cycle_limit = 200000;
@@ -1027,7 +1039,7 @@
              default: begin
                  report_error($sformatf("unknown test %s", test_name));
                  finish_run();
-@@ -3058,7 +3941,10 @@
+@@ -3058,7 +3953,10 @@
              "extreme": run_scenario("extreme", 1'b0);
              "backpressure": run_backpressure();
              "short": run_short();
