@@ -891,6 +891,17 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 0
      -
+   * - CI on ``928083e``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME
+     - failed after 31 min 49 s: the patched copy's mutants, 25 of 30, not
+       yet listed in ``signoff/pending``; every other part passed
+     -
+     -
+     -
+     -
+     -
+     -
    * - CI on ``aede1c9``
      - both
      - ``.ci/run`` from a clean clone, empty HOME
