@@ -59,7 +59,7 @@
   "bench": {
     "top": "dugong_np_tb",
     "files": [
-      "tb/top/dugong_np_tb.sv"
+      "build/bench/tb/top/dugong_np_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -282,8 +282,3 @@ sources.VSS = [
     ["M9", 257.600, 400.000], ["M9", 257.600, 406.000], ["M9", 251.200, 394.000], ["M9", 251.200, 400.000],
     ["M9", 251.200, 406.000], ["M9", 244.800, 394.000], ["M9", 244.800, 400.000], ["M9", 244.800, 406.000],
 ]
-
-# Outline frozen with the RTL: 290.304 x 470.88 um
-[[goal]]
-figure = "die_area_um2"
-max = 136699

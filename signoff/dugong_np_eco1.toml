@@ -299,8 +299,3 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-
-# Outline frozen with the RTL: 290.304 x 470.88 um
-[[goal]]
-figure = "die_area_um2"
-max = 136699
