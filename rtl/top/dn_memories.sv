@@ -56,7 +56,7 @@ module dn_memories (
             .rdata (vertex_word[b])
         );
 
-        // Check that fetch holds off while the lane writes
+        // Check that fetch reads keep off a bank that the lane writes
         always @(posedge clk) begin
             if (!rst) begin
                 read_meets_write : assert (!(index_write & index_read_valid & (index_read_triangle[1:0] == 2'(b)))

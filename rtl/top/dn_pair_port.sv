@@ -11,6 +11,7 @@ module dn_pair_port (
 
     output logic         head_valid,
     output logic [167:0] head_data,
+    output logic [2:0]   head_older,
     input  logic         head_pop,
 
     output logic         accepted,
@@ -23,6 +24,7 @@ module dn_pair_port (
     logic         ready_q;
 
     logic [167:0] skid_data [2];
+    logic [1:0]   skid_older_q [2];
     logic         skid_read_q;
     logic         skid_write_q;
     logic [1:0]   skid_count_q;
@@ -87,6 +89,25 @@ module dn_pair_port (
             skid_count_q <= skid_count_next;
         end
     end
+
+    // Mark the lane stages that hold fill words older than each pair
+    // A fill word reaches the lane's first stage two cycles after its
+    // transfer and the SRAM two cycles later. A pair in the input flops was
+    // transferred a cycle ago, so every lane stage holds an older word, and
+    // each cycle in the buffer leaves one stage fewer.
+    for (genvar k = 0; k < 2; k++) begin : g_older
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                skid_older_q[k] <= 2'b00;
+            end else if (skid_push & (skid_write_q == 1'(k))) begin
+                skid_older_q[k] <= 2'b11;
+            end else begin
+                skid_older_q[k] <= {skid_older_q[k][0], 1'b0};
+            end
+        end
+    end
+
+    assign head_older = (skid_count_q != 2'd0) ? {skid_older_q[skid_read_q], 1'b0} : 3'b111;
 
     // Keep room for the word in the input flops and one more
     always_ff @(posedge clk) begin

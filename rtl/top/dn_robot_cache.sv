@@ -4,9 +4,9 @@ module dn_robot_cache (
     input  logic         clk,
     input  logic         rst,
     input  logic         scan_en,
-    input  logic         hold,
 
     input  logic [9:0]   lookup_triangle,
+    input  logic [2:0]   lookup_older,
     output logic         lookup_ok,
     output logic [1:0]   lookup_entry,
     input  logic         lookup_done,
@@ -19,6 +19,9 @@ module dn_robot_cache (
     input  logic         write_valid,
     input  logic         write_vertex,
     input  logic [9:0]   write_index,
+    input  logic [2:0]   stage_valid,
+    input  logic [2:0]   stage_vertex,
+    input  logic [29:0]  stage_index,
 
     output logic         index_read_valid,
     output logic [9:0]   index_read_triangle,
@@ -41,6 +44,9 @@ module dn_robot_cache (
     logic [3:0]   hit;
     logic [3:0]   free;
     logic [3:0]   spare;
+    logic [3:0]   stale;
+    logic [2:0]   older_write;
+    logic         wait_older;
     logic [1:0]   hit_entry;
     logic [1:0]   victim;
     logic         allocate;
@@ -53,6 +59,8 @@ module dn_robot_cache (
     logic         request_waiting;
     logic         request_push;
     logic         index_issue;
+    logic [1:0]   index_next_bank;
+    logic         index_busy;
 
     // Index reads in flight
     logic         index_read_q;
@@ -78,6 +86,7 @@ module dn_robot_cache (
     logic [2:0]   word_want;
     logic [2:0]   take [4];
     logic [2:0]   taken;
+    logic [3:0]   vertex_busy;
     logic         word_done;
 
     // Vertex reads in flight, all of one word in a cycle
@@ -91,12 +100,33 @@ module dn_robot_cache (
     logic [2:0]   lane_valid;
     logic [47:0]  lane_data [3];
 
+    // Lane writes in flight from fill words older than the pair
+    assign older_write = stage_valid & lookup_older;
+
     // Find the triangle or a free entry
     for (genvar k = 0; k < 4; k++) begin : g_match
+        logic [2:0] touches;
+
         assign ready[k] = &have_q[k];
         assign hit[k]   = usable_q[k] & (triangle_q[k] == lookup_triangle);
         assign free[k]  = ready[k] & (refs_q[k] == 3'd0);
         assign spare[k] = free[k] & ~usable_q[k];
+
+        // Mark an entry that a write in flight changes or may change
+        // An entry still being fetched may not have its vertex indices yet,
+        // so every write counts against it.
+        for (genvar s = 0; s < 3; s++) begin : g_stage
+            logic [9:0] index;
+
+            assign index = stage_index[10*s +: 10];
+            assign touches[s] = ~ready[k]
+                              | (stage_vertex[s] & ((vertices[k][9:0] == index)
+                                                  | (vertices[k][19:10] == index)
+                                                  | (vertices[k][29:20] == index)))
+                              | (~stage_vertex[s] & (triangle_q[k] == index));
+        end
+
+        assign stale[k] = |(touches & older_write);
     end
 
     assign hit_entry = hit[0] ? 2'd0 : hit[1] ? 2'd1 : hit[2] ? 2'd2 : 2'd3;
@@ -110,8 +140,11 @@ module dn_robot_cache (
         end
     end
 
-    // Look up only while no lane write is in flight
-    assign lookup_ok    = ~hold & ((|hit) | (|free));
+    // Look up once no older lane write can change what the pair reads
+    // A hit waits only for older writes to its entry. A miss waits for every
+    // older write, since its reads must come after them.
+    assign wait_older   = (|hit) ? |(hit & stale) : |older_write;
+    assign lookup_ok    = ~wait_older & ((|hit) | (|free));
     assign lookup_entry = (|hit) ? hit_entry : victim;
     assign allocate     = lookup_done & ~(|hit);
 
@@ -129,13 +162,15 @@ module dn_robot_cache (
         assign allocated = allocate & (victim == 2'(k));
         assign arrived   = lane_valid & {3{capture_entry_q == 2'(k)}};
 
-        // A write reaching the SRAM invalidates a matching entry, and
-        // every entry still being fetched, whose reads may straddle it.
-        assign written = write_valid & (~ready[k]
-                       | (write_vertex & ((vertices[k][9:0] == write_index)
-                                        | (vertices[k][19:10] == write_index)
-                                        | (vertices[k][29:20] == write_index)))
-                       | (~write_vertex & (triangle_q[k] == write_index)));
+        // A write reaching the SRAM invalidates an entry that holds its word
+        // An entry being fetched reads its index word after allocation and
+        // its vertices after the index word is captured, so a write that
+        // lands before either read is seen, and a later one is caught here.
+        assign written = write_valid
+                       & ((write_vertex & ((vertices[k][9:0] == write_index)
+                                         | (vertices[k][19:10] == write_index)
+                                         | (vertices[k][29:20] == write_index)))
+                        | (~write_vertex & (triangle_q[k] == write_index)));
 
         always_ff @(posedge clk) begin
             if (rst) begin
@@ -189,10 +224,20 @@ module dn_robot_cache (
         end
     end
 
+    // Keep fetch reads off a bank that the lane writes in the same cycle
+    // The lane's last stage writes the SRAM, so a read sent now meets the
+    // write that is one stage earlier now, and waits a cycle for it.
+    assign index_next_bank = request_waiting ? request_q[request_read_q][3:2] : lookup_triangle[1:0];
+    assign index_busy      = stage_valid[1] & ~stage_vertex[1] & (stage_index[11:10] == index_next_bank);
+
+    for (genvar b = 0; b < 4; b++) begin : g_busy
+        assign vertex_busy[b] = stage_valid[1] & stage_vertex[1] & (stage_index[11:10] == 2'(b));
+    end
+
     // Send the index read at once when no request waits ahead of it
     // Two index words at most are read ahead of the vertex reads.
     assign request_waiting = request_count_q != 3'd0;
-    assign index_issue     = ~hold & (request_waiting | allocate)
+    assign index_issue     = ~index_busy & (request_waiting | allocate)
                            & ({2'd0, index_read_q} + {2'd0, index_capture_q} + {1'b0, word_count_q} < 3'd2);
     assign request_push    = allocate & (request_waiting | ~index_issue);
 
@@ -243,7 +288,7 @@ module dn_robot_cache (
     assign word_bypass  = word_count_q == 2'd0;
     assign source       = word_bypass ? {index_capture_entry_q, captured_word} : word_head;
     assign source_valid = ~word_bypass | index_capture_q;
-    assign word_want    = {3{source_valid & ~hold}} & ~word_issued_q;
+    assign word_want    = {3{source_valid}} & ~word_issued_q;
 
     assign taken     = take[0] | take[1] | take[2] | take[3];
     assign word_done = source_valid & ((word_issued_q | taken) == 3'b111);
@@ -274,7 +319,7 @@ module dn_robot_cache (
         logic [2:0] match;
 
         for (genvar i = 0; i < 3; i++) begin : g_want
-            assign match[i] = word_want[i] & (source[10*i +: 2] == 2'(b));
+            assign match[i] = word_want[i] & (source[10*i +: 2] == 2'(b)) & ~vertex_busy[b];
         end
 
         assign take[b] = match & (~match + 3'd1);

@@ -14,7 +14,9 @@ module dn_transform_lane (
     output logic [9:0]  write_index,
     output logic [47:0] write_data,
 
-    output logic        write_in_flight,
+    output logic [2:0]  stage_valid,
+    output logic [2:0]  stage_vertex,
+    output logic [29:0] stage_index,
     output logic        idle,
     output logic        accepted,
     output logic        reserved
@@ -142,7 +144,11 @@ module dn_transform_lane (
     assign write_index  = index_q[2];
     assign write_data   = vertex_q[2] ? {world[2], world[1], world[0]} : {18'd0, triangle_q[2]};
 
-    assign write_in_flight = is_write | (|valid_q);
-    assign idle            = ~accepted & ~(|valid_q);
+    // Show the writes in flight to the fetch
+    assign stage_valid  = valid_q;
+    assign stage_vertex = vertex_q;
+    assign stage_index  = {index_q[2], index_q[1], index_q[0]};
+
+    assign idle = ~accepted & ~(|valid_q);
 
 endmodule

@@ -39,6 +39,7 @@ module dugong_np (
     // Pair path
     logic         head_valid;
     logic [167:0] head_data;
+    logic [2:0]   head_older;
     logic         head_pop;
     logic         pair_accepted;
     logic         pair_port_empty;
@@ -64,7 +65,9 @@ module dugong_np (
     logic         write_vertex;
     logic [9:0]   write_index;
     logic [47:0]  write_data;
-    logic         write_in_flight;
+    logic [2:0]   stage_valid;
+    logic [2:0]   stage_vertex;
+    logic [29:0]  stage_index;
     logic         lane_idle;
     logic         fill_accepted;
     logic         fill_reserved;
@@ -142,6 +145,7 @@ module dugong_np (
         .pair_data (pair_data),
         .head_valid(head_valid),
         .head_data (head_data),
+        .head_older(head_older),
         .head_pop  (head_pop),
         .accepted  (pair_accepted),
         .empty     (pair_port_empty)
@@ -169,8 +173,8 @@ module dugong_np (
         .clk                (clk),
         .rst                (rst),
         .scan_en            (scan_en),
-        .hold               (write_in_flight),
         .lookup_triangle    (head_data[154:145]),
+        .lookup_older       (head_older),
         .lookup_ok          (lookup_ok),
         .lookup_entry       (lookup_entry),
         .lookup_done        (queue_push),
@@ -181,6 +185,9 @@ module dugong_np (
         .write_valid        (write_valid),
         .write_vertex       (write_vertex),
         .write_index        (write_index),
+        .stage_valid        (stage_valid),
+        .stage_vertex       (stage_vertex),
+        .stage_index        (stage_index),
         .index_read_valid   (index_read_valid),
         .index_read_triangle(index_read_triangle),
         .index_rdata        (index_rdata),
@@ -201,7 +208,9 @@ module dugong_np (
         .write_vertex   (write_vertex),
         .write_index    (write_index),
         .write_data     (write_data),
-        .write_in_flight(write_in_flight),
+        .stage_valid    (stage_valid),
+        .stage_vertex   (stage_vertex),
+        .stage_index    (stage_index),
         .idle           (lane_idle),
         .accepted       (fill_accepted),
         .reserved       (fill_reserved)
