@@ -265,222 +265,21 @@ dugong_np-views: dugong_np-eco-vt
 	done
 
 # ---------------------------------------------------------------------------
-# dugong_np counter-control ECO
+# Top bench
 # ---------------------------------------------------------------------------
 
-# Functional ECO of the top on release 1.1's final database. The patches in
-# eco/ are applied to a copy of the sources, the copy is synthesized with the
-# top's own script, and the changed registers' fan-in cones are copied into
-# the database, placed with every cell of 1.1 locked, then repaired and
-# routed in two rounds as in the Vt ECO. Each step writes a file, so that the
-# ECO restarts at the first step whose inputs changed.
-ECO1_SOURCE   = build/eco1
-ECO1_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO1_STAMP    = $(ECO1_SOURCE)/sources.txt
-ECO1_SYNTH    = $(DUGONG_NP_BUILD)/eco1_synth
-ECO1_EDIT     = $(DUGONG_NP_BUILD)/eco1_edit
-ECO1_ROUND1   = $(DUGONG_NP_BUILD)/eco1_round1
-ECO1_ROUND2   = $(DUGONG_NP_BUILD)/eco1_round2
-ECO1          = $(DUGONG_NP_BUILD)/eco1
-ECO1_FINAL    = $(ECO1)/results
-ECO1_BASE     = $(DUGONG_NP_FINAL)
-ECO1_VERILOG := $(addprefix $(CURDIR)/$(ECO1_SOURCE)/,$(shell python3 -c \
-    'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/dugong_np.json))
+# The top bench is the locked bench with eco/dugong_np_tb.patch applied to a
+# copy in build/bench, which designs/dugong_np.json names. The copy is written
+# anew only where a patched file changes.
+BENCH_SOURCE  = build/bench
+BENCH_PATCHES = eco/dugong_np_tb.patch
+.PHONY: bench-source
+bench-source:
+	python3 flow/common/patch_copy.py --out $(BENCH_SOURCE) --stamp $(BENCH_SOURCE)/sources.txt $(BENCH_PATCHES)
 
-# The flow in one of the ECO's folders; argument: the folder
-eco1_orfs = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk WORK_HOME=$(1) \
-    RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
-
-# Copy the sources and apply every patch, in name order
-# The stamp changes only when a patched file does, so that touching a patch
-# redoes no synthesis.
-.PHONY: eco1-source
-eco1-source:
-	python3 flow/dugong_np/eco1_source.py --out $(ECO1_SOURCE) --stamp $(ECO1_STAMP) $(ECO1_PATCHES)
-
-$(ECO1_STAMP): $(ECO1_PATCHES) $(shell find rtl tb model -type f -not -path '*/__pycache__/*')
-	python3 flow/dugong_np/eco1_source.py --out $(ECO1_SOURCE) --stamp $(ECO1_STAMP) $(ECO1_PATCHES)
-
-# Synthesize the patched copy with the top's own script
-ECO1_NETLIST = $(ECO1_SYNTH)/results/1_2_yosys.v
-.PHONY: dugong_np-eco1-synth
-dugong_np-eco1-synth: $(ECO1_NETLIST)
-
-$(ECO1_NETLIST): $(ECO1_STAMP) flow/dugong_np/config.mk flow/dugong_np/synth.tcl flow/dugong_np/canonicalize.tcl
-	rm -f $(ECO1_SYNTH)/results/1_*
-	$(call eco1_orfs,$(ECO1_SYNTH)) VERILOG_FILES="$(ECO1_VERILOG)" synth
-	test -s $@
-
-# Compare the registers of both syntheses
-# Names that differ only in Yosys's flop type suffix are matched, and keep
-# 1.1's instances. The freeze flop is the only register that may be new.
-ECO1_NEW_REGISTER ?= u_registers.*freeze*
-ECO1_SCOPE        ?= u_registers.*
-ECO1_LEFS = $(NP_TILE_BUILD)/np_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
-ECO1_COMPARE = python3 flow/dugong_np/eco1_netlist.py --old $(DUGONG_NP_RESULTS)/1_2_yosys.v \
-    --new $(ECO1_NETLIST) --lef $(ECO1_LEFS) --map $(ECO1)/registers.map --allowed '$(ECO1_NEW_REGISTER)'
-.PHONY: dugong_np-eco1-registers dugong_np-eco1-cones
-dugong_np-eco1-registers: $(ECO1)/registers.rpt
-
-$(ECO1)/registers.rpt: $(ECO1_NETLIST) $(DUGONG_NP_RESULTS)/1_2_yosys.v flow/dugong_np/eco1_netlist.py
-	mkdir -p $(ECO1)
-	$(ECO1_COMPARE) registers --report $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-# The comparison must fail on 1.1's synthesis against itself, which lacks the
-# freeze flop, and on the patched synthesis with one register renamed
-ECO1_BAD = $(ECO1)/bad
-.PHONY: dugong_np-eco1-registers-bad
-dugong_np-eco1-registers-bad: $(ECO1_NETLIST)
-	mkdir -p $(ECO1_BAD)
-	sed 's/\\u_registers\.scratch_q\[0\]\$$_SDFFE_PN0P_ /\\u_registers.scratch_renamed /' $(ECO1_NETLIST) > $(ECO1_BAD)/renamed.v
-	! cmp -s $(ECO1_NETLIST) $(ECO1_BAD)/renamed.v
-	for new in $(DUGONG_NP_RESULTS)/1_2_yosys.v $(ECO1_BAD)/renamed.v; do \
-	    if $(subst $(ECO1_NETLIST),$$new,$(subst $(ECO1)/registers.map,$(ECO1_BAD)/registers.map,$(ECO1_COMPARE))) \
-	        registers --report $(ECO1_BAD)/registers.rpt > $(ECO1_BAD)/registers.log 2>&1; then \
-	        echo "register comparison: passed on $$new"; exit 1; \
-	    fi; \
-	    grep '^result' $(ECO1_BAD)/registers.rpt; \
-	done
-	grep -q '^result: FAIL, 1 registers of 1.1 are missing, first u_registers.scratch_q\[0\]; 1 new registers other than' \
-	    $(ECO1_BAD)/registers.rpt
-	@echo "register comparison: fails on both bad cases as it must"
-
-# Find the register-file registers whose cone changed, and list the edits
-# that copy their new cones into the database
-ECO1_EDITS = $(ECO1)/eco1_edits.tcl
-dugong_np-eco1-cones: $(ECO1_EDITS)
-
-$(ECO1_EDITS): $(ECO1)/registers.rpt $(ECO1_BASE)/6_final.v flow/dugong_np/eco1_netlist.py
-	$(ECO1_COMPARE) cones --scope '$(ECO1_SCOPE)' --database-netlist $(ECO1_BASE)/6_final.v \
-	    --report $(ECO1)/cones.rpt --edits $@
-
-# Edit 1.1's final database: the new cones, the freeze flop on the clock tree
-# and in a scan chain, and the sweep of every cell that nothing reads
-ECO1_EDIT_RESULTS = $(ECO1_EDIT)/results
-ECO1_REMOVED      = $(ECO1)/removed_cells.txt
-.PHONY: dugong_np-eco1-edit dugong_np-eco1-place
-dugong_np-eco1-edit: $(ECO1_EDIT_RESULTS)/eco1_edit.odb
-
-$(ECO1_EDIT_RESULTS)/eco1_edit.odb: $(ECO1_EDITS) $(ECO1_BASE)/6_final.odb $(DUGONG_NP_BUILD)/dugong_np.scandef \
-        flow/dugong_np/eco1_edit.tcl
-	mkdir -p $(ECO1_EDIT_RESULTS) $(ECO1_EDIT)/logs
-	$(call eco1_orfs,$(ECO1_EDIT)) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco1_edit.tcl RUN_LOG_NAME_STEM=eco1_edit \
-	    ECO1_BASE_RESULTS=$(abspath $(ECO1_BASE)) ECO1_EDIT_RESULTS=$(abspath $(ECO1_EDIT_RESULTS)) \
-	    ECO1_EDITS=$(abspath $(ECO1_EDITS)) ECO1_BASE_SCANDEF=$(abspath $(DUGONG_NP_BUILD))/dugong_np.scandef \
-	    ECO1_SCANDEF=$(abspath $(ECO1))/dugong_np.scandef ECO1_REMOVED=$(abspath $(ECO1_REMOVED))
-	test -s $@
-
-# Place the new cells with every cell of 1.1 locked
-# The placed database is written under the flow's final names, so that the
-# first round's ECO step takes it as its base, as the Vt rounds take theirs.
-ECO1_PLACED = $(ECO1_EDIT)/placed
-dugong_np-eco1-place: $(ECO1_PLACED)/6_final.odb
-
-$(ECO1_PLACED)/6_final.odb: $(ECO1_EDIT_RESULTS)/eco1_edit.odb flow/dugong_np/eco1_place.tcl
-	mkdir -p $(ECO1_PLACED)
-	$(call eco1_orfs,$(ECO1_EDIT)) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco1_place.tcl RUN_LOG_NAME_STEM=eco1_place \
-	    ECO1_EDIT_RESULTS=$(abspath $(ECO1_EDIT_RESULTS)) ECO1_PLACED=$(abspath $(ECO1_PLACED))
-	cp $(ECO1_BASE)/6_final.sdc $(ECO1_PLACED)/6_final.sdc
-	test -s $@
-
-# One round of repair and route; arguments: its folder, the results that it
-# starts from, its plan script, further settings of the plan
-# The plan writes a list of edits, the route step applies them with 1.1's ECO
-# procedures, destroys every signal wire and routes the top again from a new
-# global route, and the round's report times the routed extraction.
-ECO1_ROUTE_SCRIPTS = flow/dugong_np/eco1_route.tcl flow/dugong_np/grt_pre.tcl flow/dugong_np/grt_post.tcl \
-    flow/dugong_np/pin_guides.tcl flow/dugong_np/drt_pre.tcl flow/common/eco_edits.tcl
-define eco1_plan
-	mkdir -p $(1)/results $(1)/logs
-	$(call eco1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=6_eco_plan \
-	    ECO_BASE_RESULTS=$(abspath $(2)) $(4)
-	test -s $(1)/results/eco_changes.tcl
-endef
-
-define eco1_route
-	$(call eco1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco1_route.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_BASE_RESULTS=$(abspath $(2))
-	cp $(1)/results/6_1_fill.sdc $(1)/results/6_final.sdc
-	$(call eco1_orfs,$(1)) do-6_report do-gds
-	test -s $(1)/results/6_final.spef
-endef
-
-define eco1_report
-	$(call eco1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco1_report.tcl RUN_LOG_NAME_STEM=6_eco1_report \
-	    ECO1_ROUND=$(2) ECO1_EDIT_RESULTS=$(abspath $(ECO1_EDIT_RESULTS)) ECO1_REPORT=$(abspath $(3))
-	test -s $(3)
-endef
-
-# Round 1: slew, capacitance, setup and hold on the new cells alone, from the
-# placement's estimate on the new nets and 1.1's extraction on the others
-.PHONY: dugong_np-eco1-round1 dugong_np-eco1-round2
-dugong_np-eco1-round1: $(ECO1_ROUND1)/results/eco1_round.rpt
-
-$(ECO1_ROUND1)/results/eco_changes.tcl: $(ECO1_PLACED)/6_final.odb flow/dugong_np/eco1_plan.tcl flow/dugong_np/eco_record.tcl
-	$(call eco1_plan,$(ECO1_ROUND1),$(ECO1_PLACED),flow/dugong_np/eco1_plan.tcl,\
-	    ECO1_SPEF=$(abspath $(ECO1_BASE))/6_final.spef ECO1_EDIT_RESULTS=$(abspath $(ECO1_EDIT_RESULTS)))
-
-$(ECO1_ROUND1)/results/6_final.gds: $(ECO1_ROUND1)/results/eco_changes.tcl $(ECO1_ROUTE_SCRIPTS)
-	$(call eco1_route,$(ECO1_ROUND1),$(ECO1_PLACED))
-
-$(ECO1_ROUND1)/results/eco1_round.rpt: $(ECO1_ROUND1)/results/6_final.gds flow/dugong_np/eco1_report.tcl
-	$(call eco1_report,$(ECO1_ROUND1),1,$@)
-
-# Rounds 2 and 3: 1.1's Vt plan on the previous round's routed extraction,
-# with Vt swaps for setup, hold buffers for hold and clock-pin slew buffers
-# anywhere, then sizing on the ECO's own nets where setup still misses.
-# Each round routes the whole top again, which moves wires of unchanged
-# nets, so the third round mends what the second one's route left (run
-# eco1-2: -12.3 ps of setup at SS and -3.3 ps of hold at FF after round 2).
-# The third round's results are the ECO's final ones.
-.PHONY: dugong_np-eco1-round3
-dugong_np-eco1-round2: $(ECO1_ROUND2)/results/eco1_round.rpt
-dugong_np-eco1-round3: $(ECO1_FINAL)/eco1_round.rpt
-
-# Arguments: the round's folder, the previous round's results, the round
-define eco1_replan_round
-$(1)/results/eco_changes.tcl: $(2)/6_final.gds flow/dugong_np/eco1_replan.tcl \
-        flow/dugong_np/eco_vt_plan.tcl flow/dugong_np/eco_record.tcl
-	$$(call eco1_plan,$(1),$(2),flow/dugong_np/eco1_replan.tcl,\
-	    ECO1_EDIT_RESULTS=$$(abspath $$(ECO1_EDIT_RESULTS)))
-
-$(1)/results/6_final.gds: $(1)/results/eco_changes.tcl $$(ECO1_ROUTE_SCRIPTS)
-	$$(call eco1_route,$(1),$(2))
-
-$(1)/results/eco1_round.rpt: $(1)/results/6_final.gds flow/dugong_np/eco1_report.tcl
-	$$(call eco1_report,$(1),$(3),$$@)
-endef
-$(eval $(call eco1_replan_round,$(ECO1_ROUND2),$(ECO1_ROUND1)/results,2))
-$(eval $(call eco1_replan_round,$(ECO1),$(ECO1_ROUND2)/results,3))
-
-# Picture of the new cells' places, cropped to them
-ECO1_PICTURE = $(ECO1)/eco1_cells.png
-$(ECO1_PICTURE): $(ECO1_FINAL)/6_final.gds flow/dugong_np/eco1_picture.py
-	klayout -zz -r flow/dugong_np/eco1_picture.py -rd def=$(abspath $(ECO1_FINAL))/6_final.def \
-	    -rd lefs="$(PICTURE_LEFS)" -rd cells="eco1_* $(ECO1_NEW_REGISTER)" -rd size=900x400 -rd png=$@
-	test -s $@
-
-# The whole ECO, to its final results in $(ECO1_FINAL)
-.PHONY: dugong_np-eco1
-dugong_np-eco1: $(ECO1_ROUND1)/results/eco1_round.rpt $(ECO1_ROUND2)/results/eco1_round.rpt \
-        $(ECO1_FINAL)/eco1_round.rpt $(ECO1_PICTURE)
-	cat $(ECO1)/registers.rpt $(ECO1)/cones.rpt $(ECO1_ROUND1)/results/eco1_round.rpt \
-	    $(ECO1_ROUND2)/results/eco1_round.rpt $(ECO1_FINAL)/eco1_round.rpt
-
-# Timing views of the ECO's top, one corner a session, and its abstract
-# The abstract is written with the slow corner.
-.PHONY: dugong_np-eco1-views
-dugong_np-eco1-views: $(foreach corner,$(VIEW_CORNERS),$(ECO1)/dugong_np_$(corner).lib)
-	test -s $(ECO1)/dugong_np.lef
-
-$(ECO1)/dugong_np_%.lib: $(ECO1_FINAL)/6_final.gds flow/common/views.tcl flow/dugong_np/dugong_np_views.sdc
-	$(call eco1_orfs,$(ECO1)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$* VIEW_CORNER=$* \
-	    VIEW_RESULTS=$(abspath $(ECO1_FINAL)) VIEW_DIR=$(abspath $(ECO1)) \
-	    VIEW_SDC=$(CURDIR)/flow/dugong_np/dugong_np_views.sdc
-	test -s $@
+# ---------------------------------------------------------------------------
+# Reports and checks of the layouts
+# ---------------------------------------------------------------------------
 
 # Cell area by class on each level's final database
 .PHONY: cell-classes
@@ -824,38 +623,27 @@ function-np_tile:
 	    --out build/signoff-function/np_tile
 	@echo "function checks: np_tile ended at $$(date +%T)"
 
-function-dugong_np:
+function-dugong_np: bench-source
 	$(SIGNOFF) run signoff/dugong_np.toml -j $(DUGONG_NP_FUNCTION_CORES) --only $(FUNCTION_CHECKS) \
 	    --out build/signoff-function/dugong_np
 	@echo "function checks: dugong_np ended at $$(date +%T)"
 
-# The same checks of release 1.2 on the patched copy of the sources
-DUGONG_NP_ECO1_FUNCTION_CORES ?= 4
-.PHONY: function-dugong_np_eco1
-function-dugong_np_eco1: eco1-source
-	$(SIGNOFF) run signoff/dugong_np_eco1.toml -j $(DUGONG_NP_ECO1_FUNCTION_CORES) --only $(FUNCTION_CHECKS) \
-	    --out build/signoff-function/dugong_np_eco1
-	@echo "function checks: dugong_np_eco1 ended at $$(date +%T)"
-
 # The test command. Its parts run side by side on the machine's 15 cores,
-# a few more at the start: the top's function checks take 6 threads, those
-# of release 1.2 on the patched copy 6, the tile's 4 until they end, the
-# tile's flow 1 and 4 in global placement, and the model's tests and each
-# synthesis 1, and an early sign-off run 3. Only the top's floorplan waits, for the tile's
-# abstract. Every part runs to its end, so that one failure hides no other.
+# a few more at the start: the top's function checks take 8 threads, the
+# tile's 4 until they end, the tile's flow 1 and 4 in global placement, the
+# model's tests and each synthesis 1, and an early sign-off run 3. Only the
+# top's floorplan waits, for the tile's abstract. Every part runs to its end, so that one failure hides no other.
 CI_JOBS                = 6
 CI_FLOW_CORES          = 4
 CI_TILE_FUNCTION_CORES = 4
-CI_TOP_FUNCTION_CORES  = 6
+CI_TOP_FUNCTION_CORES  = 8
 CI_EARLY_CORES         = 3
-CI_ECO1_FUNCTION_CORES = 6
 .PHONY: ci
 ci:
 	@echo "CI: started at $$(date +%T)"
 	$(MAKE) --no-print-directory --keep-going -j$(CI_JOBS) NUM_CORES=$(CI_FLOW_CORES) \
 	    NP_TILE_FUNCTION_CORES=$(CI_TILE_FUNCTION_CORES) DUGONG_NP_FUNCTION_CORES=$(CI_TOP_FUNCTION_CORES) \
-	    DUGONG_NP_ECO1_FUNCTION_CORES=$(CI_ECO1_FUNCTION_CORES) EARLY_CORES=$(CI_EARLY_CORES) \
-	    model-test function-np_tile function-dugong_np function-dugong_np_eco1 ci-np_tile ci-dugong_np
+	    EARLY_CORES=$(CI_EARLY_CORES) model-test function-np_tile function-dugong_np ci-np_tile ci-dugong_np
 	@echo "CI: all checks passed at $$(date +%T)"
 
 # Layout pictures of the routed tile and top, with the cell and macro
@@ -1026,15 +814,13 @@ define run_each
 endef
 
 .PHONY: signoff signoff-np_tile signoff-dugong_np signoff-top-build signoff-tile-steps \
-    signoff-top-steps signoff-other-steps signoff-eco1-build signoff-eco1-steps signoff-eco1-other-steps
+    signoff-top-steps signoff-other-steps
 signoff:
 	@echo "signoff: started at $$(date +%T)"
 	$(MAKE) --no-print-directory handoff-np_tile
 	status=0; \
 	$(MAKE) --no-print-directory --keep-going -j2 signoff-top-build signoff-tile-steps || status=1; \
-	$(MAKE) --no-print-directory --keep-going -j3 signoff-top-steps signoff-other-steps signoff-eco1-build \
-	    || status=1; \
-	$(MAKE) --no-print-directory --keep-going -j2 signoff-eco1-steps signoff-eco1-other-steps || status=1; \
+	$(MAKE) --no-print-directory --keep-going -j2 signoff-top-steps signoff-other-steps || status=1; \
 	cp $(OWN_CHECKS_DIR)/np_tile_regfile_read.rpt $(HANDOFF)/np_tile/ || status=1; \
 	echo "signoff: ended at $$(date +%T)"; \
 	exit $$status
@@ -1051,96 +837,8 @@ signoff-top-steps:
 signoff-other-steps:
 	$(call run_each,$(SIGNOFF_OTHER_STEPS))
 
-# Release 1.2: the ECO on release 1.1's final top, once that exists, then
-# its sign-off and checks
-SIGNOFF_ECO1_STEPS       = signoff-dugong_np_eco1 flat-timing-eco1 clock-report-eco1
-SIGNOFF_ECO1_OTHER_STEPS = scan-sim-dugong_np_eco1 xreset-dugong_np_eco1 layout-check-dugong_np_eco1 \
-    floorplan-check-dugong_np_eco1 dugong_np-eco1-exceptions xreset-bad-eco1 dugong_np-eco1-registers-bad \
-    dugong_np-eco1-exceptions-bad
-signoff-eco1-build:
-	$(MAKE) --no-print-directory handoff-dugong_np_eco1
-
-signoff-eco1-steps:
-	$(call run_each,$(SIGNOFF_ECO1_STEPS))
-
-signoff-eco1-other-steps:
-	$(call run_each,$(SIGNOFF_ECO1_OTHER_STEPS))
-
 signoff-np_tile:
 	$(SIGNOFF) run signoff/np_tile.toml -j $(NP_TILE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/np_tile
 
-signoff-dugong_np:
+signoff-dugong_np: bench-source
 	$(SIGNOFF) run signoff/dugong_np.toml -j $(DUGONG_NP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dugong_np
-
-# ---------------------------------------------------------------------------
-# Release 1.2: checks and sign-off of the counter-control ECO
-# ---------------------------------------------------------------------------
-
-# The frozen check's exceptions, committed, against the ECO's own list
-ECO1_EXCEPTIONS     = signoff/dugong_np_eco1_exceptions.toml
-ECO1_EXCEPTIONS_RUN = python3 flow/dugong_np/eco1_exceptions.py --removed $(ECO1_REMOVED) \
-    --added 'u_registers.freeze_q$$_SDFFE_PN0P_' --out $(ECO1_EXCEPTIONS)
-.PHONY: dugong_np-eco1-exceptions dugong_np-eco1-exceptions-write dugong_np-eco1-exceptions-bad
-dugong_np-eco1-exceptions: $(ECO1_EDIT_RESULTS)/eco1_edit.odb
-	$(ECO1_EXCEPTIONS_RUN) --check
-
-dugong_np-eco1-exceptions-write: $(ECO1_EDIT_RESULTS)/eco1_edit.odb
-	$(ECO1_EXCEPTIONS_RUN)
-
-# The comparison must fail on a list that has lost a cell
-dugong_np-eco1-exceptions-bad: $(ECO1_EDIT_RESULTS)/eco1_edit.odb
-	mkdir -p $(ECO1_BAD)
-	sed 1d $(ECO1_REMOVED) > $(ECO1_BAD)/removed_cells.txt
-	if $(subst $(ECO1_REMOVED),$(ECO1_BAD)/removed_cells.txt,$(ECO1_EXCEPTIONS_RUN)) --check \
-	        > $(ECO1_BAD)/exceptions.log 2>&1; then \
-	    echo "frozen exceptions: passed on a shortened list"; exit 1; \
-	fi
-	grep -q 'FAIL: $(ECO1_EXCEPTIONS) differs' $(ECO1_BAD)/exceptions.log
-	@echo "frozen exceptions: fail on a shortened list as they must"
-
-# Hand-off views of the ECO's top in a folder of their own, beside the tile's
-# hand-off of release 1.1, which they reuse
-HANDOFF_ECO1 ?= build/handoff-eco1
-ECO1_CHECK_VARS = DUGONG_NP_FINAL=$(ECO1_FINAL) DUGONG_NP_VIEWS=$(ECO1) DUGONG_NP_SCANDEF=$(ECO1)/dugong_np.scandef
-.PHONY: handoff-dugong_np_eco1
-handoff-dugong_np_eco1: dugong_np-eco1-views
-	test -s $(HANDOFF)/np_tile/np_tile.lef
-	mkdir -p $(HANDOFF_ECO1)
-	rm -f $(HANDOFF_ECO1)/np_tile
-	ln -s $(abspath $(HANDOFF))/np_tile $(HANDOFF_ECO1)/np_tile
-	$(MAKE) --no-print-directory handoff-dugong_np HANDOFF=$(HANDOFF_ECO1) HANDOFF_WORK=$(HANDOFF_WORK)/eco1 \
-	    DUGONG_NP_HANDOFF_NEEDS= DUGONG_NP_HANDOFF_BASE= $(ECO1_CHECK_VARS)
-
-# The project's own checks on the ECO's database and netlist, each in a
-# folder of its own
-SIGNOFF_ECO1 = $(SIGNOFF_BUILD)/dugong_np_eco1
-.PHONY: signoff-dugong_np_eco1 flat-timing-eco1 clock-report-eco1 scan-sim-dugong_np_eco1 \
-    xreset-dugong_np_eco1 layout-check-dugong_np_eco1 floorplan-check-dugong_np_eco1 xreset-bad-eco1
-signoff-dugong_np_eco1:
-	$(SIGNOFF) run signoff/dugong_np_eco1.toml -j $(DUGONG_NP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO1)
-
-ECO1_FLAT_VARS = FLAT_TOP_NETLIST=$(SIGNOFF_ECO1)/layout/final.v FLAT_TOP_SPEF_DIR=$(SIGNOFF_ECO1)/parasitics \
-    FLAT_TIMING_DIR=build/flat_timing_eco1
-flat-timing-eco1:
-	$(MAKE) --no-print-directory flat-timing $(ECO1_FLAT_VARS)
-
-clock-report-eco1:
-	$(MAKE) --no-print-directory clock-report $(ECO1_FLAT_VARS)
-
-scan-sim-dugong_np_eco1:
-	$(MAKE) --no-print-directory scan-sim-dugong_np DUGONG_NP_SCAN_NETLIST=$(ECO1_FINAL)/6_final.v \
-	    DUGONG_NP_SCANDEF=$(ECO1)/dugong_np.scandef SCAN_SIM_WORK=build/scan-sim-eco1
-
-xreset-dugong_np_eco1:
-	$(MAKE) --no-print-directory xreset-dugong_np XRESET_TOP_NETLIST=$(ECO1_FINAL)/6_final.v XRESET_WORK=build/xreset-eco1
-
-xreset-bad-eco1:
-	$(MAKE) --no-print-directory xreset-bad XRESET_TOP_NETLIST=$(ECO1_FINAL)/6_final.v XRESET_WORK=build/xreset-eco1
-
-layout-check-dugong_np_eco1:
-	$(MAKE) --no-print-directory layout-check-dugong_np DUGONG_NP_FINAL_ODB=$(ECO1_FINAL)/6_final.odb
-
-floorplan-check-dugong_np_eco1:
-	CHECK_LEVEL=dugong_np CHECK_ODB=$(ECO1_FINAL)/6_final.odb CHECK_CONFIG=flow/dugong_np/config.mk \
-	CHECK_SCANDEF="$(ECO1)/dugong_np.scandef $(NP_TILE_BUILD)/np_tile.scandef" \
-	    $(FLOORPLAN_CHECK)

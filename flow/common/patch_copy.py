@@ -12,7 +12,7 @@ import sys
 
 
 def fail(message):
-    print(f"eco1 source: FAIL, {message}", flush=True)
+    print(f"patched copy: FAIL, {message}", flush=True)
     sys.exit(1)
 
 
@@ -44,26 +44,26 @@ def files_under(root):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy the frozen sources and apply the ECO's patches to the copy.")
+    parser = argparse.ArgumentParser(description="Copy the sources and apply patches to the copy.")
     parser.add_argument("--out", required=True, help="folder of the patched copy")
     parser.add_argument("--stamp", required=True, help="list of the patched files with their digests")
     parser.add_argument("patches", nargs="*", help="patches, applied in the order given")
     args = parser.parse_args()
 
     if not args.patches:
-        fail("no patch given, the ECO has no change to apply")
+        fail("no patch given, nothing to apply")
     for patch in args.patches:
         if not os.path.isfile(patch):
             fail(f"patch {patch} not found")
 
-    # Copy the frozen folders to a fresh work folder
+    # Copy the source folders to a fresh work folder
     work = args.out.rstrip("/") + ".work"
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
     folders = patched_folders(args.patches)
     for folder in folders:
         shutil.copytree(folder, os.path.join(work, folder), ignore=shutil.ignore_patterns("__pycache__"))
-    print(f"eco1 source: copied {' '.join(folders)} to {work}", flush=True)
+    print(f"patched copy: copied {' '.join(folders)} to {work}", flush=True)
 
     # Apply each patch, every hunk exactly
     for patch in args.patches:
@@ -75,7 +75,7 @@ def main():
             fail(f"{patch} does not apply")
         if re.search(r"\boffset\b|\bfuzz\b", result.stdout, re.I):
             fail(f"{patch} applies only with an offset or fuzz")
-        print(f"eco1 source: applied {patch}", flush=True)
+        print(f"patched copy: applied {patch}", flush=True)
     left = [name for name in files_under(work) if name.endswith((".rej", ".orig"))]
     if left:
         fail(f"patch left {left[0]}")
@@ -109,7 +109,7 @@ def main():
     if text != old:
         with open(args.stamp, "w") as handle:
             handle.write(text)
-    print(f"eco1 source: {len(args.patches)} patches, {len(new_files)} files in {args.out}, "
+    print(f"patched copy: {len(args.patches)} patches, {len(new_files)} files in {args.out}, "
           f"{changed} written, {removed} removed, stamp {'rewritten' if text != old else 'unchanged'}", flush=True)
     return 0
 
