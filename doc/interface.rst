@@ -183,7 +183,8 @@ After reset the pose is the identity (0x4000 on the diagonal) with ``t = 0``.
 Fill word
 ~~~~~~~~~
 
-Bits ``[63:60]`` of a fill word hold the opcode.
+Bits ``[63:60]`` of a fill word hold the opcode. Bits that the table does not
+name are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -279,9 +280,11 @@ leaves after its kill, and it waits neither for the query to end nor for its
 canceled tests. A miss verdict waits until the query has ended and each of its
 pairs has returned its result.
 
-The unit holds at most four queries at a time, from the first pair's transfer
-until the query is released. While four are held, the first pair of a new
-query waits at the port with ``pair_ready`` low. A query is released when its
+The tracker holds at most four queries, from the cycle in which it takes a
+query's first pair from the pair port until the query is released. The pair
+port holds up to two more pairs, so while four queries are held the first
+pairs of up to two more queries can be transferred and wait there, and
+``pair_ready`` falls once the port is full. A query is released when its
 verdict has entered the verdict queue, it has ended, each of its pairs has
 been dropped or has returned its result, and every older query has been
 released. A killed query whose verdict you have taken is therefore held until
@@ -294,7 +297,8 @@ You must keep these rules. The unit does not detect a breach.
 
 #. Consecutive queries carry different IDs.
 #. You do not reuse a query ID until you have taken the verdict of the earlier
-   query with that ID.
+   query with that ID. A first pair with that ID may be transferred at the
+   edge that takes the verdict.
 #. You do not rewrite a vertex or index entry by fill until you have taken the
    verdicts of every query whose pairs use it.
 #. You end every query that has not been killed, with its flagged pair or
@@ -342,8 +346,8 @@ after the table.
    * - 0x008
      - ``STATUS``
      - RO
-     - ``[2:0]`` queries held, ``[3]`` pair intake empty, ``[4]`` transform
-       lane idle, ``[5]`` verdict queue empty
+     - ``[2:0]`` queries held in the tracker, ``[3]`` pair intake empty,
+       ``[4]`` transform lane idle, ``[5]`` verdict queue empty
    * - 0x00C
      - ``CONTROL``
      - RW
@@ -468,6 +472,9 @@ The register port is a four-phase handshake in the ``reg_clk`` domain:
 #. You drop ``reg_req``.
 #. The port drops ``reg_ack``. You can raise ``reg_req`` for the next access in
    the cycle after.
+
+You may stop ``reg_clk`` between accesses, with ``reg_req`` and ``reg_ack``
+low. The core keeps running.
 
 Inside, the ``reg_clk`` side holds the address, data and direction and raises
 a request level, which crosses into ``clk`` through a two-flop synchronizer.
@@ -626,17 +633,18 @@ A kill in the cycle of a query's last pair
    query and is then dropped. The verdict is a hit and leaves after the kill.
 
 A cancel meeting a result
-   A tile returns a result that was decided before the cancel reached it as
-   decided, so a late hit or miss of a killed query can still arrive. It has no
-   effect on the verdict but is counted in ``FULL_COUNT`` or ``REJECT_COUNT``.
+   A result that a tile decided before the cancel took effect in it (section
+   Tile ports) is returned as decided, so a late hit or miss of a killed query
+   can still arrive. It has no effect on the verdict but is counted in
+   ``FULL_COUNT`` or ``REJECT_COUNT``.
    Every other slot of the query, including one issued in the cycle of the
    cancel, returns a canceled result, counted in ``CANCEL_COUNT``.
 
 Verdicts held back
    While ``verdict_ready`` is low, verdicts wait in the verdict queue. When the
    queue is full no further verdict enters it and no query is released, and
-   once four queries are held ``pair_ready`` falls for the next query's first
-   pair. Kills still leave.
+   once four queries are held and the pair port is full, ``pair_ready``
+   falls. Kills still leave.
 
 Latency
 -------
@@ -688,7 +696,8 @@ from a flop. All ports are in the ``clk`` domain.
    * - ``rst``
      - in
      - 1
-     - synchronous reset, active high, from the top's synchronizer
+     - synchronous reset, active high, from the top's synchronizer, high for
+       one cycle or more
    * - ``load_valid``
      - in
      - 1
@@ -761,15 +770,18 @@ from a flop. All ports are in the ``clk`` domain.
 The register file has 24 entries of 48 bits. Slot ``s`` owns entries ``6s`` to
 ``6s+5``: ``A0``, ``A1``, ``A2`` of the robot triangle, then ``B0``, ``B1``,
 ``B2`` of the obstacle. A slot loads in three beats at ``e = 6s``, ``6s+2`` and
-``6s+4``. The top loads a slot only when the result of its previous use has
+``6s+4``. The beats may come in any order, and beats of different slots may
+interleave. The top loads a slot only when the result of its previous use has
 been returned, and issues it no earlier than the cycle after its last load
 beat. The engine runs slots in the order issued, and a slot returns exactly one
 result.
 
-A cancel applies to every slot issued with its tag whose result is not yet
-decided, including a slot issued in the same cycle, and each such slot
-returns a canceled result. A result already decided is returned as decided.
+A cancel on the port in cycle c applies to every slot of its tag that the
+engine decides in cycle c+1 or later, including one issued in cycle c, and
+each such slot returns a canceled result. Every other slot is returned as
+decided, and so is a hit on the result port in cycle c+1 or earlier.
 The result port sends one result a cycle. A decided hit always goes ahead of
 misses and canceled results and is on the port in the cycle after the engine
 decides it. The top never issues a tag again before every result of its
-previous use has returned and its cancel, if any, has reached the tile.
+previous use has returned and its cancel, if any, was on the tile's cancel
+port in an earlier cycle.

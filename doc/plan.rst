@@ -95,8 +95,8 @@ intake or for its canceled results, so a broad phase that stops after a kill
 and waits for the verdict gets it. A miss is decided once its query has ended
 at intake and every one of its pairs has returned its result.
 
-The verdict queue holds three verdicts in a staging register and a two-entry
-output buffer, and a verdict reaches ``verdict_valid`` two cycles after it
+The verdict queue holds three verdicts, one in a staging register and two in
+an output buffer, and a verdict reaches ``verdict_valid`` two cycles after it
 enters. ``verdict_valid`` and the buffer's read pointer are flops, and
 ``verdict_data`` is the entry that the pointer selects. Because
 ``verdict_ready`` arrives late in the cycle, it updates only the pointer, the
@@ -284,9 +284,10 @@ issues 48 coplanar pairs back to back.
      - 10.9
      - 25.9
 
-On an idle unit at ``MULTS`` = 4 the latencies are fixed. They count from
-the edge that accepts the pair at the pin, or from issue at the tile's port,
-to the tile's result port.
+On an idle unit at ``MULTS`` = 4 the latencies are fixed. They count in cycles
+from the pair's transfer cycle, or from the cycle of the issue at the tile's
+port, to the cycle of the issue or to the cycle in which the result is on the
+tile's result port.
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +300,8 @@ to the tile's result port.
      - 10
    * - pair accepted to issue, not cached, two vertices in one bank
      - 11
+   * - pair accepted to issue, not cached, three vertices in one bank
+     - 12
    * - issue to result, sign rejection or degenerate pair
      - 22
    * - issue to result, full test
@@ -310,9 +313,10 @@ to the tile's result port.
    * - last result of a miss to ``verdict_valid``
      - 4
 
-A newer slot on the same tile can delay an older pair by 1 to 3 cycles (0 to 6
-for a coplanar pair), because a newer slot's multiplier load that is already
-under way is not interrupted.
+One newer slot on the same tile can delay the result of an older pair by up to
+4 cycles at ``MULTS`` = 4, coplanar pairs included, because a newer slot's
+multiplier load that is already under way is not interrupted. Two or three
+newer slots can delay a full or coplanar test further.
 
 The required bounds are 16 cycles between full tests and 9 between
 rejections at ``MULTS`` = 4 (21 and 9 at 3, 11 and 9 at 6). ``MULTS`` = 4 is
@@ -340,13 +344,12 @@ placement of the tile.
 Cancel
 ~~~~~~
 
-A cancel carries a tag and applies to every slot issued with that tag whose
-result is not yet decided, including a slot issued in the same cycle. A queued
-slot is skipped when it reaches the head of the queue, and a slot waiting for
-its tail is skipped when it reaches the head of the tail queue. A slot in
-progress runs to its decision and is then returned as canceled. Every slot
-returns exactly one result, and a result decided before the cancel is returned
-as decided.
+A cancel carries a tag and applies to the slots issued with that tag that the
+engine has not yet decided, in the cycles given in *dugong-np interface*,
+section Tile ports. A queued slot is skipped when it reaches the head of the
+queue, and a slot waiting for its tail is skipped when it reaches the head of
+the tail queue. A slot in progress runs to its decision and is then returned
+as canceled. Every slot returns exactly one result.
 
 Floorplan
 ---------
