@@ -38,15 +38,17 @@ module dn_robot_cache (
     logic [143:0] data [4];
     logic [2:0]   have_q [4];
     logic [3:0]   usable_q;
+    logic [3:0]   indexed_q;
     logic [2:0]   refs_q [4];
 
     logic [3:0]   ready;
     logic [3:0]   hit;
     logic [3:0]   free;
     logic [3:0]   spare;
+    logic [3:0]   touched;
+    logic [3:0]   touched_q [2];
     logic [3:0]   stale;
     logic [2:0]   older_write;
-    logic         wait_older;
     logic [1:0]   hit_entry;
     logic [1:0]   victim;
     logic         allocate;
@@ -105,28 +107,31 @@ module dn_robot_cache (
 
     // Find the triangle or a free entry
     for (genvar k = 0; k < 4; k++) begin : g_match
-        logic [2:0] touches;
-
         assign ready[k] = &have_q[k];
         assign hit[k]   = usable_q[k] & (triangle_q[k] == lookup_triangle);
         assign free[k]  = ready[k] & (refs_q[k] == 3'd0);
         assign spare[k] = free[k] & ~usable_q[k];
 
-        // Mark an entry that a write in flight changes or may change
+        // Mark the entries that the write in the lane's first stage changes
         // An entry still being fetched may not have its vertex indices yet,
         // so every write counts against it.
-        for (genvar s = 0; s < 3; s++) begin : g_stage
-            logic [9:0] index;
+        assign touched[k] = ~ready[k]
+                          | (stage_vertex[0] & ((vertices[k][9:0] == stage_index[9:0])
+                                              | (vertices[k][19:10] == stage_index[9:0])
+                                              | (vertices[k][29:20] == stage_index[9:0])))
+                          | (~stage_vertex[0] & (triangle_q[k] == stage_index[9:0]));
 
-            assign index = stage_index[10*s +: 10];
-            assign touches[s] = ~ready[k]
-                              | (stage_vertex[s] & ((vertices[k][9:0] == index)
-                                                  | (vertices[k][19:10] == index)
-                                                  | (vertices[k][29:20] == index)))
-                              | (~stage_vertex[s] & (triangle_q[k] == index));
-        end
+        assign stale[k] = (older_write[0] & touched[k])
+                        | (older_write[1] & (touched_q[0][k] | ~ready[k]))
+                        | (older_write[2] & (touched_q[1][k] | ~ready[k]));
+    end
 
-        assign stale[k] = |(touches & older_write);
+    // Carry the marks down the lane beside their writes
+    // An entry whose vertex indices change is being fetched at the time, so
+    // its mark is already set and stays exact or errs toward waiting.
+    always_ff @(posedge clk) begin
+        touched_q[0] <= touched;
+        touched_q[1] <= touched_q[0] | ~ready;
     end
 
     assign hit_entry = hit[0] ? 2'd0 : hit[1] ? 2'd1 : hit[2] ? 2'd2 : 2'd3;
@@ -143,8 +148,7 @@ module dn_robot_cache (
     // Look up once no older lane write can change what the pair reads
     // A hit waits only for older writes to its entry. A miss waits for every
     // older write, since its reads must come after them.
-    assign wait_older   = (|hit) ? |(hit & stale) : |older_write;
-    assign lookup_ok    = ~wait_older & ((|hit) | (|free));
+    assign lookup_ok    = (|(hit & ~stale)) | (~(|hit) & (|free) & ~(|older_write));
     assign lookup_entry = (|hit) ? hit_entry : victim;
     assign allocate     = lookup_done & ~(|hit);
 
@@ -166,23 +170,26 @@ module dn_robot_cache (
         // An entry being fetched reads its index word after allocation and
         // its vertices after the index word is captured, so a write that
         // lands before either read is seen, and a later one is caught here.
+        // Until the capture the vertex indices are the previous triangle's.
         assign written = write_valid
-                       & ((write_vertex & ((vertices[k][9:0] == write_index)
-                                         | (vertices[k][19:10] == write_index)
-                                         | (vertices[k][29:20] == write_index)))
+                       & ((write_vertex & indexed_q[k] & ((vertices[k][9:0] == write_index)
+                                                        | (vertices[k][19:10] == write_index)
+                                                        | (vertices[k][29:20] == write_index)))
                         | (~write_vertex & (triangle_q[k] == write_index)));
 
         always_ff @(posedge clk) begin
             if (rst) begin
-                usable_q[k] <= 1'b0;
-                have_q[k]   <= 3'b111;
-                refs_q[k]   <= 3'd0;
+                usable_q[k]  <= 1'b0;
+                indexed_q[k] <= 1'b0;
+                have_q[k]    <= 3'b111;
+                refs_q[k]    <= 3'd0;
             end else begin
-                usable_q[k] <= allocated | (usable_q[k] & ~written);
-                have_q[k]   <= allocated ? 3'b000 : (have_q[k] | arrived);
-                refs_q[k]   <= refs_q[k]
-                             + 3'(lookup_done & (lookup_entry == 2'(k)))
-                             - 3'(pop & (head_entry == 2'(k)));
+                usable_q[k]  <= allocated | (usable_q[k] & ~written);
+                indexed_q[k] <= ~allocated & (indexed_q[k] | (index_capture_q & (index_capture_entry_q == 2'(k))));
+                have_q[k]    <= allocated ? 3'b000 : (have_q[k] | arrived);
+                refs_q[k]    <= refs_q[k]
+                              + 3'(lookup_done & (lookup_entry == 2'(k)))
+                              - 3'(pop & (head_entry == 2'(k)));
             end
         end
 
