@@ -97,9 +97,9 @@ Plan review
        lane wrote about five cycles later, so a pair fetched in between put the
        old vertex back into the cache for good.
      - serious
-     - Fetch holds while a lane write is in flight, a write invalidates the
-       entries it touches when it reaches the SRAM, and an earlier read never
-       allocates.
+     - A write invalidates the entries that hold its word when it reaches the
+       SRAM, and a pair's fetch waits for the writes of fill words transferred
+       before it (rows F1 to F5 give the present form).
      - top ``rewrite`` (pose rewrite among pairs of the same robot triangle)
    * - R10
      - A clock gate closed at the first reset edge, so gated flops with a
@@ -261,11 +261,12 @@ Interface review
 Counter-control ECO review
 --------------------------
 
-The change of release 1.2 (counter freeze, writable saturating counters and
-the new ``ID``) was reviewed in the same way before its patch was written,
-with the released design, its ECO plan and its checks. The configuration
-``dugong_np_eco1`` runs the top bench of the patched copy, and the ECO's run
-record gives the layout figures.
+The counter change of release 1.2 (counter freeze, writable saturating
+counters and the new ``ID``) was reviewed in the same way before its patch was
+written, with the released design, its ECO plan and its checks. The change was
+first made as an ECO of release 1.1's top, and then laid out with the fetch
+change below in a new run of the top, so rows E1 and E4 apply only to the
+ECO's runs, which its run record gives.
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +334,82 @@ record gives the layout figures.
        its own count of the captures' totals.
      - top bench boundary tests, the result-counter assertion in every run,
        the mutant list of the new logic in the ECO's run record
+
+Review of the fetch change
+--------------------------
+
+Release 1.2 also changes the fetch. Before it, every pair's fetch waited
+while any lane write was in flight, so a full-rate fill stream stopped every
+fetch for as long as it lasted. Now a pair waits only for the writes of fill
+words transferred before it (*dugong-np specification*, section Pair intake
+and fetch). The change was reviewed in the same way, with its RTL, before it
+was laid out. No case was found in which a pair reads stale data of an
+earlier fill word or a fetch read is lost to a lane write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - Six consecutive pairs on six uncached triangles during a vertex stream
+       in index order are delayed by 4, 5, 5, 6, 6 and 7 cycles against the
+       same pairs with no fill, so a bound of 5 cycles on every pair is
+       false. The word queue reads one triangle's vertices at a time, and a
+       busy bank holds the whole word.
+     - moderate
+     - The documents state the 5-cycle bound for a pair that finds the fetch
+       idle, and that consecutive misses during such a stream are fetched at
+       about one every two cycles. The required rate rests on cache hits,
+       which wait for nothing.
+     - top ``rewrite`` (stream tests), the workload with a fill burst in
+       its window
+   * - F2
+     - Three vertices of one triangle in bank 0, with a stream that writes
+       bank 0 every other cycle, are read 6 cycles later than on an idle
+       unit, so "no bank written in two consecutive cycles" does not give the
+       bound.
+     - minor
+     - The condition reads "each bank at most once in any four consecutive
+       cycles", which fill words in index order keep.
+     - by reasoning on the bank arbitration
+   * - F3
+     - A cached pair behind a delayed miss, a pair that hits an entry still
+       being fetched, and a pair whose read meets a newer write on its bank
+       are all delayed, so "not delayed at all" and "never held" were too
+       broad.
+     - minor
+     - The documents say that only the lookup ignores newer fill words, that
+       a lane write always takes its bank first, and that a cached pair is
+       undelayed only when the pairs ahead of it are.
+     - top ``rewrite`` (stream tests)
+   * - F4
+     - The invalidation compared a newly allocated entry's vertex indices
+       before its index word was captured, so it used the previous
+       triangle's indices, unknown after power-up. A four-state run then
+       turned the entry's valid bit and ``pair_ready`` unknown, and a legal
+       write to an old vertex dropped the new entry.
+     - minor
+     - Each entry has a flag set at its index capture and cleared at
+       allocation, and only an entry with the flag compares vertex indices.
+       A write that lands before the capture is seen by the vertex reads.
+     - by reasoning; no four-state run drives fill and pairs together
+   * - F5
+     - The first form compared every lane stage with every entry (48
+       comparators) and selected the hit entry's result with a multiplexer
+       behind the hit, one or two gates more on the path from the pair port
+       to ``pair_ready`` and the tracker, which had -3.9 ps at placement on
+       release 1.1.
+     - moderate (risk)
+     - The lane's first stage is compared once, and its marks move down the
+       lane in flops, so 16 comparators remain. The lookup is a sum of
+       products of the hit and miss cases, with the depth that it had
+       before.
+     - top placement and routed timing of release 1.2
 
 Reset rules
 -----------

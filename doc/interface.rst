@@ -600,12 +600,26 @@ Where requests meet
 -------------------
 
 Fill write and fetch read on one SRAM word
-   The fetch of a pair waits while a transform lane write is in flight, and the
-   robot-triangle cache drops any triangle whose word a write changes. A pair
-   that you transfer after a fill word therefore sees that word. Under source
-   rule 3 no pair depends on a word rewritten after its transfer. If you break
-   the rule, each vertex read of such a pair may return the old or the new
-   value.
+   The fetch of a pair waits for the writes of fill words transferred before
+   it, and the robot-triangle cache drops any triangle whose word a write
+   changes. A pair that you transfer after a fill word therefore sees that
+   word. A fill word transferred in the same cycle as the pair or later does
+   not hold the pair. Under source rule 3 no pair depends on such a word. If
+   you break the rule, each vertex read of such a pair may return the old or
+   the new value.
+
+Fill stream and pair latency
+   Fill words transferred with a pair or after it do not hold the pair's
+   lookup, but each lane write takes its bank ahead of a fetch read. A pair
+   whose robot triangle is cached, fully fetched and not changed by earlier
+   fill words is therefore looked up and issued as with no fill words, unless
+   pairs ahead of it are delayed. For a pair that finds the fetch idle, a
+   stream that writes each bank at most once in any four consecutive cycles,
+   as fill words in index order do, adds 5 cycles at most to the verdict.
+   Misses that follow each other during such a stream are fetched at about one
+   every two cycles instead of two every three. A stream that writes one bank
+   more often delays the reads of that bank, and every pair behind them, for
+   as long as it lasts.
 
 Fill and pairs side by side
    The two ports run side by side, with no order between them beyond the one

@@ -57,10 +57,31 @@ to each vertex bank, so three vertices in three banks are read in one cycle. A
 small cache of fetched robot triangles serves consecutive pairs that share a
 robot triangle, which is how the broad phase emits them.
 
-Fetch holds while the transform lane has a write in flight. A cache entry is
-invalidated when a write to one of its words reaches the SRAM, and a read that
-was issued before that write never allocates. A pair therefore sees every fill
-word accepted before it.
+A fill word is written to its SRAM in the fourth cycle after its transfer,
+from the last of the transform lane's three stages. For the pair at its head,
+the pair port marks the lane stages that hold fill words transferred before
+that pair. The fetch waits only for those older writes. A pair whose robot
+triangle is cached and fetched waits while an older write will change the
+triangle's index word or one of its vertices. A pair whose triangle is not
+cached, or is still being fetched, waits for every older write. Either wait is
+3 cycles at most. Fill words transferred with the pair or after it never hold
+its lookup, but their writes still take their banks ahead of its reads.
+
+A cache entry is invalidated when a write to its index word or one of its
+vertices reaches the SRAM. The entry reads its index word after it is
+allocated and its vertices after that word is captured, so a write that lands
+before those reads is seen by them, and a later one invalidates the entry. A
+pair therefore sees every fill word transferred before it.
+
+A lane write takes its bank ahead of a fetch read. The fetch sends no read
+into a cycle in which the lane writes the same bank, and sends it in the next
+cycle instead. Fill words in index order write each bank at most once in any
+four consecutive cycles. A stream of them delays a pair that finds the fetch
+idle by 5 cycles at most (3 for older writes, one for the index read and one
+for the vertex reads), and a pair whose triangle is cached, fetched and
+unchanged not at all. Misses that follow each other during such a stream are
+fetched at about one every two cycles instead of two every three, because the
+word queue reads one triangle's vertices at a time.
 
 Dispatch
 ~~~~~~~~
@@ -237,8 +258,8 @@ Memories
      - 8.36 x 42 um
      - 1,024 index triples, 30 of 32 bits
 
-Both macros are single-port, so each bank arbitrates lane writes against fetch
-reads, with writes first. The Liberty views are typical only (218 ps clock to
+Both macros are single-port, so each bank takes either a lane write or a fetch
+read in a cycle, and the fetch keeps its reads out of the lane's write cycles. The Liberty views are typical only (218 ps clock to
 output), so paths through them carry a 10% derate and figures that rest on
 them are estimates. Each input pin needs about 50 ps of hold, so the pin side
 of every SRAM leaves a lane for hold buffers. Every SRAM is placed upright,
@@ -316,7 +337,10 @@ tile's result port.
 One newer slot on the same tile can delay the result of an older pair by up to
 4 cycles at ``MULTS`` = 4, coplanar pairs included, because a newer slot's
 multiplier load that is already under way is not interrupted. Two or three
-newer slots can delay a full or coplanar test further.
+newer slots can delay a full or coplanar test further. In a random sample of
+about 180,000 cases with one to three newer slots at random gaps, the worst
+delays were 4 cycles for a rejection, 7 for a full test and 11 for a coplanar
+pair. That sample is not exhaustive.
 
 The required bounds are 16 cycles between full tests and 9 between
 rejections at ``MULTS`` = 4 (21 and 9 at 3, 11 and 9 at 6). ``MULTS`` = 4 is
