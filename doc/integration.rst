@@ -419,14 +419,21 @@ the tile's hand-off, gives the read as follows.
      - 28%
      - top-27
 
-Release 1.2: counter control
-----------------------------
+Release 1.2
+-----------
 
-Release 1.2 changes the register map and nothing else that you see. The
-ports, pins, outline, port budgets and timing modes stay those of release
-1.1, and so does the tile. The change is made as an ECO of the top's routed
-database, so the block's abstract and its pins are those of 1.1, and the
-netlist, GDS, Liberty views and SPEF are the ECO's.
+Release 1.2 changes the register map and the fetch's order against the fill
+port, and nothing else that you see. The ports, pins, outline, port budgets
+and timing modes stay those of release 1.1, and so does the tile. The top is
+laid out again from the new RTL by the same scripts, so its netlist, GDS,
+Liberty views and SPEF are new, and its pins are placed by the same rules.
+
+A pair now waits only for the fill words transferred before it. You can
+stream the next pose's vertices at full rate into entries that no
+outstanding query uses while the current queries run, and a pair whose robot
+triangle is cached is not delayed by the stream. *dugong-np interface*
+(section Where requests meet) gives the bound for other pairs. Release 1.1
+stopped every pair fetch for as long as a stream lasted.
 
 For software, the map changes as follows. *dugong-np interface* (section
 Registers) gives the exact rules.
@@ -455,11 +462,6 @@ write 0x2, read the eight counters, then write 0x0 to go on counting, or 0x3
 to start again from 0 and stay frozen. The event in the cycle of each such
 write is lost, so the counters of one sampling window add up exactly only
 over windows that you freeze while no pair is in flight.
-
-``make handoff-dugong_np_eco1`` writes the ECO's hand-off views in
-``build/handoff-eco1/dugong_np``, beside a link to the tile's views of
-release 1.1, and loads them in every mode and corner as the release 1.1
-hand-off is loaded.
 
 Known misses
 ------------

@@ -6,27 +6,28 @@ dugong-np releases
 
 Release 1.2 changes the register map: ``CONTROL`` bit 1 freezes the
 counters, the counters are writable and saturate at 0xFFFF_FFFF, and ``ID``
-reads 0x4E50_0101 (*dugong-np interface*, section Registers). The tile, the
-outline, the pins, the ports and every budget stay those of release 1.1.
-The change is made the way a late change is made to a frozen design. 1.1's
-RTL, benches and flow scripts are unchanged, so ``make`` still rebuilds
-1.1's databases, and the change is a set of patches in ``eco/`` that ``make
-eco1-source`` applies to a copy in ``build/eco1``. ``make dugong_np-eco1``
-then makes it an all-layer ECO of 1.1's final top: release 1.1 has no spare
-cells, so the ECO adds cells in the base layers while every cell of 1.1
-stays in place. ``signoff/dugong_np_eco1.toml`` judges the result against
-the same limits, with a ``[frozen]`` table against 1.1's final top.
+reads 0x4E50_0101 (*dugong-np interface*, section Registers). It also changes
+the fetch, which now waits only for the writes of fill words transferred
+before each pair, so a full-rate fill stream no longer stops the pair
+fetches (*dugong-np specification*, section Pair intake and fetch). The tile,
+the outline, the pins, the ports and every budget stay those of release 1.1.
 
-Release 1.2 is not made and not signed off. The ECO's first run, eco1-1,
-passes the frozen, equivalence, gate-level, crossing, LVS, power and IR
-checks but misses setup at SS by 132.5 ps on the counters' new saturation
-logic, hold at FF by 6.9 ps on two wires that the reroute moved, the slew
-limit on 49 pins of new cells, and the mutants bar (25 of 30). The second
-run, eco1-2, takes the saturation off the carry chain and ends its third
-round at -12.8 ps of setup at SS on one endpoint, with hold met; its record is
-*Counter-control ECO of the top* in *Runs*. From a clean checkout of the
-release commit, ``make signoff`` will rebuild 1.1 at both levels, the ECO
-and its views, and judge ``np_tile``, ``dugong_np`` and ``dugong_np_eco1``.
+Both changes are in the RTL, and the top is laid out again by its flow and
+its ECO stages, as release 1.1's top was. The top bench of release 1.2 is
+the locked bench of release 1.1 with ``eco/dugong_np_tb.patch`` applied to a
+copy (``make bench-source``), which adds the tests of both changes.
+
+The counter change was first made as a functional ECO of release 1.1's
+routed top, with its RTL as patches in ``eco/`` and the stage ``make
+dugong_np-eco1``. Its second run ended 12.8 ps short of setup at SS on one
+endpoint (*Counter-control ECO of the top*, in *Runs*). The fetch change
+touches the pair port, the cache and the lane, and every round of that ECO
+already routed the whole top again, so one new layout carries both changes.
+The ECO's scripts (``flow/dugong_np/eco1_*``), its two RTL patches
+(``eco/dn_register_file.patch`` and ``eco/result_counter_check.patch``), its
+configuration ``signoff/dugong_np_eco1.toml`` with
+``designs/dugong_np_eco1.json``, and the ECO's record stay in the tree, out of
+the build and CI. They run at commit ``1d6d9d8``.
 
 1.1
 ---

@@ -193,8 +193,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's tests, the function checks (lock, design, benches,
-coverage and mutants) at both levels and on release 1.2's patched copy of
-the sources, the tile's flow through placement with
+coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
 side by side on about 15 cores, and only the top's floorplan waits for the
@@ -214,8 +213,7 @@ reads them together in OpenROAD and KLayout and fails on any error. `make
 signoff` builds the same, runs the sign-off command's whole run at both
 levels and the project's own checks, each with its bad case, and fails if
 any step fails. The tile's checks run beside the top's flow, and the top's
-sign-off beside its other checks and beside release 1.2's ECO, whose own
-sign-off and checks follow. The flow runs on 8 threads
+sign-off beside its other checks. The flow runs on 8 threads
 (`NUM_CORES`), the count at which its results repeat. From a clean
 checkout it took 6 h 2 min for release 1.1 (commit `1ad18ea`), beside other runs.
 
@@ -235,13 +233,8 @@ checkout it took 6 h 2 min for release 1.1 (commit `1ad18ea`), beside other runs
 | `make hold-compare` | hold slack of every tile endpoint alone and in each tile of the flat top, at SS and FF |
 | `make model` | the Murphi models, outside CI |
 | `make cases` | regenerates `tests/cases` from the model |
+| `make bench-source` | the top bench: a copy of `tb/` in `build/bench` with `eco/dugong_np_tb.patch` applied, since `tb/` is locked |
 | `make floorplan-check-np_tile`, `make floorplan-check-dugong_np` | the placed design against its floorplan and scan targets |
-| `make eco1-source` | release 1.2's sources: a copy of `rtl/` and `tb/` in `build/eco1` with every patch of `eco/` applied |
-| `make dugong_np-eco1` | release 1.2's ECO on release 1.1's final top: synthesis of the patched copy, register comparison, cone copy, locked placement and three rounds of repair and routing, in `build/dugong_np/eco1*` |
-| `make dugong_np-eco1-views`, `make handoff-dugong_np_eco1` | the ECO's timing views, and its hand-off in `build/handoff-eco1` beside release 1.1's tile |
-| `make signoff-dugong_np_eco1`, `make function-dugong_np_eco1` | the ECO's whole sign-off, and its function checks alone |
-| `make flat-timing-eco1`, `make clock-report-eco1`, `make scan-sim-dugong_np_eco1`, `make xreset-dugong_np_eco1`, `make layout-check-dugong_np_eco1`, `make floorplan-check-dugong_np_eco1` | the project's own checks on the ECO's database and netlist |
-| `make dugong_np-eco1-registers-bad`, `make dugong_np-eco1-exceptions-bad` | the ECO's register comparison and the frozen exceptions' comparison, each on a bad input |
 
 `build/` is where every result goes. Make it a link to a scratch folder
 before the first build if you want results outside the checkout.
