@@ -39,12 +39,14 @@ module dn_robot_cache (
     logic [2:0]   have_q [4];
     logic [3:0]   usable_q;
     logic [3:0]   indexed_q;
+    logic [3:0]   index_sent_q;
     logic [2:0]   refs_q [4];
 
     logic [3:0]   ready;
     logic [3:0]   hit;
     logic [3:0]   free;
     logic [3:0]   spare;
+    logic [2:0]   captured_match;
     logic [3:0]   touched;
     logic [3:0]   touched_q [2];
     logic [3:0]   stale;
@@ -61,6 +63,7 @@ module dn_robot_cache (
     logic         request_waiting;
     logic         request_push;
     logic         index_issue;
+    logic [1:0]   index_next_entry;
     logic [1:0]   index_next_bank;
     logic         index_busy;
 
@@ -112,26 +115,28 @@ module dn_robot_cache (
         assign free[k]  = ready[k] & (refs_q[k] == 3'd0);
         assign spare[k] = free[k] & ~usable_q[k];
 
-        // Mark the entries that the write in the lane's first stage changes
-        // An entry still being fetched may not have its vertex indices yet,
-        // so every write counts against it.
-        assign touched[k] = ~ready[k]
-                          | (stage_vertex[0] & ((vertices[k][9:0] == stage_index[9:0])
-                                              | (vertices[k][19:10] == stage_index[9:0])
-                                              | (vertices[k][29:20] == stage_index[9:0])))
-                          | (~stage_vertex[0] & (triangle_q[k] == stage_index[9:0]));
+        // Mark the entries whose words the write in the lane's first stage changes
+        // An entry compares its vertices once its index word is captured, or
+        // the word being captured now. An entry that has not captured it reads
+        // every vertex after the write reaches the SRAM, so it is not marked.
+        assign touched[k] = stage_vertex[0]
+                          ? (indexed_q[k] ? ((vertices[k][9:0] == stage_index[9:0])
+                                           | (vertices[k][19:10] == stage_index[9:0])
+                                           | (vertices[k][29:20] == stage_index[9:0]))
+                                          : (index_capture_q & (index_capture_entry_q == 2'(k)) & (|captured_match)))
+                          : (index_sent_q[k] & (triangle_q[k] == stage_index[9:0]));
 
-        assign stale[k] = (older_write[0] & touched[k])
-                        | (older_write[1] & (touched_q[0][k] | ~ready[k]))
-                        | (older_write[2] & (touched_q[1][k] | ~ready[k]));
+        assign stale[k] = |(older_write & {touched_q[1][k], touched_q[0][k], touched[k]});
+    end
+
+    for (genvar i = 0; i < 3; i++) begin : g_captured
+        assign captured_match[i] = captured_word[10*i +: 10] == stage_index[9:0];
     end
 
     // Carry the marks down the lane beside their writes
-    // An entry whose vertex indices change is being fetched at the time, so
-    // its mark is already set and stays exact or errs toward waiting.
     always_ff @(posedge clk) begin
         touched_q[0] <= touched;
-        touched_q[1] <= touched_q[0] | ~ready;
+        touched_q[1] <= touched_q[0];
     end
 
     assign hit_entry = hit[0] ? 2'd0 : hit[1] ? 2'd1 : hit[2] ? 2'd2 : 2'd3;
@@ -145,10 +150,11 @@ module dn_robot_cache (
         end
     end
 
-    // Look up once no older lane write can change what the pair reads
-    // A hit waits only for older writes to its entry. A miss waits for every
-    // older write, since its reads must come after them.
-    assign lookup_ok    = (|(hit & ~stale)) | (~(|hit) & (|free) & ~(|older_write));
+    // Look up once no older lane write can change what the entry has read
+    // A miss reads its vertices three cycles after the lookup at the
+    // earliest, after every older write has reached the SRAM, and its index
+    // read keeps clear of writes to its bank, so it does not wait.
+    assign lookup_ok    = (|(hit & ~stale)) | (~(|hit) & (|free));
     assign lookup_entry = (|hit) ? hit_entry : victim;
     assign allocate     = lookup_done & ~(|hit);
 
@@ -166,30 +172,31 @@ module dn_robot_cache (
         assign allocated = allocate & (victim == 2'(k));
         assign arrived   = lane_valid & {3{capture_entry_q == 2'(k)}};
 
-        // A write reaching the SRAM invalidates an entry that holds its word
-        // An entry being fetched reads its index word after allocation and
-        // its vertices after the index word is captured, so a write that
-        // lands before either read is seen, and a later one is caught here.
+        // A write reaching the SRAM invalidates an entry that has read its word
+        // A write that lands before the entry's index read, or before its
+        // vertex reads, which follow the index capture, is seen by them.
         // Until the capture the vertex indices are the previous triangle's.
         assign written = write_valid
                        & ((write_vertex & indexed_q[k] & ((vertices[k][9:0] == write_index)
                                                         | (vertices[k][19:10] == write_index)
                                                         | (vertices[k][29:20] == write_index)))
-                        | (~write_vertex & (triangle_q[k] == write_index)));
+                        | (~write_vertex & index_sent_q[k] & (triangle_q[k] == write_index)));
 
         always_ff @(posedge clk) begin
             if (rst) begin
-                usable_q[k]  <= 1'b0;
-                indexed_q[k] <= 1'b0;
-                have_q[k]    <= 3'b111;
-                refs_q[k]    <= 3'd0;
+                usable_q[k]     <= 1'b0;
+                indexed_q[k]    <= 1'b0;
+                index_sent_q[k] <= 1'b0;
+                have_q[k]       <= 3'b111;
+                refs_q[k]       <= 3'd0;
             end else begin
-                usable_q[k]  <= allocated | (usable_q[k] & ~written);
-                indexed_q[k] <= ~allocated & (indexed_q[k] | (index_capture_q & (index_capture_entry_q == 2'(k))));
-                have_q[k]    <= allocated ? 3'b000 : (have_q[k] | arrived);
-                refs_q[k]    <= refs_q[k]
-                              + 3'(lookup_done & (lookup_entry == 2'(k)))
-                              - 3'(pop & (head_entry == 2'(k)));
+                usable_q[k]     <= allocated | (usable_q[k] & ~written);
+                indexed_q[k]    <= ~allocated & (indexed_q[k] | (index_capture_q & (index_capture_entry_q == 2'(k))));
+                index_sent_q[k] <= (index_issue & (index_next_entry == 2'(k))) | (~allocated & index_sent_q[k]);
+                have_q[k]       <= allocated ? 3'b000 : (have_q[k] | arrived);
+                refs_q[k]       <= refs_q[k]
+                                 + 3'(lookup_done & (lookup_entry == 2'(k)))
+                                 - 3'(pop & (head_entry == 2'(k)));
             end
         end
 
@@ -233,9 +240,13 @@ module dn_robot_cache (
 
     // Keep fetch reads off a bank that the lane writes in the same cycle
     // The lane's last stage writes the SRAM, so a read sent now meets the
-    // write that is one stage earlier now, and waits a cycle for it.
-    assign index_next_bank = request_waiting ? request_q[request_read_q][3:2] : lookup_triangle[1:0];
-    assign index_busy      = stage_valid[1] & ~stage_vertex[1] & (stage_index[11:10] == index_next_bank);
+    // write that is one stage earlier now, and waits a cycle for it. An
+    // index read also waits for a write to its bank two stages away, which
+    // would land after the read, so that the read sees every older word.
+    assign index_next_entry = request_waiting ? request_q[request_read_q][1:0] : victim;
+    assign index_next_bank  = request_waiting ? request_q[request_read_q][3:2] : lookup_triangle[1:0];
+    assign index_busy       = (stage_valid[1] & ~stage_vertex[1] & (stage_index[11:10] == index_next_bank))
+                            | (stage_valid[0] & ~stage_vertex[0] & (stage_index[1:0] == index_next_bank));
 
     for (genvar b = 0; b < 4; b++) begin : g_busy
         assign vertex_busy[b] = stage_valid[1] & stage_vertex[1] & (stage_index[11:10] == 2'(b));
@@ -279,7 +290,7 @@ module dn_robot_cache (
 
     always_ff @(posedge clk) begin
         index_triangle_q      <= request_waiting ? request_q[request_read_q][11:2] : lookup_triangle;
-        index_entry_q         <= request_waiting ? request_q[request_read_q][1:0] : victim;
+        index_entry_q         <= index_next_entry;
         index_bank_q          <= index_triangle_q[1:0];
         index_capture_entry_q <= index_entry_q;
     end
