@@ -357,17 +357,18 @@ earlier fill word or a fetch read is lost to a lane write.
      - covered by
    * - F1
      - Six consecutive pairs on six uncached triangles during a vertex stream
-       in index order are delayed by 4, 5, 5, 6, 6 and 7 cycles against the
-       same pairs with no fill, so a bound of 5 cycles on every pair is
+       in index order were delayed by 4, 5, 5, 6, 6 and 7 cycles against the
+       same pairs with no fill (worked by hand on the first form, in which a
+       miss waited for every older write), so a bound on every pair was
        false. The word queue reads one triangle's vertices at a time, and a
        busy bank holds the whole word.
      - moderate
-     - The documents state the 5-cycle bound for a pair that finds the fetch
-       idle, and that consecutive misses during such a stream are fetched at
-       about one every two cycles. The required rate rests on cache hits,
-       which wait for nothing.
-     - top ``rewrite`` (stream tests), the workload with a fill burst in
-       its window
+     - A miss no longer waits (row F6). The documents state the bound, now
+       3 cycles, for a pair that finds the fetch idle, and that consecutive
+       misses during such a stream are fetched at about one every two
+       cycles. The required rate rests on cache hits.
+     - top ``rewrite`` (a pair of an uncached triangle in a stream), the
+       workload with a fill burst in its window
    * - F2
      - Three vertices of one triangle in bank 0, with a stream that writes
        bank 0 every other cycle, are read 6 cycles later than on an idle
@@ -386,7 +387,7 @@ earlier fill word or a fetch read is lost to a lane write.
      - The documents say that only the lookup ignores newer fill words, that
        a lane write always takes its bank first, and that a cached pair is
        undelayed only when the pairs ahead of it are.
-     - top ``rewrite`` (stream tests)
+     - top ``rewrite`` (a cached pair in a stream)
    * - F4
      - The invalidation compared a newly allocated entry's vertex indices
        before its index word was captured, so it used the previous
@@ -405,11 +406,26 @@ earlier fill word or a fetch read is lost to a lane write.
        to ``pair_ready`` and the tracker, which had -3.9 ps at placement on
        release 1.1.
      - moderate (risk)
-     - The lane's first stage is compared once, and its marks move down the
-       lane in flops, so 16 comparators remain. The lookup is a sum of
-       products of the hit and miss cases, with the depth that it had
-       before.
+     - The lane's first stage is compared once with each entry, and its
+       marks move down the lane in flops. The lookup is a sum of products of
+       the hit and miss cases, with the depth that it had before.
      - top placement and routed timing of release 1.2
+   * - F6
+     - The workload with a burst of 512 vertex words in its measuring window
+       gave 0.659 full tests/ns on the first form (0.854 without the burst).
+       The workload changes robot triangle every four pairs, every miss
+       waited for all older writes, and every pair that hit an entry still
+       being fetched did too, so intake fell below 0.75 pairs a cycle during
+       the burst.
+     - serious
+     - A miss does not wait, since its vertex reads come three cycles after
+       the lookup at the earliest and its index read keeps clear of writes to
+       its bank for two stages. A hit waits only while an older write will
+       change a word that the entry has already read, which is known once
+       its index word is captured. An entry is invalidated only by a write
+       that lands after it has read the word.
+     - top ``workload`` (its figure comes from the window with the burst),
+       top ``rewrite`` (stream tests)
 
 Reset rules
 -----------

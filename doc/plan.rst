@@ -60,28 +60,30 @@ robot triangle, which is how the broad phase emits them.
 A fill word is written to its SRAM in the fourth cycle after its transfer,
 from the last of the transform lane's three stages. For the pair at its head,
 the pair port marks the lane stages that hold fill words transferred before
-that pair. The fetch waits only for those older writes. A pair whose robot
-triangle is cached and fetched waits while an older write will change the
-triangle's index word or one of its vertices. A pair whose triangle is not
-cached, or is still being fetched, waits for every older write. Either wait is
+that pair, and the fetch makes the pair see each of those writes. A pair that
+misses the cache does not wait. Its index read keeps clear of a write to its
+bank in either of the two stages nearest the SRAM, and its vertex reads come
+three cycles after the lookup at the earliest, when every older write has
+reached the SRAM. A pair that hits waits only while an older write will still
+change a word that the entry has already read: the triangle's index word, or
+one of its vertices once the entry has captured the index word. Such a wait is
 3 cycles at most. Fill words transferred with the pair or after it never hold
 its lookup, but their writes still take their banks ahead of its reads.
 
-A cache entry is invalidated when a write to its index word or one of its
-vertices reaches the SRAM. The entry reads its index word after it is
-allocated and its vertices after that word is captured, so a write that lands
-before those reads is seen by them, and a later one invalidates the entry. A
-pair therefore sees every fill word transferred before it.
+A cache entry is invalidated when a write reaches the SRAM that changes its
+index word, or one of its vertices once the entry has captured the index
+word. A write that lands before the entry reads a word is seen by that read.
+A pair therefore sees every fill word transferred before it.
 
 A lane write takes its bank ahead of a fetch read. The fetch sends no read
 into a cycle in which the lane writes the same bank, and sends it in the next
 cycle instead. Fill words in index order write each bank at most once in any
 four consecutive cycles. A stream of them delays a pair that finds the fetch
-idle by 5 cycles at most (3 for older writes, one for the index read and one
-for the vertex reads), and a pair whose triangle is cached, fetched and
-unchanged not at all. Misses that follow each other during such a stream are
-fetched at about one every two cycles instead of two every three, because the
-word queue reads one triangle's vertices at a time.
+idle by 3 cycles at most (two for the index read and one for the vertex
+reads), and a pair whose triangle is cached, fetched and unchanged not at
+all. Misses that follow each other during such a stream are fetched at about
+one every two cycles instead of two every three, because the word queue reads
+one triangle's vertices at a time.
 
 Dispatch
 ~~~~~~~~
