@@ -19,85 +19,60 @@ check of the project's own passing at both levels ([its
 record](runs/make_signoff.rst)). On the same databases, `signoff run
 signoff/NAME.toml --release` in the project's own tree, with
 `signoff/pending` empty, gave SIGNOFF PASS at `np_tile` (28 checks) and at
-`dugong_np` (30 checks), the lock and record checks among them. Since
-release 1.0 the tile has a scan chain ordered by clock branch, a lighter
-clock tree, hold margins set from a measurement and a Vt power round, which
-brought its routed utilization into its band, and the top has a tree
-balanced at its clock gates and a Vt ECO that mends clock slew, port skew
-and the hold misses that its swaps leave ([the release
-notes](doc/releases.rst)). The table gives the figures of both releases, and
-those of release 1.2's ECO so far.
+`dugong_np` (30 checks), the lock and record checks among them.
 
-Release 1.2 is under work and not signed off. It changes the register map
-(a counter freeze bit, writable counters that saturate, and a new `ID`) and
-is made as an all-layer functional ECO of release 1.1's routed top: 1.1 has
-no spare cells, so the change adds cells in the base layers while every cell
-of 1.1 stays in place. Its patches are in `eco/`, its stage is `make
-dugong_np-eco1` and its sign-off configuration is
-`signoff/dugong_np_eco1.toml`. The ECO's first run, eco1-1, missed setup
-at SS by 132.5 ps on the counters' new saturation logic, and the second,
-eco1-2, with the saturation taken off the carry chain, by 12.8 ps on one
-endpoint after three rounds ([the
-record](runs/dugong_np_eco1.rst)).
+Release 1.2 is under work and not signed off. It changes the register map (a
+counter freeze bit, writable counters that saturate, and a new `ID`) and the
+fetch, which now waits only for the fill words transferred before each pair,
+so that a full-rate fill stream no longer stops the pair fetches. Both
+changes are in the RTL, and the top is laid out again by its own flow and ECO
+stages; the tile is release 1.1's. Its layout, run top-28, is under way. The
+counter change was first made as a functional ECO of release 1.1's routed top
+(runs eco1-1 and eco1-2, [record](runs/dugong_np_eco1.rst)), which ended 12.8
+ps short of setup; its scripts, RTL patches and configuration stay in the tree
+out of the build and CI, and run at commit `1d6d9d8` ([the release
+notes](doc/releases.rst)).
 
 ## Targets and results
 
-| target | specification | release 1.2, under work: eco1-1, not signed off | release 1.1: tile-9, top-27 | release 1.0: tile-7e, top-19 |
-|---|---|---|---|---|
-| sustained full pair tests | at least 0.8 G/s | 0.857 G/s | 0.857 G/s | 0.857 G/s |
-| kill latency | at most 5 cycles | 4 cycles | 4 cycles | 4 cycles |
-| full-test interval per tile at MULTS = 4 | at most 16 cycles | as 1.1 | 12.9 cycles | 12.9 cycles |
-| sign-rejection interval per tile | at most 9 cycles | as 1.1 | 7.5 cycles | 7.5 cycles |
-| verdicts bit-exact against the model | every verdict | every verdict of 12 top runs of the patched bench | every verdict of 12 top runs | every verdict of 12 top runs |
-| tile cells | 27,000 estimate, 54,000 ceiling | as 1.1 | 37,378 synthesized, 36,688 routed | 37,378 synthesized, 39,234 routed |
-| tile outline | within 9,650 um2 | as 1.1 | 46.656 x 198.72 um, 9,271.5 um2 | the same |
-| tile setup slack, SS with OCV, extracted | 0 or better | as 1.1 | +1.6 ps | +1.5 ps |
-| tile hold slack, SS and FF | 0 or better | as 1.1 | +25.6 ps (SS), +6.9 ps (FF) | +25.2 ps (SS), +8.0 ps (FF) |
-| tile slew, capacitance, fanout | within the library's limits | as 1.1 | pass; clock-pin slew 45.7 ps at TT (60 allowed) | pass; 25.9 ps |
-| register-file read, SS with OCV | no negative slack | as 1.1 | +268.9 ps to the read data, +201.7 ps to the operand flops | +365.1 ps, +302.6 ps |
-| tile static IR drop | at most 0.5% (2.5% shared) | as 1.1 | 0.44% | 0.45% |
-| tile SLVT share | at most 28% | as 1.1 | 2.79% of routed cells | 9.80% |
-| tile utilization | 60% +- 5 | as 1.1 | 61.4% placed, 62.5% routed | 61.3% placed, 65.3% routed (fails) |
-| tile cell area | | 5,675.2 um2 | as 1.1 | 5,923.6 um2 |
-| tile hold buffers | | 542 at the tree, 17 at global route | as 1.1 | 1,960 and 186 |
-| tile power, TT, throughput run | | 13.05 mW | as 1.1 | 14.6 mW |
-| tile sign-off | SIGNOFF PASS | as 1.1 | SIGNOFF PASS, 26 checks in the clean run; 28 with `--release` in the project's tree | SIGNOFF PASS, 27 checks |
-| top cells of its own | 16,000 estimate, 32,000 ceiling | 31,381 synthesized, 34,517 routed | 30,831 synthesized, 34,176 routed | 30,746 synthesized, 31,501 placed, 34,390 routed |
-| top-logic utilization | 53% +- 3 at placement | not run | 53.3% routed | 52.6% placed, 53.6% routed |
-| outline | 1.6 : 1, within 129,000 um2 | the same | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 | the same |
-| top setup before the ECOs, SS | | -13.6 ps, TNS -45.1 ps | -137.7 ps after the ECO's first round | -94.3 ps, TNS -5.1 ns |
-| top ECOs | | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers | counter ECO: 1,625 cells added, 1,284 removed, 112 Vt swaps, no cell moved | timing: 39 slew and 365 hold buffers, 44 swaps; Vt: 141 swaps |
-| top hold buffers | | 1,415 at the tree, 1,857 in all | not counted | 1,467 at the tree |
-| top clock | 60 ps clock-pin slew at TT | 51.7 ps; skew 156.8 ps, port skew 30.5 ps, insertion 591.5 ps at SS | 53.0 ps; skew 141.3 ps, port skew 25.7 ps, insertion 587.5 ps at SS | 24.6 ps; skew 124.4 ps, port skew 39.3 ps, insertion 599.1 ps at SS |
-| top global route overflow | 0 | not recorded; each round routes the whole top again | 61, cleared by detailed routing | 38, cleared by detailed routing |
-| top routing violations | 0 | 0 after each round | 0 in the flow's route and after each ECO | 0 |
-| top setup slack, SS with OCV, extracted | 0 or better | -132.5 ps (fails) | +12.0 ps | +14.4 ps |
-| top hold slack, SS and FF | 0 or better | +8.9 ps (SS), -6.9 ps (FF) (fails) | +15.9 ps (SS), +2.4 ps (FF) | +17.5 ps (SS), +3.6 ps (FF) |
-| top slew, capacitance, fanout | within the library's limits | fails: 49 pins of new cells over the slew limit | pass | pass |
-| top static IR drop | at most 2.0% (2.5% shared) | 1.74% | VDD 1.74%, VSS 1.27% | VDD 1.76%, VSS 1.27% |
-| top SLVT share | at most 28% | not run | 6.85% of routed cells | 7.65% |
-| top cell area | | 4,995.2 um2 | 5,046.6 um2 | 5,024.1 um2 |
-| top power, TT, workload run | | 217.3 mW | 217.4 mW | 236.5 mW |
-| top mutants | 85% caught | 25 of 30 (83.3%, fails) | 26 of 30 (86.7%) | 26 of 30 (86.7%) |
-| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | pass | pass |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree | SIGNOFF PASS, 29 checks |
-| top scan shift, four-state reset | pass | not run on the final netlist | pass, 16 chains; pass | pass; pass |
-| flat timing across the hierarchy | no negative slack | not run | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes | setup +2.6 ps (func, SS), hold +17.5 ps (SS) and +3.6 ps (FF), both modes |
+| target | specification | release 1.2, under work | release 1.1: tile-9, top-27 |
+|---|---|---|---|
+| sustained full pair tests | at least 0.8 G/s | 0.853 G/s with a 512-word fill burst in the window, 0.858 G/s without | 0.857 G/s, no fill in the window |
+| kill latency | at most 5 cycles | 4 cycles | 4 cycles |
+| pair verdict during a fill stream in index order | idle latency plus 3 cycles at most (interface) | cached: idle latency; not cached: 1 cycle over | the stream's length (3,033 cycles for one pair) |
+| verdicts bit-exact against the model | every verdict | every verdict of the 12 top runs but `directed`, which fails on one bench error | every verdict of 12 top runs |
+| tile | SIGNOFF PASS | release 1.1's tile, rebuilt | SIGNOFF PASS; setup +1.6 ps, hold +25.6 ps (SS) and +6.9 ps (FF), 0.44% IR, 2.79% SLVT, 62.5% routed |
+| top cells of its own | 16,000 estimate, 32,000 planned (sign-off allows 1.5 times) | 32,038 synthesized | 30,831 synthesized, 34,176 routed |
+| top-logic utilization | 53% +- 3 at placement | not run | 53.3% routed |
+| outline | 1.6 : 1, within 129,000 um2 | as 1.1 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 |
+| top setup before the ECOs, SS | | not run | -13.6 ps, TNS -45.1 ps (top-24) |
+| top ECOs | | not run | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers |
+| top clock | 60 ps clock-pin slew at TT | not run | 53.0 ps; skew 141.3 ps, port skew 25.7 ps, insertion 587.5 ps at SS |
+| top global route overflow | 0 | not run | 61, cleared by detailed routing |
+| top routing violations | 0 | not run | 0 in the flow's route and after each ECO |
+| top setup slack, SS with OCV, extracted | 0 or better | not run | +12.0 ps |
+| top hold slack, SS and FF | 0 or better | not run | +15.9 ps (SS), +2.4 ps (FF) |
+| top slew, capacitance, fanout | within the library's limits | not run | pass |
+| top static IR drop | at most 2.0% (2.5% shared) | not run | VDD 1.74%, VSS 1.27% |
+| top SLVT share | at most 28% | not run | 6.85% of routed cells |
+| top cell area | | not run | 4,995.2 um2 |
+| top power, TT, workload run | | not run | 217.3 mW |
+| top mutants | 85% caught | not run | 26 of 30 (86.7%) |
+| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | not run | pass |
+| top sign-off | SIGNOFF PASS | not run | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree |
+| top scan shift, four-state reset | pass | not run | pass, 16 chains; pass |
+| flat timing across the hierarchy | no negative slack | not run | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes |
 
-Release 1.2's column holds run eco1-1's figures (commit `004eb32`), from
-its whole sign-off run on the release 1.1 build of commit `1ad18ea`; the
-tile is release 1.1's, unchanged ([record](runs/dugong_np_eco1.rst)).
-Release 1.1's figures come from the clean `make signoff
-SIGNOFF_FLAGS=--record` run of commit `1ad18ea`, whose databases equal
-those of runs tile-9 and top-27 (the same final netlists, views and edit
-lists), and from those runs' own records: the tile's
-([record](runs/np_tile_tile8.rst)) and the top's
+Release 1.2's bench figures come from `signoff run signoff/dugong_np.toml
+--only design,bench` on commit `83a8463`. Release 1.1's figures come from
+the clean `make signoff SIGNOFF_FLAGS=--record` run of commit `1ad18ea`,
+whose databases equal those of runs tile-9 and top-27, and from those runs'
+own records: the tile's ([record](runs/np_tile_tile8.rst)) and the top's
 ([record](runs/dugong_np_top24.rst)). The top's setup before the ECOs, the
 timing ECO's counts and its global route are top-24's, whose databases
-top-27 shares up to the timing ECO. Release 1.0's figures are those of
-tile-7e and top-19 and of the clean `make signoff` run of commit `53c782b`.
-The runs named tile-N and top-N are listed in [Runs](runs/runs.rst), with
-records of each beside it.
+top-27 shares up to the timing ECO. Release 1.0's figures are in [the
+release notes](doc/releases.rst). The runs named tile-N and top-N are listed
+in [Runs](runs/runs.rst), with records of each beside it.
 
 ## What is closed and what is open
 
@@ -116,30 +91,17 @@ one clean `make signoff` passes every check at both levels, and
 
 Open:
 
-- Release 1.2 is not signed off. Run eco1-1 misses setup at SS by 132.5 ps
-  on 232 counter bits, whose new saturation waits for the sum's carry
-  chain, hold at FF by 6.9 ps on two wires that its reroute moved, the slew
-  limit on 49 pins of new cells, and the mutants bar on the patched copy
-  (25 of 30, 85% needed; the survivors lie outside the changed logic, one
-  of them a constant bit of the tile's permute rule in tile 3 alone that
-  no top run reaches). Run eco1-2 (commit `928083e`) finds saturation
-  apart from the sum; after three rounds the sign-off command's layout
-  groups give setup -12.8 ps at SS on one counter bit, hold met at every
-  corner, two pins 1.3 and 12.7 ps over the slew limit, and pass frozen,
-  placement, crossings, routing and clocks. A fourth round, or a Vt swap
-  on that path as a scripted ECO, is the next step.
-  `signoff/pending` lists these misses.
-  The ECO's flat timing, clock report, scan shift, four-state reset, layout
-  and floorplan checks, hand-off and the clean `make signoff` with the ECO
-  have not run.
-- Each round of the ECO routes the whole top again, since a detailed route
-  kept on 1.1's guides did not converge, so wires of unchanged nets move
-  and new hold misses can open on them (design review E1). The first
-  round's plan times the new nets on the placement's estimate beside 1.1's
-  extraction and read about 100 ps better than its route.
-- The ECO's scripts repeat parts of 1.1's plan scripts (their loading
-  steps), and its two plan scripts share a repair block, because 1.1's
-  scripts stay frozen.
+- Release 1.2 is not signed off. Its RTL and bench changes have landed;
+  the top's new layout (run top-28) and its sign-off are under way, and the
+  patched bench's `directed` run fails on one bench error ("fill word
+  accepted while the bench presented none") that the new fetch timing
+  exposes in the bench's fill driver. Coverage and mutants have not run on
+  the new RTL.
+- A fill stream that writes one bank more often than once in four cycles
+  delays the fetch reads of that bank, and every pair behind them, for as
+  long as it lasts, because the lane's write takes the bank first.
+- The workload's fill burst writes entries that no query reads, so no
+  verdict checks those words.
 - The top's clock skew rose from 124.4 ps (top-19) to 141.3 ps (top-27),
   and its timing ECO's buffers from 404 to 474 (435 of them for hold),
   while the ECO's swaps fell from 44 to 14 and the tree's hold buffers from
