@@ -2,8 +2,9 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 # The flow's results repeat exactly only at one thread count: the figures in
-# the README were made with 8
-NUM_CORES ?= 8
+# the README were made with 8 for the tile and 12 for the top
+NUM_CORES       ?= 8
+DUGONG_NP_CORES ?= 12
 NICE      ?= nice -n 10
 SIGNOFF   ?= signoff
 
@@ -152,7 +153,7 @@ clean-np_tile:
 DUGONG_NP_BUILD   = build/dugong_np
 DUGONG_NP_RESULTS = $(DUGONG_NP_BUILD)/results
 DUGONG_NP_ORFS    = $(CONTENT_DATES) dugong_np --stamp $(DUGONG_NP_BUILD)/content_dates.txt && \
-    $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk \
+    $(ORFS) NUM_CORES=$(DUGONG_NP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk \
     WORK_HOME=$(DUGONG_NP_BUILD) \
     RESULTS_DIR=$(DUGONG_NP_RESULTS) LOG_DIR=$(DUGONG_NP_BUILD)/logs \
     REPORTS_DIR=$(DUGONG_NP_BUILD)/reports OBJECTS_DIR=$(DUGONG_NP_BUILD)/objects
@@ -188,7 +189,7 @@ DUGONG_NP_ECO         = $(DUGONG_NP_BUILD)/eco
 DUGONG_NP_ECO_RESULTS = $(DUGONG_NP_ECO)/results
 DUGONG_NP_ECO_BASE   ?= dugong_np-gds
 DUGONG_NP_ECO_ORFS    = $(CONTENT_DATES) dugong_np --stamp $(DUGONG_NP_BUILD)/content_dates.txt && \
-    $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk \
+    $(ORFS) NUM_CORES=$(DUGONG_NP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk \
     WORK_HOME=$(DUGONG_NP_ECO) \
     RESULTS_DIR=$(DUGONG_NP_ECO_RESULTS) LOG_DIR=$(DUGONG_NP_ECO)/logs \
     REPORTS_DIR=$(DUGONG_NP_ECO)/reports OBJECTS_DIR=$(DUGONG_NP_ECO)/objects
@@ -228,7 +229,7 @@ DUGONG_NP_VT_SCRIPTS = flow/dugong_np/eco_vt_plan.tcl flow/dugong_np/eco_record.
 
 # The flow in the folder of one round; argument: the folder
 vt_orfs = $(CONTENT_DATES) dugong_np --stamp $(DUGONG_NP_BUILD)/content_dates.txt && \
-    $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk WORK_HOME=$(1) \
+    $(ORFS) NUM_CORES=$(DUGONG_NP_CORES) DESIGN_CONFIG=$(CURDIR)/flow/dugong_np/config.mk WORK_HOME=$(1) \
     RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 
 # One round; arguments: its folder, the results that it starts from
@@ -641,7 +642,7 @@ CI_EARLY_CORES         = 3
 .PHONY: ci
 ci:
 	@echo "CI: started at $$(date +%T)"
-	$(MAKE) --no-print-directory --keep-going -j$(CI_JOBS) NUM_CORES=$(CI_FLOW_CORES) \
+	$(MAKE) --no-print-directory --keep-going -j$(CI_JOBS) NUM_CORES=$(CI_FLOW_CORES) DUGONG_NP_CORES=$(CI_FLOW_CORES) \
 	    NP_TILE_FUNCTION_CORES=$(CI_TILE_FUNCTION_CORES) DUGONG_NP_FUNCTION_CORES=$(CI_TOP_FUNCTION_CORES) \
 	    EARLY_CORES=$(CI_EARLY_CORES) model-test function-np_tile function-dugong_np ci-np_tile ci-dugong_np
 	@echo "CI: all checks passed at $$(date +%T)"
@@ -800,7 +801,7 @@ SIGNOFF_TOP_STEPS   = signoff-dugong_np flat-timing clock-report
 SIGNOFF_OTHER_STEPS = scan-sim-dugong_np xreset-dugong_np layout-check-dugong_np \
     scan-sim-bad xreset-bad flat-timing-bad clock-report-bad own-checks-bad handoff-bad
 NP_TILE_SIGNOFF_JOBS   ?= 4
-DUGONG_NP_SIGNOFF_JOBS ?= 8
+DUGONG_NP_SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS          ?=
 
 # Arguments: targets, run one after the other
