@@ -404,11 +404,16 @@ earlier fill word or a fetch read is lost to a lane write.
        comparators) and selected the hit entry's result with a multiplexer
        behind the hit, one or two gates more on the path from the pair port
        to ``pair_ready`` and the tracker, which had -3.9 ps at placement on
-       release 1.1.
-     - moderate (risk)
+       release 1.1. A later form also compared the index word being captured
+       with the lane's first stage for the lookup, and its placement gave
+       -33.8 ps from an index SRAM's output through that compare to the
+       tracker's pair counts.
+     - moderate
      - The lane's first stage is compared once with each entry, and its
        marks move down the lane in flops. The lookup is a sum of products of
-       the hit and miss cases, with the depth that it had before.
+       the hit and miss cases, with the depth that it had before, and reads
+       no SRAM output. The captured word's compare only holds a vertex read
+       in the capture cycle.
      - top placement and routed timing of release 1.2
    * - F6
      - The workload with a burst of 512 vertex words in its measuring window

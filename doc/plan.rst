@@ -73,7 +73,10 @@ its lookup, but their writes still take their banks ahead of its reads.
 A cache entry is invalidated when a write reaches the SRAM that changes its
 index word, or one of its vertices once the entry has captured the index
 word. A write that lands before the entry reads a word is seen by that read.
-A pair therefore sees every fill word transferred before it.
+In the cycle of the index capture, a vertex read goes only if the lane's
+first stage is not writing that vertex, since that write lands after the
+read, and the bank's arbitration then holds the read until the write has
+landed. A pair therefore sees every fill word transferred before it.
 
 A lane write takes its bank ahead of a fetch read. The fetch sends no read
 into a cycle in which the lane writes the same bank, and sends it in the next

@@ -89,6 +89,7 @@ module dn_robot_cache (
     logic         word_pop;
     logic         word_push;
     logic [2:0]   word_want;
+    logic [2:0]   word_unsafe;
     logic [2:0]   take [4];
     logic [2:0]   taken;
     logic [3:0]   vertex_busy;
@@ -116,22 +117,27 @@ module dn_robot_cache (
         assign spare[k] = free[k] & ~usable_q[k];
 
         // Mark the entries whose words the write in the lane's first stage changes
-        // An entry compares its vertices once its index word is captured, or
-        // the word being captured now. An entry that has not captured it reads
-        // every vertex after the write reaches the SRAM, so it is not marked.
+        // An entry compares its vertices once its index word is captured. One
+        // that has not captured it reads every vertex after the write reaches
+        // the SRAM, so it is not marked.
         assign touched[k] = stage_vertex[0]
-                          ? (indexed_q[k] ? ((vertices[k][9:0] == stage_index[9:0])
+                          ? (indexed_q[k] & ((vertices[k][9:0] == stage_index[9:0])
                                            | (vertices[k][19:10] == stage_index[9:0])
-                                           | (vertices[k][29:20] == stage_index[9:0]))
-                                          : (index_capture_q & (index_capture_entry_q == 2'(k)) & (|captured_match)))
+                                           | (vertices[k][29:20] == stage_index[9:0])))
                           : (index_sent_q[k] & (triangle_q[k] == stage_index[9:0]));
 
         assign stale[k] = |(older_write & {touched_q[1][k], touched_q[0][k], touched[k]});
     end
 
+    // Hold a vertex read in its index capture cycle while the lane's first
+    // stage writes that vertex
+    // The write lands two cycles later, after a read sent now, and the bank
+    // arbitration then holds the read until it has landed.
     for (genvar i = 0; i < 3; i++) begin : g_captured
         assign captured_match[i] = captured_word[10*i +: 10] == stage_index[9:0];
     end
+
+    assign word_unsafe = {3{word_bypass & stage_valid[0] & stage_vertex[0]}} & captured_match;
 
     // Carry the marks down the lane beside their writes
     always_ff @(posedge clk) begin
@@ -306,7 +312,7 @@ module dn_robot_cache (
     assign word_bypass  = word_count_q == 2'd0;
     assign source       = word_bypass ? {index_capture_entry_q, captured_word} : word_head;
     assign source_valid = ~word_bypass | index_capture_q;
-    assign word_want    = {3{source_valid}} & ~word_issued_q;
+    assign word_want    = {3{source_valid}} & ~word_issued_q & ~word_unsafe;
 
     assign taken     = take[0] | take[1] | take[2] | take[3];
     assign word_done = source_valid & ((word_issued_q | taken) == 3'b111);
