@@ -364,7 +364,7 @@ earlier fill word or a fetch read is lost to a lane write.
        busy bank holds the whole word.
      - moderate
      - A miss no longer waits (row F6). The documents state the bound, now
-       3 cycles, for a pair that finds the fetch idle, and that consecutive
+       4 cycles, for a pair that finds the fetch idle, and that consecutive
        misses during such a stream are fetched at about one every two
        cycles. The required rate rests on cache hits.
      - top ``rewrite`` (a pair of an uncached triangle in a stream), the

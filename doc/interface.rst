@@ -615,7 +615,7 @@ Fill stream and pair latency
    fill words is therefore looked up and issued as with no fill words, unless
    pairs ahead of it are delayed. For a pair that finds the fetch idle, a
    stream that writes each bank at most once in any four consecutive cycles,
-   as fill words in index order do, adds 3 cycles at most to the verdict.
+   as fill words in index order do, adds 4 cycles at most to the verdict.
    Misses that follow each other during such a stream are fetched at about one
    every two cycles instead of two every three. A stream that writes one bank
    more often delays the reads of that bank, and every pair behind them, for

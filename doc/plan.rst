@@ -82,9 +82,9 @@ A lane write takes its bank ahead of a fetch read. The fetch sends no read
 into a cycle in which the lane writes the same bank, and sends it in the next
 cycle instead. Fill words in index order write each bank at most once in any
 four consecutive cycles. A stream of them delays a pair that finds the fetch
-idle by 3 cycles at most (two for the index read and one for the vertex
-reads), and a pair whose triangle is cached, fetched and unchanged not at
-all. Misses that follow each other during such a stream are fetched at about
+idle by 4 cycles at most (two for the index read, and two for the vertex
+reads when an older word rewrites one of its vertices, one otherwise), and a
+pair whose triangle is cached, fetched and unchanged not at all. Misses that follow each other during such a stream are fetched at about
 one every two cycles instead of two every three, because the word queue reads
 one triangle's vertices at a time.
 

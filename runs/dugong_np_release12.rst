@@ -1,0 +1,96 @@
+Release 1.2: fetch beside a fill stream, and a new layout of the top (top-28)
+============================================================================
+
+Release 1.1's fetch waited while any transform-lane write was in flight. The
+lane's ``write_in_flight`` is high in every cycle of a full-rate fill stream,
+and the robot cache took it as ``hold`` on the lookup, the index read and the
+vertex reads, so no pair was fetched for as long as a stream lasted. A pair
+sent 20 cycles into a stream of 3,000 vertex words got its verdict 3,033
+cycles after its transfer. The same hold kept fetch reads off the banks that
+the lane wrote, since ``dn_memories`` gives the write the bank and drops the
+read.
+
+The fix went through four forms, each judged by the patched top bench
+(``signoff run signoff/dugong_np.toml --only design,bench``) and the last two
+by the top's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - form
+     - workload, 512-word burst in the window
+     - pair in a stream, cached / not cached, over idle
+     - top placement, SS
+   * - ``3d2f8bc``
+     - release 1.1's hold
+     - 0.431 full tests/ns
+     - +2,983 / +2,803 cycles
+     -
+   * - ``dad3cb7``
+     - a pair waits only for older writes: a hit for those to its entry, a
+       miss and a hit on an entry being fetched for all of them; reads keep
+       off a bank that the lane writes
+     - 0.659
+     - 0 / +3
+     -
+   * - ``83a8463``
+     - a miss does not wait; a hit waits for older writes to words that its
+       entry has read, the lookup comparing the index word being captured
+     - 0.853
+     - 0 / +1
+     - -33.8 ps, TNS -3.29 ns
+   * - ``9fde53f``
+     - as above, with the captured word's compare moved off the lookup: it
+       holds a vertex read in its capture cycle instead
+     - 0.853
+     - 0 / +1
+     - +17.1 ps, TNS 0
+
+The bench's own lines on ``9fde53f``:
+
+.. code-block:: text
+
+   fill stream: idle latency 50 cycles cached, 54 not cached
+   fill stream: latency in the stream 50 cycles cached (0 over idle), 55 not cached (1 over idle)
+   workload: window of FULL_COUNT reads 24 to 40 holds the fill burst, 516 fill words in it
+   workload: window 960.0 ns, 1024.00 cycles (64.00 groups of 16), 819 full tests
+   workload: verdicts in the window give 0.850 full tests per ns
+   workload: longest window with no fill word, reads 34 to 192, 10112.00 cycles, 8134 full tests, 0.858 full tests per ns
+
+Second form
+-----------
+
+The workload changes robot triangle every four pairs. In the second form
+every miss waited for all older writes, up to 3 cycles at the head of the
+pair port, and so did every pair that hit an entry still being fetched.
+During the burst the intake fell to about four pairs in seven cycles, under
+the 0.75 pairs a cycle that the tiles need, and the run ended about 270
+cycles later than without the burst. A miss needs no wait: its index read is
+held off a write to its bank in either of the lane's last two stages, and its
+vertex reads come three cycles after the lookup at the earliest, when every
+older write has landed. A hit needs to wait only while an older write will
+change a word that its entry has already read, which is known once the entry
+has captured its index word. The review of the change (rows F1 to F6 of
+*Design review*) gives the other cases.
+
+Third form
+----------
+
+The third form marked an entry in the cycle of its index capture by
+comparing the word being captured with the lane's first stage. Its
+placement's worst path ran from an index SRAM through that compare and the
+lookup to the tracker:
+
+.. code-block:: text
+
+   Startpoint: u_memories.g_bank[3].u_index.u_macro
+   Endpoint: u_tracker.pairs_q[2][2]$_SDFFCE_PN0P_
+     1    1.0    7.2  239.8  239.8 ^ u_memories.g_bank[3].u_index.u_macro/rd_out[8] (fakeram7_256x32)
+     ...
+                             915.0   data arrival time
+                             -33.8   slack (VIOLATED)
+
+The fourth form uses the compare only to hold that vertex read for the
+cycle. The write then lands while the bank's arbitration holds the read, so
+the read sees it, and the lookup reads flops alone.

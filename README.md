@@ -39,7 +39,7 @@ notes](doc/releases.rst)).
 |---|---|---|---|
 | sustained full pair tests | at least 0.8 G/s | 0.853 G/s with a 512-word fill burst in the window, 0.858 G/s without | 0.857 G/s, no fill in the window |
 | kill latency | at most 5 cycles | 4 cycles | 4 cycles |
-| pair verdict during a fill stream in index order | idle latency plus 3 cycles at most (interface) | cached: idle latency; not cached: 1 cycle over | the stream's length (3,033 cycles for one pair) |
+| pair verdict during a fill stream in index order | idle latency plus 4 cycles at most (interface) | cached: idle latency; not cached: 1 cycle over | the stream's length (3,033 cycles for one pair) |
 | verdicts bit-exact against the model | every verdict | every verdict of the 12 top runs but `directed`, which fails on one bench error | every verdict of 12 top runs |
 | tile | SIGNOFF PASS | release 1.1's tile, rebuilt | SIGNOFF PASS; setup +1.6 ps, hold +25.6 ps (SS) and +6.9 ps (FF), 0.44% IR, 2.79% SLVT, 62.5% routed |
 | top cells of its own | 16,000 estimate, 32,000 planned (sign-off allows 1.5 times) | 32,038 synthesized | 30,831 synthesized, 34,176 routed |
