@@ -274,4 +274,5 @@ both levels and loads them, and runs the sign-off command's whole run at
 each level, flat timing, the clock report, the scan shift and four-state
 reset runs, the layout and register-file checks, and every check's bad
 case. The flow runs on 8 threads (``NUM_CORES``), the count at which its
-results repeat. ``make`` alone stops after the hand-off views.
+results repeat, except the top's flow from release 1.2 on, which runs on 12
+(``DUGONG_NP_CORES``). ``make`` alone stops after the hand-off views.

@@ -915,9 +915,59 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
 
+   * - fetch forms, bench
+     - ``dugong_np``
+     - ``signoff run ... --only design,bench`` on ``dad3cb7``,
+       ``83a8463`` and ``9fde53f`` with the patched bench's fill-stream and
+       fill-burst tests
+     - workload with a 512-word burst in its window: 0.659, then 0.853 and
+       0.853 full tests/ns; a pair in a stream: cached at its idle latency,
+       uncached 3, then 1 and 1 cycles over; the directed run's one error a
+       bench fault, mended in ``7bb1f8c``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-28 placement, third form
+     - ``dugong_np``
+     - ``83a8463``, top flow to placement on tile-10's views
+     - placement; stopped at the tree to change the fetch
+     - -33.8
+     - -3,287
+     -
+     -
+     -
+     - 4,819.4
+   * - tile-10
+     - ``np_tile``
+     - release 1.1's tile rebuilt by ``make`` on this machine, 8 threads
+     - SIGNOFF PASS, 27 checks, the same figures as tile-9 (cell area
+       5,675.2 um2)
+     - +1.6
+     -
+     - +6.9
+     -
+     - 0
+     - 5,675.2
+   * - mutants of release 1.2
+     - ``dugong_np``
+     - ``signoff run ... --only coverage,mutants`` on ``9fde53f`` with the
+       bench of ``7bb1f8c``
+     - coverage 99.86% of lines and 99.81% of branches; mutants 24 of 30
+       (85% needed), 15 of 20 in control logic; listed in
+       ``signoff/pending``
+     -
+     -
+     -
+     -
+     -
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,
-``dugong_np_top22.rst``, ``dugong_np_top24.rst`` and ``dugong_np_eco1.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
+``dugong_np_top22.rst``, ``dugong_np_top24.rst``, ``dugong_np_eco1.rst`` and ``dugong_np_release12.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
 sign-off runs. Its slacks are sign-off's, at SS for setup and at FF for hold,
 and its DRC count is of the rules that sign-off judges.

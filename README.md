@@ -175,8 +175,9 @@ reads them together in OpenROAD and KLayout and fails on any error. `make
 signoff` builds the same, runs the sign-off command's whole run at both
 levels and the project's own checks, each with its bad case, and fails if
 any step fails. The tile's checks run beside the top's flow, and the top's
-sign-off beside its other checks. The flow runs on 8 threads
-(`NUM_CORES`), the count at which its results repeat. From a clean
+sign-off beside its other checks. The tile's flow runs on 8 threads
+(`NUM_CORES`) and the top's on 12 (`DUGONG_NP_CORES`), the counts at which
+their results repeat; release 1.1's top was built on 8. From a clean
 checkout it took 6 h 2 min for release 1.1 (commit `1ad18ea`), beside other runs.
 
 | target | what it does |
