@@ -600,13 +600,13 @@ Where requests meet
 -------------------
 
 Fill write and fetch read on one SRAM word
-   The fetch of a pair waits for the writes of fill words transferred before
-   it, and the robot-triangle cache drops any triangle whose word a write
-   changes. A pair that you transfer after a fill word therefore sees that
-   word. A fill word transferred in the same cycle as the pair or later does
-   not hold the pair. Under source rule 3 no pair depends on such a word. If
-   you break the rule, each vertex read of such a pair may return the old or
-   the new value.
+   The fetch of a pair reads each word after the writes of fill words
+   transferred before it, and the robot-triangle cache drops any triangle
+   whose word a write changes after the cache has read it. A pair that you
+   transfer after a fill word therefore sees that word. A fill word
+   transferred in the same cycle as the pair or later does not hold the pair.
+   Under source rule 3 no pair depends on such a word. If you break the rule,
+   each vertex read of such a pair may return the old or the new value.
 
 Fill stream and pair latency
    Fill words transferred with a pair or after it do not hold the pair's
