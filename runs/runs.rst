@@ -965,6 +965,18 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
 
+   * - CI on ``ae7e3ff``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME, at nice 19 beside top-28
+     - passed in 27 min 3 s; the top's function checks give SIGNOFF
+       PARTIAL with mutants open (24 of 30), as ``signoff/pending`` lists
+     -
+     -
+     -
+     -
+     -
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,

@@ -159,9 +159,12 @@ coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
 side by side on about 15 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 23 min 34 s on commit `aede1c9`, from a
-clean clone with an empty HOME, beside the third ECO round of run eco1-2, with
-the patched copy's mutants open as `signoff/pending` lists them, in 9 min
+tile's placement. It passed in 27 min 3 s on commit `ae7e3ff` (release 1.2's
+RTL and bench), from a clean clone with an empty HOME, at the lowest
+priority beside the top's layout on 12 threads, with the top's mutants open
+as `signoff/pending` lists them. Earlier it passed in 23 min 34 s on commit
+`aede1c9`, from a clean clone with an empty HOME, beside the third ECO round
+of run eco1-2, with the patched copy's mutants open, in 9 min
 14 s on commit `3fe73a6` (release 1.1), from a clean clone with an empty HOME, in 9 min 30 s on commit
 `82f7fa8`, from a clean clone with an empty HOME, and in 9 min 30 s on commit `351aa76`, from a clean
 clone with an empty HOME, beside a routing run of the top, and in 9 min
