@@ -94,3 +94,46 @@ lookup to the tracker:
 The fourth form uses the compare only to hold that vertex read for the
 cycle. The write then lands while the bank's arbitration holds the read, so
 the read sees it, and the lookup reads flops alone.
+
+Layout of the top (top-28)
+--------------------------
+
+Run top-28 lays out the top of commit ``9fde53f`` by ``make signoff
+SIGNOFF_FLAGS=--record`` in the project's tree, with the top's flow and its
+ECO stages on 12 threads and an empty ``build/`` at the start of the session.
+The tile is tile-10, release 1.1's tile rebuilt by the same command on 8
+threads, whose sign-off gave SIGNOFF PASS with tile-9's figures (setup
++1.6 ps, hold +6.9 ps at FF, cell area 5,675.2 um2, 13.05 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 32,058 cells, 32,038 of them the top's own (30,831 in release 1.1)
+   * - placement
+     - setup +17.1 ps at SS, TNS 0; top-logic utilization 53.4%, SLVT 12.1%
+       of cells, 4,790.1 um2
+   * - clock tree and its repair
+     - setup +11.8 ps after repair, from -206.7 ps at the skid buffer's
+       clock-gate enable; 1,379 hold buffers
+   * - global route
+     - overflow 39 (2 horizontal, 2 vertical at most in one cell)
+   * - detailed route
+     - 0 violations; setup -34.1 ps, TNS -795.0 ps, hold -26.5 ps
+       (the timing ECO's reading of the routed extraction)
+   * - timing ECO
+     - 21 swaps, 8 moved, 458 buffers (46 for slew, the rest for hold, 147
+       result-capture flops held to 12 ps more); routed again: setup
+       -3.6 ps, hold +6.0 ps
+   * - Vt ECO, first round
+     - 12 clock buffers for 9 clock nets over 62 ps of slew (the skid
+       buffer's and the pair queue's gated branches), 49 swaps, 29 cells
+       added; planned setup +15.1 ps, hold +3.3 ps
+   * - Vt ECO, first round, routed
+     - setup +7.4 ps, hold -11.8 ps on the skid buffer's entry flops
+       (``u_pair_port.g_skid[0].word_q``)
+   * - Vt ECO, second round
+     - 46 swaps, 37 cells added (hold buffers and sizing), planned setup
+       +15.4 ps, hold +3.2 ps

@@ -977,6 +977,20 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
 
+   * - top-28
+     - ``dugong_np``
+     - ``9fde53f`` (release 1.2's RTL), tile-10's views, top flow and ECO
+       stages on 12 threads
+     - detailed route, timing ECO and the Vt ECO's first round routed; the
+       second round under way; setup after the flow's route, the timing
+       ECO and the first Vt round (hold in the last column)
+     - -34.1, -3.6, +7.4
+     - -795.0
+     - -26.5, +6.0, -11.8
+     - 39
+     - 0
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,

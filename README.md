@@ -26,7 +26,13 @@ counter freeze bit, writable counters that saturate, and a new `ID`) and the
 fetch, which now waits only for the fill words transferred before each pair,
 so that a full-rate fill stream no longer stops the pair fetches. Both
 changes are in the RTL, and the top is laid out again by its own flow and ECO
-stages; the tile is release 1.1's. Its layout, run top-28, is under way. The
+stages; the tile is release 1.1's, rebuilt as run tile-10, which passes
+sign-off with tile-9's figures. The top's layout, run top-28, reached 0
+routing violations in the flow's route and in each ECO route so far, and
+setup of -34.1 ps after the flow's route, -3.6 ps after the timing ECO and
++7.4 ps after the Vt ECO's first round, with hold -11.8 ps there; the Vt ECO's
+second round and the top's sign-off were still running when this was written
+([record](runs/dugong_np_release12.rst)). The
 counter change was first made as a functional ECO of release 1.1's routed top
 (runs eco1-1 and eco1-2, [record](runs/dugong_np_eco1.rst)), which ended 12.8
 ps short of setup; its scripts, RTL patches and configuration stay in the tree
@@ -41,15 +47,15 @@ notes](doc/releases.rst)).
 | kill latency | at most 5 cycles | 4 cycles | 4 cycles |
 | pair verdict during a fill stream in index order | idle latency plus 4 cycles at most (interface) | cached: idle latency; not cached: 1 cycle over | the stream's length (3,033 cycles for one pair) |
 | verdicts bit-exact against the model | every verdict | every verdict of the 12 top runs but `directed`, which fails on one bench error | every verdict of 12 top runs |
-| tile | SIGNOFF PASS | release 1.1's tile, rebuilt | SIGNOFF PASS; setup +1.6 ps, hold +25.6 ps (SS) and +6.9 ps (FF), 0.44% IR, 2.79% SLVT, 62.5% routed |
+| tile | SIGNOFF PASS | tile-10, release 1.1's tile rebuilt: SIGNOFF PASS, 27 checks; setup +1.6 ps, hold +6.9 ps (FF), 5,675.2 um2, 13.05 mW, as tile-9 | SIGNOFF PASS; setup +1.6 ps, hold +25.6 ps (SS) and +6.9 ps (FF), 0.44% IR, 2.79% SLVT, 62.5% routed |
 | top cells of its own | 16,000 estimate, 32,000 planned (sign-off allows 1.5 times) | 32,038 synthesized | 30,831 synthesized, 34,176 routed |
-| top-logic utilization | 53% +- 3 at placement | not run | 53.3% routed |
+| top-logic utilization | 53% +- 3 at placement | 53.4% placed | 53.3% routed |
 | outline | 1.6 : 1, within 129,000 um2 | as 1.1 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 |
-| top setup before the ECOs, SS | | not run | -13.6 ps, TNS -45.1 ps (top-24) |
-| top ECOs | | not run | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers |
+| top setup before the ECOs, SS | | -34.1 ps, TNS -795.0 ps, hold -26.5 ps | -13.6 ps, TNS -45.1 ps (top-24) |
+| top ECOs | | timing: 46 slew and 412 hold buffers, 21 swaps; Vt, first round: 49 swaps, 12 clock and 17 hold buffers; second round under way | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers |
 | top clock | 60 ps clock-pin slew at TT | not run | 53.0 ps; skew 141.3 ps, port skew 25.7 ps, insertion 587.5 ps at SS |
-| top global route overflow | 0 | not run | 61, cleared by detailed routing |
-| top routing violations | 0 | not run | 0 in the flow's route and after each ECO |
+| top global route overflow | 0 | 39, cleared by detailed routing | 61, cleared by detailed routing |
+| top routing violations | 0 | 0 in the flow's route and each ECO route so far | 0 in the flow's route and after each ECO |
 | top setup slack, SS with OCV, extracted | 0 or better | not run | +12.0 ps |
 | top hold slack, SS and FF | 0 or better | not run | +15.9 ps (SS), +2.4 ps (FF) |
 | top slew, capacitance, fanout | within the library's limits | not run | pass |
