@@ -137,3 +137,99 @@ threads, whose sign-off gave SIGNOFF PASS with tile-9's figures (setup
    * - Vt ECO, second round
      - 46 swaps, 37 cells added (hold buffers and sizing), planned setup
        +15.4 ps, hold +3.2 ps
+   * - Vt ECO, second round, routed (sign-off)
+     - setup +9.9 ps at SS (``pair_data[46]`` into the pair port's input
+       flop), hold +15.7 ps at SS, +9.5 ps at TT, -0.145 ps at FF on two
+       endpoints; 0 routing violations
+
+Sign-off of top-28
+------------------
+
+The sign-off command's whole run on the final database, within ``make
+signoff``:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 80 s
+           fail hold/func/FF: -0.000145 ns (at least 0), u_pair_port.in_data_q[91]$_DFF_P_/QN to u_pair_port.g_skid[0].word_q[91]$_DFF_P_/D; 2 of 12016 endpoints miss, by 0.000184 ns in all
+           fail hold/shift/FF: -0.000145 ns (at least 0), u_pair_port.in_data_q[91]$_DFF_P_/QN to u_pair_port.g_skid[0].word_q[91]$_DFF_P_/D; 2 of 12028 endpoints miss, by 0.000184 ns in all
+   OPEN  mutants      1 of 2 items passed, 1971 s
+   PASS  drc          3 of 3 items passed, 2176 s
+   SIGNOFF FAIL dugong_np (not signed off): 27 passed; failed: slack; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: lock, placement, size, structure, grid, design,
+crossings, equivalence, parasitics, electrical, corners, clocks,
+constrained, exceptions, sdc, LVS, macros, bench, coverage, routing, power,
+IR, RTL, gate-level runs and goals. The hold row of ``signoff/pending`` was
+written after the run had started, so the run counts the slack as failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (top-28)
+     - release 1.1 (top-27)
+   * - setup, SS
+     - +9.9 ps
+     - +12.0 ps
+   * - hold, SS and FF
+     - +15.7 ps, -0.1 ps
+     - +15.9 ps, +2.4 ps
+   * - clock-pin slew at TT, skew, port skew, insertion at SS
+     - 50.3 ps, 79.2 ps, 44.0 ps, 576.4 ps
+     - 53.0 ps, 141.3 ps, 25.7 ps, 587.5 ps
+   * - static IR drop
+     - 1.75%
+     - 1.74%
+   * - power, TT, workload
+     - 217.8 mW
+     - 217.3 mW
+   * - synthesized and routed cells of the top's own
+     - 32,027 and 35,187
+     - 30,831 and 34,176
+   * - cell area
+     - 5,102.4 um2
+     - 4,995.2 um2
+   * - SLVT share, routed utilization
+     - 11.87%, 54.5%
+     - 6.85%, 53.3%
+   * - coverage, lines and branches
+     - 99.86%, 99.81%
+     - 99.86%, 99.81%
+   * - mutants
+     - 24 of 30 in this run; 25 of 30 with the bench of ``3224383``
+     - 26 of 30
+
+The project's own checks on the same database passed: scan shift through
+all 16 chains (chains 12 to 14 of 1,685 flops, chain 15 of 86 on
+``reg_clk``), the four-state reset run, the layout check (SLVT 4,176 of
+35,187 logic cells, utilization 54.5% against 53% +- 5) and the hand-off
+load in every mode and corner; every bad case failed as it must.
+
+The hold miss is on the skid buffer's first entry, whose flops the Vt ECO's
+second round had already swapped for hold (44 flops within 3 ps of a miss).
+The launch flop ``in_data_q[91]`` is LVT, and the path is one hold buffer
+and one inverter long. A swap of the two launch flops to a slower Vt on the
+routed database, as a scripted stage after the Vt ECO, needs no new route;
+it has not been written.
+
+Mutants
+-------
+
+The mutant draw on release 1.2's RTL differs from release 1.1's. The bench
+of ``3224383`` adds a run of 30 queries of full-test misses in two obstacle
+branches of the permute rule, which kills the survivor at
+``np_permute.sv`` line 139 (tile 3) at the sign-off seed and at seeds 1 to
+6, and the mutant run then catches 25 of 30. The five survivors change no
+output that the interface defines, for the reasons that ``signoff/pending``
+gives, so this draw cannot reach 26 by tests.
+
+What was not run
+----------------
+
+- No clean clone of one commit has rebuilt release 1.2; the run above was
+  made in the project's tree over several commits whose changes after
+  ``9fde53f`` touch only the bench patch and documents.
+- The mutants' 25 of 30 comes from a separate ``--only mutants`` run on the
+  newer bench, not from the ``make signoff`` run.
+- No four-state run drives fill and pairs together (design review row F4).

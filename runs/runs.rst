@@ -981,14 +981,40 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - ``dugong_np``
      - ``9fde53f`` (release 1.2's RTL), tile-10's views, top flow and ECO
        stages on 12 threads
-     - detailed route, timing ECO and the Vt ECO's first round routed; the
-       second round under way; setup after the flow's route, the timing
-       ECO and the first Vt round (hold in the last column)
-     - -34.1, -3.6, +7.4
+     - GDS after the timing ECO and two Vt rounds; setup after the flow's
+       route, the timing ECO, the first and the second Vt round (hold in
+       the same order)
+     - -34.1, -3.6, +7.4, +9.9
      - -795.0
-     - -26.5, +6.0, -11.8
+     - -26.5, +6.0, -11.8, -0.1
      - 39
      - 0
+     - 5,102.4
+   * - top-28 sign-off
+     - ``dugong_np``
+     - top-28 and tile-10 in ``make signoff SIGNOFF_FLAGS=--record``, bench
+       patch of ``d92979c``
+     - SIGNOFF FAIL, 27 checks passed: hold at FF -0.145 ps on two
+       endpoints, mutants open (24 of 30); scan shift (16 chains),
+       four-state reset, layout check (54.5% routed, SLVT 11.87%), hand-off
+       load and every bad case pass
+     - +9.9
+     -
+     - -0.1
+     -
+     - 0
+     - 5,102.4
+   * - mutants on the branch run's bench
+     - ``dugong_np``
+     - ``signoff run ... --only mutants`` on ``9fde53f`` with the bench of
+       ``3224383``
+     - 25 of 30 caught (85% needed), 15 of 20 in control logic; the
+       permute survivor of tile 3 caught
+     -
+     -
+     -
+     -
+     -
      -
 
 The records of these runs are in ``np_tile_placement.rst``,

@@ -9,7 +9,27 @@ ASAP7 at 1.0667 GHz as 12 hardened test tiles (`np_tile`) under a control top
 (`dugong_np`) that holds the transform lane, the pair queue, the dispatcher,
 the query tracker, the register port and eight SRAMs.
 
-![dugong_np routed (release 1.1, clean run of 1ad18ea, equal to run top-27): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
+![dugong_np routed (release 1.2, run top-28): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
+
+Release 1.2 is laid out and not signed off. It changes the register map (a
+counter freeze bit, writable counters that saturate, and a new `ID`) and the
+fetch, which now waits only for the fill words transferred before each pair,
+so that a full-rate fill stream no longer stops the pair fetches. Both
+changes are in the RTL, and `make signoff SIGNOFF_FLAGS=--record` in the
+project's tree, with an empty `build/` at its start, laid the top out again
+by its own flow and ECO stages (run top-28, commit `9fde53f`) on the tile
+that it rebuilt as run tile-10, release 1.1's tile, which gave SIGNOFF PASS
+with tile-9's figures. The top meets setup at every corner (+9.9 ps at SS)
+and every project check (scan shift through 16 chains, four-state reset,
+layout check, hand-off load), and misses two items of the sign-off command:
+hold at FF by 0.145 ps on two endpoints, and the mutants bar, 25 of 30 with
+the bench of commit `3224383` against 26 needed, whose five survivors change
+no output. `signoff/pending` lists both ([record](runs/dugong_np_release12.rst)).
+The counter change was first made as a functional ECO of release 1.1's
+routed top (runs eco1-1 and eco1-2, [record](runs/dugong_np_eco1.rst)), which
+ended 12.8 ps short of setup; its scripts, RTL patches and configuration stay
+in the tree out of the build and CI, and run at commit `1d6d9d8` ([the release
+notes](doc/releases.rst)).
 
 Release 1.1 is signed off. One `make signoff` from a clean checkout of
 commit `1ad18ea` rebuilt both levels to GDS with their ECOs, reaching the
@@ -21,56 +41,43 @@ signoff/NAME.toml --release` in the project's own tree, with
 `signoff/pending` empty, gave SIGNOFF PASS at `np_tile` (28 checks) and at
 `dugong_np` (30 checks), the lock and record checks among them.
 
-Release 1.2 is under work and not signed off. It changes the register map (a
-counter freeze bit, writable counters that saturate, and a new `ID`) and the
-fetch, which now waits only for the fill words transferred before each pair,
-so that a full-rate fill stream no longer stops the pair fetches. Both
-changes are in the RTL, and the top is laid out again by its own flow and ECO
-stages; the tile is release 1.1's, rebuilt as run tile-10, which passes
-sign-off with tile-9's figures. The top's layout, run top-28, reached 0
-routing violations in the flow's route and in each ECO route so far, and
-setup of -34.1 ps after the flow's route, -3.6 ps after the timing ECO and
-+7.4 ps after the Vt ECO's first round, with hold -11.8 ps there; the Vt ECO's
-second round and the top's sign-off were still running when this was written
-([record](runs/dugong_np_release12.rst)). The
-counter change was first made as a functional ECO of release 1.1's routed top
-(runs eco1-1 and eco1-2, [record](runs/dugong_np_eco1.rst)), which ended 12.8
-ps short of setup; its scripts, RTL patches and configuration stay in the tree
-out of the build and CI, and run at commit `1d6d9d8` ([the release
-notes](doc/releases.rst)).
-
 ## Targets and results
 
-| target | specification | release 1.2, under work | release 1.1: tile-9, top-27 |
+| target | specification | release 1.2, not signed off: tile-10, top-28 | release 1.1: tile-9, top-27 |
 |---|---|---|---|
 | sustained full pair tests | at least 0.8 G/s | 0.853 G/s with a 512-word fill burst in the window, 0.858 G/s without | 0.857 G/s, no fill in the window |
 | kill latency | at most 5 cycles | 4 cycles | 4 cycles |
 | pair verdict during a fill stream in index order | idle latency plus 4 cycles at most (interface) | cached: idle latency; not cached: 1 cycle over | the stream's length (3,033 cycles for one pair) |
-| verdicts bit-exact against the model | every verdict | every verdict of the 12 top runs but `directed`, which fails on one bench error | every verdict of 12 top runs |
+| verdicts bit-exact against the model | every verdict | every verdict of 12 top runs | every verdict of 12 top runs |
 | tile | SIGNOFF PASS | tile-10, release 1.1's tile rebuilt: SIGNOFF PASS, 27 checks; setup +1.6 ps, hold +6.9 ps (FF), 5,675.2 um2, 13.05 mW, as tile-9 | SIGNOFF PASS; setup +1.6 ps, hold +25.6 ps (SS) and +6.9 ps (FF), 0.44% IR, 2.79% SLVT, 62.5% routed |
-| top cells of its own | 16,000 estimate, 32,000 planned (sign-off allows 1.5 times) | 32,038 synthesized | 30,831 synthesized, 34,176 routed |
-| top-logic utilization | 53% +- 3 at placement | 53.4% placed | 53.3% routed |
+| top cells of its own | 16,000 estimate, 32,000 planned (sign-off allows 1.5 times) | 32,027 synthesized, 35,187 routed | 30,831 synthesized, 34,176 routed |
+| top-logic utilization | 53% +- 3 at placement | 53.4% placed, 54.5% routed | 53.3% routed |
 | outline | 1.6 : 1, within 129,000 um2 | as 1.1 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 |
 | top setup before the ECOs, SS | | -34.1 ps, TNS -795.0 ps, hold -26.5 ps | -13.6 ps, TNS -45.1 ps (top-24) |
-| top ECOs | | timing: 46 slew and 412 hold buffers, 21 swaps; Vt, first round: 49 swaps, 12 clock and 17 hold buffers; second round under way | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers |
-| top clock | 60 ps clock-pin slew at TT | not run | 53.0 ps; skew 141.3 ps, port skew 25.7 ps, insertion 587.5 ps at SS |
+| top ECOs | | timing: 46 slew and 412 hold buffers, 21 swaps; Vt, two rounds: 95 swaps, 12 clock buffers and 54 cells added for hold | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers |
+| top clock | 60 ps clock-pin slew at TT | 50.3 ps; skew 79.2 ps, port skew 44.0 ps, insertion 576.4 ps at SS | 53.0 ps; skew 141.3 ps, port skew 25.7 ps, insertion 587.5 ps at SS |
 | top global route overflow | 0 | 39, cleared by detailed routing | 61, cleared by detailed routing |
-| top routing violations | 0 | 0 in the flow's route and each ECO route so far | 0 in the flow's route and after each ECO |
-| top setup slack, SS with OCV, extracted | 0 or better | not run | +12.0 ps |
-| top hold slack, SS and FF | 0 or better | not run | +15.9 ps (SS), +2.4 ps (FF) |
-| top slew, capacitance, fanout | within the library's limits | not run | pass |
-| top static IR drop | at most 2.0% (2.5% shared) | not run | VDD 1.74%, VSS 1.27% |
-| top SLVT share | at most 28% | not run | 6.85% of routed cells |
-| top cell area | | not run | 4,995.2 um2 |
-| top power, TT, workload run | | not run | 217.3 mW |
-| top mutants | 85% caught | not run | 26 of 30 (86.7%) |
-| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | not run | pass |
-| top sign-off | SIGNOFF PASS | not run | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree |
-| top scan shift, four-state reset | pass | not run | pass, 16 chains; pass |
+| top routing violations | 0 | 0 in the flow's route and after each ECO | 0 in the flow's route and after each ECO |
+| top setup slack, SS with OCV, extracted | 0 or better | +9.9 ps | +12.0 ps |
+| top hold slack, SS and FF | 0 or better | +15.7 ps (SS), -0.1 ps (FF) on two endpoints (fails) | +15.9 ps (SS), +2.4 ps (FF) |
+| top slew, capacitance, fanout | within the library's limits | pass | pass |
+| top static IR drop | at most 2.0% (2.5% shared) | 1.75% | VDD 1.74%, VSS 1.27% |
+| top SLVT share | at most 28% | 11.87% of routed cells | 6.85% of routed cells |
+| top cell area | | 5,102.4 um2 | 4,995.2 um2 |
+| top power, TT, workload run | | 217.8 mW | 217.3 mW |
+| top mutants | 85% caught | 25 of 30 (83.3%, fails; 24 of 30 in the run of the older bench) | 26 of 30 (86.7%) |
+| top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | pass |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; slack fails, mutants open | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree |
+| top scan shift, four-state reset | pass | pass, 16 chains; pass | pass, 16 chains; pass |
 | flat timing across the hierarchy | no negative slack | not run | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes |
 
-Release 1.2's bench figures come from `signoff run signoff/dugong_np.toml
---only design,bench` on commit `83a8463`. Release 1.1's figures come from
+Release 1.2's figures come from `make signoff SIGNOFF_FLAGS=--record` in the
+project's tree, started with an empty `build/` on commit `9fde53f` (RTL,
+flow and constraints of release 1.2), whose top sign-off used the bench
+patch of commit `d92979c`; the pair-latency figures from
+the bench's `rewrite` run in it, and the mutants' 25 of 30 from a run of
+`--only mutants` on the bench of commit `3224383`
+([record](runs/dugong_np_release12.rst)). Release 1.1's figures come from
 the clean `make signoff SIGNOFF_FLAGS=--record` run of commit `1ad18ea`,
 whose databases equal those of runs tile-9 and top-27, and from those runs'
 own records: the tile's ([record](runs/np_tile_tile8.rst)) and the top's
@@ -97,12 +104,16 @@ one clean `make signoff` passes every check at both levels, and
 
 Open:
 
-- Release 1.2 is not signed off. Its RTL and bench changes have landed;
-  the top's new layout (run top-28) and its sign-off are under way, and the
-  patched bench's `directed` run fails on one bench error ("fill word
-  accepted while the bench presented none") that the new fetch timing
-  exposes in the bench's fill driver. Coverage and mutants have not run on
-  the new RTL.
+- Release 1.2 is not signed off. Its sign-off misses hold at FF by 0.145 ps
+  on two endpoints into the pair port's skid buffer, and the mutants bar
+  (25 of 30, 26 needed), whose five survivors change no output that the
+  interface defines (`signoff/pending` gives each reason). A Vt swap of the
+  two launch flops on the routed database, as a scripted stage, is the next
+  step for the hold miss. Release 1.2 has no tag.
+- Release 1.2's top was built by `make signoff` in the project's tree from
+  an empty `build/`, not from a clean clone, and over several commits whose
+  changes after `9fde53f` touch only the bench patch and the documents; no
+  clean clone of one commit has rebuilt it.
 - A fill stream that writes one bank more often than once in four cycles
   delays the fetch reads of that bank, and every pair behind them, for as
   long as it lasts, because the lane's write takes the bank first.
