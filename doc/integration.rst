@@ -9,14 +9,16 @@ transform lane, the tracker, the register port and eight SRAMs. You place
 and GDS instantiate the tile. What is seen at the ports and registers is given
 in *dugong-np interface*, and the design itself in *dugong-np specification*.
 
-Both levels pass the sign-off command's whole run: the tile as run tile-9
-and the top as run top-27 after its ECOs, and flat timing across the
-hierarchy, the clock report, the scan shift runs, the four-state reset runs
-and the layout checks pass on the same netlists. A ``make signoff`` run from
-a clean checkout rebuilt both levels to the same databases and passed every
-check, so the design is signed off as release 1.1, described in *dugong-np
-releases*. The views handed over are those of release 1.1. What stays open
-is listed under `Known misses`_.
+Release 1.1 is signed off: both levels pass the sign-off command's whole
+run, the tile as run tile-9 and the top as run top-27 after its ECOs, and
+flat timing across the hierarchy, the clock report, the scan shift runs, the
+four-state reset runs and the layout checks pass on the same netlists. Its
+views are built from the commit tagged ``1.1``. This tree builds release
+1.2 (section `Release 1.2`_), whose top was laid out again as run top-28 and
+is not signed off: it misses hold at FF by 0.145 ps on two endpoints inside
+the block and the mutants bar of its bench. The figures below are release
+1.1's where a table names top-27, and release 1.2's where it names top-28.
+What stays open is listed under `Known misses`_.
 Figures in this document carry the name of the run that measured them, as
 listed in *Runs*.
 
@@ -454,6 +456,28 @@ Registers) gives the exact rules.
      - read-only, wrap at 2^32
      - writable, saturate at 0xFFFF_FFFF
 
+The figures of release 1.2's top that you integrate against, from the
+sign-off command's run on top-28, beside release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-28 (release 1.2)
+     - top-27 (release 1.1)
+   * - clock insertion at SS, skew, port skew
+     - 576.4 ps, 79.2 ps, 44.0 ps
+     - 587.5 ps, 141.3 ps, 25.7 ps
+   * - static IR drop on VDD
+     - 1.75%
+     - 1.74%
+   * - power, TT, workload run
+     - 217.8 mW
+     - 217.3 mW
+   * - worst setup and hold inside the block
+     - +9.9 ps at SS; hold -0.145 ps at FF on two endpoints
+     - +12.0 ps; +2.4 ps at FF
+
 Read ``ID`` to tell the releases apart. A driver written for release 1.1
 that clears the counters with 0xFFFF_FFFF, or with any value whose bit 1 is
 set, freezes them on release 1.2, and they stay frozen until a ``CONTROL``
@@ -466,7 +490,9 @@ over windows that you freeze while no pair is in flight.
 Known misses
 ------------
 
-No check fails on release 1.1. The table gives the weaknesses that touch
+No check fails on release 1.1. Release 1.2 misses hold at FF by 0.145 ps on
+two flops of the pair port, inside the block, and its bench's mutants bar
+(25 of 30, 26 needed). The table gives the weaknesses that touch
 integration, each with the run that measured it.
 
 .. list-table::

@@ -29,6 +29,18 @@ configuration ``signoff/dugong_np_eco1.toml`` with
 ``designs/dugong_np_eco1.json``, and the ECO's record stay in the tree, out of
 the build and CI. They run at commit ``1d6d9d8``.
 
+Release 1.2 is not signed off and has no tag. ``make signoff
+SIGNOFF_FLAGS=--record`` in the project's tree, from an empty ``build/`` on
+commit ``9fde53f``, rebuilt the tile (run tile-10, SIGNOFF PASS with tile-9's
+figures) and laid the top out as run top-28. The top's sign-off passed 27
+checks and failed on hold at FF, -0.145 ps on two endpoints into the pair
+port's skid buffer, with the mutants open (24 of 30 in that run, 25 of 30
+with the bench of commit ``3224383``, 26 needed, the five survivors changing
+no output). Setup is +9.9 ps at SS, the static IR drop 1.75% and the power
+217.8 mW, and the scan shift, four-state reset, layout and hand-off checks
+pass. The record is *Release 1.2: fetch beside a fill stream, and a new
+layout of the top* in *Runs*.
+
 1.1
 ---
 
