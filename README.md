@@ -120,6 +120,7 @@ Open:
 - The workload's fill burst writes entries that no query reads, so no
   verdict checks those words.
 - The top's clock skew rose from 124.4 ps (top-19) to 141.3 ps (top-27),
+  and is 79.2 ps on top-28,
   and its timing ECO's buffers from 404 to 474 (435 of them for hold),
   while the ECO's swaps fell from 44 to 14 and the tree's hold buffers from
   1,467 to 1,415. The tree and its balance step time the top's clock
@@ -139,11 +140,12 @@ Open:
   path at FF on top-18). Flat timing sees the min delays, and the top's
   timing ECO holds the result capture's flops to 12 ps more hold margin.
   That is a margin, not a cure of the views.
-- Four mutants survive the top bench (26 of 30 caught over all modules, 85%
-  needed, and 16 of 20 in control logic, 70% needed): a
-  load-bus slot bit whose two inversions cancel, an axis rule under which
-  every 2D sign flips together, and SRAM enables stuck at 1. None changes an
-  output that the interface defines.
+- Five mutants survive the top bench on release 1.2's RTL (25 of 30 caught
+  over all modules, 85% needed, and 15 of 20 in control logic, 70%
+  needed): the tracker's kill-wait flag after reset, a load-bus slot bit
+  whose two inversions cancel, an axis rule under which every 2D sign flips
+  together, and SRAM enables stuck at 1. None changes an output that the
+  interface defines. Release 1.1's draw left four of these and caught 26.
 - The read from the register file lands in a read-data flop in one cycle, and
   the multiplier operands are formed from it a cycle later, so the operand
   flop is not the read's own endpoint.
