@@ -45,7 +45,10 @@ Plan review
        in the measuring window reads below the target.
      - serious
      - The rate is measured in steady state over whole 16-cycle windows with
-       no hit and no fill, and kill latency is measured in a run of its own.
+       no hit, and kill latency is measured in a run of its own. Since the
+       fetch change (row F6), the window holds a full-rate burst of the next
+       pose's vertices, and the longest window with no fill word is printed
+       too.
      - top ``workload`` (``FIGURE full_tests_per_ns``), top ``kill``
        (``FIGURE kill_latency_cycles``)
    * - R4
