@@ -206,6 +206,17 @@ all 16 chains (chains 12 to 14 of 1,685 flops, chain 15 of 86 on
 35,187 logic cells, utilization 54.5% against 53% +- 5) and the hand-off
 load in every mode and corner; every bad case failed as it must.
 
+Flat timing across the hierarchy (``make flat-timing``) gave the same
+picture: setup +1.6 ps (func, SS, inside a tile), hold +15.7 ps at SS and
+-0.1 ps at FF in both modes on the same two endpoints, with +12.4 ps on hold
+paths out of the tiles and +35.5 ps into them, so it fails on the top's own
+miss alone:
+
+.. code-block:: text
+
+   flat timing: PASS: func slow: setup 1.6 ps (into tiles 196.8, out of tiles 169.4), hold 15.7 ps (into tiles 153.1, out of tiles 35.5) PASS
+   flat timing: FAIL: func fast: hold -0.1 ps (into tiles 35.5, out of tiles 12.4) FAIL
+
 The hold miss is on the skid buffer's first entry, whose flops the Vt ECO's
 second round had already swapped for hold (44 flops within 3 ps of a miss).
 The launch flop ``in_data_q[91]`` is LVT, and the path is one hold buffer

@@ -1017,6 +1017,30 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
 
+   * - CI on ``87d1e33``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME, beside top-28's flat timing
+     - passed in 20 min 49 s; the top's mutants open (25 of 30), as
+       ``signoff/pending`` lists
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-28 flat timing
+     - both
+     - ``make flat-timing`` in ``make signoff``, tile-10 and top-28 flat
+     - FAIL: setup +1.6 ps (func, SS), hold +15.7 ps at SS, -0.1 ps at FF
+       in both modes (the two skid-buffer endpoints; +12.4 ps out of the
+       tiles, +35.5 ps into them)
+     - +1.6
+     -
+     - -0.1
+     -
+     -
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,

@@ -69,7 +69,7 @@ signoff/NAME.toml --release` in the project's own tree, with
 | top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | pass |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; slack fails, mutants open | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree |
 | top scan shift, four-state reset | pass | pass, 16 chains; pass | pass, 16 chains; pass |
-| flat timing across the hierarchy | no negative slack | not run | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes |
+| flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +15.7 ps (SS) and -0.1 ps (FF, the two endpoints above; +12.4 ps out of the tiles), both modes (fails) | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes |
 
 Release 1.2's figures come from `make signoff SIGNOFF_FLAGS=--record` in the
 project's tree, started with an empty `build/` on commit `9fde53f` (RTL,
@@ -178,10 +178,11 @@ coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
 side by side on about 15 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 27 min 3 s on commit `ae7e3ff` (release 1.2's
-RTL and bench), from a clean clone with an empty HOME, at the lowest
-priority beside the top's layout on 12 threads, with the top's mutants open
-as `signoff/pending` lists them. Earlier it passed in 23 min 34 s on commit
+tile's placement. It passed in 20 min 49 s on commit `87d1e33` (release
+1.2's RTL and bench with the branch run), from a clean clone with an empty
+HOME, beside the top's flat timing, and in 27 min 3 s on commit `ae7e3ff`, at
+the lowest priority beside the top's layout on 12 threads, each with the
+top's mutants open as `signoff/pending` lists them. Earlier it passed in 23 min 34 s on commit
 `aede1c9`, from a clean clone with an empty HOME, beside the third ECO round
 of run eco1-2, with the patched copy's mutants open, in 9 min
 14 s on commit `3fe73a6` (release 1.1), from a clean clone with an empty HOME, in 9 min 30 s on commit
