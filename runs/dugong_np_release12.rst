@@ -217,6 +217,18 @@ miss alone:
    flat timing: PASS: func slow: setup 1.6 ps (into tiles 196.8, out of tiles 169.4), hold 15.7 ps (into tiles 153.1, out of tiles 35.5) PASS
    flat timing: FAIL: func fast: hold -0.1 ps (into tiles 35.5, out of tiles 12.4) FAIL
 
+The clock report across the hierarchy passed:
+
+.. code-block:: text
+
+   clock report: PASS: flat slow: top registers 612.8 ps mean, skew 100.9; tiles 575.2 ps mean (270.2 to 273.3 inside), skew 130.4; tile offset -74.1 to +4.0; SRAMs -15.0
+   clock report: PASS: flat fast: top registers 363.9 ps mean, skew 81.9; tiles 357.3 ps mean (158.3 to 159.9 inside), skew 107.6; tile offset -38.3 to +30.6; SRAMs -5.6
+
+``make signoff`` ran from 14:37 to 18:57 (4 h 20 min, the tile's flow
+before it excluded) and ended with a failure: the top's sign-off command
+(slack) and flat timing (the same hold miss) failed, every other step
+passed.
+
 The hold miss is on the skid buffer's first entry, whose flops the Vt ECO's
 second round had already swapped for hold (44 flops within 3 ps of a miss).
 The launch flop ``in_data_q[91]`` is LVT, and the path is one hold buffer

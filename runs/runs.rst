@@ -1041,6 +1041,19 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
 
+   * - top-28 clock report
+     - both
+     - ``make clock-report`` in ``make signoff``
+     - PASS: flat slow, top registers 612.8 ps mean (skew 100.9 ps), tiles
+       575.2 ps (skew 130.4 ps), SRAMs -15.0 ps; flat fast 363.9 and
+       357.3 ps
+     -
+     -
+     -
+     -
+     -
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,

@@ -20,11 +20,12 @@ project's tree, with an empty `build/` at its start, laid the top out again
 by its own flow and ECO stages (run top-28, commit `9fde53f`) on the tile
 that it rebuilt as run tile-10, release 1.1's tile, which gave SIGNOFF PASS
 with tile-9's figures. The top meets setup at every corner (+9.9 ps at SS)
-and every project check (scan shift through 16 chains, four-state reset,
-layout check, hand-off load), and misses two items of the sign-off command:
-hold at FF by 0.145 ps on two endpoints, and the mutants bar, 25 of 30 with
-the bench of commit `3224383` against 26 needed, whose five survivors change
-no output. `signoff/pending` lists both ([record](runs/dugong_np_release12.rst)).
+and every project check but flat timing (scan shift through 16 chains,
+four-state reset, layout check, clock report, hand-off load). It misses two
+items of the sign-off command: hold at FF by 0.145 ps on two endpoints inside
+the top, which flat timing sees too, and the mutants bar, 25 of 30 with the
+bench of commit `3224383` against 26 needed, whose five survivors change no
+output. `signoff/pending` lists both ([record](runs/dugong_np_release12.rst)).
 The counter change was first made as a functional ECO of release 1.1's
 routed top (runs eco1-1 and eco1-2, [record](runs/dugong_np_eco1.rst)), which
 ended 12.8 ps short of setup; its scripts, RTL patches and configuration stay
