@@ -74,6 +74,14 @@ change a word that its entry has already read, which is known once the entry
 has captured its index word. The review of the change (rows F1 to F6 of
 *Design review*) gives the other cases.
 
+An intermediate form between the second and third let a miss go without
+waiting but invalidated an entry on any write to its triangle's index word,
+even one that landed before the entry read it. The ``rewrite`` run then
+measured the cached pair's idle latency at 54 cycles instead of 50, because
+the pair right after its triangle's fill word dropped the entry it had just
+fetched. An index-sent flag for each entry, set when its index read goes,
+limits that invalidation to writes that land after the read.
+
 Third form
 ----------
 

@@ -915,6 +915,32 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
 
+   * - top synthesis, second form
+     - ``dugong_np``
+     - ``dad3cb7`` and its follow-up, synthesis alone
+     - 32,363 cells with every lane stage compared with every cache entry
+       (48 comparators); 31,994 once the first stage alone is compared
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bench, intermediate form
+     - ``dugong_np``
+     - ``signoff run ... --only design,bench`` on the form between
+       ``37c3db8`` and ``83a8463`` (a miss without wait, no index-sent flag)
+     - FAIL: workload 0.850 with the burst, but the ``rewrite`` run's cached
+       pair missed the cache (54 cycles idle against 50), since a triangle
+       write landing after allocation invalidated the entry it had already
+       seen; the index-sent flag of ``83a8463`` mends it. The directed run's
+       bench fault also showed here
+     -
+     -
+     -
+     -
+     -
+     -
    * - fetch forms, bench
      - ``dugong_np``
      - ``signoff run ... --only design,bench`` on ``dad3cb7``,
