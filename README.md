@@ -105,8 +105,9 @@ one clean `make signoff` passes every check at both levels, and
 
 Open:
 
-- Release 1.2 is not signed off. Its sign-off misses hold at FF by 0.145 ps
-  on two endpoints into the pair port's skid buffer, and the mutants bar
+- Release 1.2 is not signed off. Its sign-off (run top-28, commit `9fde53f`)
+  misses hold at FF by 0.145 ps on two endpoints into the pair port's skid
+  buffer, which flat timing also reports (-0.1 ps), and the mutants bar
   (25 of 30, 26 needed), whose five survivors change no output that the
   interface defines (`signoff/pending` gives each reason). A Vt swap of the
   two launch flops on the routed database, as a scripted stage, is the next
