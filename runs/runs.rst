@@ -1080,6 +1080,18 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
 
+   * - CI on ``ff451a6``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME
+     - passed in 21 min 33 s; the top's mutants open (25 of 30), as
+       ``signoff/pending`` lists
+     -
+     -
+     -
+     -
+     -
+     -
+
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,

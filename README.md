@@ -180,7 +180,8 @@ coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases. These parts run
 side by side on about 15 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 20 min 49 s on commit `87d1e33` (release
+tile's placement. It passed in 21 min 33 s on commit `ff451a6`, from a
+clean clone with an empty HOME on an otherwise idle machine, in 20 min 49 s on commit `87d1e33` (release
 1.2's RTL and bench with the branch run), from a clean clone with an empty
 HOME, beside the top's flat timing, and in 27 min 3 s on commit `ae7e3ff`, at
 the lowest priority beside the top's layout on 12 threads, each with the
