@@ -219,11 +219,11 @@ $(DUGONG_NP_ECO_RESULTS)/6_final.gds: $(DUGONG_NP_RESULTS)/6_final.odb $(DUGONG_
 # new nets. The plan times new clock nets with no wire, so the second round
 # plans again on the first round's extraction (run top-25: the first round
 # read +4.4 ps of hold in its plan and -22.7 ps once routed). The second
-# round's results are the top's final ones (DUGONG_NP_FINAL).
-DUGONG_NP_VT         = $(DUGONG_NP_BUILD)/eco_vt
-DUGONG_NP_VT_RESULTS = $(DUGONG_NP_VT)/results
-DUGONG_NP_VT2        = $(DUGONG_NP_BUILD)/eco_vt2
-DUGONG_NP_FINAL      = $(DUGONG_NP_VT2)/results
+# round's results go to the hold ECO below.
+DUGONG_NP_VT          = $(DUGONG_NP_BUILD)/eco_vt
+DUGONG_NP_VT_RESULTS  = $(DUGONG_NP_VT)/results
+DUGONG_NP_VT2         = $(DUGONG_NP_BUILD)/eco_vt2
+DUGONG_NP_VT2_RESULTS = $(DUGONG_NP_VT2)/results
 DUGONG_NP_VT_SCRIPTS = flow/dugong_np/eco_vt_plan.tcl flow/dugong_np/eco_record.tcl flow/dugong_np/eco.tcl \
     flow/dugong_np/pin_guides.tcl flow/dugong_np/drt_pre.tcl flow/common/eco_edits.tcl
 
@@ -246,19 +246,43 @@ endef
 
 .PHONY: dugong_np-eco-vt
 dugong_np-eco-vt: dugong_np-eco
-	$(MAKE) --no-print-directory $(DUGONG_NP_FINAL)/6_final.gds
+	$(MAKE) --no-print-directory $(DUGONG_NP_VT2_RESULTS)/6_final.gds
 
 $(DUGONG_NP_VT_RESULTS)/6_final.gds: $(DUGONG_NP_ECO_RESULTS)/6_final.odb $(DUGONG_NP_ECO_RESULTS)/6_final.sdc \
         $(DUGONG_NP_VT_SCRIPTS)
 	$(call vt_round,$(DUGONG_NP_VT),$(DUGONG_NP_ECO_RESULTS))
 
-$(DUGONG_NP_FINAL)/6_final.gds: $(DUGONG_NP_VT_RESULTS)/6_final.gds $(DUGONG_NP_VT_SCRIPTS)
+$(DUGONG_NP_VT2_RESULTS)/6_final.gds: $(DUGONG_NP_VT_RESULTS)/6_final.gds $(DUGONG_NP_VT_SCRIPTS)
 	$(call vt_round,$(DUGONG_NP_VT2),$(DUGONG_NP_VT_RESULTS))
 
+# Hold ECO on the top after its Vt ECO: the flops at each end of a path
+# within 5 ps of a hold miss take the Vt with the most hold slack that keeps
+# setup, on the second Vt round's extraction. Swaps keep every wire, so the
+# ECO step routes nothing, and the final report extracts the top again. Its
+# results are the top's final ones (DUGONG_NP_FINAL).
+DUGONG_NP_HOLD         = $(DUGONG_NP_BUILD)/eco_hold
+DUGONG_NP_FINAL        = $(DUGONG_NP_HOLD)/results
+DUGONG_NP_HOLD_SCRIPTS = flow/dugong_np/eco_hold_plan.tcl flow/dugong_np/eco_record.tcl flow/dugong_np/eco.tcl \
+    flow/dugong_np/pin_guides.tcl flow/dugong_np/drt_pre.tcl flow/common/eco_edits.tcl
+
+.PHONY: dugong_np-eco-hold
+dugong_np-eco-hold: dugong_np-eco-vt
+	$(MAKE) --no-print-directory $(DUGONG_NP_FINAL)/6_final.gds
+
+$(DUGONG_NP_FINAL)/6_final.gds: $(DUGONG_NP_VT2_RESULTS)/6_final.gds $(DUGONG_NP_HOLD_SCRIPTS)
+	mkdir -p $(DUGONG_NP_FINAL)
+	$(call vt_orfs,$(DUGONG_NP_HOLD)) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco_hold_plan.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_hold_plan ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_VT2_RESULTS))
+	$(call vt_orfs,$(DUGONG_NP_HOLD)) run RUN_SCRIPT=$(CURDIR)/flow/dugong_np/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_BASE_RESULTS=$(abspath $(DUGONG_NP_VT2_RESULTS))
+	cp $(DUGONG_NP_FINAL)/6_1_fill.sdc $(DUGONG_NP_FINAL)/6_final.sdc
+	$(call vt_orfs,$(DUGONG_NP_HOLD)) do-6_report do-gds
+	test -s $(DUGONG_NP_FINAL)/6_final.spef
+
 # Timing views of the final top, one corner a session, and its abstract
-dugong_np-views: dugong_np-eco-vt
+dugong_np-views: dugong_np-eco-hold
 	for corner in $(VIEW_CORNERS); do \
-	    $(call vt_orfs,$(DUGONG_NP_VT2)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    $(call vt_orfs,$(DUGONG_NP_HOLD)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	        RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner \
 	        VIEW_RESULTS=$(abspath $(DUGONG_NP_FINAL)) VIEW_DIR=$(abspath $(DUGONG_NP_BUILD)) \
 	        VIEW_SDC=$(CURDIR)/flow/dugong_np/dugong_np_views.sdc || exit 1; \

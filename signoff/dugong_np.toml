@@ -8,7 +8,7 @@ patience = 4
 # Give -D final=build/dugong_np/results to judge the top as the flow routed
 # it, before its ECO.
 [vars]
-final = "build/dugong_np/eco_vt2/results"
+final = "build/dugong_np/eco_hold/results"
 tile_final = "build/np_tile/eco/results"
 
 [files]
