@@ -575,6 +575,9 @@ generation.
 
 The top bench plays the model's scenarios through the pins and compares every
 verdict bit for bit, counts kills, and checks the port protocols and the
-source rules. The tile bench plays the 3,000 tile vectors and measures the
+source rules. It checks the cycle in which each hit verdict reaches
+``verdict_valid`` against section Retire, exactly where ``verdict_ready`` let
+the verdicts ahead of it leave on time, and elsewhere as at least two cycles
+after its kill. The tile bench plays the 3,000 tile vectors and measures the
 schedule. The in-order retirement, kill and cancel rules are model-checked in
 Murphi (``make model``).
