@@ -602,6 +602,7 @@ clean-dugong_np:
 # ---------------------------------------------------------------------------
 
 include formal/model.mk
+include formal/survivors/survivors.mk
 
 # Reference model tests, with the committed vectors compared to a fresh generation
 .PHONY: model-test
