@@ -657,8 +657,10 @@ function-dugong_np: bench-source
 # The test command. Its parts run side by side on the machine's 15 cores,
 # a few more at the start: the top's function checks take 8 threads, the
 # tile's 4 until they end, the tile's flow 1 and 4 in global placement, the
-# model's tests and each synthesis 1, and an early sign-off run 3. Only the
-# top's floorplan waits, for the tile's abstract. Every part runs to its end, so that one failure hides no other.
+# model's tests and each synthesis 1, an early sign-off run 3, and the
+# survivor checks 1 to 3 once a job slot is free. Only the top's floorplan
+# waits, for the tile's abstract. Every part runs to its end, so that one
+# failure hides no other.
 CI_JOBS                = 6
 CI_FLOW_CORES          = 4
 CI_TILE_FUNCTION_CORES = 4
@@ -669,7 +671,8 @@ ci:
 	@echo "CI: started at $$(date +%T)"
 	$(MAKE) --no-print-directory --keep-going -j$(CI_JOBS) NUM_CORES=$(CI_FLOW_CORES) DUGONG_NP_CORES=$(CI_FLOW_CORES) \
 	    NP_TILE_FUNCTION_CORES=$(CI_TILE_FUNCTION_CORES) DUGONG_NP_FUNCTION_CORES=$(CI_TOP_FUNCTION_CORES) \
-	    EARLY_CORES=$(CI_EARLY_CORES) model-test function-np_tile function-dugong_np ci-np_tile ci-dugong_np
+	    EARLY_CORES=$(CI_EARLY_CORES) model-test function-np_tile function-dugong_np ci-np_tile ci-dugong_np \
+	    survivors survivors-bad
 	@echo "CI: all checks passed at $$(date +%T)"
 
 # Layout pictures of the routed tile and top, with the cell and macro

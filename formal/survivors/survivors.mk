@@ -1,9 +1,13 @@
 # Survivor checks
 
-SURVIVOR_CHECKS := tracker tracker-reset load-bus coplanar fetch
+# The tracker's checks stand apart: its drawn mutant changes an output, which
+# the top bench's hit-verdict timing check catches, and the reset-value
+# reading is not the drawn mutant.
+SURVIVOR_CHECKS := load-bus coplanar fetch
 SURVIVOR_BAD    := tracker-bad load-bus-bad coplanar-bad fetch-bad
+SURVIVOR_OTHER  := tracker tracker-reset
 
-.PHONY: survivors survivors-bad $(addprefix survivor-,$(SURVIVOR_CHECKS) $(SURVIVOR_BAD))
+.PHONY: survivors survivors-bad $(addprefix survivor-,$(SURVIVOR_CHECKS) $(SURVIVOR_BAD) $(SURVIVOR_OTHER))
 
 # Run every check even after a failure, then fail if any failed
 survivors:
@@ -20,5 +24,5 @@ survivors-bad:
 	done; \
 	exit $$failed
 
-$(addprefix survivor-,$(SURVIVOR_CHECKS) $(SURVIVOR_BAD)): survivor-%:
+$(addprefix survivor-,$(SURVIVOR_CHECKS) $(SURVIVOR_BAD) $(SURVIVOR_OTHER)): survivor-%:
 	@formal/survivors/run.sh $*
