@@ -6,10 +6,10 @@ dugong_np,core_area_um2,125316
 dugong_np,die_area_um2,125316
 dugong_np,excepted_endpoints,1512
 dugong_np,exceptions,11
-dugong_np,hold_slack_ns,-0.000145
+dugong_np,hold_slack_ns,0.000434
 dugong_np,max_delays_ns,15.9375
 dugong_np,period_ns,0.9375
-dugong_np,power_mw,217.772
+dugong_np,power_mw,217.77
 dugong_np,setup_slack_ns,0.009925
 dugong_np,synth_cells,32027
 dugong_np,timed_endpoints,24260
