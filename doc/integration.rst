@@ -14,10 +14,11 @@ run, the tile as run tile-9 and the top as run top-27 after its ECOs, and
 flat timing across the hierarchy, the clock report, the scan shift runs, the
 four-state reset runs and the layout checks pass on the same netlists. Its
 views are built from the commit tagged ``1.1``. This tree builds release
-1.2 (section `Release 1.2`_), whose top was laid out again as run top-28 and
-is not signed off: it misses hold at FF by 0.145 ps on two endpoints inside
-the block and the mutants bar of its bench. The figures below are release
-1.1's where a table names top-27, and release 1.2's where it names top-28.
+1.2 (section `Release 1.2`_), whose top was laid out again as run top-28,
+with a hold ECO after its Vt ECO, and passes the sign-off command at both
+levels. It has no tag, since no clean clone of one commit has rebuilt it.
+The figures below are release 1.1's where a table names top-27, and release
+1.2's where it names top-28.
 What stays open is listed under `Known misses`_.
 Figures in this document carry the name of the run that measured them, as
 listed in *Runs*.
@@ -457,7 +458,7 @@ Registers) gives the exact rules.
      - writable, saturate at 0xFFFF_FFFF
 
 The figures of release 1.2's top that you integrate against, from the
-sign-off command's run on top-28, beside release 1.1's:
+sign-off command's run on top-28 after its hold ECO, beside release 1.1's:
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +476,7 @@ sign-off command's run on top-28, beside release 1.1's:
      - 217.8 mW
      - 217.3 mW
    * - worst setup and hold inside the block
-     - +9.9 ps at SS; hold -0.145 ps at FF on two endpoints
+     - +9.9 ps at SS; +0.4 ps at FF
      - +12.0 ps; +2.4 ps at FF
 
 Read ``ID`` to tell the releases apart. A driver written for release 1.1
@@ -490,10 +491,9 @@ over windows that you freeze while no pair is in flight.
 Known misses
 ------------
 
-No check fails on release 1.1. Release 1.2 misses hold at FF by 0.145 ps on
-two flops of the pair port, inside the block, and its bench's mutants bar
-(25 of 30, 26 needed). The table gives the weaknesses that touch
-integration, each with the run that measured it.
+No check fails on release 1.1 or on release 1.2. Release 1.2's hold at FF
+inside the block is +0.4 ps, on a path of the pair port. The table gives the
+weaknesses that touch integration, each with the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +507,9 @@ integration, each with the run that measured it.
      - the views' clock-to-output arcs are the max analysis's delays, which within one corner lie about 3% above the min analysis's (the kit's pin capacitance ranges), and a view holds one table for each arc; the top's ECO holds the capture's flops to 12 ps more margin, and flat hold reads +15.9 ps at SS and +2.4 ps at FF on top-27, where the worst hold paths out of the tiles have +33.9 and +11.6 ps
      - top-18, top-27
    * - mutants
-     - 26 of 30 caught over all modules, 16 of 20 in control logic
-     - the survivors change no output that the interface defines
-     - top-27
+     - 26 of 30 caught over all modules, 16 of 20 in control logic (release
+       1.1); 26 of 30 and 15 of 20 (release 1.2)
+     - the survivors change no output that the interface defines; release
+       1.2's four are proved so at the smallest scope that holds each
+       (``make survivors``), one of them partly by a tile simulation
+     - top-27, top-28

@@ -1,8 +1,8 @@
 dugong-np releases
 ==================
 
-1.2, under work
----------------
+1.2
+---
 
 Release 1.2 changes the register map: ``CONTROL`` bit 1 freezes the
 counters, the counters are writable and saturate at 0xFFFF_FFFF, and ``ID``
@@ -29,17 +29,27 @@ configuration ``signoff/dugong_np_eco1.toml`` with
 ``designs/dugong_np_eco1.json``, and the ECO's record stay in the tree, out of
 the build and CI. They run at commit ``1d6d9d8``.
 
-Release 1.2 is not signed off and has no tag. ``make signoff
-SIGNOFF_FLAGS=--record`` in the project's tree, from an empty ``build/`` on
-commit ``9fde53f``, rebuilt the tile (run tile-10, SIGNOFF PASS with tile-9's
-figures) and laid the top out as run top-28. The top's sign-off passed 27
-checks and failed on hold at FF, -0.145 ps on two endpoints into the pair
-port's skid buffer, with the mutants open (24 of 30 in that run, 25 of 30
-with the bench of commit ``3224383``, 26 needed, the five survivors changing
-no output). Setup is +9.9 ps at SS, the static IR drop 1.75% and the power
-217.8 mW, and the scan shift, four-state reset, layout and hand-off checks
-pass. The record is *Release 1.2: fetch beside a fill stream, and a new
-layout of the top* in *Runs*.
+``make signoff SIGNOFF_FLAGS=--record`` in the project's tree, from an empty
+``build/`` on commit ``9fde53f``, rebuilt the tile (run tile-10, SIGNOFF PASS
+with tile-9's figures) and laid the top out as run top-28, whose sign-off
+missed hold at FF by 0.145 ps on two endpoints into the pair port's skid
+buffer. The hold ECO (``make dugong_np-eco-hold``, commit ``a1bb39d``) swaps
+36 flops from LVT to RVT on the routed top and routes nothing. ``make
+signoff`` on that commit then passed: SIGNOFF PASS at ``np_tile`` (27
+checks), and at ``dugong_np`` every check but the mutants bar (25 of 30),
+with flat timing, the clock report, the scan shift and four-state reset runs,
+the layout checks, the hand-off load and every bad case passing. The bench
+of commit ``fd079d5`` checks the cycle of each hit verdict, which catches a
+query-tracker mutant that the bench had missed, and the top's sign-off with
+it gave SIGNOFF PASS (29 checks, 26 of 30 mutants). Setup is +9.9 ps at SS,
+hold +0.4 ps at FF, the static IR drop 1.75% and the power 217.8 mW. The
+record is *Release 1.2: fetch beside a fill stream, and a new layout of the
+top* in *Runs*.
+
+Release 1.2 has no tag: no clean clone of one commit has rebuilt it. Its
+layout stages up to the Vt ECO were built on ``9fde53f``, and the hold ECO
+and the sign-off runs on ``a1bb39d`` and ``fd079d5``, all in the project's
+tree.
 
 1.1
 ---

@@ -240,9 +240,81 @@ passed.
 The hold miss is on the skid buffer's first entry, whose flops the Vt ECO's
 second round had already swapped for hold (44 flops within 3 ps of a miss).
 The launch flop ``in_data_q[91]`` is LVT, and the path is one hold buffer
-and one inverter long. A swap of the two launch flops to a slower Vt on the
-routed database, as a scripted stage after the Vt ECO, needs no new route;
-it has not been written.
+and one inverter long.
+
+Hold ECO
+--------
+
+The hold ECO (``make dugong_np-eco-hold``, commit ``a1bb39d``) is a stage of
+its own after the Vt ECO's second round, in ``build/dugong_np/eco_hold``. Its
+plan reads the second round's database with its extraction at SS and FF and
+takes every path within 5 ps of a hold miss. Each launching flop of such a
+path, then each capturing flop that still ends one, takes the Vt that gives
+the most hold slack on the paths through its pins, as long as setup on those
+paths keeps 15 ps, or what it had if that was less. A Vt swap keeps the
+cell's footprint and pins, so the ECO step applies the swaps to the routed
+database and routes nothing, and the flow's final report extracts it again.
+The stage took 3 min 51 s.
+
+.. code-block:: text
+
+   eco hold plan: 37 launching and 38 capturing flops on paths within 5 ps of a hold miss
+   eco hold plan: worst setup 14.90 ps, worst hold -0.14 ps, from the paths
+   eco hold plan: u_pair_port.in_data_q[91]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold -0.14 -> 7.85 ps, setup 23.65 -> 20.71 ps
+   eco hold plan: u_pair_port.in_data_q[166]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, hold -0.04 -> 9.98 ps, setup 24.17 -> 19.87 ps
+   eco hold plan: u_pair_port.in_data_q[139]$_DFF_P_ stays SDFHx1_ASAP7_75t_L, hold 0.54 ps, setup 16.69 ps
+   eco hold plan: u_pair_port.g_skid[0].word_q[139]$_DFF_P_ stays SDFHx1_ASAP7_75t_R, hold 0.43 ps, setup 584.70 ps
+   eco hold plan: worst setup 14.90 ps, worst hold 0.43 ps, from the paths
+   eco hold plan: 36 flops swapped in Vt, in build/dugong_np/eco_hold/results/eco_changes.tcl
+   eco: 36 cells swapped in Vt, 0 resized, 0 buffers added, 0 nets to route again
+   eco: no net touched, the routed wires stand
+
+All 36 swaps go from LVT to RVT: 32 launch flops of the pair port's input
+register, one capture flop of the skid buffer, two pair-queue flops and one
+verdict-queue flop. ``in_data_q[139]`` keeps LVT, since RVT would take its
+setup under 15 ps, and its path into the skid buffer keeps +0.43 ps of hold.
+OpenSTA's worst slack after ``replace_cell`` read -1,412.1 ps of setup where
+no path had negative slack, so the plan reads the worst slack from the paths
+themselves.
+
+Sign-off after the hold ECO
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit ``a1bb39d`` in the
+project's tree, with every flow stage up to date and the hold ECO already
+built, ran from 20:12 to 22:20 (2 h 8 min) and passed. The tile's sign-off
+gave SIGNOFF PASS (27 checks). The top's gave SIGNOFF OPEN: 28 checks
+passed, slack among them (setup +9.925 ps at SS, hold +15.5 ps at SS,
++12.1 ps at TT and +0.434 ps at FF), and only the mutants open, 25 of 30 as
+before. Flat timing passed (hold +0.4 ps at FF in both modes, +12.4 ps out
+of the tiles and +35.5 ps into them), as did the clock report (the same
+figures as above), the scan shift through 16 chains, the four-state reset
+runs, the layout checks, the hand-off load and every bad case.
+
+.. code-block:: text
+
+   flat timing: PASS: func slow: setup 1.6 ps (into tiles 196.8, out of tiles 169.4), hold 15.5 ps (into tiles 153.1, out of tiles 35.5) PASS
+   flat timing: PASS: func fast: hold 0.4 ps (into tiles 35.5, out of tiles 12.4) PASS
+   flat timing: PASS: shift slow: setup 5438.2 ps (into tiles 9259.3, out of tiles 9231.9), hold 15.5 ps (into tiles 153.1, out of tiles 35.5) PASS
+   flat timing: PASS: shift fast: hold 0.4 ps (into tiles 35.5, out of tiles 12.4) PASS
+
+The top bench of commit ``fd079d5`` checks the cycle of each hit verdict
+(section Mutants). The top's sign-off again with that bench (``signoff run
+signoff/dugong_np.toml --record``, 10 jobs, 53 min) gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 97 s
+   PASS  bench        16 of 16 items passed, 1616 s
+   PASS  coverage     3 of 3 items passed, 1769 s
+   PASS  mutants      2 of 2 items passed, 2736 s
+   PASS  drc          3 of 3 items passed, 3178 s
+   SIGNOFF PASS dugong_np: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure but the mutants' equals the run before: 26 of 30 over all
+modules (86.7%) and 15 of 20 in control logic (75%), coverage 99.86% of
+lines and 99.81% of branches, 0.853 full tests/ns and a kill latency of 4
+cycles.
 
 Mutants
 -------
@@ -251,16 +323,40 @@ The mutant draw on release 1.2's RTL differs from release 1.1's. The bench
 of ``3224383`` adds a run of 30 queries of full-test misses in two obstacle
 branches of the permute rule, which kills the survivor at
 ``np_permute.sv`` line 139 (tile 3) at the sign-off seed and at seeds 1 to
-6, and the mutant run then catches 25 of 30. The five survivors change no
-output that the interface defines, for the reasons that ``signoff/pending``
-gives, so this draw cannot reach 26 by tests.
+6, and the mutant run then catches 25 of 30.
+
+The sign-off command did not try the five survivors for equivalence ("the
+design is too large"), so each was proved at the smallest scope that holds
+it (``formal/survivors``). Four change no output: a load-bus slot bit on its
+hold path, an axis rule of tile 3 that drops another axis whose normal
+component is not zero, and the enables of two SRAMs stuck at 1, whose extra
+reads nothing takes. The fifth, in the query tracker, was read as the
+kill-wait flag's reset value, but Yosys builds the flag as two multiplexers
+and the mutant inverts the value that feeds the reset multiplexer, so the
+flag's next value is inverted in every cycle. Its proof fails on every
+entry: a hit verdict enters the verdict queue one cycle late when its kill
+leaves at once, and one cycle before its kill is on the port when the kill
+waits. The bench checked only that a hit verdict leaves after its kill.
+
+The bench of ``fd079d5`` checks each hit verdict's cycle at
+``verdict_valid`` against the specification's section Retire: at least two
+cycles after its kill, and exactly two cycles after the later of its kill and
+the cycle after the verdict ahead entered, wherever the verdict ahead left on
+time. The twelve runs check 2,940 hit verdicts exactly and 194 against the
+bound alone. On the tracker's mutant ten runs fail on each of the four
+entries (``workload`` and ``backpressure`` have no kills), and before the
+check it passed every run. The top's mutant run then catches 26 of 30.
 
 What was not run
 ----------------
 
-- No clean clone of one commit has rebuilt release 1.2; the run above was
-  made in the project's tree over several commits whose changes after
-  ``9fde53f`` touch only the bench patch and documents.
-- The mutants' 25 of 30 comes from a separate ``--only mutants`` run on the
-  newer bench, not from the ``make signoff`` run.
+- No clean clone of one commit has rebuilt release 1.2. The top was laid out
+  in the project's tree by ``make signoff`` on ``9fde53f``, and its hold ECO
+  and the sign-off runs above were made in the same tree on ``a1bb39d`` and
+  ``fd079d5``. The changes after ``9fde53f`` touch the bench patch, the
+  documents, the hold ECO stage and the sign-off configuration's final
+  folder.
+- The tracker mutant's failures come from Verilator runs of the sign-off
+  command's bench build with the mutant in a scratch copy, not from the
+  command's own mutant run, which draws the mutant and catches it.
 - No four-state run drives fill and pairs together (design review row F4).

@@ -1091,6 +1091,43 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
      -
+   * - top-28 hold ECO
+     - ``dugong_np``
+     - ``a1bb39d``, ``make dugong_np-eco-hold`` on top-28's second Vt round
+     - GDS; 36 flops swapped from LVT to RVT on the routed database, no
+       net routed again; sign-off's timing group: hold at FF -0.145 ps to
+       +0.434 ps
+     - +9.9
+     -
+     - +0.4
+     -
+     - 0
+     - 5,102.4
+   * - ``make signoff`` on ``a1bb39d``
+     - both
+     - tile-10 and top-28 with its hold ECO, ``SIGNOFF_FLAGS=--record``,
+       bench of ``3224383``, 2 h 8 min
+     - tile SIGNOFF PASS (27 checks); top SIGNOFF OPEN, 28 checks passed,
+       mutants open (25 of 30); flat timing PASS (hold +0.4 ps at FF), clock
+       report, scan shift, four-state reset, layout check, hand-off load
+       and every bad case pass
+     - +9.9
+     -
+     - +0.4
+     -
+     - 0
+     - 5,102.4
+   * - top-28 sign-off, hit-verdict timing check
+     - ``dugong_np``
+     - ``signoff run signoff/dugong_np.toml --record`` with the bench of
+       ``fd079d5``, 53 min
+     - SIGNOFF PASS, 29 checks; mutants 26 of 30, 15 of 20 in control logic
+     - +9.9
+     -
+     - +0.4
+     -
+     - 0
+     - 5,102.4
 
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,

@@ -11,21 +11,21 @@ the query tracker, the register port and eight SRAMs.
 
 ![dugong_np routed (release 1.2, run top-28): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
 
-Release 1.2 is laid out and not signed off. It changes the register map (a
-counter freeze bit, writable counters that saturate, and a new `ID`) and the
-fetch, which now waits only for the fill words transferred before each pair,
-so that a full-rate fill stream no longer stops the pair fetches. Both
-changes are in the RTL, and `make signoff SIGNOFF_FLAGS=--record` in the
-project's tree, with an empty `build/` at its start, laid the top out again
-by its own flow and ECO stages (run top-28, commit `9fde53f`) on the tile
-that it rebuilt as run tile-10, release 1.1's tile, which gave SIGNOFF PASS
-with tile-9's figures. The top meets setup at every corner (+9.9 ps at SS)
-and every project check but flat timing (scan shift through 16 chains,
-four-state reset, layout check, clock report, hand-off load). It misses two
-items of the sign-off command: hold at FF by 0.145 ps on two endpoints inside
-the top, which flat timing sees too, and the mutants bar, 25 of 30 with the
-bench of commit `3224383` against 26 needed, whose five survivors change no
-output. `signoff/pending` lists both ([record](runs/dugong_np_release12.rst)).
+Release 1.2 passes the sign-off command at both levels. It changes the
+register map (a counter freeze bit, writable counters that saturate, and a
+new `ID`) and the fetch, which now waits only for the fill words transferred
+before each pair, so that a full-rate fill stream no longer stops the pair
+fetches. Both changes are in the RTL. `make signoff SIGNOFF_FLAGS=--record`
+in the project's tree, with an empty `build/` at its start, laid the top out
+again by its own flow and ECO stages (run top-28, commit `9fde53f`) on the
+tile that it rebuilt as run tile-10, release 1.1's tile. A hold ECO stage of
+36 Vt swaps on the routed top (commit `a1bb39d`) then cleared its last hold
+miss, and `make signoff` on that commit passed: SIGNOFF PASS at `np_tile`,
+every check of the top's sign-off but the mutants bar, flat timing, the
+clock report and every project check. With the bench of commit `fd079d5`,
+which checks the cycle of each hit verdict, the top's sign-off gave SIGNOFF
+PASS (29 checks, 26 of 30 mutants caught) ([record](runs/dugong_np_release12.rst)).
+No clean clone of one commit has rebuilt release 1.2.
 The counter change was first made as a functional ECO of release 1.1's
 routed top (runs eco1-1 and eco1-2, [record](runs/dugong_np_eco1.rst)), which
 ended 12.8 ps short of setup; its scripts, RTL patches and configuration stay
@@ -44,7 +44,7 @@ signoff/NAME.toml --release` in the project's own tree, with
 
 ## Targets and results
 
-| target | specification | release 1.2, not signed off: tile-10, top-28 | release 1.1: tile-9, top-27 |
+| target | specification | release 1.2: tile-10, top-28 with its hold ECO | release 1.1: tile-9, top-27 |
 |---|---|---|---|
 | sustained full pair tests | at least 0.8 G/s | 0.853 G/s with a 512-word fill burst in the window, 0.858 G/s without | 0.857 G/s, no fill in the window |
 | kill latency | at most 5 cycles | 4 cycles | 4 cycles |
@@ -55,29 +55,30 @@ signoff/NAME.toml --release` in the project's own tree, with
 | top-logic utilization | 53% +- 3 at placement | 53.4% placed, 54.5% routed | 53.3% routed |
 | outline | 1.6 : 1, within 129,000 um2 | as 1.1 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 |
 | top setup before the ECOs, SS | | -34.1 ps, TNS -795.0 ps, hold -26.5 ps | -13.6 ps, TNS -45.1 ps (top-24) |
-| top ECOs | | timing: 46 slew and 412 hold buffers, 21 swaps; Vt, two rounds: 95 swaps, 12 clock buffers and 54 cells added for hold | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers |
+| top ECOs | | timing: 46 slew and 412 hold buffers, 21 swaps; Vt, two rounds: 95 swaps, 12 clock buffers and 54 cells added for hold; hold: 36 Vt swaps, no reroute | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers |
 | top clock | 60 ps clock-pin slew at TT | 50.3 ps; skew 79.2 ps, port skew 44.0 ps, insertion 576.4 ps at SS | 53.0 ps; skew 141.3 ps, port skew 25.7 ps, insertion 587.5 ps at SS |
 | top global route overflow | 0 | 39, cleared by detailed routing | 61, cleared by detailed routing |
 | top routing violations | 0 | 0 in the flow's route and after each ECO | 0 in the flow's route and after each ECO |
 | top setup slack, SS with OCV, extracted | 0 or better | +9.9 ps | +12.0 ps |
-| top hold slack, SS and FF | 0 or better | +15.7 ps (SS), -0.1 ps (FF) on two endpoints (fails) | +15.9 ps (SS), +2.4 ps (FF) |
+| top hold slack, SS and FF | 0 or better | +15.5 ps (SS), +0.4 ps (FF) | +15.9 ps (SS), +2.4 ps (FF) |
 | top slew, capacitance, fanout | within the library's limits | pass | pass |
 | top static IR drop | at most 2.0% (2.5% shared) | 1.75% | VDD 1.74%, VSS 1.27% |
 | top SLVT share | at most 28% | 11.87% of routed cells | 6.85% of routed cells |
 | top cell area | | 5,102.4 um2 | 4,995.2 um2 |
 | top power, TT, workload run | | 217.8 mW | 217.3 mW |
-| top mutants | 85% caught | 25 of 30 (83.3%, fails; 24 of 30 in the run of the older bench) | 26 of 30 (86.7%) |
+| top mutants | 85% caught | 26 of 30 (86.7%) with the bench of `fd079d5`; 25 of 30 with the bench before it | 26 of 30 (86.7%) |
 | top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | pass |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed; slack fails, mutants open | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the bench of `fd079d5`; OPEN on the mutants alone in `make signoff` on `a1bb39d` | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree |
 | top scan shift, four-state reset | pass | pass, 16 chains; pass | pass, 16 chains; pass |
-| flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +15.7 ps (SS) and -0.1 ps (FF, the two endpoints above; +12.4 ps out of the tiles), both modes (fails) | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes |
+| flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +15.5 ps (SS) and +0.4 ps (FF; +12.4 ps out of the tiles), both modes | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes |
 
 Release 1.2's figures come from `make signoff SIGNOFF_FLAGS=--record` in the
-project's tree, started with an empty `build/` on commit `9fde53f` (RTL,
-flow and constraints of release 1.2), whose top sign-off used the bench
-patch of commit `d92979c`; the pair-latency figures from
-the bench's `rewrite` run in it, and the mutants' 25 of 30 from a run of
-`--only mutants` on the bench of commit `3224383`
+project's tree on commit `a1bb39d`, whose layout stages up to the Vt ECO
+were built by the same command from an empty `build/` on commit `9fde53f`
+(the setup, hold, ECO, clock, global-route and utilization figures before
+the hold ECO are that run's), and from the top's sign-off with the bench of
+commit `fd079d5` (`--record`), which gives the mutants and the verdict; the
+pair-latency figures come from the bench's `rewrite` run
 ([record](runs/dugong_np_release12.rst)). Release 1.1's figures come from
 the clean `make signoff SIGNOFF_FLAGS=--record` run of commit `1ad18ea`,
 whose databases equal those of runs tile-9 and top-27, and from those runs'
@@ -101,21 +102,20 @@ four-state reset simulation, flat timing and clock reports, SLVT share,
 utilization, register-file read and the floorplan check), each seen to fail
 on a bad input. Release 1.1 closes the sign-off of the design as a whole:
 one clean `make signoff` passes every check at both levels, and
-`signoff/pending` is empty.
+`signoff/pending` is empty. Release 1.2 passes the sign-off command at both
+levels, flat timing, the clock report and every project check, with
+`signoff/pending` empty.
 
 Open:
 
-- Release 1.2 is not signed off. Its sign-off (run top-28, commit `9fde53f`)
-  misses hold at FF by 0.145 ps on two endpoints into the pair port's skid
-  buffer, which flat timing also reports (-0.1 ps), and the mutants bar
-  (25 of 30, 26 needed), whose five survivors change no output that the
-  interface defines (`signoff/pending` gives each reason). A Vt swap of the
-  two launch flops on the routed database, as a scripted stage, is the next
-  step for the hold miss. Release 1.2 has no tag.
-- Release 1.2's top was built by `make signoff` in the project's tree from
-  an empty `build/`, not from a clean clone, and over several commits whose
-  changes after `9fde53f` touch only the bench patch and the documents; no
-  clean clone of one commit has rebuilt it.
+- Release 1.2 was built in the project's tree: its layout by `make signoff`
+  from an empty `build/` on `9fde53f`, its hold ECO and sign-off runs on
+  `a1bb39d` and `fd079d5`. No clean clone of one commit has rebuilt it, so
+  it has no tag.
+- The top's hold at FF is +0.4 ps after the hold ECO. The path from
+  `u_pair_port.in_data_q[139]` into the skid buffer's first entry keeps
+  that margin, since a slower launch flop would take its setup under the
+  ECO's 15 ps floor.
 - A fill stream that writes one bank more often than once in four cycles
   delays the fetch reads of that bank, and every pair behind them, for as
   long as it lasts, because the lane's write takes the bank first.
@@ -142,12 +142,15 @@ Open:
   path at FF on top-18). Flat timing sees the min delays, and the top's
   timing ECO holds the result capture's flops to 12 ps more hold margin.
   That is a margin, not a cure of the views.
-- Five mutants survive the top bench on release 1.2's RTL (25 of 30 caught
+- Four mutants survive the top bench on release 1.2's RTL (26 of 30 caught
   over all modules, 85% needed, and 15 of 20 in control logic, 70%
-  needed): the tracker's kill-wait flag after reset, a load-bus slot bit
-  whose two inversions cancel, an axis rule under which every 2D sign flips
-  together, and SRAM enables stuck at 1. None changes an output that the
-  interface defines. Release 1.1's draw left four of these and caught 26.
+  needed): a load-bus slot bit whose two inversions cancel, an axis rule of
+  tile 3 that drops another axis whose normal component is not zero, and
+  SRAM enables stuck at 1. The sign-off command could not try them for
+  equivalence on a design this large, so `make survivors` proves each at
+  the smallest scope that holds it ([the checks](formal/survivors/README.rst));
+  the axis rule's proof covers the coplanar decision under a sign flip, and
+  a tile simulation of 3,300 coplanar pairs stands for the rest.
 - The read from the register file lands in a read-data flop in one cycle, and
   the multiplier operands are formed from it a cycle later, so the operand
   flop is not the read's own endpoint.
@@ -166,8 +169,9 @@ Open:
 ## Using it
 
 You need the machine's tools on `PATH`: OpenROAD-flow-scripts in `$FLOW_HOME`
-with the ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator, Icarus
-Verilog, Python 3 with NumPy, KLayout, rumur for `make model`, and the
+with the ASAP7 platform, OpenROAD and OpenSTA, Yosys with ABC, SymbiYosys
+and Yices for the survivor proofs, Verilator, Icarus Verilog, Python 3 with
+NumPy, KLayout, rumur for `make model`, and the
 sign-off command `signoff`, which judges every check of the design and which
 the project needs but does not contain.
 
@@ -178,7 +182,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's tests, the function checks (lock, design, benches,
 coverage and mutants) at both levels, the tile's flow through placement with
 its early sign-off and floorplan check, and the top's synthesis, early
-sign-off and floorplan with the floorplan check's bad cases. These parts run
+sign-off and floorplan with the floorplan check's bad cases, and the
+survivor proofs with their bad inputs. These parts run
 side by side on about 15 cores, and only the top's floorplan waits for the
 tile's placement. It passed in 21 min 33 s on commit `ff451a6`, from a
 clean clone with an empty HOME on an otherwise idle machine, in 20 min 49 s on commit `87d1e33` (release
@@ -212,7 +217,8 @@ checkout it took 6 h 2 min for release 1.1 (commit `1ad18ea`), beside other runs
 | `make np_tile-views` | the tile's LEF and Liberty views from its routed database |
 | `make np_tile-eco` | the tile's electrical ECO on its routed database, in `build/np_tile/eco` |
 | `make dugong_np-eco` | the top's timing ECO on its routed database, in `build/dugong_np/eco` |
-| `make dugong_np-eco-vt` | the top's Vt ECO after its timing ECO, in two rounds in `build/dugong_np/eco_vt` and `eco_vt2`, whose results are the top's final ones |
+| `make dugong_np-eco-vt` | the top's Vt ECO after its timing ECO, in two rounds in `build/dugong_np/eco_vt` and `eco_vt2` |
+| `make dugong_np-eco-hold` | the top's hold ECO after its Vt ECO, Vt swaps alone in `build/dugong_np/eco_hold`, whose results are the top's final ones |
 | `make handoff-np_tile`, `make handoff-dugong_np`, `make handoff-bad` | the hand-off views of each level, loaded together, and the loader's bad case |
 | `make scan-sim-np_tile`, `make scan-sim-dugong_np` | scan shift simulation through every chain |
 | `make xreset-np_tile`, `make xreset-dugong_np` | four-state reset simulation in Icarus |
@@ -221,6 +227,7 @@ checkout it took 6 h 2 min for release 1.1 (commit `1ad18ea`), beside other runs
 | `make cell-classes` | cell count and area of each level's final database by class (flops, clock tree, clock gates, hold, repair and port buffers, logic) |
 | `make hold-compare` | hold slack of every tile endpoint alone and in each tile of the flat top, at SS and FF |
 | `make model` | the Murphi models, outside CI |
+| `make survivors`, `make survivors-bad` | proofs that the top's surviving mutants change no output, and their bad inputs |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench-source` | the top bench: a copy of `tb/` in `build/bench` with `eco/dugong_np_tb.patch` applied, since `tb/` is locked |
 | `make floorplan-check-np_tile`, `make floorplan-check-dugong_np` | the placed design against its floorplan and scan targets |
