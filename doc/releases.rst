@@ -41,7 +41,10 @@ with flat timing, the clock report, the scan shift and four-state reset runs,
 the layout checks, the hand-off load and every bad case passing. The bench
 of commit ``fd079d5`` checks the cycle of each hit verdict, which catches a
 query-tracker mutant that the bench had missed, and the top's sign-off with
-it gave SIGNOFF PASS (29 checks, 26 of 30 mutants). Setup is +9.9 ps at SS,
+it gave SIGNOFF PASS (29 checks, 26 of 30 mutants). On the same databases,
+``signoff run signoff/NAME.toml --release`` in the project's tree, with
+``signoff/pending`` empty, gave SIGNOFF PASS at ``np_tile`` (28 checks) and
+at ``dugong_np`` (30 checks), the lock and record checks among them. Setup is +9.9 ps at SS,
 hold +0.4 ps at FF, the static IR drop 1.75% and the power 217.8 mW. The
 record is *Release 1.2: fetch beside a fill stream, and a new layout of the
 top* in *Runs*.

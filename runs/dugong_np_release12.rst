@@ -316,6 +316,17 @@ modules (86.7%) and 15 of 20 in control logic (75%), coverage 99.86% of
 lines and 99.81% of branches, 0.853 full tests/ns and a kill latency of 4
 cycles.
 
+With ``signoff/pending`` empty, ``signoff run signoff/NAME.toml --release``
+on the same databases (commit ``901747b``, the tile on 4 jobs and the top on
+10, side by side) gave SIGNOFF PASS at both levels, the record check
+comparing the figures that the two runs above wrote to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS np_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dugong_np: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Mutants
 -------
 

@@ -1128,6 +1128,18 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 0
      - 5,102.4
+   * - release 1.2, ``--release``
+     - both
+     - ``signoff run signoff/NAME.toml --release`` on ``901747b``,
+       ``signoff/pending`` empty
+     - SIGNOFF PASS at ``np_tile`` (28 checks) and ``dugong_np`` (30
+       checks), record and lock among them
+     - +9.9
+     -
+     - +0.4
+     -
+     - 0
+     - 5,102.4
 
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,

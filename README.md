@@ -24,8 +24,12 @@ miss, and `make signoff` on that commit passed: SIGNOFF PASS at `np_tile`,
 every check of the top's sign-off but the mutants bar, flat timing, the
 clock report and every project check. With the bench of commit `fd079d5`,
 which checks the cycle of each hit verdict, the top's sign-off gave SIGNOFF
-PASS (29 checks, 26 of 30 mutants caught) ([record](runs/dugong_np_release12.rst)).
-No clean clone of one commit has rebuilt release 1.2.
+PASS (29 checks, 26 of 30 mutants caught), and `signoff run
+signoff/NAME.toml --release` on the same databases, with `signoff/pending`
+empty, gave SIGNOFF PASS at `np_tile` (28 checks) and at `dugong_np` (30
+checks), the lock and record checks among them
+([record](runs/dugong_np_release12.rst)). No clean clone of one commit has
+rebuilt release 1.2, so it has no tag.
 The counter change was first made as a functional ECO of release 1.1's
 routed top (runs eco1-1 and eco1-2, [record](runs/dugong_np_eco1.rst)), which
 ended 12.8 ps short of setup; its scripts, RTL patches and configuration stay
@@ -68,7 +72,7 @@ signoff/NAME.toml --release` in the project's own tree, with
 | top power, TT, workload run | | 217.8 mW | 217.3 mW |
 | top mutants | 85% caught | 26 of 30 (86.7%) with the bench of `fd079d5`; 25 of 30 with the bench before it | 26 of 30 (86.7%) |
 | top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | pass |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the bench of `fd079d5`; OPEN on the mutants alone in `make signoff` on `a1bb39d` | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the bench of `fd079d5`, and 30 with `--release`; OPEN on the mutants alone in `make signoff` on `a1bb39d` | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree |
 | top scan shift, four-state reset | pass | pass, 16 chains; pass | pass, 16 chains; pass |
 | flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +15.5 ps (SS) and +0.4 ps (FF; +12.4 ps out of the tiles), both modes | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes |
 
