@@ -168,7 +168,9 @@ Open:
 - Some flow code repeats itself: the ECO edit-list writer of the top and the
   tile, the clock-buffer creation of the Vt ECO against the tree's hook and
   the scan stitch, the early and late gate loops of the tree's balance
-  step, and the hold-repair block of the top's two ECO plans.
+  step, the hold-repair block of the top's two ECO plans, the load and
+  wire-drop preamble of the Vt and hold ECO plans, and the two copies in
+  each survivor miter.
 
 ## Using it
 
