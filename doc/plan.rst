@@ -578,6 +578,10 @@ verdict bit for bit, counts kills, and checks the port protocols and the
 source rules. It checks the cycle in which each hit verdict reaches
 ``verdict_valid`` against section Retire, exactly where ``verdict_ready`` let
 the verdicts ahead of it leave on time, and elsewhere as at least two cycles
-after its kill. The tile bench plays the 3,000 tile vectors and measures the
+after its kill. After the workload it reads back the 512 vertices of the fill
+burst in its measuring window, with an obstacle plane through each vertex in
+each axis, which touches its triangle and hits, and one a unit beyond it, which
+is rejected. The bench builds these expected verdicts from its own transform
+of the burst words. The tile bench plays the 3,000 tile vectors and measures the
 schedule. The in-order retirement, kill and cancel rules are model-checked in
 Murphi (``make model``).
