@@ -123,8 +123,6 @@ Open:
 - A fill stream that writes one bank more often than once in four cycles
   delays the fetch reads of that bank, and every pair behind them, for as
   long as it lasts, because the lane's write takes the bank first.
-- The workload's fill burst writes entries that no query reads, so no
-  verdict checks those words.
 - The top's clock skew rose from 124.4 ps (top-19) to 141.3 ps (top-27),
   and is 79.2 ps on top-28,
   and its timing ECO's buffers from 404 to 474 (435 of them for hold),
