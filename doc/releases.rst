@@ -44,7 +44,9 @@ query-tracker mutant that the bench had missed, and the top's sign-off with
 it gave SIGNOFF PASS (29 checks, 26 of 30 mutants). On the same databases,
 ``signoff run signoff/NAME.toml --release`` in the project's tree, with
 ``signoff/pending`` empty, gave SIGNOFF PASS at ``np_tile`` (28 checks) and
-at ``dugong_np`` (30 checks), the lock and record checks among them. Setup is +9.9 ps at SS,
+at ``dugong_np`` (30 checks), the lock and record checks among them, and the
+top's ``--release`` run passed again with the bench of commit ``e2642d7``,
+which also reads back the workload's fill burst. Setup is +9.9 ps at SS,
 hold +0.4 ps at FF, the static IR drop 1.75% and the power 217.8 mW. The
 record is *Release 1.2: fetch beside a fill stream, and a new layout of the
 top* in *Runs*.

@@ -327,6 +327,20 @@ comparing the figures that the two runs above wrote to ``runs/signoff.csv``:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS dugong_np: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+The bench of ``e2642d7`` also reads back the workload's fill burst after its
+measuring window: each of the 512 burst entries (128 in each bank) is a
+corner of its own robot triangle, whose index words go through the fill port
+after the burst, and in each axis one obstacle plane passes through the
+corner (a hit) and one a unit beyond it (a miss). The run checks 2,048
+verdicts (1,536 hits, 512 misses), all correct, and the measured 0.853 full
+tests/ns is unchanged. A copy of the RTL that flips one coordinate bit of
+entry 701 passed the earlier bench and fails this one. The expected verdicts
+are the bench's own; one dump of the burst's words and pairs, replayed
+through the reference model, gave the same 2,048. The top's ``--release``
+run with this bench (commit ``e2642d7``, 10 jobs, 61 min) gave SIGNOFF PASS
+with 30 checks and the same figures, 26 of 30 mutants among them, and
+24.4 s of bench simulation in all.
+
 Mutants
 -------
 

@@ -1140,6 +1140,40 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 0
      - 5,102.4
+   * - CI on ``20b0326``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME, beside the top's
+       ``--release`` run
+     - passed in 23 min 40 s, the survivor proofs among its checks
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top ``--release``, burst read-back
+     - ``dugong_np``
+     - ``signoff run signoff/dugong_np.toml --release`` on ``e2642d7``
+       (bench reads the fill burst back)
+     - SIGNOFF PASS, 30 checks; mutants 26 of 30, 15 of 20; 2,048 read-back
+       verdicts correct
+     - +9.9
+     -
+     - +0.4
+     -
+     - 0
+     - 5,102.4
+   * - CI on ``1d0d172``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME, beside the top's
+       ``--release`` run
+     - passed in 30 min 18 s
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,

@@ -27,7 +27,9 @@ which checks the cycle of each hit verdict, the top's sign-off gave SIGNOFF
 PASS (29 checks, 26 of 30 mutants caught), and `signoff run
 signoff/NAME.toml --release` on the same databases, with `signoff/pending`
 empty, gave SIGNOFF PASS at `np_tile` (28 checks) and at `dugong_np` (30
-checks), the lock and record checks among them
+checks), the lock and record checks among them. The top's `--release` run
+passed again (30 checks, 26 of 30 mutants) with the bench of commit
+`e2642d7`, which also reads back the workload's fill burst
 ([record](runs/dugong_np_release12.rst)). No clean clone of one commit has
 rebuilt release 1.2, so it has no tag.
 The counter change was first made as a functional ECO of release 1.1's
@@ -81,8 +83,9 @@ project's tree on commit `a1bb39d`, whose layout stages up to the Vt ECO
 were built by the same command from an empty `build/` on commit `9fde53f`
 (the setup, hold, ECO, clock, global-route and utilization figures before
 the hold ECO are that run's), and from the top's sign-off with the bench of
-commit `fd079d5` (`--record`), which gives the mutants and the verdict; the
-pair-latency figures come from the bench's `rewrite` run
+commit `fd079d5` (`--record`), which gives the mutants and the verdict, and
+the `--release` run with the bench of commit `e2642d7`, which gave the same
+figures; the pair-latency figures come from the bench's `rewrite` run
 ([record](runs/dugong_np_release12.rst)). Release 1.1's figures come from
 the clean `make signoff SIGNOFF_FLAGS=--record` run of commit `1ad18ea`,
 whose databases equal those of runs tile-9 and top-27, and from those runs'
@@ -189,7 +192,10 @@ its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases, and the
 survivor proofs with their bad inputs. These parts run
 side by side on about 15 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 21 min 33 s on commit `ff451a6`, from a
+tile's placement. It passed in 30 min 18 s on commit `1d0d172`, and in
+23 min 40 s on commit `20b0326`, each from a clean clone with an empty HOME
+beside a `--release` sign-off run of the top on 10 jobs, with
+`signoff/pending` empty. Earlier it passed in 21 min 33 s on commit `ff451a6`, from a
 clean clone with an empty HOME on an otherwise idle machine, in 20 min 49 s on commit `87d1e33` (release
 1.2's RTL and bench with the branch run), from a clean clone with an empty
 HOME, beside the top's flat timing, and in 27 min 3 s on commit `ae7e3ff`, at
