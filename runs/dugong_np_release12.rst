@@ -277,6 +277,17 @@ OpenSTA's worst slack after ``replace_cell`` read -1,412.1 ps of setup where
 no path had negative slack, so the plan reads the worst slack from the paths
 themselves.
 
+A first form of the plan tried every flop on such a path, capture flops too,
+and kept swapping flops whose paths already had their margin: 55 swaps. Its
+closing report showed the false -1,412.1 ps, which a debug session traced to
+the worst slack after ``replace_cell``. The stage was rewritten to take the
+launching flops first and to skip a flop whose paths already have 5 ps, and
+run again. A first sign-off timing run on the result still judged the second
+Vt round, since the configuration's final folder had not been changed; it
+was stopped and repeated on the hold ECO (hold +0.434 ps at FF, setup
++9.925 ps at SS). The layout picture drawn from the hold ECO's DEF is
+byte for byte the one committed from top-28, since Vt swaps move nothing.
+
 Sign-off after the hold ECO
 ---------------------------
 

@@ -1091,6 +1091,45 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
      -
+   * - top-28 hold ECO, first plan
+     - ``dugong_np``
+     - hold ECO plan before ``a1bb39d``: every flop on a path within 5 ps
+       of a hold miss tried, capture flops too, without a stop once a path
+       had its margin
+     - superseded: 55 swaps, of which the capture swaps were not needed;
+       its closing report read -1,412.1 ps of setup, which a debug session
+       traced to OpenSTA's worst slack after ``replace_cell`` (no path
+       below 0); the stage was rewritten and run again
+     - +14.9
+     -
+     - +0.45
+     -
+     -
+     -
+   * - sign-off timing, stale configuration
+     - ``dugong_np``
+     - ``--only timing`` on the hold ECO, with ``signoff/dugong_np.toml``
+       still naming the second Vt round's folder
+     - stopped: it judged the old database (hold -0.145 ps at FF, as
+       before); the configuration was corrected and the run repeated
+     -
+     -
+     - -0.1
+     -
+     -
+     -
+   * - sign-off timing after the hold ECO
+     - ``dugong_np``
+     - ``--only timing`` on the hold ECO's results, 12 jobs, 5 min
+     - FAIL only on the pending row for hold, under which nothing failed
+       any more: hold +0.434 ps at FF, setup +9.925 ps at SS; the row was
+       removed
+     - +9.9
+     -
+     - +0.4
+     -
+     -
+     -
    * - top-28 hold ECO
      - ``dugong_np``
      - ``a1bb39d``, ``make dugong_np-eco-hold`` on top-28's second Vt round
@@ -1117,6 +1156,33 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      - 0
      - 5,102.4
+   * - survivor proofs
+     - ``dugong_np``
+     - ``formal/survivors`` on the five survivors of the top's mutant run,
+       each at the smallest scope that holds it
+     - the tracker's mutant is observable (its proof fails on every entry);
+       load-bus, fetch (both SRAM enables) and coplanar pass, the coplanar
+       one partly by a simulation of 3,300 pairs; every bad input fails;
+       ``make survivors`` 1 min 13 s, ``make survivors-bad`` 26 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bench, hit-verdict timing check
+     - ``dugong_np``
+     - bench of ``fd079d5`` by ``--only design,bench`` on the RTL, and in
+       Verilator on the tracker's mutant in each entry
+     - all 12 runs pass on the RTL (2,940 hit verdicts checked exactly);
+       10 of 12 fail on the mutant in each entry, which passed every run of
+       the bench before
+     -
+     -
+     -
+     -
+     -
+     -
    * - top-28 sign-off, hit-verdict timing check
      - ``dugong_np``
      - ``signoff run signoff/dugong_np.toml --record`` with the bench of
@@ -1145,6 +1211,20 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - ``.ci/run`` from a clean clone, empty HOME, beside the top's
        ``--release`` run
      - passed in 23 min 40 s, the survivor proofs among its checks
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bench, burst read-back
+     - ``dugong_np``
+     - bench of ``f5bb4c3`` by ``--only design,bench`` on the RTL, and the
+       ``workload`` run in Verilator on a copy that flips one coordinate bit
+       of entry 701
+     - all 12 runs pass on the RTL (2,048 read-back verdicts correct,
+       0.853 full tests/ns unchanged); the bad copy passes the earlier bench
+       and fails this one
      -
      -
      -
