@@ -192,7 +192,10 @@ its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases, and the
 survivor proofs with their bad inputs. These parts run
 side by side on about 15 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 30 min 18 s on commit `1d0d172`, and in
+tile's placement. It passed in 28 min 21 s on commit `000ee17`, from a
+clean clone with an empty HOME on an otherwise idle machine, with
+`signoff/pending` empty; the top's mutant runs take longer since the
+workload reads its fill burst back. It passed in 30 min 18 s on commit `1d0d172`, and in
 23 min 40 s on commit `20b0326`, each from a clean clone with an empty HOME
 beside a `--release` sign-off run of the top on 10 jobs, with
 `signoff/pending` empty. Earlier it passed in 21 min 33 s on commit `ff451a6`, from a
