@@ -74,7 +74,8 @@ the ``clk`` domain.
      - out
      - 1
      - north
-     - the unit can take a fill word
+     - the unit can take a fill word. Low for one cycle after each cycle in
+       which a fetch read waits for a lane write (section Where requests meet)
    * - ``fill_data``
      - in
      - 64
@@ -610,16 +611,22 @@ Fill write and fetch read on one SRAM word
 
 Fill stream and pair latency
    Fill words transferred with a pair or after it do not hold the pair's
-   lookup, but each lane write takes its bank ahead of a fetch read. A pair
-   whose robot triangle is cached, fully fetched and not changed by earlier
-   fill words is therefore looked up and issued as with no fill words, unless
-   pairs ahead of it are delayed. For a pair that finds the fetch idle, a
-   stream that writes each bank at most once in any four consecutive cycles,
-   as fill words in index order do, adds 4 cycles at most to the verdict.
-   Misses that follow each other during such a stream are fetched at about one
-   every two cycles instead of two every three. A stream that writes one bank
-   more often delays the reads of that bank, and every pair behind them, for
-   as long as it lasts.
+   lookup, but a lane write takes its bank ahead of a fetch read, and the
+   read waits. In the cycle after a fetch read waits, ``fill_ready`` is low,
+   so the port takes no word in that cycle. While no fetch read waits, the
+   port takes one word a cycle. A skipped word gives the lane a cycle in
+   which it writes no bank, and the waiting read takes that cycle, so a
+   fetch read waits 4 cycles at most, whatever the order and length of the
+   stream. A pair whose robot triangle is cached, fully fetched
+   and not changed by earlier fill words is looked up and issued as with no
+   fill words, unless pairs ahead of it are delayed. For a pair that finds
+   the fetch idle, a stream adds at most 4 cycles to the verdict through the
+   index read and at most 4 through the vertex reads, so 8 at most. A stream
+   of vertex words alone, of triangle words alone, or one that writes each
+   bank at most once in any four consecutive cycles, as fill words in index
+   order do, adds 4 at most. Misses that follow each other during a stream in
+   index order are fetched at about one every two cycles instead of two every
+   three.
 
 Fill and pairs side by side
    The two ports run side by side, with no order between them beyond the one

@@ -29,7 +29,9 @@ module dn_robot_cache (
 
     output logic [3:0]   vertex_read_valid,
     output logic [31:0]  vertex_read_row,
-    input  logic [191:0] vertex_rdata
+    input  logic [191:0] vertex_rdata,
+
+    output logic         fetch_waiting
 );
 
     // Cache entries
@@ -62,6 +64,7 @@ module dn_robot_cache (
     logic [2:0]   request_count_q;
     logic         request_waiting;
     logic         request_push;
+    logic         index_wanted;
     logic         index_issue;
     logic [1:0]   index_next_entry;
     logic [1:0]   index_next_bank;
@@ -93,6 +96,7 @@ module dn_robot_cache (
     logic [2:0]   take [4];
     logic [2:0]   taken;
     logic [3:0]   vertex_busy;
+    logic [3:0]   vertex_waiting;
     logic         word_done;
 
     // Vertex reads in flight, all of one word in a cycle
@@ -261,8 +265,9 @@ module dn_robot_cache (
     // Send the index read at once when no request waits ahead of it
     // Two index words at most are read ahead of the vertex reads.
     assign request_waiting = request_count_q != 3'd0;
-    assign index_issue     = ~index_busy & (request_waiting | allocate)
+    assign index_wanted    = (request_waiting | allocate)
                            & ({2'd0, index_read_q} + {2'd0, index_capture_q} + {1'b0, word_count_q} < 3'd2);
+    assign index_issue     = index_wanted & ~index_busy;
     assign request_push    = allocate & (request_waiting | ~index_issue);
 
     always_ff @(posedge clk) begin
@@ -340,13 +345,16 @@ module dn_robot_cache (
     end
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
+        logic [2:0] wanted;
         logic [2:0] match;
 
         for (genvar i = 0; i < 3; i++) begin : g_want
-            assign match[i] = word_want[i] & (source[10*i +: 2] == 2'(b)) & ~vertex_busy[b];
+            assign wanted[i] = word_want[i] & (source[10*i +: 2] == 2'(b));
         end
 
-        assign take[b] = match & (~match + 3'd1);
+        assign match             = wanted & {3{~vertex_busy[b]}};
+        assign take[b]           = match & (~match + 3'd1);
+        assign vertex_waiting[b] = (|wanted) & vertex_busy[b];
 
         always_ff @(posedge clk) begin
             if (rst) begin
@@ -373,6 +381,12 @@ module dn_robot_cache (
     end
 
     assign vertex_read_valid = vertex_read_q;
+
+    // Tell the fill port that a read waits for a lane write
+    // The port then takes no word in the next cycle, so the lane has a free
+    // cycle at the bank four cycles later at most. Without it a stream that
+    // writes one bank in every cycle holds the read until the stream ends.
+    assign fetch_waiting = (index_wanted & index_busy) | (|vertex_waiting);
 
     // Steer each captured vertex to its place in the triangle
     for (genvar i = 0; i < 3; i++) begin : g_lane

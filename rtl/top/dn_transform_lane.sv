@@ -8,6 +8,7 @@ module dn_transform_lane (
     input  logic        fill_valid,
     output logic        fill_ready,
     input  logic [63:0] fill_data,
+    input  logic        fetch_waiting,
 
     output logic        write_valid,
     output logic        write_vertex,
@@ -47,7 +48,7 @@ module dn_transform_lane (
 
     logic [15:0] world [3];
 
-    // Capture the pins
+    // Capture the pins, and skip a word after a fetch read waited
     always_ff @(posedge clk) begin
         if (rst) begin
             in_valid_q   <= 1'b0;
@@ -56,7 +57,7 @@ module dn_transform_lane (
         end else begin
             in_valid_q   <= fill_valid;
             ready_seen_q <= ready_q;
-            ready_q      <= 1'b1;
+            ready_q      <= ~fetch_waiting;
         end
     end
 

@@ -69,6 +69,7 @@ module dugong_np (
     logic [2:0]   stage_vertex;
     logic [29:0]  stage_index;
     logic         lane_idle;
+    logic         fetch_waiting;
     logic         fill_accepted;
     logic         fill_reserved;
     logic         index_read_valid;
@@ -193,7 +194,8 @@ module dugong_np (
         .index_rdata        (index_rdata),
         .vertex_read_valid  (vertex_read_valid),
         .vertex_read_row    (vertex_read_row),
-        .vertex_rdata       (vertex_rdata)
+        .vertex_rdata       (vertex_rdata),
+        .fetch_waiting      (fetch_waiting)
     );
 
     // Transform lane and banks
@@ -204,6 +206,7 @@ module dugong_np (
         .fill_valid     (fill_valid),
         .fill_ready     (fill_ready),
         .fill_data      (fill_data),
+        .fetch_waiting  (fetch_waiting),
         .write_valid    (write_valid),
         .write_vertex   (write_vertex),
         .write_index    (write_index),
