@@ -36,6 +36,7 @@ module fetch_miter #(
     logic [3:0]   vertex_read_valid [2];
     logic [31:0]  vertex_read_row [2];
     logic [191:0] vertex_rdata [2];
+    logic         fetch_waiting [2];
 
     // Original banks and fetch
     dn_memories original_memories (
@@ -77,7 +78,8 @@ module fetch_miter #(
         .index_rdata        (index_rdata[0]),
         .vertex_read_valid  (vertex_read_valid[0]),
         .vertex_read_row    (vertex_read_row[0]),
-        .vertex_rdata       (vertex_rdata[0])
+        .vertex_rdata       (vertex_rdata[0]),
+        .fetch_waiting      (fetch_waiting[0])
     );
 
     // Mutant banks and fetch
@@ -123,7 +125,8 @@ module fetch_miter #(
         .index_rdata        (index_rdata[1]),
         .vertex_read_valid  (vertex_read_valid[1]),
         .vertex_read_row    (vertex_read_row[1]),
-        .vertex_rdata       (vertex_rdata[1])
+        .vertex_rdata       (vertex_rdata[1]),
+        .fetch_waiting      (fetch_waiting[1])
     );
 
     // Hold scan_en low, as in functional mode
@@ -221,6 +224,7 @@ module fetch_miter #(
         same_lookup_entry : assert (lookup_entry[0] == lookup_entry[1]);
         same_head_ready : assert (head_ready[0] == head_ready[1]);
         same_head_robot : assert (head_robot[0] == head_robot[1]);
+        same_fetch_waiting : assert (fetch_waiting[0] == fetch_waiting[1]);
     end
 
 endmodule
