@@ -40,10 +40,12 @@ Data flow
 Fill
 ~~~~
 
-The fill port takes one 64-bit word a cycle. The transform lane keeps one
-current pose, so a link's pose must come ahead of its vertices. It computes
-``R x v + t`` with nine 16 x 16 multipliers in a pipeline, rounds to nearest
-with ties away from zero, saturates to 16 bits and writes the vertex bank.
+The fill port takes one 64-bit word a cycle, except in a cycle after a
+fetch read has waited for a lane write (section Pair intake and fetch). The
+transform lane keeps one current pose, so a link's pose must come ahead of
+its vertices. It computes ``R x v + t`` with nine 16 x 16 multipliers in a
+pipeline, rounds to nearest with ties away from zero, saturates to 16 bits
+and writes the vertex bank.
 Vertex ``v`` lives in bank ``v[1:0]``, row ``v[9:2]``, and triangle ``t`` in
 index bank ``t[1:0]``, row ``t[9:2]``.
 
@@ -79,14 +81,29 @@ read, and the bank's arbitration then holds the read until the write has
 landed. A pair therefore sees every fill word transferred before it.
 
 A lane write takes its bank ahead of a fetch read. The fetch sends no read
-into a cycle in which the lane writes the same bank, and sends it in the next
-cycle instead. Fill words in index order write each bank at most once in any
-four consecutive cycles. A stream of them delays a pair that finds the fetch
-idle by 4 cycles at most (two for the index read, and two for the vertex
-reads when an older word rewrites one of its vertices, one otherwise), and a
-pair whose triangle is cached, fetched and unchanged not at all. Misses that follow each other during such a stream are fetched at about
-one every two cycles instead of two every three, because the word queue reads
-one triangle's vertices at a time.
+into a cycle in which the lane writes the same bank, and the read waits. In
+each cycle in which a fetch read waits for a lane write, the fetch takes
+``fill_ready`` low for the next cycle, so the port skips a word there and
+the lane has a cycle with no write. That cycle reaches the stage nearest the
+SRAMs 3 cycles later, and the read is sent then, so a fetch read waits 4
+cycles at most under any stream. An index read, which keeps clear of two
+stages, still waits 4 at most, since it waits in the next cycle as well and
+skips the word after. While no read waits, the port takes one word a
+cycle.
+
+For a pair that finds the fetch idle, a stream therefore adds at most 4
+cycles through the index read and 4 through the vertex reads. The vertex
+reads of one triangle need at most 4 cycles of waiting in all, even with
+its three vertices in one bank, because each skipped word also clears the
+bank for the reads after the one that waited. A stream of vertex words
+alone or of triangle words alone adds 4 at most, and a stream of both kinds
+8 at most. Fill words in index order write each bank at most once in any
+four consecutive cycles, and add 4 at most (two for the index read, and
+two for the vertex reads when an older word rewrites one of its vertices,
+one otherwise). A pair whose triangle is cached, fetched and unchanged is
+not delayed. Misses that follow each other during a stream in index order
+are fetched at about one every two cycles instead of two every three,
+because the word queue reads one triangle's vertices at a time.
 
 Dispatch
 ~~~~~~~~
