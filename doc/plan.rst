@@ -578,10 +578,34 @@ verdict bit for bit, counts kills, and checks the port protocols and the
 source rules. It checks the cycle in which each hit verdict reaches
 ``verdict_valid`` against section Retire, exactly where ``verdict_ready`` let
 the verdicts ahead of it leave on time, and elsewhere as at least two cycles
-after its kill. After the workload it reads back the 512 vertices of the fill
-burst in its measuring window, with an obstacle plane through each vertex in
-each axis, which touches its triangle and hits, and one a unit beyond it, which
-is rejected. The bench builds these expected verdicts from its own transform
-of the burst words. The tile bench plays the 3,000 tile vectors and measures the
-schedule. The in-order retirement, kill and cancel rules are model-checked in
-Murphi (``make model``).
+after its kill.
+
+The workload run measures the full-test rate in windows of 1,024 cycles with
+the pair source busy. One window has no fill word. Two others each hold a burst
+of the next pose's 512 vertices to entries 512 to 1023, the first in index
+order and the second in bank order (entries 512, 516 and so on to 1020, then
+513), and the reported figure is the rate of the bank-order window. Most runs
+of pairs in these windows start on a robot triangle that is not among the
+eight used last, so a cache of eight triangles or fewer misses them and their
+vertex reads meet the burst's writes. Each burst word is offered in every cycle until it is taken,
+and the cycles in which ``fill_ready`` is low must not exceed 4 for each vertex
+read that can wait for the burst. After the workload the bench reads back the
+512 vertices of the bank-order burst, with an obstacle plane through each
+vertex in each axis, which touches its triangle and hits, and one a unit
+beyond it, which is rejected. The bench builds these expected verdicts from its
+own transform of the burst words.
+
+The rewrite run sends a one-pair query of an uncached triangle into fill
+streams that write one bank in every cycle: vertex words to each of the four
+vertex banks, triangle words to the pair's index bank, and the two kinds in
+turn. Its latency from transfer to ``verdict_valid`` may exceed that of the
+same layout on an idle unit, measured in the same run, by 4 cycles, or by 8
+for the mixed stream. ``fill_ready`` must stay high before the pair and after
+its verdict, and be low in at most 4 cycles for each read of the pair that the
+stream meets. A stream in index order must not delay a cached pair. Where no
+pair is being fetched, as in the mesh fill ahead of the workload's first pair,
+the fill port must take one word a cycle.
+
+The tile bench plays the 3,000 tile vectors and measures the schedule. The
+in-order retirement, kill and cancel rules are model-checked in Murphi
+(``make model``).
