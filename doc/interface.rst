@@ -75,7 +75,8 @@ the ``clk`` domain.
      - 1
      - north
      - the unit can take a fill word. Low for one cycle after each cycle in
-       which a fetch read waits for a lane write (section Where requests meet)
+       which a fetch read waits for a lane write, 4 cycles in a row at most
+       (section Where requests meet)
    * - ``fill_data``
      - in
      - 64
@@ -617,16 +618,30 @@ Fill stream and pair latency
    port takes one word a cycle. A skipped word gives the lane a cycle in
    which it writes no bank, and the waiting read takes that cycle, so a
    fetch read waits 4 cycles at most, whatever the order and length of the
-   stream. A pair whose robot triangle is cached, fully fetched
-   and not changed by earlier fill words is looked up and issued as with no
-   fill words, unless pairs ahead of it are delayed. For a pair that finds
-   the fetch idle, a stream adds at most 4 cycles to the verdict through the
-   index read and at most 4 through the vertex reads, so 8 at most. A stream
-   of vertex words alone, of triangle words alone, or one that writes each
-   bank at most once in any four consecutive cycles, as fill words in index
-   order do, adds 4 at most. Misses that follow each other during a stream in
-   index order are fetched at about one every two cycles instead of two every
-   three.
+   stream, and ``fill_ready`` is low for 4 consecutive cycles at most. A
+   pair whose robot triangle is cached, fully fetched and not changed by
+   earlier fill words is looked up and issued as with no fill words, unless
+   pairs ahead of it are delayed. For a pair that finds the fetch idle, a
+   stream adds at most 4 cycles to the verdict through the index read and at
+   most 4 through the vertex reads, so 8 at most. A stream of vertex words
+   alone, of triangle words alone, or one that writes each bank at most once
+   in any four consecutive cycles, as fill words in index order do, adds 4 at
+   most. These bounds hold while you keep the source rules. A word sent after
+   the pair that rewrites one of its vertices can add a cycle. Misses that
+   follow each other during a stream in index order are fetched at about one
+   every two cycles instead of two every three.
+
+Fill stream rate
+   Each low cycle of ``fill_ready`` follows a transferred word whose write
+   made a read wait, 3 or 4 cycles after its transfer, and one word can
+   cause two low cycles at most (one with vertex words alone). A source that
+   offers a word in every cycle therefore has at least a third of its
+   offers taken over a long stream, and at least half with vertex words
+   alone, however many pairs miss the cache. With no uncached pair being
+   fetched, every offer is taken. A stream in index order also loses a word
+   for each read that waits, although that read would go in the next cycle,
+   so you should size the fill source's buffer for the low cycles and not
+   count on one word a cycle while pairs miss the cache.
 
 Fill and pairs side by side
    The two ports run side by side, with no order between them beyond the one
