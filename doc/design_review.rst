@@ -435,6 +435,72 @@ earlier fill word or a fetch read is lost to a lane write.
      - top ``workload`` (its figure comes from the window with the burst),
        top ``rewrite`` (stream tests)
 
+Review of the fill stop
+-----------------------
+
+A fetch read that waits for a fill write now takes ``fill_ready`` low for
+the next cycle, so that a stream that writes one bank in every cycle no
+longer holds the read until the stream ends (*dugong-np specification*,
+section Pair intake and fetch). The change was reviewed with its RTL and
+documents before its layout, by hand, with the top bench and a variant of
+its workload, and with a cycle-accurate simulation of the lane, the cache
+and the banks that is not kept in the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The workload with its 516-word burst reordered in blocks of 32 words
+       to one vertex bank gave 0.798 full tests/ns (0.803 with the whole
+       bank order, 0.851 in index order). A miss whose vertex meets the
+       stream waits 4 cycles, and the word queue reads one triangle's
+       vertices at a time, so consecutive misses fall behind.
+     - serious
+     - None in this layout. The bench's bank-order window gives 0.804. The
+       README lists the blocked order as open, with the rate it gave.
+     - top ``workload`` (bank order); the blocked order is not in the bench
+   * - G2
+     - The bench still required that ``fill_ready`` never fall after reset,
+       so ``workload`` and ``rewrite`` failed.
+     - moderate
+     - The bench checks the interface's new rule: low only while uncached
+       pairs are fetched, 4 cycles a read at most.
+     - top ``workload``, ``rewrite``
+   * - G3
+     - A stream in index order loses a word for each read that waits,
+       although the read would go in the next cycle: 57 skipped words in
+       the workload's 516-word burst, with no latency gained. Dropping
+       ``fill_ready`` only when the next lane stage also writes the bank
+       kept index order at full rate, but raised the bound to 7 cycles for
+       vertex words alone and 9 for both kinds.
+     - moderate
+     - None. The interface gives the stream rate that a source can count
+       on.
+     - top ``workload`` (skipped words of each burst)
+   * - G4
+     - The documents gave no bound on how long or how often ``fill_ready``
+       is low, and the integration notes still said that you can stream at
+       full rate.
+     - moderate
+     - The interface gives 4 low cycles in a row at most and at least one
+       word taken in three cycles of a stream offered in every cycle, and
+       the integration notes tell you to buffer the fill source for it.
+     - top bench monitors of ``fill_ready``
+   * - G5
+     - A word sent after the pair that rewrites one of its vertices meets
+       the read in its index capture cycle, where the read is held without
+       taking ``fill_ready`` low, and the read then waits 5 cycles.
+     - minor
+     - The case breaks source rule 3. The interface states the bounds under
+       the source rules and names the extra cycle.
+     - by reasoning
+
 Reset rules
 -----------
 

@@ -425,18 +425,24 @@ the tile's hand-off, gives the read as follows.
 Release 1.2
 -----------
 
-Release 1.2 changes the register map and the fetch's order against the fill
-port, and nothing else that you see. The ports, pins, outline, port budgets
-and timing modes stay those of release 1.1, and so does the tile. The top is
-laid out again from the new RTL by the same scripts, so its netlist, GDS,
-Liberty views and SPEF are new, and its pins are placed by the same rules.
+Release 1.2 changes the register map, the fetch's order against the fill
+port, and ``fill_ready``, which can now fall after reset. The ports, pins,
+outline, port budgets and timing modes stay those of release 1.1, and so
+does the tile. The top is laid out again from the new RTL by the same
+scripts, so its netlist, GDS, Liberty views and SPEF are new, and its pins
+are placed by the same rules.
 
 A pair now waits only for the fill words transferred before it. You can
-stream the next pose's vertices at full rate into entries that no
-outstanding query uses while the current queries run, and a pair whose robot
-triangle is cached is not delayed by the stream. *dugong-np interface*
-(section Where requests meet) gives the bound for other pairs. Release 1.1
-stopped every pair fetch for as long as a stream lasted.
+stream the next pose's vertices into entries that no outstanding query uses
+while the current queries run, and a pair whose robot triangle is cached is
+not delayed by the stream. A fetch read that waits for a fill write takes
+``fill_ready`` low for a cycle, 4 cycles in a row at most, so that no stream
+delays a read by more than 4 cycles. While uncached pairs meet a stream,
+the port can therefore take as few as one word in three cycles (one in two
+with vertex words alone), and your fill source must hold its words through
+those cycles. *dugong-np interface* (section Where requests meet) gives the
+bounds. Release 1.1 took one word in every cycle and stopped every pair
+fetch for as long as a stream lasted.
 
 For software, the map changes as follows. *dugong-np interface* (section
 Registers) gives the exact rules.
