@@ -617,11 +617,23 @@ streams that write one bank in every cycle: vertex words to each of the four
 vertex banks, triangle words to the pair's index bank, and the two kinds in
 turn. Its latency from transfer to ``verdict_valid`` may exceed that of the
 same layout on an idle unit, measured in the same run, by 4 cycles, or by 8
-for the mixed stream. ``fill_ready`` must stay high before the pair and after
-its verdict, and be low in at most 4 cycles for each read of the pair that the
-stream meets. A stream in index order must not delay a cached pair. Where no
-pair is being fetched, as in the mesh fill ahead of the workload's first pair,
-the fill port must take one word a cycle.
+for the mixed stream. The run repeats the measurement in three streams in
+index order, of vertex words, of triangle words and of the two kinds in turn,
+each to entries that no query in flight reads. There the uncached pair may
+take 4 cycles more than on an idle unit, and a pair whose triangle is cached
+must take as long as on an idle unit. In every stream ``fill_ready`` must stay
+high before the uncached pair and after its verdict, and be low in at most 4
+cycles for each read of the pair that the stream meets. Where no pair is being
+fetched, as in the mesh fill ahead of the workload's first pair, the fill port
+must take one word a cycle.
+
+Every run checks two rules of ``fill_ready`` outside the cycles in which a core
+reset holds it low. It is never low for more than 4 cycles in a row. In each
+run of cycles in which the bench offers a fill word in every cycle, it is low
+in at most twice as many cycles as words are transferred, or in at most as
+many when vertex words are the only words that write a bank. A low cycle comes
+3 or 4 cycles after the word that caused it, so the words transferred in the
+four cycles before the run are counted with it.
 
 The tile bench plays the 3,000 tile vectors and measures the schedule. The
 in-order retirement, kill and cancel rules are model-checked in Murphi
