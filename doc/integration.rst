@@ -14,11 +14,11 @@ run, the tile as run tile-9 and the top as run top-27 after its ECOs, and
 flat timing across the hierarchy, the clock report, the scan shift runs, the
 four-state reset runs and the layout checks pass on the same netlists. Its
 views are built from the commit tagged ``1.1``. This tree builds release
-1.2 (section `Release 1.2`_), whose top was laid out again as run top-28,
-with a hold ECO after its Vt ECO, and passes the sign-off command at both
+1.2 (section `Release 1.2`_), whose top was laid out again as run top-29,
+with its timing, Vt and hold ECOs, and passes the sign-off command at both
 levels. It has no tag, since no clean clone of one commit has rebuilt it.
 The figures below are release 1.1's where a table names top-27, and release
-1.2's where it names top-28.
+1.2's where it names top-29.
 What stays open is listed under `Known misses`_.
 Figures in this document carry the name of the run that measured them, as
 listed in *Runs*.
@@ -464,25 +464,25 @@ Registers) gives the exact rules.
      - writable, saturate at 0xFFFF_FFFF
 
 The figures of release 1.2's top that you integrate against, from the
-sign-off command's run on top-28 after its hold ECO, beside release 1.1's:
+sign-off command's run on top-29 after its ECOs, beside release 1.1's:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - top-28 (release 1.2)
+     - top-29 (release 1.2)
      - top-27 (release 1.1)
    * - clock insertion at SS, skew, port skew
-     - 576.4 ps, 79.2 ps, 44.0 ps
+     - 588.1 ps, 88.6 ps, 29.0 ps
      - 587.5 ps, 141.3 ps, 25.7 ps
    * - static IR drop on VDD
-     - 1.75%
+     - 1.74%
      - 1.74%
    * - power, TT, workload run
-     - 217.8 mW
+     - 215.1 mW
      - 217.3 mW
    * - worst setup and hold inside the block
-     - +9.9 ps at SS; +0.4 ps at FF
+     - +1.8 ps at SS; +5.3 ps at FF
      - +12.0 ps; +2.4 ps at FF
 
 Read ``ID`` to tell the releases apart. A driver written for release 1.1
@@ -497,8 +497,8 @@ over windows that you freeze while no pair is in flight.
 Known misses
 ------------
 
-No check fails on release 1.1 or on release 1.2. Release 1.2's hold at FF
-inside the block is +0.4 ps, on a path of the pair port. The table gives the
+No check fails on release 1.1 or on release 1.2. Release 1.2's setup at SS
+inside the block is +1.8 ps, on a path of the fetch. The table gives the
 weaknesses that touch integration, each with the run that measured it.
 
 .. list-table::
@@ -518,4 +518,15 @@ weaknesses that touch integration, each with the run that measured it.
      - the survivors change no output that the interface defines; release
        1.2's four are proved so at the smallest scope that holds each
        (``make survivors``), one of them partly by a tile simulation
-     - top-27, top-28
+     - top-27, top-29
+   * - sustained rate with a fill burst in the window
+     - 0.804 G full tests/s with a 516-word burst written bank by bank;
+       0.798 with the burst written in blocks of 32 words to one bank, in a
+       variant of the workload that the bench does not hold
+     - a miss whose vertex read meets the stream waits 4 cycles, and the
+       fetch reads one triangle's vertices at a time
+     - bench of ``9eb46fe``, design review row G1
+   * - fill words skipped in a stream in index order
+     - 57 of 573 cycles of the workload's 516-word burst
+     - a read that waits one cycle still takes ``fill_ready`` low
+     - bench of ``9eb46fe``, design review row G3

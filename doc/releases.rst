@@ -9,8 +9,11 @@ counters, the counters are writable and saturate at 0xFFFF_FFFF, and ``ID``
 reads 0x4E50_0101 (*dugong-np interface*, section Registers). It also changes
 the fetch, which now waits only for the writes of fill words transferred
 before each pair, so a full-rate fill stream no longer stops the pair
-fetches (*dugong-np specification*, section Pair intake and fetch). The tile,
-the outline, the pins, the ports and every budget stay those of release 1.1.
+fetches (*dugong-np specification*, section Pair intake and fetch). A fetch
+read that waits for a fill write takes ``fill_ready`` low for the next
+cycle, so that no stream, whatever its order, holds a read for more than 4
+cycles (*dugong-np interface*, section Where requests meet). The tile, the
+outline, the pins, the ports and every budget stay those of release 1.1.
 
 Both changes are in the RTL, and the top is laid out again by its flow and
 its ECO stages, as release 1.1's top was. The top bench of release 1.2 is
@@ -29,32 +32,24 @@ configuration ``signoff/dugong_np_eco1.toml`` with
 ``designs/dugong_np_eco1.json``, and the ECO's record stay in the tree, out of
 the build and CI. They run at commit ``1d6d9d8``.
 
-``make signoff SIGNOFF_FLAGS=--record`` in the project's tree, from an empty
-``build/`` on commit ``9fde53f``, rebuilt the tile (run tile-10, SIGNOFF PASS
-with tile-9's figures) and laid the top out as run top-28, whose sign-off
-missed hold at FF by 0.145 ps on two endpoints into the pair port's skid
-buffer. The hold ECO (``make dugong_np-eco-hold``, commit ``a1bb39d``) swaps
-36 flops from LVT to RVT on the routed top and routes nothing. ``make
-signoff`` on that commit then passed: SIGNOFF PASS at ``np_tile`` (27
-checks), and at ``dugong_np`` every check but the mutants bar (25 of 30),
-with flat timing, the clock report, the scan shift and four-state reset runs,
-the layout checks, the hand-off load and every bad case passing. The bench
-of commit ``fd079d5`` checks the cycle of each hit verdict, which catches a
-query-tracker mutant that the bench had missed, and the top's sign-off with
-it gave SIGNOFF PASS (29 checks, 26 of 30 mutants). On the same databases,
-``signoff run signoff/NAME.toml --release`` in the project's tree, with
-``signoff/pending`` empty, gave SIGNOFF PASS at ``np_tile`` (28 checks) and
-at ``dugong_np`` (30 checks), the lock and record checks among them, and the
-top's ``--release`` run passed again with the bench of commit ``e2642d7``,
-which also reads back the workload's fill burst. Setup is +9.9 ps at SS,
-hold +0.4 ps at FF, the static IR drop 1.75% and the power 217.8 mW. The
-record is *Release 1.2: fetch beside a fill stream, and a new layout of the
-top* in *Runs*.
+The counter change and the first form of the fetch change were laid out
+as run top-28 (commit ``9fde53f``), with a hold ECO stage added on
+``a1bb39d``, and passed sign-off at both levels (*Release 1.2: fetch beside
+a fill stream, and a new layout of the top*, in *Runs*). The fill stop then
+changed the RTL again, and the top was laid out once more, as run top-29,
+by ``make dugong_np-views`` from the RTL of ``e463faa`` with the flow and
+ECO stages unchanged (flow inputs equal to those of ``64df0d3``), on tile-10.
+The hold ECO swapped 9 flops there. The steps of ``make signoff
+SIGNOFF_FLAGS=--record`` on ``64df0d3`` gave SIGNOFF PASS at ``np_tile``
+(27 checks) and at ``dugong_np`` (29 checks, 26 of 30 mutants),
+with flat timing, the clock report, the scan shift and four-state reset
+runs, the layout checks, the hand-off load and every bad case passing.
+Setup is +1.8 ps at SS, hold +5.3 ps at FF, the static IR drop 1.74% (VDD) and
+the power 215.1 mW. The record is *Fill stop for waiting fetch reads, and a
+new layout of the top (top-29)* in *Runs*.
 
 Release 1.2 has no tag: no clean clone of one commit has rebuilt it. Its
-layout stages up to the Vt ECO were built on ``9fde53f``, and the hold ECO
-and the sign-off runs on ``a1bb39d`` and ``fd079d5``, all in the project's
-tree.
+top was laid out and signed off in the project's tree.
 
 1.1
 ---

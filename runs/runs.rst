@@ -1264,10 +1264,98 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
      -
+   * - bench, fill stop
+     - ``dugong_np``
+     - bench of ``6171ed0`` in Verilator on the RTL of ``e463faa`` and of
+       ``5ced246``
+     - all 12 runs pass on ``e463faa``: one-bank streams 4 cycles over
+       idle, bank-order burst 0.804 full tests/ns; ``5ced246`` fails every
+       stream (354 cycles against 54 idle) and gives 0.458
+     -
+     -
+     -
+     -
+     -
+     -
+   * - function checks, fill stop
+     - ``dugong_np``
+     - ``signoff run ... --only lock,design,bench,coverage,mutants`` on
+       ``5374651``, 24 min 51 s
+     - PASS; mutants 26 of 30, 15 of 20 in control logic, the four
+       survivors of release 1.2's earlier RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bench, index-order streams and ``fill_ready`` monitors
+     - ``dugong_np``
+     - bench of ``9eb46fe`` in Verilator on ``e463faa``'s RTL and on four
+       one-line faults
+     - all 12 runs pass: uncached pair 1 cycle over idle with vertex words,
+       triangle words or both in turn, cached pair at idle; ``fill_ready``
+       low 4 cycles in a row at most; each fault fails a new check
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-29
+     - ``dugong_np``
+     - RTL of ``e463faa`` (flow inputs as ``64df0d3``), tile-10's views,
+       ``make dugong_np-views`` on 12 threads, 3 h 52 min
+     - GDS after the timing ECO, two Vt rounds and the hold ECO; setup
+       after the flow's route, the timing ECO, the first and the second Vt
+       round, and the hold ECO's plan (hold in the same order)
+     - -31.7, -26.7, +1.4, +1.8, +1.8
+     -
+     - -12.1, +3.2, -4.9, +3.9, +5.3
+     - 49
+     - 0
+     - 5,121.8
+   * - CI on ``64df0d3``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME, at nice 19 beside the
+       top's second Vt round and the tile's sign-off
+     - passed in 55 min 4 s, ``signoff/pending`` empty
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-29 sign-off
+     - both
+     - the steps of ``make signoff SIGNOFF_FLAGS=--record`` on ``64df0d3``,
+       tile-10 and top-29
+     - tile SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks), mutants
+       26 of 30 and 15 of 20; scan shift (16 chains), four-state reset,
+       layout check (54.7% routed, SLVT 11.30%), hand-off load and every
+       bad case pass
+     - +1.8
+     -
+     - +5.3
+     -
+     - 0
+     - 5,121.8
+   * - top-29 flat timing
+     - both
+     - ``make flat-timing`` on the sign-off's netlists and extractions of
+       tile-10 and top-29, beside the top's sign-off
+     - PASS: setup +1.6 ps (func, SS), hold +10.9 ps at SS and +5.3 ps at
+       FF in both modes (+13.7 ps out of the tiles, +62.1 ps into them)
+     - +1.6
+     -
+     - +5.3
+     -
+     -
+     -
 
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,
-``dugong_np_top22.rst``, ``dugong_np_top24.rst``, ``dugong_np_eco1.rst`` and ``dugong_np_release12.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
+``dugong_np_top22.rst``, ``dugong_np_top24.rst``, ``dugong_np_eco1.rst``, ``dugong_np_release12.rst`` and ``dugong_np_top29.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
 sign-off runs. Its slacks are sign-off's, at SS for setup and at FF for hold,
 and its DRC count is of the rules that sign-off judges.

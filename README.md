@@ -9,29 +9,25 @@ ASAP7 at 1.0667 GHz as 12 hardened test tiles (`np_tile`) under a control top
 (`dugong_np`) that holds the transform lane, the pair queue, the dispatcher,
 the query tracker, the register port and eight SRAMs.
 
-![dugong_np routed (release 1.2, run top-28): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
+![dugong_np routed (release 1.2, run top-29): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
 
 Release 1.2 passes the sign-off command at both levels. It changes the
 register map (a counter freeze bit, writable counters that saturate, and a
-new `ID`) and the fetch, which now waits only for the fill words transferred
-before each pair, so that a full-rate fill stream no longer stops the pair
-fetches. Both changes are in the RTL. `make signoff SIGNOFF_FLAGS=--record`
-in the project's tree, with an empty `build/` at its start, laid the top out
-again by its own flow and ECO stages (run top-28, commit `9fde53f`) on the
-tile that it rebuilt as run tile-10, release 1.1's tile. A hold ECO stage of
-36 Vt swaps on the routed top (commit `a1bb39d`) then cleared its last hold
-miss, and `make signoff` on that commit passed: SIGNOFF PASS at `np_tile`,
-every check of the top's sign-off but the mutants bar, flat timing, the
-clock report and every project check. With the bench of commit `fd079d5`,
-which checks the cycle of each hit verdict, the top's sign-off gave SIGNOFF
-PASS (29 checks, 26 of 30 mutants caught), and `signoff run
-signoff/NAME.toml --release` on the same databases, with `signoff/pending`
-empty, gave SIGNOFF PASS at `np_tile` (28 checks) and at `dugong_np` (30
-checks), the lock and record checks among them. The top's `--release` run
-passed again (30 checks, 26 of 30 mutants) with the bench of commit
-`e2642d7`, which also reads back the workload's fill burst
-([record](runs/dugong_np_release12.rst)). No clean clone of one commit has
-rebuilt release 1.2, so it has no tag.
+new `ID`) and the fetch, which waits only for the fill words transferred
+before each pair, and takes `fill_ready` low for a cycle after each cycle in
+which a fetch read waits for a fill write, so that no fill stream, in any
+order, holds a fetch read for more than 4 cycles. All changes are in the
+RTL. The top was laid out again as run top-29 by `make dugong_np-views`,
+with its flow and its timing, Vt and hold ECO stages, from the RTL of commit
+`e463faa` (flow inputs equal to those of commit `64df0d3`), on release 1.1's
+tile as rebuilt in run tile-10. The steps of `make signoff
+SIGNOFF_FLAGS=--record` on commit `64df0d3` then gave SIGNOFF PASS at
+`np_tile` (27 checks) and at `dugong_np` (29 checks, 26 of 30 mutants
+caught), with flat timing, the clock report and every project check
+passing ([record](runs/dugong_np_top29.rst)). The tile's steps ran while
+the top's layout ended, and the top's steps right after it, in the same
+tree. No clean clone of one commit has rebuilt release 1.2, so it has no
+tag.
 The counter change was first made as a functional ECO of release 1.1's
 routed top (runs eco1-1 and eco1-2, [record](runs/dugong_np_eco1.rst)), which
 ended 12.8 ps short of setup; its scripts, RTL patches and configuration stay
@@ -50,43 +46,45 @@ signoff/NAME.toml --release` in the project's own tree, with
 
 ## Targets and results
 
-| target | specification | release 1.2: tile-10, top-28 with its hold ECO | release 1.1: tile-9, top-27 |
+| target | specification | release 1.2: tile-10, top-29 with its ECOs | release 1.1: tile-9, top-27 |
 |---|---|---|---|
-| sustained full pair tests | at least 0.8 G/s | 0.853 G/s with a 512-word fill burst in the window, 0.858 G/s without | 0.857 G/s, no fill in the window |
+| sustained full pair tests | at least 0.8 G/s | 0.804 G/s with a 516-word fill burst in bank order in the window, 0.851 G/s in index order, 0.860 G/s without | 0.857 G/s, no fill in the window |
 | kill latency | at most 5 cycles | 4 cycles | 4 cycles |
-| pair verdict during a fill stream in index order | idle latency plus 4 cycles at most (interface) | cached: idle latency; not cached: 1 cycle over | the stream's length (3,033 cycles for one pair) |
+| pair verdict during a fill stream in index order | idle latency plus 4 cycles at most (interface) | cached: idle latency; not cached: 1 cycle over, with vertex words, triangle words, or both in turn | the stream's length (3,033 cycles for one pair) |
+| pair verdict during a fill stream to one bank | idle latency plus 4 cycles for one kind of word, 8 for both (interface) | not cached: 4 cycles over, with vertex words to each bank, triangle words, or both in turn | the stream's length |
+| `fill_ready` low in a row | at most 4 cycles (interface) | 4 cycles | never low after reset |
 | verdicts bit-exact against the model | every verdict | every verdict of 12 top runs | every verdict of 12 top runs |
 | tile | SIGNOFF PASS | tile-10, release 1.1's tile rebuilt: SIGNOFF PASS, 27 checks; setup +1.6 ps, hold +6.9 ps (FF), 5,675.2 um2, 13.05 mW, as tile-9 | SIGNOFF PASS; setup +1.6 ps, hold +25.6 ps (SS) and +6.9 ps (FF), 0.44% IR, 2.79% SLVT, 62.5% routed |
-| top cells of its own | 16,000 estimate, 32,000 planned (sign-off allows 1.5 times) | 32,027 synthesized, 35,187 routed | 30,831 synthesized, 34,176 routed |
-| top-logic utilization | 53% +- 3 at placement | 53.4% placed, 54.5% routed | 53.3% routed |
+| top cells of its own | 16,000 estimate, 32,000 planned (sign-off allows 1.5 times) | 32,167 synthesized, 35,215 routed | 30,831 synthesized, 34,176 routed |
+| top-logic utilization | 53% +- 3 at placement | 53.8% placed, 54.7% routed | 53.3% routed |
 | outline | 1.6 : 1, within 129,000 um2 | as 1.1 | 279.936 x 447.66 um, 1.599 : 1, 125,316 um2 |
-| top setup before the ECOs, SS | | -34.1 ps, TNS -795.0 ps, hold -26.5 ps | -13.6 ps, TNS -45.1 ps (top-24) |
-| top ECOs | | timing: 46 slew and 412 hold buffers, 21 swaps; Vt, two rounds: 95 swaps, 12 clock buffers and 54 cells added for hold; hold: 36 Vt swaps, no reroute | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers |
-| top clock | 60 ps clock-pin slew at TT | 50.3 ps; skew 79.2 ps, port skew 44.0 ps, insertion 576.4 ps at SS | 53.0 ps; skew 141.3 ps, port skew 25.7 ps, insertion 587.5 ps at SS |
-| top global route overflow | 0 | 39, cleared by detailed routing | 61, cleared by detailed routing |
+| top setup before the ECOs, SS | | -31.7 ps, TNS -783.7 ps, hold -12.1 ps | -13.6 ps, TNS -45.1 ps (top-24) |
+| top ECOs | | timing: 55 slew and 416 hold buffers, 23 swaps; Vt, two rounds: 132 swaps, 17 clock buffers and 25 hold buffers; hold: 9 Vt swaps, no reroute | timing: 39 slew and 435 hold buffers, 14 swaps; Vt, two rounds: 109 swaps, 7 hold and 8 clock buffers |
+| top clock | 60 ps clock-pin slew at TT | 47.7 ps; skew 88.6 ps, port skew 29.0 ps, insertion 588.1 ps at SS | 53.0 ps; skew 141.3 ps, port skew 25.7 ps, insertion 587.5 ps at SS |
+| top global route overflow | 0 | 49, cleared by detailed routing | 61, cleared by detailed routing |
 | top routing violations | 0 | 0 in the flow's route and after each ECO | 0 in the flow's route and after each ECO |
-| top setup slack, SS with OCV, extracted | 0 or better | +9.9 ps | +12.0 ps |
-| top hold slack, SS and FF | 0 or better | +15.5 ps (SS), +0.4 ps (FF) | +15.9 ps (SS), +2.4 ps (FF) |
+| top setup slack, SS with OCV, extracted | 0 or better | +1.8 ps | +12.0 ps |
+| top hold slack, SS and FF | 0 or better | +10.9 ps (SS), +5.3 ps (FF) | +15.9 ps (SS), +2.4 ps (FF) |
 | top slew, capacitance, fanout | within the library's limits | pass | pass |
-| top static IR drop | at most 2.0% (2.5% shared) | 1.75% | VDD 1.74%, VSS 1.27% |
-| top SLVT share | at most 28% | 11.87% of routed cells | 6.85% of routed cells |
-| top cell area | | 5,102.4 um2 | 4,995.2 um2 |
-| top power, TT, workload run | | 217.8 mW | 217.3 mW |
-| top mutants | 85% caught | 26 of 30 (86.7%) with the bench of `fd079d5`; 25 of 30 with the bench before it | 26 of 30 (86.7%) |
+| top static IR drop | at most 2.0% (2.5% shared) | VDD 1.74%, VSS 1.27% | VDD 1.74%, VSS 1.27% |
+| top SLVT share | at most 28% | 11.30% of routed cells | 6.85% of routed cells |
+| top cell area | | 5,121.8 um2 | 4,995.2 um2 |
+| top power, TT, workload run | | 215.1 mW | 217.3 mW |
+| top mutants | 85% caught | 26 of 30 (86.7%), 15 of 20 in control logic | 26 of 30 (86.7%) |
 | top DRC, LVS, routing, grid, equivalence, gate-level runs | `signoff` PASS | pass | pass |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the bench of `fd079d5`, and 30 with `--release`; OPEN on the mutants alone in `make signoff` on `a1bb39d` | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, in the steps of `make signoff` on `64df0d3` | SIGNOFF PASS, 28 checks in the clean run; 30 with `--release` in the project's tree |
 | top scan shift, four-state reset | pass | pass, 16 chains; pass | pass, 16 chains; pass |
-| flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +15.5 ps (SS) and +0.4 ps (FF; +12.4 ps out of the tiles), both modes | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes |
+| flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +10.9 ps (SS) and +5.3 ps (FF; +13.7 ps out of the tiles), both modes | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes |
 
-Release 1.2's figures come from `make signoff SIGNOFF_FLAGS=--record` in the
-project's tree on commit `a1bb39d`, whose layout stages up to the Vt ECO
-were built by the same command from an empty `build/` on commit `9fde53f`
-(the setup, hold, ECO, clock, global-route and utilization figures before
-the hold ECO are that run's), and from the top's sign-off with the bench of
-commit `fd079d5` (`--record`), which gives the mutants and the verdict, and
-the `--release` run with the bench of commit `e2642d7`, which gave the same
-figures; the pair-latency figures come from the bench's `rewrite` run
-([record](runs/dugong_np_release12.rst)). Release 1.1's figures come from
+Release 1.2's figures come from the steps of `make signoff
+SIGNOFF_FLAGS=--record` in the project's tree on commit `64df0d3`, on the
+top that `make dugong_np-views` laid out as run top-29 from the RTL of
+commit `e463faa` (the setup, hold, ECO, global-route and utilization
+figures before the sign-off are that run's), and from flat timing and the
+clock report run by their own targets on that sign-off's netlists and
+extraction; the pair-latency and throughput figures come from the bench's
+`rewrite` and `workload` runs with the bench of commit `9eb46fe`
+([record](runs/dugong_np_top29.rst)). Release 1.1's figures come from
 the clean `make signoff SIGNOFF_FLAGS=--record` run of commit `1ad18ea`,
 whose databases equal those of runs tile-9 and top-27, and from those runs'
 own records: the tile's ([record](runs/np_tile_tile8.rst)) and the top's
@@ -115,19 +113,25 @@ levels, flat timing, the clock report and every project check, with
 
 Open:
 
-- Release 1.2 was built in the project's tree: its layout by `make signoff`
-  from an empty `build/` on `9fde53f`, its hold ECO and sign-off runs on
-  `a1bb39d` and `fd079d5`. No clean clone of one commit has rebuilt it, so
-  it has no tag.
-- The top's hold at FF is +0.4 ps after the hold ECO. The path from
-  `u_pair_port.in_data_q[139]` into the skid buffer's first entry keeps
-  that margin, since a slower launch flop would take its setup under the
-  ECO's 15 ps floor.
-- A fill stream that writes one bank more often than once in four cycles
-  delays the fetch reads of that bank, and every pair behind them, for as
-  long as it lasts, because the lane's write takes the bank first.
+- Release 1.2 was built in the project's tree: its top by `make
+  dugong_np-views` on the RTL of `e463faa`, its tile and sign-off runs by
+  the steps of `make signoff` on `64df0d3`. No clean clone of one commit
+  has rebuilt it, so it has no tag.
+- The top's setup at SS is +1.8 ps after its ECOs, on the path from an
+  index SRAM's output through the fetch's captured-word compare into the
+  word queue (`u_robot_cache.word_q[0][5]`), on which every gate between
+  the SRAM and the flop is SLVT already.
+- The workload's rate with a fill burst written bank by bank in its
+  window is 0.804 G full tests/s, 0.5% over the specification's 0.8, and a
+  variant of the workload whose burst is written in blocks of 32 words to
+  one bank gave 0.798 (design review row G1). A miss whose vertex read meets
+  the stream waits 4 cycles, and the fetch reads one triangle's vertices at
+  a time, so misses in a row fall behind.
+- A fill stream in index order loses a word for each fetch read that waits,
+  although the read would go in the next cycle (57 words in the workload's
+  516-word burst, design review row G3).
 - The top's clock skew rose from 124.4 ps (top-19) to 141.3 ps (top-27),
-  and is 79.2 ps on top-28,
+  is 79.2 ps on top-28 and 88.6 ps on top-29,
   and its timing ECO's buffers from 404 to 474 (435 of them for hold),
   while the ECO's swaps fell from 44 to 14 and the tree's hold buffers from
   1,467 to 1,415. The tree and its balance step time the top's clock
@@ -192,10 +196,12 @@ its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases, and the
 survivor proofs with their bad inputs. These parts run
 side by side on about 15 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 28 min 21 s on commit `000ee17`, from a
-clean clone with an empty HOME on an otherwise idle machine, with
-`signoff/pending` empty; the top's mutant runs take longer since the
-workload reads its fill burst back. It passed in 30 min 18 s on commit `1d0d172`, and in
+tile's placement. It passed in 55 min 4 s on commit `64df0d3`, from a
+clean clone with an empty HOME, at the lowest priority beside the top's
+second Vt round on 12 threads and the tile's sign-off, with
+`signoff/pending` empty. It passed in 28 min 21 s on commit `000ee17`, from
+a clean clone with an empty HOME on an otherwise idle machine; the top's
+mutant runs take longer since the workload reads its fill burst back. It passed in 30 min 18 s on commit `1d0d172`, and in
 23 min 40 s on commit `20b0326`, each from a clean clone with an empty HOME
 beside a `--release` sign-off run of the top on 10 jobs, with
 `signoff/pending` empty. Earlier it passed in 21 min 33 s on commit `ff451a6`, from a
