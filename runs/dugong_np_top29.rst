@@ -154,7 +154,10 @@ and the top's (``signoff-top-build``, then ``signoff-top-steps`` beside
 ``signoff-other-steps``) from 06:09, once the top's layout had ended. Flat
 timing and the clock report were also run by their own targets into
 ``build/flat_timing_early`` as soon as sign-off had written its netlists and
-extraction, beside the rest of the top's sign-off.
+extraction, beside the rest of the top's sign-off. The sequence's own
+flat-timing step, which would have run the same target on the same files
+after the top's sign-off, was stopped 12 minutes in, and its clock-report
+step did not run, so that both checks ended inside the session.
 
 .. code-block:: text
 
@@ -209,3 +212,16 @@ extractions (``make flat-timing``):
    shift slow: setup 5415.9 ps (into tiles 9235.0, out of tiles 9273.8), hold 10.9 ps (into tiles 157.7, out of tiles 48.2) PASS
    shift fast: hold 5.3 ps (into tiles 62.1, out of tiles 13.7) PASS
    flat timing: PASS
+
+The clock report (``make clock-report``) on the same files:
+
+.. code-block:: text
+
+   np_tile alone slow: insertion 284.9 to 337.2 ps (mean 312.8, 276.9 inside the tile), skew 52.3 ps
+   flat slow: top registers 625.1 ps mean, skew 118.4; tiles 572.1 ps mean (270.3 to 274.5 inside), skew 103.3; tile offset -78.1 to -27.3; SRAMs -14.0
+   np_tile alone fast: insertion 162.3 to 201.3 ps (mean 180.1, 159.3 inside the tile), skew 39.0 ps
+   flat fast: top registers 371.8 ps mean, skew 70.2; tiles 348.0 ps mean (158.3 to 160.8 inside), skew 71.3; tile offset -42.7 to -10.5; SRAMs -4.5
+   clock report: PASS
+
+Not run: a clean clone of one commit rebuilding both levels, and the
+sign-off command's ``--release`` run on top-29.

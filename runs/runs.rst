@@ -1352,6 +1352,19 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
      -
+   * - top-29 clock report
+     - both
+     - ``make clock-report`` on the sign-off's netlists and extractions of
+       tile-10 and top-29
+     - PASS: flat slow, top registers 625.1 ps mean (skew 118.4 ps), tiles
+       572.1 ps (skew 103.3 ps), SRAMs -14.0 ps; flat fast 371.8 and
+       348.0 ps
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
