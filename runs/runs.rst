@@ -1365,6 +1365,16 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
      -
+   * - CI on ``34bbbe5``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME, otherwise idle machine
+     - passed in 39 min 10 s, ``signoff/pending`` empty
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
