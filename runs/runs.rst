@@ -1375,6 +1375,56 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
      -
+   * - bench of release 1.2 on the fill stop
+     - ``dugong_np``
+     - ``signoff run ... --only design,bench`` on the RTL of ``e463faa``
+       with the bench of ``5ced246``
+     - FAIL: ``rewrite`` and ``workload`` failed their checks that
+       ``fill_ready`` never falls (3,000 words in 3,001 cycles; burst 516
+       words in 573 cycles), which the new interface rule replaces; the
+       other 10 runs pass; 0.851 full tests/ns
+     -
+     -
+     -
+     -
+     -
+     -
+   * - four-state reset, synthesized top
+     - ``dugong_np``
+     - ``make xreset-dugong_np`` on top-29's synthesized netlist, before
+       its layout, to see ``fill_ready`` known after reset
+     - PASS, 309 core and 56 ``reg_clk`` cycles checked
+     -
+     -
+     -
+     -
+     -
+     -
+   * - survivor proofs, fill stop
+     - ``dugong_np``
+     - ``make survivors`` and ``make survivors-bad`` on ``097bd1b``, the
+       fetch miter comparing ``fetch_waiting`` too
+     - PASS, 1 min 7 s; every bad input fails, 22 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - review of the fill stop
+     - ``dugong_np``
+     - top bench and a variant of its workload with the burst in blocks of
+       1 to 128 words a bank, on ``e463faa`` and its parent, and a
+       cycle-accurate simulation of the lane, cache and banks kept out of
+       the project
+     - five faults, rows G1 to G5 of *Design review*; blocks of 32 words
+       gave 0.798 full tests/ns, under 0.8 (G1, open)
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
