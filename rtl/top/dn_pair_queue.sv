@@ -20,20 +20,25 @@ module dn_pair_queue (
     output logic         empty
 );
 
-    localparam int DEPTH = 6;
+    // Hold eight pairs so that a miss waiting for a fill stream's bank
+    // does not stop the lookups behind it
+    // Such a miss keeps its pairs queued about 9 cycles from the lookup to the
+    // issue, against 5 on an idle unit, and 0.75 pairs a cycle then need 7
+    // places.
+    localparam int DEPTH = 8;
 
     logic [147:0] pair [DEPTH];
     logic [2:0]   write_q;
     logic [2:0]   read_q;
-    logic [2:0]   count_q;
+    logic [3:0]   count_q;
 
     function automatic logic [2:0] next_place(input logic [2:0] place);
         return (place == 3'(DEPTH - 1)) ? 3'd0 : place + 3'd1;
     endfunction
 
-    assign room       = count_q != 3'(DEPTH);
-    assign head_valid = count_q != 3'd0;
-    assign empty      = count_q == 3'd0;
+    assign room       = count_q != 4'(DEPTH);
+    assign head_valid = count_q != 4'd0;
+    assign empty      = count_q == 4'd0;
 
     // Write a pair at the tail with its tracker entry and cache entry
     for (genvar k = 0; k < DEPTH; k++) begin : g_place
@@ -57,12 +62,12 @@ module dn_pair_queue (
     always_ff @(posedge clk) begin
         if (rst) begin
             write_q <= 3'd0;
-            count_q <= 3'd0;
+            count_q <= 4'd0;
         end else begin
             if (push) begin
                 write_q <= next_place(write_q);
             end
-            count_q <= count_q + 3'(push) - 3'(pop);
+            count_q <= count_q + 4'(push) - 4'(pop);
         end
     end
 

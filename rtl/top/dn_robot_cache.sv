@@ -42,7 +42,7 @@ module dn_robot_cache (
     logic [3:0]   usable_q;
     logic [3:0]   indexed_q;
     logic [3:0]   index_sent_q;
-    logic [2:0]   refs_q [4];
+    logic [3:0]   refs_q [4];
 
     logic [3:0]   ready;
     logic [3:0]   hit;
@@ -117,7 +117,7 @@ module dn_robot_cache (
     for (genvar k = 0; k < 4; k++) begin : g_match
         assign ready[k] = &have_q[k];
         assign hit[k]   = usable_q[k] & (triangle_q[k] == lookup_triangle);
-        assign free[k]  = ready[k] & (refs_q[k] == 3'd0);
+        assign free[k]  = ready[k] & (refs_q[k] == 4'd0);
         assign spare[k] = free[k] & ~usable_q[k];
 
         // Mark the entries whose words the write in the lane's first stage changes
@@ -198,15 +198,15 @@ module dn_robot_cache (
                 indexed_q[k]    <= 1'b0;
                 index_sent_q[k] <= 1'b0;
                 have_q[k]       <= 3'b111;
-                refs_q[k]       <= 3'd0;
+                refs_q[k]       <= 4'd0;
             end else begin
                 usable_q[k]     <= allocated | (usable_q[k] & ~written);
                 indexed_q[k]    <= ~allocated & (indexed_q[k] | (index_capture_q & (index_capture_entry_q == 2'(k))));
                 index_sent_q[k] <= (index_issue & (index_next_entry == 2'(k))) | (~allocated & index_sent_q[k]);
                 have_q[k]       <= allocated ? 3'b000 : (have_q[k] | arrived);
                 refs_q[k]       <= refs_q[k]
-                                 + 3'(lookup_done & (lookup_entry == 2'(k)))
-                                 - 3'(pop & (head_entry == 2'(k)));
+                                 + 4'(lookup_done & (lookup_entry == 2'(k)))
+                                 - 4'(pop & (head_entry == 2'(k)));
             end
         end
 
