@@ -462,9 +462,11 @@ and the banks that is not kept in the project.
        stream waits 4 cycles, and the word queue reads one triangle's
        vertices at a time, so consecutive misses fall behind.
      - serious
-     - None in this layout. The bench's bank-order window gives 0.804. The
-       README lists the blocked order as open, with the rate it gave.
-     - top ``workload`` (bank order); the blocked order is not in the bench
+     - Mended by a pair queue of eight pairs (rows H1 to H4). A miss whose
+       read waits 4 cycles kept its pairs queued longer than six places
+       could cover, so the lookups stopped behind it.
+     - top ``workload``: its sustain windows write the burst in bank order
+       and in blocks of 32 words to one bank
    * - G2
      - The bench still required that ``fill_ready`` never fall after reset,
        so ``workload`` and ``rewrite`` failed.
@@ -500,6 +502,65 @@ and the banks that is not kept in the project.
      - The case breaks source rule 3. The interface states the bounds under
        the source rules and names the extra cycle.
      - by reasoning
+
+Review of the pair queue depth
+------------------------------
+
+With a cache miss every two pairs and a fill burst that writes one vertex
+bank for many cycles, the sustained rate fell to 0.789 G full tests/s
+(bank order) and 0.794 (blocks of 32 words to one bank). The pair queue now
+holds eight pairs instead of six (*dugong-np specification*, section Pair
+intake and fetch). A first form also sent each cache entry's vertex reads
+on its own and had eight cache entries. Both forms were reviewed with their
+RTL by hand, by simulation and by a quick synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 20
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - H1
+     - The first form put the index SRAM's output through a 24-way read
+       select, about 100 ps later than the path signed off with +1.8 ps. Its
+       bound on a read's wait for lane writes held only for the oldest read
+       of a bank, so eight misses with every vertex in one bank were delayed
+       by up to 24 cycles. Its synthesized top had 41,422 cells, and its
+       placement reached 69.1% utilization against 53% and -155.2 ps of
+       setup.
+     - serious
+     - The first form was dropped. The deeper pair queue alone gives the
+       rate (0.833 in bank order), keeps the fetch and its bounds as they
+       were, and placed at 55.5%.
+     - run top-30 and its stopped first form
+   * - H2
+     - A sustain run in which every robot triangle has its three vertices in
+       one bank gives 0.711 G full tests/s with no burst and 0.649 to 0.676
+       with bursts (0.802 at worst with two vertices in one bank). A miss
+       then reads one vertex a cycle, so a miss every two pairs is fetched
+       too slowly. Release 1.2 before the change gave about the same.
+     - moderate
+     - None. The specification states that the rate with misses counts on
+       the vertices of a fetched triangle lying in different banks.
+     - a variant of the sustain scenario, not in the bench
+   * - H3
+     - The reference counts were widened to 4 bits for eight places, but 3
+       bits also work: a count of 8 reads 0 only when all eight places hold
+       one entry, the queue is then full and no lookup allocates, and the
+       next issue brings the count to 7. No bench can tell the widths apart.
+     - minor
+     - The 4-bit count stays, since it counts what it names. A mutant of its
+       top bit can survive the bench.
+     - by reasoning, and the bench with 3-bit counts
+   * - H4
+     - Each read pointer of the queue now selects among eight places, on
+       the queue-to-load-bus path that needed the timing ECO before.
+     - minor
+     - None in the RTL. The layout's repair and ECO stages cover it.
+     - run top-30
 
 Reset rules
 -----------

@@ -105,6 +105,17 @@ not delayed. Misses that follow each other during a stream in index order
 are fetched at about one every two cycles instead of two every three,
 because the word queue reads one triangle's vertices at a time.
 
+The pair queue holds eight pairs and is sized for such waits. A pair takes
+its place at the lookup and leaves at its issue, 5 cycles later for a miss
+on an idle unit. With a miss every two pairs and a stream that writes one
+vertex bank for many cycles, three misses in four have a vertex in that
+bank and wait 4 cycles for it, so their pairs stay about 9 cycles. At 0.75
+pairs a cycle that takes 7 places, and a queue of six stops the lookups
+behind a waiting miss. Four cache entries hold the triangles of eight
+places when the pairs come two to a triangle. A stream of pairs that each
+miss is fetched more slowly than the tiles test, so the required rate
+counts on at least two pairs to a fetched triangle.
+
 Dispatch
 ~~~~~~~~
 
@@ -211,6 +222,13 @@ therefore sustain 0.75 pairs a cycle: intake runs at 1.0, fetch at 1.0 on a
 cache hit, each load bus at 0.33 against 0.25 needed, and the tracker takes a
 result a cycle from each tile. A schedule shorter than 16 cycles is the only
 margin.
+
+A miss reads one vertex of a bank in a cycle, so the rate with misses counts
+on the three vertices of a fetched triangle lying in different banks. The
+pair queue covers a miss that waits for a fill stream (section Pair intake
+and fetch), so a miss every two pairs still keeps the tiles busy with a
+fill burst written in index order, bank by bank, or in blocks of 8 or 32
+words to one bank, the orders that the workload run tries.
 
 Clocks, resets and modes
 ------------------------
@@ -601,16 +619,30 @@ The workload run measures the full-test rate in windows of 1,024 cycles with
 the pair source busy. One window has no fill word. Two others each hold a burst
 of the next pose's 512 vertices to entries 512 to 1023, the first in index
 order and the second in bank order (entries 512, 516 and so on to 1020, then
-513), and the reported figure is the rate of the bank-order window. Most runs
-of pairs in these windows start on a robot triangle that is not among the
-eight used last, so a cache of eight triangles or fewer misses them and their
-vertex reads meet the burst's writes. Each burst word is offered in every cycle until it is taken,
+513). Most runs of pairs in these windows start on a robot triangle that is
+not among the eight used last, so a cache of eight triangles or fewer misses
+them and their vertex reads meet the burst's writes. Each burst word is offered in every cycle until it is taken,
 and the cycles in which ``fill_ready`` is low must not exceed 4 for each vertex
 read that can wait for the burst. After the workload the bench reads back the
 512 vertices of the bank-order burst, with an obstacle plane through each
 vertex in each axis, which touches its triangle and hits, and one a unit
 beyond it, which is rejected. The bench builds these expected verdicts from its
 own transform of the burst words.
+
+The workload run then measures five sustained sessions, each after a core
+reset. The fill port writes 32 robot triangles whose three vertices lie in
+three banks, and the pair port then offers a pair in every cycle, in
+queries of 16 pairs. Every pair needs a full test and none hits, and the
+pairs come two to a triangle, each pair of pairs on a triangle that is not
+among the eight used last, so every second pair misses the cache. Every
+2,000 cycles a burst of 512 vertex words to entries 512 to 1023 is offered
+in every cycle until it is taken. The sessions write the bursts in index
+order, bank by bank, in blocks of 32 words to one bank and in blocks of 8,
+and one session sends no burst. The rate is measured over 12,000 cycles,
+which hold six bursts, after 1,000 cycles from the first pair. Each of the
+six windows with a fill burst, the workload's two and the sustained
+sessions' four, must give at least 0.8 G full tests/s, and the run reports
+the lowest as its figure.
 
 The rewrite run sends a one-pair query of an uncached triangle into fill
 streams that write one bank in every cycle: vertex words to each of the four
