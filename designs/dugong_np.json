@@ -68,6 +68,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=sustain",
       "+test=kill",
       "+test=resets",
       "+test=regs",

@@ -15,6 +15,11 @@ WORKLOAD_QUERIES = 640
 WORKLOAD_QUERY_PAIRS = 16
 WORKLOAD_RUN = 4
 SATURATE_PAIRS = 8193
+SUSTAIN_ROBOTS = 32
+SUSTAIN_FIRST_TRIANGLE = 200
+SUSTAIN_QUERIES = 832
+SUSTAIN_GROUP = 2
+SUSTAIN_RECENT = 8
 
 
 class Scenario:
@@ -304,6 +309,58 @@ def workload():
             for _ in range(WORKLOAD_RUN):
                 pairs.append((robot_index, scenario.obstacle(robot_index, "crossing_miss")))
         scenario.query(pairs)
+    return scenario.finish()
+
+
+# Sustained rate
+
+def sustain_entry(i, k):
+    # Vertex k of robot triangle i, in bank (i + k) mod 4
+    return 4 * (4 * i + k) + (i + k) % 4
+
+
+def vertex_obstacle(rng, robot, corner):
+    # Small triangle at one robot vertex that crosses both planes and misses
+    apex = robot[corner]
+    for _ in range(20000):
+        obstacle = [tuple(c + rng.randint(-300, 300) for c in apex) for _ in range(3)]
+        if not in_range(obstacle) or not planes_cross(robot, obstacle):
+            continue
+        result = pair_test(robot, obstacle)
+        if result.cls == CLASS_FULL and not result.hit:
+            return obstacle
+    raise RuntimeError("no miss found at vertex %d of %s" % (corner, robot))
+
+
+def sustain():
+    scenario = Scenario("sustain", 0x73757374)
+    rng = scenario.rng
+
+    # Robot triangles, each vertex in its own bank
+    for i in range(SUSTAIN_ROBOTS):
+        centre = [rng.randint(-20000, 20000) for _ in range(3)]
+        while True:
+            corners = [tuple(c + rng.randint(-3000, 3000) for c in centre) for _ in range(3)]
+            edges = [sub(corners[(k + 1) % 3], corners[k]) for k in range(3)]
+            normal = cross(edges[0], edges[1])
+            if min(max(abs(c) for c in edge) for edge in edges) > 1000 and max(abs(c) for c in normal) > 1000000:
+                break
+        for k in range(3):
+            scenario.vertex(sustain_entry(i, k), corners[k])
+        scenario.triangle(SUSTAIN_FIRST_TRIANGLE + i, tuple(sustain_entry(i, k) for k in range(3)))
+
+    # Groups on a triangle that is none of the last eight used
+    recent = []
+    pairs = []
+    while len(pairs) < SUSTAIN_QUERIES * WORKLOAD_QUERY_PAIRS:
+        robot_index = rng.choice([SUSTAIN_FIRST_TRIANGLE + i for i in range(SUSTAIN_ROBOTS)
+                                  if SUSTAIN_FIRST_TRIANGLE + i not in recent])
+        recent = ([robot_index] + recent)[:SUSTAIN_RECENT]
+        robot = scenario.robot(robot_index)
+        for _ in range(SUSTAIN_GROUP):
+            pairs.append((robot_index, vertex_obstacle(rng, robot, rng.randrange(3))))
+    for q in range(SUSTAIN_QUERIES):
+        scenario.query(pairs[q * WORKLOAD_QUERY_PAIRS:(q + 1) * WORKLOAD_QUERY_PAIRS])
     return scenario.finish()
 
 
@@ -1123,7 +1180,7 @@ def coplanar():
     return scenario.finish()
 
 
-SCENARIOS = (workload, kill, mixed, rewrite, extreme, short, saturate, directed, tiles, coplanar)
+SCENARIOS = (workload, kill, mixed, rewrite, extreme, short, saturate, directed, tiles, coplanar, sustain)
 
 
 def generate():

@@ -193,6 +193,12 @@ SCENARIO_TEXT = [
     "  The miss queries hold the near misses, filled up with general misses of the hit's robot triangle.",
     "  Every fifth robot triangle and its obstacles are scaled up, from touching pairs whose obstacle then",
     "  steps one unit away.",
+    "* sustain: %d robot triangles %d to %d written with the identity pose, the vertices of each in three" % (
+        scenarios.SUSTAIN_ROBOTS, scenarios.SUSTAIN_FIRST_TRIANGLE, scenarios.SUSTAIN_FIRST_TRIANGLE + scenarios.SUSTAIN_ROBOTS - 1),
+    "  different banks below entry 512, then %d queries of 16 pairs in groups of %d on one robot triangle." % (
+        scenarios.SUSTAIN_QUERIES, scenarios.SUSTAIN_GROUP),
+    "  Each group's triangle is none of the %d used last. Every obstacle lies at one robot vertex and crosses" % scenarios.SUSTAIN_RECENT,
+    "  both planes without touching, so every pair is a full test with no hit.",
     "",
     "The mixed and extreme scenarios write vertex and triangle entries up to index 1023.",
 ]

@@ -16,7 +16,8 @@ from model.unit import NarrowPhase, SourceRuleError
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 FRESH = {}
 
-SCENARIOS = ("workload", "kill", "mixed", "rewrite", "extreme", "short", "saturate", "directed", "tiles", "coplanar")
+SCENARIOS = ("workload", "kill", "mixed", "rewrite", "extreme", "short", "saturate", "directed", "tiles", "coplanar",
+             "sustain")
 WIDTHS = {"tile_pairs.hex": 76, "_expect.hex": 10, ".count.hex": 8, ".hex": 43}
 
 
@@ -240,6 +241,29 @@ class Scenarios(unittest.TestCase):
         robots = [(p >> 145) & 0x3FF for p in pairs]
         self.assertTrue(all(len(set(robots[i:i + 4])) == 1 for i in range(0, len(robots), 4)))
         verdicts = read_hex("top_workload_expect.hex")
+        self.assertTrue(all((v >> 26) & 1 == 0 and (v >> 13) & 0x1FFF == 16 and v & 0x1FFF == 16 for v in verdicts))
+
+    def test_sustain_shape(self):
+        commands = read_hex("top_sustain.hex")
+        kinds = [c >> 168 for c in commands]
+        first_pair = kinds.index(2)
+        self.assertEqual(set(kinds[first_pair:]), {2})
+        triangles = {}
+        for word in commands[:first_pair]:
+            if (word >> 60) & 0xF == 3:
+                triangles[(word >> 40) & 0x3FF] = [(word >> (10 * k)) & 0x3FF for k in range(3)]
+        self.assertEqual(sorted(triangles), list(range(200, 232)))
+        for entries in triangles.values():
+            self.assertEqual(len({e % 4 for e in entries}), 3)
+            self.assertTrue(all(e < 512 for e in entries))
+        pairs = [c & ((1 << 168) - 1) for c in commands[first_pair:]]
+        robots = [(p >> 145) & 0x3FF for p in pairs]
+        groups = robots[::2]
+        self.assertEqual(robots[1::2], groups)
+        for i, robot in enumerate(groups):
+            self.assertNotIn(robot, groups[max(0, i - 8):i])
+        self.assertTrue(all((p >> 144) & 1 == int(i % 16 == 15) for i, p in enumerate(pairs)))
+        verdicts = read_hex("top_sustain_expect.hex")
         self.assertTrue(all((v >> 26) & 1 == 0 and (v >> 13) & 0x1FFF == 16 and v & 0x1FFF == 16 for v in verdicts))
 
     def test_mixed_reuses_an_id_after_a_barrier(self):
