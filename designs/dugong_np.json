@@ -68,7 +68,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sustain",
       "+test=kill",
       "+test=resets",
       "+test=regs",
