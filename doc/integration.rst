@@ -519,13 +519,13 @@ weaknesses that touch integration, each with the run that measured it.
        1.2's four are proved so at the smallest scope that holds each
        (``make survivors``), one of them partly by a tile simulation
      - top-27, top-29
-   * - sustained rate with a fill burst in the window
-     - 0.804 G full tests/s with a 516-word burst written bank by bank;
-       0.798 with the burst written in blocks of 32 words to one bank, in a
-       variant of the workload that the bench does not hold
-     - a miss whose vertex read meets the stream waits 4 cycles, and the
-       fetch reads one triangle's vertices at a time
-     - bench of ``9eb46fe``, design review row G1
+   * - sustained rate with misses on triangles whose vertices share a bank
+     - 0.711 G full tests/s with a miss every two pairs and every triangle's
+       three vertices in one bank, 0.649 to 0.676 with 512-word fill bursts;
+       0.802 at worst with two vertices in one bank
+     - a miss reads one vertex of a bank in a cycle
+     - a variant of the bench's sustained sessions on the RTL of
+       ``0aee7db``, not in the bench; design review row H2
    * - fill words skipped in a stream in index order
      - 57 of 573 cycles of the workload's 516-word burst
      - a read that waits one cycle still takes ``fill_ready`` low
