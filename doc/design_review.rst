@@ -535,7 +535,7 @@ RTL by hand, by simulation and by a quick synthesis.
      - The first form was dropped. The deeper pair queue alone gives the
        rate (0.833 in bank order), keeps the fetch and its bounds as they
        were, and placed at 55.5%.
-     - run top-30 and its stopped first form
+     - runs top-30a (the first form, stopped) and top-30
    * - H2
      - A sustain run in which every robot triangle has its three vertices in
        one bank gives 0.711 G full tests/s with no burst and 0.649 to 0.676

@@ -1,0 +1,111 @@
+Pair queue of eight pairs for misses during a fill stream (top-30)
+=================================================================
+
+With a cache miss every two pairs and a 512-word vertex burst every 2,000
+cycles, the sustained rate of release 1.2 fell under the specification's
+0.8 G full tests/s when the burst wrote one bank for many cycles. A miss
+whose vertex read meets the burst's bank waits 4 cycles for the free cycle
+that ``fill_ready`` makes, so the miss's first pair stays in the pair queue
+about 9 cycles from its lookup to its issue, against 5 on an idle unit. At
+0.75 pairs a cycle that takes 7 places. The queue held 6, so it filled and
+stopped the lookups behind the waiting miss, and the tiles ran short.
+
+Bench
+-----
+
+The top bench of commit ``5068f79`` adds five sustained sessions to the
+``workload`` run (*dugong-np specification*, section Verification): 32 robot
+triangles with their vertices in three banks, a pair offered in every
+cycle, every second pair a miss, and a burst of 512 vertex words to entries
+512 to 1023 every 2,000 cycles, written in index order, bank by bank, in
+blocks of 32 words to one bank and in blocks of 8, and one session with no
+burst. Each session measures 12,000 cycles. The run's figure is now the
+lowest of the six windows that hold a fill burst, and each must reach 0.8 G
+full tests/s. On the RTL of ``7f27516`` the run fails:
+
+.. code-block:: text
+
+   sustain rate, bank order  : 0.7392 full tests a cycle, 0.7885 G full tests/s at 0.9375 ns, below 0.8
+   sustain rate, blocks of 32: 0.7445 full tests a cycle, 0.7941 G full tests/s at 0.9375 ns, below 0.8
+
+The first form
+--------------
+
+The first mend sent each cache entry's vertex reads on its own, the oldest
+entry first at each bank, and gave the cache eight entries and the queue
+eight pairs (commit ``bdd315a`` on a branch that did not land). The bench
+measured 0.846 G/s in bank order. Its layout was started as run top-30a
+and stopped in its clock-tree step once placement had shown:
+
+.. code-block:: text
+
+   cells 42044, cell area 6197.6 um2, spine rows 8965.4 um2, top-logic utilization 69.1%, SLVT 10.6%
+   worst setup slack -155.2 ps, total negative slack -60216.0 ps
+
+Synthesis gave 41,422 cells against 32,187 on top-29, mostly in each entry
+slot's own 4:1 select of the vertex banks and the 8:1 select of the head
+entry. The floorplan allows 53% +- 3 of top-logic utilization at placement,
+and the worst path ran from the lane's first stage through the stale-entry
+compares of eight entries into the cache's allocation. The review of that
+form (design review row H1) also found a read select 100 ps later on the
+index SRAM's output and a bound on a read's wait that held only for the
+oldest read of a bank.
+
+Variants of the RTL of ``7f27516`` with one change each, kept out of the
+project and run on the new bench at -O0 in Verilator, showed that the
+queue's depth alone gives the rate:
+
+.. list-table:: Sustained sessions, G full tests/s
+   :header-rows: 1
+
+   * - RTL
+     - bank order
+     - blocks of 32
+     - blocks of 8
+     - index order
+     - no burst
+   * - ``7f27516`` (six pairs, two index words read ahead)
+     - 0.789
+     - 0.794
+     - 0.816
+     - 0.862
+     - 0.866
+   * - four index words read ahead, six pairs
+     - 0.789
+     - 0.794
+     - 0.816
+     - 0.862
+     - 0.866
+   * - four index words read ahead, eight pairs
+     - 0.838
+     - 0.839
+     - 0.844
+     - 0.868
+     - 0.866
+   * - eight pairs (``0aee7db``)
+     - 0.833
+     - 0.836
+     - 0.844
+     - 0.868
+     - 0.866
+
+The mend kept is the last row: the pair queue holds eight pairs and the
+cache's reference counts have 4 bits. The fetch, its bounds and the idle
+latencies are those of release 1.2 before the change. All 12 bench runs
+pass on ``0aee7db`` with the bench of ``5068f79``, and the figure is
+0.8326 (sustain, bank order). The workload's own windows give 0.834 (bank
+order) and 0.865 (index order), against 0.804 and 0.851 before.
+
+A variant of the sustained sessions with every triangle's three vertices in
+one bank, not in the bench, gave 0.711 G/s with no burst and 0.649 to 0.676
+with bursts, and 0.802 at worst with two vertices in one bank (design review
+row H2). A miss then reads one vertex a cycle, as before the change.
+
+Function checks and CI
+----------------------
+
+``make function-dugong_np`` on ``0910c7b`` (3 jobs, beside the layout)
+passed lock, design, bench, coverage and mutants: 26 of 30 mutants caught,
+15 of 20 in control logic, with the same four survivors as top-29, which
+``make survivors`` still proves. CI passed on ``1758d8a`` in 45 min 21 s from
+a clean clone with an empty HOME, at nice 19 beside the layout.

@@ -196,7 +196,11 @@ its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases, and the
 survivor proofs with their bad inputs. These parts run
 side by side on about 15 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 39 min 10 s on commit `34bbbe5`, from a
+tile's placement. It passed in 45 min 21 s on commit `1758d8a`, from a
+clean clone with an empty HOME, at the lowest priority beside the top's
+layout on 12 threads (run top-30), with `signoff/pending` empty; the top's
+workload run, which the mutants repeat, now holds five sustained sessions
+of 13,000 cycles each. That is over the 20-minute aim. It passed in 39 min 10 s on commit `34bbbe5`, from a
 clean clone with an empty HOME on an otherwise idle machine, with
 `signoff/pending` empty; the top's bench, and so its mutant runs, now holds
 the fill-stream tests and the monitors of `fill_ready`. It passed in 55 min
