@@ -209,7 +209,30 @@ puts "eco vt plan: $clock_fixes clock buffers added"
 # The margin covers sign-off's extraction, which read the timing ECO's
 # worst setup path 11 ps worse than this session (run top-18).
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Keep the clock tree's cells out of the swaps
+# A swap in the tree moves the clock of every sink below it, clock gates
+# included, and the repair then breaks gate enables that it does not mend:
+# in run top-30 it sped twelve buffers above the pair queue's gates by 48 ps
+# and left their enables 39.7 ps short.
+set clock_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend clock_cells $inst
+            }
+        }
+    }
+}
+puts "eco vt plan: [llength $clock_cells] clock tree cells kept out of the swaps"
 repair_timing -setup -sequence "vt_swap" -setup_margin 15 -skip_last_gasp -verbose
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+}
 
 # Give each flop that ends a hold miss the Vt with the most hold slack
 # A tile's result output reaches the result capture's flops with no cell
