@@ -48,6 +48,17 @@ Setup is +1.8 ps at SS, hold +5.3 ps at FF, the static IR drop 1.74% (VDD) and
 the power 215.1 mW. The record is *Fill stop for waiting fetch reads, and a
 new layout of the top (top-29)* in *Runs*.
 
+Release 1.2 then gives the pair queue eight places instead of six (commit
+``0aee7db``), since a cache miss that waits for a fill stream's bank kept
+its pairs queued longer than six places could cover at 0.75 pairs a cycle.
+With a miss every two pairs and 512-word vertex bursts the rate fell to
+0.789 G full tests/s, and is now 0.833 at worst (*Pair queue of eight pairs
+for misses during a fill stream (top-30)*, in *Runs*). The top bench's
+workload run holds the sustained sessions that measure it. The top is laid
+out again as run top-30, whose Vt ECO now keeps the clock tree out of its
+swaps (commit ``43a47e7``). That layout is not yet signed off, and the
+sign-off figures above are those of top-29.
+
 Release 1.2 has no tag: no clean clone of one commit has rebuilt it. Its
 top was laid out and signed off in the project's tree.
 

@@ -109,3 +109,56 @@ passed lock, design, bench, coverage and mutants: 26 of 30 mutants caught,
 15 of 20 in control logic, with the same four survivors as top-29, which
 ``make survivors`` still proves. CI passed on ``1758d8a`` in 45 min 21 s from
 a clean clone with an empty HOME, at nice 19 beside the layout.
+
+Layout of the top (top-30)
+--------------------------
+
+Run top-30 lays out the top from the RTL of ``0aee7db`` by ``make
+dugong_np-views`` in the project's tree on 12 threads, on tile-10's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 33,111 cells (32,187 on top-29)
+   * - placement
+     - setup -8.8 ps at SS, TNS -17.4 ps, on the lookup from the pair
+       port's skid buffer into the tracker; top-logic utilization 55.5%,
+       SLVT 11.1%, 4,975.4 um2
+   * - clock tree and its repair
+     - 1,300 hold buffers
+   * - global route
+     - overflow 58 (2 horizontal at most in one cell)
+   * - detailed route
+     - 0 violations; setup -47.3 ps, TNS -939.3 ps, hold -38.0 ps (the
+       timing ECO's reading of the routed extraction)
+   * - timing ECO
+     - 50 swaps, 19 moved, 506 buffers; routed again: setup -4.9 ps, hold
+       +3.6 ps
+   * - Vt ECO, first round
+     - 7 clock buffers, 143 swaps, 10 hold buffers; routed: setup -39.7 ps,
+       hold -2.9 ps
+
+The first Vt round's setup repair swapped twelve cells of the clock tree to
+SLVT (``clkbuf_0_clk``, ``clkbuf_1_0_0_clk``, ``delaybuf_61_clk`` to
+``delaybuf_69_clk`` and ``clkbuf_balance_5_buffer``), which top-29's rounds
+never did. They feed the pair queue's clock gates, whose clock then came
+48.4 ps earlier, and the gates' enable checks, which the repair does not
+mend, fell from +10.1 ps to -39.7 ps:
+
+.. code-block:: text
+
+   Startpoint: u_pair_port.skid_read_q$_SDFF_PN0_
+   Endpoint: u_pair_queue.g_place[0].u_gate.u_icg
+        1   25.2  106.8   62.7 1000.2 ^ clk (in)
+        2   16.4   31.2   28.8 1067.5 ^ clkbuf_0_clk/Y (BUFx8_ASAP7_75t_SL)
+        8   49.8   55.8   35.4 1102.8 ^ clkbuf_1_0_0_clk/Y (BUFx12_ASAP7_75t_SL)
+                   26.9    4.2 1333.8 ^ u_pair_queue.g_place[0].u_gate.u_icg/CLK (ICGx1_ASAP7_75t_L)
+                                -39.7   slack (VIOLATED)
+
+The Vt ECO now marks every cell that drives a clock net as untouchable
+during its setup swaps (commit ``43a47e7``), and the first round's plan then
+gave setup +1.2 ps and hold +3.6 ps with 740 clock cells kept. The two Vt
+rounds and the hold ECO run again from the timing ECO's database.

@@ -1425,10 +1425,94 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
      -
+   * - sustained sessions, before the queue change
+     - ``dugong_np``
+     - bench of ``9856d35`` (sustain run) on the RTL of ``7f27516``
+     - FAIL as it must: 0.789 G full tests/s bank by bank, 0.794 in blocks
+       of 32 words to one bank
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-30a
+     - ``dugong_np``
+     - first form of the mend (``bdd315a``, not landed): reads sent per
+       cache entry, eight entries, eight-pair queue; ``make
+       dugong_np-views`` on 12 threads
+     - placement, stopped in the clock tree: 41,422 cells synthesized,
+       top-logic utilization 69.1%
+     - -155.2
+     - -60,216
+     -
+     -
+     -
+     - 6,197.6
+   * - queue variants
+     - ``dugong_np``
+     - RTL of ``7f27516`` with four index words read ahead, or an
+       eight-pair queue, or both, kept out of the project; bench of
+       ``9856d35`` at -O0
+     - eight pairs alone: 0.833 bank by bank; four words read ahead alone:
+       0.789, as before
+     -
+     -
+     -
+     -
+     -
+     -
+   * - function checks, eight-pair queue
+     - ``dugong_np``
+     - ``make function-dugong_np`` on ``0910c7b``, 3 jobs, beside top-30
+     - PASS: lock, design, bench (figure 0.8326), coverage, mutants 26 of
+       30 and 15 of 20 with top-29's four survivors; ``make survivors``
+       PASS
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile-10 sign-off on ``0910c7b``
+     - ``np_tile``
+     - tile steps of ``make signoff SIGNOFF_FLAGS=--record``, beside top-30
+     - SIGNOFF PASS, 27 checks; regfile read, layout check, scan shift and
+       four-state reset pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CI on ``1758d8a``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME, at nice 19 beside top-30
+     - passed in 45 min 21 s, ``signoff/pending`` empty
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-30 to its first Vt round
+     - ``dugong_np``
+     - RTL of ``0aee7db``, ``make dugong_np-views`` on 12 threads, tile-10's
+       views
+     - first Vt round routed; setup after the flow's route, the timing ECO
+       and the first Vt round (hold in the same order); the round's swaps
+       sped the clock above the pair queue's gates, whose enables the
+       repair does not check
+     - -47.3, -4.9, -39.7
+     - -939.3
+     - -38.0, +3.6, -2.9
+     - 58
+     - 0
+     - 4,975.4 placed
 
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,
 ``dugong_np_route.rst``, ``dugong_np_clock.rst``, ``dugong_np_top19.rst``, ``make_signoff.rst``, ``np_tile_tile8.rst``,
-``dugong_np_top22.rst``, ``dugong_np_top24.rst``, ``dugong_np_eco1.rst``, ``dugong_np_release12.rst`` and ``dugong_np_top29.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
+``dugong_np_top22.rst``, ``dugong_np_top24.rst``, ``dugong_np_eco1.rst``, ``dugong_np_release12.rst``, ``dugong_np_top29.rst`` and ``dugong_np_top30.rst`` beside this file. Runs tile-5 and tile-6 are the tile's whole
 sign-off runs. Its slacks are sign-off's, at SS for setup and at FF for hold,
 and its DRC count is of the rules that sign-off judges.

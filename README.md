@@ -11,23 +11,36 @@ the query tracker, the register port and eight SRAMs.
 
 ![dugong_np routed (release 1.2, run top-29): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
 
-Release 1.2 passes the sign-off command at both levels. It changes the
-register map (a counter freeze bit, writable counters that saturate, and a
-new `ID`) and the fetch, which waits only for the fill words transferred
-before each pair, and takes `fill_ready` low for a cycle after each cycle in
-which a fetch read waits for a fill write, so that no fill stream, in any
-order, holds a fetch read for more than 4 cycles. All changes are in the
-RTL. The top was laid out again as run top-29 by `make dugong_np-views`,
-with its flow and its timing, Vt and hold ECO stages, from the RTL of commit
-`e463faa` (flow inputs equal to those of commit `64df0d3`), on release 1.1's
-tile as rebuilt in run tile-10. The steps of `make signoff
-SIGNOFF_FLAGS=--record` on commit `64df0d3` then gave SIGNOFF PASS at
-`np_tile` (27 checks) and at `dugong_np` (29 checks, 26 of 30 mutants
-caught), with flat timing, the clock report and every project check
-passing ([record](runs/dugong_np_top29.rst)). The tile's steps ran while
-the top's layout ended, and the top's steps right after it, in the same
-tree. No clean clone of one commit has rebuilt release 1.2, so it has no
-tag.
+Release 1.2 changes the register map (a counter freeze bit, writable
+counters that saturate, and a new `ID`) and the fetch, which waits only for
+the fill words transferred before each pair, and takes `fill_ready` low for
+a cycle after each cycle in which a fetch read waits for a fill write, so
+that no fill stream, in any order, holds a fetch read for more than 4
+cycles. Its pair queue now holds eight pairs instead of six, so that a
+cache miss that waits for a fill stream's bank does not stop the lookups
+behind it: with a miss every two pairs and 512-word vertex bursts, the
+bench measures 0.833 G full tests/s at worst, against 0.789 before
+(commit `0aee7db`, [record](runs/dugong_np_top30.rst)). All changes are in
+the RTL.
+
+The top of release 1.2 with the eight-pair queue is being laid out again
+as run top-30 by `make dugong_np-views` on tile-10, and is not signed off
+yet. Its flow reached the timing ECO with setup -4.9 ps and hold +3.6 ps
+on the routed extraction, and its first Vt round then left the pair
+queue's clock-gate enables 39.7 ps short, since the round's swaps sped the
+clock tree above them. The Vt ECO now keeps the clock tree out of its swaps
+(commit `43a47e7`), and the Vt and hold rounds run again. The tile's
+steps of `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at
+`np_tile` (27 checks) on commit `0910c7b`.
+
+Before the queue change, the top was laid out as run top-29 from the RTL
+of commit `e463faa` (flow inputs equal to those of commit `64df0d3`), and
+the steps of `make signoff SIGNOFF_FLAGS=--record` on commit `64df0d3`
+gave SIGNOFF PASS at `np_tile` (27 checks) and at `dugong_np` (29 checks,
+26 of 30 mutants caught), with flat timing, the clock report and every
+project check passing ([record](runs/dugong_np_top29.rst)). The figures
+below are that run's unless they name top-30. No clean clone of one commit
+has rebuilt release 1.2, so it has no tag.
 The counter change was first made as a functional ECO of release 1.1's
 routed top (runs eco1-1 and eco1-2, [record](runs/dugong_np_eco1.rst)), which
 ended 12.8 ps short of setup; its scripts, RTL patches and configuration stay
@@ -48,7 +61,7 @@ signoff/NAME.toml --release` in the project's own tree, with
 
 | target | specification | release 1.2: tile-10, top-29 with its ECOs | release 1.1: tile-9, top-27 |
 |---|---|---|---|
-| sustained full pair tests | at least 0.8 G/s | 0.804 G/s with a 516-word fill burst in bank order in the window, 0.851 G/s in index order, 0.860 G/s without | 0.857 G/s, no fill in the window |
+| sustained full pair tests | at least 0.8 G/s | with the eight-pair queue (`0aee7db`, bench of `5068f79`): 0.833 G/s at worst, a miss every two pairs and 512-word bursts bank by bank (0.836 in blocks of 32 words to one bank, 0.844 in blocks of 8, 0.868 in index order); the workload's windows 0.834 (bank order), 0.865 (index order), 0.863 without fill. top-29's RTL: 0.804, 0.851, 0.860, and 0.789 with a miss every two pairs | 0.857 G/s, no fill in the window |
 | kill latency | at most 5 cycles | 4 cycles | 4 cycles |
 | pair verdict during a fill stream in index order | idle latency plus 4 cycles at most (interface) | cached: idle latency; not cached: 1 cycle over, with vertex words, triangle words, or both in turn | the stream's length (3,033 cycles for one pair) |
 | pair verdict during a fill stream to one bank | idle latency plus 4 cycles for one kind of word, 8 for both (interface) | not cached: 4 cycles over, with vertex words to each bank, triangle words, or both in turn | the stream's length |
@@ -107,26 +120,31 @@ four-state reset simulation, flat timing and clock reports, SLVT share,
 utilization, register-file read and the floorplan check), each seen to fail
 on a bad input. Release 1.1 closes the sign-off of the design as a whole:
 one clean `make signoff` passes every check at both levels, and
-`signoff/pending` is empty. Release 1.2 passes the sign-off command at both
-levels, flat timing, the clock report and every project check, with
-`signoff/pending` empty.
+`signoff/pending` is empty. Release 1.2 before its queue change (top-29)
+passes the sign-off command at both levels, flat timing, the clock report
+and every project check, with `signoff/pending` empty. With the queue
+change the bench, coverage, mutants and CI pass (commit `1758d8a`).
 
 Open:
 
-- Release 1.2 was built in the project's tree: its top by `make
-  dugong_np-views` on the RTL of `e463faa`, its tile and sign-off runs by
-  the steps of `make signoff` on `64df0d3`. No clean clone of one commit
-  has rebuilt it, so it has no tag.
+- The top with the eight-pair queue (run top-30) is not yet laid out to
+  its end or signed off: its Vt and hold ECO rounds run again after the
+  Vt ECO's change, and the top's sign-off, flat timing and clock report
+  follow them.
+- Release 1.2 was built in the project's tree: before its queue change, its
+  top by `make dugong_np-views` on the RTL of `e463faa`, its tile and
+  sign-off runs by the steps of `make signoff` on `64df0d3`. No clean clone
+  of one commit has rebuilt it, so it has no tag.
 - The top's setup at SS is +1.8 ps after its ECOs, on the path from an
   index SRAM's output through the fetch's captured-word compare into the
   word queue (`u_robot_cache.word_q[0][5]`), on which every gate between
   the SRAM and the flop is SLVT already.
-- The workload's rate with a fill burst written bank by bank in its
-  window is 0.804 G full tests/s, 0.5% over the specification's 0.8, and a
-  variant of the workload whose burst is written in blocks of 32 words to
-  one bank gave 0.798 (design review row G1). A miss whose vertex read meets
-  the stream waits 4 cycles, and the fetch reads one triangle's vertices at
-  a time, so misses in a row fall behind.
+- With a cache miss every two pairs, the rate counts on a fetched
+  triangle's vertices lying in different banks: a variant of the bench's
+  sustained sessions with every triangle's three vertices in one bank gave
+  0.711 G full tests/s with no burst and 0.649 to 0.676 with bursts, and
+  0.802 at worst with two vertices in one bank (design review row H2), on
+  the RTL of `0aee7db`. A miss reads one vertex of a bank in a cycle.
 - A fill stream in index order loses a word for each fetch read that waits,
   although the read would go in the next cycle (57 words in the workload's
   516-word burst, design review row G3).
