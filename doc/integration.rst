@@ -497,8 +497,11 @@ over windows that you freeze while no pair is in flight.
 Known misses
 ------------
 
-No check fails on release 1.1 or on release 1.2. Release 1.2's setup at SS
-inside the block is +1.8 ps, on a path of the fetch. The table gives the
+No check fails on release 1.1 or on release 1.2 as laid out in run top-29.
+Release 1.2's setup at SS inside that block is +1.8 ps, on a path of the
+fetch. Release 1.2 with the eight-pair queue is laid out again as run
+top-30, which is not yet signed off, so the figures in this document are
+top-29's unless they name top-30. The table gives the
 weaknesses that touch integration, each with the run that measured it.
 
 .. list-table::
