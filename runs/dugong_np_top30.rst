@@ -161,4 +161,46 @@ mend, fell from +10.1 ps to -39.7 ps:
 The Vt ECO now marks every cell that drives a clock net as untouchable
 during its setup swaps (commit ``43a47e7``), and the first round's plan then
 gave setup +1.2 ps and hold +3.6 ps with 740 clock cells kept. The two Vt
-rounds and the hold ECO run again from the timing ECO's database.
+rounds and the hold ECO ran again from the timing ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - Vt ECO, first round, again
+     - 7 clock buffers, 129 swaps, 7 hold buffers, no clock-tree cell
+       swapped; planned setup +1.2 ps, hold +3.6 ps; routed: setup -2.6 ps,
+       hold -2.4 ps
+   * - Vt ECO, second round
+     - 18 swaps, 8 hold buffers; planned setup +2.3 ps, hold +3.7 ps;
+       routed: setup +10.2 ps, hold +3.0 ps
+   * - hold ECO
+     - 9 flops swapped in Vt on paths within 5 ps of a hold miss, no net
+       routed again
+
+Sign-off of top-30
+------------------
+
+The top's steps of ``make signoff SIGNOFF_FLAGS=--record`` ran on commit
+``bc2b695`` from 20:41, once the layout had ended, with flat timing and the
+clock report started by their own targets as soon as sign-off had written
+its netlist and extraction. One item of the clock check fails:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 296 s
+           fail port_skew/func/SS/clk: 0.052611 ns (at most 0.046875), u_robot_cache.g_entry[0].g_slot[1].vertex_q[13]$_DFF_P_/CLK at 0.6447, mean 0.5921; 1 of 341 port registers over
+
+A flop of one of the cache's vertex slots, behind its clock gate, is
+clocked 52.6 ps after the mean of the port registers, 5.7 ps over the
+limit. The Vt ECO mends port registers that come early, not late ones.
+The miss stands in ``signoff/pending`` and needs an ECO on the clock branch
+of that slot. Flat timing passes in both modes, but its hold at FF out of
+the tiles is 0.0 ps:
+
+.. code-block:: text
+
+   func slow: setup 1.6 ps (into tiles 192.6, out of tiles 183.3), hold 15.0 ps (into tiles 133.8, out of tiles 40.3) PASS
+   func fast: hold 0.0 ps (into tiles 50.8, out of tiles 0.0) PASS
+   shift slow: setup 5406.4 ps (into tiles 9255.1, out of tiles 9245.8), hold 15.0 ps (into tiles 133.8, out of tiles 40.3) PASS
