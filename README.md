@@ -9,7 +9,7 @@ ASAP7 at 1.0667 GHz as 12 hardened test tiles (`np_tile`) under a control top
 (`dugong_np`) that holds the transform lane, the pair queue, the dispatcher,
 the query tracker, the register port and eight SRAMs.
 
-![dugong_np routed (release 1.2, run top-29): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
+![dugong_np routed (release 1.2 with the eight-pair queue, run top-30): two rows of six tiles (orange frames) around the spine, the eight SRAMs (blue frames) at its east end, M2 in the spine and M7 over the tiles](runs/dugong_np_layout.png)
 
 Release 1.2 changes the register map (a counter freeze bit, writable
 counters that saturate, and a new `ID`) and the fetch, which waits only for
@@ -23,15 +23,17 @@ bench measures 0.833 G full tests/s at worst, against 0.789 before
 (commit `0aee7db`, [record](runs/dugong_np_top30.rst)). All changes are in
 the RTL.
 
-The top of release 1.2 with the eight-pair queue is being laid out again
-as run top-30 by `make dugong_np-views` on tile-10, and is not signed off
-yet. Its flow reached the timing ECO with setup -4.9 ps and hold +3.6 ps
-on the routed extraction, and its first Vt round then left the pair
-queue's clock-gate enables 39.7 ps short, since the round's swaps sped the
-clock tree above them. The Vt ECO now keeps the clock tree out of its swaps
-(commit `43a47e7`), and the Vt and hold rounds run again. The tile's
-steps of `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at
-`np_tile` (27 checks) on commit `0910c7b`.
+The top of release 1.2 with the eight-pair queue was laid out again as run
+top-30 by `make dugong_np-views` on tile-10, and is not signed off. Its
+first Vt round left the pair queue's clock-gate enables 39.7 ps short,
+since the round's swaps sped the clock tree above them, so the Vt ECO now
+keeps the clock tree out of its swaps (commit `43a47e7`) and its rounds ran
+again. The tile's steps of `make signoff SIGNOFF_FLAGS=--record` gave
+SIGNOFF PASS at `np_tile` (27 checks) on commit `0910c7b`. The top's steps
+on commit `bc2b695` fail one item: a flop of a cache vertex slot is
+clocked 52.6 ps after the port registers' mean, where 46.9 ps is allowed
+(`signoff/pending`). Flat timing passes, with 0.0 ps of hold at FF out of
+the tiles ([record](runs/dugong_np_top30.rst)).
 
 Before the queue change, the top was laid out as run top-29 from the RTL
 of commit `e463faa` (flow inputs equal to those of commit `64df0d3`), and
@@ -127,10 +129,12 @@ change the bench, coverage, mutants and CI pass (commit `1758d8a`).
 
 Open:
 
-- The top with the eight-pair queue (run top-30) is not yet laid out to
-  its end or signed off: its Vt and hold ECO rounds run again after the
-  Vt ECO's change, and the top's sign-off, flat timing and clock report
-  follow them.
+- The top with the eight-pair queue (run top-30) is not signed off: one
+  port register, `u_robot_cache.g_entry[0].g_slot[1].vertex_q[13]`, is
+  clocked 52.6 ps after the port registers' mean at SS (46.9 ps allowed),
+  behind its slot's clock gate. The Vt ECO mends early port registers
+  only. An ECO on that clock branch is the next step. Flat timing's hold
+  at FF out of the tiles is 0.0 ps on top-30, against +13.7 ps on top-29.
 - Release 1.2 was built in the project's tree: before its queue change, its
   top by `make dugong_np-views` on the RTL of `e463faa`, its tile and
   sign-off runs by the steps of `make signoff` on `64df0d3`. No clean clone
