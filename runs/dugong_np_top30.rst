@@ -204,3 +204,49 @@ the tiles is 0.0 ps:
    func slow: setup 1.6 ps (into tiles 192.6, out of tiles 183.3), hold 15.0 ps (into tiles 133.8, out of tiles 40.3) PASS
    func fast: hold 0.0 ps (into tiles 50.8, out of tiles 0.0) PASS
    shift slow: setup 5406.4 ps (into tiles 9255.1, out of tiles 9245.8), hold 15.0 ps (into tiles 133.8, out of tiles 40.3) PASS
+   shift fast: hold 0.0 ps (into tiles 50.8, out of tiles 0.0) PASS
+
+.. code-block:: text
+
+   SIGNOFF FAIL dugong_np (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-30
+     - top-29
+   * - setup, SS
+     - +10.1 ps (pair port's skid clock-gate enable)
+     - +1.8 ps
+   * - hold, SS, TT and FF
+     - +15.0 ps, +10.6 ps, +4.3 ps
+     - +10.9 ps, +10.9 ps, +5.3 ps
+   * - clock-pin slew at TT, skew, port skew, insertion at SS
+     - 48.6 ps, 116.6 ps, 52.6 ps (fails), 592.1 ps
+     - 47.7 ps, 88.6 ps, 29.0 ps, 588.1 ps
+   * - static IR drop, VDD and VSS
+     - 1.75%, 1.34%
+     - 1.74%, 1.27%
+   * - power, TT, workload run
+     - 218.0 mW (the run now holds the sustained sessions)
+     - 215.1 mW
+   * - synthesized and routed cells of the top's own
+     - 33,091 and 36,301
+     - 32,167 and 35,215
+   * - cell area, utilization routed, SLVT share
+     - 5,286.7 um2, 56.4%, 11.58%
+     - 5,121.8 um2, 54.7%, 11.30%
+   * - mutants caught, all and control logic
+     - 26 of 30, 15 of 20, the same four survivors
+     - 26 of 30, 15 of 20
+
+Bench, coverage (99.86% of lines, 99.81% of branches), gate-level runs,
+equivalence, DRC, LVS, routing, grid and IR drop pass. The scan shift
+simulation (16 chains), the four-state reset run, the layout check and the
+bad cases passed. The clock report was still running when this record was
+written, and its result is not recorded here.
+
+Not run: a clean clone of one commit rebuilding both levels, the
+sign-off command's ``--release`` run, and an ECO for the late port
+register.

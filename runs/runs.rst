@@ -1509,6 +1509,33 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      - 58
      - 0
      - 4,975.4 placed
+   * - top-30
+     - ``dugong_np``
+     - RTL of ``0aee7db``, the Vt ECO of ``43a47e7`` run again from the
+       timing ECO's database, tile-10's views
+     - GDS after the timing ECO, two Vt rounds and the hold ECO; setup
+       after the first and second Vt round and at sign-off (hold in the
+       same order, sign-off's at FF)
+     - -2.6, +10.2, +10.1
+     -
+     - -2.4, +3.0, +4.3
+     - 58
+     - 0
+     - 5,286.7
+   * - top-30 sign-off
+     - ``dugong_np``
+     - top steps of ``make signoff SIGNOFF_FLAGS=--record`` on
+       ``bc2b695``, flat timing beside them
+     - SIGNOFF FAIL, 28 passed, clocks failed on port skew (52.6 ps, 46.9
+       allowed, one register); flat timing PASS, hold 0.0 ps at FF out of
+       the tiles; scan shift, four-state reset, layout check and bad cases
+       pass
+     - +10.1
+     -
+     - +4.3
+     -
+     - 0
+     - 5,286.7
 
 The records of these runs are in ``np_tile_placement.rst``,
 ``np_tile_route.rst``, ``dugong_np_placement.rst``, ``dugong_np_spine.rst``,

@@ -91,6 +91,15 @@ signoff/NAME.toml --release` in the project's own tree, with
 | top scan shift, four-state reset | pass | pass, 16 chains; pass | pass, 16 chains; pass |
 | flat timing across the hierarchy | no negative slack | setup +1.6 ps (func, SS), hold +10.9 ps (SS) and +5.3 ps (FF; +13.7 ps out of the tiles), both modes | setup +1.6 ps (func, SS), hold +15.9 ps (SS) and +2.4 ps (FF), both modes |
 
+On top-30, the top with the eight-pair queue, the sign-off run on commit
+`bc2b695` gives setup +10.1 ps at SS, hold +15.0 ps (SS), +10.6 ps (TT) and
++4.3 ps (FF), clock-pin slew 48.6 ps, skew 116.6 ps, port skew 52.6 ps
+(over the 46.9 ps allowed), IR drop 1.75% (VDD) and 1.34% (VSS), 218.0 mW,
+33,091 synthesized and 36,301 routed cells of the top's own, 5,286.7 um2,
+56.4% top-logic utilization routed, 11.58% SLVT, and 26 of 30 mutants
+caught; flat timing passes with setup +1.6 ps and hold 0.0 ps at FF out of
+the tiles ([record](runs/dugong_np_top30.rst)).
+
 Release 1.2's figures come from the steps of `make signoff
 SIGNOFF_FLAGS=--record` in the project's tree on commit `64df0d3`, on the
 top that `make dugong_np-views` laid out as run top-29 from the RTL of
