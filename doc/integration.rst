@@ -500,7 +500,7 @@ Known misses
 No check fails on release 1.1 or on release 1.2 as laid out in run top-29.
 Release 1.2's setup at SS inside that block is +1.8 ps, on a path of the
 fetch. Release 1.2 with the eight-pair queue is laid out again as run
-top-30, which is not yet signed off, so the figures in this document are
+top-30, which fails one sign-off item, so the figures in this document are
 top-29's unless they name top-30. The table gives the
 weaknesses that touch integration, each with the run that measured it.
 
@@ -522,6 +522,13 @@ weaknesses that touch integration, each with the run that measured it.
        1.2's four are proved so at the smallest scope that holds each
        (``make survivors``), one of them partly by a tile simulation
      - top-27, top-29
+   * - port skew on top-30
+     - one port register, ``u_robot_cache.g_entry[0].g_slot[1].vertex_q[13]``,
+       clocked 52.6 ps after the port registers' mean at SS, 46.9 ps
+       allowed; flat hold at FF out of the tiles 0.0 ps
+     - the register sits late behind its vertex slot's clock gate, and the
+       Vt ECO mends early port registers only
+     - top-30 sign-off on ``bc2b695``
    * - sustained rate with misses on triangles whose vertices share a bank
      - 0.711 G full tests/s with a miss every two pairs and every triangle's
        three vertices in one bank, 0.649 to 0.676 with 512-word fill bursts;

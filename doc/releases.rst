@@ -56,8 +56,12 @@ With a miss every two pairs and 512-word vertex bursts the rate fell to
 for misses during a fill stream (top-30)*, in *Runs*). The top bench's
 workload run holds the sustained sessions that measure it. The top is laid
 out again as run top-30, whose Vt ECO now keeps the clock tree out of its
-swaps (commit ``43a47e7``). That layout is not yet signed off, and the
-sign-off figures above are those of top-29.
+swaps (commit ``43a47e7``). The steps of ``make signoff
+SIGNOFF_FLAGS=--record`` on ``bc2b695`` gave SIGNOFF PASS at ``np_tile``
+(on ``0910c7b``) and SIGNOFF FAIL at ``dugong_np`` on one item: a port
+register behind a vertex slot's clock gate is clocked 52.6 ps after the
+mean, where 46.9 ps is allowed (``signoff/pending``). Flat timing passes.
+The sign-off figures above are those of top-29.
 
 Release 1.2 has no tag: no clean clone of one commit has rebuilt it. Its
 top was laid out and signed off in the project's tree.
