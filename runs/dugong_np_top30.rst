@@ -244,8 +244,14 @@ the tiles is 0.0 ps:
 Bench, coverage (99.86% of lines, 99.81% of branches), gate-level runs,
 equivalence, DRC, LVS, routing, grid and IR drop pass. The scan shift
 simulation (16 chains), the four-state reset run, the layout check and the
-bad cases passed. The clock report was still running when this record was
-written, and its result is not recorded here.
+bad cases passed. The clock report (``make clock-report``) on the same
+files passes:
+
+.. code-block:: text
+
+   flat slow: top registers 629.5 ps mean, skew 124.0; tiles 578.5 ps mean (270.3 to 273.1 inside), skew 118.5; tile offset -83.6 to -17.5; SRAMs -10.7
+   flat fast: top registers 374.3 ps mean, skew 64.0; tiles 353.7 ps mean (158.3 to 160.0 inside), skew 80.6; tile offset -44.0 to -2.2; SRAMs -2.2
+   clock report: PASS
 
 Not run: a clean clone of one commit rebuilding both levels, the
 sign-off command's ``--release`` run, and an ECO for the late port

@@ -1528,8 +1528,8 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
        ``bc2b695``, flat timing beside them
      - SIGNOFF FAIL, 28 passed, clocks failed on port skew (52.6 ps, 46.9
        allowed, one register); flat timing PASS, hold 0.0 ps at FF out of
-       the tiles; scan shift, four-state reset, layout check and bad cases
-       pass
+       the tiles; clock report PASS; scan shift, four-state reset, layout
+       check and bad cases pass
      - +10.1
      -
      - +4.3

@@ -98,7 +98,7 @@ On top-30, the top with the eight-pair queue, the sign-off run on commit
 33,091 synthesized and 36,301 routed cells of the top's own, 5,286.7 um2,
 56.4% top-logic utilization routed, 11.58% SLVT, and 26 of 30 mutants
 caught; flat timing passes with setup +1.6 ps and hold 0.0 ps at FF out of
-the tiles ([record](runs/dugong_np_top30.rst)).
+the tiles, and the clock report passes ([record](runs/dugong_np_top30.rst)).
 
 Release 1.2's figures come from the steps of `make signoff
 SIGNOFF_FLAGS=--record` in the project's tree on commit `64df0d3`, on the
