@@ -1462,6 +1462,45 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
      -
+   * - review of the first form
+     - ``dugong_np``
+     - ``bdd315a`` read, worked by hand, a directed bench of the lane,
+       cache and banks, bench variants and a quick synthesis, kept out of
+       the project
+     - no coherence or liveness fault; a 24-way read select about 100 ps
+       late, a read-wait bound true only for the oldest read of a bank,
+       and 9,518 cache cells against 3,415 (design review row H1)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - review of the eight-pair queue
+     - ``dugong_np``
+     - ``0aee7db`` read and worked by hand, bench runs with 4-bit and
+       3-bit reference counts
+     - no fault in the RTL; 3-bit counts also work (row H3); the queue's
+       read selects drive eight places (row H4)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - sustained sessions, vertices in one bank
+     - ``dugong_np``
+     - RTL of ``0aee7db``, bench of ``9856d35`` with the sustain scenario
+       regenerated with all three vertices of each triangle in one bank,
+       or two in one bank, kept out of the project
+     - FAIL: 0.711 G full tests/s with no burst, 0.649 to 0.676 with
+       bursts; 0.802 at worst with two in one bank (row H2, open)
+     -
+     -
+     -
+     -
+     -
+     -
    * - function checks, eight-pair queue
      - ``dugong_np``
      - ``make function-dugong_np`` on ``0910c7b``, 3 jobs, beside top-30
