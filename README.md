@@ -134,7 +134,10 @@ one clean `make signoff` passes every check at both levels, and
 `signoff/pending` is empty. Release 1.2 before its queue change (top-29)
 passes the sign-off command at both levels, flat timing, the clock report
 and every project check, with `signoff/pending` empty. With the queue
-change the bench, coverage, mutants and CI pass (commit `1758d8a`).
+change the bench, coverage, mutants and CI pass (commit `1758d8a`), the
+tile passes sign-off (commit `0910c7b`), and the top (run top-30, sign-off
+on commit `bc2b695`) passes every check but one port-skew item, with flat
+timing and the clock report passing.
 
 Open:
 
