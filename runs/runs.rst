@@ -1534,6 +1534,16 @@ tile has timing views. Overflow and DRC are blank until a level is routed.
      -
      -
      -
+   * - CI on ``4dd3a0b``
+     - both
+     - ``.ci/run`` from a clean clone, empty HOME, idle machine
+     - passed in 38 min 45 s, the port-skew row in ``signoff/pending``
+     -
+     -
+     -
+     -
+     -
+     -
    * - top-30 to its first Vt round
      - ``dugong_np``
      - RTL of ``0aee7db``, ``make dugong_np-views`` on 12 threads, tile-10's

@@ -230,7 +230,9 @@ its early sign-off and floorplan check, and the top's synthesis, early
 sign-off and floorplan with the floorplan check's bad cases, and the
 survivor proofs with their bad inputs. These parts run
 side by side on about 15 cores, and only the top's floorplan waits for the
-tile's placement. It passed in 45 min 21 s on commit `1758d8a`, from a
+tile's placement. It passed in 38 min 45 s on commit `4dd3a0b`, from a clean clone
+with an empty HOME on an otherwise idle machine, with the port-skew row in
+`signoff/pending` (later commits change documents only). It passed in 45 min 21 s on commit `1758d8a`, from a
 clean clone with an empty HOME, at the lowest priority beside the top's
 layout on 12 threads (run top-30), with `signoff/pending` empty; the top's
 workload run, which the mutants repeat, now holds five sustained sessions
